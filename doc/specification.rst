@@ -115,6 +115,8 @@ Inclusion window
 An edge collects the contributions of its *included* sharers.
 The sharers of an edge in one strip are included when their key is at most
 63 above the smallest key among that strip's sharers of the edge.
+Sharers are positions, occupied or not, and keys are full Morton keys; only
+occupied sharers contribute.
 A plane edge, whose sharers lie in two strips, is *exchanged* when the
 smallest keys of the two strips' sharers differ by at most 63.
 Otherwise each strip closes its own part as a separate local edge, which
@@ -275,8 +277,12 @@ that of the frame's first node, or when it has ``first`` 0 and its position
 differs from the open node's (or no node is open).
 Such a beat is dropped and sets the sticky flag ``ORDER_ERROR`` of the
 slice's ``STATUS`` register.
-A frame-end beat closes an open node as its last beat would.
-The reference model applies the same rule.
+A frame-end beat closes an open node as its last beat would, even when its
+own point is dropped.
+An accepted ``first`` beat while a node is open closes that node.
+A dropped beat has no other effect, and its ``last`` bit closes nothing.
+Lane k carries strip k, because the slices sit in strip order.
+The reference model applies the same rules.
 
 Edge table
 ~~~~~~~~~~
@@ -505,7 +511,7 @@ Largest frame at full rate
 A frame is processed at 4 points a cycle with no rule of the window firing
 when every edge's sharers lie within 63 keys and every boundary is
 exchanged.
-In a full frame the largest gap between the sharers of an edge is 9 keys
+In a full frame the largest gap between the sharers of an edge is 42 keys
 for N = 4 and 330 for N = 8, so the largest such frame is N = 4 for every
 node edge from 2 to 32, that is 8 to 128 points across.
 A sparse frame (a surface) can be larger where no occupied node straddles a

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The architecture plan was reviewed twice before design work, each time by
+readers who had only the requirements and the plan and who worked concrete
+cases through it.
+The table keeps every fault they could show, in the terms of the
+specification, with the change that answers it and the test or run that
+covers it.
+Tests are the bench runs of ``tb/tve_tb.sv`` (named by their ``+test``
+argument), the model checks of :doc:`model_checking`, and the project's own
+scripts.
+Where a cover is still to be run, the table says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - cover
+   * - Both neighbors of a boundary send four plane updates in the same
+       cycles, eight read-modify-writes in four cycles on a table with one
+       read and one write port; the round trip reaches 12 cycles against 9.
+     - blocks requirement 5
+     - East-side beats on even cycles and west-side beats on odd cycles,
+       from cycle counters that ``rst_n`` clears at equal pipeline depth.
+       Each beat pairs with exactly one entry, so a beat costs one write or
+       one read.
+     - ``+test=faces`` (both neighbors at once); latency script; bench
+       assertion of one beat a cycle per merge table
+   * - Completing a boundary edge once both sides have contributed gives
+       two vertices for an edge reopened by the next pair of sharers; a
+       one-sided wall never completes; the last frame hangs without a
+       frame end.
+     - blocks requirement 1
+     - Both sides send one beat per plane position in one list order,
+       including positions where they have nothing, so the merge pairs beat
+       i with beat i. The frame-end beat closes the strip, and an empty
+       strip sends one.
+     - ``+test=faces`` (wall, empty strip, back-to-back frames); model
+       against RTL; ``exchange.m``
+   * - With x-strips, a 128-node frame drains records one strip chunk at a
+       time and cannot sustain 4 points a cycle; a boundary node can wait
+       on a neighbor whose records cannot leave.
+     - blocks exit criterion 3
+     - Morton key with x the least significant bit of every triple; the
+       largest frame at full rate is derived (N = 4); larger frames stay
+       exact at a lower rate.
+     - ``+test=workload`` (FIGURE points_per_cycle); ``+test=large``
+   * - An overflow rule that retires the oldest entry depends on lane
+       timing and ``rec_ready``, so the model cannot match.
+     - blocks requirement 1
+     - The inclusion window is defined on positions alone.
+     - ``+test=stalls`` with two seeds, identical output
+   * - Writing late vertices into pending records without a write mask
+       costs 14 accesses a node.
+     - misses requirement 3
+     - Vertices stay in the edge-table entries and are read at retire; the
+       pending store sees one write and one read a node.
+     - ``+test=surface`` (rate printed)
+   * - The IR split of 2% top and 1% slice is inverted for bump-fed tops.
+     - blocks IR sign-off
+     - 2.5% top, 0.5% slice; bumps as points on the M9 straps under each
+       pad.
+     - ``signoff`` ir at both levels, not run yet
+   * - A chain step from a ring-tree flop into a ``clk``-tree flop needs
+       about 100 ps of hold at FF in shift mode.
+     - costs hold buffers
+     - Chains 0 to 2 stay on the ``clk`` tree and chain 3 on the
+       ``ring_clk`` tree.
+     - shift-mode hold in ``signoff`` timing and the scan shift
+       simulation, not run yet
+   * - A configuration write in the ring cycle in which a frame ends can be
+       captured half old and half new.
+     - blocks crossings
+     - Toggle request and acknowledge with a shadow copy, made active only
+       at a commit.
+     - ``+test=ring``, ``+test=resets``; ``signoff`` crossings
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - cover
+   * - Frame of 32 nodes: slice 1's node (15, 15, 15) waits on slice 2
+       passing half its strip, while slice 2's records wait behind that
+       node in key order; the FIFO fills and the output hangs.
+     - blocks requirement 1
+     - The inclusion window bounds every wait to 63 keys. At N = 32 the
+       middle boundary's two facing sharers are 3,511 keys apart, so its
+       plane edges are closed by each strip alone and nothing waits.
+     - bench case of the same geometry in ``+test=large``;
+       ``exchange.m`` with the reorder coupling
+   * - Frame of 8 nodes with lane 1 starved: slice 0's plane nodes fill
+       merge table 0, credit is withdrawn, slice 1 holds the beats that
+       would empty it.
+     - blocks requirement 1
+     - Beat i of one side pairs with beat i of the other, so the lagging
+       side's beats always find their entries. Credit is withheld only from
+       the side that is 120 beats ahead.
+     - ``+test=stalls`` (starved lane); ``exchange.m``
+   * - Slices switch to a new configuration in different frames, because
+       stations are written one after another and lanes are skewed.
+     - wrong vertices
+     - A ``COMMIT`` write makes the ingress mark, on every lane, the first
+       beat of the first frame that no lane has started; every slice
+       switches there and the merge tables take their settings from the
+       beats.
+     - ``+test=ring``, ``+test=edges``
+   * - The ring has no ready, so a write to a station whose acknowledge is
+       held by ``rst_n`` is lost.
+     - blocks requirement 1
+     - ``ring_in_ready`` runs back through every station and the top's ring
+       ports; it is low in ring reset and while a write is unacknowledged.
+     - ``+test=resets``, ``+test=ring``
+   * - An isolated node needs two extra sum reads in a bank, ten accesses
+       against eight.
+     - misses requirement 3
+     - The retire read returns the count and sum of an unplaced entry, so
+       the first sharer to retire places the vertex from that read. An
+       interior node costs at most eight accesses a bank. A node on a shared
+       plane whose plane neighbors are empty still costs up to ten, which
+       the specification states.
+     - ``+test=surface``; bank access assertion not written yet
+   * - One progress beat can make four boundary edges final at once, and
+       their vertices return at cycles 8 to 11.
+     - blocks requirement 5
+     - There is no separate progress beat: a beat carries its own slots and
+       completes at most one entry.
+     - latency script; ``merge_pipeline.m``
