@@ -462,8 +462,10 @@ Requests that meet
      - The second beat's read is forwarded from the first's write register;
        the vertex counts both.
    * - Read and write of one merge-table address in one cycle
-     - The register file returns the old word; the forward path supplies
-       the new one.
+     - Cannot occur at the ports: the beat two cycles behind a first beat
+       comes from the same side with the next index, and credit keeps that
+       side a full table away. The register file would return the old word
+       and the forward path the new one.
    * - Ring write during traffic
      - The shadow copy changes; the active copy changes only at the marked
        beat after a commit.
