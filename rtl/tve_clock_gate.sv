@@ -1,0 +1,18 @@
+module tve_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latched;
+
+  // enable latch, open while clk is low
+  always_latch begin
+    if (!clk)
+      enable_latched = enable | test_enable;
+  end
+
+  assign gated_clk = clk & enable_latched;
+
+endmodule
