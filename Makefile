@@ -1,0 +1,123 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD ?= build
+RTL ?= rtl
+
+PYTHON := python3
+STAMP := $(PYTHON) flow/stamp.py
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# the platform overwrites DONT_USE_CELLS in its config, so it is set here
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(abspath $(BUILD))/$(1) \
+	TVE_ROOT=$(CURDIR) \
+	TVE_RTL=$(abspath $(RTL)) \
+	TVE_BUILD=$(abspath $(BUILD)) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/rtl_files.py
+FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl) flow/floorplan.py
+
+SLICE_RTL = $(shell $(PYTHON) flow/rtl_files.py $(RTL) tve_slice)
+SLICE_SYNTH_INPUTS = $(SLICE_RTL) flow/tve_slice/config.mk flow/constraints/tve_slice.func.sdc $(SYNTH_SCRIPTS)
+SLICE_PLACE_INPUTS = $(BUILD)/tve_slice/synth.stamp $(wildcard flow/tve_slice/*) $(FLOW_SCRIPTS) \
+	flow/constraints/tve_slice.func.sdc
+SLICE_VIEW_INPUTS = $(BUILD)/tve_slice/place.stamp flow/constraints/tve_slice.func.sdc flow/scripts/views.tcl
+
+TOP_RTL = $(shell $(PYTHON) flow/rtl_files.py $(RTL) tve_top tve_slice)
+TOP_SYNTH_INPUTS = $(BUILD)/tve_slice/views.stamp $(TOP_RTL) flow/tve_top/config.mk flow/constraints/tve_top.func.sdc $(SYNTH_SCRIPTS)
+TOP_PLACE_INPUTS = $(BUILD)/tve_top/synth.stamp $(wildcard flow/tve_top/*) \
+	$(FLOW_SCRIPTS) flow/constraints/tve_top.func.sdc
+
+.DEFAULT_GOAL := help
+.PHONY: help slice-synth slice-place slice-views slice-route top-synth top-place top-route \
+	slice-image top-image bumps clean-slice clean-top
+
+help:
+	@echo "flow targets (asap7, $(NUM_CORES) threads, outputs under $(BUILD)/):"
+	@echo "  slice-synth   tve_slice synthesis              $(BUILD)/tve_slice/synth.v"
+	@echo "  slice-place   floorplan, macros, pins, grid and placement of tve_slice"
+	@echo "                                                 $(BUILD)/tve_slice/placed.odb"
+	@echo "  slice-views   LEF and Liberty (slow, fast) of tve_slice for the top"
+	@echo "  slice-image   macro placement picture          $(BUILD)/tve_slice/placed.png"
+	@echo "  top-synth     tve_top synthesis, tve_slice as a macro from its views"
+	@echo "  top-place     floorplan, macros, pins, grid and placement of tve_top"
+	@echo "  top-image     macro placement picture          $(BUILD)/tve_top/placed.png"
+	@echo "  bumps         supply bump sources of tve_top   $(BUILD)/tve_top/bumps.toml"
+	@echo "  slice-route, top-route   clock tree and routing (not yet in the flow)"
+	@echo "  clean-slice, clean-top   remove a level's build"
+	@echo "a stage runs again when the content of its inputs changes (stamps in $(BUILD)/LEVEL/)"
+
+# tve_slice
+
+slice-synth:
+	@$(STAMP) $(BUILD)/tve_slice/synth.stamp --inputs $(SLICE_SYNTH_INPUTS) -- \
+		$(call orfs,tve_slice) do-yosys-canonicalize do-yosys do-1_synth
+	@cp $(call results,tve_slice)/1_2_yosys.v $(BUILD)/tve_slice/synth.v
+
+slice-place: slice-synth
+	@$(STAMP) $(BUILD)/tve_slice/place.stamp --inputs $(SLICE_PLACE_INPUTS) -- \
+		$(call orfs,tve_slice) do-floorplan do-place
+	@cp $(call results,tve_slice)/3_place.odb $(BUILD)/tve_slice/placed.odb
+	@cp $(call results,tve_slice)/3_place.sdc $(BUILD)/tve_slice/placed.sdc
+	@$(STAMP) $(BUILD)/tve_slice/report.stamp --inputs $(BUILD)/tve_slice/place.stamp flow/scripts/report.tcl -- \
+		$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=3_report \
+		TVE_ODB=$(abspath $(BUILD))/tve_slice/placed.odb TVE_REPORT=$(abspath $(BUILD))/tve_slice/placed.rpt
+
+slice-views: slice-place
+	@$(STAMP) $(BUILD)/tve_slice/views.stamp --inputs $(SLICE_VIEW_INPUTS) -- \
+		$(MAKE) --no-print-directory slice-views-slow slice-views-fast
+
+# one session a corner, or the fast view gets the slow clock-to-output
+slice-views-%:
+	@$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* \
+		TVE_VIEW_CORNER=$* TVE_ODB=$(abspath $(BUILD))/tve_slice/placed.odb \
+		TVE_VIEWS=$(abspath $(BUILD))/tve_slice/views
+
+slice-image:
+	@$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/image.tcl RUN_LOG_NAME_STEM=image \
+		TVE_ODB=$(abspath $(BUILD))/tve_slice/placed.odb TVE_IMAGE=$(abspath $(BUILD))/tve_slice/placed.png
+
+slice-route:
+	@echo "slice-route: clock tree and routing of tve_slice are not in the flow yet" >&2; exit 1
+
+clean-slice:
+	rm -rf $(BUILD)/tve_slice
+
+# tve_top
+
+top-synth: slice-views
+	@$(STAMP) $(BUILD)/tve_top/synth.stamp --inputs $(TOP_SYNTH_INPUTS) -- \
+		$(call orfs,tve_top) do-yosys-canonicalize do-yosys
+	@cp $(call results,tve_top)/1_2_yosys.v $(BUILD)/tve_top/synth.v
+
+top-place: top-synth
+	@$(STAMP) $(BUILD)/tve_top/place.stamp --inputs $(TOP_PLACE_INPUTS) -- \
+		$(call orfs,tve_top) do-1_synth do-floorplan do-place
+	@cp $(call results,tve_top)/3_place.odb $(BUILD)/tve_top/placed.odb
+	@cp $(call results,tve_top)/3_place.sdc $(BUILD)/tve_top/placed.sdc
+	@$(STAMP) $(BUILD)/tve_top/report.stamp --inputs $(BUILD)/tve_top/place.stamp flow/scripts/report.tcl -- \
+		$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=3_report \
+		TVE_ODB=$(abspath $(BUILD))/tve_top/placed.odb TVE_REPORT=$(abspath $(BUILD))/tve_top/placed.rpt
+
+top-image:
+	@$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/image.tcl RUN_LOG_NAME_STEM=image \
+		TVE_ODB=$(abspath $(BUILD))/tve_top/placed.odb TVE_IMAGE=$(abspath $(BUILD))/tve_top/placed.png
+
+bumps:
+	@$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/tve_top/bumps.py RUN_LOG_NAME_STEM=bumps \
+		TVE_ODB=$(abspath $(BUILD))/tve_top/placed.odb TVE_BUMPS=$(abspath $(BUILD))/tve_top/bumps.toml
+
+top-route:
+	@echo "top-route: clock tree and routing of tve_top are not in the flow yet" >&2; exit 1
+
+clean-top:
+	rm -rf $(BUILD)/tve_top
+
+# test targets (test, model, ci-*) follow

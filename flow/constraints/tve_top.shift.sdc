@@ -1,0 +1,39 @@
+# shift clock, through both root muxes
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 28 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# shift mode: scan_clk at the root muxes, reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_mode]
+
+# asynchronous resets
+# with the synchronizers bypassed the resets reach the pipelines directly: bound them to one
+# shift period
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 10000
+# the resets are held inactive while shifting, so their paths keep no hold
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# the fake memories have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+
+# port electrical
+set_load 3 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set shift [at_mean_arrival scan_clk]
+
+# every port against scan_clk, half the shift period
+set inputs [get_ports {pt_valid[*] pt_data[*] rec_ready rst_n ring_rst_n scan_mode scan_en scan_in[*]
+  ring_in_valid ring_in_data[*] ring_out_ready}]
+set outputs [get_ports {pt_ready[*] rec_valid rec_data[*] ring_in_ready ring_out_valid ring_out_data[*] scan_out[*]}]
+set_input_delay {*}$shift -max 5000 $inputs
+set_input_delay {*}$shift -min 0 $inputs
+set_output_delay {*}$shift -max 5000 $outputs
+set_output_delay {*}$shift -min 0 $outputs

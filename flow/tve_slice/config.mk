@@ -1,0 +1,57 @@
+export DESIGN_NAME = tve_slice
+export DESIGN_NICKNAME = tve_slice
+export PLATFORM = asap7
+
+export TVE_MACROS = fakeram7_256x34 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(TVE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(TVE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export LAYER_PARASITICS_FILE = $(TVE_ROOT)/flow/scripts/rc.tcl
+
+# synthesis
+export VERILOG_FILES = $(shell python3 $(TVE_ROOT)/flow/rtl_files.py $(TVE_RTL) tve_slice)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(TVE_ROOT)/flow/scripts/synth.tcl
+export SDC_FILE = $(TVE_ROOT)/flow/constraints/tve_slice.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export TVE_CLOCK_GATE = ICGx1_ASAP7_75t_R
+export TVE_CLOCK_GATE_MIN_FLOPS = 4
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TVE_ROOT)/flow/scripts/floorplan.tcl
+export TVE_UTILIZATION = 54
+export TVE_UTILIZATION_MIN = 50
+export TVE_UTILIZATION_MAX = 72
+export TVE_ASPECT = 2
+export TVE_MARGIN = 1.08
+export TVE_PORT_BAND = 20
+export MAX_ROUTING_LAYER = M5
+export MACRO_PLACEMENT_TCL = $(TVE_ROOT)/flow/tve_slice/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TVE_ROOT)/flow/tve_slice/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(TVE_ROOT)/flow/tve_slice/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export TVE_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(TVE_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TVE_ROOT)/flow/scripts/final_rc.tcl

@@ -1,0 +1,64 @@
+export DESIGN_NAME = tve_top
+export DESIGN_NICKNAME = tve_top
+export PLATFORM = asap7
+
+export TVE_MACROS = fakeregfile_128x64 fakeram_256x128
+export TVE_SLICE_VIEWS = $(TVE_BUILD)/tve_slice/views
+export ADDITIONAL_LEFS = $(foreach macro,$(TVE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(TVE_SLICE_VIEWS)/tve_slice.lef
+export TVE_MACRO_LIBS = $(foreach macro,$(TVE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LIBS = $(TVE_MACRO_LIBS) $(TVE_SLICE_VIEWS)/tve_slice_slow.lib
+export LAYER_PARASITICS_FILE = $(TVE_ROOT)/flow/scripts/rc.tcl
+export GDS_ALLOW_EMPTY = fake.*|tve_slice
+
+# synthesis, tve_slice from its slow view
+export VERILOG_FILES = $(shell python3 $(TVE_ROOT)/flow/rtl_files.py $(TVE_RTL) tve_top tve_slice)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(TVE_ROOT)/flow/scripts/synth.tcl
+export SDC_FILE = $(TVE_ROOT)/flow/constraints/tve_top.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export TVE_CLOCK_GATE = ICGx1_ASAP7_75t_R
+export TVE_CLOCK_GATE_MIN_FLOPS = 4
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TVE_MACRO_LIBS) $(TVE_SLICE_VIEWS)/tve_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TVE_MACRO_LIBS) $(TVE_SLICE_VIEWS)/tve_slice_fast.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TVE_ROOT)/flow/scripts/floorplan.tcl
+export TVE_MARGIN = 1.08
+export TVE_EDGE = 7.56
+export TVE_CHANNEL = 10
+export TVE_SPINE = 40
+export TVE_REORDER_CHANNEL = 20
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACEMENT_TCL = $(TVE_ROOT)/flow/tve_top/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TVE_ROOT)/flow/tve_top/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(TVE_ROOT)/flow/tve_top/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_DENSITY = 0.60
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export TVE_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(TVE_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TVE_ROOT)/flow/scripts/final_rc.tcl
+
+# supply bumps
+export TVE_BUMP_PITCH = 50
+export TVE_BUMP_SIZE = 16

@@ -1,0 +1,23 @@
+include = "signoff/tve_slice.limits.toml"
+design = "designs/tve_slice.json"
+
+[files]
+synth = "build/tve_slice/synth.v"
+odb = "build/tve_slice/final.odb"
+gds = "build/tve_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tve_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tve_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]

@@ -1,0 +1,38 @@
+include = "signoff/tve_top.limits.toml"
+design = "designs/tve_top.json"
+patience = 4
+
+[files]
+synth = "build/tve_top/synth.v"
+odb = "build/tve_top/final.odb"
+gds = "build/tve_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tve_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tve_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "tve_slice"
+lef = "build/tve_slice/views/tve_slice.lef"
+gds = "build/tve_slice/final.gds"
+lib = { slow = "build/tve_slice/views/tve_slice_slow.lib", fast = "build/tve_slice/views/tve_slice_fast.lib" }
