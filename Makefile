@@ -121,3 +121,31 @@ clean-top:
 	rm -rf $(BUILD)/tve_top
 
 # test targets (test, model, ci-*) follow
+
+.PHONY: test model model-test ci ci-function ci-flow ci-early reset-x
+
+# README test command, as CI runs it
+test: ci
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+model:
+	model/murphi/run_models.sh
+
+ci-function: model-test
+	signoff run signoff/tve_top.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_tve_top
+	signoff run signoff/tve_slice.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_tve_slice
+	tools/reset_x_check.sh
+
+ci-flow: slice-place
+	python3 tools/floorplan_check.py
+
+ci-early: slice-place top-synth
+	signoff run signoff/tve_slice.toml --early $(BUILD)/tve_slice/placed.odb --out $(BUILD)/signoff/ci_early_tve_slice
+	signoff run signoff/tve_top.toml --early $(BUILD)/tve_top/synth.v --out $(BUILD)/signoff/ci_early_tve_top
+
+ci: ci-function ci-flow ci-early
+
+reset-x:
+	tools/reset_x_check.sh

@@ -456,8 +456,8 @@ Requests that meet
    * - case
      - outcome
    * - Two nodes update one edge entry back to back
-     - The second read is forwarded from the first's write in flight, so
-       the entry holds both contributions.
+     - The bank writes the first node's updates before it reads for the
+       second, so the entry holds both contributions.
    * - Both sides' beats for one merge entry in consecutive cycles
      - The second beat's read is forwarded from the first's write register;
        the vertex counts both.

@@ -251,7 +251,7 @@ Slice pipeline
    * - ``tve_edge_table``
      - updates, plane beats, returned vertices and retire reads on the six
        banks
-     - read, forward and add, write
+     - read, add, write
    * - ``tve_vertex_unit`` x U
      - the vertex division, one edge a cycle each
      - 2
@@ -332,7 +332,10 @@ An entry holds:
 Accesses follow one order in every bank: the updates of a node, then every
 send read, returned vertex and retire that its progress allows, then the
 next node.
-Every read is forwarded from the writes still in flight to the same entry.
+A bank issues both update writes of a node before its next read, so no
+update read meets a write in flight and the bank needs no forward path.
+The only write that can still be in flight at a read is a placing write,
+and a second reader of that entry computes the identical vertex.
 
 - Update.
   Each occupied node reads the entries of its twelve edges, except those for
@@ -354,10 +357,24 @@ Every read is forwarded from the writes still in flight to the same entry.
 
 A placed entry is free for reuse, because every sharer that reads it retires
 before a new edge can take its index.
-The slice makes sure of it in hardware: the updates of node K wait while the
-pending head lies more than 64 local positions behind K.
+The slice makes sure of it in hardware: the updates of node K, and the send
+reads of a plane cell, wait while any obligation lies more than 64 local
+positions behind them.
+The obligations are the oldest node whose placing writes are not done and,
+for each exchanged side, the last cell whose vertices have returned.
 Such a wait is rare (a head waiting for a returned vertex) and changes no
 result.
+
+Local positions run on across frames: each frame's positions start where
+the previous frame's strip ended, 2^(3n-2) higher, and the index adds that
+base modulo 128.
+Short frames (N = 4) therefore reuse entries without draining the pipeline
+at every frame boundary.
+The frame-end event of a frame waits until the frame before it is done,
+every node retired and both sides' beats sent and returned, so at most two
+frames are in flight and one frame parity bit names them.
+After ``rst_n`` the slice clears all six banks over 256 cycles before it
+takes its first event; beats taken meanwhile wait in the front end.
 
 Accesses per bank and node are therefore two reads and two writes for the
 updates, two retire reads and at most two placing writes, eight in all.
@@ -409,6 +426,8 @@ Every edge sits in exactly one slot, both sides derive the same list, and a
 beat with both slots empty is not sent.
 A slice sends the beats of cell c once it has passed its own node at c, in
 list order, each slot carrying the slice's count and sum for that edge.
+Each side sends at most one beat every three cycles, because a send read
+shares the banks with the updates and retires.
 
 Top
 ---
