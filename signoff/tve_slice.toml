@@ -21,3 +21,46 @@ model = ["rtl/macros/fakeram7_256x34.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# port budgets, one set for all four positions (derived in the constraints and the physical plan)
+[[timing.port]]
+name = ["pt_valid", "pt_data*", "bw_dn_credit", "be_dn_credit", "rst_n"]
+modes = ["func"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = ["pt_ready"]
+modes = ["func"]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = ["bw_up_*", "be_up_*"]
+modes = ["func"]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = ["bw_dn_valid", "bw_dn_data*", "be_dn_valid", "be_dn_data*"]
+modes = ["func"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = ["rec_valid", "rec_data*", "rec_ready"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["func", "shift"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
