@@ -85,8 +85,9 @@ def number(values, name, problems):
         return None
 
 
-def overlaps(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+def overlaps(first, second, margin=1e-3):
+    return (first[0] < second[2] - margin and second[0] < first[2] - margin
+            and first[1] < second[3] - margin and second[1] < first[3] - margin)
 
 
 def layer_index(name):
