@@ -22,7 +22,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
 SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/rtl_files.py
-FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl) flow/floorplan.py
+FLOW_SCRIPTS := $(filter-out %/image.tcl %/report.tcl %/views.tcl,$(wildcard flow/scripts/*.tcl)) flow/floorplan.py
 
 SLICE_RTL = $(shell $(PYTHON) flow/rtl_files.py $(RTL) tve_slice)
 SLICE_SYNTH_INPUTS = $(SLICE_RTL) flow/tve_slice/config.mk flow/constraints/tve_slice.func.sdc $(SYNTH_SCRIPTS)
@@ -134,8 +134,8 @@ model:
 	model/murphi/run_models.sh
 
 ci-function: model-test
-	signoff run signoff/tve_top.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_tve_top
-	signoff run signoff/tve_slice.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_tve_slice
+	signoff run signoff/tve_top.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_tve_top
+	signoff run signoff/tve_slice.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_tve_slice
 	tools/reset_x_check.sh
 
 ci-flow: slice-place
@@ -145,7 +145,17 @@ ci-early: slice-place top-synth
 	signoff run signoff/tve_slice.toml --early $(BUILD)/tve_slice/placed.odb --out $(BUILD)/signoff/ci_early_tve_slice
 	signoff run signoff/tve_top.toml --early $(BUILD)/tve_top/synth.v --out $(BUILD)/signoff/ci_early_tve_top
 
-ci: ci-function ci-flow ci-early
+# function checks and the slice flow side by side, 6 and 8 threads
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-early
 
 reset-x:
 	tools/reset_x_check.sh
+
+# README pictures, reduced from the flow's images
+.PHONY: images
+images: top-image slice-image
+	mkdir -p doc/images
+	convert $(BUILD)/tve_top/placed.png -resize 720x -colors 64 doc/images/tve_top_placed.png
+	convert $(BUILD)/tve_slice/placed.png -resize 240x -colors 64 doc/images/tve_slice_placed.png
