@@ -122,7 +122,7 @@ clean-top:
 
 # test targets (test, model, ci-*) follow
 
-.PHONY: test model model-test ci ci-function ci-flow ci-early reset-x
+.PHONY: test model model-test ci ci-function ci-flow ci-early reset-x latency slvt
 
 # README test command, as CI runs it
 test: ci
@@ -137,6 +137,7 @@ ci-function: model-test
 	signoff run signoff/tve_top.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_tve_top
 	signoff run signoff/tve_slice.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_tve_slice
 	tools/reset_x_check.sh
+	tools/latency.sh
 
 ci-flow: slice-place
 	python3 tools/floorplan_check.py
@@ -159,3 +160,9 @@ images: top-image slice-image
 	mkdir -p doc/images
 	convert $(BUILD)/tve_top/placed.png -resize 720x -colors 64 doc/images/tve_top_placed.png
 	convert $(BUILD)/tve_slice/placed.png -resize 240x -colors 64 doc/images/tve_slice_placed.png
+
+latency:
+	tools/latency.sh
+
+slvt: slice-synth
+	python3 tools/slvt_share.py $(BUILD)/tve_slice/synth.v $(BUILD)/tve_top/synth.v

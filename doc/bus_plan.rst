@@ -69,9 +69,33 @@ The merge round trip, from the slice's up-bus output register back to its
 down-bus input register, is 8 cycles against the bound of 9.
 Its stages are listed in the specification (Merge table).
 The ingress latency of lane k is k + 1 cycles against the bound of 4.
-Both figures were measured in the unit benches of the top's RTL; the
-project's latency script measures them on the whole design and prints them
-as ``FIGURE`` lines.
+``tools/latency.sh`` measures both on the whole design, probing the port,
+station and slice registers during four full frames on all four lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane or boundary 0
+     - 1
+     - 2
+     - 3
+     - bound
+   * - ingress latency (cycles)
+     - 1
+     - 2
+     - 3
+     - 4
+     - 4
+   * - merge round trip (cycles)
+     - 8
+     - 8
+     - 8
+     -
+     - 9
+
+A round trip is counted for the beat that completes its merge entry; the
+side that sends first also waits for its partner, which no bound covers.
 
 Feedthroughs
 ------------

@@ -63,7 +63,8 @@ retire a node every 12 cycles instead of 8.
 The count was not rerun at U = 1 and U = 3.
 The top's own logic is about 20,000 cells against the 14,000 planned, most
 of it in the reorder (about 8,000) and the ingress stations (about 3,600).
-SLVT is 12.9% of the slice's cells, LVT 16.1% and RVT 71.1%.
+``tools/slvt_share.py`` counts 14.60% SLVT in the slice's synthesis netlist
+(L 5,852, R 24,918, SL 5,259) and 9.26% in the top's.
 
 Frame boundary in the bench
 ---------------------------

@@ -35,4 +35,4 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "tve_slice"
 lef = "build/tve_slice/views/tve_slice.lef"
 gds = "build/tve_slice/final.gds"
-lib = { slow = "build/tve_slice/views/tve_slice_slow.lib", fast = "build/tve_slice/views/tve_slice_fast.lib" }
+lib = { slow = "build/tve_slice/views/tve_slice_slow.lib", typical = "build/tve_slice/views/tve_slice_typical.lib", fast = "build/tve_slice/views/tve_slice_fast.lib" }

@@ -30,10 +30,10 @@ Both levels are placed at 941 ps; clock trees, routing, GDS and the full
 | main clock, top placed at SS | 941 ps, WNS no worse than -47 ps at this stage | -31.4 ps | place-2 |
 | slice cells | 24,000 planned | 36,098 | place-2 synthesis |
 | top's own cells | 14,000 planned | about 20,000 | place-2 synthesis |
-| SLVT share, slice | at most 32% | 12.9% | place-2 synthesis |
+| SLVT share | at most 32% | slice 14.60%, top 9.26% | `tools/slvt_share.py` on the place-2 synthesis netlists |
 | slice outline | 1:2 at 54% starting utilization | 85.1 x 170.2 um, 52.1% | place-2 |
-| ingress latency | at most 4 cycles | 1 to 4 by lane (unit bench) | top RTL unit bench |
-| merge round trip | at most 9 cycles | 8 (unit bench) | top RTL unit bench |
+| ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane | `tools/latency.sh`, commit `7eac2dd` RTL |
+| merge round trip | at most 9 cycles | 8 at every boundary | `tools/latency.sh`, commit `7eac2dd` RTL |
 | rate on a two-layer surface, node edge 2 | 1 point a cycle a slice | 0.886 points a cycle over four lanes | bench `+test=surface` |
 | larger frame (N = 16, a surface) | exact, rate reported | exact, 0.711 points a cycle | bench `+test=large` |
 | flat timing, IR drop, DRC, LVS | as in `signoff/*.limits.toml` | not run | |
