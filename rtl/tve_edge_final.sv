@@ -11,31 +11,6 @@ module tve_edge_final
   output logic [11:0][5:0]      edge_final
 );
 
-  // key step from v - 1 to v along one axis, 64 when past the window
-  function automatic logic [6:0] key_step(input logic [1:0] axis, input logic [2:0] vertex);
-    logic [1:0] zeros;
-    logic [6:0] step;
-    if (vertex[0])
-      zeros = 2'd0;
-    else if (vertex[1])
-      zeros = 2'd1;
-    else if (vertex[2])
-      zeros = 2'd2;
-    else
-      zeros = 2'd3;
-    case ({axis, zeros})
-      4'b00_00: step = 7'd1;
-      4'b00_01: step = 7'd7;
-      4'b00_10: step = 7'd55;
-      4'b01_00: step = 7'd2;
-      4'b01_01: step = 7'd14;
-      4'b10_00: step = 7'd4;
-      4'b10_01: step = 7'd28;
-      default:  step = 7'd64;
-    endcase
-    return step;
-  endfunction
-
   logic [COORD_BITS-1:0]      strip_mask;
   logic [COORD_BITS-1:0]      frame_max;
   logic [COORD_BITS-1:0]      local_x;

@@ -67,12 +67,6 @@ module tve_edge_table
   localparam logic [3:0] OpReturnWest = 4'd7;
   localparam logic [3:0] OpReturnEast = 4'd8;
 
-  function automatic logic in_window(input logic [18:0] position, input logic [18:0] oldest);
-    logic [18:0] distance;
-    distance = position - oldest;
-    return distance[18] || distance <= 19'd64;
-  endfunction
-
   function automatic logic [1:0] strip_of(input logic [COORD_BITS-1:0] x, input logic [2:0] frame);
     case (frame)
       3'd2: return x[1:0];

@@ -34,11 +34,6 @@ module tve_pending_nodes
   input  logic                         head_take
 );
 
-  // plane cell key of an exchanged frame, 16 cells across at most
-  function automatic logic [7:0] cell_key(input logic [3:0] y, input logic [3:0] z);
-    return {z[3], y[3], z[2], y[2], z[1], y[1], z[0], y[0]};
-  endfunction
-
   // record fields
   logic [COORD_BITS-1:0] head_x;
   logic [COORD_BITS-1:0] head_y;

@@ -71,4 +71,55 @@ package tve_pkg;
     return key;
   endfunction
 
+  // key step from v - 1 to v along one axis, 64 when past the window
+  function automatic logic [6:0] key_step(input logic [1:0] axis, input logic [2:0] vertex);
+    logic [1:0] zeros;
+    logic [6:0] step;
+    if (vertex[0])
+      zeros = 2'd0;
+    else if (vertex[1])
+      zeros = 2'd1;
+    else if (vertex[2])
+      zeros = 2'd2;
+    else
+      zeros = 2'd3;
+    case ({axis, zeros})
+      4'b00_00: step = 7'd1;
+      4'b00_01: step = 7'd7;
+      4'b00_10: step = 7'd55;
+      4'b01_00: step = 7'd2;
+      4'b01_01: step = 7'd14;
+      4'b10_00: step = 7'd4;
+      4'b10_01: step = 7'd28;
+      default:  step = 7'd64;
+    endcase
+    return step;
+  endfunction
+
+  function automatic logic [6:0] local_key_low(
+      input logic [2:0] x,
+      input logic [2:0] y,
+      input logic [2:0] z,
+      input logic [2:0] frame);
+    logic [6:0] key;
+    case (frame)
+      3'd2: key = {3'd0, z[1], y[1], z[0], y[0]};
+      3'd3: key = {z[2], y[2], z[1], y[1], z[0], y[0], x[0]};
+      3'd4: key = {y[2], z[1], y[1], x[1], z[0], y[0], x[0]};
+      default: key = {x[2], z[1], y[1], x[1], z[0], y[0], x[0]};
+    endcase
+    return key;
+  endfunction
+
+  function automatic logic in_window(input logic [18:0] position, input logic [18:0] oldest);
+    logic [18:0] distance;
+    distance = position - oldest;
+    return distance[18] || distance <= 19'd64;
+  endfunction
+
+  // plane cell key of an exchanged frame, 16 cells across at most
+  function automatic logic [7:0] cell_key(input logic [3:0] y, input logic [3:0] z);
+    return {z[3], y[3], z[2], y[2], z[1], y[1], z[0], y[0]};
+  endfunction
+
 endpackage

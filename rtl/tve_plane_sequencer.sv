@@ -58,33 +58,6 @@ module tve_plane_sequencer
   output logic [18:0]          obligation_position
 );
 
-  // plane cell key of an exchanged frame, 16 cells across at most
-  function automatic logic [7:0] cell_key(input logic [3:0] y, input logic [3:0] z);
-    return {z[3], y[3], z[2], y[2], z[1], y[1], z[0], y[0]};
-  endfunction
-
-  function automatic logic [6:0] local_key_low(
-      input logic [2:0] x,
-      input logic [2:0] y,
-      input logic [2:0] z,
-      input logic [2:0] frame);
-    logic [6:0] key;
-    case (frame)
-      3'd2: key = {3'd0, z[1], y[1], z[0], y[0]};
-      3'd3: key = {z[2], y[2], z[1], y[1], z[0], y[0], x[0]};
-      3'd4: key = {y[2], z[1], y[1], x[1], z[0], y[0], x[0]};
-      default: key = {x[2], z[1], y[1], x[1], z[0], y[0], x[0]};
-    endcase
-    return key;
-  endfunction
-
-  // within the window of the oldest obligation, or behind it
-  function automatic logic in_window(input logic [18:0] position, input logic [18:0] oldest);
-    logic [18:0] distance;
-    distance = position - oldest;
-    return distance[18] || distance <= 19'd64;
-  endfunction
-
   // frame of the sequence
   logic [2:0]  frame_log2;
   logic [2:0]  edge_log2;
