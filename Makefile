@@ -72,7 +72,7 @@ slice-place: slice-synth
 
 slice-views: slice-place
 	@$(STAMP) $(BUILD)/tve_slice/views.stamp --inputs $(SLICE_VIEW_INPUTS) -- \
-		$(MAKE) --no-print-directory slice-views-slow slice-views-fast
+		$(MAKE) --no-print-directory slice-views-slow slice-views-typical slice-views-fast
 
 # one session a corner, or the fast view gets the slow clock-to-output
 slice-views-%:

@@ -24,6 +24,8 @@ export TVE_CLOCK_GATE_MIN_FLOPS = 4
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# typical view for sign-off of the top only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TVE_ROOT)/flow/scripts/floorplan.tcl
