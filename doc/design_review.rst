@@ -31,8 +31,9 @@ First review
        from cycle counters that ``rst_n`` clears at equal pipeline depth.
        Each beat pairs with exactly one entry, so a beat costs one write or
        one read.
-     - ``+test=faces`` (both neighbors at once); latency script; bench
-       assertion of one beat a cycle per merge table
+     - ``+test=faces`` (both neighbors at once); ``tools/latency.sh``
+       (8 cycles); ``merge_pipeline.m``; an assertion of one beat a cycle
+       per merge table is not written yet
    * - Completing a boundary edge once both sides have contributed gives
        two vertices for an edge reopened by the next pair of sharers; a
        one-sided wall never completes; the last frame hangs without a
@@ -138,4 +139,4 @@ Second review
      - blocks requirement 5
      - There is no separate progress beat: a beat carries its own slots and
        completes at most one entry.
-     - latency script; ``merge_pipeline.m``
+     - ``tools/latency.sh`` (8 cycles at every boundary); ``merge_pipeline.m``
