@@ -78,13 +78,15 @@
       "+test=workload",
       "+test=large",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=hold",
       "+test=faces",
       "+test=surface",
       "+test=edges",
       "+test=ring",
       "+test=resets",
-      "+test=errors"
+      "+test=errors",
+      "+test=scan",
+      "+test=pressure"
     ],
     "timescale": "1ns/1ps"
   },

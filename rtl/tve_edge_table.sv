@@ -42,6 +42,7 @@ module tve_edge_table
   output logic                                   marker_frame,
   output logic [KEY_BITS-1:0]                    marker_bound,
   output logic                                   marker_frame_end,
+  input  logic [1:0]                             records_closed,
 
   output logic                                   be_up_valid,
   output logic [UP_BITS-1:0]                     be_up_data,
@@ -122,6 +123,7 @@ module tve_edge_table
   logic                  store_full;
   logic                  accept;
   logic                  new_frame;
+  logic [1:0]            frame_index;
   logic [1:0]            accept_strip;
   logic [18:0]           accept_base;
   logic [15:0]           accept_local_key;
@@ -143,7 +145,10 @@ module tve_edge_table
   logic                                   event_end_ready;
   logic                                   event_started;
 
-  assign ev_ready = init_done && !event_valid && !store_full;
+  // A new frame starts only once the record output has closed the frame before the
+  // current one, so a frame parity in the records never names two frames.
+  assign ev_ready = init_done && !event_valid && !store_full
+                    && !(frame_started && frame_ended && frame_index - records_closed == 2'd1);
   assign accept = ev_valid && ev_ready;
   assign new_frame = !frame_started || frame_ended;
   assign accept_strip = strip_of(ev_x, ev_frame_log2);
@@ -530,6 +535,7 @@ module tve_edge_table
       frame_started <= 1'b0;
       frame_ended <= 1'b0;
       current_frame <= 1'b0;
+      frame_index <= 2'd0;
       frame_log2_of <= '0;
       edge_log2_of <= '0;
       vertex_bits_of <= '0;
@@ -553,6 +559,8 @@ module tve_edge_table
     end else begin
       if (accept) begin
         if (new_frame) begin
+          if (frame_started)
+            frame_index <= frame_index + 2'd1;
           frame_started <= 1'b1;
           frame_ended <= 1'b0;
           current_frame <= ev_frame;

@@ -22,6 +22,7 @@ module tve_rec_out
   input  logic [KEY_BITS-1:0]         marker_bound,
   input  logic                        marker_frame_end,
 
+  output logic [1:0]                  closed_frames,
   output logic                        rec_valid,
   output logic [REC_BITS-1:0]         rec_data,
   input  logic                        rec_ready
@@ -35,8 +36,8 @@ module tve_rec_out
   logic [KEY_BITS-1:0]   sent_bound;
   logic                  sent_frame_end;
 
-  logic                  open_frame;
   logic                  end_used;
+  logic                  open_frame;
   logic                  node_in_frame;
   logic                  idle;
   logic                  end_by_node;
@@ -115,8 +116,10 @@ module tve_rec_out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_frame <= 1'b0;
+      closed_frames <= 2'd0;
     end else if (load_end) begin
       open_frame <= ~open_frame;
+      closed_frames <= closed_frames + 2'd1;
     end
   end
 

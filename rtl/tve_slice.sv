@@ -123,6 +123,7 @@ module tve_slice
   logic                          marker_frame;
   logic [KEY_BITS-1:0]           marker_bound;
   logic                          marker_frame_end;
+  logic [1:0]                    records_closed;
 
   // residuals to the records
   logic                          node_valid;
@@ -308,6 +309,7 @@ module tve_slice
     .marker_frame     (marker_frame),
     .marker_bound     (marker_bound),
     .marker_frame_end (marker_frame_end),
+    .records_closed   (records_closed),
     .be_up_valid      (be_up_valid),
     .be_up_data       (be_up_data),
     .be_dn_valid      (be_dn_valid),
@@ -371,6 +373,7 @@ module tve_slice
     .marker_frame      (marker_frame),
     .marker_bound      (marker_bound),
     .marker_frame_end  (marker_frame_end),
+    .closed_frames     (records_closed),
     .rec_valid         (rec_valid),
     .rec_data          (rec_data),
     .rec_ready         (rec_ready)

@@ -35,6 +35,7 @@ OP_WAIT_RING = 6
 OP_WAIT_CLK = 7
 OP_WAIT_LANE = 8
 OP_WAIT_PS = 9
+OP_HOLD_OUTPUT = 10
 
 # ring registers
 HOP_WEST = 0
@@ -59,9 +60,11 @@ def key(x, y, z):
 
 
 class Case:
-    def __init__(self, name, lane_gap=0, ready_stall=0, starve=0, min_rate=0):
+    def __init__(self, name, lane_gap=0, ready_stall=0, starve=0, min_rate=0, scan=0,
+                 ring_stall=0):
         self.name = name
-        self.header = lane_gap | ready_stall << 8 | starve << 16 | min_rate << 32
+        self.header = (lane_gap | ready_stall << 8 | starve << 16 | scan << 17 | ring_stall << 18
+                       | min_rate << 32)
         self.records = []
         self.expect = []
         self.ops = 0
@@ -113,6 +116,9 @@ class Case:
     def wait_ps(self, picoseconds):
         self.op(OP_WAIT_PS, picoseconds)
 
+    def hold_output(self, cycles):
+        self.op(OP_HOLD_OUTPUT, cycles)
+
     def reset(self, main=True, ring=False, clk_cycles=8, ring_cycles=8, background=False):
         self.op(OP_RESET, int(main) | int(ring) << 1 | int(background) << 2
                 | clk_cycles << 16 | ring_cycles << 32)
@@ -131,6 +137,19 @@ class Case:
             for hop in range(4, 0, -1):
                 if self.shadow[(hop, register)] != value:
                     self.write(hop, SLICE_REGISTERS.index(register), value)
+
+    def write_every(self, config):
+        """Write every register of every slice, whatever the case wrote before."""
+        for register in SLICE_REGISTERS:
+            for hop in range(4, 0, -1):
+                self.write(hop, SLICE_REGISTERS.index(register), getattr(config, register))
+
+    def read_every(self, values):
+        for hop in range(1, 5):
+            for address, register in enumerate(SLICE_REGISTERS):
+                self.read(hop, address, getattr(values, register))
+            self.read(hop, REG_STATUS, 0)
+        self.read(HOP_EAST, REG_FRAMES)
 
     def commit(self, expect_wait=False):
         self.write(HOP_WEST, REG_COMMIT, 0, expect_wait)
@@ -601,10 +620,107 @@ def surface_case():
     return case
 
 
+def scan_case():
+    case = Case("scan", scan=1)
+    config = model.Config(frame_log2=2, edge_log2=2, threshold=2, vertex_bits=3)
+    rng = random.Random(20)
+    case.point_frame(nodes_points(rng, some_nodes(rng, DEFAULT, 0.5), DEFAULT, 1, 4))
+    case.configure(config)
+    case.point_frame(nodes_points(rng, all_nodes(config), config, 2, 6))
+    case.point_frame(nodes_points(rng, some_nodes(rng, config, 0.3), config, 1, 3))
+    return case
+
+
+def short_frames(rng, config, count):
+    """Frames whose strips are empty or hold a few one-point nodes."""
+    frames = []
+    for _ in range(count):
+        points = []
+        for strip in range(4):
+            nodes = strip_nodes(rng, config, strip, rng.choice((0.0, 0.0, 0.02, 0.05)))
+            points += nodes_points(rng, nodes, config, 1, 1)
+        frames.append(points)
+    return frames
+
+
+def pressure_case():
+    case = Case("pressure", ready_stall=70, ring_stall=1)
+    rng = random.Random(21)
+    dense = lambda config, low=2, high=6: nodes_points(rng, all_nodes(config), config, low, high)
+
+    # every slice written as soon as both resets release, checked by a dense frame
+    first = model.Config(frame_log2=2, edge_log2=2, threshold=3, vertex_bits=3)
+    case.write_every(first)
+    case.barrier()
+    case.commit()
+    case.barrier()
+    case.gate_all()
+    case.active = first
+    case.point_frame(dense(first))
+
+    # writes right after a ring reset alone, then a burst of reads behind ring_out_ready
+    second = model.Config(frame_log2=2, edge_log2=1, threshold=0, vertex_bits=1)
+    case.wait_beats(case.segment_beats())
+    case.reset(main=False, ring=True)
+    case.write_every(second)
+    case.barrier()
+    case.read_every(second)
+    case.commit()
+    case.barrier()
+    case.gate_all()
+    case.active = second
+    case.point_frame(dense(second, 1, 4))
+    for points in short_frames(rng, second, 6):
+        case.point_frame(points)
+
+    # writes right after rst_n, then both resets together
+    third = model.Config(frame_log2=2, edge_log2=3, threshold=2, vertex_bits=2)
+    for ring in (False, True):
+        case.wait_beats(case.segment_beats())
+        case.wait_output(len(model.run(case.frames).beats))
+        case.segment_reset(ring=ring)
+        case.write_every(third)
+        case.barrier()
+        case.commit()
+        case.barrier()
+        case.gate_all()
+        case.active = third
+        case.point_frame(dense(third, 1, 3))
+    for points in short_frames(rng, third, 6):
+        case.point_frame(points)
+
+    # the middle strips held back while the outer ones run ahead
+    fourth = model.Config(frame_log2=3, edge_log2=2, threshold=1, vertex_bits=2)
+    case.configure(fourth)
+    case.read_every(fourth)
+    for lane in (1, 2):
+        case.gate(lane, 1500)
+    case.point_frame(dense(fourth, 1, 1))
+    for points in short_frames(rng, fourth, 4):
+        case.point_frame(points)
+    case.read_every(fourth)
+    case.wait_responses()
+    return case
+
+
+def hold_case():
+    case = Case("hold")
+    config = model.Config(frame_log2=3, edge_log2=2, threshold=1, vertex_bits=2)
+    rng = random.Random(33)
+    case.configure(config)
+    case.hold_output(4000)
+    for _ in range(2):
+        case.point_frame(nodes_points(rng, some_nodes(rng, config, 0.7), config, 1, 2))
+    for points in short_frames(rng, config, 2):
+        case.point_frame(points)
+    return case
+
+
 def main():
     CASE_DIR.mkdir(parents=True, exist_ok=True)
     cases = [workload_case(), large_case(), stalls_case(), faces_case(), surface_case(),
-             edges_case(), ring_case(), resets_case(), errors_case()]
+             edges_case(), ring_case(), resets_case(), errors_case(), scan_case(),
+             pressure_case(), hold_case()]
     for case in cases:
         case.write_files()
     total = sum(path.stat().st_size for path in CASE_DIR.glob("*.hex"))
