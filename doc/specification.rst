@@ -373,6 +373,9 @@ at every frame boundary.
 The frame-end event of a frame waits until the frame before it is done,
 every node retired and both sides' beats sent and returned, so at most two
 frames are in flight and one frame parity bit names them.
+The first event of a new frame also waits until the record output has sent
+the frame-end marker of the frame before the current one, so the parity in
+the records never names two frames however long ``rec_ready`` is held.
 After ``rst_n`` the slice clears all six banks over 256 cycles before it
 takes its first event; beats taken meanwhile wait in the front end.
 
@@ -612,3 +615,7 @@ while ``rst_n`` is asserted or its release is being synchronized, and
 ``ring_in_ready`` is low while ``ring_rst_n`` is.
 The first beat after the release is accepted in the first cycle in which
 ``pt_ready`` is high.
+``pt_ready`` rises at the eighth ``clk`` edge after ``rst_n`` is released
+(two synchronizer stages, four pipeline stages and the port register), and
+``ring_in_ready`` at the ninth ``ring_clk`` edge after ``ring_rst_n`` is
+released, once the status synchronizers have refilled.
