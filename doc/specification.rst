@@ -615,7 +615,8 @@ while ``rst_n`` is asserted or its release is being synchronized, and
 ``ring_in_ready`` is low while ``ring_rst_n`` is.
 The first beat after the release is accepted in the first cycle in which
 ``pt_ready`` is high.
-``pt_ready`` rises at the eighth ``clk`` edge after ``rst_n`` is released
-(two synchronizer stages, four pipeline stages and the port register), and
-``ring_in_ready`` at the ninth ``ring_clk`` edge after ``ring_rst_n`` is
-released, once the status synchronizers have refilled.
+``pt_ready`` stays low for the first seven ``clk`` edges after ``rst_n`` is
+released (two synchronizer stages, four pipeline stages and the port
+register), and ``ring_in_ready`` for the first eight ``ring_clk`` edges
+after ``ring_rst_n`` is released, until the status synchronizers have
+refilled.
