@@ -473,7 +473,10 @@ Requests that meet
      - As above: no slice changes its active copy before the commit's
        marked frame.
    * - A second ring write to a station whose acknowledge has not returned
-     - ``ring_in_ready`` stays low until it has; nothing is lost.
+     - The station holds its own ready low until the acknowledge returns.
+       The packet waits in the stations before it, each of which holds up
+       to two packets, and the top's ``ring_in_ready`` falls once they are
+       full. Nothing is lost, and writes take effect in ring order.
    * - ``rst_n`` during a lane transfer
      - ``pt_ready`` falls with the asserted reset; the beat in flight is
        discarded with the frame.

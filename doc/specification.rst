@@ -568,8 +568,11 @@ station (hop 5).
 A write sets a ring-domain register and toggles a request.
 The main domain synchronizes the toggle, loads a shadow copy within three
 ``clk`` cycles and toggles an acknowledge back.
-The ring station holds ``ring_in_ready`` low until the acknowledge returns,
-so a write is never lost and the next write waits.
+The ring station holds its ready low until the acknowledge returns, so a
+write is never lost and the next packet waits.
+Back-pressure runs station by station: a packet behind a busy station waits
+in the stations before it, each of which holds up to two packets, and the
+top's ``ring_in_ready`` falls once those are full.
 
 A shadow copy becomes active at a commit.
 A write to ``COMMIT`` of the top's west station makes the ingress mark, on

@@ -36,6 +36,11 @@ OP_WAIT_CLK = 7
 OP_WAIT_LANE = 8
 OP_WAIT_PS = 9
 OP_HOLD_OUTPUT = 10
+OP_WINDOW = 11
+
+# rate windows of the bench
+WINDOW_RUN = 0
+WINDOW_ISOLATED = 1
 
 # ring registers
 HOP_WEST = 0
@@ -119,6 +124,9 @@ class Case:
     def hold_output(self, cycles):
         self.op(OP_HOLD_OUTPUT, cycles)
 
+    def window(self, index, open_window):
+        self.op(OP_WINDOW, index << 4 | int(open_window))
+
     def reset(self, main=True, ring=False, clk_cycles=8, ring_cycles=8, background=False):
         self.op(OP_RESET, int(main) | int(ring) << 1 | int(background) << 2
                 | clk_cycles << 16 | ring_cycles << 32)
@@ -182,12 +190,15 @@ class Case:
         return [len(beats) for beats in lanes]
 
     def held_frame(self, lanes, delays, config=None):
-        """A frame whose last beat on each lane waits for the ring operations so far."""
+        """A frame whose last beat on each lane waits for the ring operations so far.
+
+        A lane whose delay is None is not held."""
         config = config or self.active
         for lane, beats in enumerate(lanes):
             for beat in beats[:-1]:
                 self.records.append((TAG_LANE_BEAT + lane, beat))
-            self.gate(lane, delays[lane])
+            if delays[lane] is not None:
+                self.gate(lane, delays[lane])
             self.records.append((TAG_LANE_BEAT + lane, beats[-1]))
             self.lane_beats[lane] += len(beats)
         self.frames.append((config, [list(beats) for beats in lanes]))
@@ -351,9 +362,21 @@ def large_case():
     case = Case("large")
     config = model.Config(frame_log2=4, edge_log2=2, threshold=1, vertex_bits=2)
     rng = random.Random(12)
+    case.window(WINDOW_RUN, True)
     case.configure(config)
     case.point_frame(surface_points(rng, config, 1, keep=0.5))
     case.point_frame(surface_points(rng, config, 1, keep=0.3, phase=1.0))
+    case.wait_beats(case.segment_beats())
+    case.window(WINDOW_RUN, False)
+
+    # slice 1 ends its frame after (15, 15, 15), whose keys lie below all of slice 2's nodes
+    wide = model.Config(frame_log2=5, edge_log2=2, threshold=1, vertex_bits=2)
+    case.configure(wide)
+    corner = nodes_points(rng, [(15, 15, 15)], wide, 3, 3)
+    quarter = [(x, y, z) for x in range(16, 24) for y in range(16) for z in range(16)]
+    crowd = nodes_points(rng, sorted(rng.sample(quarter, 1000)), wide, 1, 4)
+    sparse = nodes_points(rng, strip_nodes(rng, wide, 0, 0.002), wide, 1, 3)
+    case.point_frame(corner + crowd + sparse)
     return case
 
 
@@ -365,6 +388,16 @@ def stalls_case():
     case.point_frame(shell_points(rng, config, 700))
     case.point_frame(nodes_points(rng, some_nodes(rng, config, 0.25), config, 1, 5))
     case.point_frame(shell_points(rng, config, 500, phase=2.5))
+
+    # lane 1 held for 3000 cycles once lane 0 is into its east plane, then (2, 0, 0) first
+    plane = [(1, y, z) for y in range(8) for z in range(8) if (y + z) % 2]
+    starved = [(2, 0, 0)] + [position for position in strip_nodes(rng, config, 1, 0.3)
+                             if position != (2, 0, 0)]
+    others = strip_nodes(rng, config, 2, 0.1) + strip_nodes(rng, config, 3, 0.1)
+    points = nodes_points(rng, plane + starved + others, config, 1, 4)
+    case.wait_lane(0, case.lane_beats[0] + 1)
+    case.gate(1, 3000)
+    case.point_frame(points)
     return case
 
 
@@ -497,6 +530,40 @@ def ring_case():
     case.wait_ring(20)
     case.read(HOP_EAST, REG_FRAMES, len(case.frames) % 256)
     case.wait_responses()
+
+    # node edge 16 written to every slice while lane 3 runs 300 cycles behind
+    wider = model.Config(frame_log2=2, edge_log2=4, threshold=after.threshold,
+                         vertex_bits=after.vertex_bits)
+    skewed = [[model.strip_beats(small(0.8, after), after, strip) for strip in range(4)]
+              for _ in range(4)]
+    assert len(skewed[3][0]) >= 4
+    lead_before = case.lane_beats[0] + sum(len(lanes[0]) for lanes in skewed[:3])
+    start = case.segment_beats()
+    for lane in range(3):
+        case.gate(lane)
+    case.gate(3, 300)
+    case.wait_beats(start + 40)
+    case.write_config(wider)
+    case.barrier()
+
+    # commit with lane 0 inside frame k, lane 3 no further than frame k - 1 and no lane in frame k + 1
+    case.wait_lane(0, lead_before + 3)
+    case.commit()
+    case.barrier()
+    case.frame(skewed[0])
+    case.frame(skewed[1])
+    case.held_frame(skewed[2], [None, None, None, 0])
+    case.held_frame(skewed[3], [0, None, None, None])
+    case.gate_all()
+    case.active = wider
+    case.point_frame(small(0.8, wider))
+    case.point_frame(small(0.5, wider))
+
+    # frame counter after the skewed frames
+    case.wait_output(len(model.run(case.frames).beats))
+    case.wait_ring(20)
+    case.read(HOP_EAST, REG_FRAMES, len(case.frames) % 256)
+    case.wait_responses()
     return case
 
 
@@ -555,6 +622,30 @@ def resets_case():
     for address, register in enumerate(SLICE_REGISTERS):
         case.read(3, address, getattr(DEFAULT, register))
     case.wait_responses()
+
+    # two writes to slice 1 under rst_n, the second held on ring_in_ready until the first loads
+    held = model.Config(frame_log2=2, edge_log2=2, threshold=3, vertex_bits=2)
+    case.wait_output(len(model.run(case.frames).beats))
+    case.segment_reset(clk_cycles=1000, background=True)
+    case.write(2, 1, held.edge_log2)
+    case.write(2, 2, held.threshold, expect_wait=True)
+    case.write_config(held)
+    case.barrier()
+    case.commit()
+    case.barrier()
+    case.gate_all()
+    case.active = held
+    case.point_frame(dense(held))
+    case.point_frame(dense(held))
+
+    # a write offered in ring reset is taken only after the release
+    case.wait_output(len(model.run(case.frames).beats))
+    case.reset(main=False, ring=True, ring_cycles=40, background=True)
+    case.write(3, 3, 1, expect_wait=True)
+    case.read(3, 3, 1)
+    case.wait_responses()
+    case.gate_all()
+    case.point_frame(dense(held))
     return case
 
 
@@ -614,9 +705,22 @@ def surface_case():
     case = Case("surface")
     config = model.Config(frame_log2=4, edge_log2=1, threshold=1, vertex_bits=2)
     rng = random.Random(19)
+    case.window(WINDOW_RUN, True)
     case.configure(config)
     case.point_frame(surface_points(rng, config, 2))
     case.point_frame(surface_points(rng, config, 2, phase=2.0))
+    case.wait_beats(case.segment_beats())
+    case.window(WINDOW_RUN, False)
+
+    # isolated full nodes at even positions, each strip's x clear of both its planes
+    case.wait_output(len(model.run(case.frames).beats))
+    case.window(WINDOW_ISOLATED, True)
+    case.gate_all()
+    isolated = [(x, y, z) for x in (2, 6, 10, 14) for y in range(0, 16, 2) for z in range(0, 16, 2)]
+    for _ in range(2):
+        case.point_frame(nodes_points(rng, isolated, config, 8, 8, near=False))
+    case.wait_beats(case.segment_beats())
+    case.window(WINDOW_ISOLATED, False)
     return case
 
 
@@ -725,8 +829,8 @@ def main():
         case.write_files()
     total = sum(path.stat().st_size for path in CASE_DIR.glob("*.hex"))
     print(f"{total} bytes in {CASE_DIR.relative_to(root)}")
-    if total > 1 << 20:
-        raise ValueError("cases exceed 1 MB")
+    if total > 2 << 20:
+        raise ValueError("cases exceed 2 MB")
     return 0
 
 
