@@ -57,4 +57,30 @@ reached yet.
      - 26,768 with 4 slices and 5 memories
      - 425.5 x 227.7 um, 68% utilization
 
+   * - place-3
+     - ``tve_slice``
+     - ``ca1d04c``
+     - detailed placement
+     - +63.8
+     - 0
+     - 22.7
+     - not routed
+     - not routed
+     - 36,189
+     - 52% utilization
+   * - place-3
+     - ``tve_top``
+     - ``ca1d04c``
+     - detailed placement
+     - +0.1
+     - 0
+     - 21.8
+     - not routed
+     - not routed
+     - 26,768 with 4 slices and 5 memories
+     - 68% utilization
+
+Place-3 is a clean rebuild (``make clean-slice clean-top``, then
+``make top-place``) on 8 threads.
+
 Records of each decisive run are in ``runs/trial_netlist.rst``.

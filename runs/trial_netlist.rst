@@ -114,6 +114,58 @@ free.
      - pass
      - pass
 
+Records of two frames under a long ``rec_ready`` hold
+-----------------------------------------------------
+
+A bench run that holds ``rec_ready`` low for 4,000 cycles over two frames
+and then sends two short frames (``+test=hold``) failed:
+
+.. code-block:: text
+
+   output beat 663 (expected record 664): expected 80048a000a0090004004000bee044105
+                                          got      8004a000a000b00040040007ef003142
+
+A node of frame 3 left in the middle of frame 1.
+While the reorder was held, a slice's edge table ran two frames ahead of
+its record output, whose single frame-parity bit then named two frames.
+The edge table now counts frames modulo 4 and starts a new frame only once
+the record output has sent the frame end of the frame before the current
+one.
+A first attempt that held the frame-end event instead of the next frame's
+first event hung four runs, because a node's retire can need its frame's
+end.
+All twelve runs pass with the second form, and the sustained rate stays at
+4.000.
+
+Clean rebuild (place-3)
+-----------------------
+
+After that change both levels were rebuilt from an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - place-2 WNS (ps)
+     - place-3 WNS (ps)
+     - place-3 cells
+   * - ``tve_slice``
+     - +32.8
+     - +63.8
+     - 36,189
+   * - ``tve_top``
+     - -31.4
+     - +0.1
+     - 26,768 with the slices and memories
+
+Bench mutants at the top reach 26 of 30 and 17 of 20 in control logic on
+the same RTL.
+The survivors are a node-record x bit that only an out-of-strip first node
+reaches, the ring station's follow path in slice 3, one vertex coordinate
+in the final-position logic, the local key of 8-node frames, a marker
+slipping between a node record and its segment record, the lane start flag
+and the frame-end wait.
+
 Reset check
 -----------
 

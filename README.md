@@ -13,7 +13,7 @@ Configuration rides a ring of stations on a 100 MHz clock.
 
 ![tve_top after placement](doc/images/tve_top_placed.png)
 
-`tve_top` after detailed placement (run place-2): four slices in a row over
+`tve_top` after detailed placement (run place-3): four slices in a row over
 the south spine, the three merge register files below the channels and the
 two reorder banks at the east end.
 
@@ -25,17 +25,19 @@ Both levels are placed at 941 ps; clock trees, routing, GDS and the full
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, balanced strips, 16 points a node | 4 points a cycle (goal 3.99) | 4.000 | bench `+test=workload`, commit `7eac2dd` |
-| main clock, slice placed at SS | 941 ps, WNS no worse than -47 ps at this stage | +32.8 ps | place-2 |
-| main clock, top placed at SS | 941 ps, WNS no worse than -47 ps at this stage | -31.4 ps | place-2 |
-| slice cells | 24,000 planned | 36,098 | place-2 synthesis |
-| top's own cells | 14,000 planned | about 20,000 | place-2 synthesis |
-| SLVT share | at most 32% | slice 14.60%, top 9.26% | `tools/slvt_share.py` on the place-2 synthesis netlists |
-| slice outline | 1:2 at 54% starting utilization | 85.1 x 170.2 um, 52.1% | place-2 |
-| ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane | `tools/latency.sh`, commit `7eac2dd` RTL |
-| merge round trip | at most 9 cycles | 8 at every boundary | `tools/latency.sh`, commit `7eac2dd` RTL |
+| sustained rate, balanced strips, 16 points a node | 4 points a cycle (goal 3.99) | 4.000 | bench `+test=workload`, RTL `ca1d04c` |
+| main clock, slice placed at SS | 941 ps, WNS no worse than -47 ps at this stage | +63.8 ps | place-3, RTL `ca1d04c` |
+| main clock, top placed at SS | 941 ps, WNS no worse than -47 ps at this stage | +0.1 ps | place-3, RTL `ca1d04c` |
+| slice cells | 24,000 planned | 36,189 | place-3 synthesis |
+| top's own cells | 14,000 planned | 26,759 | place-3 synthesis |
+| SLVT share | at most 32% | slice 15.26%, top 9.26% | `tools/slvt_share.py` on the place-3 synthesis netlists |
+| slice outline | 1:2 at 54% starting utilization | 85.1 x 170.2 um, 52% | place-3 |
+| ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane | `tools/latency.sh`, RTL `7eac2dd` |
+| merge round trip | at most 9 cycles | 8 at every boundary | `tools/latency.sh`, RTL `7eac2dd` |
 | rate on a two-layer surface, node edge 2 | 1 point a cycle a slice | 0.886 points a cycle over four lanes | bench `+test=surface` |
 | larger frame (N = 16, a surface) | exact, rate reported | exact, 0.711 points a cycle | bench `+test=large` |
+| isolated 8-point nodes, node edge 2 | 1 point a cycle a slice | 1.053 points a cycle over four lanes | bench `+test=surface` |
+| bench mutants at the top | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants`, RTL `ca1d04c` |
 | flat timing, IR drop, DRC, LVS | as in `signoff/*.limits.toml` | not run | |
 
 The largest frame at full rate is 4 nodes across for every node edge from 2
