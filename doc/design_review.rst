@@ -101,8 +101,8 @@ Second review
      - The inclusion window bounds every wait to 63 keys. At N = 32 the
        middle boundary's two facing sharers are 3,511 keys apart, so its
        plane edges are closed by each strip alone and nothing waits.
-     - bench case of the same geometry in ``+test=large``;
-       ``exchange.m`` with the reorder coupling
+     - the same geometry as a frame of ``+test=large``, which finishes
+       exactly as the model does; ``exchange.m`` with the reorder coupling
    * - Frame of 8 nodes with lane 1 starved: slice 0's plane nodes fill
        merge table 0, credit is withdrawn, slice 1 holds the beats that
        would empty it.
@@ -110,7 +110,8 @@ Second review
      - Beat i of one side pairs with beat i of the other, so the lagging
        side's beats always find their entries. Credit is withheld only from
        the side that is 120 beats ahead.
-     - ``+test=stalls`` (starved lane); ``exchange.m``
+     - the same geometry as a frame of ``+test=stalls`` with lane 1 held for
+       3,000 cycles, which finishes as the model does; ``exchange.m``
    * - Slices switch to a new configuration in different frames, because
        stations are written one after another and lanes are skewed.
      - wrong vertices
@@ -118,13 +119,18 @@ Second review
        beat of the first frame that no lane has started; every slice
        switches there and the merge tables take their settings from the
        beats.
-     - ``+test=ring``, ``+test=edges``
+     - ``+test=ring`` (commit while the lanes are three frames apart),
+       ``+test=edges``
    * - The ring has no ready, so a write to a station whose acknowledge is
        held by ``rst_n`` is lost.
      - blocks requirement 1
-     - ``ring_in_ready`` runs back through every station and the top's ring
-       ports; it is low in ring reset and while a write is unacknowledged.
-     - ``+test=resets``, ``+test=ring``
+     - A ready runs back through every station and the top's ring ports.
+       A station holds it low in ring reset and while its write is
+       unacknowledged, and the packets behind wait in the stations before
+       it until ``ring_in_ready`` falls at the port.
+     - ``+test=resets`` (eight writes to one station under ``rst_n``: five
+       taken, then ``ring_in_ready`` low until the release, all applied in
+       order), ``+test=ring``
    * - An isolated node needs two extra sum reads in a bank, ten accesses
        against eight.
      - misses requirement 3
@@ -133,7 +139,9 @@ Second review
        interior node costs at most eight accesses a bank. A node on a shared
        plane whose plane neighbors are empty still costs up to ten, which
        the specification states.
-     - ``+test=surface``; bank access assertion not written yet
+     - ``+test=surface`` (isolated 8-point nodes: 1.053 points a cycle over
+       four lanes against 4, listed as a miss); bank access assertion not
+       written yet
    * - One progress beat can make four boundary edges final at once, and
        their vertices return at cycles 8 to 11.
      - blocks requirement 5

@@ -37,6 +37,7 @@ OP_WAIT_LANE = 8
 OP_WAIT_PS = 9
 OP_HOLD_OUTPUT = 10
 OP_WINDOW = 11
+OP_HELD_LIMIT = 12
 
 # rate windows of the bench
 WINDOW_RUN = 0
@@ -48,6 +49,7 @@ HOP_EAST = 5
 REG_COMMIT = 0
 REG_STATUS = 8
 REG_FRAMES = 8
+STATION_PACKETS = 2
 SLICE_REGISTERS = ("frame_log2", "edge_log2", "threshold", "vertex_bits")
 DEFAULT = model.Config()
 
@@ -126,6 +128,10 @@ class Case:
 
     def window(self, index, open_window):
         self.op(OP_WINDOW, index << 4 | int(open_window))
+
+    def held_limit(self, packets):
+        """At most this many packets pass the ring port under rst_n, then ring_in_ready stays low."""
+        self.op(OP_HELD_LIMIT, packets)
 
     def reset(self, main=True, ring=False, clk_cycles=8, ring_cycles=8, background=False):
         self.op(OP_RESET, int(main) | int(ring) << 1 | int(background) << 2
@@ -623,12 +629,19 @@ def resets_case():
         case.read(3, address, getattr(DEFAULT, register))
     case.wait_responses()
 
-    # two writes to slice 1 under rst_n, the second held on ring_in_ready until the first loads
+    # writes to slice 1 under rst_n fill the stations before it until ring_in_ready falls
     held = model.Config(frame_log2=2, edge_log2=2, threshold=3, vertex_bits=2)
+    busy = slice_hop(1)
     case.wait_output(len(model.run(case.frames).beats))
     case.segment_reset(clk_cycles=1000, background=True)
-    case.write(2, 1, held.edge_log2)
-    case.write(2, 2, held.threshold, expect_wait=True)
+    case.held_limit(STATION_PACKETS * busy + 1)
+    # the last write of each register is the one committed, so writes out of ring order
+    # change the frames
+    writes = [("edge_log2", 5), ("threshold", 0), ("vertex_bits", 3), ("edge_log2", 1),
+              ("threshold", 2), ("edge_log2", held.edge_log2),
+              ("vertex_bits", held.vertex_bits), ("threshold", held.threshold)]
+    for register, value in writes:
+        case.write(busy, SLICE_REGISTERS.index(register), value)
     case.write_config(held)
     case.barrier()
     case.commit()
