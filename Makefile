@@ -10,7 +10,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # the platform overwrites DONT_USE_CELLS in its config, so it is set here
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS stages named together must run one after another, also under make -j
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(abspath $(BUILD))/$(1) \
 	TVE_ROOT=$(CURDIR) \
