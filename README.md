@@ -78,8 +78,10 @@ The test command, which CI runs, is
 
 It runs the model's unit tests, `signoff` on the function checks of both
 levels (lock, design, bench, and mutants at the top), the four-state reset
-simulation, the slice flow through placement with the floorplan check, and
-`signoff --early` on both levels.
+simulation, the latency script, the slice flow through placement with the
+floorplan check, and `signoff --early` on the placed slice and on the top's
+synthesized netlist.
+It takes about half an hour on 15 cores.
 
 | command | what it does |
 |---|---|
@@ -87,6 +89,9 @@ simulation, the slice flow through placement with the floorplan check, and
 | `make slice-views` | LEF and Liberty of the placed slice for the top |
 | `make model` | the Murphi models (outside CI) |
 | `make reset-x` | the four-state reset simulation |
+| `make latency` | ingress and merge latencies in simulation |
+| `make slvt` | SLVT share of both synthesized netlists |
+| `make images` | the README pictures from the placed databases |
 | `make help` | every flow target |
 
 Clock tree synthesis, routing, the hand-off views (GDS, LEF, Liberty,
