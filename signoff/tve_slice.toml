@@ -22,6 +22,15 @@ model = ["rtl/macros/fakeram7_256x34.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
+# the top's memories, which the slice's bench simulates around it
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
 # port budgets, one set for all four positions (derived in the constraints and the physical plan)
 [[timing.port]]
 name = ["pt_valid", "pt_data*", "bw_dn_credit", "be_dn_credit", "rst_n"]
