@@ -17,10 +17,20 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	TVE_ROOT=$(CURDIR) \
 	TVE_RTL=$(abspath $(RTL)) \
 	TVE_BUILD=$(abspath $(BUILD)) \
+	TVE_FLOW=1 \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# a level's final database, netlist, GDS and scan chains, where signoff and the top read them
+define final
+cp $(call results,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
+cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final.v
+cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+cp $(call results,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
+cp $(call results,$(1))/scan_chains.txt $(BUILD)/$(1)/scan_chains.txt
+endef
 
 SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/rtl_files.py
 FLOW_SCRIPTS := $(filter-out %/image.tcl %/report.tcl %/views.tcl,$(wildcard flow/scripts/*.tcl)) flow/floorplan.py
@@ -29,7 +39,7 @@ SLICE_RTL = $(shell $(PYTHON) flow/rtl_files.py $(RTL) tve_slice)
 SLICE_SYNTH_INPUTS = $(SLICE_RTL) flow/tve_slice/config.mk flow/constraints/tve_slice.func.sdc $(SYNTH_SCRIPTS)
 SLICE_PLACE_INPUTS = $(BUILD)/tve_slice/synth.stamp $(wildcard flow/tve_slice/*) $(FLOW_SCRIPTS) \
 	flow/constraints/tve_slice.func.sdc
-SLICE_VIEW_INPUTS = $(BUILD)/tve_slice/place.stamp flow/constraints/tve_slice.func.sdc flow/scripts/views.tcl
+SLICE_VIEW_INPUTS = $(BUILD)/tve_slice/route.stamp flow/constraints/tve_slice.func.sdc flow/scripts/views.tcl
 
 TOP_RTL = $(shell $(PYTHON) flow/rtl_files.py $(RTL) tve_top tve_slice)
 TOP_SYNTH_INPUTS = $(BUILD)/tve_slice/views.stamp $(TOP_RTL) flow/tve_top/config.mk flow/constraints/tve_top.func.sdc $(SYNTH_SCRIPTS)
@@ -71,22 +81,29 @@ slice-place: slice-synth
 		$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=3_report \
 		TVE_ODB=$(abspath $(BUILD))/tve_slice/placed.odb TVE_REPORT=$(abspath $(BUILD))/tve_slice/placed.rpt
 
-slice-views: slice-place
+slice-views: slice-route
 	@$(STAMP) $(BUILD)/tve_slice/views.stamp --inputs $(SLICE_VIEW_INPUTS) -- \
 		$(MAKE) --no-print-directory slice-views-slow slice-views-typical slice-views-fast
 
 # one session a corner, or the fast view gets the slow clock-to-output
 slice-views-%:
 	@$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* \
-		TVE_VIEW_CORNER=$* TVE_ODB=$(abspath $(BUILD))/tve_slice/placed.odb \
+		TVE_VIEW_CORNER=$* TVE_ODB=$(abspath $(BUILD))/tve_slice/final.odb \
+		TVE_SPEF=$(abspath $(BUILD))/tve_slice/final.spef \
 		TVE_VIEWS=$(abspath $(BUILD))/tve_slice/views
 
 slice-image:
 	@$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/image.tcl RUN_LOG_NAME_STEM=image \
 		TVE_ODB=$(abspath $(BUILD))/tve_slice/placed.odb TVE_IMAGE=$(abspath $(BUILD))/tve_slice/placed.png
 
-slice-route:
-	@echo "slice-route: clock tree and routing of tve_slice are not in the flow yet" >&2; exit 1
+SLICE_ROUTE_INPUTS = $(BUILD)/tve_slice/place.stamp $(FLOW_SCRIPTS) $(wildcard flow/tve_slice/*) \
+	flow/constraints/tve_slice.func.sdc
+
+# clock tree, global route, detailed route, final report, GDS
+slice-route: slice-place
+	@$(STAMP) $(BUILD)/tve_slice/route.stamp --inputs $(SLICE_ROUTE_INPUTS) -- \
+		$(call orfs,tve_slice) do-cts do-grt do-route do-finish do-gds
+	@$(call final,tve_slice)
 
 clean-slice:
 	rm -rf $(BUILD)/tve_slice
@@ -115,8 +132,14 @@ bumps:
 	@$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/tve_top/bumps.py RUN_LOG_NAME_STEM=bumps \
 		TVE_ODB=$(abspath $(BUILD))/tve_top/placed.odb TVE_BUMPS=$(abspath $(BUILD))/tve_top/bumps.toml
 
-top-route:
-	@echo "top-route: clock tree and routing of tve_top are not in the flow yet" >&2; exit 1
+TOP_ROUTE_INPUTS = $(BUILD)/tve_top/place.stamp $(FLOW_SCRIPTS) $(wildcard flow/tve_top/*) \
+	flow/constraints/tve_top.func.sdc
+
+# clock tree, global route, detailed route, final report, GDS with the slices merged
+top-route: top-place
+	@$(STAMP) $(BUILD)/tve_top/route.stamp --inputs $(TOP_ROUTE_INPUTS) -- \
+		$(call orfs,tve_top) do-cts do-grt do-route do-finish do-gds
+	@$(call final,tve_top)
 
 clean-top:
 	rm -rf $(BUILD)/tve_top

@@ -2,6 +2,7 @@
 """Run a flow stage unless its stamp holds the digest of its inputs."""
 
 import hashlib
+import os
 import pathlib
 import subprocess
 import sys
@@ -33,6 +34,14 @@ def main():
     wanted = digest(sorted(set(inputs)), command)
     if stamp.is_file() and stamp.read_text().strip() == wanted:
         print(f"{stamp}: inputs unchanged")
+        return
+
+    # TVE_STAMP_MARK=1 records the inputs as built without running the stage,
+    # after a stage was finished by hand from the flow's own saved databases
+    if os.environ.get("TVE_STAMP_MARK") == "1":
+        stamp.parent.mkdir(parents=True, exist_ok=True)
+        stamp.write_text(wanted + "\n")
+        print(f"{stamp}: marked as built")
         return
 
     # a failed run leaves no stamp, so the stage runs again next time

@@ -73,3 +73,10 @@ output_pct = [0, 50]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
+
+# scan flops, chains and the clock gates' test enables are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flow/scripts/scan_swap.tcl and scan_stitch.tcl swap the flops and stitch the chains; scan_en is low in the functional mode"

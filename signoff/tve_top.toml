@@ -36,3 +36,10 @@ name = "tve_slice"
 lef = "build/tve_slice/views/tve_slice.lef"
 gds = "build/tve_slice/final.gds"
 lib = { slow = "build/tve_slice/views/tve_slice_slow.lib", typical = "build/tve_slice/views/tve_slice_typical.lib", fast = "build/tve_slice/views/tve_slice_fast.lib" }
+
+# scan flops, chains and the clock gates' test enables are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flow/scripts/scan_swap.tcl and scan_stitch.tcl swap the flops and stitch the chains; scan_en is low in the functional mode"

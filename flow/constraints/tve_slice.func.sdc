@@ -8,6 +8,16 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# scan_en is low in the functional mode. The flow (TVE_FLOW) leaves it free, so that the
+# shift paths get hold repair with the functional ones
+if {![info exists ::env(TVE_FLOW)]} {
+  # functional mode: scan flops take D, clock gates follow their enables
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en changes only while the shift clock runs, where the shift mode times it
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # clock crossings
 # ring_clk is asynchronous to clk and every crossing ends in a synchronizer or in data held
 # stable under a toggle handshake: bound the path to one clk period so the data has settled

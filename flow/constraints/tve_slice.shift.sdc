@@ -8,6 +8,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# shift mode: scan flops take SI, clock gates are open
+set_case_analysis 1 [get_ports scan_en]
+
 # clock crossings
 # the slice cannot see that both trees start at scan_clk, and no chain crosses between them:
 # the functional crossings keep the bound of the functional mode

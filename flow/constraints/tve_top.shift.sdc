@@ -6,6 +6,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # shift mode: scan_clk at the root muxes, reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_mode]
 
+# shift mode: scan flops take SI, clock gates are open
+set_case_analysis 1 [get_ports scan_en]
+
 # asynchronous resets
 # with the synchronizers bypassed the resets reach the pipelines directly: bound them to one
 # shift period

@@ -1,4 +1,4 @@
-# timing view of one corner and the abstract, from the slice's latest database
+# timing view of one corner and the abstract, from the routed slice
 set corner $::env(TVE_VIEW_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
@@ -13,17 +13,15 @@ rename set_driving_cell {}
 rename keep_driving_cell set_driving_cell
 
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-if {[llength [get_cells clkbuf_*]]} {
-  set_propagated_clock [all_clocks]
-}
+read_spef $::env(TVE_SPEF)
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(TVE_VIEWS)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $::env(TVE_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
 
-# before routing the signal layers are not yet occupied: block them whole
+# the slice's signal layers, M1 to M5, are closed to the top
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]

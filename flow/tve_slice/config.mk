@@ -6,6 +6,8 @@ export TVE_MACROS = fakeram7_256x34 fakeram7_128x64
 export ADDITIONAL_LEFS = $(foreach macro,$(TVE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(TVE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export LAYER_PARASITICS_FILE = $(TVE_ROOT)/flow/scripts/rc.tcl
+# the platform ships no layout of the memories
+export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis
 export VERILOG_FILES = $(shell python3 $(TVE_ROOT)/flow/rtl_files.py $(TVE_RTL) tve_slice)
@@ -41,6 +43,12 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TVE_ROOT)/flow/tve_slice/pdn.tcl
+
+# scan: flops swapped after the floorplan, chains stitched after the first placement
+export POST_FLOORPLAN_TCL = $(TVE_ROOT)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TVE_ROOT)/flow/scripts/scan_stitch.tcl
+export TVE_SCAN_DOMAINS = clk {0 1 2} ring_clk {3}
+export TVE_SCAN_BIN = 2.16
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(TVE_ROOT)/flow/tve_slice/pins.tcl

@@ -8,7 +8,8 @@ export ADDITIONAL_LEFS = $(foreach macro,$(TVE_MACROS),$(PLATFORM_DIR)/lef/$(mac
 export TVE_MACRO_LIBS = $(foreach macro,$(TVE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LIBS = $(TVE_MACRO_LIBS) $(TVE_SLICE_VIEWS)/tve_slice_slow.lib
 export LAYER_PARASITICS_FILE = $(TVE_ROOT)/flow/scripts/rc.tcl
-export GDS_ALLOW_EMPTY = fake.*|tve_slice
+export ADDITIONAL_GDS = $(TVE_SLICE_VIEWS)/../final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis, tve_slice from its slow view
 export VERILOG_FILES = $(shell python3 $(TVE_ROOT)/flow/rtl_files.py $(TVE_RTL) tve_top tve_slice)
@@ -42,6 +43,12 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TVE_ROOT)/flow/tve_top/pdn.tcl
+
+# scan: the top's flops lead each chain into u_slice0
+export POST_FLOORPLAN_TCL = $(TVE_ROOT)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TVE_ROOT)/flow/scripts/scan_stitch.tcl
+export TVE_SCAN_DOMAINS = clk {0 1 2} ring_clk {3}
+export TVE_SCAN_BIN = 2.16
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(TVE_ROOT)/flow/tve_top/pins.tcl

@@ -1,0 +1,149 @@
+# Scan, second step (POST_GLOBAL_PLACE_SKIP_IO_TCL): the scan flops are stitched
+# into chains by location.
+#
+# TVE_SCAN_DOMAINS pairs a clock port (glob) that reaches the register's clock
+# pin with the chains that it feeds, so that no chain crosses from
+# one clock tree to another and no lockup latch is needed. A domain with k chains
+# is cut into k upright strips of equal count; each strip is walked upward in
+# bins of TVE_SCAN_BIN um, west to east and back in turn.
+#
+# Chain i starts at port scan_in[i]. What scan_in[i] drove before (a lower
+# level's scan input at the top) now hangs on the chain's last flop; with
+# nothing there, the chain ends on port scan_out[i], whose tie-fed buffer is
+# moved onto the last flop. SDFHx* has only QN, so every stage inverts.
+# The chains are written to $RESULTS_DIR/scan_chains.txt, stage by stage.
+
+source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
+
+proc tve_scan_order {insts bin} {
+  set points {}
+  foreach inst $insts {
+    lassign [tve_inst_xy $inst] x y
+    lappend points [list [expr {int(floor($y / $bin))}] $x $inst]
+  }
+  set ordered {}
+  set rows [dict create]
+  foreach point $points {
+    dict lappend rows [lindex $point 0] $point
+  }
+  foreach row [lsort -integer [dict keys $rows]] {
+    if {$row % 2 == 0} {
+      set sorted [lsort -real -increasing -index 1 [dict get $rows $row]]
+    } else {
+      set sorted [lsort -real -decreasing -index 1 [dict get $rows $row]]
+    }
+    foreach point $sorted {
+      lappend ordered [lindex $point 2]
+    }
+  }
+  return $ordered
+}
+
+proc tve_scan_stitch {} {
+  set block [ord::get_db_block]
+  set bin $::env(TVE_SCAN_BIN)
+  set domains $::env(TVE_SCAN_DOMAINS)
+
+  # scan flops by clock root
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [tve_clock_root [$inst findITerm CLK]]
+    set chains ""
+    foreach {pattern list} $domains {
+      if {[lsearch -glob $root $pattern] >= 0} {
+        set chains $list
+        break
+      }
+    }
+    if {$chains eq ""} {
+      utl::error FLW 920 "scan: [$inst getName] has clock ports '$root', in no domain of TVE_SCAN_DOMAINS"
+    }
+    dict lappend members $chains $inst
+  }
+
+  set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+  puts $record "# scan chains of $::env(DESIGN_NAME), written by flow/scripts/scan_stitch.tcl; every stage inverts (QN)"
+  foreach {pattern chains} $domains {
+    set insts [expr {[dict exists $members $chains] ? [dict get $members $chains] : {}}]
+    # upright strips of equal count, west to east
+    set by_x {}
+    foreach inst $insts {
+      lappend by_x [list [lindex [tve_inst_xy $inst] 0] $inst]
+    }
+    set by_x [lsort -real -index 0 $by_x]
+    set count [llength $by_x]
+    set strips [llength $chains]
+    for {set s 0} {$s < $strips} {incr s} {
+      set first [expr {$count * $s / $strips}]
+      set last [expr {$count * ($s + 1) / $strips - 1}]
+      set strip {}
+      foreach point [lrange $by_x $first $last] {
+        lappend strip [lindex $point 1]
+      }
+      set chain [lindex $chains $s]
+      tve_scan_link $block $chain [tve_scan_order $strip $bin] $record
+    }
+  }
+  close $record
+}
+
+proc tve_scan_link {block chain order record} {
+  set head [tve_port_net $block "scan_in\[$chain\]"]
+  # what followed scan_in before: the lower level's chain
+  set followers {}
+  foreach iterm [$head getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend followers $iterm
+    }
+  }
+  set net $head
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_q_[llength $order]_$chain\_[$inst getId]"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+  if {[llength $order] == 0} {
+    puts $record "chain $chain stages 0"
+    utl::report "scan: chain $chain has no stage at this level"
+    if {[llength $followers] == 0} {
+      utl::error FLW 921 "scan: chain $chain is empty and scan_in\[$chain\] drives nothing"
+    }
+    return
+  }
+  if {[llength $followers] > 0} {
+    foreach iterm $followers {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set end [join [lmap iterm $followers {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] " "]
+  } else {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set out [$port getNet]
+    set driver [tve_net_driver $out]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      set old [$input getNet]
+      $input disconnect
+      $input connect $net
+      tve_drop_lone_tie $old
+    } else {
+      $port disconnect
+      tve_drop_lone_tie $out
+      $port connect $net
+    }
+    set end "scan_out\[$chain\]"
+  }
+  puts $record "chain $chain stages [llength $order] end $end"
+  foreach inst $order {
+    puts $record "  [$inst getName]"
+  }
+  utl::report "scan: chain $chain of [llength $order] stages, scan_in\[$chain\] to $end"
+}
+
+tve_scan_stitch

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# flat timing of tve_top across both levels, with each level's extracted parasitics, at the
+# slow and fast corners in the func and shift modes
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=${FLAT_OUT:-build/flat_timing}
+libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/tve_top/final.v}
+export FLAT_SLICE_NETLIST=${FLAT_SLICE_NETLIST:-build/tve_slice/final.v}
+export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/tve_top/final.spef}
+export FLAT_SLICE_SPEF=${FLAT_SLICE_SPEF:-build/tve_slice/final.spef}
+export FLAT_OUT=$out
+
+fail() { echo "FLAT TIMING FAIL: $*"; exit 1; }
+command -v sta >/dev/null || fail "sta missing"
+for file in "$FLAT_TOP_NETLIST" "$FLAT_SLICE_NETLIST" "$FLAT_TOP_SPEF" "$FLAT_SLICE_SPEF"; do
+  [ -s "$file" ] || fail "$file missing"
+done
+rm -rf "$out"
+mkdir -p "$out"
+
+# kit cells of the three flavours and the memories; the memories have one view for all corners
+macros="$libs/fakeram7_256x34.lib $libs/fakeram7_128x64.lib $libs/fakeregfile_128x64.lib $libs/fakeram_256x128.lib"
+declare -A process=([slow]=SS [fast]=FF)
+
+pids=()
+for mode in func shift; do
+  for corner in slow fast; do
+    export FLAT_MODE=$mode FLAT_CORNER=$corner
+    export FLAT_SDC=flow/constraints/tve_top.$mode.sdc
+    export FLAT_LIBS="$(ls $libs/asap7sc7p5t_*_{R,L,SL}VT_${process[$corner]}_nldm_2*.lib* | tr '\n' ' ') $macros"
+    timeout 1800 sta -no_init -no_splash -threads 1 -exit tools/flat_timing.tcl > "$out/$mode.$corner.log" 2>&1 &
+    pids+=($!)
+  done
+done
+status=0
+for pid in "${pids[@]}"; do
+  wait "$pid" || status=1
+done
+[ $status -eq 0 ] || fail "an sta session failed (logs in $out)"
+
+verdict=PASS
+for mode in func shift; do
+  for corner in slow fast; do
+    summary=$out/$mode.$corner.summary
+    [ -s "$summary" ] || fail "$summary missing"
+    for key in setup_wns_ps hold_wns_ps; do
+      value=$(awk -v key=$key '$1 == key {print $2}' "$summary")
+      [[ $value =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || fail "$key unreadable in $summary"
+      if awk -v v="$value" 'BEGIN {exit !(v < 0)}'; then
+        verdict=FAIL
+      fi
+    done
+    grep -h "wns\|tns" "$summary" | sed "s/^/$mode $corner /"
+  done
+done
+echo "FLAT TIMING $verdict"
+[ $verdict = PASS ]
