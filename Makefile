@@ -190,3 +190,42 @@ latency:
 
 slvt: slice-synth
 	python3 tools/slvt_share.py $(BUILD)/tve_slice/synth.v $(BUILD)/tve_top/synth.v
+
+# sign-off of both levels from a clean build, then the project's own checks
+.PHONY: signoff signoff-slice signoff-top scan-shift flat-timing handoff
+
+signoff-slice: slice-route
+	signoff run signoff/tve_slice.toml -j 8
+
+signoff-top: top-route
+	signoff run signoff/tve_top.toml -j 8
+
+scan-shift: top-route
+	tools/scan_shift.sh tve_slice
+	tools/scan_shift.sh tve_top
+
+flat-timing: top-route
+	tools/flat_timing.sh
+
+# every check runs, and the target fails if any failed
+signoff:
+	@status=0; \
+	for target in signoff-slice signoff-top scan-shift flat-timing reset-x latency slvt; do \
+		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# views for chip integration: GDS, LEF, Liberty by corner, netlists, SPEF and SDC of both levels
+HANDOFF = $(BUILD)/handoff
+
+handoff: top-route slice-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tve_top $(HANDOFF)/tve_slice
+	cp $(BUILD)/tve_top/final.gds $(BUILD)/tve_top/final.v $(BUILD)/tve_top/final.spef $(HANDOFF)/tve_top/
+	cp flow/constraints/tve_top.func.sdc flow/constraints/tve_top.shift.sdc $(HANDOFF)/tve_top/
+	cp $(BUILD)/tve_slice/final.gds $(BUILD)/tve_slice/final.v $(BUILD)/tve_slice/final.spef $(HANDOFF)/tve_slice/
+	cp $(BUILD)/tve_slice/views/tve_slice.lef $(BUILD)/tve_slice/views/tve_slice_*.lib $(HANDOFF)/tve_slice/
+	cp flow/constraints/tve_slice.func.sdc flow/constraints/tve_slice.shift.sdc $(HANDOFF)/tve_slice/
+	$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff \
+		TVE_ODB=$(abspath $(BUILD))/tve_top/final.odb TVE_LEF=$(abspath $(HANDOFF))/tve_top/tve_top.lef
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS

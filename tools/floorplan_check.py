@@ -18,6 +18,8 @@ PLAN_ASPECT = 2.0
 PLAN_ORIENTATIONS = {"R0", "MY"}
 PLAN_MACROS = {"fakeram7_256x34": 6, "fakeram7_128x64": 2}
 TOLERANCE = 0.005
+PLAN_SCAN_CHAINS = 4
+PLAN_SCAN_DOMAINS = {0: "clk", 1: "clk", 2: "clk", 3: "ring_clk"}
 
 
 def dump(odb_path, output):
@@ -61,10 +63,107 @@ def dump(odb_path, output):
                 break
             if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
                 result["wire_layers"].append(decoder.getLayer().getName())
+    result["scan"] = scan_dump(block)
     if hasattr(block, "getMaxRoutingLayer"):
         layer = database.getTech().findRoutingLayer(block.getMaxRoutingLayer())
         result["max_routing_layer"] = layer.getName() if layer else None
     pathlib.Path(output).write_text(json.dumps(result))
+
+
+def scan_dump(block):
+    """Each flop's clock ports and the source of each scan input, back through buffers."""
+
+    def source(net, seen=0):
+        # the flop or port that drives a net, through buffers and inverters
+        if net is None or seen > 64:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return "port:" + bterm.getName()
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                inst = iterm.getInst()
+                master = inst.getMaster().getName()
+                if re.match(r"(BUF|INV|HB)", master):
+                    return source(inst.findITerm("A").getNet(), seen + 1)
+                return "inst:" + inst.getName()
+        return None
+
+    def clock_ports(net):
+        ports, nets, seen = set(), [net], set()
+        while nets:
+            net = nets.pop()
+            if net is None or net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            for bterm in net.getBTerms():
+                ports.add(bterm.getName())
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal():
+                    inst = iterm.getInst()
+                    if inst.getMaster().getName().startswith("ICG"):
+                        nets.append(inst.findITerm("CLK").getNet())
+                    else:
+                        nets.extend(term.getNet() for term in inst.getITerms() if term.isInputSignal())
+        return sorted(ports)
+
+    flops, plain, outputs = {}, [], {}
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if master.startswith("SDFH"):
+            flops[inst.getName()] = {"si": source(inst.findITerm("SI").getNet()),
+                                     "clock": clock_ports(inst.findITerm("CLK").getNet())}
+        elif master.startswith(("DFF", "ASYNC", "SDF")):
+            plain.append(inst.getName())
+    for bterm in block.getBTerms():
+        if bterm.getName().startswith("scan_out"):
+            outputs[bterm.getName()] = source(bterm.getNet())
+    return {"flops": flops, "plain": plain, "outputs": outputs}
+
+
+def check_scan(scan, chains, domains):
+    """Chains from each scan_in to its scan_out, in one clock domain each."""
+    problems = []
+    flops = scan["flops"]
+    following = {}
+    for name, flop in flops.items():
+        if flop["si"] is None:
+            problems.append(f"scan flop {name} has no driven scan input")
+            continue
+        if flop["si"] in following:
+            problems.append(f"{flop['si']} feeds two scan inputs")
+        following[flop["si"]] = name
+    reached = set()
+    lengths = {}
+    for chain in range(chains):
+        stage = following.get(f"port:scan_in[{chain}]")
+        end = scan["outputs"].get(f"scan_out[{chain}]")
+        count = 0
+        clock_sets = set()
+        while stage is not None and stage not in reached:
+            reached.add(stage)
+            count += 1
+            clock_sets.add(tuple(flops[stage]["clock"]))
+            if end == "inst:" + stage:
+                break
+            stage = following.get("inst:" + stage)
+        if end is None or count == 0 or end != "inst:" + (stage or ""):
+            problems.append(f"scan chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}] ({count} stages traced)")
+        wanted = domains.get(chain)
+        for clocks in clock_sets:
+            if wanted not in clocks:
+                problems.append(f"scan chain {chain} holds flops clocked from {list(clocks)}, planned {wanted} alone")
+        lengths[chain] = count
+    missing = len(flops) - len(reached)
+    if missing:
+        problems.append(f"{missing} scan flops are in no chain")
+    for name in scan["plain"]:
+        if "_sync.meta" not in name:
+            problems.append(f"flop {name} is not a scan flop")
+    same_tree = [lengths[chain] for chain in lengths if domains.get(chain) == "clk"]
+    if same_tree and max(same_tree) - min(same_tree) > 1:
+        problems.append(f"scan chains on the clk tree differ in length: {same_tree}")
+    return problems, lengths
 
 
 def settings(path):
@@ -72,7 +171,7 @@ def settings(path):
     values = {}
     for line in pathlib.Path(path).read_text().splitlines():
         match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match and "$(" not in match.group(2):
+        if match:
             values[match.group(1)] = match.group(2)
     return values
 
@@ -190,6 +289,13 @@ def check(layout, values):
                 problems.append(f"pin {partner} at y {heights[partner]:.3f}, {name} at y {height:.3f}")
     if not heights:
         problems.append("no ring feedthrough pins found")
+
+    # scan: chains 0 to 2 on the clk tree, chain 3 on the ring_clk tree
+    for name, script in (("POST_FLOORPLAN_TCL", "scan_swap.tcl"), ("POST_GLOBAL_PLACE_SKIP_IO_TCL", "scan_stitch.tcl")):
+        if not values.get(name, "").endswith(script):
+            problems.append(f"settings: {name} does not run {script}")
+    scan_problems, lengths = check_scan(layout["scan"], PLAN_SCAN_CHAINS, PLAN_SCAN_DOMAINS)
+    problems.extend(scan_problems)
     return problems, utilization
 
 

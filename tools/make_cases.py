@@ -21,6 +21,7 @@ TAG_LANE_BEAT = 0x10
 TAG_LANE_GATE = 0x20
 TAG_RING_OP = 0x30
 TAG_SEGMENT = 0x40
+TAG_LANE_REPEAT = 0x50
 TAG_BEAT = 0x01
 TAG_HEADER = 0xEE
 TAG_END = 0xFF
@@ -38,6 +39,9 @@ OP_WAIT_PS = 9
 OP_HOLD_OUTPUT = 10
 OP_WINDOW = 11
 OP_HELD_LIMIT = 12
+
+# identical lane beats from this run length on go out as one repeat record
+REPEAT_RUN = 64
 
 # rate windows of the bench
 WINDOW_RUN = 0
@@ -138,6 +142,19 @@ class Case:
                 | clk_cycles << 16 | ring_cycles << 32)
 
     # lanes
+    def lane_records(self, lane, beats):
+        index = 0
+        while index < len(beats):
+            run = 1
+            while index + run < len(beats) and beats[index + run] == beats[index]:
+                run += 1
+            if run >= REPEAT_RUN:
+                self.records.append((TAG_LANE_REPEAT + lane, run))
+                self.records.append((TAG_LANE_BEAT + lane, beats[index]))
+            else:
+                self.records += [(TAG_LANE_BEAT + lane, beat) for beat in beats[index:index + run]]
+            index += run
+
     def gate(self, lane, delay=0):
         self.records.append((TAG_LANE_GATE + lane, delay << 32 | self.ops))
 
@@ -189,8 +206,7 @@ class Case:
     def frame(self, lanes, config=None):
         config = config or self.active
         for lane, beats in enumerate(lanes):
-            for beat in beats:
-                self.records.append((TAG_LANE_BEAT + lane, beat))
+            self.lane_records(lane, beats)
             self.lane_beats[lane] += len(beats)
         self.frames.append((config, [list(beats) for beats in lanes]))
         return [len(beats) for beats in lanes]
@@ -201,8 +217,7 @@ class Case:
         A lane whose delay is None is not held."""
         config = config or self.active
         for lane, beats in enumerate(lanes):
-            for beat in beats[:-1]:
-                self.records.append((TAG_LANE_BEAT + lane, beat))
+            self.lane_records(lane, beats[:-1])
             if delays[lane] is not None:
                 self.gate(lane, delays[lane])
             self.records.append((TAG_LANE_BEAT + lane, beats[-1]))
@@ -383,6 +398,13 @@ def large_case():
     crowd = nodes_points(rng, sorted(rng.sample(quarter, 1000)), wide, 1, 4)
     sparse = nodes_points(rng, strip_nodes(rng, wide, 0, 0.002), wide, 1, 3)
     case.point_frame(corner + crowd + sparse)
+
+    # N = 64, with a block across the boundary of strips 0 and 1, which is not exchanged
+    widest = model.Config(frame_log2=6, edge_log2=1, threshold=1, vertex_bits=2)
+    case.configure(widest)
+    block = [(x, y, z) for x in range(14, 18) for y in range(40, 43) for z in range(20, 23)]
+    scattered = [tuple(rng.randrange(64) for _ in range(3)) for _ in range(60)]
+    case.point_frame(nodes_points(rng, sorted(set(block + scattered)), widest, 1, 4))
     return case
 
 
@@ -449,6 +471,20 @@ def saturating_node(config, position):
     return [tuple(position[axis] * size + offset[axis] for axis in range(3)) for offset in offsets]
 
 
+def crowded_node(position):
+    """A node of 65,552 points, 17 of them past the point count limit.
+
+    Its offset sums sit just below a step of the point mean, so that a point past the
+    limit that still added to them would change the residual."""
+    low = model.POINT_COUNT_MAX // 2
+    beats = [model.lane_beat(*position, 1, 1, 1, first=1)]
+    beats += [model.lane_beat(*position, 1, 1, 1)] * low
+    beats += [model.lane_beat(*position, 2, 2, 2)] * low
+    beats += [model.lane_beat(*position, 31, 31, 31)] * 16
+    beats += [model.lane_beat(*position, 31, 31, 31, last=1)]
+    return beats
+
+
 def edges_case():
     case = Case("edges")
     rng = random.Random(15)
@@ -469,6 +505,15 @@ def edges_case():
             points = [point for point in points if tuple(c // 32 for c in point) != (1, 1, 1)]
             points += saturating_node(config, (1, 1, 1))
         case.point_frame(points)
+
+    # one node past the point count limit on lane 1, the other lanes sparse
+    config = model.Config(frame_log2=2, edge_log2=5, threshold=1, vertex_bits=3)
+    case.configure(config)
+    points = nodes_points(rng, some_nodes(rng, config, 0.3), config, 1, 4)
+    lanes = [model.strip_beats(points, config, strip) for strip in range(4)]
+    lanes[1] = crowded_node((1, 2, 3))
+    lanes[1][-1] |= 1 << 35
+    case.frame(lanes)
     return case
 
 
@@ -568,6 +613,17 @@ def ring_case():
     # frame counter after the skewed frames
     case.wait_output(len(model.run(case.frames).beats))
     case.wait_ring(20)
+    case.read(HOP_EAST, REG_FRAMES, len(case.frames) % 256)
+    case.wait_responses()
+
+    # writes to read-only registers change nothing, and a read of an unassigned address
+    # is answered with an unchecked value
+    for hop in range(1, 5):
+        case.write(hop, REG_STATUS, 0xA6)
+        case.read(hop, 6)
+    case.write(HOP_EAST, REG_FRAMES, 0x5A)
+    case.barrier()
+    case.read_every(wider)
     case.read(HOP_EAST, REG_FRAMES, len(case.frames) % 256)
     case.wait_responses()
     return case
@@ -691,8 +747,10 @@ def errors_case():
     lane1[2] = model.lane_beat(1, 1, 0, *offsets(1)[0])
     lane1 += [model.lane_beat(1, 1, 1, *offsets(1)[0])]
     lane1 += raw_node((1, 2, 1), offsets(3))
-    # lane 2 is clean
+    # lane 2 leaves its first node open, and the next first beat closes it without an error
     lane2 = clean(2)
+    assert len(lane2) > 2 and model.decode_lane_beat(lane2[2])["first"]
+    lane2[1] &= ~(1 << 34)
     # a node of another strip and a node left open at the frame end on lane 3
     lane3 = raw_node((3, 0, 1), offsets(2)) + raw_node((2, 1, 1), offsets(2))
     lane3 += raw_node((3, 2, 2), offsets(3))

@@ -78,14 +78,19 @@ sources=("$generated/cells.v" "$generated/extra_cells.v" "${macros[@]}" "${netli
 # build
 if [ "$simulator" = verilator ]; then
   rm -rf "$out/obj"
-  verilator --binary --timing -j 2 --top-module tve_scan_shift_tb -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-MULTITOP -Wno-UNOPTFLAT +incdir+"$generated" --Mdir "$out/obj" -o sim "${sources[@]}" \
-    > "$out/build.log" 2>&1 || fail "verilator build failed, see $out/build.log"
+  timeout "$time_limit" verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps \
+    --top-module tve_scan_shift_tb -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-UNOPTFLAT \
+    +incdir+"$generated" --Mdir "$out/obj" -o sim "${sources[@]}" \
+    > "$out/build.log" 2>&1 || fail "verilator build failed or timed out, see $out/build.log"
   run=("$out/obj/sim")
+  # two-state: an unknown on scan_out reads as 0 or 1 and counts as a mismatch
+  states="two-state"
 else
-  iverilog -g2012 -s tve_scan_shift_tb -I "$generated" -o "$out/sim.vvp" "${sources[@]}" \
-    > "$out/build.log" 2>&1 || fail "iverilog build failed, see $out/build.log"
+  rm -f "$out/sim.vvp"
+  timeout "$time_limit" iverilog -g2012 -s tve_scan_shift_tb -I "$generated" -o "$out/sim.vvp" "${sources[@]}" \
+    > "$out/build.log" 2>&1 || fail "iverilog build failed or timed out, see $out/build.log"
   run=(vvp -n "$out/sim.vvp")
+  states="four-state"
 fi
 built=$SECONDS
 echo "built in $((built - started)) s with $simulator"
@@ -105,7 +110,11 @@ grep -qx "SCAN SHIFT PASS" "$out/log.txt" || fail "$results"
 
 {
   echo "$level: SCAN SHIFT PASS"
-  echo "netlist $netlist, chains $chains, simulator $simulator"
+  echo "netlist $netlist, chains $chains"
+  if [ "$level" = tve_top ]; then
+    echo "slice netlist $slice_netlist, slice chains $slice_chains"
+  fi
+  echo "simulator $simulator ($states)"
   echo "$results"
   echo "build $((built - started)) s, simulation $((finished - built)) s"
 } > "$out/summary.txt"
