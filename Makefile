@@ -60,7 +60,7 @@ help:
 	@echo "  top-synth     tve_top synthesis, tve_slice as a macro from its views"
 	@echo "  top-place     floorplan, macros, pins, grid and placement of tve_top"
 	@echo "  top-image     macro placement picture          $(BUILD)/tve_top/placed.png"
-	@echo "  bumps         supply bump sources of tve_top   $(BUILD)/tve_top/bumps.toml"
+	@echo "  bumps         supply bump sources of tve_top   signoff/tve_top.bumps.toml"
 	@echo "  slice-route, top-route   clock tree and routing (not yet in the flow)"
 	@echo "  clean-slice, clean-top   remove a level's build"
 	@echo "a stage runs again when the content of its inputs changes (stamps in $(BUILD)/LEVEL/)"
@@ -102,11 +102,18 @@ SLICE_ROUTE_INPUTS = $(BUILD)/tve_slice/place.stamp $(FLOW_SCRIPTS) $(wildcard f
 # clock tree, global route, detailed route, final report, GDS
 slice-route: slice-place
 	@$(STAMP) $(BUILD)/tve_slice/route.stamp --inputs $(SLICE_ROUTE_INPUTS) -- \
-		$(call orfs,tve_slice) do-cts do-grt do-route do-finish do-gds
+		$(MAKE) --no-print-directory route-stages-tve_slice
 	@$(call final,tve_slice)
 
 clean-slice:
 	rm -rf $(BUILD)/tve_slice
+
+# clock tree and routing, the timing ECO on the routed database, final report and GDS
+route-stages-%:
+	$(call orfs,$*) do-cts do-grt do-route
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(call results,$*)/5_route_eco.odb $(call results,$*)/5_route.odb
+	$(call orfs,$*) do-finish do-gds
 
 # tve_top
 
@@ -130,7 +137,7 @@ top-image:
 
 bumps:
 	@$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/tve_top/bumps.py RUN_LOG_NAME_STEM=bumps \
-		TVE_ODB=$(abspath $(BUILD))/tve_top/placed.odb TVE_BUMPS=$(abspath $(BUILD))/tve_top/bumps.toml
+		TVE_ODB=$(abspath $(BUILD))/tve_top/placed.odb TVE_BUMPS=$(CURDIR)/signoff/tve_top.bumps.toml
 
 TOP_ROUTE_INPUTS = $(BUILD)/tve_top/place.stamp $(FLOW_SCRIPTS) $(wildcard flow/tve_top/*) \
 	flow/constraints/tve_top.func.sdc
@@ -138,7 +145,7 @@ TOP_ROUTE_INPUTS = $(BUILD)/tve_top/place.stamp $(FLOW_SCRIPTS) $(wildcard flow/
 # clock tree, global route, detailed route, final report, GDS with the slices merged
 top-route: top-place
 	@$(STAMP) $(BUILD)/tve_top/route.stamp --inputs $(TOP_ROUTE_INPUTS) -- \
-		$(call orfs,tve_top) do-cts do-grt do-route do-finish do-gds
+		$(MAKE) --no-print-directory route-stages-tve_top
 	@$(call final,tve_top)
 
 clean-top:

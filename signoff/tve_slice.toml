@@ -80,3 +80,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flow/scripts/scan_swap.tcl and scan_stitch.tcl swap the flops and stitch the chains; scan_en is low in the functional mode"
+
+# clock-domain crossings of the ring station
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_in.order_error", "u_ring_station.g_handshake.acknowledge", "u_ring_station.g_handshake.request"]
+reason = "status bits into ring_clk and the write handshake's request and acknowledge toggles, each through two flops of tve_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_station.g_handshake.u_ring_reset_sync.meta"]
+reason = "the ring reset reaches the clk domain only through tve_sync, which tells the station that the ring restarted"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.ring_frame_log2", "u_ring_station.ring_edge_log2", "u_ring_station.ring_threshold", "u_ring_station.ring_vertex_bits"]
+to = ["u_ring_station.frame_log2", "u_ring_station.edge_log2", "u_ring_station.threshold", "u_ring_station.vertex_bits"]
+reason = "the ring copies stay still while a request toggle is pending, and the clk copies load only when the synchronized request differs from the acknowledge"
+
+# fields that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["pt_data[38]", "pt_data[39]", "pt_data[40]", "pt_data[41]", "pt_data[42]", "pt_data[43]", "pt_data[44]", "pt_data[45]", "pt_data[46]", "pt_data[47]", "pt_data[48]", "pt_data[49]", "pt_data[50]", "pt_data[51]", "pt_data[52]", "pt_data[53]", "pt_data[54]", "pt_data[55]", "pt_data[56]", "pt_data[57]", "pt_data[58]", "pt_data[59]", "pt_data[60]", "pt_data[61]", "pt_data[62]", "pt_data[63]"]
+reason = "lane beat bits 63:38 are reserved (interface, Lane beat)"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[51]", "rec_data[52]", "rec_data[53]", "rec_data[54]", "rec_data[55]", "rec_data[56]", "rec_data[57]", "rec_data[58]", "rec_data[59]", "rec_data[60]", "rec_data[61]"]
+reason = "record bits 61:51 are reserved and sent as zero (interface, Records)"
+
+[[allow]]
+what = "constant_output"
+names = ["be_up_data[5]", "be_up_data[6]", "be_up_data[11]", "be_up_data[12]", "bw_up_data[5]", "bw_up_data[6]", "bw_up_data[11]", "bw_up_data[12]"]
+reason = "plane cells are exchanged only in frames of 16 nodes or fewer across, so cell y and z stay below 16 and their two upper bits are zero (specification, Inclusion window)"

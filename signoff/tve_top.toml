@@ -1,4 +1,4 @@
-include = "signoff/tve_top.limits.toml"
+include = ["signoff/tve_top.limits.toml", "signoff/tve_top.bumps.toml"]
 design = "designs/tve_top.json"
 patience = 4
 

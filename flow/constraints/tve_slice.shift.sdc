@@ -11,6 +11,9 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 # shift mode: scan flops take SI, clock gates are open
 set_case_analysis 1 [get_ports scan_en]
 
+# the resets are held inactive while the chains shift
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
 # clock crossings
 # the slice cannot see that both trees start at scan_clk, and no chain crosses between them:
 # the functional crossings keep the bound of the functional mode
@@ -21,9 +24,6 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 941
 # shift captures no functional crossing, so its hold is left out
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# ring_rst_n also feeds the synchronizer of the ring reset in the clk domain: one functional
-# clk period beyond its outside budget
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk] 3441
 
 # derates
 set_timing_derate -early -cell_delay 0.95

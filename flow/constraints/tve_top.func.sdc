@@ -35,8 +35,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # asynchronous resets
 # rst_n is asserted asynchronously and released through a synchronizer in the clk domain:
-# bound its path to the synchronizer to one clk period
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 941
+# bound its path to the synchronizer to one clk period beyond its 471 ps outside budget, which
+# counts from the mean clock arrival
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1412
 # the synchronizer takes the release, so the path has no hold to keep
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n the same way in the ring domain, bounded to one ring_clk period

@@ -9,12 +9,8 @@ set_case_analysis 1 [get_ports scan_mode]
 # shift mode: scan flops take SI, clock gates are open
 set_case_analysis 1 [get_ports scan_en]
 
-# asynchronous resets
-# with the synchronizers bypassed the resets reach the pipelines directly: bound them to one
-# shift period
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 10000
-# the resets are held inactive while shifting, so their paths keep no hold
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# the resets are held inactive while the chains shift
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # derates
 set_timing_derate -early -cell_delay 0.95
