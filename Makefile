@@ -39,7 +39,11 @@ SLICE_RTL = $(shell $(PYTHON) flow/rtl_files.py $(RTL) tve_slice)
 SLICE_SYNTH_INPUTS = $(SLICE_RTL) flow/tve_slice/config.mk flow/constraints/tve_slice.func.sdc $(SYNTH_SCRIPTS)
 SLICE_PLACE_INPUTS = $(BUILD)/tve_slice/synth.stamp $(wildcard flow/tve_slice/*) $(FLOW_SCRIPTS) \
 	flow/constraints/tve_slice.func.sdc
-SLICE_VIEW_INPUTS = $(BUILD)/tve_slice/route.stamp flow/constraints/tve_slice.func.sdc flow/scripts/views.tcl
+# the top reads the slice's views from the routed slice, or with SLICE_VIEWS=placed from the
+# placed one (CI, and an early start of the top)
+SLICE_VIEWS ?= final
+slice_view_stage = $(if $(filter placed,$(SLICE_VIEWS)),place,route)
+SLICE_VIEW_INPUTS = $(BUILD)/tve_slice/$(slice_view_stage).stamp flow/constraints/tve_slice.func.sdc flow/scripts/views.tcl
 
 TOP_RTL = $(shell $(PYTHON) flow/rtl_files.py $(RTL) tve_top tve_slice)
 TOP_SYNTH_INPUTS = $(BUILD)/tve_slice/views.stamp $(TOP_RTL) flow/tve_top/config.mk flow/constraints/tve_top.func.sdc $(SYNTH_SCRIPTS)
@@ -81,15 +85,15 @@ slice-place: slice-synth
 		$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=3_report \
 		TVE_ODB=$(abspath $(BUILD))/tve_slice/placed.odb TVE_REPORT=$(abspath $(BUILD))/tve_slice/placed.rpt
 
-slice-views: slice-route
+slice-views: slice-$(slice_view_stage)
 	@$(STAMP) $(BUILD)/tve_slice/views.stamp --inputs $(SLICE_VIEW_INPUTS) -- \
 		$(MAKE) --no-print-directory slice-views-slow slice-views-typical slice-views-fast
 
 # one session a corner, or the fast view gets the slow clock-to-output
 slice-views-%:
 	@$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* \
-		TVE_VIEW_CORNER=$* TVE_ODB=$(abspath $(BUILD))/tve_slice/final.odb \
-		TVE_SPEF=$(abspath $(BUILD))/tve_slice/final.spef \
+		TVE_VIEW_CORNER=$* TVE_ABSTRACT=1 TVE_ODB=$(abspath $(BUILD))/tve_slice/$(SLICE_VIEWS).odb \
+		TVE_SPEF=$(if $(filter placed,$(SLICE_VIEWS)),,$(abspath $(BUILD))/tve_slice/final.spef) \
 		TVE_VIEWS=$(abspath $(BUILD))/tve_slice/views
 
 slice-image:
@@ -111,6 +115,11 @@ clean-slice:
 # clock tree and routing, the timing ECO on the routed database, final report and GDS
 route-stages-%:
 	$(call orfs,$*) do-cts do-grt do-route
+	$(MAKE) --no-print-directory route-finish-$*
+
+# from the routed database on: can restart here after a change to the ECO or the final steps
+route-finish-%:
+	cp $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.odb
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(call results,$*)/5_route_eco.odb $(call results,$*)/5_route.odb
 	$(call orfs,$*) do-finish do-gds
@@ -173,7 +182,8 @@ ci-function: model-test
 ci-flow: slice-place
 	python3 tools/floorplan_check.py
 
-ci-early: slice-place top-synth
+ci-early: slice-place
+	$(MAKE) top-synth SLICE_VIEWS=placed
 	signoff run signoff/tve_slice.toml --early $(BUILD)/tve_slice/placed.odb --out $(BUILD)/signoff/ci_early_tve_slice
 	signoff run signoff/tve_top.toml --early $(BUILD)/tve_top/synth.v --out $(BUILD)/signoff/ci_early_tve_top
 
@@ -235,4 +245,9 @@ handoff: top-route slice-views
 	cp flow/constraints/tve_slice.func.sdc flow/constraints/tve_slice.shift.sdc $(HANDOFF)/tve_slice/
 	$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff \
 		TVE_ODB=$(abspath $(BUILD))/tve_top/final.odb TVE_LEF=$(abspath $(HANDOFF))/tve_top/tve_top.lef
+	for corner in slow typical fast; do \
+		$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+			TVE_VIEW_CORNER=$$corner TVE_ABSTRACT=0 TVE_ODB=$(abspath $(BUILD))/tve_top/final.odb \
+			TVE_SPEF=$(abspath $(BUILD))/tve_top/final.spef TVE_VIEWS=$(abspath $(HANDOFF))/tve_top || exit 1; \
+	done
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS

@@ -79,6 +79,8 @@ Its supply pins are the M9 straps of the top, and M8 and M9 carry supply
 only.
 The IR figure of the block assumes bumps of 16 um on a 50 um pitch for each
 rail over the whole die, each feeding the M9 straps beneath it.
+The feed points stand in ``signoff/tve_top.bumps.toml``, which ``make bumps``
+writes from the placed top.
 Of the 3% static drop allowed on each rail, 2.5% is spent in the top and
 0.5% in the slices.
 A chip that feeds the block in another way reruns the ``ir`` check with its

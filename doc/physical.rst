@@ -413,6 +413,64 @@ gated clocks run during shift.
 
 The ``clocks`` check gives the insertion delay and skew at each level.
 
+Scan insertion
+--------------
+
+Synthesis maps every flop to ``DFFHQNx1``, whose scan twin ``SDFHx1`` has
+the same clock, data and output pins.
+After the floorplan, ``flow/scripts/scan_swap.tcl`` replaces each such flop
+by its twin under the same name, ties the scan enables and the test enables
+of the clock gates to ``scan_en``, and leaves two kinds of flop alone: those
+with an asynchronous reset (the reset synchronizers of the top) and the
+first stage of every synchronizer, which must feed its second stage and
+nothing else.
+After the first global placement, ``flow/scripts/scan_stitch.tcl`` sorts
+the scan flops by the clock port that reaches them, cuts the ``clk``
+flops into three upright strips of equal count and walks each strip
+upward in 2.16 um bins, west to east and back in turn.
+The ``ring_clk`` flops form chain 3.
+``SDFHx1`` has only an inverted output, so every stage inverts.
+
+At the top, chain i runs from port ``scan_in[i]`` through the top's own
+stages into ``u_slice0``, through the four slices in turn, and out of port
+``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - tree
+     - stages in a slice
+     - stages in the top
+     - stages in all
+   * - 0
+     - ``clk``
+     - 1,734
+     - 1,510
+     - 8,446
+   * - 1
+     - ``clk``
+     - 1,734
+     - 1,511
+     - 8,447
+   * - 2
+     - ``clk``
+     - 1,735
+     - 1,511
+     - 8,451
+   * - 3
+     - ``ring_clk``
+     - 49
+     - 84
+     - 280
+
+The slice keeps four synchronizer first stages out of its chains and the
+top keeps eleven, with the four flops of its two reset synchronizers.
+``tools/floorplan_check.py`` traces the chains of the placed slice from
+each ``scan_in`` to its ``scan_out`` and holds each chain to one clock
+tree, and ``tools/scan_shift.sh`` shifts random streams through every chain
+of a routed netlist.
+
 Timing
 ------
 

@@ -14,17 +14,6 @@ set_case_analysis 1 [get_ports scan_en]
 # the resets are held inactive while the chains shift
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
-# clock crossings
-# the slice cannot see that both trees start at scan_clk, and no chain crosses between them:
-# the functional crossings keep the bound of the functional mode
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 941
-# shift captures no functional crossing, so its hold is left out
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# status and acknowledge back to the ring, bounded the same way
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 941
-# shift captures no functional crossing, so its hold is left out
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -13,8 +13,13 @@ rename set_driving_cell {}
 rename keep_driving_cell set_driving_cell
 
 source $::env(LAYER_PARASITICS_FILE)
-read_spef $::env(TVE_SPEF)
-set_propagated_clock [all_clocks]
+if {$::env(TVE_SPEF) ne ""} {
+  read_spef $::env(TVE_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  # placed views, for an early start of the top
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(TVE_VIEWS)
@@ -22,7 +27,7 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
   $::env(TVE_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
 
 # the slice's signal layers, M1 to M5, are closed to the top
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $::env(TVE_ABSTRACT)} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set die [$block getDieArea]

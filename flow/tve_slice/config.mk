@@ -63,9 +63,9 @@ export TVE_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(TVE_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
-# timing ECO on the routed database, margins in ps
+# timing ECO on the routed database: setup margin in ps, rounds of threshold swaps
 export TVE_ECO_SETUP_MARGIN = 10
-export TVE_ECO_HOLD_MARGIN = 10
+export TVE_ECO_ROUNDS = 5
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TVE_ROOT)/flow/scripts/final_rc.tcl

@@ -28,6 +28,8 @@ export TVE_CLOCK_GATE_MIN_FLOPS = 4
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TVE_MACRO_LIBS) $(TVE_SLICE_VIEWS)/tve_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TVE_MACRO_LIBS) $(TVE_SLICE_VIEWS)/tve_slice_fast.lib
+# typical view of the top for hand-off only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TVE_MACRO_LIBS) $(TVE_SLICE_VIEWS)/tve_slice_typical.lib
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TVE_ROOT)/flow/scripts/floorplan.tcl
@@ -63,9 +65,9 @@ export TVE_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(TVE_ROOT)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
-# timing ECO on the routed database, margins in ps
+# timing ECO on the routed database: setup margin in ps, rounds of threshold swaps
 export TVE_ECO_SETUP_MARGIN = 10
-export TVE_ECO_HOLD_MARGIN = 10
+export TVE_ECO_ROUNDS = 5
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TVE_ROOT)/flow/scripts/final_rc.tcl
