@@ -121,6 +121,7 @@ route-stages-%:
 route-finish-%:
 	cp $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.odb
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	cp $(call results,$*)/5_route_eco.odb $(call results,$*)/5_route.odb
 	$(call orfs,$*) do-finish do-gds
 
@@ -174,8 +175,8 @@ model:
 	model/murphi/run_models.sh
 
 ci-function: model-test
-	signoff run signoff/tve_top.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_tve_top
-	signoff run signoff/tve_slice.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_tve_slice
+	signoff run signoff/tve_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_tve_top
+	signoff run signoff/tve_slice.toml --only lock,design,bench,coverage -j 6 --out $(BUILD)/signoff/ci_tve_slice
 	tools/reset_x_check.sh
 	tools/latency.sh
 
@@ -195,12 +196,12 @@ ci:
 reset-x:
 	tools/reset_x_check.sh
 
-# README pictures, reduced from the flow's images
+# README pictures, reduced from the final reports' routing images
 .PHONY: images
-images: top-image slice-image
+images:
 	mkdir -p doc/images
-	convert $(BUILD)/tve_top/placed.png -resize 720x -colors 64 doc/images/tve_top_placed.png
-	convert $(BUILD)/tve_slice/placed.png -resize 240x -colors 64 doc/images/tve_slice_placed.png
+	convert $(BUILD)/tve_top/reports/asap7/tve_top/base/final_routing.webp.png -resize 720x -colors 64 doc/images/tve_top_routed.png
+	convert $(BUILD)/tve_slice/reports/asap7/tve_slice/base/final_routing.webp.png -resize 240x -colors 64 doc/images/tve_slice_routed.png
 
 latency:
 	tools/latency.sh

@@ -52,14 +52,14 @@ for mode in func shift; do
       fi
     done
     grep -h "wns\|tns" "$summary" | sed "s/^/$mode $corner /"
-    # clock skew on the paths through the slice ports: capture less launch latency
+    # clock skew on the worst setup and hold paths: capture less launch latency
     awk -v tag="$mode $corner" '
       /^Startpoint:/ { n = 0 }
       /clock network delay/ { latency[n++] = $1 + 0 }
       /slack \(/ && n == 2 { skew = latency[1] - latency[0]; if (paths == 0 || skew < low) low = skew; if (paths == 0 || skew > high) high = skew; paths++ }
-      END { if (paths == 0) { print tag " boundary paths unread"; exit 1 }
-            printf "%s port_skew_ps %.1f to %.1f over %d boundary paths\n", tag, low, high, paths }
-    ' "$out/$mode.$corner.boundary.rpt" || fail "boundary report unread"
+      END { if (paths == 0) { print tag " paths unread"; exit 1 }
+            printf "%s path_skew_ps %.1f to %.1f over the %d worst paths\n", tag, low, high, paths }
+    ' "$out/$mode.$corner.setup.rpt" "$out/$mode.$corner.hold.rpt" || fail "path reports unread"
   done
 done
 echo "FLAT TIMING $verdict"

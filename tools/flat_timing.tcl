@@ -20,20 +20,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-file delete $out/$mode.$corner.boundary.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/$mode.$corner.setup.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/$mode.$corner.hold.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/$mode.$corner.setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/$mode.$corner.hold.rpt
 check_setup -verbose > $out/$mode.$corner.check_setup.rpt
-
-# worst path through each slice's ports, both ways
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-  foreach direction {input output} {
-    set pins [get_pins $slice/* -filter "direction == $direction"]
-    foreach delay {max min} {
-      report_checks -through $pins -path_delay $delay -digits 1 >> $out/$mode.$corner.boundary.rpt
-    }
-  }
-}
 
 # clock arrival at the registers of the top and of each slice
 report_clock_latency -digits 1 > $out/$mode.$corner.latency.rpt

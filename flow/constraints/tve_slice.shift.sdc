@@ -14,6 +14,12 @@ set_case_analysis 1 [get_ports scan_en]
 # the resets are held inactive while the chains shift
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
+# the clk and ring_clk trees meet only at the ring station's crossings, whose registers take SI
+# while shifting or are synchronizer first stages in no chain, so no crossing keeps a hold check
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# the same for status and acknowledge back to the ring
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -2,6 +2,8 @@
 # Setup is read from the extracted wires. Cells on the worst paths move to a
 # faster threshold voltage (R to L to SL): the flavours share footprint and
 # pins, so no wire changes and the database needs no new routing.
+# Extraction drops the router's patch wires from the session's database, so
+# the swaps go to 5_eco_swaps.tcl and eco_apply.tcl makes them on a fresh copy.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -28,6 +30,11 @@ proc faster {master} {
     return $stem[expr {$vt eq "R" ? "L" : "SL"}]
   }
   return ""
+}
+
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
 }
 
 set swaps 0
@@ -57,8 +64,15 @@ for {set round 0} {$round < $::env(TVE_ECO_ROUNDS)} {incr round} {
   incr swaps $changed
 }
 
-set hold [sta::worst_slack_cmd min]
-puts [format "eco: %d cells swapped to a faster flavour; after, setup %.1f ps, hold %.1f ps" $swaps \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {$hold * 1e12}]]
+puts [format "eco: %d swaps to a faster flavour; after, setup %.1f ps, hold %.1f ps" $swaps \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 report_checks -path_delay max -group_path_count 3 -digits 1
-orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
+
+set file [open $::env(RESULTS_DIR)/5_eco_swaps.tcl w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $original [$inst getName]] && [dict get $original [$inst getName]] ne $master} {
+    puts $file [list [$inst getName] $master]
+  }
+}
+close $file

@@ -26,5 +26,6 @@ foreach name $tables index {0 1 2} {
 set banks [instances_of fakeram_256x128 2]
 set x [snap_across [expr {$west + 3 * $pitch + $slice_width + $::env(TVE_REORDER_CHANNEL)}]]
 set upper [snap_down [expr {$top - $::env(TVE_EDGE) - $bank_height}]]
-place_fixed [lindex $banks 0] $x [expr {$upper - $bank_height}] R0
+# rd_out[0] lies 48 nm above a bank's lower edge, so the banks stand apart to keep M4 spacing there
+place_fixed [lindex $banks 0] $x [snap_down [expr {$upper - $bank_height - 0.54}]] R0
 place_fixed [lindex $banks 1] $x $upper R0

@@ -11,7 +11,7 @@ their vertices to both neighbors and merges the four record streams into one
 Morton-ordered stream of 128-bit beats for the entropy coder.
 Configuration rides a ring of stations on a 100 MHz clock.
 
-![tve_top after placement](doc/images/tve_top_placed.png)
+![tve_top after routing](doc/images/tve_top_routed.png)
 
 `tve_top` after detailed placement (run place-3): four slices in a row over
 the south spine, the three merge register files below the channels and the
