@@ -65,7 +65,8 @@ help:
 	@echo "  top-place     floorplan, macros, pins, grid and placement of tve_top"
 	@echo "  top-image     macro placement picture          $(BUILD)/tve_top/placed.png"
 	@echo "  bumps         supply bump sources of tve_top   signoff/tve_top.bumps.toml"
-	@echo "  slice-route, top-route   clock tree and routing (not yet in the flow)"
+	@echo "  slice-route, top-route   clock tree, routing, timing ECO, final report and GDS"
+	@echo "  signoff, handoff         sign-off of both levels and the views for integration"
 	@echo "  clean-slice, clean-top   remove a level's build"
 	@echo "a stage runs again when the content of its inputs changes (stamps in $(BUILD)/LEVEL/)"
 

@@ -110,11 +110,15 @@ in the spine and turn north only into the slice that owns them.
 Flat slack per segment
 ----------------------
 
-Flat slack needs the routed views of both levels and the project's flat
-timing script, which reads each level's final netlist and each slice's
-parasitics by instance.
-Neither exists yet, so this table gives the segments and the budgets they
-are held to at each level, and no flat figure.
+Flat slack comes from ``tools/flat_timing.sh``, which reads each level's
+final netlist and each slice's parasitics by instance.
+Its run on top route-1 (after its ECO) with slice route-1
+(``runs/first_pass.rst``) gave -109.7 ps of setup at SS in ``func`` over
+the whole design, with clock skew of up to 216 ps between the top's and the slices' registers, and so
+says little about each segment's own budget.
+The script reports the worst paths and their skew but no figure for each
+segment, so the table gives the segments and the budgets they are held to
+at each level.
 
 .. list-table::
    :header-rows: 1

@@ -188,7 +188,7 @@ Slice ports
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
-     - scan; ``scan_out`` is 0 until chains are stitched
+     - scan, four chains stitched by the flow
 
 The slot parity comes from the slice's cycle counter, cleared by ``rst_n``:
 ``be_up_valid`` is high only in even cycles, ``bw_up_valid`` only in odd

@@ -412,6 +412,12 @@ Clock gates are ICG cells with the test enable tied to ``scan_en``, so the
 gated clocks run during shift.
 
 The ``clocks`` check gives the insertion delay and skew at each level.
+In the first pass the tree builder did not apply that insertion delay: it
+delivered the clock to the slice pins at about the arrival of the top's
+own registers, so the slices' registers saw it 241 ps later (top route-1,
+``runs/first_pass.rst``), and flat timing missed by 110 ps.
+The SRAMs' clock pins and the slices then share the builder's macro tree,
+which the next pass separates.
 
 Scan insertion
 --------------

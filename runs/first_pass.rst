@@ -119,24 +119,50 @@ outside budget (1,412 ps).
 ``lvs``: the slice's pins had moved by 96 nm between the two slice runs,
 because the pin placer sets each pin within its group's span from the
 placement.
-The top is therefore rebuilt against route-2 (top route-2 below).
-The same run gave these figures, which the rebuild is expected to repeat
-where they do not follow from the pin shift:
+The top was therefore rebuilt against route-2 (top route-2), and that run
+was stopped at global route.
+Its hold repair there made no progress for over 20 minutes on one scan
+input:
 
 .. code-block:: text
 
-   fail slew/func/SS: 49 pins over; worst place5210/A 0.3388 ns (at most 0.32)
+      970 |       4 |     118 |            0 |    +0.3% | -77.872 | -2356.206 | u_reorder.g_fifo[0].u_fifo.write_address[5]$_SDFFE_PN0P_/SI
+     1010 |       4 |     181 |            0 |    +0.3% | -77.872 | -2356.221 | u_reorder.g_fifo[0].u_fifo.write_address[5]$_SDFFE_PN0P_/SI
+
+The top of this pass is therefore route-1, checked by ``signoff`` with the
+views and GDS of slice route-1 that it was built against (``make
+slice-views`` of route-1, kept beside the build), while the slice's own
+sign-off is route-2.
+The next pass builds both from one slice run.
+
+``signoff`` on top route-1 (views of slice route-1) passes placement,
+grid, macros, lvs, drc, crossings, structure, power (55.2 mW), gatesim,
+bench, coverage, mutants and the constraint checks, and fails these:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.001029 ns (at least 0), pt_valid[0] to u_ingress.started[6]$_SDFFE_PN0P_/D
    fail hold/func/FF: -0.031676 ns (at least 0), scan_in[2] to u_reorder.g_fifo[3].u_fifo.read_address[3]$_SDFFE_PN0P_/SI
+   fail slew/func/FF: 37 pins over; worst _27424_/B 0.3456 ns (at most 0.32)
    fail port_skew/func/SS/clk: 0.050489 ns (at most 0.04705), u_ingress.leader[0]$_SDFF_PN0_/CLK at 0.3556, mean 0.4061
    fail slew/func/TT: 119.48 ps (at most 60), u_west_station.out_valid$_SDFFE_PN0P_/CLK; 53 of 4631 pins over
    fail drop/VDD: 2.8294 % (at most 2.5), 19.8 mV at u_merge0.u_table.u_rf (99.22, 25.584)
-   fail drop/VSS: 3.6537 % (at most 2.5), 25.6 mV at u_merge1.u_table.u_rf (194.692, 25.2)
+   fail drop/VSS: 3.6539 % (at most 2.5), 25.6 mV at u_merge1.u_table.u_rf (194.692, 25.2)
+   fail macros: 4 of 1304 macro inputs differ from the synthesised netlist: u_slice0/scan_in[0], ...
+
+The last line is the top's own chain stages, which the stitch puts ahead
+of ``u_slice0``'s scan inputs; ``[[inserted]]`` names only ports, so the
+next pass puts them after ``u_slice3`` instead.
+The first ``rtl`` run also found 4,602 registers' next states different,
+because synthesis had merged the five equal reset pipelines and renamed a
+few registers; with those listed under ``[[retimed]]`` only the scan inputs
+and one undecided register that follows from them remain.
 
 Flat timing of route-1
 ----------------------
 
-``tools/flat_timing.sh`` on top route-1 with slice route-1 (both levels'
-netlists and SPEF) failed:
+``tools/flat_timing.sh`` on top route-1 before its ECO with slice route-1
+(both levels' netlists and SPEF) failed:
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +198,10 @@ netlists and SPEF) failed:
      - -158.3
      - -189 to +205
 
+After the top's ECO, the same check on top route-1 with slice route-1 (the
+pair as built) gave func SS setup -109.7 ps (TNS -13.3 ns), func FF hold
+-16.9 ps, and shift hold -166.0 ps at SS and -140.6 ps at FF.
+
 The top's tree delivers the clock to each slice's ``clk`` pin at about the
 arrival of the top's own registers (503 ps against 512 ps at SS after the
 tree), so the slices' registers see it their own insertion delay later
@@ -185,3 +215,17 @@ Those registers take SI while shifting, or are synchronizer first stages in
 no chain, so the paths carry nothing that shift uses; the slice's shift SDC
 says so for its two clocks, and the flat check keeps them until the top's
 SDC can name the two trees.
+
+What was not run or not judged
+------------------------------
+
+The top's ``drc`` ran the deck on 198 of the die's 989 windows, as
+``signoff`` does at this size, and passed them; the other windows were not
+checked.
+``levels`` fails at the top because no passing slice run judged the GDS
+that the top holds.
+``make signoff`` and ``make handoff`` were not run end to end in this pass:
+the runs above were made stage by stage (``make slice-route``, ``make
+top-route``, ``make route-finish-LEVEL``, ``make slice-views``), and the
+hand-off views were not collected.
+

@@ -2,12 +2,12 @@ Runs
 ====
 
 One row for each run that decided something.
-Timing is at the slow corner (SS, 0.63 V, 100 C) with placement parasitics
-and ideal clocks, against the committed SDC of ``func`` mode, from the
-report that ``make slice-place`` and ``make top-place`` write
-(``build/LEVEL/placed.rpt``).
-Overflow and DRC counts need global and detailed routing, which no run has
-reached yet.
+For placement runs, timing is at the slow corner (SS, 0.63 V, 100 C) with
+placement parasitics and ideal clocks, against the committed SDC of
+``func`` mode, from the report that ``make slice-place`` and ``make
+top-place`` write (``build/LEVEL/placed.rpt``).
+For routed runs it is the worst over every mode and corner that ``signoff``
+gives, with extracted parasitics; DRC counts the detailed router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +79,53 @@ reached yet.
      - not routed
      - 26,768 with 4 slices and 5 memories
      - 68% utilization
+   * - route-1
+     - ``tve_slice``
+     - ``ca1d04c``, flow ``1d12439``
+     - GDS, no ECO
+     - -15.4 (func), -288 (shift, since fixed in the SDC)
+     - not recorded
+     - +10.2
+     - 0
+     - 4
+     - 36,182
+     - 58.0% utilization
+   * - route-2
+     - ``tve_slice``
+     - ``ca1d04c``, flow ``000d1c0``
+     - GDS, ECO
+     - +12.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 36,156
+     - 58.0% utilization
+   * - route-1
+     - ``tve_top``
+     - ``ca1d04c``, flow ``1d12439``, ECO of ``000d1c0``
+     - GDS, ECO
+     - -1.0 (func SS, one endpoint)
+     - -1.0
+     - -31.7 (func FF), -40.1 (shift FF)
+     - 0
+     - 1
+     - 29,226 placed, 26,759 synthesized
+     - 425.5 x 227.7 um, 69.2% utilization
+   * - route-2
+     - ``tve_top``
+     - ``ca1d04c``, flow ``000d1c0``
+     - stopped in global route
+     - -19.2 after the tree
+     - not recorded
+     - -77.9 at global route, not converging
+     - not reached
+     - not reached
+     - not recorded
+     - 69% utilization placed
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.
 
-Records of each decisive run are in ``runs/trial_netlist.rst``.
+Records of each decisive run are in ``runs/trial_netlist.rst`` (placement)
+and ``runs/first_pass.rst`` (routing and sign-off).

@@ -40,9 +40,9 @@ lib = { slow = "build/tve_slice/views/tve_slice_slow.lib", typical = "build/tve_
 # scan flops, chains and the clock gates' test enables are added by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flow/scripts/scan_swap.tcl and scan_stitch.tcl swap the flops and stitch the chains, the top's own stages ahead of u_slice0's scan inputs; scan_en is low in the functional mode"
+reason = "flow/scripts/scan_swap.tcl and scan_stitch.tcl swap the flops and stitch the chains; scan_en is low in the functional mode"
 
 # lane bits the top does not read
 [[allow]]
@@ -85,3 +85,8 @@ scheme = "other"
 from = ["u_slice*.rec_data", "u_slice*.be_up_data", "u_slice*.bw_up_data"]
 reason = "records and plane beats leave a slice from clk registers (its Liberty gives these pins clk arcs alone) and land on clk registers of the top; the block reads as clk and ring_clk because it has both clock pins"
 
+
+# registers that synthesis merged or renamed, so that the proof finds no partner for them
+[[retimed]]
+registers = ["u_clock_reset.g_pipeline*", "u_ingress.leader*", "u_ingress.target*", "u_reorder.decide_pass*", "u_west_station.ring_settled*", "u_east_station.ring_settled*", "u_merge*.divide_*", "bw_dn_data*", "bw_dn_valid*"]
+reason = "Yosys merges the five equal reset pipelines of tve_clock_reset and equal bits of the ingress leader and target, the reorder's decide_pass, the stations' ring_settled and the vertex dividers' constant stages; the return registers bw_dn_data and bw_dn_valid lose their names to the slices' ports"
