@@ -129,3 +129,22 @@ Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 
 Records of each decisive run are in ``runs/trial_netlist.rst`` (placement)
 and ``runs/first_pass.rst`` (routing and sign-off).
+
+RTL freeze
+----------
+
+The RTL is frozen at ``ca1d04c``, on which every run of the first pass was
+made.
+Those runs called for no change to the RTL: their misses lie in the clock
+tree, the grid, the scan stitch order and the shift-mode constraints.
+Coverage then stood at 99.7% of lines and 99.7% of branches at the top and
+99.6% and 99.6% in the slice (``signoff --only coverage``), and CI runs the
+coverage check on every landing from ``000d1c0`` on.
+A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test.
+One weakness stays in the frozen RTL: the slice's ``pt_ready`` depends on
+``rst_n`` through logic (``tve_lane_in``), so the top's reset pipeline
+reaches the ingress through the slice in one cycle; it fits the slice's port
+budgets, and it is not among the 20 worst setup paths of any group in the
+flat SS report of the first pass.
+

@@ -98,7 +98,7 @@ four-state reset simulation, the latency script, the slice flow through
 placement with the floorplan and scan-chain check, and `signoff --early` on
 the placed slice and on the top's synthesized netlist (against the placed
 slice's views).
-It took 11 minutes on 15 cores in a fresh clone.
+It took 11 to 12 minutes on 15 cores in a fresh clone.
 
 | command | what it does |
 |---|---|
