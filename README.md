@@ -21,8 +21,9 @@ The design is not signed off.
 Both levels are taken through scan, clock trees, routing and GDS, and
 `signoff` has run in full on both (runs/first_pass.rst).
 `tve_slice` passes every check but the static drop.
-`tve_top` fails on slew, port skew, clock slew, hold on scan inputs and the
-static drop, and flat timing across both levels misses by 110 ps because
+`tve_top` fails on setup (1.0 ps), hold on a scan input, slew, port skew,
+clock slew, the static drop, one spacing marker at the reorder banks and
+the scan-input rewiring of `u_slice0` in equiv and rtl, and flat timing across both levels misses by 110 ps because
 the top's clock tree does not yet count the slices' insertion delay.
 Every miss stands in `signoff/pending` with its figure.
 
