@@ -10,7 +10,7 @@ SLICES = 4
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*;")
-HEADER = re.compile(r"^chain (\d+) stages (\d+)(?: end (\S+))?$")
+HEADER = re.compile(r"^chain (\d+) stages (\d+)(?: start (\S+) end (\S+))?$")
 
 
 def fail(message):
@@ -51,12 +51,13 @@ def read_chains(path, level, module):
             continue
         header = HEADER.match(line)
         if header:
-            index, stages, end = int(header.group(1)), int(header.group(2)), header.group(3)
+            index, stages = int(header.group(1)), int(header.group(2))
+            start, end = header.group(3), header.group(4)
             if index in chains:
                 fail(f"{path}:{number}: chain {index} given twice")
             if stages > 0 and end is None:
-                fail(f"{path}:{number}: chain {index} has stages but no end")
-            current = chains[index] = {"stages": stages, "end": end, "names": []}
+                fail(f"{path}:{number}: chain {index} has stages but no start and end")
+            current = chains[index] = {"stages": stages, "start": start, "end": end, "names": []}
             continue
         if line.startswith("  ") and current is not None and len(line.split()) == 1:
             current["names"].append(line.strip().replace("\\", ""))
@@ -72,9 +73,12 @@ def read_chains(path, level, module):
         names = chain["names"]
         if len(names) != chain["stages"]:
             fail(f"{path}: chain {index} says {chain['stages']} stages and lists {len(names)}")
-        expected_end = f"scan_out[{index}]" if level == "tve_slice" else f"u_slice0/scan_in[{index}]"
-        if chain["stages"] > 0 and chain["end"] != expected_end:
-            fail(f"{path}: chain {index} ends at {chain['end']}, {expected_end} expected")
+        # the top's own stages follow the four slices
+        expected_start = f"scan_in[{index}]" if level == "tve_slice" else f"u_slice{SLICES - 1}/scan_out[{index}]"
+        expected_end = f"scan_out[{index}]"
+        if chain["stages"] > 0 and (chain["start"], chain["end"]) != (expected_start, expected_end):
+            fail(f"{path}: chain {index} runs from {chain['start']} to {chain['end']},"
+                 f" {expected_start} to {expected_end} expected")
         for name in names:
             if name in listed:
                 fail(f"{path}: {name} is listed twice")

@@ -14,11 +14,17 @@ set_case_analysis 1 [get_ports scan_en]
 # the resets are held inactive while the chains shift
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
-# the clk and ring_clk trees meet only at the ring station's crossings, whose registers take SI
-# while shifting or are synchronizer first stages in no chain, so no crossing keeps a hold check
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# the same for status and acknowledge back to the ring
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Crossings of the clk and ring_clk trees, which scan_clk drives together at the top. The
+# trees are not balanced against each other, so each crossing is named below; every other
+# path between them keeps its hold check.
+# Synchronizer first stages are in no chain. Their second stages take SI while shifting,
+# so what the first stages capture is never observed.
+set_false_path -hold -from [get_cells {u_ring_station.g_handshake.request*}] -to [get_cells {u_ring_station.g_handshake.u_request_sync.meta*}]
+set_false_path -hold -from [get_cells {u_ring_station.g_handshake.acknowledge*}] -to [get_cells {u_ring_station.g_handshake.u_acknowledge_sync.meta*}]
+set_false_path -hold -from [get_cells {u_lane_in.order_error*}] -to [get_cells {u_ring_station.g_status.u_status_sync.meta*}]
+# The configuration registers are scan flops. With scan_en at 1 they take SI, so the ring's
+# copies at their D inputs are not captured while shifting.
+set_false_path -hold -from [get_cells {u_ring_station.ring_*}] -to [get_cells {u_ring_station.edge_log2* u_ring_station.frame_log2* u_ring_station.threshold* u_ring_station.vertex_bits*}]
 
 # derates
 set_timing_derate -early -cell_delay 0.95

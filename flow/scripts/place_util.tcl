@@ -75,3 +75,39 @@ proc spread_groups {edge low high groups} {
 proc snap_across {value} {
   return [expr {ceil($value / 0.432 - 1e-9) * 0.432}]
 }
+
+# Pins of each group at fixed points along the bottom edge, in the order given: each group
+# takes a span proportional to its pin count and spreads its pins evenly on the layer's
+# tracks in that span. The points follow from the die and the lists alone, so a rerun places
+# every pin where the last one did, whatever the placement.
+proc place_groups_bottom {layer low high groups} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  lassign [$grid getGridPatternX 0] origin count step
+  set origin [microns $origin]
+  set step [microns $step]
+  set width [microns [$tech_layer getWidth]]
+  lassign [die_box] die_left die_bottom
+
+  set total 0
+  foreach group $groups {
+    incr total [llength $group]
+  }
+  set start $low
+  foreach group $groups {
+    set count [llength $group]
+    if {!$count} continue
+    set end [expr {$start + ($high - $low) * $count / double($total)}]
+    set pitch [expr {max(2, int(floor(($end - $start) / $count / $step))) * $step}]
+    set first [expr {($start + $end - ($count - 1) * $pitch) / 2}]
+    set track [expr {round(($first - $origin) / $step)}]
+    foreach name $group {
+      set x [expr {$origin + $track * $step}]
+      place_pin -pin_name $name -layer $layer -location [list [format %.3f $x] $die_bottom] \
+        -pin_size [list $width [expr {3.5 * $width}]] -force_to_die_boundary
+      incr track [expr {round($pitch / $step)}]
+    }
+    set start $end
+  }
+}

@@ -7,10 +7,12 @@
 # is cut into k upright strips of equal count; each strip is walked upward in
 # bins of TVE_SCAN_BIN um, west to east and back in turn.
 #
-# Chain i starts at port scan_in[i]. What scan_in[i] drove before (a lower
-# level's scan input at the top) now hangs on the chain's last flop; with
-# nothing there, the chain ends on port scan_out[i], whose tie-fed buffer is
-# moved onto the last flop. SDFHx* has only QN, so every stage inverts.
+# Chain i ends on port scan_out[i]. Where scan_in[i] drives nothing (the slice),
+# it starts at scan_in[i] and the tie-fed buffer of scan_out[i] moves onto the
+# last flop. Where it drives a lower level's chain (the top), this level's
+# stages follow that chain: they start at the net that reached scan_out[i]
+# (u_slice3/scan_out[i]), so the slices keep their synthesized scan inputs.
+# SDFHx* has only QN, so every stage inverts.
 # The chains are written to $RESULTS_DIR/scan_chains.txt, stage by stage.
 
 source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
@@ -92,14 +94,35 @@ proc tve_scan_stitch {} {
 
 proc tve_scan_link {block chain order record} {
   set head [tve_port_net $block "scan_in\[$chain\]"]
-  # what followed scan_in before: the lower level's chain
-  set followers {}
+  set lower 0
   foreach iterm [$head getITerms] {
     if {![$iterm isOutputSignal]} {
-      lappend followers $iterm
+      set lower 1
     }
   }
-  set net $head
+  if {[llength $order] == 0} {
+    puts $record "chain $chain stages 0"
+    utl::report "scan: chain $chain has no stage at this level"
+    if {!$lower} {
+      utl::error FLW 921 "scan: chain $chain is empty and scan_in\[$chain\] drives nothing"
+    }
+    return
+  }
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set out [$port getNet]
+  if {$lower} {
+    # after the lower level's chain: start from what drives scan_out
+    set driver [tve_net_driver $out]
+    if {$driver eq "NULL"} {
+      utl::error FLW 922 "scan: scan_out\[$chain\] has no driver to follow"
+    }
+    set start [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    set net $out
+  } else {
+    set start "scan_in\[$chain\]"
+    set net $head
+  }
   foreach inst $order {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
@@ -108,23 +131,11 @@ proc tve_scan_link {block chain order record} {
       [$inst findITerm QN] connect $net
     }
   }
-  if {[llength $order] == 0} {
-    puts $record "chain $chain stages 0"
-    utl::report "scan: chain $chain has no stage at this level"
-    if {[llength $followers] == 0} {
-      utl::error FLW 921 "scan: chain $chain is empty and scan_in\[$chain\] drives nothing"
-    }
-    return
-  }
-  if {[llength $followers] > 0} {
-    foreach iterm $followers {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    set end [join [lmap iterm $followers {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] " "]
+
+  if {$lower} {
+    $port disconnect
+    $port connect $net
   } else {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set out [$port getNet]
     set driver [tve_net_driver $out]
     if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       set input [[$driver getInst] findITerm A]
@@ -137,13 +148,12 @@ proc tve_scan_link {block chain order record} {
       tve_drop_lone_tie $out
       $port connect $net
     }
-    set end "scan_out\[$chain\]"
   }
-  puts $record "chain $chain stages [llength $order] end $end"
+  puts $record "chain $chain stages [llength $order] start $start end scan_out\[$chain\]"
   foreach inst $order {
     puts $record "  [$inst getName]"
   }
-  utl::report "scan: chain $chain of [llength $order] stages, scan_in\[$chain\] to $end"
+  utl::report "scan: chain $chain of [llength $order] stages, $start to scan_out\[$chain\]"
 }
 
 tve_scan_stitch

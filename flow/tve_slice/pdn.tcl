@@ -13,7 +13,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# memories: M4 supply pins up to the M5 straps
+# memories: M4 supply pins up to the M5 straps. The core grid keeps no via within the
+# halo, so the halo stays inside the rows' own 1.08 um: the last row beside a memory then
+# keeps its via stacks, where a 2 um halo had left it fed from 10 um away
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -21,5 +23,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -unique $memories] \
-  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid memories -layers {M4 M5}
