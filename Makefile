@@ -211,7 +211,7 @@ slvt: slice-synth
 	python3 tools/slvt_share.py $(BUILD)/tve_slice/synth.v $(BUILD)/tve_top/synth.v
 
 # sign-off of both levels from a clean build, then the project's own checks
-.PHONY: signoff signoff-slice signoff-top scan-shift flat-timing handoff
+.PHONY: signoff signoff-slice signoff-top scan-shift flat-timing clock-arrival handoff
 
 signoff-slice: slice-route
 	signoff run signoff/tve_slice.toml -j 8
@@ -226,10 +226,18 @@ scan-shift: top-route
 flat-timing: top-route
 	tools/flat_timing.sh
 
+# clock arrival at the top's registers, its memories and the slices' registers
+clock-arrival: top-route
+	$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_arrival.tcl RUN_LOG_NAME_STEM=clock_arrival \
+		TVE_ODB=$(abspath $(BUILD))/tve_top/final.odb TVE_SPEF=$(abspath $(BUILD))/tve_top/final.spef \
+		TVE_SLICE_LIB=$(abspath $(BUILD))/tve_slice/views/tve_slice_slow.lib \
+		TVE_REPORT=$(abspath $(BUILD))/tve_top/clock_arrival.rpt
+	cat $(BUILD)/tve_top/clock_arrival.rpt
+
 # every check runs, and the target fails if any failed
 signoff:
 	@status=0; \
-	for target in signoff-slice signoff-top scan-shift flat-timing reset-x latency slvt; do \
+	for target in signoff-slice signoff-top scan-shift flat-timing clock-arrival reset-x latency slvt; do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -57,9 +57,24 @@ export PRE_IO_PLACEMENT_TCL = $(TVE_ROOT)/flow/tve_top/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
+# repair slew to 80% of the library limit, which signoff holds at every corner
+export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
+export PRE_CTS_TCL = $(TVE_ROOT)/flow/scripts/cts_memories.tcl
+export TVE_CTS_MEMORIES = fakeregfile_128x64 fakeram_256x128
+export TVE_CTS_MEMORY_CLOCKS = clk wclk rclk
+# leaves of at most 20 sinks within 40 um: automatic clustering put 53 ring_clk pins on
+# one net at the west station, whose slew broke the clock pin limit
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+# clk arrival at the leaves and at the slices' registers evened out after the tree
+export TVE_BALANCE_CLOCK = clk
+export TVE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export TVE_BALANCE_STEP = 28
+export TVE_BALANCE_ROUNDS = 4
+export TVE_BALANCE_SLICE_LIB = $(TVE_SLICE_VIEWS)/tve_slice_slow.lib
 export SKIP_CTS_REPAIR_TIMING = 1
 export TVE_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(TVE_ROOT)/flow/scripts/post_cts.tcl

@@ -1,0 +1,135 @@
+# After the tree is built, the registers' clock arrival spreads over about 120 ps (the east
+# end late) and the slices' registers, at their clk pin plus the view's insertion delay,
+# land inside that spread. Each early leaf buffer, and each early slice clk pin, gets a
+# chain of buffers ahead of it, so that every group arrives within a step of the latest.
+# Several rounds, timed again after each, since a chain's delay depends on its load and the
+# chains load the nets above them.
+source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
+
+proc tve_late_arrival {pin_name} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set late ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 3] ne $::tve_balance_clock} continue
+    if {$late eq "" || [$path arrival] > $late} {
+      set late [$path arrival]
+    }
+  }
+  $paths finish
+  return $late
+}
+
+# the slice view's late clock tree path at clk (rise), in seconds
+proc tve_slice_insertion {lib_file} {
+  set view [open $lib_file]
+  set text [read $view]
+  close $view
+  if {![regexp {pin\("clk"\)(.*?)pin\(} $text -> clock_pin]
+      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $clock_pin -> value]} {
+    utl::error FLW 940 "clock balance: no max_clock_tree_path at clk in $lib_file"
+  }
+  return [expr {$value * 1e-12}]
+}
+
+# groups: {driver_or_pin arrival}, a leaf buffer with every register and memory below it
+# (through clock gates), or a slice clk pin with the slice's insertion delay
+proc tve_balance_groups {insertion} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set pins {}
+    if {[string match DFF* $master] || [string match SDF* $master]} {
+      set pins CLK
+    } elseif {[lsearch -exact $::env(TVE_CTS_MEMORIES) $master] >= 0} {
+      set pins $::env(TVE_CTS_MEMORY_CLOCKS)
+    } elseif {$master eq "tve_slice"} {
+      set arrival [tve_late_arrival [$inst getName]/clk]
+      if {$arrival ne ""} {
+        dict set groups "slice [$inst getName]" [expr {$arrival + $insertion}]
+      }
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set driver [tve_net_driver [$iterm getNet]]
+      while {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set driver [tve_net_driver [[[$driver getInst] findITerm CLK] getNet]]
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      set arrival [tve_late_arrival [$inst getName]/$pin]
+      if {$arrival eq ""} continue
+      set key "leaf [[$driver getInst] getName]"
+      if {![dict exists $groups $key] || $arrival > [dict get $groups $key]} {
+        dict set groups $key $arrival
+      }
+    }
+  }
+  return $groups
+}
+
+# a chain of count buffers between the net of iterm and iterm, at location
+proc tve_delay_chain {iterm count location} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TVE_BALANCE_BUFFER)]
+  set source [$iterm getNet]
+  $iterm disconnect
+  set net $source
+  for {set k 0} {$k < $count} {incr k} {
+    set index [incr ::tve_balance_count]
+    set buffer [odb::dbInst_create $block $master "clkbalance_$index"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clknet_balance_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+  }
+  $iterm connect $net
+}
+
+set ::tve_balance_clock $::env(TVE_BALANCE_CLOCK)
+set ::tve_balance_count 0
+set insertion [tve_slice_insertion $::env(TVE_BALANCE_SLICE_LIB)]
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# the step is a little over one buffer's delay here, so that a chain falls short rather
+# than overshoots and pulls every other group after it
+set step [expr {$::env(TVE_BALANCE_STEP) * 1e-12}]
+for {set round 1} {$round <= $::env(TVE_BALANCE_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set groups [tve_balance_groups $insertion]
+  set latest [tcl::mathfunc::max {*}[dict values $groups]]
+  set earliest [tcl::mathfunc::min {*}[dict values $groups]]
+  utl::report [format "clock balance round %d: %d groups from %.1f to %.1f ps" \
+    $round [dict size $groups] [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
+  set added 0
+  dict for {key arrival} $groups {
+    set count [expr {min(8, int(floor(($latest - $arrival) / $step + 0.25)))}]
+    if {$count < 1} continue
+    lassign $key kind name
+    set inst [$block findInst $name]
+    if {$kind eq "slice"} {
+      set iterm [$inst findITerm clk]
+      lassign [$iterm getAvgXY] found x y
+      set location [list [expr {int($x)}] [expr {int($y)}]]
+    } else {
+      set iterm [$inst findITerm A]
+      set location [$inst getLocation]
+    }
+    tve_delay_chain $iterm $count $location
+    incr added $count
+  }
+  utl::report "clock balance round $round: $added buffers added"
+  if {$added == 0} break
+}
+estimate_parasitics -placement
+set groups [tve_balance_groups $insertion]
+utl::report [format "clock balance: %d groups from %.1f to %.1f ps, %d buffers in all" [dict size $groups] \
+  [expr {[tcl::mathfunc::min {*}[dict values $groups]] * 1e12}] \
+  [expr {[tcl::mathfunc::max {*}[dict values $groups]] * 1e12}] $::tve_balance_count]

@@ -1,0 +1,70 @@
+# memories back on the register tree, each on the nearest leaf of the net it came from
+source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
+
+proc tve_leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    set drives_register 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|HB)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[string match DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+        set drives_register 1
+      }
+    }
+    if {$drives_register && [tve_net_driver $current] ne "NULL"} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+set block [ord::get_db_block]
+foreach entry $::tve_memory_clocks {
+  lassign $entry name pin_name net_name
+  set inst [$block findInst $name]
+  set leaves [tve_leaf_nets [$block findNet $net_name]]
+  if {![llength $leaves]} {
+    utl::error FLW 931 "cts: no register leaf below $net_name for $name/$pin_name"
+  }
+  set pin [$inst findITerm $pin_name]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    set driver [[tve_net_driver $leaf] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set leaf_driver [[tve_net_driver $best] getInst]
+  if {$best_distance > 15 * $unit} {
+    # far from every leaf: a copy of the nearest leaf buffer, on the same input, beside the pin
+    set copy [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_memory_[$inst getId]_$pin_name"]
+    [$copy findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    set net [odb::dbNet_create $block "clknet_memory_[$inst getId]_$pin_name"]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    $pin connect $net
+    $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $copy setPlacementStatus PLACED
+    utl::report "cts: $name/$pin_name on a copy of [$leaf_driver getName], whose leaf was [format %.1f [expr {$best_distance / double($unit)}]] um away"
+  } else {
+    $pin connect $best
+    utl::report "cts: $name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / double($unit)}]] um from its leaf buffer"
+  }
+}
