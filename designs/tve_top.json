@@ -83,7 +83,7 @@
       "+test=surface",
       "+test=edges",
       "+test=ring",
-      "+test=resets",
+      "+test=resets +start=minimum +verilator+rand+reset+2",
       "+test=errors",
       "+test=scan",
       "+test=pressure"

@@ -32,8 +32,8 @@ First review
        Each beat pairs with exactly one entry, so a beat costs one write or
        one read.
      - ``+test=faces`` (both neighbors at once); ``tools/latency.sh``
-       (8 cycles); ``merge_pipeline.m``; an assertion of one beat a cycle
-       per merge table is not written yet
+       (8 cycles); ``merge_pipeline.m``; ``tools/bench_checks.sh`` (no
+       merge table takes two beats in one cycle, on every bench run)
    * - Completing a boundary edge once both sides have contributed gives
        two vertices for an edge reopened by the next pair of sharers; a
        one-sided wall never completes; the last frame hangs without a
@@ -140,8 +140,9 @@ Second review
        plane whose plane neighbors are empty still costs up to ten, which
        the specification states.
      - ``+test=surface`` (isolated 8-point nodes: 1.053 points a cycle over
-       four lanes against 4, listed as a miss); bank access assertion not
-       written yet
+       four lanes against 4, listed as a miss); ``tools/bench_checks.sh``
+       (no node makes more than eight accesses in a bank, on every bench
+       run)
    * - One progress beat can make four boundary edges final at once, and
        their vertices return at cycles 8 to 11.
      - blocks requirement 5

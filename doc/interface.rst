@@ -450,41 +450,161 @@ The reset values are the ones active after ``rst_n`` until the first commit.
 Requests that meet
 ------------------
 
+The table gives the outcome wherever two requests can meet on one address
+or resource, and the bench run that reaches each case.
+``tools/meeting_count.py`` counts the meetings in every run of the bench
+and fails when a case is not reached in the run named here, or is counted
+in a run where the table says it cannot occur.
+The counts are from RTL ``ca1d04c``.
+
 .. list-table::
    :header-rows: 1
 
    * - case
      - outcome
-   * - Two nodes update one edge entry back to back
+     - bench run
+   * - Two nodes update one edge-table entry back to back
      - The bank writes the first node's updates before it reads for the
        second, so the entry holds both contributions.
+     - ``+test=surface``, 795 update reads within four cycles of an update
+       write to the same entry
    * - Both sides' beats for one merge entry in consecutive cycles
      - The second beat's read is forwarded from the first's write register;
        the vertex counts both.
+     - ``+test=workload``, 372 forwards
    * - Read and write of one merge-table address in one cycle
      - Cannot occur at the ports: the beat two cycles behind a first beat
        comes from the same side with the next index, and credit keeps that
        side a full table away. The register file would return the old word
        and the forward path the new one.
+     - none in any run
+   * - Both up buses of one merge table valid in one cycle
+     - Cannot occur, because of the slot parity. The merge input register
+       would take the west-side beat and lose the east-side one.
+     - none in any run
+   * - One side 119 beats ahead of the other at a merge table
+     - The table drops ``dn_credit`` to that side, which holds its next beat
+       at its slot wait until the other side catches up.
+     - Not covered. The largest lead in any run is 47 beats
+       (``+test=stalls``, ``+test=pressure``).
+   * - A returned vertex and a contribution to the same edge-table entry
+     - A slice sends an edge only after it has passed the edge's last
+       included sharer, so the return is written after every contribution
+       to the edge. A later edge that takes the entry finds it placed and
+       starts from the node's values, and the reuse wait keeps its update
+       behind the return.
+     - ``+test=ring``, 12 returns within 16 cycles after an update of the
+       entry; ``+test=faces``, 1,116 updates of a returned entry; no update
+       within 16 cycles after a return in any run
+   * - Accesses of different kinds requested in one cycle of the edge table
+     - One kind is served a cycle in all six banks, in this order: the
+       clearing after ``rst_n``, the remaining steps of an update, retire
+       or placing write, the west return, the east return, a placing write, a
+       retire, the west send, the east send, an update.
+     - ``+test=faces``, 476 cycles with both returns requested;
+       ``+test=stalls``, 405 with a return and an update
+   * - Two sharers retire from one entry before its placing write
+     - The second reads the unplaced count and sum and computes the same
+       vertex; the placing write is idempotent.
+     - ``+test=large``, 2,705 placing writes after two retire reads
+   * - Both FIFOs of one reorder bank access it in one cycle
+     - Reads go first, the even slice's before the odd slice's, then
+       writes in the same order. A write that waits keeps the slice's
+       record in its entry register, with ``rec_ready`` low to the slice.
+     - ``+test=workload``, 326 write waits
+   * - A reorder FIFO full while another strip lags
+     - The FIFO holds ``rec_ready`` low, the slice's pending store fills
+       and its lane's ``pt_ready`` falls. The records leave once the
+       lagging strip's records or markers pass their keys; no beat is
+       lost.
+     - ``+test=large``, FIFO 1 full for 1,613 cycles with strip 2 held;
+       ``+test=hold`` with ``rec_ready`` held
    * - Ring write during traffic
      - The shadow copy changes; the active copy changes only at the marked
        beat after a commit.
+     - ``+test=ring``
    * - Ring write in the cycle in which a frame ends
      - As above: no slice changes its active copy before the commit's
        marked frame.
+     - ``+test=ring``
    * - A second ring write to a station whose acknowledge has not returned
      - The station holds its own ready low until the acknowledge returns.
        The packet waits in the stations before it, each of which holds up
        to two packets, and the top's ``ring_in_ready`` falls once they are
        full. Nothing is lost, and writes take effect in ring order.
+     - ``+test=ring``
+   * - Two ring writes to one station while ``rst_n`` is low
+     - The station takes the first, which waits for the main domain. The
+       second waits as above. After the release the first is loaded, then
+       the second is taken and loaded, so the shadow copy ends with the
+       second.
+     - ``+test=resets``, 52 writes taken by ``u_slice1`` under ``rst_n``
+   * - A commit with slice writes still in the ring
+     - The west station takes the commit when it reaches it, before the
+       writes ahead of it have loaded. Each slice switches at the marked
+       beat to the shadow copy that it holds when that beat passes its
+       lane input. Lanes held until a read of the east station has
+       returned therefore see every write. Otherwise the order is free,
+       and slices that switch before their write loads compute the frame
+       with the old values.
+     - ``+test=resets``, 3 commits with packets in the ring; the held case
+       is checked, the free order is not covered
+   * - A second commit before any lane has started the marked frame
+     - The mark moves to the first frame that no lane has started, which
+       is the same frame, and the slices switch once.
+     - ``+test=ring``
+   * - A second commit after some lanes have started the marked frame
+     - The lanes that have passed the mark have switched. The others lose
+       their mark and switch only at the second commit's frame, so the
+       frame between is computed with two configurations. The host must
+       not commit again until every lane has started the marked frame.
+     - Not covered.
    * - ``rst_n`` during a lane transfer
      - ``pt_ready`` falls with the asserted reset; the beat in flight is
        discarded with the frame.
-   * - ``rst_n`` alone during a ring handshake
-     - The ring holds its register; the main domain loads it again after
-       the reset, since request and acknowledge differ.
-   * - ``ring_rst_n`` alone during a ring handshake
-     - The main domain keeps its copies and follows the request toggle
-       without loading it.
+     - ``+test=resets``
    * - ``rst_n`` with ``rec_valid`` high
-     - ``rec_valid`` falls; the beat is lost with the frame.
+     - ``rec_valid`` falls with the asserted reset; the beat is lost with
+       the frame.
+     - ``+test=resets``
+   * - ``rst_n`` alone during a ring handshake
+     - The ring keeps its registers. If the main domain has not loaded the
+       write when the reset reaches the station, it loads the ring
+       registers again after the release, since request and acknowledge
+       differ. If it has, the shadow copy keeps its reset values until the
+       next write to the station.
+     - ``+test=resets``, asserted and released in each of the 21 ``clk``
+       cycles of the handshake
+   * - A write after ``rst_n`` alone
+     - The write loads all four ring registers of its station, which kept
+       their values through the reset.
+     - ``+test=resets``, checked by the frame after the first sweep
+   * - ``ring_rst_n`` alone during a ring handshake
+     - The ring registers take their reset values and a packet still in
+       the stations is lost. The main domain keeps its copies and follows
+       the request toggle without loading; a load that happened before the
+       reset reached it stays in the shadow copy.
+     - ``+test=resets``, in both ``ring_clk`` cycles of the handshake
+   * - A write after ``ring_rst_n`` alone
+     - The write loads all four ring registers of its station, so the
+       three registers not written take their reset values at the next
+       commit.
+     - ``+test=resets``, checked by the frame after the second sweep
+   * - Both resets during a ring handshake
+     - Both domains take their reset values and the write is lost.
+     - ``+test=resets``, in each of the 21 ``clk`` cycles
+   * - ``ring_rst_n`` released while ``rst_n`` is asserted
+     - A station whose acknowledge differs from the cleared request holds
+       its ready low, and after ``rst_n`` is released loads its ring
+       registers, now at their reset values. The west station then gives
+       one commit, which switches to the reset values.
+     - ``+test=resets``, last segment
+   * - ``ring_rst_n`` asserted with a packet on ``ring_out``
+     - ``ring_out_valid`` can stay high for two ``ring_clk`` edges after
+       the assertion. The receiver must ignore ``ring_out`` while
+       ``ring_rst_n`` is low.
+     - Not covered.
+   * - A read of ``FRAMES`` in the ``ring_clk`` cycle in which it changes
+     - Each bit of the count is synchronized on its own, so the response
+       can mix old and new bits. Read ``FRAMES`` once the output is idle.
+     - Not covered; RTL simulation cannot show it.

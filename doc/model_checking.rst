@@ -17,6 +17,8 @@ of 300 s.
 The script fails when a tool is missing, when a verifier reports an error,
 a deadlock, an unproved liveness property or a cover that was never hit,
 and when a run times out.
+A property proof on the RTL of ``tve_rec_out`` checks how the record output
+finds the end of a frame (Record output frame end, below).
 
 Boundary exchange
 -----------------
@@ -340,3 +342,96 @@ Modelling decisions
   undefined so that they do not multiply the states.
 - Deadlock detection is set to states with no enabled rule, and a state
   that only repeats itself is caught by the liveness property instead.
+
+Record output frame end
+-----------------------
+
+``tve_rec_out`` closes every frame with a frame-end marker.
+The edge table shows the end of a frame only until its next frame starts,
+so the record output also infers the end from a node or a position marker of
+the next frame.
+``tb/tve_rec_out_formal.sv`` proves that inference on the RTL of
+``tve_rec_out`` with SymbiYosys.
+``tools/rec_out_formal.sh`` (``make rec-out-formal``) runs the proof with
+the ``abc pdr`` engine, which needs no depth, and the covers with
+``smtbmc`` to 64 cycles.
+It fails unless both tasks end in PASS and every cover is reached, so an
+undecided proof (UNKNOWN) fails the script.
+
+The harness stands in for the edge table, the retire engine and the
+centroid, which follow these rules.
+
+- Frames start in order, and a new frame starts only once the record output
+  has closed the frame before the current one, as ``closed_frames`` tells
+  the edge table.
+- Nodes of the current frame enter a store of three, and the current frame
+  ends only when no node of an older frame is stored.
+- Stored nodes leave in order for a centroid that holds one node and offers
+  it to the record output after any number of cycles.
+  ``node_pending`` is high while the centroid holds a node and in the cycle
+  in which a stored node is offered to it.
+- Markers pass two registers, as in the edge table.
+  With nodes stored they name the frame of the oldest one, or, while the
+  head register is not loaded, any frame with valid and frame end low.
+  With no node stored they name the current frame, with its frame end once
+  the frame-end event is done and a free valid bit (a frame at key 0 has
+  none).
+- ``rec_ready``, every choice above and the marker bound are free in each
+  cycle.
+  In the drain below no frame starts and no node enters, the upstream ends
+  its frame as soon as it may, stored nodes are offered and the centroid
+  finishes in the next cycle, and ``rec_ready`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - meaning
+   * - parity
+     - every record on ``rec_data`` carries the parity of the oldest frame
+       whose frame-end marker has not left
+   * - order
+     - a segment record follows its node record and nothing else does, and a
+       node record belongs to the oldest open frame
+   * - frame end
+     - a frame-end marker leaves only after the last node of its frame, and
+       only once the upstream has ended that frame or started a later one;
+       ``closed_frames`` counts exactly the frame-end markers sent and held,
+       so no frame is closed twice
+   * - handshake
+     - ``rec_valid`` and ``rec_data`` hold until ``rec_ready``
+   * - drain
+     - 40 cycles into the drain every frame is closed and ``rec_valid`` is
+       low
+
+The covers reach a frame closed by a waiting node of the next frame, one
+closed by a marker of the next frame, one closed by its own frame-end
+marker, four frames closed, the upstream two frames past the last frame-end
+marker sent, and a drain after three frames.
+
+The proof leaves out the positions and bounds that the edge table computes
+(bounds take two values), ``rst_n`` after the first cycle, every node field
+but the frame bit, and more than three stored nodes.
+
+The checks were seen to fail on changed copies of ``rtl/tve_rec_out.sv``
+made with ``sed``, and the script was seen to fail on an undecided proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - outcome
+   * - ``& ~end_used`` dropped from the next-frame marker term
+     - frame end fails at step 7 (the lingering end of one frame closes the
+       next)
+   * - ``idle &`` dropped from ``end_by_marker``
+     - closed count fails at step 8 (a node and a frame end loaded together)
+   * - ``end_by_node`` tied to 0
+     - drain fails at step 49
+   * - the next-frame marker term tied to 0
+     - drain fails at step 48
+   * - prove task on ``smtbmc`` to depth 5
+     - induction fails, sby ends UNKNOWN with status 4 and the script fails
+
+On RTL ``ca1d04c`` the proof passes in about 40 s and all six covers are
+reached, the last at step 47.

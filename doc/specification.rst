@@ -527,6 +527,47 @@ Those retire within 63 keys of their own progress and, at an exchanged
 boundary, within G + 63 of the neighbor's, so a FIFO never holds more than
 127 nodes of a frame before its records can leave.
 
+Size
+----
+
+The slice has one parameter, ``VERTEX_UNITS`` (U), the number of vertex
+units that place vertices at retire.
+It is 2, and 1 to 3 are legal.
+The top instantiates the slice without an override, so the four slices are
+one design.
+At U = 1 a node takes 12 cycles to retire instead of 8.
+U = 3 gains no rate over U = 2, because the eight accesses a node in each
+edge-table bank hold the retire at 8 cycles.
+
+The requirement estimated 24,000 cells a slice and 14,000 at the top.
+Synthesis of the frozen RTL (``ca1d04c``, place-3) gives these counts, which
+replace the estimates as the planned size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - standard-cell area
+   * - ``tve_slice``
+     - 24,000
+     - 36,189, of which 8 SRAMs
+     - 4,486 um2
+   * - ``tve_top``, own logic
+     - 14,000
+     - 26,759, besides 4 slices and 5 SRAMs
+     - 3,437 um2
+   * - unique standard cells
+     - 38,000
+     - 62,940
+     -
+
+A slice synthesized at U = 1 has 1,303 cells fewer and at U = 3 has 2,444
+more (``runs/vertex_units.rst``).
+The ceiling on the synthesized count and the outlines derived from these
+counts are given in the physical plan, Cell count and Area.
+
 Largest frame at full rate
 --------------------------
 
@@ -623,3 +664,96 @@ released (two synchronizer stages, four pipeline stages and the port
 register), and ``ring_in_ready`` for the first eight ``ring_clk`` edges
 after ``ring_rst_n`` is released, until the status synchronizers have
 refilled.
+
+Test plan
+---------
+
+Resets
+~~~~~~
+
+Every bench run checks the ports against the rules of the section above:
+``pt_ready`` and ``rec_valid`` are low while ``rst_n`` is asserted,
+``pt_ready`` stays low for seven ``clk`` edges after the release, and
+``ring_in_ready`` is low while ``ring_rst_n`` is asserted and for eight
+``ring_clk`` edges after its release.
+A lane beat offered across a release of ``rst_n`` must be taken at the
+eighth ``clk`` edge, and a ring packet offered across a release of
+``ring_rst_n`` at the ninth ``ring_clk`` edge when ``rst_n`` was high
+throughout.
+Every reset is applied at its minimum length unless the table says
+otherwise.
+
+The handshake of a ring write lasts 21 ``clk`` cycles from the first
+``clk`` edge that sees the request toggle until the ring side sees the
+acknowledge, and two ``ring_clk`` cycles on the ring side.
+The sweeps write ``THRESHOLD`` of ``u_slice1`` and time the reset from the
+``ring_clk`` edge at which its station takes the write, or from the edges
+before it.
+After each sweep one register is written to every slice, committed and
+checked by a frame, which also checks that the write loads all four ring
+registers of its station.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bench run
+     - what is checked
+   * - ``rst_n`` alone in mid-traffic
+     - ``+test=resets``: segments ended by ``rst_n`` with frames in flight
+       and output beats leaving
+     - output beats before the reset, defaults after it, ring writes held
+       under ``rst_n`` and loaded after it
+   * - ``ring_rst_n`` alone in mid-traffic
+     - ``+test=resets``: 19 ring resets in the first segment and 64 in the
+       second sweep, each during a frame on all four lanes
+     - output beats unchanged, ring registers read back at their reset
+       values
+   * - access in the first cycle after ``rst_n`` ends
+     - ``+test=resets``: the lanes offer the next segment's beats across
+       every release, 101 of them in the first sweep
+     - the bench check above
+   * - access in the first cycle after ``ring_rst_n`` ends
+     - ``+test=resets``: a read is offered across every release of the
+       two sweeps with ``ring_rst_n``, and a write across a 40-cycle ring
+       reset
+     - the bench check above, and the read response
+   * - both resets together
+     - ``+test=resets`` (58 in the third sweep and the segment ends) and
+       ``+test=pressure``
+     - defaults in both domains, writes right after the release
+   * - from a random start state
+     - ``+test=resets +start=minimum +verilator+rand+reset+2``: every flop,
+       memory and unset bench variable starts random (the bench is built
+       with ``--x-initial unique``), and both resets are asserted from time
+       zero for exactly their minimum lengths
+     - the whole resets run; each reset alone is then applied to the
+       running design, whose state at that moment is set by the traffic
+   * - ``rst_n`` alone in each ``clk`` cycle of a slice write handshake
+     - ``+test=resets``, first sweep (101 resets)
+     - asserted in each of the 21 cycles and released in each of them;
+       the ring register reads back the written value
+   * - both resets in each ``clk`` cycle of a slice write handshake
+     - ``+test=resets``, third sweep (58 resets)
+     - asserted in each of the 21 cycles; every register reads back its
+       reset value
+   * - ``ring_rst_n`` alone in each cycle of a slice write handshake
+     - ``+test=resets``, second sweep (64 resets, one ``clk`` cycle apart)
+     - the station's ring reset falls in both ``ring_clk`` cycles of the
+       handshake, at varying ``clk`` phase
+   * - ``rst_n`` alone during a commit handshake
+     - ``+test=resets``, fourth sweep (24 resets)
+     - asserted in cycles 2 to 20 of 21 and released in cycles 15 to 20;
+       the earlier cycles are not reached, because the bench starts the
+       reset after the commit is taken
+   * - ``ring_rst_n`` released while ``rst_n`` is still asserted
+     - ``+test=resets``, last segment (``rst_n`` for 300 cycles)
+     - the stations settle their handshakes after ``rst_n`` is released,
+       and the ring and the frames run with the reset values
+
+The cycles reached by each sweep are counted by ``tools/meeting_count.py``
+(RTL ``ca1d04c``), which fails when a cycle of the handshake is missed.
+The same runs on the netlists, from three random starts and from all ones,
+belong to the ``gatesim`` check of ``signoff`` and have not been run for
+these sweeps.
+A reset shorter than the minimum length is not tested.

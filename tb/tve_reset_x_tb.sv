@@ -55,10 +55,20 @@ module tve_reset_x_tb;
     end
   endtask
 
+  // both resets from time zero, each for its minimum length
   initial begin
-    repeat (20) @(posedge ring_clk);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        #0.1;
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge ring_clk);
+        #1.0;
+        ring_rst_n = 1'b1;
+      end
+    join
     repeat (40) @(posedge clk);
     @(negedge clk);
     check_known("after reset");

@@ -367,6 +367,43 @@ def strip_nodes(rng, config, strip, fraction):
     return sorted(positions, key=lambda position: key(*position))
 
 
+def record_index(beats, position):
+    """Index of the output beat whose node record sits at position."""
+    x, y, z = position
+    for index, beat in enumerate(beats):
+        record = beat & ((1 << 64) - 1)
+        if record >> 62 == model.REC_NODE and record & 0x3FFFF == z << 12 | y << 6 | x:
+            return index
+    raise ValueError(f"no record of node {position}")
+
+
+def marker_frames(case, rng, config):
+    """Each lane in turn stops after the first point of its only node, the highest of the frame.
+
+    The records of the other strips can then leave only on that slice's position marker."""
+    width = config.frame_size // 4
+    top = config.frame_size - 1
+    for lane in range(4):
+        held = (lane * width + width - 1, top, top)
+        low = [position for position in all_nodes(config)
+               if position[2] <= 1 and position[0] // width != lane and rng.random() < 0.5]
+        points = nodes_points(rng, low, config, 1, 3) + node_points(rng, held, config, 6)
+        lanes = [model.strip_beats(points, config, strip) for strip in range(4)]
+        earlier = len(model.run(case.frames).beats)
+        output = model.run(case.frames + [(config, lanes)]).beats
+        before = earlier + record_index(output[earlier:], held)
+        for strip in range(4):
+            if strip != lane:
+                case.lane_records(strip, lanes[strip])
+        case.lane_records(lane, lanes[lane][:1])
+        case.wait_output(before)
+        case.gate(lane)
+        case.lane_records(lane, lanes[lane][1:])
+        for strip in range(4):
+            case.lane_beats[strip] += len(lanes[strip])
+        case.frames.append((config, [list(beats) for beats in lanes]))
+
+
 # cases
 
 def workload_case():
@@ -405,7 +442,21 @@ def large_case():
     block = [(x, y, z) for x in range(14, 18) for y in range(40, 43) for z in range(20, 23)]
     scattered = [tuple(rng.randrange(64) for _ in range(3)) for _ in range(60)]
     case.point_frame(nodes_points(rng, sorted(set(block + scattered)), widest, 1, 4))
+    lagging_strips(case, rng)
     return case
+
+
+def lagging_strips(case, rng):
+    """An N = 16 frame whose strip 2 starts late, so that reorder FIFOs fill while it lags."""
+    config = model.Config(frame_log2=4, edge_log2=1, threshold=1, vertex_bits=2)
+    case.configure(config)
+
+    # strip 2 held while strips 0 and 1, whose boundary with it is not exchanged, run ahead
+    nodes = [position for strip in (0, 1) for position in rng.sample(
+        [node for node in all_nodes(config) if node[0] // 4 == strip], 300)]
+    nodes += strip_nodes(rng, config, 2, 0.05) + strip_nodes(rng, config, 3, 0.05)
+    case.gate(2, 3000)
+    case.point_frame(nodes_points(rng, sorted(nodes, key=lambda node: key(*node)), config, 1, 1))
 
 
 def stalls_case():
@@ -626,6 +677,26 @@ def ring_case():
     case.read_every(wider)
     case.read(HOP_EAST, REG_FRAMES, len(case.frames) % 256)
     case.wait_responses()
+
+    # rst_n reaches slice 3 in the clk cycle in which it would load a write, so the slice loads
+    # all its ring registers after the reset; it takes no further write, and the others match it
+    case.wait_output(len(model.run(case.frames).beats))
+    case.write(slice_hop(3), SLICE_REGISTERS.index("vertex_bits"), 3)
+    reloaded = model.Config(**{register: case.shadow[(slice_hop(3), register)]
+                               for register in SLICE_REGISTERS})
+    case.wait_ring(4)
+    case.segment_reset()
+    for hop in range(1, 4):
+        for address, register in enumerate(SLICE_REGISTERS):
+            case.write(hop, address, getattr(reloaded, register))
+    case.barrier()
+    case.commit()
+    case.barrier()
+    case.gate_all()
+    for register in SLICE_REGISTERS:
+        case.shadow[(slice_hop(3), register)] = getattr(reloaded, register)
+    case.active = reloaded
+    case.point_frame(small(0.6, reloaded))
     return case
 
 
@@ -715,7 +786,113 @@ def resets_case():
     case.wait_responses()
     case.gate_all()
     case.point_frame(dense(held))
+    reset_sweeps(case, rng)
     return case
+
+
+def reset_sweeps(case, rng):
+    """Minimum-length resets in each clk cycle of a slice write handshake and of a commit."""
+    hop = slice_hop(1)
+    values = (0, 2, 3)
+    # The station takes the write two ring cycles after the west station. Delays counted in
+    # clk edges from that ring edge place the reset in each clk cycle of the handshake. The
+    # release of rst_n alone is placed there from the ring edges before it, whose phase to
+    # clk varies, so those delays overlap.
+    delays = [(ring, clk) for ring in (0, 1) for clk in range(16)] + [(2, clk) for clk in range(26)]
+    release_delays = [(ring, clk) for ring in (0, 1, 0) for clk in range(25)] + [(2, clk) for clk in range(26)]
+
+    def small(config):
+        return nodes_points(rng, some_nodes(rng, config, 0.25), config, 1, 2)
+
+    def load_threshold(value, registers):
+        # a write loads every ring register of its station into the shadow copy
+        for target in range(4, 0, -1):
+            case.write(target, SLICE_REGISTERS.index("threshold"), value)
+        config = model.Config(frame_log2=registers.frame_log2, edge_log2=registers.edge_log2,
+                              threshold=value, vertex_bits=registers.vertex_bits)
+        case.barrier()
+        case.commit()
+        case.barrier()
+        case.gate_all()
+        case.shadow = {entry: getattr(config, entry[1]) for entry in case.shadow}
+        case.active = config
+        case.point_frame(nodes_points(rng, all_nodes(config), config, 1, 3))
+        case.wait_output(len(model.run(case.frames).beats))
+
+    case.wait_output(len(model.run(case.frames).beats))
+    kept = model.Config(frame_log2=2, edge_log2=2, threshold=3, vertex_bits=3)
+    case.write_every(kept)
+    case.barrier()
+    case.commit()
+    case.barrier()
+    case.gate_all()
+    case.active = kept
+    case.point_frame(small(kept))
+
+    # rst_n alone; lanes offer across every release, and the ring keeps its registers
+    for step, (ring, clk) in enumerate(release_delays):
+        value = values[step % 3]
+        case.write(hop, SLICE_REGISTERS.index("threshold"), value)
+        case.wait_ring(ring)
+        case.wait_clk(clk)
+        case.segment_reset()
+        case.point_frame(small(case.active))
+        case.read(hop, SLICE_REGISTERS.index("threshold"), value)
+        case.wait_responses()
+    load_threshold(0, kept)
+
+    # ring_rst_n alone during lane traffic; the active copies stay, the ring registers clear
+    for step in range(64):
+        case.gate_all()
+        case.point_frame(small(case.active))
+        case.write(hop, SLICE_REGISTERS.index("threshold"), values[step % 3])
+        case.wait_clk(step)
+        case.reset(main=False, ring=True)
+        case.read(hop, SLICE_REGISTERS.index("threshold"), DEFAULT.threshold)
+        case.wait_responses()
+    load_threshold(3, DEFAULT)
+
+    # both resets together
+    for step, (ring, clk) in enumerate(delays):
+        case.write(hop, SLICE_REGISTERS.index("threshold"), values[step % 3])
+        case.wait_ring(ring)
+        case.wait_clk(clk)
+        case.segment_reset(ring=True)
+        case.point_frame(small(case.active))
+        case.read(hop, SLICE_REGISTERS.index("threshold"), DEFAULT.threshold)
+        case.wait_responses()
+    load_threshold(2, DEFAULT)
+
+    # rst_n alone across the commit handshake; a commit loaded again after the reset
+    # switches to the shadow copies, which rst_n has set to the reset values
+    for step in range(24):
+        case.commit()
+        case.wait_clk(step)
+        case.segment_reset()
+        case.point_frame(small(case.active))
+        case.barrier()
+
+    # a commit taken before the slice writes ahead of it have loaded
+    ahead = model.Config(frame_log2=2, edge_log2=1, threshold=2, vertex_bits=1)
+    case.wait_output(len(model.run(case.frames).beats))
+    case.write_every(ahead)
+    case.commit()
+    case.barrier()
+    case.gate_all()
+    case.active = ahead
+    case.point_frame(nodes_points(rng, all_nodes(ahead), ahead, 1, 4))
+
+    # ring_rst_n released while rst_n is still held, after an odd number of writes to every
+    # station since the last ring reset: each station loads its cleared ring registers once
+    # rst_n is released, and the west station gives one commit
+    case.wait_output(len(model.run(case.frames).beats))
+    case.commit()
+    case.barrier()
+    case.segment_reset(clk_cycles=300, ring=True)
+    case.point_frame(small(case.active))
+    case.read(hop, SLICE_REGISTERS.index("threshold"), DEFAULT.threshold)
+    case.wait_responses()
+    case.point_frame(nodes_points(rng, all_nodes(DEFAULT), DEFAULT, 1, 3))
 
 
 def errors_case():
@@ -888,6 +1065,15 @@ def hold_case():
         case.point_frame(nodes_points(rng, some_nodes(rng, config, 0.7), config, 1, 2))
     for points in short_frames(rng, config, 2):
         case.point_frame(points)
+    marker_frames(case, rng, config)
+
+    # full frames behind a long output hold fill the pending stores, so that updates run
+    # more than 64 positions ahead of the oldest node and wait for it
+    case.wait_output(len(model.run(case.frames).beats))
+    case.hold_output(12000)
+    case.gate_all()
+    for _ in range(3):
+        case.point_frame(nodes_points(rng, all_nodes(config), config, 1, 3))
     return case
 
 

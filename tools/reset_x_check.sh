@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 command -v iverilog >/dev/null || { echo "X CHECK FAIL: iverilog missing"; exit 1; }
-out=build/reset_x
+out=${BUILD:-build}/reset_x
 mkdir -p "$out"
 mapfile -t sources < <(python3 tools/rtl_files.py)
 iverilog -g2012 -o "$out/sim" -s tve_reset_x_tb "${sources[@]}" tb/tve_reset_x_tb.sv

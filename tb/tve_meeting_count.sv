@@ -1,0 +1,394 @@
+// Bound into the RTL by tools/meeting_count.py. Each module counts, over a bench run, how
+// often requests met on one address or resource, and prints the counts at the end.
+
+module tve_merge_meeting (
+  input logic              clk,
+  input logic              rst_n,
+  input logic              forward,
+  input logic              add_valid,
+  input logic              add_second,
+  input logic              read_enable,
+  input logic              write_enable,
+  input logic [6:0]        read_index,
+  input logic [6:0]        write_index,
+  input logic              west_up_valid,
+  input logic              east_up_valid,
+  input logic signed [7:0] lead
+);
+
+  longint forwarded = 0;
+  longint same_address = 0;
+  longint both_sides = 0;
+  int largest_lead = 0;
+  bit armed = 1'b0;
+
+  // nothing counts before the first reset, whatever the start state
+  always @(posedge clk) begin
+    if (!rst_n) armed = 1'b1;
+    if (rst_n && armed) begin
+      if (forward && add_valid && add_second) forwarded++;
+      if (read_enable && write_enable && read_index == write_index) same_address++;
+      if (west_up_valid && east_up_valid) both_sides++;
+      if (lead > largest_lead) largest_lead = lead;
+      if (-lead > largest_lead) largest_lead = -lead;
+    end
+  end
+
+  final begin
+    $display("MEETING merge_forward %0d", forwarded);
+    $display("MEETING merge_same_address %0d", same_address);
+    $display("MEETING merge_both_sides %0d", both_sides);
+    $display("MEETING merge_largest_lead %0d", largest_lead);
+  end
+
+endmodule
+
+module tve_edge_table_meeting (
+  input logic            clk,
+  input logic            rst_n,
+  input logic [3:0]      exec_kind,
+  input logic [5:0]      command_enable,
+  input logic [5:0]      command_write,
+  input logic [5:0][7:0] command_address,
+  input logic            west_return_request,
+  input logic            east_return_request,
+  input logic            update_request
+);
+
+  localparam logic [3:0] OP_UPDATE = 4'd2;
+  localparam logic [3:0] OP_RETIRE = 4'd3;
+  localparam logic [3:0] OP_PLACE = 4'd4;
+  localparam logic [3:0] OP_RETURN_WEST = 4'd7;
+  localparam logic [3:0] OP_RETURN_EAST = 4'd8;
+  localparam longint NEAR = 16;
+
+  longint now = 0;
+  longint update_written [6][256];
+  longint update_accessed [6][256];
+  longint return_written [6][256];
+  bit returned [6][256];
+  int retire_reads [6][256];
+
+  longint update_after_update = 0;
+  longint update_after_return = 0;
+  longint return_after_update = 0;
+  longint update_of_returned = 0;
+  longint second_reader = 0;
+  longint both_returns = 0;
+  longint return_with_update = 0;
+  bit armed = 1'b0;
+
+  initial begin
+    for (int bank = 0; bank < 6; bank++) begin
+      for (int address = 0; address < 256; address++) begin
+        update_written[bank][address] = -NEAR - 1;
+        update_accessed[bank][address] = -NEAR - 1;
+        return_written[bank][address] = -NEAR - 1;
+        returned[bank][address] = 1'b0;
+        retire_reads[bank][address] = 0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    int address;
+
+    now++;
+    if (!rst_n) armed = 1'b1;
+    if (!rst_n || !armed) begin
+      for (int bank = 0; bank < 6; bank++) begin
+        for (int entry = 0; entry < 256; entry++) begin
+          returned[bank][entry] = 1'b0;
+          retire_reads[bank][entry] = 0;
+        end
+      end
+    end else begin
+      if (west_return_request && east_return_request) both_returns++;
+      if ((west_return_request || east_return_request) && update_request) return_with_update++;
+
+      for (int bank = 0; bank < 6; bank++) begin
+        if (command_enable[bank]) begin
+          address = int'(command_address[bank]);
+          case (exec_kind)
+            OP_UPDATE: begin
+              if (!command_write[bank]) begin
+                if (now - update_written[bank][address] <= 4) update_after_update++;
+                if (now - return_written[bank][address] <= NEAR) update_after_return++;
+                if (returned[bank][address]) update_of_returned++;
+              end else begin
+                update_written[bank][address] = now;
+                returned[bank][address] = 1'b0;
+                retire_reads[bank][address] = 0;
+              end
+              update_accessed[bank][address] = now;
+            end
+            OP_RETURN_WEST, OP_RETURN_EAST: begin
+              if (now - update_accessed[bank][address] <= NEAR) return_after_update++;
+              return_written[bank][address] = now;
+              returned[bank][address] = 1'b1;
+              retire_reads[bank][address] = 0;
+            end
+            OP_RETIRE: retire_reads[bank][address]++;
+            OP_PLACE: begin
+              if (retire_reads[bank][address] >= 2) second_reader++;
+              returned[bank][address] = 1'b0;
+              retire_reads[bank][address] = 0;
+            end
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
+  final begin
+    $display("MEETING table_update_after_update %0d", update_after_update);
+    $display("MEETING table_update_after_return %0d", update_after_return);
+    $display("MEETING table_return_after_update %0d", return_after_update);
+    $display("MEETING table_update_of_returned %0d", update_of_returned);
+    $display("MEETING table_second_reader %0d", second_reader);
+    $display("MEETING table_both_returns %0d", both_returns);
+    $display("MEETING table_return_with_update %0d", return_with_update);
+  end
+
+endmodule
+
+module tve_reorder_meeting (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [7:0] stored,
+  input logic       write_request,
+  input logic       write_grant
+);
+
+  longint full = 0;
+  longint write_waits = 0;
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) armed = 1'b1;
+    if (rst_n && armed) begin
+      if (stored[7]) full++;
+      if (write_request && !write_grant) write_waits++;
+    end
+  end
+
+  final begin
+    $display("MEETING reorder_fifo_full %0d", full);
+    $display("MEETING reorder_write_waits %0d", write_waits);
+  end
+
+endmodule
+
+module tve_ingress_meeting (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       commit,
+  input logic [3:0] pending
+);
+
+  longint unmarked = 0;
+  longint partial = 0;
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) armed = 1'b1;
+    if (rst_n && armed && commit) begin
+      if (pending == 4'b1111) unmarked++;
+      else if (pending != 4'b0000) partial++;
+    end
+  end
+
+  final begin
+    $display("MEETING commit_over_unmarked %0d", unmarked);
+    $display("MEETING commit_over_partial %0d", partial);
+  end
+
+endmodule
+
+// the handshake of one station, in clk cycles from the edge that first sees the request toggle
+module tve_station_meeting #(
+  parameter string KIND = "slice"
+) (
+  input logic clk,
+  input logic ring_clk,
+  input logic pin_ring_rst_n,
+  input logic rst_n,
+  input logic ring_rst_n,
+  input logic request,
+  input logic pending,
+  input logic write_take
+);
+
+  localparam int SPAN = 64;
+
+  int since = SPAN - 1;
+  int length = 0;
+  int shortest = SPAN;
+  bit request_before = 1'b0;
+  bit pending_before = 1'b0;
+  bit rst_n_before = 1'b1;
+  bit ring_rst_n_before = 1'b1;
+  bit disturbed = 1'b0;
+  bit alone_asserted [SPAN];
+  bit alone_released [SPAN];
+  bit both_asserted [SPAN];
+  bit ring_asserted [SPAN];
+  longint taken_in_rst = 0;
+
+  always @(posedge clk) begin
+    if (request != request_before) begin
+      since = 0;
+      disturbed = 1'b0;
+    end else if (since < SPAN - 1) begin
+      since++;
+    end
+
+    if (pending) begin
+      if (rst_n_before && !rst_n && pin_ring_rst_n) alone_asserted[since] = 1'b1;
+      if (!rst_n_before && rst_n && pin_ring_rst_n) alone_released[since] = 1'b1;
+      if (rst_n_before && !rst_n && !pin_ring_rst_n) both_asserted[since] = 1'b1;
+      if (ring_rst_n_before && !ring_rst_n) ring_asserted[since] = 1'b1;
+    end
+    if (!rst_n || !ring_rst_n) disturbed = 1'b1;
+    if (pending_before && !pending && !disturbed && since < shortest) shortest = since;
+
+    request_before = request;
+    pending_before = pending;
+    rst_n_before = rst_n;
+    ring_rst_n_before = ring_rst_n;
+  end
+
+  always @(posedge ring_clk) begin
+    if (!rst_n && write_take) taken_in_rst++;
+  end
+
+  function automatic string cycles(input bit hits [SPAN]);
+    string text = "";
+    for (int i = 0; i < SPAN; i++) begin
+      if (hits[i]) text = {text, $sformatf(" %0d", i)};
+    end
+    return text;
+  endfunction
+
+  final begin
+    $display("MEETING %s_writes_taken_in_rst %0d", KIND, taken_in_rst);
+    $display("MEETING %s_handshake_cycles %0d", KIND, shortest);
+    $display("MEETING %s_rst_n_asserted_at%s", KIND, cycles(alone_asserted));
+    $display("MEETING %s_rst_n_released_at%s", KIND, cycles(alone_released));
+    $display("MEETING %s_both_asserted_at%s", KIND, cycles(both_asserted));
+    $display("MEETING %s_ring_rst_n_asserted_at%s", KIND, cycles(ring_asserted));
+  end
+
+endmodule
+
+module tve_top_meeting (
+  input logic clk,
+  input logic ring_clk,
+  input logic ring_rst_n,
+  input logic ring_out_valid,
+  input logic commit,
+  input logic ring_busy
+);
+
+  longint commit_with_packets = 0;
+  longint out_in_reset = 0;
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (commit && ring_busy) commit_with_packets++;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n) armed = 1'b1;
+    if (!ring_rst_n && armed && ring_out_valid) out_in_reset++;
+  end
+
+  final begin
+    $display("MEETING commit_with_writes_in_ring %0d", commit_with_packets);
+    $display("MEETING ring_out_valid_in_ring_rst %0d", out_in_reset);
+  end
+
+endmodule
+
+bind tve_merge tve_merge_meeting u_meeting (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .forward       (forward),
+  .add_valid     (add_valid),
+  .add_second    (add_second),
+  .read_enable   (read_valid & read_second),
+  .write_enable  (write_valid & ~write_second),
+  .read_index    (read_index),
+  .write_index   (write_index),
+  .west_up_valid (west_up_valid),
+  .east_up_valid (east_up_valid),
+  .lead          (lead)
+);
+
+bind tve_edge_table tve_edge_table_meeting u_meeting (
+  .clk                 (clk),
+  .rst_n               (rst_n),
+  .exec_kind           (exec_kind),
+  .command_enable      (command_enable),
+  .command_write       (command_write),
+  .command_address     (command_address),
+  .west_return_request (west_return_request),
+  .east_return_request (east_return_request),
+  .update_request      (update_request)
+);
+
+bind tve_reorder_fifo tve_reorder_meeting u_meeting (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .stored        (stored),
+  .write_request (write_request),
+  .write_grant   (write_grant)
+);
+
+bind tve_ingress tve_ingress_meeting u_meeting (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .commit  (commit),
+  .pending (pending)
+);
+
+bind tve_top tve_station_meeting #(.KIND("commit")) u_west_meeting (
+  .clk            (root_clk),
+  .ring_clk       (root_ring_clk),
+  .pin_ring_rst_n (ring_rst_n),
+  .rst_n          (u_west_station.rst_n),
+  .ring_rst_n     (u_west_station.ring_rst_n),
+  .request        (u_west_station.g_handshake.request),
+  .pending        (u_west_station.pending),
+  .write_take     (u_west_station.write_take)
+);
+
+// slice 1 is the station that the reset sweeps of the resets case write to
+bind tve_top tve_station_meeting #(.KIND("slice")) u_slice_meeting (
+  .clk            (root_clk),
+  .ring_clk       (root_ring_clk),
+  .pin_ring_rst_n (ring_rst_n),
+  .rst_n          (u_slice1.u_ring_station.rst_n),
+  .ring_rst_n     (u_slice1.u_ring_station.ring_rst_n),
+  .request        (u_slice1.u_ring_station.g_handshake.request),
+  .pending        (u_slice1.u_ring_station.pending),
+  .write_take     (u_slice1.u_ring_station.write_take)
+);
+
+bind tve_top tve_top_meeting u_meeting (
+  .clk            (root_clk),
+  .ring_clk       (root_ring_clk),
+  .ring_rst_n     (ring_rst_n),
+  .ring_out_valid (ring_out_valid),
+  .commit         (commit),
+  .ring_busy      (u_west_station.out_valid | u_west_station.skid_valid
+                   | u_slice0.u_ring_station.out_valid | u_slice0.u_ring_station.skid_valid
+                   | u_slice0.u_ring_station.pending
+                   | u_slice1.u_ring_station.out_valid | u_slice1.u_ring_station.skid_valid
+                   | u_slice1.u_ring_station.pending
+                   | u_slice2.u_ring_station.out_valid | u_slice2.u_ring_station.skid_valid
+                   | u_slice2.u_ring_station.pending
+                   | u_slice3.u_ring_station.out_valid | u_slice3.u_ring_station.skid_valid
+                   | u_slice3.u_ring_station.pending)
+);

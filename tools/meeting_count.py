@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+"""Count, in every run of the top-level bench, where requests met on one address or resource.
+
+The counters of tb/tve_meeting_count.sv are bound inside the RTL, which the signoff bench does
+not allow, so the bench is built here. Each meeting that doc/interface.rst assigns to a run must
+be reached in that run, and each that cannot occur must count 0 in every run.
+"""
+import json
+import os
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+root = Path(__file__).resolve().parent.parent
+out = Path(os.environ.get("BUILD", root / "build")) / "meeting_count"
+jobs = os.environ.get("JOBS", "2")
+
+# meeting, run, and whether it must be reached there (True) or nowhere (False)
+EXPECTED = [
+    ("merge_forward", "test=workload", True),
+    ("merge_same_address", None, False),
+    ("merge_both_sides", None, False),
+    ("table_update_after_update", "test=surface", True),
+    ("table_return_after_update", "test=ring", True),
+    ("table_update_after_return", None, False),
+    ("table_update_of_returned", "test=faces", True),
+    ("table_second_reader", "test=large", True),
+    ("table_both_returns", "test=faces", True),
+    ("table_return_with_update", "test=stalls", True),
+    ("reorder_fifo_full", "test=hold", True),
+    ("reorder_fifo_full", "test=large", True),
+    ("reorder_write_waits", "test=workload", True),
+    ("commit_over_unmarked", "test=ring", True),
+    ("commit_over_partial", None, False),
+    ("commit_with_writes_in_ring", "test=resets", True),
+    ("slice_writes_taken_in_rst", "test=resets", True),
+]
+
+# handshake cycles, from the first given, that the reset sweeps of the resets run must each hit;
+# a reset can reach the commit handshake no earlier than its third cycle, because the bench
+# starts it after the commit is taken
+SWEPT = [("slice_rst_n_asserted_at", "slice", 0), ("slice_rst_n_released_at", "slice", 0),
+         ("slice_both_asserted_at", "slice", 0), ("commit_rst_n_asserted_at", "commit", 2)]
+
+
+def fail(reason):
+    print(f"MEETING COUNT FAIL {reason}")
+    sys.exit(1)
+
+
+def build():
+    sources = subprocess.run([sys.executable, str(root / "tools" / "rtl_files.py"), "tve_top"],
+                             capture_output=True, text=True, cwd=root)
+    if sources.returncode != 0:
+        fail("no source list")
+    out.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", jobs,
+               "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
+               "--top-module", "tve_tb", "-Mdir", str(out / "obj"), "-o", "tve_tb"]
+    command += sources.stdout.split() + ["tb/tve_tb.sv", "tb/tve_meeting_count.sv"]
+    with open(out / "build.log", "w") as log:
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=root).returncode != 0:
+            fail(f"bench does not build, see {out / 'build.log'}")
+
+
+def run_all():
+    design = json.loads((root / "designs" / "tve_top.json").read_text())
+    period = design["clocks"][0]["period_ns"]
+    counts = {}
+    for plusargs in design["bench"]["plusargs"]:
+        name = plusargs.lstrip("+").replace(" +", ",")
+        log = out / f"{name}.log"
+        # the seed that signoff gives, so that a random start is the same one
+        command = [str(out / "obj" / "tve_tb"), "+verilator+seed+1"] + plusargs.split()
+        command.append(f"+period_ns={period}")
+        try:
+            with open(log, "w") as handle:
+                status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=root,
+                                        timeout=300).returncode
+        except subprocess.TimeoutExpired:
+            fail(f"{name} timed out")
+        lines = log.read_text().splitlines()
+        verdicts = [line for line in lines if line.startswith("BENCH ")]
+        if status != 0 or verdicts != ["BENCH PASS"]:
+            fail(f"{name} did not pass (status {status}), see {log}")
+        found = defaultdict(int)
+        cycles = defaultdict(set)
+        for line in lines:
+            if not line.startswith("MEETING "):
+                continue
+            fields = line.split()
+            if fields[1].endswith("_at"):
+                cycles[fields[1]].update(int(value) for value in fields[2:])
+            elif len(fields) == 3 and fields[2].isdigit():
+                key = fields[1]
+                value = int(fields[2])
+                largest = key.endswith("_lead") or key.endswith("_cycles")
+                found[key] = max(found[key], value) if largest else found[key] + value
+            else:
+                fail(f"unread line in {log}: {line}")
+        if not found:
+            fail(f"no counts in {log}")
+        counts[name] = (found, cycles)
+    return counts
+
+
+def judge(counts):
+    failed = False
+    keys = sorted({key for found, _ in counts.values() for key in found})
+    print("run".ljust(56) + "".join(key.ljust(12) for key in ("forward", "fifo_full", "lead")))
+    for name, (found, _) in counts.items():
+        print(name.ljust(56) + str(found["merge_forward"]).ljust(12)
+              + str(found["reorder_fifo_full"]).ljust(12) + str(found["merge_largest_lead"]))
+    for key, run, reached in EXPECTED:
+        if key not in keys:
+            fail(f"counter {key} missing")
+        if run is None:
+            seen = [name for name, (found, _) in counts.items() if found[key] != 0]
+            if seen:
+                print(f"FAIL  {key}: counted in {', '.join(seen)}, where it cannot occur")
+                failed = True
+            else:
+                print(f"PASS  {key}: 0 in every run")
+            continue
+        matches = [name for name in counts if name.startswith(run)]
+        if len(matches) != 1:
+            fail(f"no single run named {run}")
+        value = counts[matches[0]][0][key]
+        if (value > 0) != reached:
+            print(f"FAIL  {key}: {value} in {matches[0]}")
+            failed = True
+        else:
+            print(f"PASS  {key}: {value} in {matches[0]}")
+
+    resets = [name for name in counts if name.startswith("test=resets")]
+    if len(resets) != 1:
+        fail("no single resets run")
+    found, cycles = counts[resets[0]]
+    for key, station, first in SWEPT:
+        length = found[f"{station}_handshake_cycles"]
+        missing = sorted(set(range(first, length)) - cycles[key])
+        if length == 0 or length >= 64 or missing:
+            print(f"FAIL  {key}: handshake of {length} cycles, not hit at {missing}")
+            failed = True
+        else:
+            print(f"PASS  {key}: cycles {first} to {length - 1} of the {length}-cycle handshake")
+    for key in ("commit_rst_n_released_at", "slice_ring_rst_n_asserted_at"):
+        print(f"      {key}: cycles {sorted(cycles[key])}")
+    print(f"      ring_out_valid_in_ring_rst: {found['ring_out_valid_in_ring_rst']}")
+    return failed
+
+
+def main():
+    build()
+    if judge(run_all()):
+        fail("a meeting was not where doc/interface.rst places it")
+    print("MEETING COUNT PASS")
+
+
+if __name__ == "__main__":
+    main()
