@@ -34,10 +34,14 @@ endef
 
 SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/rtl_files.py
 FLOW_SCRIPTS := $(filter-out %/image.tcl %/report.tcl %/views.tcl,$(wildcard flow/scripts/*.tcl)) flow/floorplan.py
+# scripts that only the top's settings call
+TOP_SCRIPTS := flow/scripts/clock_arrival.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_memories.tcl \
+	flow/scripts/cts_memories_back.tcl
+SLICE_SCRIPTS := $(filter-out $(TOP_SCRIPTS),$(FLOW_SCRIPTS))
 
 SLICE_RTL = $(shell $(PYTHON) flow/rtl_files.py $(RTL) tve_slice)
 SLICE_SYNTH_INPUTS = $(SLICE_RTL) flow/tve_slice/config.mk flow/constraints/tve_slice.func.sdc $(SYNTH_SCRIPTS)
-SLICE_PLACE_INPUTS = $(BUILD)/tve_slice/synth.stamp $(wildcard flow/tve_slice/*) $(FLOW_SCRIPTS) \
+SLICE_PLACE_INPUTS = $(BUILD)/tve_slice/synth.stamp $(wildcard flow/tve_slice/*) $(SLICE_SCRIPTS) \
 	flow/constraints/tve_slice.func.sdc
 # the top reads the slice's views from the routed slice, or with SLICE_VIEWS=placed from the
 # placed one (CI, and an early start of the top)
@@ -101,7 +105,7 @@ slice-image:
 	@$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/image.tcl RUN_LOG_NAME_STEM=image \
 		TVE_ODB=$(abspath $(BUILD))/tve_slice/placed.odb TVE_IMAGE=$(abspath $(BUILD))/tve_slice/placed.png
 
-SLICE_ROUTE_INPUTS = $(BUILD)/tve_slice/place.stamp $(FLOW_SCRIPTS) $(wildcard flow/tve_slice/*) \
+SLICE_ROUTE_INPUTS = $(BUILD)/tve_slice/place.stamp $(SLICE_SCRIPTS) $(wildcard flow/tve_slice/*) \
 	flow/constraints/tve_slice.func.sdc
 
 # clock tree, global route, detailed route, final report, GDS
@@ -164,7 +168,8 @@ clean-top:
 
 # test targets (test, model, ci-*) follow
 
-.PHONY: test model model-test ci ci-function ci-flow ci-early reset-x latency slvt
+.PHONY: test model model-test ci ci-function ci-flow ci-early reset-x latency slvt bench-checks \
+	rec-out-formal meeting-count rate-account
 
 # README test command, as CI runs it
 test: ci
@@ -180,6 +185,9 @@ ci-function: model-test
 	signoff run signoff/tve_slice.toml --only lock,design,bench,coverage -j 6 --out $(BUILD)/signoff/ci_tve_slice
 	tools/reset_x_check.sh
 	tools/latency.sh
+	tools/bench_checks.sh
+	tools/rec_out_formal.sh
+	python3 tools/meeting_count.py
 
 ci-flow: slice-place
 	python3 tools/floorplan_check.py
@@ -197,6 +205,19 @@ ci:
 reset-x:
 	tools/reset_x_check.sh
 
+bench-checks:
+	tools/bench_checks.sh
+
+rec-out-formal:
+	tools/rec_out_formal.sh
+
+meeting-count:
+	python3 tools/meeting_count.py
+
+# where a slice waits on the sparse workloads
+rate-account:
+	tools/rate_account.sh surface
+
 # README pictures, reduced from the final reports' routing images
 .PHONY: images
 images:
@@ -211,7 +232,7 @@ slvt: slice-synth
 	python3 tools/slvt_share.py $(BUILD)/tve_slice/synth.v $(BUILD)/tve_top/synth.v
 
 # sign-off of both levels from a clean build, then the project's own checks
-.PHONY: signoff signoff-slice signoff-top scan-shift flat-timing clock-arrival handoff
+.PHONY: signoff signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival handoff
 
 signoff-slice: slice-route
 	signoff run signoff/tve_slice.toml -j 8
@@ -226,6 +247,10 @@ scan-shift: top-route
 flat-timing: top-route
 	tools/flat_timing.sh
 
+# latencies on both final netlists
+latency-netlist: top-route
+	tools/latency_netlist.sh
+
 # clock arrival at the top's registers, its memories and the slices' registers
 clock-arrival: top-route
 	$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_arrival.tcl RUN_LOG_NAME_STEM=clock_arrival \
@@ -237,7 +262,7 @@ clock-arrival: top-route
 # every check runs, and the target fails if any failed
 signoff:
 	@status=0; \
-	for target in signoff-slice signoff-top scan-shift flat-timing clock-arrival reset-x latency slvt; do \
+	for target in signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival reset-x latency slvt; do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -74,49 +74,118 @@ Software therefore writes every register again and commits after an
 Supply
 ------
 
-The block has one supply and one ground.
+The block has one supply (``VDD``) and one ground (``VSS``), with no power
+domains.
 Its supply pins are the M9 straps of the top, and M8 and M9 carry supply
 only.
-The IR figure of the block assumes bumps of 16 um on a 50 um pitch for each
-rail over the whole die, each feeding the M9 straps beneath it.
-The feed points stand in ``signoff/tve_top.bumps.toml``, which ``make bumps``
-writes from the placed top.
-Of the 3% static drop allowed on each rail, 2.5% is spent in the top and
-0.5% in the slices.
-A chip that feeds the block in another way reruns the ``ir`` check with its
-own feed points.
-The SRAM power in the estimate is 69.5 mW at the typical corner, and the
-``power`` check gives the block's figure.
 
-Views
------
-
-The Makefile builds these views for hand-off.
+The static drop allowed on each rail is 3% of the supply, and it is shared
+between the levels because their drops add.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - variants
-     - notes
-   * - GDS
-     - one
-     - the top with the four slices and all SRAMs merged
-   * - LEF
-     - one
-     - abstract with signal pins on the die edges and supply pins on M9
-   * - Liberty
-     - SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.70 V 25 C
-     - one file a corner
-   * - netlist
-     - one
-     - gate-level Verilog of the top and the slice
-   * - SPEF
-     - one
-     - the kit has one set of wire parasitics
-   * - SDC
-     - func, shift
-     - one file a mode
+   * - level
+     - path
+     - share
+     - at 0.7 V
+   * - ``tve_top``
+     - bumps to the slices' M6 supply pins and to the top's own cells
+     - 2.5%
+     - 17.5 mV
+   * - ``tve_slice``
+     - its M6 supply pins to its cells
+     - 0.5%
+     - 3.5 mV
+
+The top's share rests on an assumed bump array: pads of 16 um on a 50 um
+pitch for each rail over the whole die, the ``VSS`` array offset from the
+``VDD`` array by half a pitch in both directions.
+Each pad feeds every M9 strap of its rail that lies under it, at three
+points along the strap.
+``flow/tve_top/bumps.py`` (``make bumps``) writes those feed points from the
+placed top into ``signoff/tve_top.bumps.toml``, which the top's ``ir`` check
+reads, so the file is written again whenever the top's grid changes.
+The slice's share assumes a feed at every M6 supply pin, which the top's M7
+straps provide.
+A chip that feeds the block in another way, or with fewer bumps, reruns the
+top's ``ir`` check with its own feed points in place of that file.
+
+In the first pass both levels missed their shares: slice route-2 dropped
+3.09% on ``VDD`` and 1.68% on ``VSS``, and top route-1 2.83% and 3.65%
+(``runs/first_pass.rst``).
+For the figures of later runs see ``runs/``.
+
+SRAM power
+~~~~~~~~~~
+
+The four memory types are the platform's fake SRAMs, whose Liberty files
+have a single typical view (0.7 V, 25 C).
+The ``power`` check adds the requirement's estimate to each instance, on top
+of what those views give, so every SRAM power figure is an estimate, and so
+are the block's power and the IR drop built on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - instances
+     - estimate, mW each
+   * - ``fakeram7_256x34``
+     - slice edge-table banks
+     - 24
+     - 1.5
+   * - ``fakeram7_128x64``
+     - slice pending store
+     - 8
+     - 2.0
+   * - ``fakeregfile_128x64``
+     - merge tables, two ports
+     - 3
+     - 2.5
+   * - ``fakeram_256x128``
+     - reorder banks
+     - 2
+     - 5.0
+
+The estimates add up to 69.5 mW.
+The ``power`` check gives the block's figure on the sustained workload at
+941 ps (see ``runs/``).
+
+Hand-off files
+--------------
+
+``make handoff`` collects the views of both levels under
+``build/handoff/`` and writes ``SHA256SUMS`` there.
+The rows below follow the copy steps of the Makefile.
+They are to be replaced by the file list of a complete ``make handoff`` run,
+which has not been made yet (see ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tve_top/final.gds``
+     - layout of the top with the four slices merged, in which the fake
+       SRAMs are empty cells
+   * - ``tve_top/tve_top.lef``
+     - abstract of the routed top
+   * - ``tve_top/tve_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
+   * - ``tve_top/final.v``, ``tve_top/final.spef``
+     - netlist and parasitics of the top
+   * - ``tve_top/tve_top.func.sdc``, ``tve_top.shift.sdc``
+     - constraints by mode
+   * - ``tve_slice/final.gds``, ``final.v``, ``final.spef``
+     - layout, netlist and parasitics of the slice
+   * - ``tve_slice/tve_slice.lef``, ``tve_slice_*.lib``
+     - the slice's abstract and timing views, as the top used them
+   * - ``tve_slice/tve_slice.func.sdc``, ``tve_slice.shift.sdc``
+     - the slice's constraints by mode
+   * - ``SHA256SUMS``
+     - digest of every file above
 
 The SRAM timing in every Liberty view derives from typical-only models with
 a 10% derate, so all SRAM figures are estimates.
@@ -223,6 +292,50 @@ Chains 0 to 2 run on the ``clk`` tree and chain 3 on the ``ring_clk`` tree.
 The reset synchronizers are not on any chain.
 The chain lengths come from the stitched netlist.
 
+Slices in the top
+-----------------
+
+The top holds four copies of the routed slice (``u_slice0`` to
+``u_slice3``), built once and read through its views, which ``make
+slice-views`` writes from the routed slice.
+
+- Abstract.
+  The LEF closes M1 to M5 over the whole slice and shows the M6 supply
+  straps as pins, so the top routes over a slice on M6 between those pins
+  and on M7.
+- Pins.
+  The slice's pins stand at fixed points that follow from its die and port
+  list alone, so a slice rerun with the same outline and ports keeps every
+  pin.
+  The top must still merge the GDS of the slice run whose views it was
+  built against, because its ``macros`` and ``lvs`` checks compare the two.
+- Clock insertion delay.
+  The slice's Liberty views give the delay of its own ``clk`` and
+  ``ring_clk`` trees as clock tree path arcs.
+  The top's tree must reach each slice's clock pins earlier by that delay,
+  so that the registers on both sides of a slice port see the same mean
+  clock arrival.
+  In the first pass the slice's ``clk`` tree took 241 ps and its
+  ``ring_clk`` tree 68 ps (slice route-1), and the top's tree builder did
+  not apply that delay, so flat timing failed (``runs/first_pass.rst``).
+  For later figures see ``runs/``.
+- Port budgets.
+  Every ``clk`` port of the slice leaves 60% of the period (565 ps) to the
+  top and keeps 40% inside, ring ports take 50% of ``ring_clk`` and scan
+  ports 50% of ``scan_clk``, each with a ``BUFx4_ASAP7_75t_R`` driver and a
+  3 fF load.
+  One budget serves all four positions.
+  The top's ``slack`` check times the slice through its Liberty view, and
+  ``tools/flat_timing.sh`` times both levels' netlists and parasitics
+  together.
+- Ring feedthrough.
+  The ring enters each slice on its west edge and leaves on its east edge
+  on M4, at the same heights (5.4 to 15.2 um above the south edge), through
+  the slice's own ring station.
+  Neighboring slices are joined by straight wires across the channel
+  between them, and the stations are addressed by hop count, so the four
+  copies need no strap.
+
 Known limits
 ------------
 
@@ -243,3 +356,49 @@ A strip whose nodes average fewer than eight points therefore runs below one
 point a cycle.
 A node on a shared plane whose plane neighbors are empty costs up to ten
 accesses in a bank, and so up to ten cycles.
+
+What the chip provides
+----------------------
+
+- The SRAMs.
+  The four memory types are the platform's fake SRAMs, which have no
+  layout, a typical-only timing view and estimated power.
+  The chip replaces them by real memories of the same size and ports, with
+  their layout, simulation models and views at every corner, and the block
+  is then signed off again.
+- Clocks.
+  ``clk`` at 941 ps, ``ring_clk`` at 10 ns and ``scan_clk`` at 10 ns, with
+  ``clk`` and ``ring_clk`` running through every reset.
+  The chip's tree reaches the block's clock pins earlier by the insertion
+  delay that the block's Liberty views give.
+- Port timing.
+  Drivers, loads and external delays within the budgets of Port timing.
+- Supply.
+  Bumps at least as dense as the array assumed in Supply, or a rerun of the
+  top's ``ir`` check with the chip's own feed points.
+- Resets and configuration.
+  Each reset held for its minimum length, and the configuration written and
+  committed over the ring after every ``rst_n``.
+- Test.
+  ``scan_mode`` tied to 0 in functional use, and the chip's own test
+  patterns through the four chains.
+
+Not checked
+-----------
+
+The block is not signed off.
+``signoff/pending`` lists each open miss with its figure, and ``runs/``
+holds the runs behind them.
+The first pass left these unchecked (``runs/first_pass.rst``):
+
+- the top's DRC outside the 198 of 989 windows that the deck ran on
+- the hand-off views as a set, because ``make signoff`` and ``make
+  handoff`` were not run end to end
+- both levels as one build, because the top was built and checked against
+  slice route-1 while the slice's own checks ran on route-2
+
+``signoff`` does not judge current density, a block's Liberty view against
+its layout, power domains or UPF, and the project has no check of its own
+for them.
+Every SRAM timing, power and IR figure rests on the fake memories' views and
+is an estimate.

@@ -8,13 +8,48 @@ to east.
 The top holds the ingress, the three merge tables, the reorder, the egress,
 the clock and reset unit and its two ring stations.
 
-The sizes below are planning figures derived from the data flow of the
-specification.
-The first synthesis replaces the cell-area figures.
+The outlines below are those that the flow built.
+``flow/floorplan.py`` derives each level's die from its synthesized netlist
+at the floorplan stage, and the tables repeat that derivation from the
+synthesis of the frozen RTL (``ca1d04c``, place-3).
 Every SRAM figure is an estimate, because the SRAM Liberty files describe
 the typical corner only (0.7 V, 25 C, 218 ps from clock to read data).
 Where a figure will come from a run, the table or sentence names the check
 or script that gives it.
+
+Cell count
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - requirement's estimate
+     - synthesized (place-3)
+     - ``cells`` in the limits
+     - bar of the ``size`` check
+   * - ``tve_slice``
+     - 24,000
+     - 36,181 standard cells and 8 SRAMs
+     - 48,000
+     - 72,000
+   * - ``tve_top``
+     - 14,000
+     - 26,759 standard cells, 4 slices and 5 SRAMs
+     - 28,000
+     - 42,000
+
+The synthesized counts are the planned size of each level.
+The ``cells`` value in the locked limits is twice the requirement's
+estimate.
+It is a ceiling set on purpose, because the synthesis settings alone can
+move the count of one RTL by half, and the estimates were made before any
+RTL existed.
+That spread was not measured on this design.
+The ``size`` check of ``signoff`` reads the value as the planned count and
+allows 1.5 times it, counted without buffers, ties and macros, so the bar
+that it applies is three times the estimate.
+The slice's synthesis has 30,967 such cells (``runs/vertex_units.rst``).
 
 Slice
 -----
@@ -24,8 +59,9 @@ Area
 
 The slice holds the edge table in six single-port banks and the pending
 store in two more.
-At a starting utilization of 54%, macros included, and a width to height
-ratio of 1:2, the slice is 75 x 150 um.
+Its cells and macros fill 54% of the core at the start, the core keeps a
+margin of 1.08 um inside the die, and the die is 1:2 with its edges on the
+0.432 um grid (8 sites and 9 M5 tracks).
 
 .. list-table::
    :header-rows: 1
@@ -34,37 +70,47 @@ ratio of 1:2, the slice is 75 x 150 um.
      - count
      - size
      - area (um2)
-   * - standard cells, about 0.13 um2 each
-     - 24,000
+   * - standard cells, place-3 synthesis
+     - 36,181
      -
-     - 3,120
+     - 4,485.9
    * - edge-table bank ``fakeram7_256x34``
      - 6
      - 8.93 x 42.0 um
-     - 2,250
+     - 2,250.4
    * - pending-store bank ``fakeram7_128x64``
      - 2
      - 16.72 x 21.6 um
-     - 722
+     - 722.3
    * - cells and macros
      -
      -
-     - 6,093
-   * - area at 54% utilization
+     - 7,458.5
+   * - core at 54% utilization
      -
      -
-     - 11,283
-   * - die
+     - 13,812
+   * - die, 1:2, on the grid
      -
-     - 75 x 150 um
-     - 11,250
+     - 85.104 x 170.208 um
+     - 14,485
 
-The die gives 54.2% utilization.
-The standard cells then fill 38% of the area beside the macros, which
-leaves room for taps, buffers and the port registers.
-The ``placement`` check of ``signoff`` gives the real cell area and
-utilization, and its ``size`` check holds the synthesized cell count to 1.5
-times the ``cells`` figure of the slice limits.
+A die of width w and height 2w has a core of (w - 2.16) x (2w - 2.16) um,
+which holds 13,812 um2 at w = 84.72 um.
+Rounded up to the grid, the die is 85.104 x 170.208 um.
+Its core of 82.94 x 168.05 um holds the cells and macros at 53.5%, and the
+standard cells fill 41% of the core beside the macros, which leaves room for
+taps, scan flops, the clock tree and the port buffers.
+After routing the slice stands at 58.0% (route-2).
+
+The outline goal of the slice is 14,500 um2, so the die leaves 15 um2.
+The next step of the grid gives 85.536 x 171.072 um (14,633 um2), over the
+goal.
+The flow takes that step once the synthesized standard-cell area passes
+4,554 um2, 68 um2 (1.5%) above place-3, which a slice with three vertex
+units would do.
+The ``placement`` check of ``signoff`` gives the cell area and utilization
+of the built slice.
 
 Placement
 ~~~~~~~~~
@@ -74,11 +120,11 @@ east edges.
 Their pins lie on M4 along the left edge of the LEF, so the west column is
 mirrored (MY) and the east column is placed as drawn (R0), and both face the
 logic between them.
-Each column uses 126 um of the 150 um height.
+Each column spans 128.4 um of the 170.2 um height, three banks at a pitch
+of 43.2 um.
 The two pending-store banks sit side by side at the north end of the logic
-column.
-They stand back to back, each with its pins toward the nearer edge column,
-so that each 64-bit half of the store has a pin channel of its own.
+column with their pins facing each other, the high half mirrored (MY) at
+the west and the low half as drawn (R0) at the east.
 A band about 20 um high along the south edge holds the port registers and
 the pins.
 
@@ -89,28 +135,28 @@ the pins.
      - lower left (um)
      - orientation
    * - port band
-     - (0, 0), 75 x 20
+     - (1.08, 1.08), 82.94 x 20.52
      -
    * - west edge banks
-     - (0, 22), (0, 64), (0, 106)
+     - (1.08, 21.6), (1.08, 64.8), (1.08, 108.0)
      - MY
    * - east edge banks
-     - (66.07, 22), (66.07, 64), (66.07, 106)
-     - R0
-   * - pending bank, low half
-     - (19.78, 126.4)
+     - (75.094, 21.6), (75.094, 64.8), (75.094, 108.0)
      - R0
    * - pending bank, high half
-     - (38.5, 126.4)
+     - (17.921, 146.88)
      - MY
+   * - pending bank, low half
+     - (50.463, 146.88)
+     - R0
    * - logic column
-     - (8.93, 20), 57.14 x 130
+     - (10.01, 21.6), 65.08 x 147.4
      -
 
-The 2 um gaps above the band and between the pending banks are the macro
-halos of the kit's grid.
-The pending banks leave 10.85 um between each of them and its edge column
-for their pins.
+The banks of a column stand 1.2 um apart, because ``rd_out[0]`` lies 48 nm
+above a bank's lower edge and abutted banks break M4 spacing at that pin.
+Each pending bank stands 7.9 um from its edge column, and the two leave
+15.8 um between them for their pins.
 
 Pins
 ~~~~
@@ -164,16 +210,18 @@ Pins
      - east
 
 The slice has 385 signal pins, 349 of them on the south edge.
-M5 runs vertically at a 0.048 um pitch, so the south edge has 1,562 M5
-tracks, and about 1,450 remain beside the M5 supply straps.
-At one pin every third track the south pins span 50 um of the 75 um edge.
-They are ordered from west to east as in the table, so that each group lies
-nearest the register it faces in the top.
+M5 runs vertically at a 0.048 um pitch, so the south edge has 1,773 M5
+tracks, about five for each pin.
+Each group takes a span of the edge in proportion to its pin count, and its
+pins stand on tracks at a fixed pitch within it, so every pin's place
+follows from the die and the port list and does not move between runs.
+The groups are ordered from west to east as in the table, so that each group
+lies nearest the register it faces in the top.
 The west buses and the lane face registers to the west of the slice, and
 the records and the east buses face registers to the east.
 
 The ring feedthrough enters on the west edge and leaves on the east edge on
-M4, at the same height about 10 um above the south edge.
+M4, at the same heights, 5.4 to 15.2 um above the south edge.
 Neighboring slices are therefore joined by straight wires across the
 channel between them.
 
@@ -184,8 +232,8 @@ Floorplan
 ~~~~~~~~~
 
 The slices stand in a row with ``u_slice0`` at the west, separated by
-channels of 10 um.
-A spine about 40 um high runs below them and holds the west port registers,
+channels of about 10 um.
+A spine about 41 um high runs below them and holds the west port registers,
 the ingress stations, the three merge register files and the rest of the top
 logic.
 Each merge register file (``fakeregfile_128x64``, 8.36 x 33.6 um) sits in
@@ -203,42 +251,58 @@ a 20 um channel between them and ``u_slice3``.
      - y (um)
      - holds
    * - ``u_slice`` s, s = 0 to 3
-     - 6 + 85 s to 81 + 85 s
-     - 45 to 195
+     - 8.64 + 95.472 s to 93.744 + 95.472 s
+     - 49.68 to 219.888
      - slice
    * - channel between slices s and s + 1
-     - 81 + 85 s to 91 + 85 s
-     - 45 to 195
+     - 93.744 + 95.472 s to 104.112 + 95.472 s
+     - 49.68 to 219.888
      - ring feedthrough, supply
    * - spine
-     - 6 to 356
-     - 5 to 45
+     - 8.64 to 400.464
+     - 8.64 to 49.68
      - west port registers, stations, merge tables, clock and reset unit
+   * - merge table k, k = 0 to 2
+     - 95.04 + 95.472 k to 103.4 + 95.472 k
+     - 8.64 to 42.24
+     - ``fakeregfile_128x64``, R0
    * - reorder channel
-     - 336 to 356
-     - 45 to 195
+     - 380.16 to 400.464
+     - 49.68 to 219.888
      - reorder logic
    * - reorder banks
-     - 356 to 372.72
-     - 27 to 111 and 111 to 195
+     - 400.464 to 417.184
+     - 49.92 to 133.92 and 133.92 to 217.92
      - two ``fakeram_256x128``, R0
    * - south-east corner
-     - 356 to 379
-     - 5 to 27
+     - 400.464 to 424.44
+     - 8.64 to 49.92
      - egress, east ring station
 
-The row is 4 x 75 + 3 x 10 + 20 + 16.72 = 366.7 um wide, and 372.7 um with
-channels of 12 um, the widest allowed.
-The die of about 385 x 200 um leaves at least 6 um at each side.
-The bank column is 168 um high, 18 um more than a slice, so it reaches into
-the spine's height and the spine ends at the east side of the reorder
-channel.
+``flow/floorplan.py`` derives the die from the slice's outline.
+It adds the 1.08 um core margin and an edge band of 7.56 um (``TVE_EDGE``)
+on each side.
+The slice pitch is the slice width and the 10 um channel, rounded up to the
+grid, 95.472 um, so the channels come out at 10.37 um (at most 12).
+The width is 2 x (1.08 + 7.56) + 3 x 95.472 + 85.104 + 20 + 16.72 =
+425.52 um, for the margins, three pitches, the last slice, the reorder
+channel and a bank.
+The height is 2 x (1.08 + 7.56) + 40 + 170.208 = 227.49 um, 227.664 um on
+the grid.
+The die of 96,876 um2 leaves 124 um2 below the outline goal of 97,000 um2.
+A slice one grid step larger (85.536 x 171.072 um) would make the top
+427.248 x 228.528 um (97,638 um2), so the top's goal also holds the slice
+to its outline.
+
+The bank column is 168 um high and stands beside ``u_slice3`` within the
+slice row's 170.2 um.
 The egress and its output skid register take the corner below the banks,
 next to the record pins.
 
-The top's own 14,000 planned cells take about 1,820 um2 of the roughly
-16,000 um2 of spine and reorder channel, so the top is set by the slices and
-the register files, not by its logic.
+The top's own 26,759 cells take 3,437 um2 of standard-cell area (top
+route-1 synthesis, as its floorplan stage sums it), about 17% of the
+roughly 19,700 um2 of spine, reorder channel and corner, so the top is set
+by the slices and the register files, not by its logic.
 
 Die pins
 ~~~~~~~~
@@ -308,15 +372,23 @@ M1 and M2 rails follow the rows, M5 straps (0.12 um) and M6 straps
 (0.288 um) repeat every 5.4 um, and the M6 straps are the slice's supply
 pins.
 A macro grid joins the M4 supply pins of the SRAMs to M5.
+The grid keeps no via within the macro grid's halo, so that halo is 0.5 um,
+inside the 1.08 um that the rows keep from a macro.
+With a 2 um halo the last row pair below each pending bank had no via stack
+over the bank's width and was fed along 10 um of M1 and M2 rail, which
+set the slice's worst drop (runs/closure.rst).
 
-The top repeats that grid for its own cells and adds M8 and M9 straps.
-The M8 straps join the slices' M6 pins and the top's own grid.
-Each reorder bank has an M9 strap over it, because the banks have the
-highest power density on the die.
+The top repeats that grid for its own cells and adds M7 straps every 12.5 um
+and M8 and M9 straps (1.6 um) every 6.4 um, the least pitch for a VDD and
+VSS pair of that width.
+The slices' M6 pins join the M7 straps.
+The M8 and M9 straps run over the reorder banks, so every bank has two or
+three pairs of M9 straps over it; the banks have the highest power density
+on the die.
 The chip feeds the top through bumps, 16 um pads on a 50 um pitch for each
 rail, about 32 a rail over the die.
 For the ``ir`` check each pad is modelled as feed points on every M9 strap
-under it.
+under it, two or three straps a pad at the 6.4 um pitch.
 
 IR drop
 ~~~~~~~
@@ -380,12 +452,12 @@ The SRAM figures are estimates from the typical-only Liberty files.
      -
      - 69.5
 
-A slice's SRAMs draw 13 mW over 0.01125 mm2, about 1.2 W/mm2 on their own.
-The two reorder banks draw 10 mW over 2,809 um2, about 3.6 W/mm2, which is
-why each has its own M9 strap.
-The planning density is 1.6 to 2 W/mm2, that is 18 to 22.5 mW a slice and
-123 to 154 mW over the 0.077 mm2 die if it held everywhere.
-At 0.7 V the upper figure is 220 mA a rail, or about 7 mA a pad.
+A slice's SRAMs draw 13 mW over 0.0145 mm2, about 0.9 W/mm2 on their own.
+The two reorder banks draw 10 mW over 2,809 um2, about 3.6 W/mm2.
+The planning density is 1.6 to 2 W/mm2, that is 23 to 29 mW a slice and
+155 to 194 mW over the 0.0969 mm2 die if it held everywhere.
+At 0.7 V the upper figure is 277 mA a rail, or about 9 mA for each of the
+32 bumps of a rail.
 The ``power`` check gives the figure on the workload at 941 ps.
 
 Clocks and resets
@@ -652,7 +724,8 @@ The bound is 4 cycles.
      - 3
      - 4
 
-Each hop spans one slice pitch of 85 um, about 60 ps of repeated wire at SS.
+Each hop spans one slice pitch of 95.5 um, about 70 ps of repeated wire at
+SS.
 
 The round trip from a slice's up-bus output register through the merge table
 back to its input register takes the 8 stages listed in the specification,

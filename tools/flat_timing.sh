@@ -9,11 +9,12 @@ export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/tve_top/final.v}
 export FLAT_SLICE_NETLIST=${FLAT_SLICE_NETLIST:-build/tve_slice/final.v}
 export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/tve_top/final.spef}
 export FLAT_SLICE_SPEF=${FLAT_SLICE_SPEF:-build/tve_slice/final.spef}
+export FLAT_SLICE_SHIFT_SDC=${FLAT_SLICE_SHIFT_SDC:-flow/constraints/tve_slice.shift.sdc}
 export FLAT_OUT=$out
 
 fail() { echo "FLAT TIMING FAIL: $*"; exit 1; }
 command -v sta >/dev/null || fail "sta missing"
-for file in "$FLAT_TOP_NETLIST" "$FLAT_SLICE_NETLIST" "$FLAT_TOP_SPEF" "$FLAT_SLICE_SPEF"; do
+for file in "$FLAT_TOP_NETLIST" "$FLAT_SLICE_NETLIST" "$FLAT_TOP_SPEF" "$FLAT_SLICE_SPEF" "$FLAT_SLICE_SHIFT_SDC"; do
   [ -s "$file" ] || fail "$file missing"
 done
 rm -rf "$out"
@@ -44,6 +45,8 @@ for mode in func shift; do
   for corner in slow fast; do
     summary=$out/$mode.$corner.summary
     [ -s "$summary" ] || fail "$summary missing"
+    segments=$out/$mode.$corner.segments
+    grep -q '^end [0-9]* segments$' "$segments" 2>/dev/null || fail "$segments missing or cut short"
     for key in setup_wns_ps hold_wns_ps; do
       value=$(awk -v key=$key '$1 == key {print $2}' "$summary")
       [[ $value =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || fail "$key unreadable in $summary"

@@ -12,7 +12,7 @@ command -v verilator >/dev/null || fail "verilator missing"
 
 ingress_bound=4
 round_trip_bound=9
-out=build/latency
+out=${LATENCY_OUT:-${BUILD:-build}/latency}
 rm -rf "$out"
 mkdir -p "$out"
 
