@@ -219,11 +219,21 @@ rate-account:
 	tools/rate_account.sh surface
 
 # README pictures, reduced from the final reports' routing images
-.PHONY: images
+.PHONY: images drop-maps
 images:
 	mkdir -p doc/images
 	convert $(BUILD)/tve_top/reports/asap7/tve_top/base/final_routing.webp.png -resize 720x -colors 64 doc/images/tve_top_routed.png
 	convert $(BUILD)/tve_slice/reports/asap7/tve_slice/base/final_routing.webp.png -resize 240x -colors 64 doc/images/tve_slice_routed.png
+
+# drop maps from the last signoff run of each level, red where a pin is over the limit
+drop-maps:
+	mkdir -p doc/images
+	for rail in VDD VSS; do \
+		python3 tools/drop_map.py $(BUILD)/signoff/tve_slice/ir/$$rail.voltage.csv --limit 0.5 --bin 0.5 \
+			--out doc/images/tve_slice_drop_$$rail.png && \
+		python3 tools/drop_map.py $(BUILD)/signoff/tve_top/ir/$$rail.voltage.csv --limit 2.5 \
+			--out doc/images/tve_top_drop_$$rail.png || exit 1; \
+	done
 
 latency:
 	tools/latency.sh
@@ -273,9 +283,13 @@ HANDOFF = $(BUILD)/handoff
 handoff: top-route slice-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/tve_top $(HANDOFF)/tve_slice
-	cp $(BUILD)/tve_top/final.gds $(BUILD)/tve_top/final.v $(BUILD)/tve_top/final.spef $(HANDOFF)/tve_top/
+	# one set of extraction rules serves every corner, so each level has one SPEF
+	for level in tve_top tve_slice; do \
+		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
+	done
 	cp flow/constraints/tve_top.func.sdc flow/constraints/tve_top.shift.sdc $(HANDOFF)/tve_top/
-	cp $(BUILD)/tve_slice/final.gds $(BUILD)/tve_slice/final.v $(BUILD)/tve_slice/final.spef $(HANDOFF)/tve_slice/
 	cp $(BUILD)/tve_slice/views/tve_slice.lef $(BUILD)/tve_slice/views/tve_slice_*.lib $(HANDOFF)/tve_slice/
 	cp flow/constraints/tve_slice.func.sdc flow/constraints/tve_slice.shift.sdc $(HANDOFF)/tve_slice/
 	$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff \

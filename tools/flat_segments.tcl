@@ -36,17 +36,18 @@ for {set boundary 0} {$boundary < 3} {incr boundary} {
     {func shift} from_cells "$east/u_edge_table.u_west.up_*" through_pins "$east/bw_up_*" to_cells "$merge.*"
   # synthesis keeps one copy of the two equal return registers, so the slice pins tell the sides apart
   segment "boundary $boundary, merge down to $west" \
-    {func shift} from_cells "$merge.*" through_pins "$west/be_dn_*" to_cells "$west/*"
+    {func shift} from_cells "$merge.*" through_pins "$west/be_dn_*"
   segment "boundary $boundary, merge down to $east" \
-    {func shift} from_cells "$merge.*" through_pins "$east/bw_dn_*" to_cells "$east/*"
+    {func shift} from_cells "$merge.*" through_pins "$east/bw_dn_*"
 }
 
 # records into the reorder, and the egress to the east port
 for {set slice 0} {$slice < 4} {incr slice} {
   segment "records $slice, u_slice$slice to reorder" \
     {func shift} from_cells "u_slice$slice/u_rec_out.rec_*" to_cells "u_reorder.g_fifo\[$slice\].*"
+  # told by the slice pin alone: a hold search to every cell of a slice did not end at FF
   segment "records $slice, ready, reorder to u_slice$slice" \
-    {func shift} from_cells "u_reorder.g_fifo\[$slice\].u_fifo.rec_ready*" to_cells "u_slice$slice/*"
+    {func shift} from_cells "u_reorder.g_fifo\[$slice\].u_fifo.rec_ready*" through_pins "u_slice$slice/rec_ready"
 }
 segment "egress, reorder to egress register" {func shift} from_cells "u_reorder.*" to_cells "u_egress.*"
 segment "egress, ready, egress to reorder" {func shift} from_cells "u_egress.skid_valid*" to_cells "u_reorder.*"
@@ -82,9 +83,9 @@ segment "ring, east station to east port" \
 # reset pipelines; in shift the resets are held by case analysis
 for {set slice 0} {$slice < 4} {incr slice} {
   segment "reset, pipeline to u_slice$slice" \
-    func from_cells "u_clock_reset.*" through_pins u_slice$slice/rst_n to_cells "u_slice$slice/*"
+    func from_cells "u_clock_reset.*" through_pins u_slice$slice/rst_n
   segment "ring reset, pipeline to u_slice$slice" \
-    func from_cells "u_clock_reset.*" through_pins u_slice$slice/ring_rst_n to_cells "u_slice$slice/*"
+    func from_cells "u_clock_reset.*" through_pins u_slice$slice/ring_rst_n
 }
 
 # scan hops between the levels, found by the slices' scan pins so that the order of the
@@ -162,7 +163,7 @@ proc path_levels {end} {
   return [join $text ","]
 }
 
-set path_limit 1000
+set path_limit 200
 set segment_file [open $out/$mode.$corner.segments w]
 puts $segment_file "# bus segments of tve_top, $mode mode, $corner corner, written by tools/flat_segments.tcl"
 puts $segment_file "# segment, check, worst slack (ps), endpoints found, startpoint, endpoint, delay by level (ps)"
@@ -184,7 +185,9 @@ foreach entry $segments {
     }
   }
   foreach check {max min} {
-    set ends [find_timing_paths {*}$arguments -path_delay $check -group_path_count $path_limit \
+    # hold needs only the worst path; setup lists the nets of its worst paths for the layers
+    set count [expr {$check eq "max" ? $path_limit : 1}]
+    set ends [find_timing_paths {*}$arguments -path_delay $check -group_path_count $count \
       -endpoint_path_count 1 -sort_by_slack]
     if {[llength $ends] == 0} {
       puts $segment_file [join [list segment $name $check none] "\t"]

@@ -30,7 +30,7 @@ for mode in func shift; do
     export FLAT_MODE=$mode FLAT_CORNER=$corner
     export FLAT_SDC=flow/constraints/tve_top.$mode.sdc
     export FLAT_LIBS="$(ls $libs/asap7sc7p5t_*_{R,L,SL}VT_${process[$corner]}_nldm_2*.lib* | tr '\n' ' ') $macros"
-    timeout 1800 sta -no_init -no_splash -threads 1 -exit tools/flat_timing.tcl > "$out/$mode.$corner.log" 2>&1 &
+    timeout 3600 sta -no_init -no_splash -threads 1 -exit tools/flat_timing.tcl > "$out/$mode.$corner.log" 2>&1 &
     pids+=($!)
   done
 done

@@ -1,22 +1,31 @@
-# The tree builder puts memories and slices on one macro tree and balances its average
-# against the registers. The memories' clock pins leave their nets before the tree is
-# built, so that only the slices, with their insertion delay, set the macro tree and the
-# register tree is delayed to meet them. post_cts.tcl puts the memories back on the
-# register tree's nearest leaf.
+# The tree builder puts memories and hardened blocks on one macro tree, built as an H-tree
+# whose branch buffers the slices push into the channels, so the slices were clocked
+# through 300 um of unbuffered wire (484 ps slew at their pins) and the register tree was
+# delayed 150 ps to meet them. Both leave the clock nets before the tree is built:
+# cts_memories_back.tcl hangs the memories on the nearest register leaf and feeds each
+# slice through a trunk of its own, and clock_balance.tcl evens out the arrivals.
 set ::tve_memory_clocks {}
+set ::tve_slice_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[lsearch -exact $::env(TVE_CTS_MEMORIES) [[$inst getMaster] getName]] < 0} {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $::env(TVE_CTS_MEMORIES) $master] >= 0} {
+    set pins $::env(TVE_CTS_MEMORY_CLOCKS)
+    set list ::tve_memory_clocks
+  } elseif {[info exists ::env(TVE_CTS_BLOCKS)] && [lsearch -exact $::env(TVE_CTS_BLOCKS) $master] >= 0} {
+    set pins $::env(TVE_CTS_BLOCK_CLOCKS)
+    set list ::tve_slice_clocks
+  } else {
     continue
   }
-  foreach pin $::env(TVE_CTS_MEMORY_CLOCKS) {
+  foreach pin $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       utl::error FLW 930 "cts: [$inst getName]/$pin has no clock net"
     }
-    lappend ::tve_memory_clocks [list [$inst getName] $pin [$net getName]]
+    lappend $list [list [$inst getName] $pin [$net getName]]
     $iterm disconnect
   }
 }
-utl::report "cts: [llength $::tve_memory_clocks] memory clock pins set aside"
+utl::report "cts: [llength $::tve_memory_clocks] memory and [llength $::tve_slice_clocks] block clock pins set aside"

@@ -68,3 +68,54 @@ foreach entry $::tve_memory_clocks {
     utl::report "cts: $name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / double($unit)}]] um from its leaf buffer"
   }
 }
+
+# The block clock pins hang on trunks from the net they came from: one buffer beside that
+# net's driver for all of them, so the root net stays short, then for each pin one buffer
+# halfway and one beside the pin. The driver, the clock mux, is sized up, since it drives
+# the tree's root and the trunk.
+set master [[ord::get_db] findMaster $::env(TVE_CTS_TRUNK_BUFFER)]
+set trunks [dict create]
+foreach entry $::tve_slice_clocks {
+  lassign $entry name pin_name net_name
+  set pin [[$block findInst $name] findITerm $pin_name]
+  set source [$block findNet $net_name]
+  set driver [tve_net_driver $source]
+  if {$driver eq "NULL"} {
+    utl::error FLW 932 "cts: $net_name has no driver for $name/$pin_name"
+  }
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] root_x root_y
+  if {![dict exists $trunks $net_name]} {
+    set larger [string map {x1_ x2_} [[$driver_inst getMaster] getName]]
+    if {$larger ne [[$driver_inst getMaster] getName] && [[ord::get_db] findMaster $larger] ne "NULL"} {
+      $driver_inst swapMaster [[ord::get_db] findMaster $larger]
+      utl::report "cts: [$driver_inst getName] sized up to $larger"
+    }
+    set buffer [odb::dbInst_create $block $master "clkbuf_trunk_$net_name"]
+    [$buffer findITerm A] connect $source
+    set net [odb::dbNet_create $block "clknet_trunk_$net_name"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $root_x $root_y
+    $buffer setPlacementStatus PLACED
+    dict set trunks $net_name $net
+  }
+  set net [dict get $trunks $net_name]
+
+  lassign [$pin getAvgXY] found pin_x pin_y
+  # below the pin, in the spine
+  set pin_y [expr {int($pin_y) - 2000}]
+  set xs [list [expr {($root_x + $pin_x) / 2}] $pin_x]
+  set ys [list [expr {($root_y + $pin_y) / 2}] $pin_y]
+  foreach stage {1 2} x $xs y $ys {
+    set buffer [odb::dbInst_create $block $master "clkbuf_trunk_[string map {/ _} $name]_${pin_name}_$stage"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clknet_trunk_[string map {/ _} $name]_${pin_name}_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+  $pin connect $net
+  utl::report "cts: $name/$pin_name on a trunk from $net_name"
+}

@@ -64,6 +64,44 @@ for {set round 0} {$round < $::env(TVE_ECO_ROUNDS)} {incr round} {
   incr swaps $changed
 }
 
+# drivers of nets over the slew limit at any corner, to a faster flavour as well
+for {set round 0} {$round < 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set changed 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set twin [faster [[$inst getMaster] getName]]
+      if {$twin eq "" || [$db findMaster $twin] eq "NULL"} {
+        continue
+      }
+      $inst swapMaster [$db findMaster $twin]
+      incr changed
+    }
+  }
+  puts "eco: slew round $round, $changed drivers to a faster flavour"
+  if {$changed == 0} {
+    break
+  }
+  incr swaps $changed
+}
+
 puts [format "eco: %d swaps to a faster flavour; after, setup %.1f ps, hold %.1f ps" $swaps \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 report_checks -path_delay max -group_path_count 3 -digits 1

@@ -133,7 +133,10 @@ proc tve_scan_link {block chain order record} {
   }
 
   if {$lower} {
+    # the lower level's net keeps the port's name unless renamed, and the written netlist
+    # would then join it to the port
     $port disconnect
+    $out rename "lower_scan_out_$chain"
     $port connect $net
   } else {
     set driver [tve_net_driver $out]

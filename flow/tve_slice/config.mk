@@ -55,6 +55,9 @@ export PRE_IO_PLACEMENT_TCL = $(TVE_ROOT)/flow/tve_slice/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
+# repair slew to 80% of the library limit, which signoff holds at every corner
+# (route-4 left 27 pins at 334 ps at FF)
+export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

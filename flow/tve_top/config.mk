@@ -65,6 +65,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(TVE_ROOT)/flow/scripts/cts_memories.tcl
 export TVE_CTS_MEMORIES = fakeregfile_128x64 fakeram_256x128
 export TVE_CTS_MEMORY_CLOCKS = clk wclk rclk
+export TVE_CTS_BLOCKS = tve_slice
+export TVE_CTS_BLOCK_CLOCKS = clk
+export TVE_CTS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 # leaves of at most 20 sinks within 40 um: automatic clustering put 53 ring_clk pins on
 # one net at the west station, whose slew broke the clock pin limit
 export CTS_CLUSTER_SIZE = 20
