@@ -62,7 +62,6 @@ check_setup -verbose > $out/$mode.$corner.check_setup.rpt
 report_clock_latency -digits 1 > $out/$mode.$corner.latency.rpt
 report_clock_skew -digits 1 > $out/$mode.$corner.skew.rpt
 
-source [file dirname [info script]]/flat_segments.tcl
 
 set summary [open $out/$mode.$corner.summary w]
 puts $summary "mode $mode corner $corner"
@@ -74,4 +73,8 @@ puts $summary [format "setup_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd 
 puts $summary [format "hold_wns_ps %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 puts $summary [format "hold_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
 close $summary
+
+# the bus segments after the summary, so a segment search that does not end leaves the
+# figures above; the shell script still fails on the missing segments
+source [file dirname [info script]]/flat_segments.tcl
 exit

@@ -20,4 +20,15 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 puts "eco: $count cells take a faster flavour"
+
+# A net that bears a port's name without reaching the port (the slices' scan-out net, in a
+# database stitched before scan_stitch.tcl renamed it) is joined to the port by the written
+# netlist: rename it.
+foreach bterm [$block getBTerms] {
+  set other [$block findNet [$bterm getName]]
+  if {$other ne "NULL" && $other ne [$bterm getNet]} {
+    $other rename "[$bterm getName]_inner"
+    puts "eco: net [$bterm getName] reaches no port of that name, renamed [$other getName]"
+  }
+}
 orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
