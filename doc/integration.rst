@@ -158,34 +158,54 @@ Hand-off files
 
 ``make handoff`` collects the views of both levels under
 ``build/handoff/`` and writes ``SHA256SUMS`` there.
-The rows below follow the copy steps of the Makefile.
-They are to be replaced by the file list of a complete ``make handoff`` run,
-which has not been made yet (see ``runs/``).
+The list below is that of the run of 24 December 2026 from top route-3 and
+slice route-4 (runs/closure.rst), at the commit that records it.
+One set of extraction rules serves every corner in this kit, so each level
+has one SPEF for all three corners.
 
 .. list-table::
    :header-rows: 1
 
    * - file
+     - bytes
      - content
-   * - ``tve_top/final.gds``
+   * - ``tve_top/tve_top.gds``
+     - 105,296,772
      - layout of the top with the four slices merged, in which the fake
        SRAMs are empty cells
    * - ``tve_top/tve_top.lef``
+     - 6,075,114
      - abstract of the routed top
    * - ``tve_top/tve_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
-   * - ``tve_top/final.v``, ``tve_top/final.spef``
+     - 282,539, 282,174, 281,963
+     - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
+       each written in a session of its own
+   * - ``tve_top/tve_top.v``, ``tve_top/tve_top.spef``
+     - 3,614,099, 49,695,931
      - netlist and parasitics of the top
    * - ``tve_top/tve_top.func.sdc``, ``tve_top.shift.sdc``
+     - 4,479, 1,613
      - constraints by mode
-   * - ``tve_slice/final.gds``, ``final.v``, ``final.spef``
+   * - ``tve_slice/tve_slice.gds``, ``tve_slice.v``, ``tve_slice.spef``
+     - 51,062,774, 4,185,094, 58,315,980
      - layout, netlist and parasitics of the slice
-   * - ``tve_slice/tve_slice.lef``, ``tve_slice_*.lib``
-     - the slice's abstract and timing views, as the top used them
+   * - ``tve_slice/tve_slice.lef``
+     - 61,735
+     - the slice's abstract, pins at the fixed points of the bus plan
+   * - ``tve_slice/tve_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 317,786, 317,235, 316,885
+     - the slice's timing views, as the top's sign-off used them
    * - ``tve_slice/tve_slice.func.sdc``, ``tve_slice.shift.sdc``
+     - 6,224, 3,803
      - the slice's constraints by mode
    * - ``SHA256SUMS``
+     - 1,640
      - digest of every file above
+
+The top's netlist of this run names the net from ``u_slice3/scan_out[i]``
+after the port ``scan_out[i]``, so read as text it joins the two
+(``signoff/pending``, ``tve_top:structure``); the database, the GDS and the
+SPEF keep them apart.
 
 The SRAM timing in every Liberty view derives from typical-only models with
 a 10% derate, so all SRAM figures are estimates.
@@ -315,10 +335,13 @@ slice-views`` writes from the routed slice.
   The top's tree must reach each slice's clock pins earlier by that delay,
   so that the registers on both sides of a slice port see the same mean
   clock arrival.
-  In the first pass the slice's ``clk`` tree took 241 ps and its
-  ``ring_clk`` tree 68 ps (slice route-1), and the top's tree builder did
-  not apply that delay, so flat timing failed (``runs/first_pass.rst``).
-  For later figures see ``runs/``.
+  In slice route-4 the late clock tree path at ``clk`` is 250.3 ps at SS.
+  The top feeds each slice pin through a trunk of its own and evens out
+  the arrival at its leaves and slice pins with that delay counted
+  (``flow/scripts/clock_balance.tcl``); in top route-3 the slices'
+  registers see the clock 514 to 541 ps after the port and the top's own
+  497 ps on average (``runs/closure.rst``).
+  A chip that places the slice elsewhere must do the same.
 - Port budgets.
   Every ``clk`` port of the slice leaves 60% of the period (565 ps) to the
   top and keeps 40% inside, ring ports take 50% of ``ring_clk`` and scan

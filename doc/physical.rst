@@ -465,10 +465,17 @@ Clocks and resets
 
 ``clk`` (941 ps) enters at the south edge near the centre.
 It drives one tree at the top and one inside each slice.
-The top tree balances the slices' ``clk`` pins against the spine registers,
-counting at each slice pin the insertion delay that the slice's timing view
-gives, so that the registers on both sides of every slice port see the same
-mean clock arrival.
+At the top the tree builder makes a register tree alone.
+The memories' clock pins hang on the register leaf nearest each pin, or on
+a copy of that leaf's buffer beside the pin when the leaf is over 15 um
+away.
+Each slice's ``clk`` pin has a trunk of its own: a BUFx24 beside the clock
+mux, one halfway and one below the pin.
+Then every leaf buffer and every slice pin that arrives early gets a chain
+of BUFx4 ahead of it, counting at each slice pin the late clock tree path of
+the slice's timing view, until all arrive within one buffer of the latest
+(``flow/scripts/clock_balance.tcl``).
+The registers on both sides of every slice port so see about the same clock.
 ``ring_clk`` (10 ns) drives only the ring stations, the two in the top and
 one in each slice.
 
@@ -483,13 +490,15 @@ They are left out of the chains and bypassed when ``scan_mode`` is 1.
 Clock gates are ICG cells with the test enable tied to ``scan_en``, so the
 gated clocks run during shift.
 
-The ``clocks`` check gives the insertion delay and skew at each level.
-In the first pass the tree builder did not apply that insertion delay: it
-delivered the clock to the slice pins at about the arrival of the top's
-own registers, so the slices' registers saw it 241 ps later (top route-1,
-``runs/first_pass.rst``), and flat timing missed by 110 ps.
-The SRAMs' clock pins and the slices then share the builder's macro tree,
-which the next pass separates.
+The ``clocks`` check gives the insertion delay and skew at each level, and
+``make clock-arrival`` the arrival at the top's registers, its memories and
+the slices' registers.
+In the first pass the builder put the memories and the slices on one macro
+tree, whose mean the memories held at the registers', and its branch
+buffers were pushed off the slices into one channel, so the slices'
+registers saw the clock 241 ps after the top's own (``runs/first_pass.rst``).
+In top route-3 the slices' registers see it 514 to 541 ps after the clock
+port and the top's registers 497 ps on average (``runs/closure.rst``).
 
 Scan insertion
 --------------

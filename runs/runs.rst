@@ -124,11 +124,48 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - not recorded
      - 69% utilization placed
 
+   * - route-3
+     - ``tve_slice``
+     - ``ca1d04c``, flow ``cedae22``
+     - GDS, ECO
+     - +20.2
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 36,181 synthesized
+     - 85.1 x 170.2 um, 58.0% utilization
+   * - route-4
+     - ``tve_slice``
+     - ``ca1d04c``, flow ``be007f2`` (M5 straps every 2.7 um)
+     - GDS, ECO
+     - +15.5
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 36,181 synthesized
+     - 85.1 x 170.2 um
+   * - route-3
+     - ``tve_top``
+     - ``ca1d04c``, flow ``9a22e32``
+     - GDS, ECO
+     - met at every corner (+32.0 after the ECO in the flow)
+     - 0
+     - -2.9 (func FF), -32.4 (shift output hold FF)
+     - 0
+     - 0
+     - 26,759 synthesized
+     - 425.5 x 227.7 um
+
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.
 
-Records of each decisive run are in ``runs/trial_netlist.rst`` (placement)
-and ``runs/first_pass.rst`` (routing and sign-off).
+Records of each decisive run are in ``runs/trial_netlist.rst`` (placement),
+``runs/first_pass.rst`` and ``runs/closure.rst`` (routing and sign-off),
+``runs/bench_checks.rst`` (bench assertions, mutants, the ``tve_rec_out``
+proof), ``runs/sparse_rate.rst`` (the sparse-node rate) and
+``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3).
 
 RTL freeze
 ----------
@@ -144,7 +181,11 @@ A later change to ``rtl/`` needs a reason from a report, a review or a
 failing test.
 One weakness stays in the frozen RTL: the slice's ``pt_ready`` depends on
 ``rst_n`` through logic (``tve_lane_in``), so the top's reset pipeline
-reaches the ingress through the slice in one cycle; it fits the slice's port
-budgets, and it is not among the 20 worst setup paths of any group in the
-flat SS report of the first pass.
+reaches the ingress through the slice in one cycle.
+It fits the slice's port budgets, and was not among the 20 worst setup
+paths of any group in the flat SS report of the first pass; with the clock
+balanced across the levels it is the worst flat path of top route-3 with
+slice route-4 (-51.9 ps at SS, ``u_clock_reset.g_pipeline[3].main_stage[3]``
+through ``u_slice3/rst_n`` and ``u_slice3/pt_ready`` to the lane 3 ingress
+registers).
 
