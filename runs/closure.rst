@@ -317,3 +317,48 @@ slew swap, and its views written by ``make slice-views-slow
 slice-views-typical slice-views-fast`` without the stamp, since its config
 had meanwhile taken the slew margin for the next build.
 ``signoff run --release`` was not run.
+
+Sign-off
+--------
+
+``signoff run`` in full with ``--record``, after the pending list was brought
+up to date (two earlier full runs of the top had ended only on rows whose
+checks now passed):
+
+.. code-block:: text
+
+   SIGNOFF OPEN tve_slice (not signed off): 27 passed; open: electrical
+   SIGNOFF OPEN tve_top (not signed off): 25 passed; open: ir, slack, clocks, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tve_slice`` route-4
+     - ``tve_top`` route-3
+   * - setup, worst over modes and corners
+     - +15.5 ps
+     - +28.3 ps
+   * - hold
+     - +2.1 ps
+     - -32.4 ps (shift output hold at ``ring_out``), -2.9 ps in func
+   * - static drop
+     - 0.44% VDD, 0.33% VSS
+     - 2.31% VDD, 2.75% VSS
+   * - port register skew at SS
+     - passes
+     - 29.2 ps against 47.05 ps
+   * - DRC, LVS
+     - pass
+     - pass (258 rules)
+   * - power on the workload
+     - 52.0 mW
+     - 57.8 mW
+   * - cells placed, utilization
+     - 36,112, 57.9%
+     - 30,212, 69.3%
+
+``tools/scan_shift.sh`` passes at both levels (slice 1,734, 1,734, 1,735
+and 49 stages; top 8,446, 8,447, 8,451 and 280 with the top's stages after
+the slices), and ``tools/latency_netlist.sh`` gives 1 to 4 cycles of
+ingress and 8 of round trip on both final netlists.

@@ -150,13 +150,13 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - ``tve_top``
      - ``ca1d04c``, flow ``9a22e32``
      - GDS, ECO
-     - met at every corner (+32.0 after the ECO in the flow)
+     - +28.3
      - 0
      - -2.9 (func FF), -32.4 (shift output hold FF)
      - 0
      - 0
-     - 26,759 synthesized
-     - 425.5 x 227.7 um
+     - 30,212 placed, 26,759 synthesized
+     - 425.5 x 227.7 um, 69.3% utilization
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.

@@ -22,14 +22,14 @@ The closure runs (runs/closure.rst) rebuilt both levels from the frozen
 RTL: slice route-4, and top route-3 placed and routed with the route-3
 slice views, whose pins are those of route-4, then merged and signed off
 with route-4.
-`tve_slice` passes every `signoff` check but `electrical` (slew 330 ps
-against 320 ps at FF on one net of 27 loads).
-`tve_top` meets setup at every corner and passes placement, routing,
-DRC, LVS, equiv, rtl, crossings and port skew; it misses hold by 2.9 ps
-(func FF) and 32.4 ps (shift output hold at the ring ports), slew on one pin
-(324.8 ps), clock pin slew on the `ring_clk` tree at the west station, the
-VSS drop (2.75% against 2.5%), the netlist text's naming of the
-`u_slice3/scan_out` nets, and `levels` while the slice is not signed off.
+`tve_slice` (`SIGNOFF OPEN`, 27 checks passed) passes every check but
+`electrical` (slew 330 ps against 320 ps at FF on one net of 27 loads).
+`tve_top` (`SIGNOFF OPEN`, 25 checks passed) meets setup at every corner
+(+28.3 ps) and passes placement, routing, DRC, LVS, equiv, rtl, crossings,
+electrical and port skew; it misses hold by 2.9 ps (func FF) and 32.4 ps
+(shift output hold at the ring ports), clock pin slew on the `ring_clk`
+tree at the west station, the VSS drop (2.75% against 2.5%), and `levels`
+while the slice is not signed off.
 Flat timing across both levels misses setup by 51.9 ps at SS, on the
 reset pipeline through the slice's `rst_n` to `pt_ready` path.
 Each miss stands in `signoff/pending` with its figure and cause.
@@ -50,18 +50,19 @@ marked by the first cancels that mark on those lanes (read from
 |---|---|---|---|
 | sustained rate, balanced strips, 16 points a node | 4 points a cycle (goal 3.99) | 4.000 | bench `+test=workload`, RTL `ca1d04c` |
 | main clock, slice routed, every mode and corner | 941 ps, no negative slack | setup +15.5 ps, hold +2.1 ps, every `slack` item passes | slice route-4, `signoff` |
-| main clock, top routed, every mode and corner | 941 ps, no negative slack | TOPSLACK | top route-3 with slice route-4, `signoff` |
+| main clock, top routed, every mode and corner | 941 ps, no negative slack | setup +28.3 ps; hold -2.9 ps at FF in func (3 endpoints), output hold -32.4 ps at FF in shift (`ring_out` ports) | top route-3 with slice route-4, `signoff` |
 | flat timing across both levels | no negative slack | func SS setup -30.3 ps, func FF hold -2.2 ps, shift FF hold -37.0 ps (ring ports), shift SS hold -4.1 ps | top route-3 with slice route-4, `tools/flat_timing.sh` |
 | clock arrival at SS, routed top | slices' registers with the top's | top registers 497 ps mean, memories 503 ps, slices' registers 514 to 541 ps | top route-3, `make clock-arrival` |
 | static drop, slice | 0.5% | 0.44% VDD, 0.33% VSS | slice route-4, `signoff` |
-| static drop, top | 2.5% | TOPIR | top route-3, `signoff` |
-| DRC and LVS | clean | slice pass; TOPDRC | slice route-4 and top route-3, `signoff` |
+| static drop, top | 2.5% | 2.31% VDD, 2.75% VSS (at `u_merge1`) | top route-3, `signoff` |
+| DRC and LVS | clean | pass at both levels | slice route-4 and top route-3, `signoff` |
 | scan shift through every chain | every chain | 4 chains a level pass, 8,446 to 8,451 stages on `clk`, 280 on `ring_clk`, the top's stages after `u_slice3` | `tools/scan_shift.sh`, slice route-4, top route-3 |
 | slice cells | 36,189 planned (the measured synthesis, specification, Size) | 36,181 | slice route-4 synthesis |
 | top's own cells | 26,759 planned | 26,759 | top route-3 synthesis |
 | SLVT share | at most 32% | slice 15.26%, top 9.26% | `tools/slvt_share.py` on the place-3 synthesis netlists |
 | slice outline | at most 14,500 um2 (locked goal) | 85.1 x 170.2 um, 14,485 um2, 58% after routing | slice route-4 |
-| top outline | at most 97,000 um2 (locked goal) | 425.5 x 227.7 um | top route-3 |
+| top outline | at most 97,000 um2 (locked goal) | 425.5 x 227.7 um, 96,876 um2, 69.3% after routing | top route-3 |
+| power, top on the workload | reported | 57.8 mW | top route-3, `signoff` |
 | power, slice on the workload | reported | 52.0 mW | slice route-4, `signoff` |
 | ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane, on RTL and on both final netlists | `tools/latency.sh`, RTL `ca1d04c`; `tools/latency_netlist.sh`, top route-3 with slice route-4 |
 | merge round trip | at most 9 cycles | 8 at every boundary, on RTL and on both final netlists | as above |
