@@ -303,21 +303,6 @@ Attempts on each remaining miss
        tree)
      - 114.4 ps at TT against 60 ps
 
-Not run
--------
-
-No ``make signoff`` from a clean checkout: these runs were made stage by
-stage in one build folder, and the top was placed and routed with the
-route-3 slice views, then merged and signed off with route-4.
-The stamps of slice route-3, and of the top's synthesis and placement
-before route-3, were marked as built (``TVE_STAMP_MARK``) after changes to
-scripts and settings that those stages do not run.
-Slice route-4's ECO was run again (``make route-finish-tve_slice``) for the
-slew swap, and its views written by ``make slice-views-slow
-slice-views-typical slice-views-fast`` without the stamp, since its config
-had meanwhile taken the slew margin for the next build.
-``signoff run --release`` was not run.
-
 Sign-off
 --------
 
@@ -362,3 +347,21 @@ checks now passed):
 and 49 stages; top 8,446, 8,447, 8,451 and 280 with the top's stages after
 the slices), and ``tools/latency_netlist.sh`` gives 1 to 4 cycles of
 ingress and 8 of round trip on both final netlists.
+
+Not run
+-------
+
+No ``make signoff`` from a clean checkout: these runs were made stage by
+stage in one build folder, and the top was placed and routed with the
+route-3 slice views, then merged and signed off with route-4.
+The stamps of slice route-3, and of the top's synthesis and placement
+before route-3, were marked as built (``TVE_STAMP_MARK``) after changes to
+scripts and settings that those stages do not run.
+Slice route-4's ECO was run again (``make route-finish-tve_slice``) for the
+slew swap, and its views written by ``make slice-views-slow
+slice-views-typical slice-views-fast`` without the stamp, since its config
+had meanwhile taken the slew margin for the next build.
+``signoff run --release`` was not run.
+``tools/flat_timing.sh`` on the final databases ended in FAIL: its summaries
+at both corners were written, and its two FF sessions were stopped after 45
+minutes in the bus-segment search.
