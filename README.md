@@ -43,6 +43,11 @@ depends on `rst_n` through logic, which now sets the flat setup miss, and a
 second COMMIT that arrives while some lanes have not started the frame
 marked by the first cancels that mark on those lanes (read from
 `tve_ingress`, not simulated; the interface forbids it).
+Two ring-write outcomes around `rst_n` are listed in runs/bench_checks.rst:
+a write that the main domain has loaded when `rst_n` reaches the slice is
+lost while the ring side still waits for its acknowledge, and after `rst_n`
+one write copies all four of a station's ring registers into its shadow
+copy, bringing back values written before the reset.
 
 ## Targets and results
 
