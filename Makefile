@@ -36,6 +36,7 @@ SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/rtl_files.py
 FLOW_SCRIPTS := $(filter-out %/image.tcl %/report.tcl %/views.tcl,$(wildcard flow/scripts/*.tcl)) flow/floorplan.py
 # scripts that only the top's settings call
 TOP_SCRIPTS := flow/scripts/clock_arrival.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_memories.tcl \
+	flow/scripts/ring_tree.tcl \
 	flow/scripts/cts_memories_back.tcl
 SLICE_SCRIPTS := $(filter-out $(TOP_SCRIPTS),$(FLOW_SCRIPTS))
 
@@ -127,7 +128,8 @@ route-finish-%:
 	cp $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.odb
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
-	cp $(call results,$*)/5_route_eco.odb $(call results,$*)/5_route.odb
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold
+	cp $(call results,$*)/5_route_hold.odb $(call results,$*)/5_route.odb
 	$(call orfs,$*) do-finish do-gds
 
 # tve_top
@@ -245,7 +247,7 @@ slvt: slice-synth
 .PHONY: signoff signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival handoff
 
 signoff-slice: slice-route
-	signoff run signoff/tve_slice.toml -j 8
+	signoff run signoff/tve_slice.toml -j 7
 
 signoff-top: top-route
 	signoff run signoff/tve_top.toml -j 8
@@ -269,10 +271,12 @@ clock-arrival: top-route
 		TVE_REPORT=$(abspath $(BUILD))/tve_top/clock_arrival.rpt
 	cat $(BUILD)/tve_top/clock_arrival.rpt
 
-# every check runs, and the target fails if any failed
+# every check runs, and the target fails if any failed; the slice's sign-off runs beside the
+# top's flow
 signoff:
 	@status=0; \
-	for target in signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival reset-x latency slvt; do \
+	$(MAKE) --no-print-directory -j2 signoff-slice top-route || { echo "signoff: signoff-slice or top-route failed"; status=1; }; \
+	for target in signoff-top scan-shift flat-timing latency-netlist clock-arrival reset-x latency slvt; do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

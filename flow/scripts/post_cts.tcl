@@ -10,6 +10,9 @@ estimate_parasitics -placement
 if {[info exists ::env(TVE_BALANCE_CLOCK)]} {
   source $::env(TVE_ROOT)/flow/scripts/clock_balance.tcl
 }
+if {[info exists ::env(TVE_RING_ROOT_NET)]} {
+  source $::env(TVE_ROOT)/flow/scripts/ring_tree.tcl
+}
 
 repair_timing_helper
 detailed_placement

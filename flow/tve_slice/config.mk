@@ -69,6 +69,8 @@ export HOLD_SLACK_MARGIN = 15
 # timing ECO on the routed database: setup margin in ps, rounds of threshold swaps
 export TVE_ECO_SETUP_MARGIN = 10
 export TVE_ECO_ROUNDS = 5
+# hold buffers where a hold slack at FF is under this margin, in ps
+export TVE_ECO_HOLD_MARGIN = 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TVE_ROOT)/flow/scripts/final_rc.tcl

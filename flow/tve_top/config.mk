@@ -23,6 +23,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export TVE_CLOCK_GATE = ICGx1_ASAP7_75t_R
 export TVE_CLOCK_GATE_MIN_FLOPS = 4
+# one reset pipeline a destination, as the RTL has it, so each last stage can sit by its slice
+export TVE_SYNTH_KEEP_REGISTERS = *g_pipeline*main_stage* *g_pipeline*ring_stage*
 
 # corners
 export CORNERS = slow fast
@@ -60,6 +62,8 @@ export PLACE_DENSITY = 0.60
 # repair slew to 80% of the library limit, which signoff holds at every corner
 export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+export PRE_DETAIL_PLACE_TCL = $(TVE_ROOT)/flow/tve_top/reset_place.tcl
+export TVE_RESET_LAST_STAGE = 3
 
 # clock tree
 export PRE_CTS_TCL = $(TVE_ROOT)/flow/scripts/cts_memories.tcl
@@ -78,14 +82,23 @@ export TVE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export TVE_BALANCE_STEP = 28
 export TVE_BALANCE_ROUNDS = 4
 export TVE_BALANCE_SLICE_LIB = $(TVE_SLICE_VIEWS)/tve_slice_slow.lib
+# ring_clk leaves of at most 8 registers within 20 um, and the ring tree's registers within
+# 40 ps of the clk registers' mean
+export TVE_RING_ROOT_NET = root_ring_clk
+export TVE_RING_LEAF_SINKS = 8
+export TVE_RING_LEAF_SPAN = 20
+export TVE_RING_EARLY = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export TVE_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(TVE_ROOT)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# route-3 lost 18 ps of hold between the tree and sign-off at FF
+export HOLD_SLACK_MARGIN = 30
 
 # timing ECO on the routed database: setup margin in ps, rounds of threshold swaps
 export TVE_ECO_SETUP_MARGIN = 10
 export TVE_ECO_ROUNDS = 5
+# hold buffers where a hold slack at FF is under this margin, in ps
+export TVE_ECO_HOLD_MARGIN = 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TVE_ROOT)/flow/scripts/final_rc.tcl

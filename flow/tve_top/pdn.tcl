@@ -27,10 +27,14 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells tve_slice -orie
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # merge tables: M4 supply pins up to the M5 straps; the halo stays inside the rows' own
-# 1.08 um, so the rows beside a table keep their via stacks
+# 1.08 um, so the rows beside a table keep their via stacks. Over a table, M5 straps every
+# 2.7 um in place of the core's 5.4: on the 8.4 um wide table the core left one strap a
+# rail, and route-3 dropped 2.75% on VSS there
 define_pdn_grid -name tables -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid tables -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.65
 add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
 
 # reorder banks: M4 pins up to M5. The core's M8 and M9 straps run over them, which
 # puts two or three pairs of M9 straps over each bank

@@ -1,0 +1,78 @@
+# Hold buffers on the routed database, after the threshold swaps. Only the new buffers
+# move, and only the nets that they split are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_eco.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(TVE_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
+}
+
+set block [ord::get_db_block]
+set margin $::env(TVE_ECO_HOLD_MARGIN)
+set before [sta::worst_slack_cmd min]
+puts [format "eco hold: before, setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  [expr {$before * 1e12}]]
+if {$before * 1e12 >= $margin} {
+  puts "eco hold: no endpoint under the $margin ps margin"
+  orfs_write_db $::env(RESULTS_DIR)/5_route_hold.odb
+  exit
+}
+
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [$inst getPlacementStatus]
+}
+
+remove_fillers
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning
+
+# only the new buffers are legalized
+set added {}
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend added $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $existing $name] && [dict get $existing $name] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco hold: [llength $added] buffers"
+
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+estimate_parasitics -global_routing
+puts [format "eco hold: after (global route wires on the touched nets), setup %.1f ps, hold %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+orfs_write_db $::env(RESULTS_DIR)/5_route_hold.odb

@@ -1,0 +1,199 @@
+# ring_clk tree after the builder: leaves split by place, the clock mux sized up, and a
+# delay at the root
+source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set root [$block findNet $::env(TVE_RING_ROOT_NET)]
+if {$root eq "NULL"} {
+  utl::error FLW 950 "ring tree: no net $::env(TVE_RING_ROOT_NET)"
+}
+
+proc tve_is_register {master} {
+  return [expr {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]}]
+}
+
+# nets of the tree that drive registers, below root
+proc tve_ring_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[tve_is_register $master]} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# sinks split in two along the longer side until each group is small and short
+proc tve_split {sinks limit span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width <= $span && $height <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set order {}
+  foreach sink $sinks {
+    lappend order [list [lindex [$sink getAvgXY] $axis] $sink]
+  }
+  set order [lsort -real -index 0 $order]
+  set half [expr {[llength $order] / 2}]
+  set low {}
+  set high {}
+  foreach entry [lrange $order 0 [expr {$half - 1}]] {
+    lappend low [lindex $entry 1]
+  }
+  foreach entry [lrange $order $half end] {
+    lappend high [lindex $entry 1]
+  }
+  return [concat [tve_split $low $limit $span] [tve_split $high $limit $span]]
+}
+
+# clock mux
+set mux [[tve_net_driver $root] getInst]
+set larger [string map {x1_ x2_} [[$mux getMaster] getName]]
+if {$larger ne [[$mux getMaster] getName] && [$db findMaster $larger] ne "NULL"} {
+  $mux swapMaster [$db findMaster $larger]
+  utl::report "ring tree: [$mux getName] sized up to $larger"
+}
+
+# Leaves over a group's limit get one copy of their buffer a group, on the same input and
+# at the group's centre. The builder put 12 and 18 ring registers on leaves 142 and 71 um
+# wide, whose registers saw 114 ps of clock slew against 60.
+set limit $::env(TVE_RING_LEAF_SINKS)
+set span [expr {$::env(TVE_RING_LEAF_SPAN) * $unit}]
+set copies 0
+foreach leaf [tve_ring_leaves $root] {
+  set sinks {}
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal] && [tve_is_register [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [tve_split $sinks $limit $span]
+  if {[llength $groups] < 2} continue
+  set driver [[tve_net_driver $leaf] getInst]
+  set parent [[$driver findITerm A] getNet]
+  foreach group $groups {
+    set index [incr ::tve_ring_copies]
+    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_ring_leaf_$index"]
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block "clknet_ring_leaf_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign [$sink getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $sink disconnect
+      $sink connect $net
+    }
+    $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr copies
+  }
+  utl::report "ring tree: [$leaf getName], [llength $sinks] sinks, split in [llength $groups]"
+  if {[llength [$leaf getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+  }
+}
+utl::report "ring tree: $copies leaf buffers"
+
+# mean clock arrival at the registers of one clock, top registers only
+proc tve_mean_arrival {clock} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {!([string match DFF* $master] || [string match SDF* $master])} continue
+    set vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0]
+    set late ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 3] ne $clock} continue
+      if {$late eq "" || [$path arrival] > $late} {
+        set late [$path arrival]
+      }
+    }
+    $paths finish
+    if {$late ne ""} {
+      set sum [expr {$sum + $late}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 951 "ring tree: no register clocked by $clock"
+  }
+  return [expr {$sum / $count}]
+}
+
+# In shift mode one scan_clk drives both trees, and the port budgets follow the clk tree.
+# The ring tree is shorter, so its registers launched the ring_out ports 150 ps before the
+# budget's reference and missed output hold. A chain at its root brings it to within
+# TVE_RING_EARLY of the clk registers' mean, which keeps ring_in's input hold.
+set master [$db findMaster $::env(TVE_BALANCE_BUFFER)]
+set step [expr {$::env(TVE_BALANCE_STEP) * 1e-12}]
+set early [expr {$::env(TVE_RING_EARLY) * 1e-12}]
+set chain 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set main [tve_mean_arrival $::env(TVE_BALANCE_CLOCK)]
+  set ring [tve_mean_arrival ring_clk]
+  set count [expr {min(8, int(floor(($main - $ring - $early) / $step + 0.25)))}]
+  utl::report [format "ring tree round %d: clk registers %.1f ps, ring_clk registers %.1f ps, %d buffers added" \
+    $round [expr {$main * 1e12}] [expr {$ring * 1e12}] [expr {max(0, $count)}]]
+  if {$count < 1} break
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [$mux getLocation] x y
+  set net $root
+  for {set k 0} {$k < $count} {incr k} {
+    set index [incr chain]
+    set buffer [odb::dbInst_create $block $master "clkbuf_ring_delay_$index"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clknet_ring_delay_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+estimate_parasitics -placement
