@@ -45,7 +45,7 @@ def model_script(design, macros, models, folder):
     blackboxes = " ".join(f"--blackboxed-module {name}" for name in macros)
     top = design["top"]
     return "; ".join([
-        f"read_slang {files} --top {top} {blackboxes}",
+        f"read_slang -D SYNTHESIS --compat=vcs --ignore-assertions {files} --top {top} {blackboxes}",
         f"hierarchy -top {top}",
         "proc",
         "flatten",
@@ -64,8 +64,10 @@ def bit_names(netname, wire):
     if len(bits) == 1:
         return [(bits[0], netname)]
     offset = wire.get("offset", 0)
-    indices = range(offset + len(bits) - 1, offset - 1, -1) if wire.get("upto") else \
-        range(offset, offset + len(bits))
+    if wire.get("upto"):
+        indices = range(offset + len(bits) - 1, offset - 1, -1)
+    else:
+        indices = range(offset, offset + len(bits))
     return [(bit, f"{netname}[{index}]") for bit, index in zip(bits, indices)]
 
 
@@ -153,60 +155,59 @@ def read_netlist(path):
 
 # one entry
 
-def judge_bit(name, before, after, flops, classes):
-    """Return (verdict, evidence) for one RTL register bit."""
-    aliases = before.names[before.net_of[name]]
-    kept = sorted(aliases & flops.keys())
-    if kept:
-        return "kept", kept[0]
+VERDICTS = ("undecided", "merged", "renamed", "constant", "unused", "kept")
 
-    nets = {after.net_of[alias] for alias in aliases if alias in after.net_of}
+
+def judge_register(name, before, after, flops, members):
+    """Return the verdict and evidence for one RTL register bit."""
+    if name in flops:
+        return "kept", ""
+
+    nets = after.net_after(before.names[before.registers[name]])
     if not nets:
         return "unused", "no load left after the synthesis passes"
     if len(nets) > 1:
-        return "undecided", f"names split over {len(nets)} nets in the model"
+        return "undecided", f"its names lie on {len(nets)} nets after the synthesis passes"
     net = nets.pop()
     if not isinstance(net, int):
         return "constant", f"tied to {net}"
     if net not in after.flop_of:
-        return "undecided", "driven by logic in the model, not by a flip-flop"
+        return "undecided", "driven by logic after the synthesis passes, not by a flip-flop"
 
     survivors = sorted(after.names[net] & flops.keys())
     if not survivors:
-        return "undecided", "its flip-flop in the model has no name that synth.v holds"
-    survivor = survivors[0]
-    kind, source = flops[survivor]
-    verdict = "merged" if len(classes[net]) > 1 else "renamed"
-    return verdict, f"{survivor} ({kind}, {source})"
+        return "undecided", "no name of its flip-flop is in synth.v"
+    kind, source = flops[survivors[0]]
+    verdict = "merged" if len(members[net]) > 1 else "renamed"
+    return verdict, f"{survivors[0]} ({kind}, {source})"
 
 
-def judge_entry(pattern, before, after, flops, classes):
+def judge_entry(pattern, before, after, flops, members):
     match = wildcard(pattern)
-    register_names = {primary(before.names[net]) for net in before.flop_bits}
-    named = set()
+    named = {name for name in before.net_of if match.match(name)}
     for netname, bits in before.wires.items():
         if match.match(netname):
             named.update(bits)
-    named.update(name for name in before.net_of if match.match(name))
-    registers = sorted({primary(before.names[before.net_of[name]]) for name in named} & register_names)
+    nets = {before.net_of[name] for name in named}
+    registers = sorted(name for name, net in before.registers.items()
+                       if net in nets or match.match(name))
     if not registers:
-        return "stale", f"names no register of the RTL ({len(named)} net bits match, none a register)", {}
+        return "stale", f"names no register of the RTL ({len(named)} net bits match)", {}
 
     results = collections.defaultdict(list)
     for name in registers:
-        verdict, evidence = judge_bit(name, before, after, flops, classes)
+        verdict, evidence = judge_register(name, before, after, flops, members)
         results[verdict].append((name, evidence))
 
-    counts = ", ".join(f"{len(results[verdict])} {verdict}" for verdict in
-                       ("merged", "renamed", "constant", "unused", "kept", "undecided") if results[verdict])
-    examples = "; ".join(f"{name} -> {evidence}" if verdict != "kept" else f"{name} kept"
-                         for verdict in ("undecided", "merged", "renamed", "constant", "unused", "kept")
-                         for name, evidence in results[verdict][:1])
-    summary = f"{len(registers)} register bits: {counts}; e.g. {examples}"
+    counts = ", ".join(f"{len(results[verdict])} {verdict}" for verdict in VERDICTS if results[verdict])
+    examples = "; ".join(f"{name} -> {evidence}" if evidence else f"{name} in synth.v"
+                         for verdict in VERDICTS for name, evidence in results[verdict][:1])
+    summary = f"{len(registers)} register bit{'s' * (len(registers) != 1)}: {counts}; e.g. {examples}"
     if results["undecided"]:
         return "undecided", summary, results
     if len(results["kept"]) == len(registers):
         return "stale", summary, results
+    # registers that synthesis kept lose their own proof when listed
     if results["kept"]:
         return "wide", summary, results
     return "needed", summary, results
@@ -228,13 +229,13 @@ def check_config(config_path, build, folder, verbose):
     log = ROOT / build / level / "logs" / "asap7" / level / "base" / "1_2_yosys.log"
     for path in (synth, log):
         if not path.is_file():
-            raise Undecided(f"{label}: {path} is missing")
+            raise Undecided(f"{path} is missing")
 
-    # the model must come from the same Yosys as the netlist
+    # the model is trusted only from the Yosys that wrote the netlist
     version = subprocess.run(["yosys", "-V"], capture_output=True, text=True, check=True).stdout.strip()
     logged = log.read_text().splitlines()[0].strip()
     if logged != version:
-        raise Undecided(f"{label}: synthesis ran {logged!r}, this model {version!r}")
+        raise Undecided(f"synthesis ran {logged!r}, the model {version!r}")
 
     macros = [macro["name"] for macro in config.get("macro", [])]
     models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
@@ -244,31 +245,32 @@ def check_config(config_path, build, folder, verbose):
                              model_script(design, macros, models, work)],
                             cwd=ROOT, capture_output=True, text=True)
     if result.returncode:
-        raise Undecided(f"{label}: yosys model failed, see {work / 'model.log'}\n{result.stderr[-2000:]}")
+        errors = [line for line in (work / "model.log").read_text().splitlines() if "error" in line.lower()]
+        raise Undecided("yosys model failed: " + " | ".join(errors[-3:] or [result.stderr.strip()[-300:]]))
 
     before = Model(work / "before.json", level)
     after = Model(work / "after.json", level)
     flops, unnamed = read_netlist(synth)
-    print(f"{label}: {len(before.flop_bits)} RTL register bits, {len(after.flop_bits)} after the model's "
-          f"synthesis passes, {len(flops) + len(unnamed)} flip-flops in {synth}")
-    if unnamed:
-        print(f"{label}: note: {len(unnamed)} flip-flops of synth.v carry no RTL name (e.g. {unnamed[0]})")
 
-    classes = collections.defaultdict(set)
-    for net in before.flop_bits:
-        names = before.names[net]
-        for alias in names:
-            if alias in after.net_of:
-                classes[after.net_of[alias]].add(primary(names))
+    members = collections.defaultdict(set)
+    for name, net in before.registers.items():
+        for later in after.net_after(before.names[net]):
+            members[later].add(name)
+    agreed = sum(1 for net in set(after.registers.values()) if len(after.names[net] & flops.keys()) == 1)
+    print(f"{label}: {len(before.registers)} RTL register bits; {len(after.registers)} flip-flops after "
+          f"the synthesis passes, {agreed} of them found by one name among the {len(flops) + len(unnamed)} "
+          f"of {synth.relative_to(ROOT) if synth.is_relative_to(ROOT) else synth}")
+    if unnamed:
+        print(f"{label}: note: {len(unnamed)} flip-flops of synth.v carry no RTL name, e.g. {unnamed[0]}")
 
     verdicts = []
     for entry in entries:
         for pattern in entry.get("registers", []):
-            verdict, summary, results = judge_entry(pattern, before, after, flops, classes)
+            verdict, summary, results = judge_entry(pattern, before, after, flops, members)
             print(f"{label}  {pattern}  {verdict}  {summary}")
             if verbose:
-                for kind, pairs in results.items():
-                    for name, evidence in pairs:
+                for kind in VERDICTS:
+                    for name, evidence in results.get(kind, []):
                         print(f"    {kind:9} {name}  {evidence}")
             verdicts.append(verdict)
     return verdicts
@@ -276,7 +278,7 @@ def check_config(config_path, build, folder, verbose):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("build", nargs="?", default="build")
+    parser.add_argument("build", nargs="?", default="build", help="build folder (default: build)")
     parser.add_argument("--config", action="append", help="sign-off configuration (default: both levels)")
     parser.add_argument("--work", help="folder for the yosys model (default: a temporary one)")
     parser.add_argument("-v", "--verbose", action="store_true", help="print every register bit")
@@ -289,13 +291,16 @@ def main():
         for name in arguments.config or CONFIGS:
             try:
                 verdicts += check_config(ROOT / name, arguments.build, folder, arguments.verbose)
-            except (Undecided, OSError, KeyError, ValueError, subprocess.CalledProcessError) as error:
+            except (Undecided, OSError, KeyError, IndexError, ValueError,
+                    tomllib.TOMLDecodeError, subprocess.CalledProcessError) as error:
                 print(f"{pathlib.Path(name).stem}: undecided: {error}")
                 failed = True
 
-    bad = [verdict for verdict in verdicts if verdict in ("stale", "undecided")]
-    print(f"{len(verdicts)} entries, {len(bad)} stale or undecided" + (", a configuration undecided" if failed else ""))
-    sys.exit(1 if bad or failed else 0)
+    tally = collections.Counter(verdicts)
+    print(f"{len(verdicts)} entries: " + ", ".join(f"{tally[verdict]} {verdict}" for verdict in
+                                                  ("needed", "wide", "stale", "undecided"))
+          + (", a configuration undecided" if failed else ""))
+    sys.exit(1 if failed or len(verdicts) != tally["needed"] else 0)
 
 
 if __name__ == "__main__":

@@ -79,7 +79,7 @@ set mux [[tve_net_driver $root] getInst]
 set larger [string map {x1_ x2_} [[$mux getMaster] getName]]
 if {$larger ne [[$mux getMaster] getName] && [$db findMaster $larger] ne "NULL"} {
   $mux swapMaster [$db findMaster $larger]
-  utl::report "ring tree: [$mux getName] sized up to $larger"
+  puts "ring tree: [$mux getName] sized up to $larger"
 }
 
 # Leaves over a group's limit get one copy of their buffer a group, on the same input and
@@ -119,13 +119,13 @@ foreach leaf [tve_ring_leaves $root] {
     $buffer setPlacementStatus PLACED
     incr copies
   }
-  utl::report "ring tree: [$leaf getName], [llength $sinks] sinks, split in [llength $groups]"
+  puts "ring tree: [$leaf getName], [llength $sinks] sinks, split in [llength $groups]"
   if {[llength [$leaf getITerms]] == 1} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $leaf
   }
 }
-utl::report "ring tree: $copies leaf buffers"
+puts "ring tree: $copies leaf buffers"
 
 # mean clock arrival at the registers of one clock, top registers only
 proc tve_mean_arrival {clock} {
@@ -170,7 +170,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set main [tve_mean_arrival $::env(TVE_BALANCE_CLOCK)]
   set ring [tve_mean_arrival ring_clk]
   set count [expr {min(8, int(floor(($main - $ring - $early) / $step + 0.25)))}]
-  utl::report [format "ring tree round %d: clk registers %.1f ps, ring_clk registers %.1f ps, %d buffers added" \
+  puts [format "ring tree round %d: clk registers %.1f ps, ring_clk registers %.1f ps, %d buffers added" \
     $round [expr {$main * 1e12}] [expr {$ring * 1e12}] [expr {max(0, $count)}]]
   if {$count < 1} break
   set loads {}

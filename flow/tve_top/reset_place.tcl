@@ -32,7 +32,8 @@ proc tve_path_to {net pattern depth} {
 
 for {set slice 0} {$slice < 4} {incr slice} {
   set pin [[$block findInst u_slice$slice] findITerm rst_n]
-  set pattern "u_clock_reset.g_pipeline\\\[$slice\\\].main_stage\\\[$::env(TVE_RESET_LAST_STAGE)\\\]*"
+  # the database keeps the netlist's escaped brackets in the name
+  set pattern "u_clock_reset.g_pipeline*$slice*.main_stage*$::env(TVE_RESET_LAST_STAGE)*"
   set path [tve_path_to [$pin getNet] $pattern 4]
   if {$path eq ""} {
     utl::error FLW 960 "reset placement: no pipeline register behind u_slice$slice/rst_n"
@@ -42,5 +43,5 @@ for {set slice 0} {$slice < 4} {incr slice} {
   foreach inst $path {
     $inst setLocation [expr {int($x)}] $y
   }
-  utl::report "reset placement: [llength $path] cells beside u_slice$slice/rst_n: [lmap inst $path {$inst getName}]"
+  puts "reset placement: [llength $path] cells beside u_slice$slice/rst_n: [join [lmap inst $path {$inst getName}]]"
 }
