@@ -98,11 +98,27 @@ segment "scan, out of u_slice3" {func shift} through_pins {u_slice3/scan_out[*]}
 
 # objects of one segment end, which must exist
 # a segment ends at data inputs, so that the scan chain's hops between the same registers are left out
+# A segment starts at the outputs of its registers and memories, not at the cells. A search
+# from the cells begins at their clock pins, and at the fast corner the one from the clock pin of
+# u_reorder.g_fifo[3].u_fifo.write_address[5] did not end in an hour, while the same search from
+# its output took half a second. Slack and path are the same from either start.
 proc segment_objects {name kind patterns} {
   set objects {}
   foreach pattern $patterns {
     switch $kind {
-      from_cells { set found [get_cells -quiet $pattern] }
+      from_cells {
+        set found {}
+        foreach cell [get_cells -quiet $pattern] {
+          # tie cells that synthesis named after a memory launch nothing
+          if {[llength [get_pins -quiet -of_objects $cell -filter "direction == input"]] == 0} {
+            continue
+          }
+          if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]] == 0} {
+            error "segment $name: [get_full_name $cell] of $pattern is not clocked"
+          }
+          lappend found {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+        }
+      }
       to_cells {
         set found {}
         foreach pin [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "direction == input"] {
@@ -187,8 +203,13 @@ foreach entry $segments {
   foreach check {max min} {
     # hold needs only the worst path; setup lists the nets of its worst paths for the layers
     set count [expr {$check eq "max" ? $path_limit : 1}]
+    # the log names the search in progress, so a session stopped by its time limit shows where
+    puts "segment $name, $check"
+    flush stdout
+    set start [clock milliseconds]
     set ends [find_timing_paths {*}$arguments -path_delay $check -group_path_count $count \
       -endpoint_path_count 1 -sort_by_slack]
+    puts [format "segment time %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
     if {[llength $ends] == 0} {
       puts $segment_file [join [list segment $name $check none] "\t"]
       lappend missing "$name ($check)"
@@ -205,6 +226,7 @@ foreach entry $segments {
       }
     }
   }
+  flush $segment_file
 }
 puts $segment_file "end [llength $segments] segments"
 close $segment_file

@@ -24,21 +24,36 @@ mkdir -p "$out"
 macros="$libs/fakeram7_256x34.lib $libs/fakeram7_128x64.lib $libs/fakeregfile_128x64.lib $libs/fakeram_256x128.lib"
 declare -A process=([slow]=SS [fast]=FF)
 
-pids=()
+# a session takes about 4 minutes, so the limit only stops a search that does not end
+limit=${FLAT_LIMIT:-1200}
+declare -A pids
 for mode in func shift; do
   for corner in slow fast; do
     export FLAT_MODE=$mode FLAT_CORNER=$corner
     export FLAT_SDC=flow/constraints/tve_top.$mode.sdc
     export FLAT_LIBS="$(ls $libs/asap7sc7p5t_*_{R,L,SL}VT_${process[$corner]}_nldm_2*.lib* | tr '\n' ' ') $macros"
-    timeout 3600 sta -no_init -no_splash -threads 1 -exit tools/flat_timing.tcl > "$out/$mode.$corner.log" 2>&1 &
-    pids+=($!)
+    timeout $limit sta -no_init -no_splash -threads 1 -exit tools/flat_timing.tcl > "$out/$mode.$corner.log" 2>&1 &
+    pids[$mode.$corner]=$!
   done
 done
+
+# a search stopped by the limit is written down as not timed, and the segment checks below fail
 status=0
-for pid in "${pids[@]}"; do
-  wait "$pid" || status=1
+for session in "${!pids[@]}"; do
+  wait "${pids[$session]}"
+  code=$?
+  [ $code -eq 0 ] && continue
+  status=1
+  search=$(grep '^segment ' "$out/$session.log" | tail -n 1)
+  if [ $code -eq 124 ] && [ -n "$search" ] && [[ $search != "segment time"* ]]; then
+    echo "# not timed: ${search#segment }, the search passed the session limit of $limit s" >> "$out/$session.segments"
+    echo "$session: ${search#segment } not timed, the search passed the session limit of $limit s"
+  elif [ $code -eq 124 ]; then
+    echo "$session: stopped at the session limit of $limit s"
+  else
+    echo "$session: sta exited with $code"
+  fi
 done
-[ $status -eq 0 ] || fail "an sta session failed (logs in $out)"
 
 verdict=PASS
 for mode in func shift; do
@@ -65,5 +80,6 @@ for mode in func shift; do
     ' "$out/$mode.$corner.setup.rpt" "$out/$mode.$corner.hold.rpt" || fail "path reports unread"
   done
 done
+[ $status -eq 0 ] || fail "an sta session failed (logs in $out)"
 echo "FLAT TIMING $verdict"
 [ $verdict = PASS ]

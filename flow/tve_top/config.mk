@@ -91,8 +91,9 @@ export TVE_RING_EARLY = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export TVE_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(TVE_ROOT)/flow/scripts/post_cts.tcl
-# route-3 lost 18 ps of hold between the tree and sign-off at FF
-export HOLD_SLACK_MARGIN = 30
+# 30 ps found 5,670 hold endpoints and ran out of buffers (RSZ-0060); the hold ECO on the
+# routed database takes what routing loses
+export HOLD_SLACK_MARGIN = 15
 
 # timing ECO on the routed database: setup margin in ps, rounds of threshold swaps
 export TVE_ECO_SETUP_MARGIN = 10
