@@ -99,9 +99,9 @@ segment "scan, out of u_slice3" {func shift} through_pins {u_slice3/scan_out[*]}
 # objects of one segment end, which must exist
 # a segment ends at data inputs, so that the scan chain's hops between the same registers are left out
 # A segment starts at the outputs of its registers and memories, not at the cells. A search
-# from the cells begins at their clock pins, and at the fast corner the one from the clock pin of
-# u_reorder.g_fifo[3].u_fifo.write_address[5] did not end in an hour, while the same search from
-# its output took half a second. Slack and path are the same from either start.
+# from the cells begins at their clock pins, and at FF the one from the clock pin of
+# u_reorder.g_fifo[3].u_fifo.write_address[5] did not end in 15 minutes, while the same search
+# from its output took half a second. Both starts give the same paths and slacks.
 proc segment_objects {name kind patterns} {
   set objects {}
   foreach pattern $patterns {

@@ -24,7 +24,7 @@ mkdir -p "$out"
 macros="$libs/fakeram7_256x34.lib $libs/fakeram7_128x64.lib $libs/fakeregfile_128x64.lib $libs/fakeram_256x128.lib"
 declare -A process=([slow]=SS [fast]=FF)
 
-# a session takes about 4 minutes, so the limit only stops a search that does not end
+# a session takes about 3 minutes, so the limit only stops a search that does not end
 limit=${FLAT_LIMIT:-1200}
 declare -A pids
 for mode in func shift; do
