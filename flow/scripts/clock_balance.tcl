@@ -92,6 +92,43 @@ proc tve_delay_chain {iterm count location} {
   $iterm connect $net
 }
 
+# a chain from net to its loads other than clock buffers, at location
+proc tve_delay_sinks {net count location} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend sinks $iterm
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TVE_BALANCE_BUFFER)]
+  set source $net
+  for {set k 0} {$k < $count} {incr k} {
+    set index [incr ::tve_balance_count]
+    set buffer [odb::dbInst_create $block $master "clkbalance_$index"]
+    [$buffer findITerm A] connect $source
+    set source [odb::dbNet_create $block "clknet_balance_$index"]
+    $source setSigType CLOCK
+    [$buffer findITerm Y] connect $source
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $source
+  }
+}
+
+# a buffer whose net also drives clock buffers, the rest of the tree below it
+proc tve_drives_buffers {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set ::tve_balance_clock $::env(TVE_BALANCE_CLOCK)
 set ::tve_balance_count 0
 set insertion [tve_slice_insertion $::env(TVE_BALANCE_SLICE_LIB)]
@@ -118,6 +155,12 @@ for {set round 1} {$round <= $::env(TVE_BALANCE_ROUNDS)} {incr round} {
       set iterm [$inst findITerm clk]
       lassign [$iterm getAvgXY] found x y
       set location [list [expr {int($x)}] [expr {int($y)}]]
+    } elseif {[tve_drives_buffers $inst]} {
+      # A chain ahead of such a buffer delays its subtree too, which then sets a later
+      # target in the next round: the registers alone get the chain.
+      tve_delay_sinks [[$inst findITerm Y] getNet] $count [$inst getLocation]
+      incr added $count
+      continue
     } else {
       set iterm [$inst findITerm A]
       set location [$inst getLocation]
