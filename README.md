@@ -17,24 +17,26 @@ Configuration rides a ring of stations on a 100 MHz clock.
 spine, the three merge register files below the channels and the two
 reorder banks at the east end.
 
-The design is not signed off.
-The closure runs (runs/closure.rst) rebuilt both levels from the frozen
-RTL: slice route-4, and top route-3 placed and routed with the route-3
-slice views, whose pins are those of route-4, then merged and signed off
-with route-4.
-`tve_slice` (`SIGNOFF OPEN`, 27 checks passed) passes every check but
-`electrical` (slew 330 ps against 320 ps at FF on one net of 27 loads).
-`tve_top` (`SIGNOFF OPEN`, 25 checks passed) meets setup at every corner
-(+28.3 ps) and passes placement, routing, DRC, LVS, equiv, rtl, crossings,
-electrical and port skew; it misses hold by 2.9 ps (func FF) and 32.4 ps
-(shift output hold at the ring ports), clock pin slew on the `ring_clk`
-tree at the west station, the VSS drop (2.75% against 2.5%), and `levels`
-while the slice is not signed off.
-Flat timing across both levels misses setup by 51.9 ps at SS, on the
-reset pipeline through the slice's `rst_n` to `pt_ready` path.
+The design is not signed off, and release 1.0 is not made.
+One `make signoff` was run from a clean checkout (runs/clean_rebuild.rst,
+commit `2a07778`, RTL `ca1d04c`), with the slice built from an empty build
+folder and the top rebuilt twice in it after faults of new flow scripts.
+`tve_slice` signs off (`SIGNOFF PASS`, 28 checks passed, also with
+`--release`): setup +19.8 ps, hold +10.7 ps, slew 299 ps against 320 ps,
+drop 0.48%.
+`tve_top` ends `SIGNOFF FAIL` (22 passed): static drop (2.18% VDD, 1.92%
+VSS) and `levels` now pass, but it misses hold at the `ring_in` ports
+(-6.4 ps func FF, -23.4 ps shift FF), port register skew (54.6 ps against
+47.05 ps), clock pin slew at a reorder FIFO (81.5 ps against 60 ps), slew on
+four moved reset gates (862 ps), four unlisted reset crossings and its
+recorded figures (power reads 266.7 mW, not yet explained).
+Flat timing now meets func setup (+2.8 ps) and func hold, and misses shift
+hold at the ring ports (-21.6 ps).
+`signoff run --release` was run on the slice only, and no `v1.0` tag is
+made while the top is open.
 Each miss stands in `signoff/pending` with its figure and cause.
-No `make signoff` has yet been run from a clean checkout; the figures below
-come from the stage-by-stage runs named with them.
+The figures in the table below are those of the earlier stage-by-stage
+runs (slice route-4, top route-3) where the clean rebuild is not named.
 
 RTL freeze: the RTL of `ca1d04c`.
 The closure runs called for no change to it.
