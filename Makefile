@@ -36,7 +36,7 @@ SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/rtl_files.py
 FLOW_SCRIPTS := $(filter-out %/image.tcl %/report.tcl %/views.tcl,$(wildcard flow/scripts/*.tcl)) flow/floorplan.py
 # scripts that only the top's settings call
 TOP_SCRIPTS := flow/scripts/clock_arrival.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_memories.tcl \
-	flow/scripts/ring_tree.tcl \
+	flow/scripts/ring_tree.tcl flow/scripts/leaf_split.tcl \
 	flow/scripts/cts_memories_back.tcl
 SLICE_SCRIPTS := $(filter-out $(TOP_SCRIPTS),$(FLOW_SCRIPTS))
 
@@ -301,6 +301,7 @@ handoff: top-route slice-views
 	for corner in slow typical fast; do \
 		$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 			TVE_VIEW_CORNER=$$corner TVE_ABSTRACT=0 TVE_ODB=$(abspath $(BUILD))/tve_top/final.odb \
+			TVE_SDC_FILE=$(CURDIR)/flow/constraints/tve_top.func.sdc \
 			TVE_SPEF=$(abspath $(BUILD))/tve_top/final.spef TVE_VIEWS=$(abspath $(HANDOFF))/tve_top || exit 1; \
 	done
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS

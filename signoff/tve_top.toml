@@ -58,9 +58,9 @@ reason = "the frame count into the east station's status, and the write handshak
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_reset.g_pipeline[3].ring_stage[3]"]
+from = ["u_clock_reset.g_pipeline[4].ring_stage[3]"]
 to = ["u_west_station.g_handshake.u_ring_reset_sync.meta"]
-reason = "the ring reset reaches the west station's clk domain through tve_sync"
+reason = "the ring reset reaches the west station's clk domain through tve_sync; synthesis keeps one reset pipeline a destination, and pipeline 4 is the west station's"
 
 [[crossing]]
 scheme = "reset"
@@ -76,9 +76,9 @@ reason = "ring_rst_n is asserted asynchronously and released through the two-flo
 
 [[crossing]]
 scheme = "other"
-from = ["u_clock_reset.g_pipeline[3].ring_stage[3]"]
+from = ["u_clock_reset.g_pipeline[0].ring_stage[3]", "u_clock_reset.g_pipeline[1].ring_stage[3]", "u_clock_reset.g_pipeline[2].ring_stage[3]", "u_clock_reset.g_pipeline[3].ring_stage[3]"]
 to = ["u_slice*.ring_rst_n"]
-reason = "a slice takes ring_rst_n on its ring_clk registers and into its clk domain only through its station's ring reset synchronizer, listed in the slice's own configuration"
+reason = "pipelines 0 to 3 carry the ring reset to slices 0 to 3; a slice takes ring_rst_n on its ring_clk registers and into its clk domain only through its station's ring reset synchronizer, listed in the slice's own configuration"
 
 [[crossing]]
 scheme = "other"

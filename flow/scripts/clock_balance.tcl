@@ -5,6 +5,7 @@
 # Several rounds, timed again after each, since a chain's delay depends on its load and the
 # chains load the nets above them.
 source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
+source $::env(TVE_ROOT)/flow/scripts/leaf_split.tcl
 
 proc tve_late_arrival {pin_name} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
@@ -92,7 +93,9 @@ proc tve_delay_chain {iterm count location} {
   $iterm connect $net
 }
 
-# a chain from net to its loads other than clock buffers, at location
+# a chain from net to its loads other than clock buffers, at location; its last buffer,
+# which drives the registers, is of the net's driver's type (a BUFx4 at the end had 18
+# registers over 34 um to drive)
 proc tve_delay_sinks {net count location} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -102,10 +105,11 @@ proc tve_delay_sinks {net count location} {
   }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(TVE_BALANCE_BUFFER)]
+  set last [[[tve_net_driver $net] getInst] getMaster]
   set source $net
   for {set k 0} {$k < $count} {incr k} {
     set index [incr ::tve_balance_count]
-    set buffer [odb::dbInst_create $block $master "clkbalance_$index"]
+    set buffer [odb::dbInst_create $block [expr {$k == $count - 1 ? $last : $master}] "clkbalance_$index"]
     [$buffer findITerm A] connect $source
     set source [odb::dbNet_create $block "clknet_balance_$index"]
     $source setSigType CLOCK
@@ -133,6 +137,25 @@ set ::tve_balance_clock $::env(TVE_BALANCE_CLOCK)
 set ::tve_balance_count 0
 set insertion [tve_slice_insertion $::env(TVE_BALANCE_SLICE_LIB)]
 set block [ord::get_db_block]
+
+# leaves wider than the builder's cluster diameter are split first, so that the chains
+# below balance the leaves as they will be routed
+if {[info exists ::env(TVE_LEAF_SPAN)]} {
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [tve_net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lappend leaves $net
+  }
+  set copies 0
+  foreach leaf $leaves {
+    incr copies [tve_split_leaf $leaf $::env(TVE_LEAF_SINKS) [expr {$::env(TVE_LEAF_SPAN) * $unit}] \
+      clkbuf_split clknet_split]
+  }
+  utl::report "clock balance: $copies leaf buffers from leaves over $::env(TVE_LEAF_SPAN) um"
+}
 set_propagated_clock [all_clocks]
 
 # the step is a little over one buffer's delay here, so that a chain falls short rather

@@ -1,6 +1,7 @@
 # ring_clk tree after the builder: leaves split by place, the clock mux sized up, and a
 # delay at the root
 source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
+source $::env(TVE_ROOT)/flow/scripts/leaf_split.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -8,10 +9,6 @@ set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set root [$block findNet $::env(TVE_RING_ROOT_NET)]
 if {$root eq "NULL"} {
   utl::error FLW 950 "ring tree: no net $::env(TVE_RING_ROOT_NET)"
-}
-
-proc tve_is_register {master} {
-  return [expr {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]}]
 }
 
 # nets of the tree that drive registers, below root
@@ -42,38 +39,6 @@ proc tve_ring_leaves {root} {
   return $leaves
 }
 
-# sinks split in two along the longer side until each group is small and short
-proc tve_split {sinks limit span} {
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign [$sink getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $limit && $width <= $span && $height <= $span} {
-    return [list $sinks]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set order {}
-  foreach sink $sinks {
-    lappend order [list [lindex [$sink getAvgXY] $axis] $sink]
-  }
-  set order [lsort -real -index 0 $order]
-  set half [expr {[llength $order] / 2}]
-  set low {}
-  set high {}
-  foreach entry [lrange $order 0 [expr {$half - 1}]] {
-    lappend low [lindex $entry 1]
-  }
-  foreach entry [lrange $order $half end] {
-    lappend high [lindex $entry 1]
-  }
-  return [concat [tve_split $low $limit $span] [tve_split $high $limit $span]]
-}
-
 # clock mux
 set mux [[tve_net_driver $root] getInst]
 set larger [string map {x1_ x2_} [[$mux getMaster] getName]]
@@ -89,41 +54,7 @@ set limit $::env(TVE_RING_LEAF_SINKS)
 set span [expr {$::env(TVE_RING_LEAF_SPAN) * $unit}]
 set copies 0
 foreach leaf [tve_ring_leaves $root] {
-  set sinks {}
-  foreach iterm [$leaf getITerms] {
-    if {![$iterm isOutputSignal] && [tve_is_register [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks $iterm
-    }
-  }
-  set groups [tve_split $sinks $limit $span]
-  if {[llength $groups] < 2} continue
-  set driver [[tve_net_driver $leaf] getInst]
-  set parent [[$driver findITerm A] getNet]
-  foreach group $groups {
-    set index [incr ::tve_ring_copies]
-    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_ring_leaf_$index"]
-    [$buffer findITerm A] connect $parent
-    set net [odb::dbNet_create $block "clknet_ring_leaf_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      lassign [$sink getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      $sink disconnect
-      $sink connect $net
-    }
-    $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
-    $buffer setPlacementStatus PLACED
-    incr copies
-  }
-  puts "ring tree: [$leaf getName], [llength $sinks] sinks, split in [llength $groups]"
-  if {[llength [$leaf getITerms]] == 1} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $leaf
-  }
+  incr copies [tve_split_leaf $leaf $limit $span clkbuf_ring_leaf clknet_ring_leaf]
 }
 puts "ring tree: $copies leaf buffers"
 

@@ -82,6 +82,10 @@ export TVE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export TVE_BALANCE_STEP = 28
 export TVE_BALANCE_ROUNDS = 4
 export TVE_BALANCE_SLICE_LIB = $(TVE_SLICE_VIEWS)/tve_slice_slow.lib
+# leaves split to at most 20 registers within 40 um ahead of the balance: the builder left
+# eight clk leaves wider than its 40 um cluster diameter, one 98 um
+export TVE_LEAF_SINKS = 20
+export TVE_LEAF_SPAN = 40
 # ring_clk leaves of at most 8 registers within 20 um, and the ring tree's registers within
 # 40 ps of the clk registers' mean
 export TVE_RING_ROOT_NET = root_ring_clk
@@ -89,7 +93,8 @@ export TVE_RING_LEAF_SINKS = 8
 export TVE_RING_LEAF_SPAN = 20
 export TVE_RING_EARLY = 40
 export SKIP_CTS_REPAIR_TIMING = 1
-export TVE_SDC_FILE = $(SDC_FILE)
+# the flow steps after placement read the functional SDC with more hold margin at the ring inputs
+export TVE_SDC_FILE = $(TVE_ROOT)/flow/tve_top/flow.sdc
 export POST_CTS_TCL = $(TVE_ROOT)/flow/scripts/post_cts.tcl
 # 30 ps found 5,670 hold endpoints and ran out of buffers (RSZ-0060); the hold ECO on the
 # routed database takes what routing loses

@@ -45,3 +45,9 @@ for {set slice 0} {$slice < 4} {incr slice} {
   }
   puts "reset placement: [llength $path] cells beside u_slice$slice/rst_n: [join [lmap inst $path {$inst getName}]]"
 }
+
+# The moved cells' inputs (the stage before, scan_mode) now cross the die: the placement
+# repair ran before this step, and without this one the clean rebuild of commit 2a07778 had
+# 862 ps of slew at SS on the moved gates' inputs against 320.
+estimate_parasitics -placement
+repair_design_helper
