@@ -88,5 +88,5 @@ reason = "records and plane beats leave a slice from clk registers (its Liberty 
 
 # registers that synthesis merged or renamed, so that the proof finds no partner for them
 [[retimed]]
-registers = ["u_clock_reset.g_pipeline*", "u_ingress.leader*", "u_ingress.target*", "u_reorder.decide_pass*", "u_west_station.ring_settled*", "u_east_station.ring_settled*", "u_merge*.divide_*", "bw_dn_data*", "bw_dn_valid*"]
-reason = "Yosys merges the five equal reset pipelines of tve_clock_reset and equal bits of the ingress leader and target, the reorder's decide_pass, the stations' ring_settled and the vertex dividers' constant stages; the return registers bw_dn_data and bw_dn_valid lose their names to the slices' ports"
+registers = ["u_west_station.ring_settled[0]", "u_east_station.ring_settled[1]", "u_merge*.divide_triple[0]", "u_merge*.divide_fivefold[0]", "u_merge*.divide_fivefold[1]", "u_merge*.divide_sevenfold[0]", "u_merge*.east_dn_data", "u_merge*.east_dn_valid"]
+reason = "Yosys merges registers that always hold equal values: one bit of each station's ring_settled into the other, the low bits of the merge units' vertex dividers (divide_triple, divide_fivefold, divide_sevenfold) into the equal bits of divide_count, and each merge unit's east return registers (east_dn_data, east_dn_valid) into the west ones, which carry the same return to both slices"
