@@ -123,12 +123,16 @@ route-stages-%:
 	$(call orfs,$*) do-cts do-grt do-route
 	$(MAKE) --no-print-directory route-finish-$*
 
+# the top's hold ECO routes its new nets with a smaller global-route reserve
+ECO_HOLD_ARGS_tve_top = FASTROUTE_TCL=$(CURDIR)/flow/tve_top/eco_route.tcl
+
 # from the routed database on: can restart here after a change to the ECO or the final steps
 route-finish-%:
 	cp $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.odb
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold \
+		$(ECO_HOLD_ARGS_$*)
 	cp $(call results,$*)/5_route_hold.odb $(call results,$*)/5_route.odb
 	$(call orfs,$*) do-finish do-gds
 
