@@ -123,7 +123,7 @@ route-stages-%:
 	$(call orfs,$*) do-cts do-grt do-route
 	$(MAKE) --no-print-directory route-finish-$*
 
-# the top's hold ECO routes its new nets with a smaller global-route reserve
+# the top's hold ECO ends its incremental global route with the overflow that it finds
 ECO_HOLD_ARGS_tve_top = FASTROUTE_TCL=$(CURDIR)/flow/tve_top/eco_route.tcl
 
 # from the routed database on: can restart here after a change to the ECO or the final steps
