@@ -156,6 +156,14 @@ if {[info exists ::env(TVE_LEAF_SPAN)]} {
   }
   utl::report "clock balance: $copies leaf buffers from leaves over $::env(TVE_LEAF_SPAN) um"
 }
+
+# Clock nets longer than the limit get buffers, ahead of the balance that then evens them
+# out. The builder's own repair left nets of 246 um (clknet_5_27__leaf_root_clk: 350 ps of
+# slew at SS where ten chains start, 75 ps of port register skew at the egress below it).
+if {[info exists ::env(TVE_CLOCK_WIRE)]} {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(TVE_CLOCK_WIRE)
+}
 set_propagated_clock [all_clocks]
 
 # the step is a little over one buffer's delay here, so that a chain falls short rather

@@ -86,6 +86,9 @@ export TVE_BALANCE_SLICE_LIB = $(TVE_SLICE_VIEWS)/tve_slice_slow.lib
 # eight clk leaves wider than its 40 um cluster diameter, one 98 um
 export TVE_LEAF_SINKS = 20
 export TVE_LEAF_SPAN = 40
+# clock nets over 60 um buffered ahead of the balance (43 buffers in 28 nets when tried on
+# the tree of commit f43f805)
+export TVE_CLOCK_WIRE = 60
 # ring_clk leaves of at most 8 registers within 20 um, and the ring tree's registers within
 # 40 ps of the clk registers' mean
 export TVE_RING_ROOT_NET = root_ring_clk

@@ -48,6 +48,12 @@ for {set slice 0} {$slice < 4} {incr slice} {
 
 # The moved cells' inputs (the stage before, scan_mode) now cross the die: the placement
 # repair ran before this step, and without this one the clean rebuild of commit 2a07778 had
-# 862 ps of slew at SS on the moved gates' inputs against 320.
+# 862 ps of slew at SS on the moved gates' inputs against 320. scan_mode is held at 0 in the
+# functional SDC, so the repair sees no slew on it or on the gates that it holds: on the
+# rebuild of commit f43f805 the scan_mode port still drove 15 gates over 395 um, and a
+# NAND2x1 fed by it 5 gates over 323 um (758 ps). Sign-off judges slew with scan_mode free
+# too, so the repair runs with it free.
+unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
