@@ -12,6 +12,14 @@ set_case_analysis 1 [get_ports scan_en]
 # the resets are held inactive while the chains shift
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
+# Crossings of the clk and ring_clk trees, which scan_clk drives together in shift mode.
+# Synchronizer first stages are in no chain (flow/scripts/scan_swap.tcl keeps every
+# *_sync.meta* flop a plain flop). Their second stages take SI while shifting, so what the
+# first stages capture is never observed.
+set_false_path -hold -from [get_cells {u_egress.frames*}] -to [get_cells {u_east_station.g_status*.u_status_sync.meta*}]
+set_false_path -hold -from [get_cells {u_west_station.g_handshake.request*}] -to [get_cells {u_west_station.g_handshake.u_request_sync.meta*}]
+set_false_path -hold -from [get_cells {u_west_station.g_handshake.acknowledge*}] -to [get_cells {u_west_station.g_handshake.u_acknowledge_sync.meta*}]
+
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
