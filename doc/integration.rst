@@ -158,8 +158,10 @@ Hand-off files
 
 ``make handoff`` collects the views of both levels under
 ``build/handoff/`` and writes ``SHA256SUMS`` there.
-The list below is that of the run of 24 December 2026 from top route-3 and
-slice route-4 (runs/closure.rst), at the commit that records it.
+The list below is that of ``make handoff`` on the clean rebuild
+(runs/clean_rebuild.rst): the top of its third pass at commit ``dd44f84``
+and the slice as built there from an empty folder, both signed off as that
+record says.
 One set of extraction rules serves every corner in this kit, so each level
 has one SPEF for all three corners.
 
@@ -170,30 +172,30 @@ has one SPEF for all three corners.
      - bytes
      - content
    * - ``tve_top/tve_top.gds``
-     - 105,296,772
+     - 106,808,316
      - layout of the top with the four slices merged, in which the fake
        SRAMs are empty cells
    * - ``tve_top/tve_top.lef``
-     - 6,075,114
+     - 6,099,876
      - abstract of the routed top
    * - ``tve_top/tve_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 282,539, 282,174, 281,963
+     - 282,545, 282,201, 281,984
      - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
        each written in a session of its own
    * - ``tve_top/tve_top.v``, ``tve_top/tve_top.spef``
-     - 3,614,099, 49,695,931
+     - 3,742,117, 52,349,417
      - netlist and parasitics of the top
    * - ``tve_top/tve_top.func.sdc``, ``tve_top.shift.sdc``
-     - 4,479, 1,613
+     - 4,479, 2,335
      - constraints by mode
    * - ``tve_slice/tve_slice.gds``, ``tve_slice.v``, ``tve_slice.spef``
-     - 51,062,774, 4,185,094, 58,315,980
+     - 50,857,238, 4,186,013, 58,054,453
      - layout, netlist and parasitics of the slice
    * - ``tve_slice/tve_slice.lef``
      - 61,735
      - the slice's abstract, pins at the fixed points of the bus plan
    * - ``tve_slice/tve_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 317,786, 317,235, 316,885
+     - 317,826, 317,261, 316,892
      - the slice's timing views, as the top's sign-off used them
    * - ``tve_slice/tve_slice.func.sdc``, ``tve_slice.shift.sdc``
      - 6,224, 3,803
@@ -202,10 +204,9 @@ has one SPEF for all three corners.
      - 1,640
      - digest of every file above
 
-The top's netlist of this run names the net from ``u_slice3/scan_out[i]``
-after the port ``scan_out[i]``, so read as text it joins the two
-(``signoff/pending``, ``tve_top:structure``); the database, the GDS and the
-SPEF keep them apart.
+In this run's top netlist ``u_slice3/scan_out`` drives nets of its own
+(``lower_scan_out_*``), and each port ``scan_out[i]`` a buffer's output, so
+the netlist read as text keeps them apart, as the database does.
 
 The SRAM timing in every Liberty view derives from typical-only models with
 a 10% derate, so all SRAM figures are estimates.
@@ -335,12 +336,13 @@ slice-views`` writes from the routed slice.
   The top's tree must reach each slice's clock pins earlier by that delay,
   so that the registers on both sides of a slice port see the same mean
   clock arrival.
-  In slice route-4 the late clock tree path at ``clk`` is 250.3 ps at SS.
+  In the slice of the clean rebuild the late clock tree path at ``clk`` is
+  252.9 ps at SS.
   The top feeds each slice pin through a trunk of its own and evens out
   the arrival at its leaves and slice pins with that delay counted
-  (``flow/scripts/clock_balance.tcl``); in top route-3 the slices'
-  registers see the clock 514 to 541 ps after the port and the top's own
-  497 ps on average (``runs/closure.rst``).
+  (``flow/scripts/clock_balance.tcl``); in the clean rebuild's top the
+  slices' registers see the clock 561.2 to 578.1 ps after the port and
+  the top's own 553.2 ps on average (``runs/clean_rebuild.rst``).
   A chip that places the slice elsewhere must do the same.
 - Port budgets.
   Every ``clk`` port of the slice leaves 60% of the period (565 ps) to the
@@ -412,13 +414,11 @@ Not checked
 The block is not signed off.
 ``signoff/pending`` lists each open miss with its figure, and ``runs/``
 holds the runs behind them.
-The first pass left these unchecked (``runs/first_pass.rst``):
-
-- the top's DRC outside the 198 of 989 windows that the deck ran on
-- the hand-off views as a set, because ``make signoff`` and ``make
-  handoff`` were not run end to end
-- both levels as one build, because the top was built and checked against
-  slice route-1 while the slice's own checks ran on route-2
+Both levels of the hand-off come from one build folder, the slice built
+there from empty and the top built against that slice's views and GDS, and
+``make handoff`` ran end to end on it (runs/clean_rebuild.rst).
+The views were not read back into a chip-level run: no integrator's flow
+was run on them.
 
 ``signoff`` does not judge current density, a block's Liberty view against
 its layout, power domains or UPF, and the project has no check of its own

@@ -471,13 +471,28 @@ a copy of that leaf's buffer beside the pin when the leaf is over 15 um
 away.
 Each slice's ``clk`` pin has a trunk of its own: a BUFx24 beside the clock
 mux, one halfway and one below the pin.
+Before balancing, every leaf wider than 40 um is split into groups of at
+most 20 registers within 40 um, each on a copy of the leaf buffer
+(``flow/scripts/leaf_split.tcl``), and every clock net over 60 um gets
+buffers (``repair_clock_nets``): the builder's own limits left a leaf
+98 um wide and a 246 um net with 350 ps of slew.
 Then every leaf buffer and every slice pin that arrives early gets a chain
-of BUFx4 ahead of it, counting at each slice pin the late clock tree path of
+of BUFx4 ahead of it (its last buffer of the leaf's own type where it
+drives registers), counting at each slice pin the late clock tree path of
 the slice's timing view, until all arrive within one buffer of the latest
 (``flow/scripts/clock_balance.tcl``).
 The registers on both sides of every slice port so see about the same clock.
 ``ring_clk`` (10 ns) drives only the ring stations, the two in the top and
 one in each slice.
+At the top its leaves are split to at most 8 registers within 20 um, and a
+chain at its root brings its registers to within 40 ps of the ``clk``
+registers' mean (``flow/scripts/ring_tree.tcl``), since both trees run on
+one ``scan_clk`` in shift mode and share the port budgets' reference.
+The top's flow steps after placement read ``flow/tve_top/flow.sdc``: the
+functional SDC with the ring inputs' minimum input delay at -35 ps, because
+a flow session holds the slow and fast corners together and so takes
+another reference register for the port budgets than sign-off, which
+loads one corner a session.
 
 In shift mode ``scan_mode`` selects ``scan_clk`` at both root muxes
 (``tve_clock_mux``).
@@ -497,8 +512,10 @@ In the first pass the builder put the memories and the slices on one macro
 tree, whose mean the memories held at the registers', and its branch
 buffers were pushed off the slices into one channel, so the slices'
 registers saw the clock 241 ps after the top's own (``runs/first_pass.rst``).
-In top route-3 the slices' registers see it 514 to 541 ps after the clock
-port and the top's registers 497 ps on average (``runs/closure.rst``).
+In the clean rebuild's third pass of the top the slices' registers see it
+561.2 to 578.1 ps after the clock port and the top's registers 553.2 ps on
+average, 512.0 to 604.6 ps (``make clock-arrival``,
+``runs/clean_rebuild.rst``).
 
 Scan insertion
 --------------

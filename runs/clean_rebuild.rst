@@ -23,11 +23,21 @@ started again in the same build folder:
      - the top from synthesis, which stopped again in its tree (RSZ-0060)
    * - ``2a07778``
      - clock balancing (``flow/scripts/clock_balance.tcl``)
-     - the top from placement, and both levels' ``signoff``
+     - the top from placement, and both levels' ``signoff``: the first
+       pass below
+   * - ``0b80027`` to ``f43f805``
+     - fixes of the first pass's misses (second pass of the top, below)
+     - the top from synthesis; its hold ECO stopped on GRT-0116, and the
+       route stage was finished from the saved detailed route at
+       ``f43f805``
+   * - ``b9a2cb8``, ``dd44f84``
+     - fixes of the second pass's misses (third pass)
+     - the top from placement, then every target of ``make signoff``
 
-Between ``9f8b9fe`` and ``2a07778`` no input of a slice stage changed
+Between ``9f8b9fe`` and ``dd44f84`` no input of a slice stage changed
 (the stamps compare file contents), so the slice was built once, from an
-empty folder, and stands as built.
+empty folder, and stands as built; ``signoff`` on it ran again in each
+``make signoff`` and passed each time.
 The first two commits changed files that only the top reads, the pending
 list and the flat timing scripts.
 
@@ -142,8 +152,8 @@ beside it to compare with; it passes in the working checkout.
 ``signoff run signoff/tve_slice.toml --release`` on the same build also
 ends ``SIGNOFF PASS tve_slice`` (28 passed).
 
-Top
----
+Top, first pass
+---------------
 
 .. code-block:: text
 
@@ -198,8 +208,8 @@ repair, or the moved gates need a repair of their own.
 Synthesis now keeps the ring reset stages apart as well, which the
 crossing entries do not yet name.
 
-Own checks on the clean rebuild
--------------------------------
+Own checks, first pass
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -227,5 +237,267 @@ reorder's ``decide_pass`` were never merged); the script exits 1, and the
 ``[[retimed]]`` list was not yet narrowed, because ``signoff --only equiv``
 needs the final database and was not run with a narrowed list.
 
-Not run: ``make handoff`` on the clean rebuild, ``signoff --release`` on the
-top, and any rerun after these findings.
+Second pass of the top
+----------------------
+
+Each miss of the first pass was traced on its routed database and sign-off
+reports, and the fixes went into one rebuild of the top from synthesis in
+the same build folder, with the checkout at ``0b80027``.
+No input of a slice stage changed, so the slice stands as built;
+``signoff`` on it passed again (28 checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss of the first pass
+     - cause found
+     - change
+   * - hold at ``ring_in`` into ``u_west_station.skid_data``: -6.4 ps at FF
+       in func, -23.4 ps in shift
+     - port budgets count from the register nearest the mean clock
+       arrival. The flow's steps load the slow and fast corners in one
+       session and take the register nearest the mean at both, sign-off
+       one corner a session: the flow's hold ECO read these paths at
+       +10 ps. In shift the ring inputs count from ``scan_clk``'s mean over
+       both trees, 17 ps later again
+     - the flow's steps after placement read ``flow/tve_top/flow.sdc``, the
+       functional SDC with the ring inputs' minimum input delay at -35 ps;
+       those inputs have half of a 10 ns period of setup budget
+   * - clock pin slew 81.5 ps at TT against 60 ps on 11 reorder FIFO
+       registers
+     - the tree builder's 40 um cluster diameter did not bind: eight
+       ``clk`` leaves spanned more than 40 um, ``clkbuf_leaf_166`` 98 um over
+       20 registers on 167 um of wire, half of it on M2
+     - ``flow/scripts/leaf_split.tcl``: ahead of the clock balance, each leaf
+       wider than 40 um is split into groups of at most 20 registers within
+       40 um, each on a copy of the leaf buffer (34 copies); the ring tree's
+       split uses the same procedure. A balance chain that ends on
+       registers ends with the leaf's own buffer type, where a BUFx4 drove
+       18 registers over 34 um
+   * - slew up to 862 ps at SS on four reset gates
+     - ``flow/tve_top/reset_place.tcl`` moved the last reset stages and
+       their gates after placement repair
+     - placement repair again after the move (16 buffers in 6 nets)
+   * - four unlisted crossings from ``g_pipeline[0..4].ring_stage[3]``
+     - synthesis now keeps the reset pipelines apart
+     - the ``[[crossing]]`` entries name pipeline 4 (the stations') as the
+       synchronizer's source and pipelines 0 to 3 as the slices' ring
+       resets; ``signoff --only crossings`` passed on the first pass's
+       database
+   * - ``record``: power 266.7 mW against 57.8 mW
+     - the top's own cells read the same (40.9 against 40.4 mW); the
+       macros read 249.4 mW against 41.0 mW, the five memories 23.5 mW of
+       it, so the four slices now count about 226 mW (their own sign-off
+       gives 52.1 mW each on the slice workload). Why the slices count in
+       this run and did not at route-3 was not traced
+     - the figures are recorded again from the final run
+
+The ``[[retimed]]`` list of the top was narrowed to the eight names that
+``tools/retimed_check.py`` finds merged in this synthesis (8 needed, 0
+wide, 0 stale), and ``signoff --only equiv`` passes with it.
+
+The hold ECO stopped on GRT-0116 after 7 hold buffers and 221 moved cells:
+its incremental global route of 199 nets left one M2 edge over capacity
+(overflow 2), the same at a 25, 10 and 0% reserve.
+``make signoff`` then went on to rebuild the top from its tree, and was
+stopped.
+``flow/tve_top/eco_route.tcl``, given to the top's hold ECO alone, lets
+that route end with its overflow, and the detailed router routed the nets
+with no violation in 18.5 minutes.
+The route stage was finished with ``make route-finish-tve_top`` at
+``f43f805`` from the saved detailed route, and the top's place and route
+stamps were marked as built (``TVE_STAMP_MARK``), since the stages before
+the ECO read neither the new file nor the Makefile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass (``f43f805``)
+   * - setup
+     - +0.5 ps
+     - -7.5 ps at SS, ``u_egress.skid_valid`` to ``rec_data[89]``
+       (5 endpoints)
+   * - hold
+     - -6.4 ps func FF, -23.4 ps shift FF at ``ring_in``
+     - ``ring_in`` passes; -4.3 ps shift SS from ``u_egress.frames`` into
+       the east station's status synchronizers (3 endpoints)
+   * - clock pin slew
+     - 81.5 ps at TT on 11 pins
+     - passes
+   * - port register skew
+     - 54.6 ps at SS
+     - 75.3 ps at SS, 77.6 TT, 79.7 FF at ``u_egress.skid_data``
+   * - slew
+     - 862 ps on 20 pins
+     - 758 ps on 34 pins: ``scan_mode`` still drove 15 gates over
+       395 um, and a NAND2x1 that it feeds 5 gates over 323 um
+   * - crossings, equivalence
+     - four unlisted crossings
+     - pass
+   * - flat timing
+     - func SS setup +2.8 ps; shift FF hold -21.6 ps
+     - func SS setup -9.3 ps (``rst_n`` through the same unbuffered
+       gates), func FF hold +8.0 ps, shift FF +8.0 ps, shift SS -4.3 ps
+
+Two causes remained.
+The functional SDC holds ``scan_mode`` at 0, so the repair after the reset
+move saw no slew on ``scan_mode`` or on the gates that it holds; sign-off
+judges slew with it free too.
+And the clock net ``clknet_5_27__leaf_root_clk`` ran 246 um from its
+BUFx24 at x = 292 um to ten balance chains at x = 392 to 422 um, with
+350 ps of slew at their inputs; the egress registers hang below it, 75 ps
+after the port registers' mean.
+The top shift SDC also lacked the hold exceptions into the synchronizer
+first stages that the slice's shift SDC has: they sit in no chain
+(``flow/scripts/scan_swap.tcl`` keeps every ``*_sync.meta*`` flop plain),
+and their second stages take SI while shifting.
+With those three exceptions, ``signoff --only slack`` on the second pass's
+database reads shift hold at +9.3 ps.
+
+Third pass of the top
+---------------------
+
+The three fixes went into a rebuild of the top from placement at
+``b9a2cb8``, with the shift SDC of ``dd44f84`` (not an input of any flow
+stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss of the second pass
+     - change
+   * - slew at the moved reset gates
+     - ``flow/tve_top/reset_place.tcl`` repairs with ``scan_mode`` free (9
+       nets, 44 buffers; ``scan_mode`` itself now drives 3 loads)
+   * - port register skew at the egress, setup at the egress
+     - ``flow/scripts/clock_balance.tcl`` buffers every clock net over
+       60 um (``TVE_CLOCK_WIRE``) after the leaf split and ahead of the
+       balance: 45 buffers in 27 nets
+   * - shift hold into the status synchronizers
+     - the three synchronizer exceptions in ``flow/constraints/tve_top.shift.sdc``
+
+A ``make clock-arrival`` left running from the second pass started the
+top's placement beside ``make signoff``'s in the same build folder once
+the checkout had moved; both were stopped, the top's place and route
+stamps removed, and ``make signoff`` started again: the top was placed from
+its floorplan and routed once, alone.
+After ``make signoff`` had built the top and signed off the slice
+(``SIGNOFF PASS tve_slice``, 28 passed), it was stopped at the top's
+sign-off, and its remaining targets were run side by side:
+``signoff run signoff/tve_top.toml -j 8 --record``, and ``make scan-shift
+flat-timing latency-netlist clock-arrival reset-x latency slvt`` in turn,
+then ``make handoff``.
+
+The flow's own figures: the tree's balance groups ended at 584.3 to
+609.7 ps with 1,391 buffers; the setup ECO went from -57.1 to -34.4 ps (689
+threshold swaps); the hold ECO
+added 44 buffers and its detailed route ended with no violation.
+
+.. code-block:: text
+
+   SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL tve_top (not signed off): 25 passed; failed: clocks, electrical, record; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``clocks``, ``electrical`` and ``record`` failed only on their pending rows,
+which nothing failed under any more (``record`` because the run wrote its
+figures to ``runs/signoff.csv`` with ``--record``); the three rows were
+removed after the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - third pass (``dd44f84``)
+   * - setup, worst over modes and corners
+     - +0.5 ps
+     - -31.4 ps at SS in func, 6 endpoints: ``pt_valid[0]`` into
+       ``u_ingress.target[7]``, ``leader[7]`` and their neighbours
+   * - hold
+     - -6.4 ps func FF, -23.4 ps shift FF
+     - +7.7 ps (shift FF, ``pt_data[77]`` into an ingress stage)
+   * - port register skew at SS
+     - 54.6 ps against 47.05 ps
+     - 43.4 ps: passes
+   * - clock pin slew at TT
+     - 81.5 ps against 60 ps
+     - 45.2 ps: passes
+   * - slew
+     - 862 ps on 20 pins
+     - 299 ps at worst: passes
+   * - static drop
+     - 2.18% VDD, 1.92% VSS
+     - 2.18% VDD, 1.92% VSS
+   * - crossings, equivalence, DRC, LVS
+     - crossings fail
+     - pass
+   * - power on the workload
+     - 266.7 mW
+     - 267.4 mW, 249.4 mW of it in the macros
+   * - cells placed, utilization
+     - 31,890, 69.5%
+     - 31,554, 69.5%
+
+The setup miss has one cause.
+The port budget of ``pt_valid`` (423 ps outside the block) counts from the
+register nearest the ``clk`` registers' mean arrival, and the ingress
+``target`` and ``leader`` registers are clocked 77 ps before it (the
+flow's slow corner after its setup ECO: reference 556.8 ps, capture
+479.7 ps), behind 414 ps of OR logic from the port.
+The clock-net repair lengthened the tree (balance groups at 584 to 610 ps
+against 542 to 568 ps in the second pass), and the west end's registers
+stayed early after routing.
+Not tried: a later clock for those registers (a buffer on their leaf
+ahead of the hold ECO, which their input hold at ``pt_valid`` would have
+to allow), or fewer logic levels on the path.
+
+Own checks, third pass
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``tools/scan_shift.sh`` both levels
+     - pass, every chain: top 8,452, 8,452, 8,456 and 296 stages, slice
+       1,734, 1,734, 1,735 and 49
+   * - ``tools/flat_timing.sh``
+     - FAIL: func SS setup -28.2 ps (TNS -113.2 ps), all on the ingress
+       paths from ``pt_valid[0]``; func FF hold +10.0 ps, shift hold +6.1 ps
+       at FF and +19.5 ps at SS; all 69 segments timed, none negative
+   * - ``tools/latency_netlist.sh``, ``tools/latency.sh``
+     - pass: ingress 1 to 4 cycles by lane, round trip 8
+   * - ``make clock-arrival``
+     - top registers 553.2 ps mean (512.0 to 604.6 ps), memories 550.8 ps,
+       slices' registers 561.2 to 578.1 ps at SS
+   * - ``tools/reset_x_check.sh``
+     - pass
+   * - ``tools/slvt_share.py``
+     - slice 15.26%, top 11.99%: pass
+   * - ``make handoff``
+     - ran end to end; the files are listed in doc/integration.rst
+
+``doc/bus_plan.rst``'s tables were generated again from this run's flat
+timing and databases.
+
+Not run
+~~~~~~~
+
+``signoff run --release`` on the top, which fails while anything is open;
+a fourth pass on the ingress setup miss; and a full ``signoff`` of the top
+after the stale rows were removed (``signoff --only clocks,electrical,slack,record``
+was run instead, below).
+
+With those rows removed, ``signoff run signoff/tve_top.toml --only
+clocks,electrical,slack,record`` on the same build:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        38 of 39 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  record       4 of 4 items passed
+   SIGNOFF PARTIAL tve_top (not signed off): 3 passed; open: slack

@@ -162,7 +162,9 @@ Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.
 
 Records of each decisive run are in ``runs/trial_netlist.rst`` (placement),
-``runs/first_pass.rst`` and ``runs/closure.rst`` (routing and sign-off),
+``runs/first_pass.rst``, ``runs/closure.rst`` and ``runs/clean_rebuild.rst``
+(routing and sign-off; the last holds the clean rebuild's three passes of
+the top, whose figures the README gives),
 ``runs/bench_checks.rst`` (bench assertions, mutants, the ``tve_rec_out``
 proof), ``runs/sparse_rate.rst`` (the sparse-node rate) and
 ``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3).

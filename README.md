@@ -13,35 +13,48 @@ Configuration rides a ring of stations on a 100 MHz clock.
 
 ![tve_top after routing](doc/images/tve_top_routed.png)
 
-`tve_top` after routing (top route-3): four slices in a row over the south
-spine, the three merge register files below the channels and the two
-reorder banks at the east end.
+`tve_top` after routing (clean rebuild, third pass of the top, commit
+`dd44f84`): four slices in a row over the south spine, the three merge
+register files below the channels and the two reorder banks at the east
+end.
 
-The design is not signed off, and release 1.0 is not made.
-One `make signoff` was run from a clean checkout (runs/clean_rebuild.rst,
-commit `2a07778`, RTL `ca1d04c`), with the slice built from an empty build
-folder and the top rebuilt twice in it after faults of new flow scripts.
-`tve_slice` signs off (`SIGNOFF PASS`, 28 checks passed, also with
-`--release`): setup +19.8 ps, hold +10.7 ps, slew 299 ps against 320 ps,
-drop 0.48%.
-`tve_top` ends `SIGNOFF FAIL` (22 passed): static drop (2.18% VDD, 1.92%
-VSS) and `levels` now pass, but it misses hold at the `ring_in` ports
-(-6.4 ps func FF, -23.4 ps shift FF), port register skew (54.6 ps against
-47.05 ps), clock pin slew at a reorder FIFO (81.5 ps against 60 ps), slew on
-four moved reset gates (862 ps), four unlisted reset crossings and its
-recorded figures (power reads 266.7 mW, not yet explained).
-Flat timing now meets func setup (+2.8 ps) and func hold, and misses shift
-hold at the ring ports (-21.6 ps).
-`signoff run --release` was run on the slice only, and no `v1.0` tag is
-made while the top is open.
-Each miss stands in `signoff/pending` with its figure and cause.
-The figures in the table below are those of the earlier stage-by-stage
-runs (slice route-4, top route-3) where the clean rebuild is not named.
+Release 1.0 is not made: the design is not signed off.
+The figures below come from one build folder started empty in a fresh
+clone (runs/clean_rebuild.rst, RTL `ca1d04c`).
+The slice was built there once, at `9f8b9fe`, and no input of a slice
+stage changed after it; the top was built three times in that folder, the
+last time from placement at `b9a2cb8` with the sign-off configuration and
+shift SDC of `dd44f84`, and its route stage was once finished from the
+saved detailed route (the record says which stages ran at which commit).
+`tve_slice` signs off: `SIGNOFF PASS`, 28 checks passed, also with
+`--release` (setup +19.8 ps, hold +10.7 ps, slew 299 ps against 320 ps,
+drop 0.48%).
+`tve_top` ended `SIGNOFF FAIL tve_top: 25 passed; failed: clocks,
+electrical, record; open: slack`.
+Its `clocks`, `electrical` and `record` checks failed only on pending rows
+that nothing failed under any more (the run recorded its figures with
+`--record`); those rows are removed.
+One miss is open at the top: setup -31.4 ps at SS in func on 6 endpoints,
+from port `pt_valid[0]` into the ingress `target` and `leader` registers,
+which are clocked 77 ps before the mean clock arrival that the port budget
+counts from.
+Hold passes in every mode and corner (+7.7 ps at worst), and so do port
+register skew (43.4 ps against 47.05 ps), clock pin slew (45.2 ps against
+60 ps), slew, drop (2.18% VDD, 1.92% VSS), DRC, LVS, crossings and
+equivalence.
+Flat timing misses only on the same ingress paths (func SS setup
+-28.2 ps); func and shift hold pass at both corners.
+Scan shift through every chain, the four-state reset check, the latencies
+and the SLVT share pass.
+`signoff run --release` was run on the slice only; no `v1.0` tag is made
+while the top is open.
+The open items stand in `signoff/pending` with their figures and causes.
 
 RTL freeze: the RTL of `ca1d04c`.
 The closure runs called for no change to it.
 Two weaknesses of the frozen RTL are listed: the slice's `pt_ready`
-depends on `rst_n` through logic, which now sets the flat setup miss, and a
+depends on `rst_n` through logic, which set the flat setup miss of the
+closure runs, and a
 second COMMIT that arrives while some lanes have not started the frame
 marked by the first cancels that mark on those lanes (read from
 `tve_ingress`, not simulated; the interface forbids it).
@@ -56,22 +69,22 @@ copy, bringing back values written before the reset.
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, balanced strips, 16 points a node | 4 points a cycle (goal 3.99) | 4.000 | bench `+test=workload`, RTL `ca1d04c` |
-| main clock, slice routed, every mode and corner | 941 ps, no negative slack | setup +15.5 ps, hold +2.1 ps, every `slack` item passes | slice route-4, `signoff` |
-| main clock, top routed, every mode and corner | 941 ps, no negative slack | setup +28.3 ps; hold -2.9 ps at FF in func (3 endpoints), output hold -32.4 ps at FF in shift (`ring_out` ports) | top route-3 with slice route-4, `signoff` |
-| flat timing across both levels | no negative slack | func SS setup -30.3 ps, func FF hold -2.2 ps, shift FF hold -37.0 ps (ring ports), shift SS hold -4.1 ps | top route-3 with slice route-4, `tools/flat_timing.sh` |
-| clock arrival at SS, routed top | slices' registers with the top's | top registers 497 ps mean, memories 503 ps, slices' registers 514 to 541 ps | top route-3, `make clock-arrival` |
-| static drop, slice | 0.5% | 0.44% VDD, 0.33% VSS | slice route-4, `signoff` |
-| static drop, top | 2.5% | 2.31% VDD, 2.75% VSS (at `u_merge1`) | top route-3, `signoff` |
-| DRC and LVS | clean | pass at both levels | slice route-4 and top route-3, `signoff` |
-| scan shift through every chain | every chain | 4 chains a level pass, 8,446 to 8,451 stages on `clk`, 280 on `ring_clk`, the top's stages after `u_slice3` | `tools/scan_shift.sh`, slice route-4, top route-3 |
-| slice cells | 36,189 planned (the measured synthesis, specification, Size) | 36,181 | slice route-4 synthesis |
-| top's own cells | 26,759 planned | 26,759 | top route-3 synthesis |
-| SLVT share | at most 32% | slice 15.26%, top 9.26% | `tools/slvt_share.py` on the place-3 synthesis netlists |
-| slice outline | at most 14,500 um2 (locked goal) | 85.1 x 170.2 um, 14,485 um2, 58% after routing | slice route-4 |
-| top outline | at most 97,000 um2 (locked goal) | 425.5 x 227.7 um, 96,876 um2, 69.3% after routing | top route-3 |
-| power, top on the workload | reported | 57.8 mW | top route-3, `signoff` |
-| power, slice on the workload | reported | 52.0 mW | slice route-4, `signoff` |
-| ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane, on RTL and on both final netlists | `tools/latency.sh`, RTL `ca1d04c`; `tools/latency_netlist.sh`, top route-3 with slice route-4 |
+| main clock, slice routed, every mode and corner | 941 ps, no negative slack | setup +19.8 ps, hold +10.7 ps, every `slack` item passes | clean rebuild, `signoff` |
+| main clock, top routed, every mode and corner | 941 ps, no negative slack | setup -31.4 ps at SS in func on 6 endpoints (`pt_valid[0]` into `u_ingress.target`, `leader`); hold +7.7 ps | clean rebuild, third pass of the top, `signoff` |
+| flat timing across both levels | no negative slack | func SS setup -28.2 ps on the same ingress paths (TNS -113.2 ps); func FF hold +10.0 ps; shift hold +6.1 ps at FF, +19.5 ps at SS | clean rebuild, `tools/flat_timing.sh` |
+| clock arrival at SS, routed top | slices' registers with the top's | top registers 553.2 ps mean (512.0 to 604.6), memories 550.8 ps, slices' registers 561.2 to 578.1 ps | clean rebuild, `make clock-arrival` |
+| static drop, slice | 0.5% | 0.48% | clean rebuild, `signoff` |
+| static drop, top | 2.5% | 2.18% VDD (at `u_slice1`), 1.92% VSS (at `u_merge1`) | clean rebuild, `signoff` |
+| DRC and LVS | clean | pass at both levels | clean rebuild, `signoff` |
+| scan shift through every chain | every chain | 4 chains a level pass: the top's 8,452, 8,452, 8,456 stages on `clk` and 296 on `ring_clk`, the slice's 1,734, 1,734, 1,735 and 49 | clean rebuild, `tools/scan_shift.sh` |
+| slice cells | 36,189 planned (the measured synthesis, specification, Size) | 36,181 | clean rebuild synthesis |
+| top's own cells | 26,759 planned | 27,234 (synthesis keeps the five reset pipelines apart since the closure runs) | clean rebuild synthesis |
+| SLVT share | at most 32% | slice 15.26%, top 11.99% | clean rebuild synthesis, `tools/slvt_share.py` |
+| slice outline | at most 14,500 um2 (locked goal) | 85.1 x 170.2 um, 14,485 um2, 58.0% after routing | clean rebuild |
+| top outline | at most 97,000 um2 (locked goal) | 425.5 x 227.7 um, 96,876 um2, 69.5% after routing | clean rebuild |
+| power, top on the workload | reported | 267.4 mW, of which 249.4 mW in the macros (the four slices and five memories) | clean rebuild, `signoff` |
+| power, slice on the workload | reported | 52.1 mW | clean rebuild, `signoff` |
+| ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane, on RTL and on both final netlists | `tools/latency.sh`, RTL `ca1d04c`; `tools/latency_netlist.sh`, clean rebuild |
 | merge round trip | at most 9 cycles | 8 at every boundary, on RTL and on both final netlists | as above |
 | rate on a two-layer surface, node edge 2 | 1 point a cycle a slice | 0.886 points a cycle over four lanes | bench `+test=surface`, RTL `ca1d04c` |
 | larger frame (N = 16, a surface) | exact, rate reported | exact, 0.711 points a cycle | bench `+test=large`, RTL `ca1d04c` |
@@ -129,8 +142,8 @@ the slice flow through
 placement with the floorplan and scan-chain check, and `signoff --early` on
 the placed slice and on the top's synthesized netlist (against the placed
 slice's views).
-It took 17.6 minutes on 15 cores in a fresh clone with an empty HOME, at
-commit `9a22e32`, while flow runs shared the machine.
+It took 20 minutes in a fresh clone with an empty HOME, at commit
+`f43f805` with `NUM_CORES=4`, while flow runs shared the machine.
 
 | command | what it does |
 |---|---|
