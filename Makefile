@@ -52,8 +52,12 @@ SLICE_VIEW_INPUTS = $(BUILD)/tve_slice/$(slice_view_stage).stamp flow/constraint
 
 TOP_RTL = $(shell $(PYTHON) flow/rtl_files.py $(RTL) tve_top tve_slice)
 TOP_SYNTH_INPUTS = $(BUILD)/tve_slice/views.stamp $(TOP_RTL) flow/tve_top/config.mk flow/constraints/tve_top.func.sdc $(SYNTH_SCRIPTS)
-TOP_PLACE_INPUTS = $(BUILD)/tve_top/synth.stamp $(wildcard flow/tve_top/*) \
-	$(FLOW_SCRIPTS) flow/constraints/tve_top.func.sdc
+# the top's stages on the routed database, which no earlier stage reads: a change to one of
+# them redoes only the route's finish
+TOP_ECO_FILES := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_hold.tcl \
+	flow/tve_top/eco_route.tcl flow/tve_top/eco_skew.tcl flow/tve_top/eco_late.tcl
+TOP_PLACE_INPUTS = $(BUILD)/tve_top/synth.stamp \
+	$(filter-out $(TOP_ECO_FILES),$(wildcard flow/tve_top/*) $(FLOW_SCRIPTS)) flow/constraints/tve_top.func.sdc
 
 .DEFAULT_GOAL := help
 .PHONY: help slice-synth slice-place slice-views slice-route top-synth top-place top-route \
@@ -134,7 +138,15 @@ route-finish-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold \
 		$(ECO_HOLD_ARGS_$*)
 	cp $(call results,$*)/5_route_hold.odb $(call results,$*)/5_route.odb
+	$(ECO_LATE_$*)
 	$(call orfs,$*) do-finish do-gds
+
+# the top's threshold swaps after its hold ECO, on the wires that the hold buffers really got
+define ECO_LATE_tve_top
+$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/tve_top/eco_late.tcl RUN_LOG_NAME_STEM=5_7_eco_late
+	$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_8_eco_apply
+	cp $(call results,tve_top)/5_route_eco.odb $(call results,tve_top)/5_route.odb
+endef
 
 # tve_top
 
@@ -160,13 +172,20 @@ bumps:
 	@$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/tve_top/bumps.py RUN_LOG_NAME_STEM=bumps \
 		TVE_ODB=$(abspath $(BUILD))/tve_top/placed.odb TVE_BUMPS=$(CURDIR)/signoff/tve_top.bumps.toml
 
-TOP_ROUTE_INPUTS = $(BUILD)/tve_top/place.stamp $(FLOW_SCRIPTS) $(wildcard flow/tve_top/*) \
+TOP_ROUTE_INPUTS = $(BUILD)/tve_top/place.stamp \
+	$(filter-out $(TOP_ECO_FILES),$(FLOW_SCRIPTS) $(wildcard flow/tve_top/*)) flow/constraints/tve_top.func.sdc
+TOP_FINISH_INPUTS = $(BUILD)/tve_top/route.stamp $(TOP_ECO_FILES) flow/tve_top/config.mk \
 	flow/constraints/tve_top.func.sdc
 
-# clock tree, global route, detailed route, final report, GDS with the slices merged
-top-route: top-place
+# clock tree, global route, detailed route
+top-routed: top-place
 	@$(STAMP) $(BUILD)/tve_top/route.stamp --inputs $(TOP_ROUTE_INPUTS) -- \
-		$(MAKE) --no-print-directory route-stages-tve_top
+		$(call orfs,tve_top) do-cts do-grt do-route
+
+# timing ECOs on the routed database, final report, GDS with the slices merged
+top-route: top-routed
+	@$(STAMP) $(BUILD)/tve_top/finish.stamp --inputs $(TOP_FINISH_INPUTS) -- \
+		$(MAKE) --no-print-directory route-finish-tve_top
 	@$(call final,tve_top)
 
 clean-top:
