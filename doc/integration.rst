@@ -159,7 +159,7 @@ Hand-off files
 ``make handoff`` collects the views of both levels under
 ``build/handoff/`` and writes ``SHA256SUMS`` there.
 The list below is that of ``make handoff`` on the clean rebuild
-(runs/clean_rebuild.rst): the top of its third pass at commit ``dd44f84``
+(runs/clean_rebuild.rst): the top of its fourth pass at commit ``bda521d``
 and the slice as built there from an empty folder, both signed off as that
 record says.
 One set of extraction rules serves every corner in this kit, so each level
@@ -172,18 +172,18 @@ has one SPEF for all three corners.
      - bytes
      - content
    * - ``tve_top/tve_top.gds``
-     - 106,808,316
+     - 106,835,304
      - layout of the top with the four slices merged, in which the fake
        SRAMs are empty cells
    * - ``tve_top/tve_top.lef``
      - 6,099,876
      - abstract of the routed top
    * - ``tve_top/tve_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 282,545, 282,201, 281,984
+     - 282,547, 282,202, 281,985
      - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
        each written in a session of its own
    * - ``tve_top/tve_top.v``, ``tve_top/tve_top.spef``
-     - 3,742,117, 52,349,417
+     - 3,742,752, 52,355,030
      - netlist and parasitics of the top
    * - ``tve_top/tve_top.func.sdc``, ``tve_top.shift.sdc``
      - 4,479, 2,335

@@ -494,6 +494,27 @@ a flow session holds the slow and fast corners together and so takes
 another reference register for the port budgets than sign-off, which
 loads one corner a session.
 
+The tree is balanced on placement parasitics, so the routed database gets
+three timing stages of its own before the final report.
+The first moves the cells of paths under 10 ps of setup slack to a faster
+threshold flavour (``flow/scripts/eco.tcl``); the flavours share footprint
+and pins, so nothing is routed again.
+The hold ECO (``flow/scripts/eco_hold.tcl``) then adds hold buffers and
+routes their nets incrementally.
+At the top it first gives useful skew to registers behind input ports
+(``flow/tve_top/eco_skew.tcl``): sign-off counts an input's budget from
+the late arrival of a register at the mean and times the capturing
+register with its early arrival, with 5% derates and no common-path credit
+across that reference, so a register at the mean still sees its clock
+about 70 ps before the reference at SS.
+Each such register with less than 10 ps of setup slack moves onto a chain
+of SLVT BUFx4 below its leaf, as long as the paths that it launches keep
+the margin and its arrival stays within 40 ps after the mean (sign-off's
+port register skew allows 47.05 ps).
+Last, at the top, the threshold swaps run again on the hold buffers' real
+wires, and a swap is kept only where every hold path through the cell
+keeps 10 ps at the fast corner (``flow/tve_top/eco_late.tcl``).
+
 In shift mode ``scan_mode`` selects ``scan_clk`` at both root muxes
 (``tve_clock_mux``).
 Chains 0 to 2 run on the ``clk`` tree and chain 3 on the ``ring_clk`` tree,
@@ -512,10 +533,10 @@ In the first pass the builder put the memories and the slices on one macro
 tree, whose mean the memories held at the registers', and its branch
 buffers were pushed off the slices into one channel, so the slices'
 registers saw the clock 241 ps after the top's own (``runs/first_pass.rst``).
-In the clean rebuild's third pass of the top the slices' registers see it
-561.2 to 578.1 ps after the clock port and the top's registers 553.2 ps on
-average, 512.0 to 604.6 ps (``make clock-arrival``,
-``runs/clean_rebuild.rst``).
+In the clean rebuild's fourth pass of the top (commit ``bda521d``) the
+slices' registers see it 561.2 to 578.1 ps after the clock port and the
+top's registers 553.3 ps on average, 512.0 to 604.6 ps (``make
+clock-arrival``, ``runs/clean_rebuild.rst``).
 
 Scan insertion
 --------------

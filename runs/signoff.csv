@@ -22,16 +22,16 @@ tve_top,bench_isolated_points_per_cycle,1.053
 tve_top,bench_large_points_per_cycle,0.711
 tve_top,bench_points_per_cycle,4
 tve_top,bench_surface_points_per_cycle,0.886
-tve_top,cell_area_um2,4407.5
+tve_top,cell_area_um2,4408.32
 tve_top,core_area_um2,95446.5
 tve_top,die_area_um2,96875.6
 tve_top,excepted_endpoints,54
 tve_top,exceptions,16
-tve_top,hold_slack_ns,0.007706
+tve_top,hold_slack_ns,0.007728
 tve_top,max_delays_ns,12.353
 tve_top,period_ns,0.941
-tve_top,power_mw,267.444
-tve_top,setup_slack_ns,-0.031378
+tve_top,power_mw,267.458
+tve_top,setup_slack_ns,0.011048
 tve_top,synth_cells,27234
 tve_top,timed_endpoints,20722
-tve_top,wire_length_um,296552
+tve_top,wire_length_um,296564
