@@ -158,10 +158,9 @@ Hand-off files
 
 ``make handoff`` collects the views of both levels under
 ``build/handoff/`` and writes ``SHA256SUMS`` there.
-The list below is that of ``make handoff`` on the clean rebuild
-(runs/clean_rebuild.rst): the top of its fourth pass at commit ``bda521d``
-and the slice as built there from an empty folder, both signed off as that
-record says.
+The list below is that of ``make handoff`` on the final clean rebuild
+(runs/clean_rebuild.rst): one ``make signoff`` at commit ``ee74caf`` from
+an empty build folder, in which both levels signed off.
 One set of extraction rules serves every corner in this kit, so each level
 has one SPEF for all three corners.
 
@@ -183,13 +182,13 @@ has one SPEF for all three corners.
      - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
        each written in a session of its own
    * - ``tve_top/tve_top.v``, ``tve_top/tve_top.spef``
-     - 3,742,752, 52,355,030
+     - 3,742,752, 52,355,028
      - netlist and parasitics of the top
    * - ``tve_top/tve_top.func.sdc``, ``tve_top.shift.sdc``
      - 4,479, 2,335
      - constraints by mode
    * - ``tve_slice/tve_slice.gds``, ``tve_slice.v``, ``tve_slice.spef``
-     - 50,857,238, 4,186,013, 58,054,453
+     - 50,857,238, 4,186,013, 58,054,451
      - layout, netlist and parasitics of the slice
    * - ``tve_slice/tve_slice.lef``
      - 61,735
@@ -336,13 +335,13 @@ slice-views`` writes from the routed slice.
   The top's tree must reach each slice's clock pins earlier by that delay,
   so that the registers on both sides of a slice port see the same mean
   clock arrival.
-  In the slice of the clean rebuild the late clock tree path at ``clk`` is
+  In the slice of the final clean rebuild the late clock tree path at ``clk`` is
   252.9 ps at SS.
   The top feeds each slice pin through a trunk of its own and evens out
   the arrival at its leaves and slice pins with that delay counted
-  (``flow/scripts/clock_balance.tcl``); in the clean rebuild's top the
-  slices' registers see the clock 561.2 to 578.1 ps after the port and
-  the top's own 553.2 ps on average (``runs/clean_rebuild.rst``).
+  (``flow/scripts/clock_balance.tcl``); in the final clean rebuild's top
+  the slices' registers see the clock 561.2 to 578.1 ps after the port and
+  the top's own 553.3 ps on average (``runs/clean_rebuild.rst``).
   A chip that places the slice elsewhere must do the same.
 - Port budgets.
   Every ``clk`` port of the slice leaves 60% of the period (565 ps) to the
@@ -411,9 +410,11 @@ What the chip provides
 Not checked
 -----------
 
-The block is not signed off.
-``signoff/pending`` lists each open miss with its figure, and ``runs/``
-holds the runs behind them.
+Both levels sign off (``SIGNOFF PASS``, also with ``--release``, on the
+final clean rebuild: ``make signoff`` at commit ``ee74caf`` from an empty
+build folder).
+``signoff/pending`` lists what stays open, the rates of the two sparse
+workloads, with their figures, and ``runs/`` holds the runs behind them.
 Both levels of the hand-off come from one build folder, the slice built
 there from empty and the top built against that slice's views and GDS, and
 ``make handoff`` ran end to end on it (runs/clean_rebuild.rst).

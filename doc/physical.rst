@@ -533,7 +533,7 @@ In the first pass the builder put the memories and the slices on one macro
 tree, whose mean the memories held at the registers', and its branch
 buffers were pushed off the slices into one channel, so the slices'
 registers saw the clock 241 ps after the top's own (``runs/first_pass.rst``).
-In the clean rebuild's fourth pass of the top (commit ``bda521d``) the
+In the final clean rebuild (``make signoff`` at commit ``ee74caf``) the
 slices' registers see it 561.2 to 578.1 ps after the clock port and the
 top's registers 553.3 ps on average, 512.0 to 604.6 ps (``make
 clock-arrival``, ``runs/clean_rebuild.rst``).

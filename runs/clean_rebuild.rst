@@ -1,6 +1,11 @@
 Clean rebuild
 =============
 
+The last section, Final clean rebuild, is one ``make signoff`` from an
+empty build folder at ``ee74caf``; the README's figures come from it.
+The sections before it record the first build folder, in which the top
+went through four passes before the flow of ``bda521d`` signed it off.
+
 ``make signoff`` was run in a fresh clone with ``build/`` linked to an
 empty folder outside the checkout, on 8 flow threads beside a 7-thread
 ``signoff`` run.
@@ -33,8 +38,18 @@ started again in the same build folder:
    * - ``b9a2cb8``, ``dd44f84``
      - fixes of the second pass's misses (third pass)
      - the top from placement, then every target of ``make signoff``
+   * - ``14c3877``
+     - useful skew in the top's hold ECO (fourth pass, below)
+     - the top from synthesis (its ``config.mk`` is an input there) up to
+       its hold ECO, where it was stopped
+   * - ``bda521d``
+     - threshold swaps after the top's hold ECO; the top's route stamp
+       split in two
+     - the top's place and route stamps marked as built, then
+       ``make signoff``: the route's finish (the ECO stages, final report,
+       GDS) and every later target
 
-Between ``9f8b9fe`` and ``dd44f84`` no input of a slice stage changed
+Between ``9f8b9fe`` and ``bda521d`` no input of a slice stage changed
 (the stamps compare file contents), so the slice was built once, from an
 empty folder, and stands as built; ``signoff`` on it ran again in each
 ``make signoff`` and passed each time.
@@ -501,3 +516,319 @@ clocks,electrical,slack,record`` on the same build:
    PASS  clocks       13 of 13 items passed
    PASS  record       4 of 4 items passed
    SIGNOFF PARTIAL tve_top (not signed off): 3 passed; open: slack
+
+Fourth pass of the top
+----------------------
+
+The third pass's one miss was setup at SS on the ingress paths from
+``pt_valid[0]``.
+Its cause, read again from sign-off's report on the third pass: the input
+delay of ``pt_valid`` counts from the late clock arrival of the reference
+register that ``at_mean_arrival`` picks (``u_merge0.u_z_vertex.divide_triple[7]``,
+552.7 ps), and the capturing register ``u_ingress.target[7]`` is timed
+with its early arrival (479.8 ps).
+With 5% derates on about 520 ps of tree, and no common-path credit across
+the reference pin (``clock reconvergence pessimism 0.0000`` in the
+report), a register at the mean sees its clock about 70 ps before the
+reference; ``target[7]`` sat 2.5 ps before the registers' mean by
+sign-off's own measure (the midpoint of early and late arrival).
+The 77 ps given in the third pass's notes is this same difference, not a
+leaf clocked early.
+
+Change, ``14c3877``: useful skew for registers behind input ports, on the
+routed database (``flow/tve_top/eco_skew.tcl``).
+Inside the hold ECO, once its incremental global route has started, each
+register whose path from an input port has under 10 ps of setup slack
+moves onto a chain of SLVT BUFx4 below its leaf, as long as the paths that
+it launches keep that margin and its arrival stays within 40 ps after the
+mean (sign-off's port register skew allows 47.05 ps).
+The hold repair that follows sees the later clock, and the chains are
+legalized and routed with the hold buffers.
+
+Trial on the third pass's routed database (``5_route_eco.odb``), in a copy
+of the build folder, at 4 threads:
+
+.. code-block:: text
+
+   eco skew: leaf clknet_leaf_216_root_clk, 5 registers: 39.7 ps needed, 41.9 ps of room, 2 buffers
+   eco skew: leaf clknet_leaf_215_root_clk, 2 registers: 32.3 ps needed, 43.6 ps of room, 2 buffers
+   eco skew: now u_ingress.target[7]$_SDFFE_PN0P_/D setup 8.1 ps, clocked +39.3 ps from the mean
+   eco hold: 52 buffers
+
+``signoff --only slack,clocks,electrical`` on the trial's final database
+then read one new miss: setup -2.1 ps at SS from ``pt_data[74]`` into
+``u_ingress.g_lane[1].g_stage[0].main_data[10]``.
+The hold ECO had put a delay cell (``hold9445``, HB4xp67) on that port's
+net; legalized away from the port, it drove 12.3 fF of new wire at 216 ps
+of slew, 220 ps of delay.
+The hold repair had timed it before its wire existed.
+
+Change, ``bda521d``: after the hold ECO, the threshold swaps run again on
+the extracted wires (``flow/tve_top/eco_late.tcl``), keeping a swap only
+where every hold path through the cell keeps 10 ps at the fast corner, and
+leaving delay cells and clock buffers alone.
+On the trial it made 5 swaps (none kept back for hold), and the flow's
+setup went from -2.2 ps to +11.0 ps with hold at +10.0 ps;
+``signoff --only slack,clocks,electrical`` then passed every item (port
+register skew 43.9 ps at ``u_ingress.target[6]``).
+The same commit splits the top's route stamp: ``top-routed`` (tree, global
+and detailed route) and the route's finish, whose stamp alone reads the
+ECO scripts, so that a change to an ECO stage redoes only the finish.
+
+How it ran: ``make signoff`` was started at ``14c3877``; it signed off the
+slice again (``SIGNOFF PASS``, 28 passed) and rebuilt the top from
+synthesis (the top's ``config.mk`` is a synthesis input; the netlist came
+out the same, 27,234 cells) to its hold ECO, whose skew lines matched the
+trial's.
+It was stopped there, the checkout moved to ``bda521d``, and the top's
+place and route stamps were marked as built (``TVE_STAMP_MARK=1 make
+top-routed``): those stages had just run with the same inputs, and the
+split only took the ECO scripts out of their lists.
+``make signoff`` was then started again: the slice's sign-off passed once
+more, and the top ran its route's finish (setup ECO, hold ECO with the
+skew, the late swaps, final report, GDS).
+It was stopped at the top's sign-off, which was run with ``--record``,
+beside ``make scan-shift flat-timing latency-netlist clock-arrival reset-x
+latency slvt`` in turn, then ``make handoff``.
+
+The flow's own figures: setup ECO -57.1 to -34.4 ps (689 threshold swaps);
+hold ECO: 7 registers on 2 chains, 52 buffers in all, detailed route ended
+with no violation; late swaps: 5, setup -2.2 to +11.0 ps.
+
+.. code-block:: text
+
+   SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL tve_top (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+           fail pending/*: nothing fails under the pending row tve_top:slack: remove the row
+
+``slack`` failed only on its pending row, which nothing failed under; the
+row was removed, with ``flat_timing``, at ``ee74caf``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third pass (``dd44f84``)
+     - fourth pass (``bda521d``)
+   * - setup, worst over modes and corners
+     - -31.4 ps at SS in func, 6 endpoints
+     - +11.0 ps at SS in func, ``pt_valid[0]`` into ``u_ingress.target[3]``
+   * - hold
+     - +7.7 ps
+     - +7.7 ps
+   * - port register skew at SS
+     - 43.4 ps against 47.05 ps (``u_egress.skid_data[75]``)
+     - 43.9 ps (``u_ingress.target[6]``, one of the moved registers)
+   * - clock pin slew at TT
+     - 45.2 ps against 60 ps
+     - 45.2 ps
+   * - slew, worst
+     - 315.6 ps at FF against 320 ps
+     - 315.7 ps at FF
+   * - static drop
+     - 2.18% VDD, 1.92% VSS
+     - 2.18% VDD, 1.92% VSS
+   * - DRC (258 rules), LVS, crossings, equivalence
+     - pass
+     - pass
+   * - power on the workload
+     - 267.4 mW
+     - 267.5 mW
+   * - cell area, wire length
+     - 4,407.5 um2, 296,552 um
+     - 4,408.3 um2, 296,564 um
+
+Own checks, fourth pass
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``tools/scan_shift.sh`` both levels
+     - pass, every chain: top 8,452, 8,452, 8,456 and 296 stages, slice
+       1,734, 1,734, 1,735 and 49
+   * - ``tools/flat_timing.sh``
+     - pass: func setup +6.6 ps at SS (inside ``u_slice0``), func hold
+       +10.0 ps at FF, shift hold +6.1 ps at FF and +18.0 ps at SS; all 69
+       segments timed, none negative
+   * - ``tools/latency_netlist.sh``, ``tools/latency.sh``
+     - pass: ingress 1 to 4 cycles by lane, round trip 8
+   * - ``make clock-arrival``
+     - top registers 553.3 ps mean (512.0 to 604.6 ps), memories 550.8 ps,
+       slices' registers 561.2 to 578.1 ps at SS
+   * - ``tools/reset_x_check.sh``
+     - pass
+   * - ``tools/slvt_share.py``
+     - slice 15.26%, top 11.99%: pass
+   * - ``make handoff``
+     - ran end to end; the files are listed in doc/integration.rst
+
+``doc/bus_plan.rst``'s tables and the layout pictures were made again from
+this run.
+
+
+Release runs on the first build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on each level, with its own ``--out``: the
+slice at ``bda521d`` and the top at ``ee74caf`` (the pending list without
+the top's rows), both on this build:
+
+.. code-block:: text
+
+   SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tve_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make signoff`` was started once more at ``ee74caf``, where every stamp
+of both levels was unchanged, so that it would run only the sign-off of
+both levels and the own checks.
+It signed off the slice again (``SIGNOFF PASS tve_slice: 28 passed``) and
+was still in the top's sign-off when the machine that held this build
+folder was shut down; the folder was lost with it.
+The whole build was therefore made again from nothing, in the next
+section.
+
+Weaknesses of the fourth pass's scripts, as the ``duplicates`` tool lists
+them: ``flow/tve_top/eco_late.tcl`` repeats the first 26 lines of
+``flow/scripts/eco.tcl`` (loading, extraction, the flavour map), and
+``flow/tve_top/eco_skew.tcl`` builds its chains as
+``flow/scripts/clock_balance.tcl`` does.
+Moving the shared lines into one file would change ``eco.tcl``, an input
+of every slice stage, and so rebuild the signed-off slice; they are left
+repeated.
+The useful skew leaves the moved registers 3.1 ps inside sign-off's port
+register skew (43.9 ps against 47.05 ps): the flow's two-corner session
+read their offset from the mean as 39.3 ps, 4.6 ps less than sign-off
+does, so its 40 ps bound is that much looser than it reads.
+
+Final clean rebuild
+-------------------
+
+The README's figures come from this run.
+``make signoff`` was run once, on a new machine of the same kind, in a
+fresh clone of ``ee74caf`` with ``build/`` linked to an empty folder
+outside the checkout and the Makefile's default of 8 flow threads (the
+slice's ``signoff`` on 7 threads beside the top's flow, the top's on 8).
+It built every stage of both levels from synthesis and ran both levels'
+``signoff`` and every own check in the one invocation; nothing was marked
+as built, stopped or started again.
+It started at 00:25 and ended at 03:45 (UTC), 3 hours 20 minutes, by the
+stamps' times: the slice to GDS in 1 hour 14 minutes and its views in 1,
+the top to GDS in 1 hour 26 minutes beside the slice's ``signoff`` (13
+minutes), the top's ``signoff`` in 25 minutes and the own checks in 14.
+The flow's inputs are those of ``bda521d``: the commits after it change
+records, documents and the pending list only.
+The verdict lines of its log, in order (``tools/scan_shift.sh`` prints two
+for each level; the first ``LATENCY PASS`` is the netlist latencies', the
+second the RTL's), and no ``signoff: ... failed`` line:
+
+.. code-block:: text
+
+   SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tve_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SCAN SHIFT PASS
+   SCAN SHIFT PASS
+   SCAN SHIFT PASS
+   SCAN SHIFT PASS
+   FLAT TIMING PASS
+   LATENCY PASS
+   X CHECK PASS
+   LATENCY PASS
+   SLVT SHARE PASS
+
+The flow's own lines repeat those of the fourth pass: the top's setup ECO
+-57.1 to -34.4 ps, the useful skew moving the same 7 registers on 2 chains
+(``u_ingress.target[7]`` setup 8.1 ps, clocked +39.3 ps from the mean),
+52 hold buffers, and the late swaps:
+
+.. code-block:: text
+
+   eco late: before, setup -2.2 ps, hold 10.0 ps
+   eco late: 5 swaps to a faster flavour, 0 kept back for hold; after, setup 11.0 ps, hold 10.0 ps
+
+Figures of the run, as ``signoff`` and the own checks report them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tve_slice``
+     - ``tve_top``
+   * - synthesized cells
+     - 36,181
+     - 27,234 (31,562 placed with the tree and repair)
+   * - setup, worst over modes and corners
+     - +19.8 ps (func, SS)
+     - +11.0 ps (func, SS)
+   * - hold, worst over modes and corners
+     - +10.7 ps (FF)
+     - +7.7 ps (shift, FF); +10.0 ps in func at FF
+   * - port register skew on ``clk`` at SS
+     - passes
+     - 43.9 ps against 47.05 ps (``u_ingress.target[6]``)
+   * - clock pin slew at TT
+     - 22.1 ps
+     - 45.2 ps against 60 ps
+   * - slew, worst
+     - under 320 ps
+     - 315.7 ps at FF against 320 ps (``_31857_/A1``)
+   * - static drop
+     - 0.48%
+     - 2.18% VDD at ``u_slice1``, 1.92% VSS at ``u_merge1``
+   * - power on the workload
+     - 52.1 mW
+     - 267.5 mW, 249.4 mW of it in the macros
+   * - cell area, wire length
+     - 5,038.3 um2, 200,411 um
+     - 4,408.3 um2, 296,564 um
+   * - router violations, DRC
+     - 0, pass
+     - 0, pass
+   * - flat timing (``tools/flat_timing.sh``)
+     - \-
+     - func setup +6.6 ps at SS, func hold +10.0 ps at FF, shift hold
+       +6.1 ps at FF and +18.0 ps at SS
+   * - clock arrival at SS (``make clock-arrival``)
+     - \-
+     - top registers 553.3 ps mean (512.0 to 604.6), memories 550.8 ps,
+       slices' registers 561.2 to 578.1 ps
+   * - scan shift (``tools/scan_shift.sh``)
+     - 1,734, 1,734, 1,735 and 49 stages, no mismatch
+     - 8,452, 8,452, 8,456 and 296 stages, no mismatch
+   * - latencies (``tools/latency_netlist.sh``)
+     - \-
+     - ingress 1, 2, 3, 4 cycles by lane; round trip 8 at every boundary
+   * - SLVT share (``tools/slvt_share.py``)
+     - 15.26%
+     - 11.99%
+
+Every figure is that of the first build folder's fourth pass to the digit;
+the flow repeats exactly at a fixed thread count.
+
+After it, on the same build:
+
+- ``signoff run --release`` on each level, each with its own ``--out``
+  (the slice's beside the top's flow, the top's beside its ``make
+  signoff`` run):
+
+  .. code-block:: text
+
+     SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS tve_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+- ``make handoff`` ran end to end; its files and sizes are in
+  doc/integration.rst.
+- ``tools/bus_plan.py`` wrote doc/bus_plan.rst's tables again: 69
+  segments, none with negative slack; only the name of the run changed in
+  them.
+- ``make images`` drew the layout pictures again.
+
+Not run on this build: ``make drop-maps`` (the drop map pictures in
+doc/images name the earlier runs that made them), ``make model`` and the
+CI test command (run apart at ``ee74caf`` in a fresh clone, below).
+
+CI's test command, ``.ci/run``, ran in another fresh clone of ``ee74caf``
+with an empty HOME and ``NUM_CORES=4`` beside the slice's flow, and passed
+in 14.3 minutes.

@@ -157,14 +157,58 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0
      - 30,212 placed, 26,759 synthesized
      - 425.5 x 227.7 um, 69.3% utilization
+   * - clean rebuild
+     - ``tve_slice``
+     - ``ca1d04c``, flow ``9f8b9fe``
+     - GDS, ECO
+     - +19.8
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 36,181 synthesized
+     - 85.1 x 170.2 um, 58.0% utilization
+   * - clean rebuild, fourth pass
+     - ``tve_top``
+     - ``ca1d04c``, flow ``bda521d``
+     - GDS, ECOs
+     - +11.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 27,234 synthesized
+     - 425.5 x 227.7 um
+   * - final clean rebuild
+     - ``tve_slice``
+     - ``ca1d04c``, flow ``bda521d``, ``make signoff`` at ``ee74caf``
+     - GDS, ECO
+     - +19.8
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 36,181 synthesized
+     - 85.1 x 170.2 um, 58.0% utilization
+   * - final clean rebuild
+     - ``tve_top``
+     - ``ca1d04c``, flow ``bda521d``, ``make signoff`` at ``ee74caf``
+     - GDS, ECOs
+     - +11.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 27,234 synthesized
+     - 425.5 x 227.7 um, 69.5% utilization
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.
 
 Records of each decisive run are in ``runs/trial_netlist.rst`` (placement),
 ``runs/first_pass.rst``, ``runs/closure.rst`` and ``runs/clean_rebuild.rst``
-(routing and sign-off; the last holds the clean rebuild's three passes of
-the top, whose figures the README gives),
+(routing and sign-off; the last holds the clean rebuild's four passes of
+the top and the final clean rebuild, whose figures the README gives),
 ``runs/bench_checks.rst`` (bench assertions, mutants, the ``tve_rec_out``
 proof), ``runs/sparse_rate.rst`` (the sparse-node rate) and
 ``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3).

@@ -13,42 +13,55 @@ Configuration rides a ring of stations on a 100 MHz clock.
 
 ![tve_top after routing](doc/images/tve_top_routed.png)
 
-`tve_top` after routing (clean rebuild, third pass of the top, commit
-`dd44f84`): four slices in a row over the south spine, the three merge
-register files below the channels and the two reorder banks at the east
-end.
+`tve_top` after routing (final clean rebuild, commit `ee74caf`): four
+slices in a row over the south spine, the three merge register files
+below the channels and the two reorder banks at the east end.
 
-Release 1.0 is not made: the design is not signed off.
-The figures below come from one build folder started empty in a fresh
-clone (runs/clean_rebuild.rst, RTL `ca1d04c`).
-The slice was built there once, at `9f8b9fe`, and no input of a slice
-stage changed after it; the top was built three times in that folder, the
-last time from placement at `b9a2cb8` with the sign-off configuration and
-shift SDC of `dd44f84`, and its route stage was once finished from the
-saved detailed route (the record says which stages ran at which commit).
-`tve_slice` signs off: `SIGNOFF PASS`, 28 checks passed, also with
-`--release` (setup +19.8 ps, hold +10.7 ps, slew 299 ps against 320 ps,
-drop 0.48%).
-`tve_top` ended `SIGNOFF FAIL tve_top: 25 passed; failed: clocks,
-electrical, record; open: slack`.
-Its `clocks`, `electrical` and `record` checks failed only on pending rows
-that nothing failed under any more (the run recorded its figures with
-`--record`); those rows are removed.
-One miss is open at the top: setup -31.4 ps at SS in func on 6 endpoints,
-from port `pt_valid[0]` into the ingress `target` and `leader` registers,
-which are clocked 77 ps before the mean clock arrival that the port budget
-counts from.
-Hold passes in every mode and corner (+7.7 ps at worst), and so do port
-register skew (43.4 ps against 47.05 ps), clock pin slew (45.2 ps against
-60 ps), slew, drop (2.18% VDD, 1.92% VSS), DRC, LVS, crossings and
-equivalence.
-Flat timing misses only on the same ingress paths (func SS setup
--28.2 ps); func and shift hold pass at both corners.
-Scan shift through every chain, the four-state reset check, the latencies
-and the SLVT share pass.
-`signoff run --release` was run on the slice only; no `v1.0` tag is made
-while the top is open.
-The open items stand in `signoff/pending` with their figures and causes.
+Release 1.0 is the commit tagged `v1.0`.
+Its figures come from one `make signoff` at commit `ee74caf`, run in a
+fresh clone with `build/` linked to an empty folder outside the checkout
+(runs/clean_rebuild.rst, section Final clean rebuild; RTL `ca1d04c`).
+That one invocation built every stage of both levels from synthesis, ran
+`signoff` on both and ran the project's own checks.
+The flow's inputs have not changed since `bda521d`; later commits change
+records, documents and the pending list only.
+
+Both levels sign off.
+`make signoff` printed:
+
+    SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tve_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+`signoff run --release` on the same build printed:
+
+    SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tve_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The slice: setup +19.8 ps, hold +10.7 ps, drop 0.48%.
+The top: setup +11.0 ps at SS, hold +7.7 ps, port register skew 43.9 ps
+against 47.05 ps, clock pin slew 45.2 ps against 60 ps, slew 315.7 ps
+against 320 ps, drop 2.18% VDD and 1.92% VSS; DRC, LVS, crossings and
+equivalence pass.
+Every figure of both levels came out as in the first build folder's last
+pass (runs/clean_rebuild.rst): the flow repeats exactly at a fixed thread
+count.
+
+The project's own checks pass in the same run: flat timing across both
+levels (func setup +6.6 ps at SS, func hold +10.0 ps at FF, shift hold
++6.1 ps at FF and +18.0 ps at SS), scan shift through every chain, the
+four-state reset check, the latencies on RTL and on both final netlists,
+the clock arrival report and the SLVT share.
+`make handoff` ran end to end on the same build; the bus plan's tables,
+the hand-off list and the layout pictures come from this build.
+
+Still open, as `signoff/pending` states: the rates of the two sparse
+workloads (two-layer surface 0.886 and isolated nodes 1.053 points a
+cycle over four lanes, against 1 a slice), whose cause is the plane
+sequencer's fixed 359 beats a frame and whose fix needs a new boundary
+exchange (runs/sparse_rate.rst).
+`signoff` does not judge these two rates (their rows in `signoff/pending`
+are the project's own), so `--release` passes while they stay unmet:
+release 1.0 signs off, and misses these two targets of the requirements.
 
 RTL freeze: the RTL of `ca1d04c`.
 The closure runs called for no change to it.
@@ -69,22 +82,22 @@ copy, bringing back values written before the reset.
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, balanced strips, 16 points a node | 4 points a cycle (goal 3.99) | 4.000 | bench `+test=workload`, RTL `ca1d04c` |
-| main clock, slice routed, every mode and corner | 941 ps, no negative slack | setup +19.8 ps, hold +10.7 ps, every `slack` item passes | clean rebuild, `signoff` |
-| main clock, top routed, every mode and corner | 941 ps, no negative slack | setup -31.4 ps at SS in func on 6 endpoints (`pt_valid[0]` into `u_ingress.target`, `leader`); hold +7.7 ps | clean rebuild, third pass of the top, `signoff` |
-| flat timing across both levels | no negative slack | func SS setup -28.2 ps on the same ingress paths (TNS -113.2 ps); func FF hold +10.0 ps; shift hold +6.1 ps at FF, +19.5 ps at SS | clean rebuild, `tools/flat_timing.sh` |
-| clock arrival at SS, routed top | slices' registers with the top's | top registers 553.2 ps mean (512.0 to 604.6), memories 550.8 ps, slices' registers 561.2 to 578.1 ps | clean rebuild, `make clock-arrival` |
-| static drop, slice | 0.5% | 0.48% | clean rebuild, `signoff` |
-| static drop, top | 2.5% | 2.18% VDD (at `u_slice1`), 1.92% VSS (at `u_merge1`) | clean rebuild, `signoff` |
-| DRC and LVS | clean | pass at both levels | clean rebuild, `signoff` |
-| scan shift through every chain | every chain | 4 chains a level pass: the top's 8,452, 8,452, 8,456 stages on `clk` and 296 on `ring_clk`, the slice's 1,734, 1,734, 1,735 and 49 | clean rebuild, `tools/scan_shift.sh` |
-| slice cells | 36,189 planned (the measured synthesis, specification, Size) | 36,181 | clean rebuild synthesis |
-| top's own cells | 26,759 planned | 27,234 (synthesis keeps the five reset pipelines apart since the closure runs) | clean rebuild synthesis |
-| SLVT share | at most 32% | slice 15.26%, top 11.99% | clean rebuild synthesis, `tools/slvt_share.py` |
-| slice outline | at most 14,500 um2 (locked goal) | 85.1 x 170.2 um, 14,485 um2, 58.0% after routing | clean rebuild |
-| top outline | at most 97,000 um2 (locked goal) | 425.5 x 227.7 um, 96,876 um2, 69.5% after routing | clean rebuild |
-| power, top on the workload | reported | 267.4 mW, of which 249.4 mW in the macros (the four slices and five memories) | clean rebuild, `signoff` |
-| power, slice on the workload | reported | 52.1 mW | clean rebuild, `signoff` |
-| ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane, on RTL and on both final netlists | `tools/latency.sh`, RTL `ca1d04c`; `tools/latency_netlist.sh`, clean rebuild |
+| main clock, slice routed, every mode and corner | 941 ps, no negative slack | setup +19.8 ps, hold +10.7 ps, every `slack` item passes | final clean rebuild, `signoff` |
+| main clock, top routed, every mode and corner | 941 ps, no negative slack | setup +11.0 ps (SS, func, `pt_valid[0]` into `u_ingress.target[3]`); hold +7.7 ps | final clean rebuild, `signoff` |
+| flat timing across both levels | no negative slack | func SS setup +6.6 ps; func FF hold +10.0 ps; shift hold +6.1 ps at FF, +18.0 ps at SS | final clean rebuild, `tools/flat_timing.sh` |
+| clock arrival at SS, routed top | slices' registers with the top's | top registers 553.3 ps mean (512.0 to 604.6), memories 550.8 ps, slices' registers 561.2 to 578.1 ps | final clean rebuild, `make clock-arrival` |
+| static drop, slice | 0.5% | 0.48% | final clean rebuild, `signoff` |
+| static drop, top | 2.5% | 2.18% VDD (at `u_slice1`), 1.92% VSS (at `u_merge1`) | final clean rebuild, `signoff` |
+| DRC and LVS | clean | pass at both levels | final clean rebuild, `signoff` |
+| scan shift through every chain | every chain | 4 chains a level pass: the top's 8,452, 8,452, 8,456 stages on `clk` and 296 on `ring_clk`, the slice's 1,734, 1,734, 1,735 and 49 | final clean rebuild, `tools/scan_shift.sh` |
+| slice cells | 36,189 planned (the measured synthesis, specification, Size) | 36,181 | final clean rebuild synthesis |
+| top's own cells | 26,759 planned | 27,234 (synthesis keeps the five reset pipelines apart since the closure runs) | final clean rebuild synthesis |
+| SLVT share | at most 32% | slice 15.26%, top 11.99% | final clean rebuild synthesis, `tools/slvt_share.py` |
+| slice outline | at most 14,500 um2 (locked goal) | 85.1 x 170.2 um, 14,485 um2, 58.0% after routing | final clean rebuild |
+| top outline | at most 97,000 um2 (locked goal) | 425.5 x 227.7 um, 96,876 um2, 69.5% after routing | final clean rebuild |
+| power, top on the workload | reported | 267.5 mW, of which 249.4 mW in the macros (the four slices and five memories) | final clean rebuild, `signoff` |
+| power, slice on the workload | reported | 52.1 mW | final clean rebuild, `signoff` |
+| ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane, on RTL and on both final netlists | `tools/latency.sh`, RTL `ca1d04c`; `tools/latency_netlist.sh`, final clean rebuild |
 | merge round trip | at most 9 cycles | 8 at every boundary, on RTL and on both final netlists | as above |
 | rate on a two-layer surface, node edge 2 | 1 point a cycle a slice | 0.886 points a cycle over four lanes | bench `+test=surface`, RTL `ca1d04c` |
 | larger frame (N = 16, a surface) | exact, rate reported | exact, 0.711 points a cycle | bench `+test=large`, RTL `ca1d04c` |
@@ -142,13 +155,13 @@ the slice flow through
 placement with the floorplan and scan-chain check, and `signoff --early` on
 the placed slice and on the top's synthesized netlist (against the placed
 slice's views).
-It took 20 minutes in a fresh clone with an empty HOME, at commit
-`f43f805` with `NUM_CORES=4`, while flow runs shared the machine.
+It took 14.3 minutes in a fresh clone with an empty HOME, at commit
+`ee74caf` with `NUM_CORES=4`, while the slice's flow shared the machine.
 
 | command | what it does |
 |---|---|
 | `make slice-place`, `make top-place` | synthesis, floorplan, scan and placement of a level |
-| `make slice-route`, `make top-route` | clock tree, routing, the timing ECO, final report and GDS of a level |
+| `make slice-route`, `make top-route` | clock tree, routing, the timing ECOs, final report and GDS of a level (`make top-routed` stops the top after detailed routing) |
 | `make slice-views` | LEF and Liberty of the routed slice for the top, one session a corner |
 | `make signoff` | every level to GDS, `signoff` on both, scan shift, flat timing and the other own checks |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
@@ -173,4 +186,5 @@ parasitics, func and shift at SS and FF), `tools/reset_x_check.sh`,
 `tools/rec_out_formal.sh`, `tools/meeting_count.py`, `tools/slvt_share.py`
 and `tools/floorplan_check.py`; `tools/bus_plan.py` writes the bus plan's
 tables from the flat timing run and the routed databases.
-`make signoff` takes about three hours on 15 cores and runs outside CI.
+`make signoff` took 3 hours 20 minutes from an empty build folder on 15
+cores (8 flow threads) and runs outside CI.
