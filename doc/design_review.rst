@@ -1,9 +1,10 @@
 Design review
 =============
 
-The architecture plan was reviewed twice before design work, each time by
-readers who had only the requirements and the plan and who worked concrete
-cases through it.
+The architecture plan was reviewed twice before design work, and its
+release 1.1 change to the boundary exchange once more before that change was
+designed, each time by readers who had only the requirements and the plan
+and who worked concrete cases through it.
 The table keeps every fault they could show, in the terms of the
 specification, with the change that answers it and the test or run that
 covers it.
@@ -11,6 +12,10 @@ Tests are the bench runs of ``tb/tve_tb.sv`` (named by their ``+test``
 argument), the model checks of :doc:`model_checking`, and the project's own
 scripts.
 Where a cover is still to be run, the table says so.
+Release 1.1 replaces three fixes of the earlier reviews: the pairing of beat
+i with beat i, the credit, and the rule that no beat reports progress alone.
+Those rows keep the case as it was found, and the release 1.1 rows give the
+exchange that holds now.
 
 First review
 ------------
@@ -149,3 +154,79 @@ Second review
      - There is no separate progress beat: a beat carries its own slots and
        completes at most one entry.
      - ``tools/latency.sh`` (8 cycles at every boundary); ``merge_pipeline.m``
+
+Release 1.1 review
+------------------
+
+The rows below are covered as planned.
+Their results are added by the run records once the runs are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - cover
+   * - A progress beat could pass a beat not yet sent. The west side has
+       entries at 4 and 6, beat 4 leaves, beat 6 waits for its send read,
+       and a progress beat in the next slot reports 21. The table completes
+       the east side's 6 alone, and the west side's 6 later completes alone
+       too, so position 6 returns twice with one-sided sums. A held beat
+       reported at its own position fails the same way.
+     - blocks requirement 1
+     - A progress beat reports at most one below the first unsent beat, and
+       a beat waiting for its send read, its slot or its limit counts as
+       unsent.
+     - covered by ``exchange.m`` with a send read in flight and a held beat,
+       a bench case made from its counterexample, and every bench run
+       checked bit for bit against the model
+   * - Returns in position order break the round trip. The east side waits
+       at 38 and 40 and has reported 60. The west side's beat at 42
+       releases both and completes 42 at once, but returns third, after
+       8 + 2 = 10 cycles, and up to 8 + 127 with more beats waiting.
+     - blocks requirement 5
+     - The arriving beat's own completion has priority on the down buses
+       and keeps 8 cycles. Released completions take free down cycles, go
+       to the sides that sent, and may arrive out of order, within 373
+       cycles. The slice clears a bit per return in its live plane-edge map
+       and takes the oldest set bit as its obligation.
+     - covered by ``tools/latency.sh`` (round trip of completing beats at
+       most 9 on every bench run, and the delay of released completions
+       reported) and by ``merge_pipeline.m``
+   * - A one-bit credit cannot keep entries apart, because the table learns
+       a beat's position only when it arrives and the bus has no ready. The
+       west side has reported 10, the east side's beat 20 waits, and its
+       next beat 148 maps to entry 20 and overwrites it. Released entries
+       not yet read fail the same way (the east side releases 0 to 118, then
+       beat 236 lands in entry 108).
+     - blocks requirement 1
+     - Each table sends each side a limit L = H + 119, 119 above the oldest
+       position still in the table (waiting, or released and unread), or
+       above the lagging side's progress plus one. A side sends data beats
+       only below L. L replaces the credit on the down bus.
+     - covered by ``exchange.m`` with one side far ahead and a burst of
+       releases, ``+test=stalls`` (one lane held while its neighbor runs)
+       and ``+test=hold``
+   * - Positions restarted every frame while the index and the window ran
+       on. At N = 4 the east side's beat (f+1, 25) overwrites its waiting
+       (f, 25), and (f+2, 3) carries frame f's parity and completes twice.
+     - blocks requirement 1
+     - Running positions: every frame starts at a multiple of 128 above the
+       last, so an entry never holds two frames' positions in one window.
+     - covered by ``exchange.m`` and ``merge_pipeline.m`` with two frames in
+       flight, and by ``+test=workload`` and ``+test=faces`` (back-to-back
+       frames at N = 4)
+   * - Waiting state in the register file survives ``rst_n`` and starts
+       unknown. The east side's beat at 5 waits, and after ``rst_n`` the
+       west side's first beat at 5 pairs with the stale sum. After power-up
+       the pairing reads X.
+     - blocks requirement 1 and the reset tests
+     - Each table writes its 128 entries empty after ``rst_n``, inside the
+       slices' 256-cycle bank clear, during which no beat is sent. The
+       ``rst_n`` minimum of 8 cycles still holds, because the clear runs
+       after the release.
+     - covered by ``tools/reset_x_check.sh`` (four-state, no control output
+       unknown after reset), ``+test=resets`` with ``rst_n`` in
+       mid-exchange, and the clear after reset in ``exchange.m``

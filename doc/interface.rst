@@ -155,23 +155,23 @@ Slice ports
      - the slice's lane
    * - ``bw_up_valid``, ``bw_up_data``
      - out
-     - 1, 75
-     - west-side plane beats, odd cycles only
+     - 1, 71
+     - west-side up beats, odd cycles only
    * - ``bw_dn_valid``, ``bw_dn_data``
      - in
-     - 1, 24
-     - returned vertices from the west merge table
-   * - ``bw_dn_credit``
+     - 1, 20
+     - a return from the west merge table
+   * - ``bw_dn_limit``
      - in
      - 1
-     - the west merge table accepts west-side beats
+     - ``bw_dn_data`` carries the west merge table's limit
    * - ``be_up_valid``, ``be_up_data``
      - out
-     - 1, 75
-     - east-side plane beats, even cycles only
-   * - ``be_dn_valid``, ``be_dn_data``, ``be_dn_credit``
+     - 1, 71
+     - east-side up beats, even cycles only
+   * - ``be_dn_valid``, ``be_dn_data``, ``be_dn_limit``
      - in
-     - 1, 24, 1
+     - 1, 20, 1
      - from the east merge table
    * - ``rec_valid``, ``rec_data``, ``rec_ready``
      - out, out, in
@@ -194,9 +194,55 @@ The slot parity comes from the slice's cycle counter, cleared by ``rst_n``:
 ``be_up_valid`` is high only in even cycles, ``bw_up_valid`` only in odd
 cycles.
 The up buses have no ready.
-A slice sends an up beat only while the matching ``dn_credit`` is high
-(sampled in its output register stage).
+A slice sends a data beat only at a position below the last limit that it
+has received on the matching down bus, and a progress beat at most one
+below it.
 Down beats arrive with no handshake.
+``dn_valid`` and ``dn_limit`` are never high in the same cycle.
+Slice 0's ``bw_dn_limit`` and slice 3's ``be_dn_limit`` are tied to 0,
+like their ``dn_valid``, because those sides have no neighbor.
+
+Merge table ports
+-----------------
+
+Each ``tve_merge`` serves one boundary: its west side faces the west
+slice's ``be`` buses and its east side the east slice's ``bw`` buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - main clock and the top's pipelined reset
+   * - ``west_up_valid``, ``west_up_data``
+     - in
+     - 1, 71
+     - up beats of the west slice, even cycles only
+   * - ``west_dn_valid``, ``west_dn_data``
+     - out
+     - 1, 20
+     - return to the west slice, or its limit
+   * - ``west_dn_limit``
+     - out
+     - 1
+     - ``west_dn_data`` carries the limit
+   * - ``east_up_valid``, ``east_up_data``
+     - in
+     - 1, 71
+     - up beats of the east slice, odd cycles only
+   * - ``east_dn_valid``, ``east_dn_data``, ``east_dn_limit``
+     - out
+     - 1, 20, 1
+     - to the east slice, as for the west side
+
+A table drives ``dn_limit`` with its current limit in every cycle in which
+that side has no return, including the cycles of its clear after
+``rst_n``.
 
 Lane beat
 ---------
@@ -254,67 +300,138 @@ Such an empty frame-end beat carries in ``x`` any node x of its own strip,
 so that the slice knows its strip and owes its neighbors the plane beats of
 the frame.
 
-Plane beat (up)
----------------
+Up beat
+-------
+
+An up beat is a data beat or a progress beat.
+Positions are running positions (:doc:`specification`, Plane beats).
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - field
-   * - 0
-     - frame parity
-   * - 6:1
-     - cell y
-   * - 12:7
-     - cell z
-   * - 13
-     - beat number (0 or 1)
-   * - 16:14
-     - ``EDGE_LOG2`` of the frame
-   * - 18:17
-     - ``VERTEX_BITS`` of the frame
-   * - 19
+   * - 9:0
+     - running position
+   * - 12:10
+     - ``EDGE_LOG2`` of the beat's frame
+   * - 14:13
+     - ``VERTEX_BITS`` of the beat's frame
+   * - 15
      - y slot used
-   * - 30:20
-     - y slot count
-   * - 46:31
+   * - 26:16
+     - y slot count, 0 when this side has no entry for the edge
+   * - 42:27
      - y slot sum
-   * - 47
+   * - 43
      - z slot used
-   * - 58:48
+   * - 54:44
      - z slot count
-   * - 74:59
+   * - 70:55
      - z slot sum
 
-Returned vertices (down)
-------------------------
+The used bits follow the slot table and do not depend on occupancy.
+A data beat has at least one used bit set and is sent only at a position
+where a slot holds an edge with an entry on this side.
+
+Progress beat
+-------------
+
+A progress beat has both used bits 0.
+Only bits 9:0 are meaningful, the position that the side has passed, and
+every other bit is 0.
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - field
-   * - 0
-     - frame parity
-   * - 6:1
-     - cell y
-   * - 12:7
-     - cell z
-   * - 13
-     - beat number
-   * - 14
+   * - 9:0
+     - last position passed
+   * - 15, 43
+     - 0, 0
+   * - 70:44, 42:16, 14:10
+     - 0
+
+Return (down)
+-------------
+
+A return has ``dn_valid`` 1 and goes to each side that sent a data beat at
+its position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - running position
+   * - 10
      - y slot used
-   * - 15
+   * - 11
      - y vertex present
-   * - 18:16
+   * - 14:12
      - y vertex
-   * - 19
+   * - 15
      - z slot used
-   * - 20
+   * - 16
      - z vertex present
-   * - 23:21
+   * - 19:17
      - z vertex
+
+Present and vertex bits are 0 in a slot that is not used.
+
+Limit (down)
+------------
+
+A limit has ``dn_limit`` 1 and ``dn_valid`` 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - limit L, a running position
+   * - 19:10
+     - 0
+
+Merge table entry
+-----------------
+
+Each entry of a merge table's 128 x 64 register file holds the beat that
+waits at one position.
+An entry is empty when its waiting bit is 0.
+The clear after ``rst_n`` writes every entry 0, and a consumed entry is
+written with its waiting bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 10:0
+     - y count
+   * - 26:11
+     - y sum
+   * - 37:27
+     - z count
+   * - 53:38
+     - z sum
+   * - 54
+     - y slot used
+   * - 55
+     - z slot used
+   * - 58:56
+     - ``EDGE_LOG2``
+   * - 60:59
+     - ``VERTEX_BITS``
+   * - 61
+     - side of the waiting beat, 1 for the east slice
+   * - 62
+     - waiting
+   * - 63
+     - 0
 
 Records
 -------
@@ -456,6 +573,8 @@ or resource, and the bench run that reaches each case.
 and fails when a case is not reached in the run named here, or is counted
 in a run where the table says it cannot occur.
 The counts are from RTL ``ca1d04c``.
+Rows of the release 1.1 exchange name the run that is to reach them and
+carry no count until that run is recorded.
 
 .. list-table::
    :header-rows: 1
@@ -468,25 +587,110 @@ The counts are from RTL ``ca1d04c``.
        second, so the entry holds both contributions.
      - ``+test=surface``, 795 update reads within four cycles of an update
        write to the same entry
-   * - Both sides' beats for one merge entry in consecutive cycles
+   * - A data beat at a position that the other side has passed, with
+       the other side's beat waiting there
+     - The beat reads the entry, adds the two sides' counts and sums slot by
+       slot, writes the entry empty and returns the vertices to both
+       slices, 8 cycles after it left its slice.
+     - ``+test=faces``
+   * - A data beat at a position that the other side has passed without a
+       beat there
+     - The beat reads an empty entry, completes alone with its own sums and
+       returns to its own slice only, 8 cycles after it left.
+     - ``+test=surface``
+   * - A data beat at a position that the other side has not passed
+     - The beat is written into the entry as waiting, with its side, and
+       returns nothing yet.
+     - ``+test=faces``
+   * - A waiting beat and the other side's beat at the same position in
+       consecutive cycles
      - The second beat's read is forwarded from the first's write register;
        the vertex counts both.
-     - ``+test=workload``, 372 forwards
+     - ``+test=workload``
    * - Read and write of one merge-table address in one cycle
-     - Cannot occur at the ports: the beat two cycles behind a first beat
-       comes from the same side with the next index, and credit keeps that
-       side a full table away. The register file would return the old word
-       and the forward path the new one.
+     - Cannot occur. The other side's beat at the same position arrives an
+       odd number of cycles after a waiting beat, so it reads one cycle
+       before the write (forwarded) or after it. The walker sees a position
+       only through B, two cycles behind Q, and so reads an entry at the
+       earliest one cycle after its write, and a completing beat keeps its
+       Q one below its position until it has written the entry empty. The
+       register file would return the old word and the forward path the
+       new one.
      - none in any run
    * - Both up buses of one merge table valid in one cycle
      - Cannot occur, because of the slot parity. The merge input register
        would take the west-side beat and lose the east-side one.
      - none in any run
-   * - One side 119 beats ahead of the other at a merge table
-     - The table drops ``dn_credit`` to that side, which holds its next beat
-       at its slot wait until the other side catches up.
-     - Not covered. The largest lead in any run is 47 beats
-       (``+test=stalls``, ``+test=pressure``).
+   * - An arriving data beat and the release walker in one cycle
+     - The data beat takes the pipeline. The walker waits for a cycle in
+       which the merge input register holds no data beat; a progress beat
+       leaves the cycle to the walker.
+     - ``+test=surface``
+   * - An arriving data beat and the release walker on one entry
+     - Cannot occur. The walker reads entry q only once both sides have
+       passed q, after which neither sends a beat at q, and a beat at a
+       position 128 higher lies above the limit while q can still be read.
+     - none in any run
+   * - A waiting entry passed by the other side's progress
+     - The walker reads it, completes it alone with its own sums, writes it
+       empty and returns it to its own side only, at most 373 cycles after
+       the releasing beat left its slice.
+     - ``+test=faces``, ``+test=stalls``
+   * - Many waiting entries released by one progress beat
+     - The walker reads them one a free cycle in position order and skips
+       groups of eight with no waiting entry, so they return one a cycle at
+       most, out of order with the completing beats around them.
+     - ``+test=stalls``
+   * - A frame end with one side's beats waiting
+     - The other side's frame-end progress beat (R + P - 1) passes every
+       position of the frame, so the walker releases them all before either
+       side's next frame can need their entries.
+     - ``+test=faces``
+   * - Two frames in flight in one table
+     - The next frame starts at a multiple of 128 above the last, so its
+       positions take entries of their own inside [H, H + 118], and the
+       walker passes the unused positions between frames in one jump when
+       no entry waits.
+     - ``+test=workload``, ``+test=faces``
+   * - A completing beat's return and a released return on one down bus
+     - Cannot occur in one cycle. A released completion only fills a
+       pipeline slot that no arriving beat took, so the completing beat's
+       return keeps its 8 cycles and the released one takes another down
+       cycle.
+     - none in any run
+   * - A return and a limit on one down bus in one cycle
+     - The return is sent and the limit waits for the next cycle without a
+       return. The slice keeps its older limit meanwhile, which is safe
+       because L only rises.
+     - ``+test=faces``
+   * - A side's next data beat at or above its limit
+     - The walk stops at the limit and the side reports progress up to one
+       below it. The beat leaves once the table's oldest entry has risen
+       and a higher limit has arrived; the lagging side is never held.
+     - ``+test=stalls`` (lane 1 held while its neighbors run)
+   * - An arriving beat during the clear after ``rst_n``
+     - Cannot occur. The table's clear starts in the same cycle as the
+       slices' 256-cycle bank clear and ends 128 cycles before it, and no
+       slice sends a beat during its bank clear. The walker reads nothing
+       because its count is 0, and the limit is 119.
+     - none in any run
+   * - ``rst_n`` in mid-exchange
+     - Both slices and the table reset in the same cycle, so every beat and
+       return in flight is lost on both sides at once. Waiting entries stay
+       in the register file until the clear writes them empty, and both
+       sides start again at position 0.
+     - ``+test=resets``
+   * - Returns to both sides of a slice in one cycle
+     - Both are queued. The bank schedule writes the west return before the
+       east one, and each side's queue of 4 holds every beat that the side
+       has sent and not written back, because a side keeps at most 4 data
+       beats outstanding, so nothing is lost.
+     - ``+test=faces``
+   * - A return and a node update on one bit of the live plane-edge map
+     - Cannot occur. A beat is sent only after the slice has passed the last
+       included sharer of its edges, so every update of its bit comes
+       before the return, and the set bits span fewer than 64 cells.
+     - none in any run
    * - A returned vertex and a contribution to the same edge-table entry
      - A slice sends an edge only after it has passed the edge's last
        included sharer, so the return is written after every contribution

@@ -361,9 +361,11 @@ The slice makes sure of it in hardware: the updates of node K, and the send
 reads of a plane cell, wait while any obligation lies more than 64 local
 positions behind them.
 The obligations are the oldest node whose placing writes are not done and,
-for each exchanged side, the last cell whose vertices have returned.
-Such a wait is rare (a head waiting for a returned vertex) and changes no
-result.
+for each exchanged side, the cell of that side's obligation pointer, which
+stands at the oldest set bit of its live plane-edge map (Plane beats).
+Such a wait changes no result.
+It is rare while the other side keeps pace, and lasts at most the delay of
+a released completion (Merge table) when the other side lags.
 
 Local positions run on across frames: each frame's positions start where
 the previous frame's strip ended, 2^(3n-2) higher, and the index adds that
@@ -383,10 +385,40 @@ Accesses per bank and node are therefore two reads and two writes for the
 updates, two retire reads and at most two placing writes, eight in all.
 The slice retires a node every max(8, 12/U) cycles, the second term being the
 vertex units.
-A node on a shared plane adds, for each plane edge in the bank, one send
-read and one returned-vertex write shared with the edge's other sharer on
-its side, so such a node takes up to ten accesses in a bank when its
-neighbors on the plane are empty.
+
+The plane beats add to this.
+Every data beat of an exchanged side costs one send read and one
+returned-vertex write, and each of them takes one cycle of the whole bank
+schedule, so a frame takes 8 cycles a node plus 2 cycles a data beat.
+The plane edges of a node at cell (y, z) ride at most three places: beat 0
+of its own cell, beat 0 of cell (y, z+1) or beat 1 of its own cell, and
+beat 0 of cell (y+1, z) or beat 1 of its own cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - node on an exchanged plane
+     - data beats
+     - bank cycles
+   * - interior node, no plane edge
+     - 0
+     - 8
+   * - plane neighbors on its side empty
+     - 3, or 2 where y mod 4 = z mod 4 = 3 or y mod 4 = z mod 4 = 0
+       (y, z > 0)
+     - 14 or 12
+   * - full plane, 23, 91 or 359 places with a used slot over 16, 64 or
+       256 cells (N = 4, 8, 16)
+     - about 1.4 a cell
+     - about 10.9
+   * - single column facing both boundaries (N = 4, slices 1 and 2), plane
+       neighbors empty
+     - up to 6
+     - up to 20
+
+Every occupied node in a boundary column of an exchanged side therefore
+exceeds 8 cycles once the data beats that carry its edges are counted, and
+only interior nodes keep to 8.
 
 Pending store
 ~~~~~~~~~~~~~
@@ -404,11 +436,13 @@ own strip and the other 64 entries absorb the wait for a neighbor.
 Plane beats
 ~~~~~~~~~~~
 
-For each exchanged boundary, a slice sends one beat per plane position in
-the two-dimensional key order of the plane cells (y at the even bits, z at
-the odd bits).
-Cell (y, z) of the plane has up to two beats, each with a y-edge slot and a
-z-edge slot:
+For each exchanged boundary, a slice sends beats only where it has
+something for the edges of the plane.
+The plane cells are taken in their two-dimensional key order (y at the
+even bits, z at the odd bits, ``cell_key``).
+Cell (y, z) with cell key c has two places, 2c for beat 0 and 2c + 1 for
+beat 1, so the plane of a frame has P = 2N^2 places.
+Each place has a y-edge slot and a z-edge slot:
 
 .. list-table::
    :header-rows: 1
@@ -425,12 +459,135 @@ z-edge slot:
 
 Here a plane y-edge (y, z) is the y-edge with lower vertex (vx, y, z) on the
 plane, and its sharers on one side are the cells (y, z-1) and (y, z).
-Every edge sits in exactly one slot, both sides derive the same list, and a
-beat with both slots empty is not sent.
-A slice sends the beats of cell c once it has passed its own node at c, in
-list order, each slot carrying the slice's count and sum for that edge.
-Each side sends at most one beat every three cycles, because a send read
-shares the banks with the updates and retires.
+Every edge sits in exactly one slot, and both sides derive the same slots.
+A slot whose condition holds is *used*, whatever the occupancy.
+A place with no used slot never carries a beat.
+
+Positions
+^^^^^^^^^
+
+The buses carry running positions, 10 bits wide and counted modulo 1024.
+Place p of frame f has position R_f + p, and two positions are compared by
+their signed 10-bit difference.
+R is 0 after ``rst_n`` and advances at the end of each frame by A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - places P
+     - advance A, frame exchanged on the boundary
+     - advance A, frame not exchanged
+   * - 4
+     - 32
+     - 128
+     - 0
+   * - 8
+     - 128
+     - 128
+     - 0
+   * - 16
+     - 512
+     - 512
+     - 0
+
+Every frame therefore starts at a multiple of 128, and an entry of the merge
+table (position mod 128) never holds positions of two frames at once.
+Both neighbors of a boundary see the same frames with the same N, so they
+agree on R without exchanging it.
+
+Live plane-edge map
+^^^^^^^^^^^^^^^^^^^
+
+Each exchanged side keeps a map of two bits (beat 0 and beat 1) for each of
+64 cells.
+Cells are counted without the gaps that round each frame's positions up to
+a multiple of 128, so a frame of N = 4 moves the map by 16 cells and larger
+frames by a whole number of turns.
+The map index of cell c of a frame is therefore c + 16k modulo 64, where k
+counts the earlier exchanged frames of N = 4 since ``rst_n``.
+When the edge table updates an occupied node in the boundary column of that
+side, it sets, for each plane edge of the side for which the node is
+included, the bit of the place whose slot holds the edge.
+A return clears the bit of its place.
+A set bit therefore marks a place that holds an entry of this side and has
+not been returned.
+The set cells span fewer than 64 cells.
+Updates wait on the reuse window, which keeps them within 64 local
+positions of the side's obligation (32 cells at N = 8, 16 cells at N = 16,
+plus the 6 cells by which a node's edges can lie ahead of its own cell), and
+at N = 4 at most two frames (32 cells) are in flight.
+
+Sending
+^^^^^^^
+
+Each exchanged side has its own sequencer with three pointers into the
+frame's places and the limit register L, which is 119 after ``rst_n`` and
+is loaded from every limit on the down bus (Merge table).
+
+- The walk pointer w examines one cell, both places, a cycle, once the
+  slice has passed its node there.
+  A set bit makes a candidate when its position lies below L.
+  Clear places are skipped with no bank access, up to 256 positions past L,
+  which keeps every position that the side compares with L within the range
+  of a 10-bit signed difference.
+- The candidate passes the reuse-window check, is read from the banks (send
+  read) and waits in the send buffer for the side's up slot.
+  The walk looks for the next candidate while a beat is in its send read or
+  in the buffer.
+  Send reads of one side are at least three cycles apart, and a beat leaves
+  in the first slot of its side after its send read.
+- The obligation pointer advances over clear bits at places whose cell the
+  slice has passed, and never passes w.
+  Otherwise the next frame's updates could set bits at the map index of a
+  cell of this frame that the walk has not yet examined.
+  Every place below it has been sent and returned, or never had a beat.
+  The local position of its cell is the side's obligation for the reuse
+  window, and its place is ``returned_next`` to the pending store, which
+  retires a head on the plane once every beat that carries one of its
+  exchanged edges has returned.
+
+A data beat carries the used bits of its two slots and, for each used slot,
+the side's count and sum, or 0 when the side has no entry for that edge.
+Beats leave in position order.
+
+The first unsent position u is the position of the oldest of the beat in the
+send buffer, the beat in its send read and the candidate, or w when there is
+none.
+In a slot of its side with no data beat ready, a side sends a progress beat
+at u - 1 when u - 1 is above the last position it reported.
+A progress beat has both used bits 0 and needs no bank access.
+A beat at position q thus states that the side has passed q and has no
+unsent beat below it.
+A progress beat reports at most L - 1, so a data beat always lies below the
+side's L and a progress beat never reaches it.
+The frame-end progress beat carries R_f + P - 1, the last position of the
+frame.
+
+A frame's sequence is done when w = P, the frame-end progress beat has been
+sent and the obligation pointer is at P.
+Only then does the next frame's sequence start, so a side has beats of one
+frame outstanding at a time.
+No beat, data or progress, is sent during the bank clear after ``rst_n``.
+
+Returns
+^^^^^^^
+
+A return at position r belongs to place r - R_f of the sequence's frame.
+Its vertices are written into the entries of the slots whose used bit is 1,
+as placed entries, and its map bit is cleared.
+Returns arrive out of position order, because a released completion can
+come back after a later beat's return.
+Returns to one side can arrive one a cycle, and the west and east returns
+share one cycle of the bank schedule, so the returns of a side wait in a
+queue of 4 ahead of the returned-vertex write.
+A side sends a data beat only while fewer than 4 of its data beats are
+outstanding (sent, and their return not yet written), so the queue never
+overflows whatever the bank does, although the boundary buses have no
+ready.
+A beat held by this cap counts as unsent.
+The cap never holds the lagging side for long, because its beats complete
+when they arrive and return 8 cycles later.
 
 Top
 ---
@@ -465,18 +622,104 @@ counted by a cycle counter that ``rst_n`` clears.
 ``rst_n`` reaches every slice through pipelines of equal depth, so all
 counters agree and each merge table takes at most one beat a cycle.
 
-Both sides send the same beat list in the same order, so the table pairs
-beat i of one side with beat i of the other in entry i mod 128.
-The first of the two to arrive is written into its entry.
-The second reads it, adds the counts and sums slot by slot, places both
-vertices and returns them in one down beat to both slices.
-A beat therefore completes at most one entry, the table needs one read and
-one write a cycle, and the return latency is fixed.
+The table pairs beats by running position, in entry (position mod 128) of
+a two-port 128 x 64 register file.
+The entry format is in :doc:`interface`.
+An entry is written empty when it is consumed, so a live entry holds the
+only position of [H, H + 119] with its index and needs no frame tag.
+The table keeps these registers:
 
-A side may run at most 120 beats ahead of the other.
-The merge table holds ``dn_credit`` low to the side that is that far ahead,
-which then holds its beats at its slot wait; the lagging side is never held,
-so the table cannot block the beats that would empty it.
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reset
+     - meaning
+   * - P_W, P_E
+     - 1023
+     - last position that each side has passed
+   * - Q_W, Q_E
+     - 1023
+     - release boundary of each side
+   * - B
+     - 1023
+     - min(Q_W, Q_E), two cycles behind the Q registers
+   * - H
+     - 0
+     - release walker, the oldest position that can still hold an entry
+   * - count
+     - 0
+     - number of waiting entries
+   * - G
+     - 0
+     - group map, one bit for each group of 8 entries (position / 8 mod 16)
+   * - clear counter
+     - 0
+     - entry written empty in each of the first 128 cycles after ``rst_n``
+
+A beat from side s at position q, with o the other side, is decided in the
+merge input register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - action
+     - P_s
+     - Q_s
+   * - progress beat
+     - no read, no write
+     - q
+     - q
+   * - data beat, o has passed q (P_o - q >= 0)
+     - completes at once: reads entry q, adds it when it holds a waiting
+       beat of o (paired), writes the entry empty and returns to s, and to
+       o when paired
+     - q
+     - q - 1
+   * - data beat, o has not passed q
+     - written into entry q as waiting with side s, count + 1, G bit of its
+       group set
+     - q
+     - q
+
+The Q of a completing beat stays one below q so that the walker cannot read
+entry q before that beat has written it empty.
+A waiting beat whose partner arrives in the next cycle is forwarded from the
+write register, since the partner reads the entry before the write lands.
+
+Release walker
+^^^^^^^^^^^^^^
+
+The walker uses only cycles in which the merge input register holds no data
+beat.
+With count 0, H jumps to B + 1 and G clears.
+Otherwise, while H <= B, the walker skips to the next group start (not past
+B + 1) when the G bit of H's group is clear, and else reads entry H and
+advances H by one.
+A waiting entry read in this way is a released completion.
+It completes alone, is written empty, decrements count and returns to its
+own side only.
+Leaving a group clears its G bit.
+The walker's step takes the pipeline slot of the missing arrival, so its
+read, write and return use the stages below, and a down bus never carries
+two returns in one cycle.
+
+Limit
+^^^^^
+
+The table sends L = H + 119 to both sides, on the down bus with
+``dn_limit`` set in every cycle in which that side has no return.
+L is 119 above the oldest position that may still hold an entry (waiting,
+or released and not yet read), and 119 above the lagging side's progress
+plus one when the table is empty.
+L only rises, so a side that acts on an older L stays within the current
+one.
+A side sends data beats only below its L, so every live entry lies in
+[H, H + 118], and no two live entries share an index.
+
+Round trip
+^^^^^^^^^^
 
 The stages of the round trip, from the slice's up-bus output register back to
 its input register, are:
@@ -487,13 +730,13 @@ its input register, are:
    * - cycle
      - stage
    * - 1
-     - merge input register
+     - merge input register, beat decided (completes at once or waits)
    * - 2
-     - register-file read (240 ps with derate), first or second beat decided
+     - register-file read (240 ps with derate)
    * - 3
      - forward from the write in flight, add counts and sums
    * - 4
-     - vertex stage 1 (numerator and divisor), table write for a first beat
+     - vertex stage 1 (numerator and divisor), table write
    * - 5
      - vertex stage 2 (quotient)
    * - 6
@@ -503,10 +746,42 @@ its input register, are:
    * - 8
      - slice input register
 
-That is 8 cycles against the bound of 9.
+That is 8 cycles against the bound of 9 for every beat that completes at
+once, and its return has priority on both down buses because a released
+completion only fills a slot that no arriving beat took.
 The read, forward mux and add of stage 3 is the path that requirement 6 names.
-A first beat and the matching second beat in the next cycle meet through the
-forward path from the write register.
+
+Delay of a released completion
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Let the beat that releases the entry at q, the other side's beat that takes
+B to q or beyond, be in its up-bus output register in cycle 0.
+It is in the merge input register in cycle 1, the Q register holds it in
+cycle 2 and B in cycle 4.
+The entry was sent below a limit of at most H + 119, and H only rises, so q
+is at most 118 above H and the walker takes at most 119 positions to reach
+it, one in each cycle without a data beat in the merge input register.
+Send reads of one side are at least three cycles apart and each beat leaves
+in the first slot after its read, so k data beats of one side span at least
+3(k - 1) - 1 cycles.
+Any n cycles then hold at most n/3 + 1 data beats of each side and at least
+n/3 - 2 cycles free for the walker, and 119 free cycles fit in 363 cycles.
+The walker reads q by cycle 366, and its return reaches the slice input
+register 7 cycles later.
+
+A released completion therefore reaches its slice at most 373 cycles after
+the releasing beat leaves the other slice.
+Groups with no waiting entry are skipped in one step, so the delay is far
+shorter where few beats wait.
+The bound sizes the waits of the slice on a released return: the side's
+obligation and a head on the plane wait for it, and both waits hold the
+slice's own updates, send reads and retires, so they cost rate, never
+storage.
+The returns themselves can come one a cycle after such a wait, and the cap
+of 4 outstanding data beats a side bounds the queue that takes them (Plane
+beats).
+``tools/latency.sh`` measures the round trip of completing beats and reports
+the delay of released completions.
 
 Reorder
 ~~~~~~~
@@ -567,6 +842,8 @@ A slice synthesized at U = 1 has 1,303 cells fewer and at U = 3 has 2,444
 more (``runs/vertex_units.rst``).
 The ceiling on the synthesized count and the outlines derived from these
 counts are given in the physical plan, Cell count and Area.
+These are the counts of release 1.0.
+The counts of release 1.1 are recorded in the synthesis run record.
 
 Largest frame at full rate
 --------------------------
@@ -583,6 +860,51 @@ fired.
 Larger frames are processed exactly as the model does, with the window's
 vertices, at a lower rate that the README reports.
 
+In a full frame of N = 4 every node lies in a boundary column.
+With 23 data beats a side and frame over 16 cells, the banks take
+8 + 2 x 23/16 = 10.9 cycles a node in slices 0 and 3 and 13.75 in slices 1
+and 2, whose single column faces both boundaries.
+4 points a cycle therefore holds for nodes of 14 points or more, which
+includes the 16 points a node of the sustained workload.
+
+Rate targets
+~~~~~~~~~~~~
+
+A slice is to take a point a cycle and retire a node every
+max(8, 12/U) = 8 cycles.
+Over a rate window with p points in n nodes, a slice's target is
+p / max(p, 8n), and the target of a bench run is the sum over the four
+slices.
+A bench figure within 1% of the target meets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run and window
+     - workload
+     - target, four lanes
+   * - ``+test=workload``, whole run
+     - full frames of N = 4, 16-point nodes
+     - 4.00
+   * - ``+test=surface``, window 1
+     - isolated 8-point nodes at N = 16, clear of every strip plane
+     - 4.00
+   * - ``+test=surface``, window 0
+     - two frames of a two-layer surface at N = 16, node edge 2
+     - sum over slices of p / max(p, 8n)
+   * - ``+test=large``, window 0
+     - one-layer surfaces at N = 16, node edge 4
+     - none, the rate is reported
+
+The counts of the surface window are in the sparse-rate run record.
+
+The isolated nodes have no plane edge, so their frames carry progress beats
+only.
+Surface nodes in a boundary column take more than 8 bank cycles (Edge
+table), and the surface is still judged against the rate above.
+The large run exists to show exact output above the largest frame at full
+rate, as in release 1.0, and has no target.
+
 Deadlock
 --------
 
@@ -591,14 +913,49 @@ help from the waiter:
 
 - A node waits for its own progress at most 63 keys ahead, and for the
   neighbor's beats at most G + 63 keys ahead.
-- The merge table holds only the side that is ahead.
+- A side waits on its limit only while it is at least 119 positions ahead
+  of the table's oldest entry, and the lagging side is never held (below).
+- A waiting beat is released once the other side's progress passes it, at
+  most 373 cycles later (Merge table).
 - A slice whose pending store or FIFO is full stops its lane, which is
   always allowed.
 - A FIFO's head record waits only for smaller keys, which are produced
   within the bounds above.
 
-The ``model/murphi/`` models check the exchange with credits and the merge
-pipeline at the smallest size at which updates collide.
+No side waits on its limit indefinitely.
+A side is held when its next data beat lies at or above L = H + 119.
+Its walk then stops at L, it reports progress L - 1 in its next free slot,
+and its Q is at least H + 118.
+H then stays only while the walker lacks free cycles or while the other
+side's Q lies below H.
+The held side sends no data beat, so the walker gets at least two cycles in
+three.
+A side whose Q lies below H has its first unsent position at or below H once
+it has reported in its next slot, so its next data beat lies below its
+limit and it is not held.
+It advances on its own lane, and once its progress passes H, B reaches H
+and the walker raises H and with it L.
+
+The lagging side's lane does not wait for the held side either.
+Its own waiting beats lie below L, and the held side has passed L - 1, so
+they are released within the bound above.
+Its records wait only for smaller keys.
+The reuse window keeps the nodes that it has taken within 64 local
+positions of its obligation, which is at or below its first unsent beat, so
+they lie at most 34 cells beyond H in the plane order, while the held beat
+lies at least 59 cells beyond H.
+Cells 16 or more apart in the plane order differ in y bit 2 or higher,
+which puts the held side's node at least 74 - G keys above every node that
+the lagging side has taken (G is 7 or 55 at the boundaries exchanged at
+N = 8 and 16).
+At N = 4 a frame spans 32 of the 128 positions between frame starts, so the
+held beat lies in a later frame, whose records leave after the frame of the
+lagging side.
+
+The ``model/murphi/`` models check the exchange with position pairing,
+skipped positions, progress beats, the limit, released completions and the
+clear after ``rst_n``, and the merge pipeline, at the smallest size at which
+beats collide, one side skips and two frames are in flight.
 
 Configuration
 -------------
@@ -643,7 +1000,8 @@ All functional flops reset synchronously.
      - effect alone
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - clears the data path, the merge tables, the reorder, the cycle
+     - clears the data path, the merge table registers (their register
+       files are written empty after the release), the reorder, the cycle
        counters and every main-domain shadow and active copy (defaults);
        ring registers keep their values and a write in flight is loaded
        again after the reset
@@ -653,6 +1011,24 @@ All functional flops reset synchronously.
        their values, and a request toggle cannot be faked because the main
        domain follows the request without loading while the ring domain is
        in reset
+
+The merge tables' register files keep their contents through ``rst_n`` and
+start unknown at power-up, so a stale or unknown word must never be paired.
+After the release each table writes entry k empty in cycle k, 128 cycles in
+all, from a counter that ``rst_n`` clears.
+The tables and the slices take ``rst_n`` from reset pipelines of equal
+depth, so the clear starts in the same cycle as the slices' 256-cycle bank
+clear and ends 128 cycles before it, and no beat, data or progress, reaches
+a table during its clear.
+The walker reads nothing meanwhile, because its count is 0.
+A reset during the clear starts it again at entry 0.
+
+The minimum length of ``rst_n`` stays at 8 ``clk`` cycles.
+The register-file clear does not lengthen it, because it runs after the
+release and is restarted by every reset, however short.
+Every beat in flight on the boundary buses and in the merge pipeline is in
+flops that ``rst_n`` clears, and both slices and the table see the reset in
+the same cycle, so no half of an exchange survives it.
 
 While a domain is in reset its ports accept nothing: ``pt_ready`` is low
 while ``rst_n`` is asserted or its release is being synchronized, and
