@@ -1,16 +1,15 @@
 Model checking
 ==============
 
-Two Murphi models check the parts of Banteng-TVE where requests from two
-slices meet.
-``model/murphi/exchange.m`` follows the plane beats of one boundary as
-messages between two slices, the merge table and the reorder.
-``model/murphi/merge_pipeline.m`` follows the merge table pipeline cycle by
-cycle.
-Both are written from the specification (Merge table, Plane beats, Inclusion
-window, Pending store, Reorder and Deadlock) and from the interface (slice
-ports, plane beats).
-They run at the smallest size at which requests collide.
+Two Murphi models check the boundary exchange of release 1.1, in which the
+merge table pairs plane beats by running position.
+``model/murphi/exchange.m`` follows the beats, progress beats, returns and
+limit of one boundary as messages between the west slice, the east slice
+and the merge table.
+``model/murphi/merge_pipeline.m`` follows the merge table cycle by cycle.
+Both are written from the specification (Plane beats, Merge table,
+Deadlock, Resets and clocks) and run at the smallest size at which beats
+collide in an entry, one side skips positions and two frames are in flight.
 ``model/murphi/run_models.sh`` translates each model with rumur, compiles
 the verifier with ``cc -O2 -mcx16`` and runs it with two threads and a limit
 of 300 s.
@@ -23,60 +22,40 @@ finds the end of a frame (Record output frame end, below).
 Boundary exchange
 -----------------
 
-The model holds the west and the east slice of one boundary.
-Each slice takes its plane nodes in order and sends two beats for every
-cell once it has passed its node there, in list order, on its own up bus.
-Either side may take a node, send a beat or take a down beat at any time,
-or stall for as long as it likes, as a starved lane would.
-The merge table pairs beat i of both sides in entry i mod 4, with i counted
-from reset across frames.
-The first beat of a pair is written, the second reads the entry, adds the
-two sums and puts one down beat on the channel to each slice.
-Credit is low to a side that is two beats ahead at the table.
-A node retires when its own slice has passed the next cell of the frame
-and every beat up to beat 0 of that cell has come back.
-The last node of a frame waits for the frame end and for both beats of its
-own cell.
-The pending store holds three nodes and the slice takes no node while it is
-full.
+Each side runs its plane sequencer over two frames.
+The walk examines one plane cell (two places) at a time and decides there
+whether each place carries a beat of this side.
+This is the same as the edge table setting the bits earlier, because the
+bits of a cell are final once the slice has passed it.
+A cell is examined only when its second place lies below the limit L, and
+only while fewer than two examined beats are unsent, so a side holds at most
+three beats between the walk and its up bus (candidate, send read and send
+buffer).
+Beats leave in position order.
+When the up bus is free the side may instead send a progress beat at u - 1,
+where u is its first unsent beat or else the walk pointer, provided u - 1
+lies above its last report.
+The obligation pointer passes places without a beat and places whose return
+has arrived.
+A frame ends for a side when the walk and the obligation pointer have
+reached the end of the frame and the frame-end progress has been sent.
+The next frame then starts at the next multiple of the entry count.
 
-Four start states share one run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - configuration
-     - gap G
-     - plane beats
-     - reorder
-   * - exchange
-     - 1
-     - exchanged
-     - off, records leave at retirement
-   * - exchange and reorder
-     - 1
-     - exchanged
-     - two-record FIFO per side
-   * - exchange and reorder
-     - 3
-     - exchanged
-     - two-record FIFO per side
-   * - reorder only
-     - 5, just beyond the window of 4
-     - not exchanged, each side closes its part
-     - two-record FIFO per side
-
-West cell c has key 2c and east cell c has key 2c + G, so the far side
-reaches the cell of an edge G keys later.
-In the reorder configurations a retiring node puts its record in its side's
-FIFO and stops retiring while the FIFO is full.
-A record leaves when the other side's FIFO head is larger, or, with that
-FIFO empty, when the other side's marker reaches the record's key or the
-other side has ended the frame.
-The marker is the pending head's key less one, or the key of the last node
-taken when the pending store is empty.
-The frame-end beat follows once both sides have sent every record of the
-frame, and no record of the next frame leaves before it.
+The table takes one beat at a time from either up bus.
+A progress beat at p sets P and Q of its side to p.
+A data beat at q completes at once when the other side has passed q, pairs
+with that side's waiting beat in entry q mod 4 if there is one, and sets
+Q = q - 1.
+Otherwise it is written into the entry as waiting and sets Q = q.
+With no waiting entry the walker jumps to B + 1, where B is the lower of the
+two Q.
+Otherwise it reads the positions up to B one at a time and releases each
+waiting beat it finds.
+A completion sends one return to each side that sent a beat at that
+position, and the returns of a side arrive in any order.
+The limit is L = H + 3 above the walker H.
+The sides read the table's current L, which allows every walk that a late L
+allows.
 
 .. list-table::
    :header-rows: 1
@@ -87,87 +66,111 @@ frame, and no record of the next frame leaves before it.
    * - merge table entries
      - 128
      - 4
-   * - beats a side may run ahead
-     - 120
-     - 2
-   * - up beats in flight past the table's count
-     - set by the credit loop
+   * - frames start at multiples of
+     - 128
+     - 4
+   * - limit above the walker
+     - 119
      - 3
-   * - plane cells a side and frame
-     - up to N x N
-     - 3
-   * - beats a cell
-     - up to 2
-     - always 2
+   * - running positions
+     - modulo 1024
+     - modulo 32
+   * - places of a frame
+     - 32, 128 or 512
+     - 2 or 4
    * - frames
      - any
-     - 2, parity 0 and 1
-   * - pending store
-     - 128 nodes
-     - 3 nodes
-   * - reorder FIFO
-     - 128 records
-     - 2 records
-   * - inclusion window
-     - 63 keys
-     - 4 keys
-   * - down channel
-     - fixed latency, no handshake
-     - any delay, 6 beats deep
+     - 2
+   * - unsent beats of a side
+     - candidate, send read, send buffer
+     - 3
+   * - up bus
+     - one register a side
+     - one beat a side
+   * - down bus
+     - fixed latency
+     - any delay and order
+
+The frame stride equals the entry count as in the design, so the second
+frame reuses the entries of the first.
+A frame of four places fills the stride as a frame of N = 8 does, and the
+limit then holds a side inside a frame as well as across frames.
+A frame of two places leaves the rest of the stride unused as a frame of
+N = 4 does.
+Running positions cover eight strides in both, so the signed compare sees
+the same number of frames.
+Ownership needs the positions from H to L - 1 to fall in distinct entries,
+which holds for any limit offset up to the entry count.
+The table here acts in one step, so the entries that the design keeps spare
+are needed only by the group map and the pipeline (Merge pipeline, below).
+The model keeps one of its four spare.
+
+The run has these start states:
+
+- two frames of four places from position 0;
+- a frame of two places from position 28 and a frame of four from 0, so the
+  running positions wrap between the frames;
+- 81 states after ``rst_n`` in mid-exchange, in which each entry is empty or
+  holds a stale waiting beat of either side.
+  The table clears one entry a step, and neither slice sends until all four
+  are clear.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - failure reported
-   * - data
-     - a returned sum differs from the west plus the east contribution of
-       that beat
-   * - order
-     - a down beat's frame parity, cell or beat number differs from the
-       oldest beat the slice has outstanding
    * - ownership
-     - a first beat lands on an entry that holds an unmatched beat, or a
-       second beat finds no beat of the other side with its parity, cell
-       and beat number
-   * - unexpected message
-     - a down beat reaches a slice with no beat outstanding, or a down
-       channel overflows
-   * - record order
-     - the reorder passes a record whose key is not above the last one of
-       the frame
+     - a waiting beat is written over a waiting entry, an entry read for a
+       pair holds another position or a beat of the sender, or a waiting
+       entry lies outside [H, L)
+   * - data
+     - the sides of a completion differ from the sides that have a beat at
+       that position, a position completes twice, or a completion comes
+       before both sides have passed its position
+   * - order
+     - a side's beat reaches the table at or below its last report, a data
+       beat lies at or above L, a return arrives outside the frame of the
+       sequence, the obligation pointer passes a beat that has not
+       returned, or the walker moves back
+   * - reset
+     - a stale entry pairs or is released
    * - deadlock
      - a state with no enabled rule, or a state from which the end of both
-       frames (every node retired, both frame-end beats sent) cannot be
-       reached
+       frames (both sequences done, both up buses empty) cannot be reached
    * - coverage
-     - a run in which no side is ever held by credit, neither side sends
-       more than four beats, or no FIFO fills
+     - no side is ever held by its limit, no beat of the second frame waits
+       while a side is still in the first, the walker never releases a beat,
+       or no side gets its returns out of position order
 
 The model leaves out the following.
 
-- A beat carries one sum in place of the y and z slots with their counts,
-  and the down beat returns the sum in place of the two vertices.
-- A node waits for its own slice up to the next plane cell, not for any
-  position up to 63 keys ahead, and interior nodes are not modelled.
-- Only one boundary and two strips exist, so the reorder never waits for
-  the other two slices.
-- Markers reflect the slice state at once and the reorder has no output
-  handshake.
-- Empty frames, a frame-end beat apart from the last point, the wait of the
-  edge-table updates on a far pending head, reset and configuration are
-  absent.
+- Cycle timing: the up slots, the send-read rate, the pipeline stages of the
+  table, the delay of B and the group map.
+  These are in the merge pipeline model.
+- Counts, sums, vertices, ``EDGE_LOG2`` and ``VERTEX_BITS``.
+  The data of a completion is the set of sides that contributed.
+- The slot rule and the edge-table updates.
+  Any occupancy is allowed, including places that are structurally empty.
+- The width of the live plane-edge map, the reuse window, node retirement
+  and the pending store.
+- Frames of N = 16, which span four strides, frames that are not exchanged,
+  and more than two frames.
+- The reset pipelines.
+  That no slice sends before the clear is done follows from the cycle counts
+  (128 cycles for the table, 256 for the slices, from the same ``rst_n``).
 
 Merge pipeline
 --------------
 
 The second model is a synchronous circuit that takes one clock cycle per
 rule firing.
-Every cycle the side whose slot comes next may load a beat into its
-output register, provided it has beats left and the credit it sees is high.
+Every cycle the side whose slot comes next may load its output register
+with a data beat at its next position or one beyond it, or with a progress
+beat up to two beyond it, always below its limit register.
 The west output register holds a beat only in even cycles and the east one
 only in odd cycles.
-Each side sends six beats and the table has four entries.
+Each side reports positions 0 to 7, and its last beat lies at 7.
 
 .. list-table::
    :header-rows: 1
@@ -180,76 +183,151 @@ Each side sends six beats and the table has four entries.
      - slice up-bus output register
    * - 1
      - ``input``
-     - merge input register
+     - merge input register: at once or waiting decided, P and Q set, for a
+       waiting beat the count incremented and its group bit set
    * - 2
      - ``read``
-     - register-file read, first or second beat decided, side count
-       incremented
+     - register-file read for the beat or for the walker
    * - 3
      - ``add``, ``read_data``
-     - registered read word, forward from the write register, add
+     - registered word or forward from the write register, pair or release
+       decided, count decremented
    * - 4
      - ``write``
-     - table write for a first beat, vertex stage 1 for a second
+     - register-file write (waiting word or empty word), vertex stage 1
    * - 5
      - ``quotient``
      - vertex stage 2
    * - 6
-     - ``return_register``
-     - return register
+     - ``down[side][0]``
+     - return register, the limit L when it holds no return for that side
    * - 7
-     - ``route``
+     - ``down[side][1]``
      - route to the slice
    * - 8
-     - ``arrive``
-     - slice input register
+     - ``down[side][2]``
+     - slice input register, return or limit register loaded
 
-A beat is a second beat when the other side's count already exceeds its
-index.
-The register file returns the old word when it is read and written at one
-address in the same cycle.
-The credit register is loaded every cycle from the side counts and the
-slice samples it when it loads its output register.
-There are no stalls in the table and the only bypass is the forward from the
-write register into cycle 3.
+B passes two registers after the lower of the two Q, so the walker in cycle
+t sees the Q of cycle t - 2.
+In every cycle the walker does one of the following:
+
+- with a count of zero, it jumps to B + 1 and clears the group map;
+- with H at or below B and the group bit of H clear, it skips to the next
+  group start, not past B + 1;
+- with the group bit set and no data beat in the input register, it puts a
+  read of entry H into the read stage, increments H and clears the group bit
+  when H leaves the group.
+
+The word read for the walker is known in cycle 3.
+A waiting word is released there, and an empty word ends the read.
+The register file returns the old word when one address is read and written
+in the same cycle.
+There are no stalls, and the only bypass is the forward from the write
+register into cycle 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - design
+     - model
+   * - merge table entries
+     - 128
+     - 4
+   * - entries a group bit
+     - 8
+     - 2
+   * - group bits
+     - 16
+     - 2
+   * - limit above the walker
+     - 119
+     - 3
+   * - positions
+     - running, modulo 1024
+     - 0 to 7 a side
+   * - slice bank clear after ``rst_n``
+     - 256 cycles
+     - 8 cycles
+   * - table clear after ``rst_n``
+     - 128 cycles
+     - 4 cycles
+
+The group map folds the groups modulo the number of bits, so a beat waiting
+in the group of H plus the entry count marks the bit of H's group.
+The walker clears that bit when it leaves the group, and the beat is then
+never released.
+A side sends below H + 119, and H can lie up to seven above the start of its
+group, so no waiting beat reaches the folded group of H while the offset is
+at most 128 - 8 + 1 = 121.
+The design's 119 leaves two positions spare.
+The same bound in the model is 4 - 2 + 1 = 3, and the model runs at it.
+A late limit is always lower, so the limit needs no further margin for its
+own delay.
+The model loads the output register straight from the limit register, which
+is faster than any slice.
+
+A waiting beat in the input register in cycle t is written in cycle t + 3
+and can be read from cycle t + 4.
+The first beat that can report past it comes from the other side in cycle
+t + 1, so the walker can read its entry in cycle t + 4 at the earliest with B
+delayed by one cycle and in cycle t + 5 with two.
+A completing beat sets Q = q - 1, so the walker reaches its entry only after
+that side's next beat.
+With B delayed by two cycles either of these rules alone keeps the walker off
+an entry whose write is in flight.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - failure reported
-   * - forward
-     - the word a second beat adds is not the first beat of its pair,
-       whether it comes from the register file or from the write register
-   * - stale read
-     - as above, which also covers a register-file word read before the
-       first beat's write
+   * - data
+     - the sides of a result differ from the sides that sent a data beat at
+       that position, whether the partner comes from the register file or
+       from the write register
+   * - exactly once
+     - a result reaches a side with no beat outstanding at that position
    * - ownership
-     - a first beat writes an entry that still holds an unmatched beat
+     - a waiting word is written over a waiting entry, a pairing word holds
+       another position or a beat of the sender, a waiting entry lies
+       outside [H, L), or the group bit of a waiting entry is clear
+   * - walker
+     - the walker reads an entry with a data beat in the input or add stage,
+       or any write in the write register, at the same address
    * - latency
-     - a down beat reaches the slice input register more or fewer than
-       8 cycles after the second beat left its output register
-   * - order and data
-     - a down beat out of beat order or with a sum that misses a
-       contribution
-   * - slots
-     - two beats in one cycle, or a beat outside its side's slot
+     - a result for a completing beat reaches the slice input register more
+       or fewer than 8 cycles after the beat left its output register
+   * - order
+     - a beat at or below its side's last report, or a limit that falls
+   * - slots and ports
+     - two beats in one cycle, a beat outside its side's slot, or a clear
+       write together with another write
+   * - reset
+     - a stale entry pairs or is released
    * - deadlock
-     - a state from which some beat can no longer return
+     - a state from which some beat can no longer return or a side can no
+       longer reach position 7
    * - coverage
-     - no second beat forwarded from the write register, none read from
-       the register file, no entry reused, or no side held by credit
+     - no partner forwarded, none read from the register file, no release,
+       no side with a release and a completing result on its down bus
+       together, no entry reused, or no side held by its limit
 
-The model leaves out frame parity, cell and beat-number fields, the two
-slots of a beat, the vertex arithmetic (the sum passes through the vertex
-stages), ``EDGE_LOG2`` and ``VERTEX_BITS``, reset and the electrical timing
-of the register-file read.
+One read a cycle and one return to a side a cycle hold by construction,
+since every stage holds one beat or one walker read.
+
+The model leaves out frames (one run of positions 0 to 7 a side), the
+running-position wrap, the vertex arithmetic, counts and sums, the slice's
+walk and send read, and progress beats at or above the limit register.
+It starts after the clear or after ``rst_n`` with every entry holding a
+stale beat (all west, all east, or alternating).
 
 Results
 -------
 
 The results below come from ``model/murphi/run_models.sh`` with rumur
-2025.02.02.
+2025.02.02 on two threads.
 Both runs report no error, every liveness property proved and every cover
 hit.
 
@@ -261,19 +339,20 @@ hit.
      - rules fired
      - time
    * - ``exchange.m``
-     - 359,748
-     - 1,750,357
-     - about 12 s
+     - 1,790,506
+     - 8,178,735
+     - 81 s
    * - ``merge_pipeline.m``
-     - 5,864
-     - 10,352
-     - under 1 s
+     - 504,882
+     - 1,107,529
+     - 16 s
 
-The checks were tried against changed copies of the models to make sure
-they can fail.
-Each copy is made with ``sed`` on the model line named below, translated
-with ``rumur --threads 2 --deadlock-detection stuck``, compiled with
-``cc -std=c11 -O2 -mcx16 ... -lpthread`` and run.
+In the exchange model about a quarter of the time goes to the search and the
+rest to the liveness proof.
+
+The checks were tried against changed copies of the models.
+Each copy was translated with ``rumur --threads 2 --deadlock-detection
+stuck``, compiled with ``cc -std=c11 -O2 -mcx16 ... -lpthread`` and run.
 
 .. list-table::
    :header-rows: 1
@@ -281,67 +360,103 @@ with ``rumur --threads 2 --deadlock-detection stuck``, compiled with
    * - model
      - change
      - outcome
+   * - ``exchange.m``
+     - ``OFFSET : ENTRIES + 1``
+     - entry overwritten while waiting (13 steps)
+   * - ``exchange.m``
+     - a data beat completes at once only when the other side has passed
+       beyond it (``> 0`` for ``>= 0``)
+     - entry overwritten while waiting (6 steps)
+   * - ``exchange.m``
+     - progress at the walk pointer less one, ignoring beats in the send
+       read or send buffer
+     - beats out of position order (5 steps)
+   * - ``exchange.m``
+     - B as the higher of the two Q
+     - completion before both sides have passed the position (4 steps)
+   * - ``exchange.m``
+     - clear writes no entry
+     - stale entry pairs (10 steps)
    * - ``merge_pipeline.m``
-     - ``MARGIN : 1``
-     - entry overwritten while holding an unmatched beat
+     - ``MARGIN : 0``
+     - group of every waiting entry marked (20 cycles)
    * - ``merge_pipeline.m``
-     - ``forward := false``
-     - second beat reads a stale word
-   * - ``exchange.m``
-     - ``IN_FLIGHT : MARGIN + 2``
-     - entry overwritten while holding an unmatched beat
-   * - ``exchange.m``
-     - ``PENDING : 1``
-     - deadlock
-   * - ``exchange.m``
-     - ``PENDING : 2`` and ``FIFO : 1``
-     - no error, 32,168 states
+     - no forward from the write register
+     - result misses a contribution (7 cycles)
+   * - ``merge_pipeline.m``
+     - B taken from the current Q, no delay
+     - walker reads an entry whose write is in flight (6 cycles)
+   * - ``merge_pipeline.m``
+     - B delayed one cycle and Q = q for a completing beat
+     - walker reads an entry whose write is in flight (18 cycles)
+   * - ``merge_pipeline.m``
+     - the count-zero clear of the group map wins over the set of an
+       arriving beat
+     - group of every waiting entry marked (6 cycles)
+   * - ``merge_pipeline.m``
+     - clear writes no entry
+     - stale entry pairs (14 cycles)
+   * - ``merge_pipeline.m``
+     - B delayed one cycle
+     - no error, 436,470 states
+   * - ``merge_pipeline.m``
+     - Q = q for a completing beat
+     - no error, 504,272 states
+   * - ``merge_pipeline.m``
+     - an added cover that is never hit
+     - cover not hit, verifier exits with status 1
 
-With the credit loop of the pipeline model a side loads two more beats after
-the last count that its credit reflects, so the margin must be at least two
-beats.
-Every two cycles added to that loop add one beat.
-The design's margin of 8 beats leaves room for about twelve more cycles.
+In the margin trace the east side's beat at 4 waits in entry 0 and marks
+group 0 while H = 1, and H then leaves group 0 and clears the bit.
 
-In the exchange model a pending store of two nodes and a FIFO of one record
-already suffice, because a node waits for only one further cell of either
-side.
-The store of one node deadlocks at once, since the head waits for a cell
-that cannot be taken.
-
-A cover for a read and a write of one merge-table address in one cycle is
-never hit.
-Under slot alternation the beat two cycles behind a first beat comes from
-the same side and has the next index, and credit keeps the same side's beat
-four entries later out of the table.
-The register file's old-word behaviour is modelled but never decides a
-result.
+A progress beat can lie at or above the side's limit register.
+When a frame has fewer places than the stride, the first unsent position of
+the next frame's sequence is that frame's start, and the progress beat one
+below it can reach L (in the model, frame 0 of two places with no west beat,
+then progress at 3 with L = 3).
+The table needs no bound on progress, and with an assertion against it
+removed the exchange model passes.
+The RTL sequencer nevertheless reports at most L - 1 (Plane beats in the
+specification), which the model's behaviour includes.
+The pipeline model with progress not held below the limit register
+explores 11.15 million states without error, but its liveness proof does not
+finish within 300 s.
 
 Modelling decisions
 -------------------
 
-- The table decides first or second from its two side counts, since the
-  register-file word has no valid bit.
-  The ``held`` flag of an entry belongs to the checker only.
-- The side counts advance in cycle 2, where the specification decides first
-  or second.
-  The credit register is loaded from them one cycle later.
-- In the exchange model the credit sees only beats that have reached the
-  table, and up to three beats of a side may be in flight, one more than the
-  margin, which is the most that keeps entries safe.
-- The beat index runs on across frames, so the second frame's beats reuse
-  the first frame's entries.
-- Every cell sends both beats, the largest number of beats for a node.
-- The gap beyond the window is 5 rather than 4 because keys of two strips
-  never coincide and west keys are even.
-- Down beats may wait in their channel for any time, which includes the
-  fixed latency of the design.
-  The channel is deep enough for every beat a slice can have outstanding
-  and an overflow is reported as an error.
-- Idle fields (empty channel slots, free entries, empty stage registers) are
-  undefined so that they do not multiply the states.
-- Deadlock detection is set to states with no enabled rule, and a state
-  that only repeats itself is caught by the liveness property instead.
+- The walk examines a cell only when its second place lies below L, so a data
+  beat always lies below L.
+  The RTL walk also skips clear places up to 256 past L, which changes no
+  beat, because its progress is held at L - 1, where the model's walk stops.
+- Pairing decrements the count of waiting entries, as a release does.
+- A completing beat pairs only with a waiting entry of the other side.
+  A waiting entry of its own side is an ownership error, except a stale one,
+  which the table ignores and writes empty.
+- A waiting beat takes the read stage without reading, so the walker cannot
+  use that cycle.
+- The count and the group bit of a waiting beat are set in cycle 1.
+  A group bit set in a cycle wins over a clear in the same cycle, from the
+  count-zero jump or from the walker leaving the group.
+  Otherwise the first beat to wait in an empty table loses its bit.
+- The forward path takes any write in the write register, waiting or empty.
+- The limit rides the return register of a side in every cycle without a
+  return for that side and loads the limit register at the slice input
+  register.
+- In the exchange model the next frame's sequence starts only after the
+  obligation pointer has reached the end of the frame, so returns map to
+  the sequence's own frame.
+- A progress beat may be sent while a data beat waits in the send buffer,
+  which covers the design's choice of the data beat.
+- Returns of a side may arrive in any order and after any delay, which
+  includes the fixed latency of the down bus.
+- Idle fields (empty stages and buses, free entries, unexamined places and
+  finished frames) are undefined.
+  A returned beat is set back to no beat when the obligation pointer passes
+  it (exchange) or when its result arrives (pipeline), so that history does
+  not multiply the states.
+- Deadlock detection is set to states with no enabled rule, and a state that
+  only repeats itself is caught by the liveness property instead.
 
 Record output frame end
 -----------------------

@@ -1,75 +1,58 @@
 const
   ENTRIES : 4;
-  MARGIN : 2;
-  AHEAD_LIMIT : ENTRIES - MARGIN;
-  IN_FLIGHT : MARGIN + 1;
-  CELLS : 3;
+  STRIDE : ENTRIES;
+  OFFSET : ENTRIES - 1;
+  WRAP : 8 * STRIDE;
+  HALF : WRAP / 2;
   FRAMES : 2;
-  NODES : CELLS * FRAMES;
-  BEATS : 2 * NODES;
-  PENDING : 3;
-  DOWN_DEPTH : 2 * PENDING;
-  FIFO : 2;
-  WINDOW : 4;
-  STEP : 2;
-  MAX_GAP : WINDOW + 1;
-  MAX_KEY : STEP * (CELLS - 1) + MAX_GAP;
+  PLACES : 4;
+  DEPTH : 3;
 
 type
   side_t : enum { west, east };
-  entry_t : 0..ENTRIES - 1;
-  seq_t : 0..NODES;
-  beat_seq_t : 0..BEATS;
-  cell_t : 0..CELLS - 1;
-  sum_t : 0..15;
-  gap_t : 1..MAX_GAP;
-  key_t : -1..MAX_KEY;
-  frame_t : 0..FRAMES;
+  position_t : 0..WRAP - 1;
+  distance_t : -HALF..HALF - 1;
+  frame_t : 0..FRAMES - 1;
+  sequence_t : 0..FRAMES;
+  place_t : 0..PLACES - 1;
+  pointer_t : 0..PLACES;
+  index_t : 0..ENTRIES - 1;
+  status_t : enum { absent, live, returning, returned };
 
-  up_beat_t : record
-    parity : boolean;
-    cell : cell_t;
-    number : 0..1;
-    sum : sum_t;
-  end;
-
-  down_beat_t : record
-    parity : boolean;
-    cell : cell_t;
-    number : 0..1;
-    sum : sum_t;
-  end;
-
-  merge_entry_t : record
-    held : boolean;
-    owner : side_t;
-    parity : boolean;
-    cell : cell_t;
-    number : 0..1;
-    sum : sum_t;
+  up_t : record
+    valid : boolean;
+    data : boolean;
+    position : position_t;
   end;
 
   slice_t : record
-    taken : seq_t;
-    sent : beat_seq_t;
-    returned : beat_seq_t;
-    retired : seq_t;
-    up : array [0..IN_FLIGHT - 1] of up_beat_t;
-    up_count : 0..IN_FLIGHT;
-    down : array [0..DOWN_DEPTH - 1] of down_beat_t;
-    down_count : 0..DOWN_DEPTH;
-    out : seq_t;
+    frame : sequence_t;
+    walk : pointer_t;
+    next : pointer_t;
+    obligation : pointer_t;
+    reported : position_t;
+    beat : array [frame_t] of array [place_t] of status_t;
+    up : up_t;
+  end;
+
+  -- position and stale are checker tags, the register file holds neither
+  word_t : record
+    waiting : boolean;
+    side : side_t;
+    position : position_t;
+    stale : boolean;
   end;
 
 var
-  gap : gap_t;
-  reorder : boolean;
+  origin : position_t;
+  size : array [frame_t] of pointer_t;
   slice : array [side_t] of slice_t;
-  table : array [entry_t] of merge_entry_t;
-  write_pointer : array [side_t] of entry_t;
-  ahead : -ENTRIES..ENTRIES;
-  frames_out : frame_t;
-  last_key : key_t;
+  passed_at : array [side_t] of position_t;
+  release_at : array [side_t] of position_t;
+  walker : position_t;
+  waiting : 0..ENTRIES;
+  cleared : 0..ENTRIES;
+  table : array [index_t] of word_t;
 
 function other(side : side_t) : side_t;
 begin
@@ -79,323 +62,421 @@ begin
   return west;
 end;
 
-function frame_of(n : seq_t) : frame_t;
+function plus(a : position_t; n : 0..WRAP) : position_t;
 begin
-  return n / CELLS;
+  return (a + n) % WRAP;
 end;
 
-function cell_of(n : seq_t) : cell_t;
+function minus(a : position_t; n : 0..WRAP) : position_t;
 begin
-  return n % CELLS;
+  return (a + WRAP - n) % WRAP;
 end;
 
-function key_of(side : side_t; n : seq_t) : key_t;
+-- signed difference a - b, as the 10-bit compare of the design
+function distance(a : position_t; b : position_t) : distance_t;
 begin
-  if side = east then
-    return STEP * cell_of(n) + gap;
+  return (a - b + WRAP + HALF) % WRAP - HALF;
+end;
+
+function start_of(frame : frame_t) : position_t;
+begin
+  return plus(origin, frame * STRIDE);
+end;
+
+function position_of(frame : frame_t; place : place_t) : position_t;
+begin
+  return plus(start_of(frame), place);
+end;
+
+function frame_of(q : position_t) : frame_t;
+begin
+  if distance(q, start_of(0)) < STRIDE then
+    return 0;
   end;
-  return STEP * cell_of(n);
+  return 1;
 end;
 
-function contribution(side : side_t; b : beat_seq_t) : sum_t;
+function place_of(q : position_t) : place_t;
 begin
-  if side = west then
-    return cell_of(b / 2) + 1 + b % 2;
+  return distance(q, start_of(frame_of(q)));
+end;
+
+function lower_release() : position_t;
+begin
+  if distance(release_at[west], release_at[east]) < 0 then
+    return release_at[west];
   end;
-  return 5 + 2 * cell_of(b / 2) + frame_of(b / 2);
+  return release_at[east];
 end;
 
-function exchanged() : boolean;
+function limit() : position_t;
 begin
-  return gap <= WINDOW;
+  return plus(walker, OFFSET);
 end;
 
-function side_ahead(side : side_t) : -ENTRIES..ENTRIES;
+function unsent(side : side_t) : 0..PLACES;
+var n : 0..PLACES;
 begin
-  if side = west then
-    return ahead;
+  n := 0;
+  alias s : slice[side] do
+    for p : place_t do
+      if p >= s.next & p < s.walk then
+        if s.beat[s.frame][p] = live then
+          n := n + 1;
+        end;
+      end;
+    end;
   end;
-  return -ahead;
+  return n;
 end;
 
--- the next cell of the frame, or the frame end for the last cell
-function retire_after(n : seq_t) : seq_t;
-begin
-  if cell_of(n) = CELLS - 1 then
-    return n;
-  end;
-  return n + 1;
-end;
-
--- down beats up to beat 0 of the next cell, or both beats of the last cell
-function retire_returned(n : seq_t) : beat_seq_t;
-begin
-  if cell_of(n) = CELLS - 1 then
-    return 2 * n + 2;
-  end;
-  return 2 * n + 3;
-end;
-
-function later(side : side_t; n : seq_t; frame : frame_t; key : key_t) : boolean;
-begin
-  return frame_of(n) > frame | (frame_of(n) = frame & key_of(side, n) > key);
-end;
-
--- head record, marker or frame end of a side against a record key
-function clear_below(side : side_t; frame : frame_t; key : key_t) : boolean;
-var progress : seq_t;
+-- oldest examined beat not yet on the up bus, else the walk pointer
+function first_unsent(side : side_t) : pointer_t;
 begin
   alias s : slice[side] do
-    if s.out < s.retired then
-      return later(side, s.out, frame, key);
+    for p : place_t do
+      if p >= s.next & p < s.walk then
+        if s.beat[s.frame][p] = live then
+          return p;
+        end;
+      end;
     end;
-    if s.retired < s.taken then
-      return later(side, s.retired, frame, key);
-    end;
-    if s.taken = 0 then
-      return false;
-    end;
-    progress := s.taken - 1;
-    if frame_of(s.taken) > frame_of(progress) then
-      return frame_of(progress) >= frame;
-    end;
-    return frame_of(progress) > frame | (frame_of(progress) = frame & key_of(side, progress) >= key);
+    return s.walk;
   end;
 end;
 
-procedure clear_slice(side : side_t);
+procedure empty_word(var word : word_t);
 begin
-  alias s : slice[side] do
-    s.taken := 0;
-    s.sent := 0;
-    s.returned := 0;
-    s.retired := 0;
-    s.out := 0;
-    s.up_count := 0;
-    s.down_count := 0;
-    undefine s.up;
-    undefine s.down;
-  end;
+  word.waiting := false;
+  undefine word.side;
+  undefine word.position;
+  word.stale := false;
 end;
 
-procedure start(g : gap_t; r : boolean);
+-- both sides' occupancy decides which contributions a completion must carry
+procedure complete(q : position_t; west_sent : boolean; east_sent : boolean);
+var sent : boolean;
+    f : frame_t;
+    p : place_t;
 begin
-  gap := g;
-  reorder := r;
+  f := frame_of(q);
+  p := place_of(q);
   for side : side_t do
-    clear_slice(side);
-    write_pointer[side] := 0;
+    if side = west then
+      sent := west_sent;
+    else
+      sent := east_sent;
+    end;
+    alias b : slice[side].beat[f][p] do
+      assert !isundefined(b) "completion before both sides have passed the position";
+      if sent then
+        assert b != absent "return to a side that sent no beat";
+        assert b = live "position completes twice";
+        b := returning;
+      else
+        assert b != live "completion misses a contribution";
+        assert b = absent "position completes twice";
+      end;
+    end;
   end;
-  for i : entry_t do
-    table[i].held := false;
-    undefine table[i].owner;
-    undefine table[i].parity;
-    undefine table[i].cell;
-    undefine table[i].number;
-    undefine table[i].sum;
-  end;
-  ahead := 0;
-  frames_out := 0;
-  last_key := -1;
 end;
 
-procedure push_down(side : side_t; beat : down_beat_t);
+procedure reset(start : position_t; first : pointer_t; second : pointer_t);
 begin
-  alias s : slice[side] do
-    assert s.down_count < DOWN_DEPTH "down channel overflow";
-    s.down[s.down_count] := beat;
-    s.down_count := s.down_count + 1;
+  origin := start;
+  size[0] := first;
+  size[1] := second;
+  for side : side_t do
+    alias s : slice[side] do
+      s.frame := 0;
+      s.walk := 0;
+      s.next := 0;
+      s.obligation := 0;
+      s.reported := minus(start, 1);
+      undefine s.beat;
+      s.up.valid := false;
+      undefine s.up.data;
+      undefine s.up.position;
+    end;
+    passed_at[side] := minus(start, 1);
+    release_at[side] := minus(start, 1);
+  end;
+  walker := start;
+  waiting := 0;
+  cleared := ENTRIES;
+  for i : index_t do
+    empty_word(table[i]);
   end;
 end;
 
--- configurations
-startstate "exchange, gap 1"
-  start(1, false);
+startstate "two frames of four places"
+  reset(0, PLACES, PLACES);
 end;
 
-startstate "exchange and reorder, gap 1"
-  start(1, true);
+startstate "a frame of two places, running positions wrap after it"
+  reset(WRAP - STRIDE, 2, PLACES);
 end;
 
-startstate "exchange and reorder, gap 3"
-  start(3, true);
+-- rst_n in mid-exchange: every entry holds a stale beat of either side or nothing
+ruleset e0 : 0..2; e1 : 0..2; e2 : 0..2; e3 : 0..2 do
+  startstate "rst_n with stale entries"
+    reset(0, PLACES, PLACES);
+    for i : index_t do
+      if (i = 0 & e0 > 0) | (i = 1 & e1 > 0) | (i = 2 & e2 > 0) | (i = 3 & e3 > 0) then
+        table[i].waiting := true;
+        table[i].stale := true;
+        if (i = 0 & e0 = 1) | (i = 1 & e1 = 1) | (i = 2 & e2 = 1) | (i = 3 & e3 = 1) then
+          table[i].side := west;
+        else
+          table[i].side := east;
+        end;
+      end;
+    end;
+    cleared := 0;
+  end;
 end;
 
-startstate "reorder only, gap beyond the window"
-  start(MAX_GAP, true);
+rule "clear entry"
+  cleared < ENTRIES
+==>
+begin
+  empty_word(table[cleared]);
+  cleared := cleared + 1;
 end;
 
 ruleset side : side_t do
 
-  -- lane takes the next node
-  rule "take node"
-    slice[side].taken < NODES & slice[side].taken - slice[side].retired < PENDING
-  ==>
-  begin
-    slice[side].taken := slice[side].taken + 1;
-  end;
-
-  -- plane beat onto the up bus
-  rule "send beat"
-    exchanged() & slice[side].sent / 2 < slice[side].taken
-    & slice[side].up_count < IN_FLIGHT & side_ahead(side) < AHEAD_LIMIT
-  ==>
-  var beat : up_beat_t;
-  begin
-    alias s : slice[side] do
-      beat.parity := frame_of(s.sent / 2) % 2 = 1;
-      beat.cell := cell_of(s.sent / 2);
-      beat.number := s.sent % 2;
-      beat.sum := contribution(side, s.sent);
-      s.up[s.up_count] := beat;
-      s.up_count := s.up_count + 1;
-      s.sent := s.sent + 1;
-    end;
-  end;
-
-  -- merge table takes the oldest beat in flight
-  rule "merge beat"
-    slice[side].up_count > 0
-  ==>
-  var beat : up_beat_t;
-      index : entry_t;
-      down : down_beat_t;
-  begin
-    alias s : slice[side] do
-      beat := s.up[0];
-      for i := 0 to IN_FLIGHT - 2 do
-        s.up[i] := s.up[i + 1];
-      end;
-      s.up_count := s.up_count - 1;
-      undefine s.up[s.up_count];
-    end;
-
-    index := write_pointer[side];
-    write_pointer[side] := (index + 1) % ENTRIES;
-
-    alias e : table[index] do
-      if side_ahead(side) < 0 then
-        assert e.held & e.owner = other(side) "second beat finds no first beat";
-        assert e.parity = beat.parity & e.cell = beat.cell & e.number = beat.number "second beat pairs with another beat";
-        down.parity := beat.parity;
-        down.cell := beat.cell;
-        down.number := beat.number;
-        down.sum := e.sum + beat.sum;
-        push_down(west, down);
-        push_down(east, down);
-        e.held := false;
-        undefine e.owner;
-        undefine e.parity;
-        undefine e.cell;
-        undefine e.number;
-        undefine e.sum;
-      else
-        assert !e.held "entry overwritten while holding an unmatched beat";
-        e.held := true;
-        e.owner := side;
-        e.parity := beat.parity;
-        e.cell := beat.cell;
-        e.number := beat.number;
-        e.sum := beat.sum;
+  -- the walk takes a cell only when both its places lie below the limit
+  ruleset occupancy : 0..3 do
+    rule "walk cell"
+      cleared = ENTRIES & slice[side].frame < FRAMES
+      & slice[side].walk < size[slice[side].frame]
+      & distance(position_of(slice[side].frame, slice[side].walk + 1), limit()) < 0
+      & unsent(side) < DEPTH - 1
+    ==>
+    begin
+      alias s : slice[side] do
+        alias b : s.beat[s.frame] do
+          if occupancy % 2 = 1 then
+            b[s.walk] := live;
+          else
+            b[s.walk] := absent;
+          end;
+          if occupancy / 2 = 1 then
+            b[s.walk + 1] := live;
+          else
+            b[s.walk + 1] := absent;
+          end;
+        end;
+        s.walk := s.walk + 2;
       end;
     end;
+  end;
 
-    if side = west then
-      ahead := ahead + 1;
+  rule "send data beat"
+    cleared = ENTRIES & slice[side].frame < FRAMES & !slice[side].up.valid
+    & first_unsent(side) < slice[side].walk
+  ==>
+  var p : place_t;
+      q : position_t;
+  begin
+    alias s : slice[side] do
+      p := first_unsent(side);
+      q := position_of(s.frame, p);
+      assert distance(q, limit()) < 0 "data beat at or above the limit";
+      s.up.valid := true;
+      s.up.data := true;
+      s.up.position := q;
+      s.next := p + 1;
+      s.reported := q;
+    end;
+  end;
+
+  -- a beat in its send read or send buffer counts as unsent
+  rule "send progress beat"
+    cleared = ENTRIES & slice[side].frame < FRAMES & !slice[side].up.valid
+    & distance(minus(plus(start_of(slice[side].frame), first_unsent(side)), 1), slice[side].reported) > 0
+  ==>
+  var q : position_t;
+  begin
+    alias s : slice[side] do
+      q := minus(plus(start_of(s.frame), first_unsent(side)), 1);
+      s.up.valid := true;
+      s.up.data := false;
+      s.up.position := q;
+      s.reported := q;
+    end;
+  end;
+
+  rule "obligation advances"
+    cleared = ENTRIES & slice[side].frame < FRAMES
+    & slice[side].obligation < size[slice[side].frame]
+    & slice[side].obligation < slice[side].walk
+    & (slice[side].beat[slice[side].frame][slice[side].obligation] = absent
+       | slice[side].beat[slice[side].frame][slice[side].obligation] = returned)
+  ==>
+  begin
+    alias s : slice[side] do
+      s.beat[s.frame][s.obligation] := absent;
+      s.obligation := s.obligation + 1;
+    end;
+  end;
+
+  rule "sequence ends frame"
+    cleared = ENTRIES & slice[side].frame < FRAMES
+    & slice[side].walk = size[slice[side].frame]
+    & slice[side].obligation = size[slice[side].frame]
+    & slice[side].reported = position_of(slice[side].frame, size[slice[side].frame] - 1)
+  ==>
+  var f : frame_t;
+  begin
+    alias s : slice[side] do
+      f := s.frame;
+      s.frame := s.frame + 1;
+      s.walk := 0;
+      s.next := 0;
+      s.obligation := 0;
+      if slice[other(side)].frame > f then
+        undefine slice[west].beat[f];
+        undefine slice[east].beat[f];
+      end;
+    end;
+  end;
+
+  -- returns come back in any order
+  ruleset f : frame_t; p : place_t do
+    rule "return arrives"
+      !isundefined(slice[side].beat[f][p]) & slice[side].beat[f][p] = returning
+    ==>
+    begin
+      alias s : slice[side] do
+        assert s.frame = f "return outside the frame of the sequence";
+        s.beat[f][p] := returned;
+      end;
+    end;
+  end;
+
+  rule "table takes beat"
+    slice[side].up.valid
+  ==>
+  var q : position_t;
+      o : side_t;
+  begin
+    q := slice[side].up.position;
+    o := other(side);
+    assert distance(q, passed_at[side]) > 0 "beats out of position order";
+
+    if !slice[side].up.data then
+      passed_at[side] := q;
+      release_at[side] := q;
+    elsif distance(passed_at[o], q) >= 0 then
+      alias e : table[q % ENTRIES] do
+        if e.waiting & e.side = o then
+          assert !e.stale "stale entry pairs";
+          assert e.position = q "entry holds another position";
+          complete(q, true, true);
+          waiting := waiting - 1;
+        else
+          assert !e.waiting | e.stale "entry holds a beat of the sender";
+          complete(q, side = west, side = east);
+        end;
+        empty_word(e);
+      end;
+      passed_at[side] := q;
+      release_at[side] := minus(q, 1);
     else
-      ahead := ahead - 1;
-    end;
-  end;
-
-  -- slice input register takes a down beat
-  rule "return beat"
-    slice[side].down_count > 0
-  ==>
-  var down : down_beat_t;
-      b : beat_seq_t;
-  begin
-    alias s : slice[side] do
-      down := s.down[0];
-      for i := 0 to DOWN_DEPTH - 2 do
-        s.down[i] := s.down[i + 1];
+      alias e : table[q % ENTRIES] do
+        assert !e.waiting | e.stale "entry overwritten while waiting";
+        e.stale := false;
+        e.waiting := true;
+        e.side := side;
+        e.position := q;
       end;
-      s.down_count := s.down_count - 1;
-      undefine s.down[s.down_count];
-
-      assert s.returned < s.sent "down beat with no beat outstanding";
-      b := s.returned;
-      assert down.parity = (frame_of(b / 2) % 2 = 1) & down.cell = cell_of(b / 2) & down.number = b % 2 "down beat out of beat order";
-      assert down.sum = contribution(west, b) + contribution(east, b) "returned sum misses a contribution";
-      s.returned := s.returned + 1;
+      waiting := waiting + 1;
+      passed_at[side] := q;
+      release_at[side] := q;
     end;
-  end;
 
-  -- pending head retires
-  rule "retire node"
-    slice[side].retired < slice[side].taken
-    & slice[side].taken > retire_after(slice[side].retired)
-    & (!exchanged() | slice[side].returned >= retire_returned(slice[side].retired))
-    & (!reorder | slice[side].retired - slice[side].out < FIFO)
-  ==>
-  begin
-    slice[side].retired := slice[side].retired + 1;
-    if !reorder then
-      slice[side].out := slice[side].retired;
-    end;
-  end;
-
-  -- reorder passes the smaller head
-  rule "pass record"
-    reorder & slice[side].out < slice[side].retired
-    & frame_of(slice[side].out) = frames_out
-    & clear_below(other(side), frame_of(slice[side].out), key_of(side, slice[side].out))
-  ==>
-  var key : key_t;
-  begin
-    key := key_of(side, slice[side].out);
-    assert key > last_key "record out of key order";
-    last_key := key;
-    slice[side].out := slice[side].out + 1;
+    slice[side].up.valid := false;
+    undefine slice[side].up.data;
+    undefine slice[side].up.position;
   end;
 
 end;
 
-rule "frame end beat"
-  reorder & frames_out < FRAMES
-  & slice[west].out >= (frames_out + 1) * CELLS
-  & slice[east].out >= (frames_out + 1) * CELLS
+rule "walker jumps"
+  cleared = ENTRIES & waiting = 0 & walker != plus(lower_release(), 1)
 ==>
 begin
-  frames_out := frames_out + 1;
-  last_key := -1;
+  assert distance(plus(lower_release(), 1), walker) > 0 "walker falls";
+  walker := plus(lower_release(), 1);
+end;
+
+rule "walker reads"
+  cleared = ENTRIES & waiting > 0 & distance(walker, lower_release()) <= 0
+==>
+begin
+  alias e : table[walker % ENTRIES] do
+    if e.waiting then
+      assert !e.stale "stale entry released";
+      assert e.position = walker "entry holds another position";
+      complete(walker, e.side = west, e.side = east);
+      waiting := waiting - 1;
+      empty_word(e);
+    end;
+  end;
+  walker := plus(walker, 1);
 end;
 
 rule "frames done"
-  slice[west].retired = NODES & slice[east].retired = NODES
-  & (!reorder | frames_out = FRAMES)
+  slice[west].frame = FRAMES & slice[east].frame = FRAMES
+  & !slice[west].up.valid & !slice[east].up.valid
 ==>
 begin
 end;
 
-invariant "pending store within capacity"
-  forall side : side_t do
-    slice[side].taken - slice[side].retired <= PENDING
+invariant "waiting entries lie between the walker and the limit"
+  forall i : index_t do
+    !table[i].waiting | table[i].stale
+    | (distance(table[i].position, walker) >= 0 & distance(table[i].position, limit()) < 0)
   end;
 
-invariant "reorder fifo within capacity"
+invariant "obligation passes only returned beats"
   forall side : side_t do
-    slice[side].retired - slice[side].out <= FIFO
+    slice[side].frame = FRAMES
+    | forall p : place_t do
+        p >= slice[side].obligation
+        | slice[side].beat[slice[side].frame][p] = absent
+        | slice[side].beat[slice[side].frame][p] = returned
+      end
   end;
 
-liveness "both frames end"
-  slice[west].retired = NODES & slice[east].retired = NODES
-  & (!reorder | frames_out = FRAMES);
+liveness "every frame ends"
+  slice[west].frame = FRAMES & slice[east].frame = FRAMES
+  & !slice[west].up.valid & !slice[east].up.valid;
 
-cover "a side held by credit"
-  exchanged() & (ahead = AHEAD_LIMIT | ahead = -AHEAD_LIMIT);
+cover "side held by its limit"
+  exists side : side_t do
+    slice[side].frame < FRAMES
+    & slice[side].walk < size[slice[side].frame]
+    & distance(position_of(slice[side].frame, slice[side].walk + 1), limit()) >= 0
+  end;
 
-cover "entry reused"
-  exchanged() & slice[west].sent > ENTRIES & slice[east].sent > ENTRIES;
+cover "next frame waits in an entry of the last one"
+  exists i : index_t do
+    table[i].waiting & !table[i].stale & frame_of(table[i].position) = 1
+    & (slice[west].frame = 0 | slice[east].frame = 0)
+  end;
 
-cover "reorder fifo full"
-  reorder & slice[west].retired - slice[west].out = FIFO;
+cover "walker releases a beat"
+  waiting > 0 & distance(walker, lower_release()) <= 0 & table[walker % ENTRIES].waiting;
+
+cover "returns out of position order"
+  exists side : side_t do
+    slice[side].frame < FRAMES
+    & exists p : place_t do
+        p > 0 & !isundefined(slice[side].beat[slice[side].frame][p])
+        & slice[side].beat[slice[side].frame][p] = returned
+        & slice[side].beat[slice[side].frame][p - 1] = returning
+      end
+  end;
