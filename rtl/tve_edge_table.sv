@@ -48,12 +48,12 @@ module tve_edge_table
   output logic [UP_BITS-1:0]                     be_up_data,
   input  logic                                   be_dn_valid,
   input  logic [DN_BITS-1:0]                     be_dn_data,
-  input  logic                                   be_dn_credit,
+  input  logic                                   be_dn_limit,
   output logic                                   bw_up_valid,
   output logic [UP_BITS-1:0]                     bw_up_data,
   input  logic                                   bw_dn_valid,
   input  logic [DN_BITS-1:0]                     bw_dn_data,
-  input  logic                                   bw_dn_credit
+  input  logic                                   bw_dn_limit
 );
 
   localparam int RecordBits = 106;
@@ -105,6 +105,14 @@ module tve_edge_table
   logic [1:0][1:0]            vertex_bits_of;
   logic [1:0][1:0]            strip_of_frame;
   logic [1:0][18:0]           base_of;
+  logic [1:0][9:0]            west_plane_base_of;
+  logic [1:0][9:0]            east_plane_base_of;
+  logic [9:0]                 west_plane_next;
+  logic [9:0]                 east_plane_next;
+  logic [1:0][1:0]            west_offset_of;
+  logic [1:0][1:0]            east_offset_of;
+  logic [1:0]                 west_offset_next;
+  logic [1:0]                 east_offset_next;
   logic [18:0]                event_base;
   logic [2:0]                 current_frame_log2;
   logic [1:0][2:0]            index_base_of;
@@ -122,6 +130,7 @@ module tve_edge_table
   logic                  init_done;
   logic                  store_full;
   logic                  accept;
+  logic                  stage_free;
   logic                  new_frame;
   logic [1:0]            frame_index;
   logic [1:0]            accept_strip;
@@ -144,15 +153,51 @@ module tve_edge_table
   logic                                   event_window;
   logic                                   event_end_ready;
   logic                                   event_started;
+  logic [3:0]                             event_y;
+  logic [3:0]                             event_z;
+  logic [2:0]                             event_frame_log2;
+  logic [3:0]                             event_west_marks;
+  logic [3:0]                             event_east_marks;
+  logic [1:0]                             event_west_offset;
+  logic [1:0]                             event_east_offset;
 
   // A new frame starts only once the record output has closed the frame before the
   // current one, so a frame parity in the records never names two frames.
-  assign ev_ready = init_done && !event_valid && !store_full
+  assign ev_ready = init_done && stage_free && !store_full
                     && !(frame_started && frame_ended && frame_index - records_closed == 2'd1);
   assign accept = ev_valid && ev_ready;
   assign new_frame = !frame_started || frame_ended;
   assign accept_strip = strip_of(ev_x, ev_frame_log2);
   assign accept_base = event_base;
+
+  // plane edges of a node in a boundary column, and where its frame's plane beats start
+  logic [COORD_BITS-1:0] accept_strip_mask;
+  logic                  accept_west_plane;
+  logic                  accept_east_plane;
+  logic                  accept_west_exchange;
+  logic                  accept_east_exchange;
+  logic [9:0]            west_plane_advance;
+  logic [9:0]            east_plane_advance;
+  logic [1:0]            accept_west_offset;
+  logic [1:0]            accept_east_offset;
+
+  always_comb begin
+    case (ev_frame_log2)
+      3'd2: accept_strip_mask = 6'd0;
+      3'd3: accept_strip_mask = 6'd1;
+      3'd4: accept_strip_mask = 6'd3;
+      3'd5: accept_strip_mask = 6'd7;
+      default: accept_strip_mask = 6'd15;
+    endcase
+    accept_west_exchange = exchange_west(accept_strip, ev_frame_log2);
+    accept_east_exchange = exchange_east(accept_strip, ev_frame_log2);
+    accept_west_plane = (ev_x & accept_strip_mask) == 6'd0 && accept_west_exchange;
+    accept_east_plane = (ev_x & accept_strip_mask) == accept_strip_mask && accept_east_exchange;
+    west_plane_advance = !accept_west_exchange ? 10'd0 : (ev_frame_log2 == 3'd4 ? 10'd512 : 10'd128);
+    east_plane_advance = !accept_east_exchange ? 10'd0 : (ev_frame_log2 == 3'd4 ? 10'd512 : 10'd128);
+    accept_west_offset = new_frame ? west_offset_next : west_offset_of[current_frame];
+    accept_east_offset = new_frame ? east_offset_next : east_offset_of[current_frame];
+  end
   assign accept_record = {ev_point_sum_z, ev_point_sum_y, ev_point_sum_x, ev_point_count,
                           ev_vertex_bits, ev_edge_log2, ev_frame_log2, ev_frame, ev_z, ev_y, ev_x};
 
@@ -251,6 +296,11 @@ module tve_edge_table
   logic                     update_start;
   logic                     update_finish;
 
+  // a progress event only raises progress_next, so it is taken already in the cycle in which the
+  // update in the stage issues its first write, two cycles after its first read because a started
+  // update has the banks to itself; other events wait a cycle more for the second write's operands
+  assign stage_free = !event_valid || (ev_kind == 2'd1 && exec_kind == OpUpdate && exec_step == 2'd1);
+
   logic                     west_send_y_enable;
   logic                     west_send_z_enable;
   logic                     west_send_y_parity;
@@ -289,7 +339,7 @@ module tve_edge_table
     .clk                 (clk),
     .rst_n               (rst_n),
     .slot_open           (!cycle_odd),
-    .dn_credit           (bw_dn_credit),
+    .dn_limit           (bw_dn_limit),
     .up_valid            (bw_up_valid),
     .up_data             (bw_up_data),
     .dn_valid            (bw_dn_valid),
@@ -301,11 +351,19 @@ module tve_edge_table
     .current_vertex_bits (vertex_bits_of[current_frame]),
     .current_strip       (strip_of_frame[current_frame]),
     .current_base        (base_of[current_frame]),
+    .current_plane_base  (west_plane_base_of[current_frame]),
+    .current_offset      (west_offset_of[current_frame]),
     .progress_next       (progress_next),
     .oldest_active       (oldest_active || oldest_unknown),
     .oldest_position     (oldest_position),
     .other_active        (east_active),
     .other_position      (east_position),
+    .mark_valid          (update_start && event_west_marks != 4'd0),
+    .mark_y              (event_y),
+    .mark_z              (event_z),
+    .mark_frame_log2     (event_frame_log2),
+    .mark_offset         (event_west_offset),
+    .mark_included       (event_west_marks),
     .send_request        (west_send_request),
     .send_y_enable       (west_send_y_enable),
     .send_z_enable       (west_send_z_enable),
@@ -341,7 +399,7 @@ module tve_edge_table
     .clk                 (clk),
     .rst_n               (rst_n),
     .slot_open           (cycle_odd),
-    .dn_credit           (be_dn_credit),
+    .dn_limit           (be_dn_limit),
     .up_valid            (be_up_valid),
     .up_data             (be_up_data),
     .dn_valid            (be_dn_valid),
@@ -353,11 +411,19 @@ module tve_edge_table
     .current_vertex_bits (vertex_bits_of[current_frame]),
     .current_strip       (strip_of_frame[current_frame]),
     .current_base        (base_of[current_frame]),
+    .current_plane_base  (east_plane_base_of[current_frame]),
+    .current_offset      (east_offset_of[current_frame]),
     .progress_next       (progress_next),
     .oldest_active       (oldest_active || oldest_unknown),
     .oldest_position     (oldest_position),
     .other_active        (west_active),
     .other_position      (west_position),
+    .mark_valid          (update_start && event_east_marks != 4'd0),
+    .mark_y              (event_y),
+    .mark_z              (event_z),
+    .mark_frame_log2     (event_frame_log2),
+    .mark_offset         (event_east_offset),
+    .mark_included       (event_east_marks),
     .send_request        (east_send_request),
     .send_y_enable       (east_send_y_enable),
     .send_z_enable       (east_send_z_enable),
@@ -541,6 +607,14 @@ module tve_edge_table
       vertex_bits_of <= '0;
       strip_of_frame <= '0;
       base_of <= '0;
+      west_plane_base_of <= '0;
+      east_plane_base_of <= '0;
+      west_plane_next <= 10'd0;
+      east_plane_next <= 10'd0;
+      west_offset_of <= '0;
+      east_offset_of <= '0;
+      west_offset_next <= 2'd0;
+      east_offset_next <= 2'd0;
       event_base <= 19'd0;
       current_frame_log2 <= 3'd2;
       progress_next <= '0;
@@ -556,37 +630,14 @@ module tve_edge_table
       event_window <= 1'b0;
       event_end_ready <= 1'b0;
       event_started <= 1'b0;
+      event_y <= 4'd0;
+      event_z <= 4'd0;
+      event_frame_log2 <= 3'd2;
+      event_west_marks <= 4'd0;
+      event_east_marks <= 4'd0;
+      event_west_offset <= 2'd0;
+      event_east_offset <= 2'd0;
     end else begin
-      if (accept) begin
-        if (new_frame) begin
-          if (frame_started)
-            frame_index <= frame_index + 2'd1;
-          frame_started <= 1'b1;
-          frame_ended <= 1'b0;
-          current_frame <= ev_frame;
-          frame_log2_of[ev_frame] <= ev_frame_log2;
-          edge_log2_of[ev_frame] <= ev_edge_log2;
-          vertex_bits_of[ev_frame] <= ev_vertex_bits;
-          strip_of_frame[ev_frame] <= accept_strip;
-          base_of[ev_frame] <= event_base;
-          current_frame_log2 <= ev_frame_log2;
-          progress_next <= '0;
-        end
-        if (ev_kind == 2'd1) begin
-          progress_next <= {1'b0, morton_key(ev_x, ev_y, ev_z)};
-        end else begin
-          event_valid <= 1'b1;
-          event_kind <= ev_kind;
-          event_key <= morton_key(ev_x, ev_y, ev_z);
-          event_position <= accept_base + {3'd0, accept_local_key};
-          event_started <= 1'b0;
-          event_index <= bank_index;
-          event_included <= bank_included;
-          event_count <= bank_count;
-          event_sum <= bank_sum;
-        end
-      end
-
       // checks on the event of the previous cycle
       event_checked <= event_valid;
       event_window <= !oldest_unknown && sequences_current
@@ -620,6 +671,53 @@ module tve_edge_table
             event_checked <= 1'b0;
           end
         endcase
+      end
+
+      if (accept) begin
+        if (new_frame) begin
+          if (frame_started)
+            frame_index <= frame_index + 2'd1;
+          frame_started <= 1'b1;
+          frame_ended <= 1'b0;
+          current_frame <= ev_frame;
+          frame_log2_of[ev_frame] <= ev_frame_log2;
+          edge_log2_of[ev_frame] <= ev_edge_log2;
+          vertex_bits_of[ev_frame] <= ev_vertex_bits;
+          strip_of_frame[ev_frame] <= accept_strip;
+          base_of[ev_frame] <= event_base;
+          west_plane_base_of[ev_frame] <= west_plane_next;
+          east_plane_base_of[ev_frame] <= east_plane_next;
+          west_plane_next <= west_plane_next + west_plane_advance;
+          east_plane_next <= east_plane_next + east_plane_advance;
+          west_offset_of[ev_frame] <= west_offset_next;
+          east_offset_of[ev_frame] <= east_offset_next;
+          west_offset_next <= west_offset_next + 2'(accept_west_exchange && ev_frame_log2 == 3'd2);
+          east_offset_next <= east_offset_next + 2'(accept_east_exchange && ev_frame_log2 == 3'd2);
+          current_frame_log2 <= ev_frame_log2;
+          progress_next <= '0;
+        end
+        if (ev_kind == 2'd1) begin
+          progress_next <= {1'b0, morton_key(ev_x, ev_y, ev_z)};
+        end else begin
+          event_valid <= 1'b1;
+          event_kind <= ev_kind;
+          event_key <= morton_key(ev_x, ev_y, ev_z);
+          event_position <= accept_base + {3'd0, accept_local_key};
+          event_started <= 1'b0;
+          event_index <= bank_index;
+          event_included <= bank_included;
+          event_count <= bank_count;
+          event_sum <= bank_sum;
+          event_y <= ev_y[3:0];
+          event_z <= ev_z[3:0];
+          event_frame_log2 <= ev_frame_log2;
+          event_west_marks <= {accept_included[10], accept_included[8], accept_included[6],
+                               accept_included[4]} & {4{accept_west_plane}};
+          event_east_marks <= {accept_included[11], accept_included[9], accept_included[7],
+                               accept_included[5]} & {4{accept_east_plane}};
+          event_west_offset <= accept_west_offset;
+          event_east_offset <= accept_east_offset;
+        end
       end
     end
   end

@@ -18,54 +18,60 @@ module tve_ingress
 
   localparam int BEAT_BITS = LANE_SWITCH + 1;
 
-  logic [3:0]      take;
-  logic [3:0]      first_beat;
-  logic [3:0]      in_frame;
-  logic [3:0]      pending;
-  logic [3:0]      mark;
-  logic [3:0][7:0] started;
-  logic [3:0]      leads;
-  logic [7:0]      leader;
-  logic [7:0]      leader_next;
-  logic [7:0]      target;
+  logic [3:0]                took;
+  logic [3:0][BEAT_BITS-1:0] took_data;
+  logic                      commit_late;
+
+  logic [3:0]                first_beat;
+  logic [3:0]                leads;
+  logic [3:0]                mark;
+  logic [3:0]                in_frame;
+  logic [3:0]                in_frame_next;
+  logic [3:0]                pending;
+  logic [3:0]                pending_next;
+  logic [3:0][7:0]           started;
+  logic [3:0][7:0]           started_next;
+  logic [7:0]                leader;
+  logic [7:0]                leader_next;
+  logic [7:0]                target;
+  logic [7:0]                target_next;
 
   // frame starts and the commit mark
   // started counts the frames a lane has begun and leader is the largest
   // count, so frame number leader is the first frame that no lane has started
+  // the count runs one cycle behind the port, on the beat that the port
+  // register took last cycle and on last cycle's commit, to keep the input
+  // ports off these registers; its next state is the count as the port sees
+  // it now, and the mark of the beat at the port is formed from that
   for (genvar lane = 0; lane < 4; lane++) begin : g_count
-    assign take[lane] = pt_valid[lane] & pt_ready[lane];
     assign first_beat[lane] = ~in_frame[lane];
-    assign mark[lane] = first_beat[lane] & pending[lane] & (started[lane] == target);
-    assign leads[lane] = take[lane] & first_beat[lane] & (started[lane] == leader);
+    assign leads[lane] = took[lane] & first_beat[lane] & (started[lane] == leader);
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        in_frame[lane] <= 1'b0;
-        started[lane] <= '0;
-      end else if (take[lane]) begin
-        in_frame[lane] <= ~pt_data[LANE_BITS*lane+LANE_FRAME_END];
-        if (first_beat[lane]) begin
-          started[lane] <= started[lane] + 1'b1;
-        end
-      end
-    end
+    assign in_frame_next[lane] = took[lane] ? ~took_data[lane][LANE_FRAME_END] : in_frame[lane];
+    assign started_next[lane] = started[lane] + {7'd0, took[lane] & first_beat[lane]};
+    assign pending_next[lane] = commit_late | (pending[lane] & ~(took[lane] & took_data[lane][LANE_SWITCH]));
+
+    assign mark[lane] = ~in_frame_next[lane] & pending_next[lane] & (started_next[lane] == target_next);
   end
 
   assign leader_next = leader + {7'd0, |leads};
+  assign target_next = commit_late ? leader_next : target;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      commit_late <= 1'b0;
+      in_frame <= '0;
+      started <= '0;
       leader <= '0;
       target <= '0;
       pending <= '0;
     end else begin
+      commit_late <= commit;
+      in_frame <= in_frame_next;
+      started <= started_next;
       leader <= leader_next;
-      if (commit) begin
-        target <= leader_next;
-        pending <= 4'b1111;
-      end else begin
-        pending <= pending & ~(take & mark);
-      end
+      target <= target_next;
+      pending <= pending_next;
     end
   end
 
@@ -93,7 +99,27 @@ module tve_ingress
 
       // the port register takes nothing while rst_n is asserted
       if (stage == 0) begin : g_port
+        logic skid_valid_last;
+        logic advance_last;
+
         assign link_ready[stage] = ready & port_rst_n;
+
+        // beat taken last cycle
+        // it went to the skid entry if that has just filled, or to the main
+        // entry if that is full after an advance with the skid entry empty;
+        // the newest beat is in the skid entry whenever that is full
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            skid_valid_last <= 1'b0;
+            advance_last <= 1'b0;
+          end else begin
+            skid_valid_last <= skid_valid;
+            advance_last <= advance;
+          end
+        end
+
+        assign took[lane] = ~skid_valid_last & (skid_valid | (main_valid & advance_last));
+        assign took_data[lane] = skid_valid ? skid_data : main_data;
       end else begin : g_station
         assign link_ready[stage] = ready;
       end

@@ -8,8 +8,8 @@ package tve_pkg;
 
   // bus widths
   localparam int LANE_BITS = 64;
-  localparam int UP_BITS = 75;
-  localparam int DN_BITS = 24;
+  localparam int UP_BITS = 71;
+  localparam int DN_BITS = 20;
   localparam int REC_BITS = 64;
   localparam int OUT_BITS = 128;
   localparam int RING_BITS = 16;

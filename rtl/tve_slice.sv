@@ -16,13 +16,13 @@ module tve_slice
   output logic [UP_BITS-1:0]     bw_up_data,
   input  logic                   bw_dn_valid,
   input  logic [DN_BITS-1:0]     bw_dn_data,
-  input  logic                   bw_dn_credit,
+  input  logic                   bw_dn_limit,
 
   output logic                   be_up_valid,
   output logic [UP_BITS-1:0]     be_up_data,
   input  logic                   be_dn_valid,
   input  logic [DN_BITS-1:0]     be_dn_data,
-  input  logic                   be_dn_credit,
+  input  logic                   be_dn_limit,
 
   output logic                   rec_valid,
   output logic [REC_BITS-1:0]    rec_data,
@@ -314,12 +314,12 @@ module tve_slice
     .be_up_data       (be_up_data),
     .be_dn_valid      (be_dn_valid),
     .be_dn_data       (be_dn_data),
-    .be_dn_credit     (be_dn_credit),
+    .be_dn_limit     (be_dn_limit),
     .bw_up_valid      (bw_up_valid),
     .bw_up_data       (bw_up_data),
     .bw_dn_valid      (bw_dn_valid),
     .bw_dn_data       (bw_dn_data),
-    .bw_dn_credit     (bw_dn_credit)
+    .bw_dn_limit     (bw_dn_limit)
   );
 
   tve_centroid u_centroid (

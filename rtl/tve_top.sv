@@ -45,12 +45,12 @@ module tve_top
   logic [3:1][UP_BITS-1:0]         bw_up_data;
   logic [3:0]                      bw_dn_valid;
   logic [3:0][DN_BITS-1:0]         bw_dn_data;
-  logic [3:0]                      bw_dn_credit;
+  logic [3:0]                      bw_dn_limit;
   logic [2:0]                      be_up_valid;
   logic [2:0][UP_BITS-1:0]         be_up_data;
   logic [3:0]                      be_dn_valid;
   logic [3:0][DN_BITS-1:0]         be_dn_data;
-  logic [3:0]                      be_dn_credit;
+  logic [3:0]                      be_dn_limit;
 
   logic [3:0]                      slice_rec_valid;
   logic [3:0][REC_BITS-1:0]        slice_rec_data;
@@ -121,12 +121,12 @@ module tve_top
     .bw_up_data     (),
     .bw_dn_valid    (bw_dn_valid[0]),
     .bw_dn_data     (bw_dn_data[0]),
-    .bw_dn_credit   (bw_dn_credit[0]),
+    .bw_dn_limit   (bw_dn_limit[0]),
     .be_up_valid    (be_up_valid[0]),
     .be_up_data     (be_up_data[0]),
     .be_dn_valid    (be_dn_valid[0]),
     .be_dn_data     (be_dn_data[0]),
-    .be_dn_credit   (be_dn_credit[0]),
+    .be_dn_limit   (be_dn_limit[0]),
     .rec_valid      (slice_rec_valid[0]),
     .rec_data       (slice_rec_data[0]),
     .rec_ready      (slice_rec_ready[0]),
@@ -153,12 +153,12 @@ module tve_top
     .bw_up_data     (bw_up_data[1]),
     .bw_dn_valid    (bw_dn_valid[1]),
     .bw_dn_data     (bw_dn_data[1]),
-    .bw_dn_credit   (bw_dn_credit[1]),
+    .bw_dn_limit   (bw_dn_limit[1]),
     .be_up_valid    (be_up_valid[1]),
     .be_up_data     (be_up_data[1]),
     .be_dn_valid    (be_dn_valid[1]),
     .be_dn_data     (be_dn_data[1]),
-    .be_dn_credit   (be_dn_credit[1]),
+    .be_dn_limit   (be_dn_limit[1]),
     .rec_valid      (slice_rec_valid[1]),
     .rec_data       (slice_rec_data[1]),
     .rec_ready      (slice_rec_ready[1]),
@@ -185,12 +185,12 @@ module tve_top
     .bw_up_data     (bw_up_data[2]),
     .bw_dn_valid    (bw_dn_valid[2]),
     .bw_dn_data     (bw_dn_data[2]),
-    .bw_dn_credit   (bw_dn_credit[2]),
+    .bw_dn_limit   (bw_dn_limit[2]),
     .be_up_valid    (be_up_valid[2]),
     .be_up_data     (be_up_data[2]),
     .be_dn_valid    (be_dn_valid[2]),
     .be_dn_data     (be_dn_data[2]),
-    .be_dn_credit   (be_dn_credit[2]),
+    .be_dn_limit   (be_dn_limit[2]),
     .rec_valid      (slice_rec_valid[2]),
     .rec_data       (slice_rec_data[2]),
     .rec_ready      (slice_rec_ready[2]),
@@ -217,12 +217,12 @@ module tve_top
     .bw_up_data     (bw_up_data[3]),
     .bw_dn_valid    (bw_dn_valid[3]),
     .bw_dn_data     (bw_dn_data[3]),
-    .bw_dn_credit   (bw_dn_credit[3]),
+    .bw_dn_limit   (bw_dn_limit[3]),
     .be_up_valid    (),
     .be_up_data     (),
     .be_dn_valid    (be_dn_valid[3]),
     .be_dn_data     (be_dn_data[3]),
-    .be_dn_credit   (be_dn_credit[3]),
+    .be_dn_limit   (be_dn_limit[3]),
     .rec_valid      (slice_rec_valid[3]),
     .rec_data       (slice_rec_data[3]),
     .rec_ready      (slice_rec_ready[3]),
@@ -244,10 +244,10 @@ module tve_top
   // outer planes have no merge table
   assign bw_dn_valid[0] = 1'b0;
   assign bw_dn_data[0] = '0;
-  assign bw_dn_credit[0] = 1'b0;
+  assign bw_dn_limit[0] = 1'b0;
   assign be_dn_valid[3] = 1'b0;
   assign be_dn_data[3] = '0;
-  assign be_dn_credit[3] = 1'b0;
+  assign be_dn_limit[3] = 1'b0;
 
   // boundary merge tables
   tve_merge u_merge0 (
@@ -257,12 +257,12 @@ module tve_top
     .west_up_data   (be_up_data[0]),
     .west_dn_valid  (be_dn_valid[0]),
     .west_dn_data   (be_dn_data[0]),
-    .west_dn_credit (be_dn_credit[0]),
+    .west_dn_limit (be_dn_limit[0]),
     .east_up_valid  (bw_up_valid[1]),
     .east_up_data   (bw_up_data[1]),
     .east_dn_valid  (bw_dn_valid[1]),
     .east_dn_data   (bw_dn_data[1]),
-    .east_dn_credit (bw_dn_credit[1])
+    .east_dn_limit (bw_dn_limit[1])
   );
 
   tve_merge u_merge1 (
@@ -272,12 +272,12 @@ module tve_top
     .west_up_data   (be_up_data[1]),
     .west_dn_valid  (be_dn_valid[1]),
     .west_dn_data   (be_dn_data[1]),
-    .west_dn_credit (be_dn_credit[1]),
+    .west_dn_limit (be_dn_limit[1]),
     .east_up_valid  (bw_up_valid[2]),
     .east_up_data   (bw_up_data[2]),
     .east_dn_valid  (bw_dn_valid[2]),
     .east_dn_data   (bw_dn_data[2]),
-    .east_dn_credit (bw_dn_credit[2])
+    .east_dn_limit (bw_dn_limit[2])
   );
 
   tve_merge u_merge2 (
@@ -287,12 +287,12 @@ module tve_top
     .west_up_data   (be_up_data[2]),
     .west_dn_valid  (be_dn_valid[2]),
     .west_dn_data   (be_dn_data[2]),
-    .west_dn_credit (be_dn_credit[2]),
+    .west_dn_limit (be_dn_limit[2]),
     .east_up_valid  (bw_up_valid[3]),
     .east_up_data   (bw_up_data[3]),
     .east_dn_valid  (bw_dn_valid[3]),
     .east_dn_data   (bw_dn_data[3]),
-    .east_dn_credit (bw_dn_credit[3])
+    .east_dn_limit (bw_dn_limit[3])
   );
 
   // records

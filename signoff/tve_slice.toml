@@ -33,7 +33,7 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 
 # port budgets, one set for all four positions (derived in the constraints and the physical plan)
 [[timing.port]]
-name = ["pt_valid", "pt_data*", "bw_dn_credit", "be_dn_credit", "rst_n"]
+name = ["pt_valid", "pt_data*", "rst_n"]
 modes = ["func"]
 input_pct = [0, 25]
 
@@ -48,7 +48,7 @@ modes = ["func"]
 output_pct = [0, 20]
 
 [[timing.port]]
-name = ["bw_dn_valid", "bw_dn_data*", "be_dn_valid", "be_dn_data*"]
+name = ["bw_dn_valid", "bw_dn_limit", "bw_dn_data*", "be_dn_valid", "be_dn_limit", "be_dn_data*"]
 modes = ["func"]
 input_pct = [0, 60]
 
@@ -109,8 +109,3 @@ reason = "lane beat bits 63:38 are reserved (interface, Lane beat)"
 what = "constant_output"
 names = ["rec_data[51]", "rec_data[52]", "rec_data[53]", "rec_data[54]", "rec_data[55]", "rec_data[56]", "rec_data[57]", "rec_data[58]", "rec_data[59]", "rec_data[60]", "rec_data[61]"]
 reason = "record bits 61:51 are reserved and sent as zero (interface, Records)"
-
-[[allow]]
-what = "constant_output"
-names = ["be_up_data[5]", "be_up_data[6]", "be_up_data[11]", "be_up_data[12]", "bw_up_data[5]", "bw_up_data[6]", "bw_up_data[11]", "bw_up_data[12]"]
-reason = "plane cells are exchanged only in frames of 16 nodes or fewer across, so cell y and z stay below 16 and their two upper bits are zero (specification, Inclusion window)"

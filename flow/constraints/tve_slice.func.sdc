@@ -60,8 +60,7 @@ set ring [at_mean_arrival ring_clk]
 #   pt_valid, pt_data      ingress station         40 um      120 ps      25%  235 ps
 #   pt_ready               station skid control    40 um      125 ps      30%  282 ps
 #   b*_up_valid, _data     merge input register    45 um       65 ps      20%  188 ps
-#   b*_dn_valid, _data     merge return register   45 um      a cycle     60%  565 ps
-#   b*_dn_credit           merge credit register   45 um      120 ps      25%  235 ps
+#   b*_dn_*                merge route register    45 um      a cycle     60%  565 ps
 #   rec_valid, rec_data    reorder input register  330 um     320 ps      40%  376 ps
 #   rec_ready              reorder ready register  330 um     370 ps      40%  376 ps
 #   rst_n                  reset pipeline stage    40 um      120 ps      25%  235 ps
@@ -83,11 +82,9 @@ set_output_delay {*}$main -min 0 [get_ports pt_ready]
 set_output_delay {*}$main -max 188 [get_ports {bw_up_* be_up_*}]
 set_output_delay {*}$main -min 0 [get_ports {bw_up_* be_up_*}]
 
-# returned vertices and credits
-set_input_delay {*}$main -max 565 [get_ports {bw_dn_valid bw_dn_data[*] be_dn_valid be_dn_data[*]}]
-set_input_delay {*}$main -min 0 [get_ports {bw_dn_valid bw_dn_data[*] be_dn_valid be_dn_data[*]}]
-set_input_delay {*}$main -max 235 [get_ports {bw_dn_credit be_dn_credit}]
-set_input_delay {*}$main -min 0 [get_ports {bw_dn_credit be_dn_credit}]
+# returned vertices and limits
+set_input_delay {*}$main -max 565 [get_ports {bw_dn_* be_dn_*}]
+set_input_delay {*}$main -min 0 [get_ports {bw_dn_* be_dn_*}]
 
 # records
 set_output_delay {*}$main -max 376 [get_ports {rec_valid rec_data[*]}]
