@@ -667,7 +667,7 @@ carry no count until that run is recorded.
      - The walk stops at the limit and the side reports progress up to one
        below it. The beat leaves once the table's oldest entry has risen
        and a higher limit has arrived; the lagging side is never held.
-     - ``+test=stalls`` (lane 1 held while its neighbors run)
+     - ``+test=faces``
    * - An arriving beat during the clear after ``rst_n``
      - Cannot occur. The table's clear starts in the same cycle as the
        slices' 256-cycle bank clear and ends 128 cycles before it, and no
@@ -697,9 +697,10 @@ carry no count until that run is recorded.
        to the edge. A later edge that takes the entry finds it placed and
        starts from the node's values, and the reuse wait keeps its update
        behind the return.
-     - ``+test=ring``, 12 returns within 16 cycles after an update of the
-       entry; ``+test=faces``, 1,116 updates of a returned entry; no update
-       within 16 cycles after a return in any run
+     - ``+test=faces``, updates of a returned entry; no return within 16
+       cycles after an update of the entry and no update within 16 cycles
+       after a return in any run, because a beat waits for its walk, checks,
+       send read and slot and then the round trip of 8
    * - Accesses of different kinds requested in one cycle of the edge table
      - One kind is served a cycle in all six banks, in this order: the
        clearing after ``rst_n``, the remaining steps of an update, retire

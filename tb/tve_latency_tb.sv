@@ -8,13 +8,11 @@ module tve_latency_tb;
   localparam int NODE_POINTS = 16;
   localparam int LANE_BEATS = FRAMES * STRIP_NODES * NODE_POINTS;
   localparam int BEAT_BITS = 38;
-  localparam int PLANE_DEPTH = 1024;
   localparam longint LIMIT_CYCLES = 200000;
   localparam int DRAIN_CYCLES = 100;
   localparam real PERIOD_NS = 0.941;
 
   int ingress_bound = 4;
-  int round_trip_bound = 9;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -87,7 +85,6 @@ module tve_latency_tb;
 
   initial begin
     void'($value$plusargs("ingress_bound=%d", ingress_bound));
-    void'($value$plusargs("round_trip_bound=%d", round_trip_bound));
     #150.0;
     ring_rst_n = 1'b1;
     #(PERIOD_NS * 3.3);
@@ -182,36 +179,6 @@ module tve_latency_tb;
   assign slice_hold[3] = dut.u_slice3.u_lane_in.skid_valid
                        | (dut.u_slice3.u_lane_in.beat_present & ~dut.u_slice3.u_lane_in.advance);
 
-  // boundary probes, the west slice's east side and the east slice's west side
-  logic [2:0]       west_up_valid;
-  logic [2:0][13:0] west_up_key;
-  logic [2:0]       east_up_valid;
-  logic [2:0][13:0] east_up_key;
-  logic [2:0]       west_dn_valid;
-  logic [2:0][13:0] west_dn_key;
-  logic [2:0]       east_dn_valid;
-  logic [2:0][13:0] east_dn_key;
-
-  for (genvar b = 0; b < 3; b++) begin : g_boundary
-    assign west_up_valid[b] = dut.be_up_valid[b];
-    assign west_up_key[b] = dut.be_up_data[b][13:0];
-    assign east_up_valid[b] = dut.bw_up_valid[b+1];
-    assign east_up_key[b] = dut.bw_up_data[b+1][13:0];
-  end
-
-  assign west_dn_valid[0] = dut.u_slice0.u_edge_table.u_east.input_valid;
-  assign west_dn_valid[1] = dut.u_slice1.u_edge_table.u_east.input_valid;
-  assign west_dn_valid[2] = dut.u_slice2.u_edge_table.u_east.input_valid;
-  assign west_dn_key[0] = dut.u_slice0.u_edge_table.u_east.input_data[13:0];
-  assign west_dn_key[1] = dut.u_slice1.u_edge_table.u_east.input_data[13:0];
-  assign west_dn_key[2] = dut.u_slice2.u_edge_table.u_east.input_data[13:0];
-  assign east_dn_valid[0] = dut.u_slice1.u_edge_table.u_west.input_valid;
-  assign east_dn_valid[1] = dut.u_slice2.u_edge_table.u_west.input_valid;
-  assign east_dn_valid[2] = dut.u_slice3.u_edge_table.u_west.input_valid;
-  assign east_dn_key[0] = dut.u_slice1.u_edge_table.u_west.input_data[13:0];
-  assign east_dn_key[1] = dut.u_slice2.u_edge_table.u_west.input_data[13:0];
-  assign east_dn_key[2] = dut.u_slice3.u_edge_table.u_west.input_data[13:0];
-
   // ingress latency
   // lane signals are load conditions sampled half a cycle before the edge
   // that loads, so both ends of a measurement carry the same offset.
@@ -267,81 +234,6 @@ module tve_latency_tb;
     end
   end
 
-  // merge round trip
-  // up and down signals are register outputs sampled after the loading edge.
-  // both sides send one beat list, so beat i of each side and down beat i
-  // belong to one merge entry, and the later of the two up beats completes it
-  longint     west_up_cycle [3][PLANE_DEPTH];
-  logic [13:0] west_up_record [3][PLANE_DEPTH];
-  longint     east_up_cycle [3][PLANE_DEPTH];
-  logic [13:0] east_up_record [3][PLANE_DEPTH];
-  int         west_up_count [3] = '{0, 0, 0};
-  int         east_up_count [3] = '{0, 0, 0};
-  int         west_dn_count [3] = '{0, 0, 0};
-  int         east_dn_count [3] = '{0, 0, 0};
-  int         round_trip_max [3] = '{0, 0, 0};
-  int         west_samples [3] = '{0, 0, 0};
-  int         east_samples [3] = '{0, 0, 0};
-
-  task automatic take_down(input int b, input bit east, input logic [13:0] key);
-    int index;
-    int latency;
-    bit completes;
-    string side;
-    side = east ? "east" : "west";
-    index = east ? east_dn_count[b] : west_dn_count[b];
-    if (index >= PLANE_DEPTH || index >= west_up_count[b] || index >= east_up_count[b]) begin
-      note_failure($sformatf("boundary %0d: %s slice got down beat %0d before both up beats",
-                             b, side, index));
-      return;
-    end
-    if (key != west_up_record[b][index] || key != east_up_record[b][index])
-      note_failure($sformatf("boundary %0d: %s down beat %0d is %h, up beats %h and %h",
-                             b, side, index, key, west_up_record[b][index],
-                             east_up_record[b][index]));
-    if (east) begin
-      completes = east_up_cycle[b][index] > west_up_cycle[b][index];
-      latency = int'(cycle - east_up_cycle[b][index]);
-      east_dn_count[b]++;
-    end else begin
-      completes = west_up_cycle[b][index] > east_up_cycle[b][index];
-      latency = int'(cycle - west_up_cycle[b][index]);
-      west_dn_count[b]++;
-    end
-    if (completes) begin
-      if (east) east_samples[b]++;
-      else west_samples[b]++;
-      if (latency > round_trip_max[b]) round_trip_max[b] = latency;
-    end
-  endtask
-
-  always @(negedge clk) begin
-    if (started && !finished) begin
-      for (int b = 0; b < 3; b++) begin
-        if (west_up_valid[b]) begin
-          if (west_up_count[b] >= PLANE_DEPTH) begin
-            note_failure($sformatf("boundary %0d: more than %0d west up beats", b, PLANE_DEPTH));
-          end else begin
-            west_up_cycle[b][west_up_count[b]] = cycle;
-            west_up_record[b][west_up_count[b]] = west_up_key[b];
-            west_up_count[b]++;
-          end
-        end
-        if (east_up_valid[b]) begin
-          if (east_up_count[b] >= PLANE_DEPTH) begin
-            note_failure($sformatf("boundary %0d: more than %0d east up beats", b, PLANE_DEPTH));
-          end else begin
-            east_up_cycle[b][east_up_count[b]] = cycle;
-            east_up_record[b][east_up_count[b]] = east_up_key[b];
-            east_up_count[b]++;
-          end
-        end
-        if (west_dn_valid[b]) take_down(b, 1'b0, west_dn_key[b]);
-        if (east_dn_valid[b]) take_down(b, 1'b1, east_dn_key[b]);
-      end
-    end
-  end
-
   // completion and figures
   initial begin
     wait (started);
@@ -369,27 +261,8 @@ module tve_latency_tb;
                                ingress_bound));
     end
 
-    for (int b = 0; b < 3; b++) begin
-      $display("boundary %0d: %0d entries, completed %0d from the west and %0d from the east",
-               b, west_dn_count[b], west_samples[b], east_samples[b]);
-      if (west_up_count[b] != east_up_count[b] || west_dn_count[b] != west_up_count[b]
-          || east_dn_count[b] != west_up_count[b])
-        note_failure($sformatf("boundary %0d: up beats %0d west and %0d east, down beats %0d west and %0d east",
-                               b, west_up_count[b], east_up_count[b], west_dn_count[b],
-                               east_dn_count[b]));
-      if (west_samples[b] == 0 || east_samples[b] == 0)
-        note_failure($sformatf("boundary %0d: no round trip completed from the %s", b,
-                               west_samples[b] == 0 ? "west" : "east"));
-      else if (round_trip_max[b] > round_trip_bound)
-        note_failure($sformatf("boundary %0d: round trip %0d above %0d", b, round_trip_max[b],
-                               round_trip_bound));
-    end
-
     for (int k = 0; k < 4; k++)
       if (ingress_samples[k] > 0) $display("FIGURE ingress_latency_lane%0d %0d", k, ingress_max[k]);
-    for (int b = 0; b < 3; b++)
-      if (west_samples[b] > 0 && east_samples[b] > 0)
-        $display("FIGURE merge_round_trip_boundary%0d %0d", b, round_trip_max[b]);
 
     if (reasons == "") $display("LATENCY PASS");
     else $display("LATENCY FAIL %s", reasons);

@@ -2,43 +2,145 @@
 // often requests met on one address or resource, and prints the counts at the end.
 
 module tve_merge_meeting (
-  input logic              clk,
-  input logic              rst_n,
-  input logic              forward,
-  input logic              add_valid,
-  input logic              add_second,
-  input logic              read_enable,
-  input logic              write_enable,
-  input logic [6:0]        read_index,
-  input logic [6:0]        write_index,
-  input logic              west_up_valid,
-  input logic              east_up_valid,
-  input logic signed [7:0] lead
+  input logic       clk,
+  input logic       rst_n,
+  input logic       in_valid,
+  input logic       in_beat,
+  input logic       in_complete,
+  input logic       in_wait,
+  input logic [9:0] in_position,
+  input logic       clearing,
+  input logic [6:0] waiting,
+  input logic [9:0] oldest,
+  input logic       walk_want,
+  input logic       walk_read,
+  input logic       read_valid,
+  input logic [1:0] read_op,
+  input logic [6:0] read_index,
+  input logic       read_enable,
+  input logic       add_valid,
+  input logic [1:0] add_op,
+  input logic [6:0] add_index,
+  input logic       forward,
+  input logic       partner_found,
+  input logic       found,
+  input logic       write_enable,
+  input logic [6:0] write_index,
+  input logic       west_up_valid,
+  input logic       east_up_valid,
+  input logic [1:0] dn_valid,
+  input logic [1:0] dn_limit,
+  input logic [1:0][9:0] dn_data,
+  input logic [9:0] limit
 );
 
+  localparam logic [1:0] OP_WAIT = 2'd1;
+  localparam logic [1:0] OP_COMPLETE = 2'd2;
+
   longint forwarded = 0;
+  longint paired = 0;
+  longint alone = 0;
+  longint waited = 0;
   longint same_address = 0;
   longint both_sides = 0;
-  int largest_lead = 0;
+  longint walker_held = 0;
+  longint walker_on_arriving = 0;
+  longint released = 0;
+  longint released_back_to_back = 0;
+  longint return_with_release = 0;
+  longint beat_in_clear = 0;
+  longint limit_after_return = 0;
+  longint reset_in_exchange = 0;
+  int largest_waiting = 0;
   bit armed = 1'b0;
+  bit released_before = 1'b0;
+  bit rst_n_before = 1'b0;
+  logic [1:0][9:0] limit_sent = '0;
 
   // nothing counts before the first reset, whatever the start state
   always @(posedge clk) begin
-    if (!rst_n) armed = 1'b1;
+    if (armed && rst_n_before && !rst_n
+        && (waiting != 7'd0 || in_valid || read_valid || add_valid || write_enable))
+      reset_in_exchange++;
+    rst_n_before = rst_n;
+    if (!rst_n) begin
+      armed = 1'b1;
+      released_before = 1'b0;
+    end
     if (rst_n && armed) begin
-      if (forward && add_valid && add_second) forwarded++;
+      if (forward && partner_found) forwarded++;
+      if (add_valid && add_op == OP_COMPLETE && partner_found) paired++;
+      if (add_valid && add_op == OP_COMPLETE && !partner_found) alone++;
+      if (in_wait) waited++;
       if (read_enable && write_enable && read_index == write_index) same_address++;
       if (west_up_valid && east_up_valid) both_sides++;
-      if (lead > largest_lead) largest_lead = lead;
-      if (-lead > largest_lead) largest_lead = -lead;
+      if (in_beat && walk_want) walker_held++;
+      if (walk_read && ((read_valid && (read_op == OP_WAIT || read_op == OP_COMPLETE)
+                         && read_index == oldest[6:0])
+                        || (add_valid && (add_op == OP_WAIT || add_op == OP_COMPLETE)
+                            && add_index == oldest[6:0])))
+        walker_on_arriving++;
+      if (found) released++;
+      if (found && released_before) released_back_to_back++;
+      released_before = found;
+      if (in_beat && walk_read) return_with_release++;
+      if (in_valid && clearing) beat_in_clear++;
+      for (int side = 0; side < 2; side++) begin
+        if (dn_valid[side] && limit != limit_sent[side]) limit_after_return++;
+        if (dn_limit[side]) limit_sent[side] = dn_data[side];
+      end
+      if (int'(waiting) > largest_waiting) largest_waiting = waiting;
     end
   end
 
   final begin
     $display("MEETING merge_forward %0d", forwarded);
+    $display("MEETING merge_pair %0d", paired);
+    $display("MEETING merge_complete_alone %0d", alone);
+    $display("MEETING merge_wait %0d", waited);
     $display("MEETING merge_same_address %0d", same_address);
     $display("MEETING merge_both_sides %0d", both_sides);
-    $display("MEETING merge_largest_lead %0d", largest_lead);
+    $display("MEETING merge_beat_holds_walker %0d", walker_held);
+    $display("MEETING merge_walker_on_arriving_entry %0d", walker_on_arriving);
+    $display("MEETING merge_released %0d", released);
+    $display("MEETING merge_released_back_to_back %0d", released_back_to_back);
+    $display("MEETING merge_return_with_release %0d", return_with_release);
+    $display("MEETING merge_beat_in_clear %0d", beat_in_clear);
+    $display("MEETING merge_limit_after_return %0d", limit_after_return);
+    $display("MEETING merge_reset_in_exchange %0d", reset_in_exchange);
+    $display("MEETING merge_waiting_largest %0d", largest_waiting);
+  end
+
+endmodule
+
+module tve_sequencer_meeting (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       limit_held,
+  input logic       mark_step,
+  input logic [5:0] mark_cell,
+  input logic [1:0] mark_bits,
+  input logic       return_grant,
+  input logic [5:0] return_slot,
+  input logic       return_beat
+);
+
+  longint held = 0;
+  longint mark_with_return = 0;
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) armed = 1'b1;
+    if (rst_n && armed) begin
+      if (limit_held) held++;
+      if (mark_step && return_grant && mark_cell == return_slot && mark_bits[return_beat])
+        mark_with_return++;
+    end
+  end
+
+  final begin
+    $display("MEETING sequencer_limit_held %0d", held);
+    $display("MEETING sequencer_mark_with_return %0d", mark_with_return);
   end
 
 endmodule
@@ -314,16 +416,46 @@ endmodule
 bind tve_merge tve_merge_meeting u_meeting (
   .clk           (clk),
   .rst_n         (rst_n),
-  .forward       (forward),
-  .add_valid     (add_valid),
-  .add_second    (add_second),
-  .read_enable   (read_valid & read_second),
-  .write_enable  (write_valid & ~write_second),
+  .in_valid      (in_valid),
+  .in_beat       (in_beat),
+  .in_complete   (in_complete),
+  .in_wait       (in_wait),
+  .in_position   (in_position),
+  .clearing      (clearing),
+  .waiting       (waiting),
+  .oldest        (oldest),
+  .walk_want     (walk_due & groups[oldest[6:3]]),
+  .walk_read     (walk_read),
+  .read_valid    (read_valid),
+  .read_op       (read_op),
   .read_index    (read_index),
+  .read_enable   (read_valid & (read_op == 2'd2 || read_op == 2'd3)),
+  .add_valid     (add_valid),
+  .add_op        (add_op),
+  .add_index     (add_index),
+  .forward       (forward),
+  .partner_found (partner_found),
+  .found         (found),
+  .write_enable  (write_valid),
   .write_index   (write_index),
   .west_up_valid (west_up_valid),
   .east_up_valid (east_up_valid),
-  .lead          (lead)
+  .dn_valid      ({east_dn_valid, west_dn_valid}),
+  .dn_limit      ({east_dn_limit, west_dn_limit}),
+  .dn_data       ({east_dn_data[9:0], west_dn_data[9:0]}),
+  .limit         (limit)
+);
+
+bind tve_plane_sequencer tve_sequencer_meeting u_meeting (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .limit_held   (sequence_valid & ~walk_end & walk_passed & (take_first | take_second) & ~walk_below),
+  .mark_step    (mark_step != 2'd0),
+  .mark_cell    (mark_cell[0]),
+  .mark_bits    (mark_bits[0]),
+  .return_grant (return_grant),
+  .return_slot  (return_slot),
+  .return_beat  (return_beat)
 );
 
 bind tve_edge_table tve_edge_table_meeting u_meeting (

@@ -11,6 +11,7 @@ module tve_rate_probe (
   input logic       acc_in_valid,
   input logic       acc_in_ready,
   input logic       acc_fire,
+  input logic       acc_held_busy,
 
   input logic       init_done,
   input logic       ev_valid,
@@ -50,13 +51,22 @@ module tve_rate_probe (
   input logic [1:0] seq_done,
   input logic [1:0] seq_candidate,
   input logic [1:0] seq_checked,
-  input logic [1:0] seq_passed,
   input logic [1:0] seq_window,
   input logic [1:0] seq_flight,
   input logic [1:0] seq_buffer,
+  input logic [1:0] seq_slot,
   input logic [1:0] seq_request,
-  input logic [1:0] seq_walk_load,
-  input logic [1:0] seq_walk_used,
+  input logic [1:0] seq_walk_move,
+  input logic [1:0] seq_walk_take,
+  input logic [1:0] seq_walk_end,
+  input logic [1:0] seq_walk_passed,
+  input logic [1:0] seq_walk_below,
+  input logic [1:0] seq_owed_end,
+  input logic [1:0] seq_owed_passed,
+  input logic [1:0] seq_owed_live,
+  input logic [1:0][9:0] seq_owed_position,
+  input logic [1:0][9:0] seq_unsent,
+  input logic [1:0] seq_progress,
   input logic [1:0] seq_queue_pop,
   input logic [1:0] seq_return_present
 );
@@ -75,7 +85,8 @@ module tve_rate_probe (
   localparam logic [3:0] OP_RETURN_EAST = 4'd8;
 
   typedef enum int {
-    LANE_ACCEPT, LANE_IDLE, LANE_REFILL, LANE_CLOSE_STEP, LANE_BANK_CLEAR, LANE_STORE_FULL,
+    LANE_ACCEPT, LANE_IDLE, LANE_REFILL, LANE_REFILL_HELD, LANE_REFILL_QUEUE, LANE_REFILL_STEP,
+    LANE_CLOSE_STEP, LANE_BANK_CLEAR, LANE_STORE_FULL,
     LANE_FRAME_GATE, LANE_END_NODES, LANE_END_PLANE, LANE_EVENT_CHECK, LANE_WINDOW_UNKNOWN,
     LANE_SEQUENCE_BEHIND, LANE_WINDOW_OLDEST, LANE_WINDOW_WEST, LANE_WINDOW_EAST,
     LANE_BANK_RETURN_WEST, LANE_BANK_RETURN_EAST, LANE_BANK_PLACE, LANE_BANK_RETIRE,
@@ -83,11 +94,16 @@ module tve_rate_probe (
     LANE_EVENT_INTAKE, LANE_UNCLASSIFIED,
     BANK_IDLE, BANK_INIT, BANK_UPDATE, BANK_RETIRE, BANK_PLACE, BANK_SEND_WEST, BANK_SEND_EAST,
     BANK_RETURN_WEST, BANK_RETURN_EAST, BANK_UNCLASSIFIED,
-    SEQ_WEST_IDLE, SEQ_WEST_WALK, SEQ_WEST_CHECK, SEQ_WEST_PROGRESS, SEQ_WEST_WINDOW,
-    SEQ_WEST_SLOT, SEQ_WEST_BANK, SEQ_WEST_GRANT,
-    SEQ_EAST_IDLE, SEQ_EAST_WALK, SEQ_EAST_CHECK, SEQ_EAST_PROGRESS, SEQ_EAST_WINDOW,
-    SEQ_EAST_SLOT, SEQ_EAST_BANK, SEQ_EAST_GRANT,
-    COUNT_WEST_EMPTY_STEPS, COUNT_EAST_EMPTY_STEPS, COUNT_WEST_RETURNS, COUNT_EAST_RETURNS,
+    SEQ_WEST_IDLE, SEQ_WEST_WALK, SEQ_WEST_BEHIND, SEQ_WEST_LIMIT, SEQ_WEST_TAIL,
+    SEQ_WEST_CHECK, SEQ_WEST_WINDOW, SEQ_WEST_FLIGHT, SEQ_WEST_SLOT, SEQ_WEST_CAP, SEQ_WEST_BANK,
+    SEQ_WEST_GRANT, SEQ_WEST_UNCLASSIFIED,
+    SEQ_EAST_IDLE, SEQ_EAST_WALK, SEQ_EAST_BEHIND, SEQ_EAST_LIMIT, SEQ_EAST_TAIL,
+    SEQ_EAST_CHECK, SEQ_EAST_WINDOW, SEQ_EAST_FLIGHT, SEQ_EAST_SLOT, SEQ_EAST_CAP, SEQ_EAST_BANK,
+    SEQ_EAST_GRANT, SEQ_EAST_UNCLASSIFIED,
+    OWED_WEST_IDLE, OWED_WEST_MOVE, OWED_WEST_BEHIND, OWED_WEST_UNSENT, OWED_WEST_RETURN,
+    OWED_EAST_IDLE, OWED_EAST_MOVE, OWED_EAST_BEHIND, OWED_EAST_UNSENT, OWED_EAST_RETURN,
+    COUNT_WEST_SKIPPED_CELLS, COUNT_EAST_SKIPPED_CELLS, COUNT_WEST_PROGRESS_BEATS,
+    COUNT_EAST_PROGRESS_BEATS, COUNT_WEST_RETURNS, COUNT_EAST_RETURNS,
     COUNT_WEST_RETURNS_ABSENT, COUNT_EAST_RETURNS_ABSENT, COUNT_POINTS,
     COUNTERS
   } counter_t;
@@ -97,6 +113,9 @@ module tve_rate_probe (
       LANE_ACCEPT:            return "lane accept";
       LANE_IDLE:              return "lane idle";
       LANE_REFILL:            return "lane refill";
+      LANE_REFILL_HELD:       return "lane refill_held_node";
+      LANE_REFILL_QUEUE:      return "lane refill_event_queue";
+      LANE_REFILL_STEP:       return "lane refill_close_step";
       LANE_CLOSE_STEP:        return "lane close_step";
       LANE_BANK_CLEAR:        return "lane bank_clear";
       LANE_STORE_FULL:        return "lane store_full";
@@ -129,29 +148,51 @@ module tve_rate_probe (
       BANK_RETURN_WEST:       return "bank return_west";
       BANK_RETURN_EAST:       return "bank return_east";
       BANK_UNCLASSIFIED:      return "bank unclassified";
-      SEQ_WEST_IDLE:          return "west idle";
-      SEQ_WEST_WALK:          return "west walk";
-      SEQ_WEST_CHECK:         return "west check";
-      SEQ_WEST_PROGRESS:      return "west progress";
-      SEQ_WEST_WINDOW:        return "west window";
-      SEQ_WEST_SLOT:          return "west slot";
-      SEQ_WEST_BANK:          return "west bank";
-      SEQ_WEST_GRANT:         return "west grant";
-      SEQ_EAST_IDLE:          return "east idle";
-      SEQ_EAST_WALK:          return "east walk";
-      SEQ_EAST_CHECK:         return "east check";
-      SEQ_EAST_PROGRESS:      return "east progress";
-      SEQ_EAST_WINDOW:        return "east window";
-      SEQ_EAST_SLOT:          return "east slot";
-      SEQ_EAST_BANK:          return "east bank";
-      SEQ_EAST_GRANT:         return "east grant";
-      COUNT_WEST_EMPTY_STEPS: return "count west_empty_steps";
-      COUNT_EAST_EMPTY_STEPS: return "count east_empty_steps";
-      COUNT_WEST_RETURNS:     return "count west_returns";
-      COUNT_EAST_RETURNS:     return "count east_returns";
-      COUNT_WEST_RETURNS_ABSENT: return "count west_returns_absent";
-      COUNT_EAST_RETURNS_ABSENT: return "count east_returns_absent";
-      COUNT_POINTS:           return "count points";
+      SEQ_WEST_IDLE:            return "west idle";
+      SEQ_WEST_WALK:            return "west walk";
+      SEQ_WEST_BEHIND:          return "west behind";
+      SEQ_WEST_LIMIT:           return "west limit";
+      SEQ_WEST_TAIL:            return "west tail";
+      SEQ_WEST_CHECK:           return "west check";
+      SEQ_WEST_WINDOW:          return "west window";
+      SEQ_WEST_FLIGHT:          return "west flight";
+      SEQ_WEST_SLOT:            return "west slot";
+      SEQ_WEST_CAP:             return "west cap";
+      SEQ_WEST_BANK:            return "west bank";
+      SEQ_WEST_GRANT:           return "west grant";
+      SEQ_WEST_UNCLASSIFIED:    return "west unclassified";
+      SEQ_EAST_IDLE:            return "east idle";
+      SEQ_EAST_WALK:            return "east walk";
+      SEQ_EAST_BEHIND:          return "east behind";
+      SEQ_EAST_LIMIT:           return "east limit";
+      SEQ_EAST_TAIL:            return "east tail";
+      SEQ_EAST_CHECK:           return "east check";
+      SEQ_EAST_WINDOW:          return "east window";
+      SEQ_EAST_FLIGHT:          return "east flight";
+      SEQ_EAST_SLOT:            return "east slot";
+      SEQ_EAST_CAP:             return "east cap";
+      SEQ_EAST_BANK:            return "east bank";
+      SEQ_EAST_GRANT:           return "east grant";
+      SEQ_EAST_UNCLASSIFIED:    return "east unclassified";
+      OWED_WEST_IDLE:           return "west_owed idle";
+      OWED_WEST_MOVE:           return "west_owed move";
+      OWED_WEST_BEHIND:         return "west_owed behind";
+      OWED_WEST_UNSENT:         return "west_owed unsent";
+      OWED_WEST_RETURN:         return "west_owed return";
+      OWED_EAST_IDLE:           return "east_owed idle";
+      OWED_EAST_MOVE:           return "east_owed move";
+      OWED_EAST_BEHIND:         return "east_owed behind";
+      OWED_EAST_UNSENT:         return "east_owed unsent";
+      OWED_EAST_RETURN:         return "east_owed return";
+      COUNT_WEST_SKIPPED_CELLS: return "count west_skipped_cells";
+      COUNT_WEST_PROGRESS_BEATS:return "count west_progress_beats";
+      COUNT_WEST_RETURNS:       return "count west_returns";
+      COUNT_WEST_RETURNS_ABSENT:return "count west_returns_absent";
+      COUNT_EAST_SKIPPED_CELLS: return "count east_skipped_cells";
+      COUNT_EAST_PROGRESS_BEATS:return "count east_progress_beats";
+      COUNT_EAST_RETURNS:       return "count east_returns";
+      COUNT_EAST_RETURNS_ABSENT:return "count east_returns_absent";
+      COUNT_POINTS:             return "count points";
       default:                return "unknown";
     endcase
   endfunction
@@ -190,6 +231,21 @@ module tve_rate_probe (
     endcase
   endfunction
 
+  // A refill cycle drains the skid register after the accumulator held its input, so it is
+  // charged to what held the accumulator in the cycle before.
+  int refill_cause;
+
+  always_ff @(posedge clk) begin
+    if (!acc_in_valid || acc_in_ready)
+      refill_cause <= LANE_REFILL;
+    else if (acc_fire)
+      refill_cause <= LANE_REFILL_STEP;
+    else if (acc_held_busy)
+      refill_cause <= LANE_REFILL_HELD;
+    else
+      refill_cause <= LANE_REFILL_QUEUE;
+  end
+
   // the unit that holds the lane, followed downstream from the skid register
   function automatic int lane_reason();
     if (pt_valid && pt_ready)
@@ -197,7 +253,7 @@ module tve_rate_probe (
     if (pt_ready)
       return LANE_IDLE;
     if (acc_in_valid && acc_in_ready)
-      return LANE_REFILL;
+      return refill_cause;
     if (acc_in_valid && acc_fire)
       return LANE_CLOSE_STEP;
     if (!init_done)
@@ -249,26 +305,45 @@ module tve_rate_probe (
     endcase
   endfunction
 
+  // the candidate is held by the first stage that does not move, the walk by its pointer
   function automatic int sequencer_state(input int side, input logic grant);
     int base;
     base = side == 0 ? SEQ_WEST_IDLE : SEQ_EAST_IDLE;
     if (!seq_valid[side] || seq_done[side])
       return base;
     if (grant)
-      return base + 7;
-    if (!seq_candidate[side])
-      return base + 1;
-    if (!seq_checked[side])
+      return base + 11;
+    if (seq_candidate[side]) begin
+      if (!seq_checked[side]) return base + 5;
+      if (!seq_window[side]) return base + 6;
+      if (seq_flight[side]) return base + 7;
+      if (seq_buffer[side] && !seq_slot[side]) return base + 8;
+      // the cap is the last term of the send request
+      if (!seq_request[side]) return base + 9;
+      return base + 10;
+    end
+    if (seq_walk_move[side]) return base + 1;
+    if (seq_walk_end[side]) return base + 4;
+    if (!seq_walk_passed[side]) return base + 2;
+    if (!seq_walk_below[side]) return base + 3;
+    return base + 12;
+  endfunction
+
+  // the obligation pointer, held by a cell not yet passed, or by a live beat unsent or unreturned
+  function automatic int owed_state(input int side);
+    int base;
+    logic [9:0] distance;
+    distance = seq_owed_position[side] - seq_unsent[side];
+    base = side == 0 ? OWED_WEST_IDLE : OWED_EAST_IDLE;
+    if (!seq_valid[side] || seq_done[side] || seq_owed_end[side])
+      return base;
+    if (!seq_owed_passed[side])
       return base + 2;
-    if (!seq_passed[side])
+    if (!seq_owed_live[side])
+      return base + 1;
+    if (!distance[9])
       return base + 3;
-    if (!seq_window[side])
-      return base + 4;
-    if (seq_flight[side] || seq_buffer[side])
-      return base + 5;
-    if (seq_request[side])
-      return base + 6;
-    return base + 2;
+    return base + 4;
   endfunction
 
   // running counts since the slice's first accept in a window, and their value at its last
@@ -297,8 +372,12 @@ module tve_rate_probe (
       counted.push_back(bank_use(next_kind));
       counted.push_back(sequencer_state(0, next_kind == OP_SEND_WEST));
       counted.push_back(sequencer_state(1, next_kind == OP_SEND_EAST));
-      if (seq_walk_load[0] && !seq_walk_used[0]) counted.push_back(COUNT_WEST_EMPTY_STEPS);
-      if (seq_walk_load[1] && !seq_walk_used[1]) counted.push_back(COUNT_EAST_EMPTY_STEPS);
+      counted.push_back(owed_state(0));
+      counted.push_back(owed_state(1));
+      if (seq_walk_move[0] && !seq_walk_take[0]) counted.push_back(COUNT_WEST_SKIPPED_CELLS);
+      if (seq_walk_move[1] && !seq_walk_take[1]) counted.push_back(COUNT_EAST_SKIPPED_CELLS);
+      if (seq_progress[0]) counted.push_back(COUNT_WEST_PROGRESS_BEATS);
+      if (seq_progress[1]) counted.push_back(COUNT_EAST_PROGRESS_BEATS);
       if (seq_queue_pop[0]) counted.push_back(COUNT_WEST_RETURNS);
       if (seq_queue_pop[1]) counted.push_back(COUNT_EAST_RETURNS);
       if (seq_queue_pop[0] && !seq_return_present[0]) counted.push_back(COUNT_WEST_RETURNS_ABSENT);
@@ -345,6 +424,7 @@ bind tve_slice tve_rate_probe u_rate_probe (
   .acc_in_valid       (u_node_acc.in_valid),
   .acc_in_ready       (u_node_acc.in_ready),
   .acc_fire           (u_node_acc.fire),
+  .acc_held_busy      (u_node_acc.held_busy),
   .init_done          (u_edge_table.init_done),
   .ev_valid           (u_edge_table.ev_valid),
   .ev_ready           (u_edge_table.ev_ready),
@@ -382,17 +462,30 @@ bind tve_slice tve_rate_probe u_rate_probe (
   .seq_done           ({u_edge_table.u_east.sequence_done, u_edge_table.u_west.sequence_done}),
   .seq_candidate      ({u_edge_table.u_east.candidate_valid, u_edge_table.u_west.candidate_valid}),
   .seq_checked        ({u_edge_table.u_east.candidate_checked, u_edge_table.u_west.candidate_checked}),
-  .seq_passed         ({u_edge_table.u_east.candidate_passed, u_edge_table.u_west.candidate_passed}),
   .seq_window         ({u_edge_table.u_east.candidate_window, u_edge_table.u_west.candidate_window}),
   .seq_flight         ({u_edge_table.u_east.flight_valid, u_edge_table.u_west.flight_valid}),
   .seq_buffer         ({u_edge_table.u_east.buffer_valid, u_edge_table.u_west.buffer_valid}),
+  .seq_slot           ({u_edge_table.u_east.up_load, u_edge_table.u_west.up_load}),
   .seq_request        ({u_edge_table.u_east.send_request, u_edge_table.u_west.send_request}),
-  .seq_walk_load      ({u_edge_table.u_east.walk_load, u_edge_table.u_west.walk_load}),
-  .seq_walk_used      ({u_edge_table.u_east.walk_y_used || u_edge_table.u_east.walk_z_used,
-                        u_edge_table.u_west.walk_y_used || u_edge_table.u_west.walk_z_used}),
+  .seq_walk_move      ({u_edge_table.u_east.walk_move, u_edge_table.u_west.walk_move}),
+  .seq_walk_take      ({u_edge_table.u_east.take_first || u_edge_table.u_east.take_second,
+                       u_edge_table.u_west.take_first || u_edge_table.u_west.take_second}),
+  .seq_walk_end       ({u_edge_table.u_east.walk_end, u_edge_table.u_west.walk_end}),
+  .seq_walk_passed    ({u_edge_table.u_east.walk_passed, u_edge_table.u_west.walk_passed}),
+  .seq_walk_below     ({u_edge_table.u_east.walk_below, u_edge_table.u_west.walk_below}),
+  .seq_owed_end       ({u_edge_table.u_east.owed_end, u_edge_table.u_west.owed_end}),
+  .seq_owed_passed    ({u_edge_table.u_east.owed_passed, u_edge_table.u_west.owed_passed}),
+  .seq_owed_live      ({u_edge_table.u_east.owed_live != 2'b00,
+                       u_edge_table.u_west.owed_live != 2'b00}),
+  .seq_owed_position  ({u_edge_table.u_east.plane_base + {u_edge_table.u_east.owed_cell,
+                                                           !u_edge_table.u_east.owed_live[0]},
+                       u_edge_table.u_west.plane_base + {u_edge_table.u_west.owed_cell,
+                                                           !u_edge_table.u_west.owed_live[0]}}),
+  .seq_unsent         ({u_edge_table.u_east.unsent, u_edge_table.u_west.unsent}),
+  .seq_progress       ({u_edge_table.u_east.progress_load, u_edge_table.u_west.progress_load}),
   .seq_queue_pop      ({u_edge_table.u_east.queue_pop, u_edge_table.u_west.queue_pop}),
-  .seq_return_present ({(u_edge_table.u_east.queue_beat[14] && u_edge_table.u_east.queue_beat[15])
-                          || (u_edge_table.u_east.queue_beat[19] && u_edge_table.u_east.queue_beat[20]),
-                        (u_edge_table.u_west.queue_beat[14] && u_edge_table.u_west.queue_beat[15])
-                          || (u_edge_table.u_west.queue_beat[19] && u_edge_table.u_west.queue_beat[20])})
+  .seq_return_present ({(u_edge_table.u_east.queue_beat[10] && u_edge_table.u_east.queue_beat[11])
+                         || (u_edge_table.u_east.queue_beat[15] && u_edge_table.u_east.queue_beat[16]),
+                       (u_edge_table.u_west.queue_beat[10] && u_edge_table.u_west.queue_beat[11])
+                         || (u_edge_table.u_west.queue_beat[15] && u_edge_table.u_west.queue_beat[16])})
 );

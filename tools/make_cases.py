@@ -480,6 +480,46 @@ def stalls_case():
     return case
 
 
+def limit_case():
+    case = Case("limit")
+    config = model.Config(frame_log2=4, edge_log2=1, threshold=1, vertex_bits=2)
+    rng = random.Random(23)
+    case.configure(config)
+
+    # lane 1 held while lane 0 sends east plane beats spread wider than the limit's 119 places;
+    # lane 0's first beat waits in the table, and lane 0 then waits on its reuse window
+    cells = [(0, 0), (2, 7), (8, 3), (10, 10), (15, 15)]
+    west = [(3, y, z) for y, z in cells]
+    east = [(4, y, z) for y, z in cells[1:]]
+    others = strip_nodes(rng, config, 2, 0.03) + strip_nodes(rng, config, 3, 0.03)
+    nodes = sorted(west + east + others, key=lambda node: key(*node))
+    case.wait_lane(0, case.lane_beats[0] + 1)
+    case.gate(1, 3000)
+    case.point_frame(nodes_points(rng, nodes, config, 2, 4))
+    return case
+
+
+def exchange_case():
+    case = Case("exchange")
+    config = model.Config(frame_log2=2, edge_log2=1, threshold=1, vertex_bits=2)
+    rng = random.Random(24)
+    case.configure(config)
+
+    # one pair of nodes facing each other across boundary 0, lane 1 late, so the west beat is
+    # the first to wait in an empty merge table
+    case.gate(1, 50)
+    case.point_frame(nodes_points(rng, [(0, 1, 1), (1, 1, 1)], config, 2, 4))
+
+    # lane 1 held while lane 0 ends a frame with nothing on boundary 0 and starts the next one,
+    # whose first place lies more than the limit above the table's oldest position
+    case.gate(1, 600)
+    far = [(x, y, z) for x in (2, 3) for y in range(4) for z in range(4) if (x + y + z) % 2]
+    case.point_frame(nodes_points(rng, far, config, 1, 3))
+    near = [(x, y, z) for x in (0, 1) for y in range(4) for z in range(4) if (y + z) % 3]
+    case.point_frame(nodes_points(rng, near + far, config, 1, 3))
+    return case
+
+
 def faces_case():
     case = Case("faces")
     rng = random.Random(14)
@@ -1079,9 +1119,12 @@ def hold_case():
 
 def main():
     CASE_DIR.mkdir(parents=True, exist_ok=True)
-    cases = [workload_case(), large_case(), stalls_case(), faces_case(), surface_case(),
-             edges_case(), ring_case(), resets_case(), errors_case(), scan_case(),
-             pressure_case(), hold_case()]
+    makers = [workload_case, large_case, stalls_case, faces_case, surface_case, edges_case,
+              ring_case, resets_case, errors_case, scan_case, pressure_case, hold_case, limit_case,
+              exchange_case]
+    # named cases only, so that the files of the other cases stay as they are
+    wanted = sys.argv[1:]
+    cases = [maker() for maker in makers if not wanted or maker.__name__[:-len("_case")] in wanted]
     for case in cases:
         case.write_files()
     total = sum(path.stat().st_size for path in CASE_DIR.glob("*.hex"))

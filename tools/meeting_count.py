@@ -13,16 +13,30 @@ from collections import defaultdict
 from pathlib import Path
 
 root = Path(__file__).resolve().parent.parent
-out = Path(os.environ.get("BUILD", root / "build")) / "meeting_count"
+out = Path(os.environ.get("MEETING_OUT", Path(os.environ.get("BUILD", root / "build")) / "meeting_count"))
 jobs = os.environ.get("JOBS", "2")
 
 # meeting, run, and whether it must be reached there (True) or nowhere (False)
 EXPECTED = [
     ("merge_forward", "test=workload", True),
+    ("merge_pair", "test=faces", True),
+    ("merge_complete_alone", "test=surface", True),
+    ("merge_wait", "test=faces", True),
     ("merge_same_address", None, False),
     ("merge_both_sides", None, False),
+    ("merge_beat_holds_walker", "test=surface", True),
+    ("merge_walker_on_arriving_entry", None, False),
+    ("merge_released", "test=faces", True),
+    ("merge_released", "test=stalls", True),
+    ("merge_released_back_to_back", "test=stalls", True),
+    ("merge_return_with_release", None, False),
+    ("merge_beat_in_clear", None, False),
+    ("merge_limit_after_return", "test=faces", True),
+    ("merge_reset_in_exchange", "test=resets", True),
+    ("sequencer_limit_held", "test=faces", True),
+    ("sequencer_mark_with_return", None, False),
     ("table_update_after_update", "test=surface", True),
-    ("table_return_after_update", "test=ring", True),
+    ("table_return_after_update", None, False),
     ("table_update_after_return", None, False),
     ("table_update_of_returned", "test=faces", True),
     ("table_second_reader", "test=large", True),
@@ -55,8 +69,10 @@ def build():
     if sources.returncode != 0:
         fail("no source list")
     out.mkdir(parents=True, exist_ok=True)
+    # a bound port left on a name that the design no longer has would become an implicit net
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", jobs,
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
+               "-Werror-IMPLICIT",
                "--top-module", "tve_tb", "-Mdir", str(out / "obj"), "-o", "tve_tb"]
     command += sources.stdout.split() + ["tb/tve_tb.sv", "tb/tve_meeting_count.sv"]
     with open(out / "build.log", "w") as log:
@@ -95,7 +111,7 @@ def run_all():
             elif len(fields) == 3 and fields[2].isdigit():
                 key = fields[1]
                 value = int(fields[2])
-                largest = key.endswith("_lead") or key.endswith("_cycles")
+                largest = key.endswith(("_largest", "_cycles"))
                 found[key] = max(found[key], value) if largest else found[key] + value
             else:
                 fail(f"unread line in {log}: {line}")
@@ -108,10 +124,11 @@ def run_all():
 def judge(counts):
     failed = False
     keys = sorted({key for found, _ in counts.values() for key in found})
-    print("run".ljust(56) + "".join(key.ljust(12) for key in ("forward", "fifo_full", "lead")))
+    columns = [("merge_forward", "forward"), ("merge_pair", "pair"), ("merge_released", "released"),
+               ("merge_waiting_largest", "waiting"), ("reorder_fifo_full", "fifo_full")]
+    print("run".ljust(56) + "".join(title.ljust(10) for _, title in columns))
     for name, (found, _) in counts.items():
-        print(name.ljust(56) + str(found["merge_forward"]).ljust(12)
-              + str(found["reorder_fifo_full"]).ljust(12) + str(found["merge_largest_lead"]))
+        print(name.ljust(56) + "".join(str(found[key]).ljust(10) for key, _ in columns))
     for key, run, reached in EXPECTED:
         if key not in keys:
             fail(f"counter {key} missing")

@@ -5,18 +5,22 @@ import sys
 from collections import defaultdict
 
 SLICES = 4
-LANE = ["accept", "idle", "refill", "close_step", "bank_clear", "store_full", "frame_gate",
-        "end_wait_nodes", "end_wait_plane", "event_check", "window_unknown", "sequence_behind",
-        "window_oldest", "window_west", "window_east", "bank_return_west", "bank_return_east",
-        "bank_place", "bank_retire", "bank_send_west", "bank_send_east", "bank_update",
-        "update_steps", "event_intake", "unclassified"]
+LANE = ["accept", "idle", "refill", "refill_held_node", "refill_event_queue", "refill_close_step",
+        "close_step", "bank_clear", "store_full", "frame_gate", "end_wait_nodes", "end_wait_plane",
+        "event_check", "window_unknown", "sequence_behind", "window_oldest", "window_west",
+        "window_east", "bank_return_west", "bank_return_east", "bank_place", "bank_retire",
+        "bank_send_west", "bank_send_east", "bank_update", "update_steps", "event_intake",
+        "unclassified"]
 BANK = ["idle", "init", "update", "retire", "place", "send_west", "send_east", "return_west",
         "return_east", "unclassified"]
-SEQUENCER = ["idle", "walk", "check", "progress", "window", "slot", "bank", "grant"]
-COUNTS = ["west_empty_steps", "east_empty_steps", "west_returns", "east_returns",
-          "west_returns_absent", "east_returns_absent", "points"]
+SEQUENCER = ["idle", "walk", "behind", "limit", "tail", "check", "window", "flight", "slot", "cap",
+             "bank", "grant", "unclassified"]
+OWED = ["idle", "move", "behind", "unsent", "return"]
+COUNTS = ["west_skipped_cells", "east_skipped_cells", "west_progress_beats", "east_progress_beats",
+          "west_returns", "east_returns", "west_returns_absent", "east_returns_absent", "points"]
 GROUPS = [("lane", LANE), ("bank", BANK), ("west", SEQUENCER), ("east", SEQUENCER),
-          ("count", COUNTS)]
+          ("west_owed", OWED), ("east_owed", OWED), ("count", COUNTS)]
+PARTS = dict(GROUPS[:-1])
 LINE = re.compile(r"^ACCOUNT \S*u_slice([0-3])\.u_rate_probe window ([0-9]+) (.+) ([0-9]+)$")
 
 
@@ -56,12 +60,11 @@ def main():
             cycles = counts["cycles"]
             if cycles == 0:
                 fail(f"u_slice{slice_number} accepted nothing in window {window_name}")
-            for group in ("bank", "west", "east"):
-                keys = BANK if group == "bank" else SEQUENCER
+            for group, keys in PARTS.items():
                 total = sum(counts[f"{group} {key}"] for key in keys)
                 if total != cycles:
                     fail(f"u_slice{slice_number} {group} cycles add up to {total}, not {cycles}")
-            for group in ("lane", "bank"):
+            for group in ("lane", "bank", "west", "east"):
                 if counts[f"{group} unclassified"]:
                     fail(f"u_slice{slice_number} has {counts[f'{group} unclassified']} "
                          f"unclassified {group} cycles in window {window_name}")

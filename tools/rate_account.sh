@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # cycle account of the slices on a bench test, from tb/tve_rate_probe.sv bound into every slice
-# usage: tools/rate_account.sh [TEST]   (default surface; RTL=dir and OUT=dir override rtl/ and the build folder)
+# usage: tools/rate_account.sh [TEST]   (default surface; RTL=dir overrides rtl/, OUT=dir or BUILD=dir the build folder)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,7 +13,7 @@ command -v verilator >/dev/null || fail "verilator missing"
 
 test_name=${1:-surface}
 rtl=${RTL:-rtl}
-out=${OUT:-build/rate_account}
+out=${OUT:-${BUILD:-build}/rate_account}
 case "$test_name" in
   surface) windows=surface,isolated ;;
   large) windows=large ;;
@@ -26,7 +26,9 @@ mkdir -p "$out"
 sources=$(python3 tools/rtl_files.py tve_top) || fail "no source list"
 mapfile -t sources <<< "${sources//rtl\//$rtl/}"
 
-verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+# a bound port left on a name that the design no longer has would become an implicit net
+verilator --binary --timing --timescale 1ns/1ps -j "${JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Werror-IMPLICIT \
   --top-module tve_tb -Mdir "$out/obj" -o tve_tb \
   "${sources[@]}" tb/tve_tb.sv tb/tve_rate_probe.sv > "$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; fail "bench does not build"; }
