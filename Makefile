@@ -194,7 +194,7 @@ clean-top:
 # test targets (test, model, ci-*) follow
 
 .PHONY: test model model-test ci ci-function ci-flow ci-early reset-x latency slvt bench-checks \
-	rec-out-formal meeting-count rate-account
+	rec-out-formal ingress-equiv meeting-count rate-account
 
 # README test command, as CI runs it
 test: ci
@@ -212,6 +212,7 @@ ci-function: model-test
 	tools/latency.sh
 	tools/bench_checks.sh
 	tools/rec_out_formal.sh
+	tools/ingress_equiv.sh
 	python3 tools/meeting_count.py
 
 ci-flow: slice-place
@@ -235,6 +236,9 @@ bench-checks:
 
 rec-out-formal:
 	tools/rec_out_formal.sh
+
+ingress-equiv:
+	tools/ingress_equiv.sh
 
 meeting-count:
 	python3 tools/meeting_count.py
