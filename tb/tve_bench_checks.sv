@@ -152,8 +152,11 @@ endmodule
 // one cycle after the up register. Its round trip runs from the up register to the input
 // register of its return in the sending slice. A waiting beat returns either with the other
 // side's completing beat at its position, in the same cycle, or later from the release walker.
+// A released completion is also timed from the first beat of the other side whose release bound
+// covers its position, p for a progress beat at p and p - 1 for a data beat at p.
 module tve_round_trip_check #(
-  parameter int BOUND = 9
+  parameter int BOUND = 9,
+  parameter int RELEASE_BOUND = 373
 ) (
   input  logic              clk,
   input  logic [2:0]        rst_n,
@@ -174,9 +177,12 @@ module tve_round_trip_check #(
   typedef struct {
     longint     sent;
     beat_kind_t kind;
+    longint     covered;
+    int         cover_position;
   } beat_t;
 
   int unsigned bound = BOUND;
+  int unsigned release_bound = RELEASE_BOUND;
   longint      cycle = 0;
   // delete(index) on a nested associative array clears all of it in the simulator (5.046),
   // so all open beats share one array keyed by boundary, side and position.
@@ -188,10 +194,23 @@ module tve_round_trip_check #(
   longint      released [3];
   longint      released_total [3];
   int unsigned released_max [3];
+  beat_t       longest [3];
+  int          longest_key [3];
+  longint      longest_return [3];
+  longint      from_release_total [3];
+  int unsigned from_release_max [3];
+  // waiting beats of each boundary and side that no beat of the other side has covered yet,
+  // in the order sent, which is position order
+  // rings are used because push_back on a queue of an unpacked array, indexed from a task
+  // argument, replaces the whole queue in the simulator (5.046)
+  int          uncovered [6][1024];
+  int unsigned uncovered_head [6];
+  int unsigned uncovered_tail [6];
   int unsigned failures = 0;
 
   initial begin
     void'($value$plusargs("round_trip_bound=%d", bound));
+    void'($value$plusargs("release_delay_bound=%d", release_bound));
     for (int b = 0; b < 3; b++) begin
       round_trip_max[b] = 0;
       completing[b] = 0;
@@ -199,6 +218,9 @@ module tve_round_trip_check #(
       released[b] = 0;
       released_total[b] = 0;
       released_max[b] = 0;
+      longest_key[b] = -1;
+      from_release_total[b] = 0;
+      from_release_max[b] = 0;
     end
   end
 
@@ -243,17 +265,56 @@ module tve_round_trip_check #(
       default: begin
         released[b]++;
         released_total[b] += delay - 1;
-        if (delay - 1 > released_max[b])
+        if (delay - 1 > released_max[b]) begin
           released_max[b] = delay - 1;
+          longest[b] = beat;
+          longest_key[b] = key(b, side, position);
+          longest_return[b] = cycle;
+        end
+
+        if (beat.covered < 0) begin
+          report(b, $sformatf("%s beat at %0d released before a beat of the other side covered it",
+                              side_name(side), position));
+          return;
+        end
+        delay = int'(cycle - beat.covered);
+        from_release_total[b] += delay;
+        if (delay > from_release_max[b])
+          from_release_max[b] = delay;
+        if (delay > release_bound)
+          report(b, $sformatf("%s beat at %0d released %0d cycles after %s beat %0d, bound %0d",
+                              side_name(side), position, delay, side_name(1 - side),
+                              beat.cover_position, release_bound));
       end
     endcase
   endtask
 
+  task automatic mark_covered(input int b, input int side, input int position,
+                              input logic [9:0] reach);
+    int         ring;
+    int         waiting;
+    logic [9:0] margin;
+    ring = b * 2 + side;
+    while (uncovered_head[ring] != uncovered_tail[ring]) begin
+      waiting = uncovered[ring][uncovered_head[ring] % 1024];
+      margin = reach - 10'(waiting);
+      if (margin[9])
+        break;
+      uncovered_head[ring]++;
+      if (open.exists(key(b, side, waiting)) && open[key(b, side, waiting)].kind == WAITING) begin
+        open[key(b, side, waiting)].covered = cycle;
+        open[key(b, side, waiting)].cover_position = position;
+      end
+    end
+  endtask
+
   task automatic take_beat(input int b, input int side, input int position, input bit data);
     logic [9:0] margin;
+    int         ring;
     beat_t beat;
     margin = passed[b][1 - side] - 10'(position);
     passed[b][side] = 10'(position);
+    mark_covered(b, 1 - side, position, data ? 10'(position - 1) : 10'(position));
     if (!data)
       return;
     if (open.exists(key(b, side, position))) begin
@@ -262,8 +323,23 @@ module tve_round_trip_check #(
     end
     beat.sent = cycle;
     beat.kind = margin[9] ? WAITING : COMPLETING;
-    if (beat.kind == COMPLETING && open.exists(key(b, 1 - side, position)))
+    beat.covered = -1;
+    beat.cover_position = -1;
+
+    // a pair leaves the other side's uncovered beats, where it can only be the oldest
+    ring = b * 2 + 1 - side;
+    if (beat.kind == COMPLETING && open.exists(key(b, 1 - side, position))) begin
       open[key(b, 1 - side, position)].kind = PAIRED;
+      if (uncovered_head[ring] != uncovered_tail[ring]
+          && uncovered[ring][uncovered_head[ring] % 1024] == position)
+        uncovered_head[ring]++;
+    end
+
+    ring = b * 2 + side;
+    if (beat.kind == WAITING) begin
+      uncovered[ring][uncovered_tail[ring] % 1024] = position;
+      uncovered_tail[ring]++;
+    end
     open[key(b, side, position)] = beat;
   endtask
 
@@ -278,6 +354,10 @@ module tve_round_trip_check #(
           end
         passed[b][0] = 10'h3ff;
         passed[b][1] = 10'h3ff;
+        for (int side = 0; side < 2; side++) begin
+          uncovered_head[b * 2 + side] = 0;
+          uncovered_tail[b * 2 + side] = 0;
+        end
         continue;
       end
       if (west_in_valid[b])
@@ -307,6 +387,14 @@ module tve_round_trip_check #(
         $display("FIGURE released_delay_max_boundary%0d %0d", b, released_max[b]);
         $display("FIGURE released_delay_mean_boundary%0d %0.1f", b,
                  real'(released_total[b]) / real'(released[b]));
+        $display("FIGURE released_from_release_max_boundary%0d %0d", b, from_release_max[b]);
+        $display("FIGURE released_from_release_mean_boundary%0d %0.1f", b,
+                 real'(from_release_total[b]) / real'(released[b]));
+        $display("%m: longest release wait on boundary %0d: %s beat at %0d sent in cycle %0d, %s",
+                 b, side_name(longest_key[b] / 1024 % 2), longest_key[b] % 1024, longest[b].sent,
+                 $sformatf("covered by the %s beat at %0d in cycle %0d, returned in cycle %0d",
+                           side_name(1 - longest_key[b] / 1024 % 2), longest[b].cover_position,
+                           longest[b].covered, longest_return[b]));
       end
     end
     $display("ROUND TRIP %s", failures == 0 ? "PASS" : "FAIL");

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # every run of the top-level bench with the checks of tb/tve_bench_checks.sv bound inside the RTL
-# CHECK_PLUSARGS is added to every run (e.g. +round_trip_bound=7 to see a bound fail)
+# CHECK_PLUSARGS is added to every run (e.g. +round_trip_bound=7 or +release_delay_bound=20 to see a bound fail)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,6 +39,7 @@ period=$(python3 -c 'import json; print(json.load(open("designs/tve_top.json"))[
 
 failed=0
 measured=0
+released=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$out/$name.log"
@@ -55,6 +56,9 @@ for run in "${runs[@]}"; do
   if grep -qE '^FIGURE round_trip_max_boundary' "$log"; then
     measured=1
   fi
+  if grep -qE '^FIGURE released_from_release_max_boundary' "$log"; then
+    released=1
+  fi
 
   if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || [ "$round_trip" != "ROUND TRIP PASS" ] \
      || grep -qE 'BENCH FAIL|ROUND TRIP FAIL|%Error|Assertion failed' "$log"; then
@@ -64,8 +68,9 @@ for run in "${runs[@]}"; do
     failed=1
   else
     trips=$(grep -E '^FIGURE round_trip_max_boundary' "$log" | awk '{print $3}' | sort -n | tail -n 1 || true)
+    waits=$(grep -E '^FIGURE released_from_release_max_boundary' "$log" | awk '{print $3}' | sort -n | tail -n 1 || true)
     echo "PASS  $name, at most ${accesses:-0} accesses in a bank for a node," \
-         "return queue at most ${queued:-0}, round trip ${trips:-none}"
+         "return queue at most ${queued:-0}, round trip ${trips:-none}, release to return ${waits:-none}"
   fi
 done
 
@@ -73,4 +78,5 @@ echo
 cat "$out/figures.txt" 2>/dev/null || true
 [ "$failed" -eq 0 ] || fail "a run failed"
 [ "$measured" -eq 1 ] || fail "no run measured a completing beat"
+[ "$released" -eq 1 ] || fail "no run measured a released completion"
 echo "BENCH CHECKS PASS"
