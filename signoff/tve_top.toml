@@ -88,5 +88,5 @@ reason = "records and plane beats leave a slice from clk registers (its Liberty 
 
 # registers that synthesis merged or renamed, so that the proof finds no partner for them
 [[retimed]]
-registers = ["u_west_station.ring_settled[0]", "u_east_station.ring_settled[1]", "u_merge*.divide_triple[0]", "u_merge*.divide_fivefold[0]", "u_merge*.divide_fivefold[1]", "u_merge*.divide_sevenfold[0]"]
-reason = "Yosys merges registers that always hold equal values: one bit of each station's ring_settled into the other, the low bits of the merge units' vertex dividers (divide_triple, divide_fivefold, divide_sevenfold) into the equal bits of divide_count"
+registers = ["u_west_station.ring_settled[0]", "u_merge*.divide_triple[0]", "u_merge*.divide_fivefold[0]", "u_merge*.divide_fivefold[1]", "u_merge*.divide_sevenfold[0]"]
+reason = "Yosys merges registers that always hold equal values: one bit of the west station's ring_settled into the other, the low bits of the merge units' vertex dividers (divide_triple, divide_fivefold, divide_sevenfold) into the equal bits of divide_count"
