@@ -377,7 +377,6 @@ module tve_plane_sequencer
   // map updates
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      live <= '0;
       mark_step <= 2'd0;
       mark_cell <= '0;
       mark_bits <= '0;
@@ -396,14 +395,18 @@ module tve_plane_sequencer
         mark_cell[1:0] <= mark_cell[2:1];
         mark_bits[1:0] <= mark_bits[2:1];
       end
+    end
+  end
 
-      for (int place = 0; place < 64; place++) begin
-        for (int beat = 0; beat < 2; beat++) begin
-          if (mark_step != 2'd0 && mark_cell[0] == 6'(place) && mark_bits[0][beat])
-            live[place][beat] <= 1'b1;
-          else if (return_grant && return_slot == 6'(place) && return_beat == 1'(beat))
-            live[place][beat] <= 1'b0;
-        end
+  for (genvar place = 0; place < 64; place++) begin : g_live
+    for (genvar beat = 0; beat < 2; beat++) begin : g_beat
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          live[place][beat] <= 1'b0;
+        else if (mark_step != 2'd0 && mark_cell[0] == 6'(place) && mark_bits[0][beat])
+          live[place][beat] <= 1'b1;
+        else if (return_grant && return_slot == 6'(place) && return_beat == 1'(beat))
+          live[place][beat] <= 1'b0;
       end
     end
   end
