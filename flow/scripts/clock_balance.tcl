@@ -6,6 +6,7 @@
 # chains load the nets above them.
 source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
 source $::env(TVE_ROOT)/flow/scripts/leaf_split.tcl
+source $::env(TVE_ROOT)/flow/scripts/eco_util.tcl
 
 proc tve_late_arrival {pin_name} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
@@ -75,22 +76,10 @@ proc tve_balance_groups {insertion} {
 
 # a chain of count buffers between the net of iterm and iterm, at location
 proc tve_delay_chain {iterm count location} {
-  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(TVE_BALANCE_BUFFER)]
-  set source [$iterm getNet]
+  set net [$iterm getNet]
   $iterm disconnect
-  set net $source
-  for {set k 0} {$k < $count} {incr k} {
-    set index [incr ::tve_balance_count]
-    set buffer [odb::dbInst_create $block $master "clkbalance_$index"]
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clknet_balance_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-  }
-  $iterm connect $net
+  $iterm connect [tve_buffer_chain $net [lrepeat $count $master] $location clkbalance clknet_balance]
 }
 
 # a chain from net to its loads other than clock buffers, at location; its last buffer,
@@ -103,20 +92,10 @@ proc tve_delay_sinks {net count location} {
     if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
     lappend sinks $iterm
   }
-  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(TVE_BALANCE_BUFFER)]
   set last [[[tve_net_driver $net] getInst] getMaster]
-  set source $net
-  for {set k 0} {$k < $count} {incr k} {
-    set index [incr ::tve_balance_count]
-    set buffer [odb::dbInst_create $block [expr {$k == $count - 1 ? $last : $master}] "clkbalance_$index"]
-    [$buffer findITerm A] connect $source
-    set source [odb::dbNet_create $block "clknet_balance_$index"]
-    $source setSigType CLOCK
-    [$buffer findITerm Y] connect $source
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-  }
+  set masters [concat [lrepeat [expr {$count - 1}] $master] [list $last]]
+  set source [tve_buffer_chain $net $masters $location clkbalance clknet_balance]
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $source
@@ -134,7 +113,7 @@ proc tve_drives_buffers {inst} {
 }
 
 set ::tve_balance_clock $::env(TVE_BALANCE_CLOCK)
-set ::tve_balance_count 0
+set ::tve_chain_count(clkbalance) 0
 set insertion [tve_slice_insertion $::env(TVE_BALANCE_SLICE_LIB)]
 set block [ord::get_db_block]
 
@@ -206,4 +185,4 @@ estimate_parasitics -placement
 set groups [tve_balance_groups $insertion]
 utl::report [format "clock balance: %d groups from %.1f to %.1f ps, %d buffers in all" [dict size $groups] \
   [expr {[tcl::mathfunc::min {*}[dict values $groups]] * 1e12}] \
-  [expr {[tcl::mathfunc::max {*}[dict values $groups]] * 1e12}] $::tve_balance_count]
+  [expr {[tcl::mathfunc::max {*}[dict values $groups]] * 1e12}] $::tve_chain_count(clkbalance)]

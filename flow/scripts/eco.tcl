@@ -5,37 +5,14 @@
 # Extraction drops the router's patch wires from the session's database, so
 # the swaps go to 5_eco_swaps.tcl and eco_apply.tcl makes them on a fresh copy.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-
-set ::clock_tree_built 1
-read_sdc $::env(TVE_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
-}
+source $::env(TVE_ROOT)/flow/scripts/eco_util.tcl
+tve_eco_load $::env(RESULTS_DIR)/5_eco.spef
 
 set margin [expr {$::env(TVE_ECO_SETUP_MARGIN) * 1e-12}]
-set db [ord::get_db]
 set block [ord::get_db_block]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
-  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts "eco: before, [tve_eco_slacks]"
 
-# the faster flavour of a kit cell, or nothing
-proc faster {master} {
-  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
-    return $stem[expr {$vt eq "R" ? "L" : "SL"}]
-  }
-  return ""
-}
-
-set original [dict create]
-foreach inst [$block getInsts] {
-  dict set original [$inst getName] [[$inst getMaster] getName]
-}
+set original [tve_eco_masters]
 
 set swaps 0
 for {set round 0} {$round < $::env(TVE_ECO_ROUNDS)} {incr round} {
@@ -46,16 +23,7 @@ for {set round 0} {$round < $::env(TVE_ECO_ROUNDS)} {incr round} {
       break
     }
     foreach pin [[$end path] pins] {
-      set inst [$block findInst [get_full_name [$pin instance]]]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-        continue
-      }
-      set twin [faster [[$inst getMaster] getName]]
-      if {$twin eq "" || [$db findMaster $twin] eq "NULL"} {
-        continue
-      }
-      $inst swapMaster [$db findMaster $twin]
-      incr changed
+      incr changed [tve_eco_swap [$block findInst [get_full_name [$pin instance]]]]
     }
   }
   if {$changed == 0} {
@@ -83,16 +51,7 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-        continue
-      }
-      set twin [faster [[$inst getMaster] getName]]
-      if {$twin eq "" || [$db findMaster $twin] eq "NULL"} {
-        continue
-      }
-      $inst swapMaster [$db findMaster $twin]
-      incr changed
+      incr changed [tve_eco_swap [$block findInst [get_full_name [get_cells -of_objects $driver]]]]
     }
   }
   puts "eco: slew round $round, $changed drivers to a faster flavour"
@@ -102,15 +61,7 @@ for {set round 0} {$round < 3} {incr round} {
   incr swaps $changed
 }
 
-puts [format "eco: %d swaps to a faster flavour; after, setup %.1f ps, hold %.1f ps" $swaps \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts "eco: $swaps swaps to a faster flavour; after, [tve_eco_slacks]"
 report_checks -path_delay max -group_path_count 3 -digits 1
 
-set file [open $::env(RESULTS_DIR)/5_eco_swaps.tcl w]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $original [$inst getName]] && [dict get $original [$inst getName]] ne $master} {
-    puts $file [list [$inst getName] $master]
-  }
-}
-close $file
+tve_eco_write_swaps $original

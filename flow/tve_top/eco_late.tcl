@@ -11,32 +11,13 @@
 # cells (HB*) and clock buffers alone. The swaps go to 5_eco_swaps.tcl, which
 # flow/scripts/eco_apply.tcl then makes on a fresh copy.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-
-set ::clock_tree_built 1
-read_sdc $::env(TVE_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_late.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_late.spef
-}
+source $::env(TVE_ROOT)/flow/scripts/eco_util.tcl
+tve_eco_load $::env(RESULTS_DIR)/5_eco_late.spef
 
 set margin [expr {$::env(TVE_ECO_SETUP_MARGIN) * 1e-12}]
 set hold_margin [expr {$::env(TVE_ECO_HOLD_MARGIN) * 1e-12}]
 set db [ord::get_db]
-set block [ord::get_db_block]
-puts [format "eco late: before, setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
-  [expr {[sta::worst_slack_cmd min] * 1e12}]]
-
-proc tve_faster {master} {
-  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
-    return $stem[expr {$vt eq "R" ? "L" : "SL"}]
-  }
-  return ""
-}
+puts "eco late: before, [tve_eco_slacks]"
 
 # the worst hold slack of the paths through a cell's outputs, in seconds
 proc tve_hold_through {cell} {
@@ -50,10 +31,7 @@ proc tve_hold_through {cell} {
   return $worst
 }
 
-set original [dict create]
-foreach inst [$block getInsts] {
-  dict set original [$inst getName] [[$inst getMaster] getName]
-}
+set original [tve_eco_masters]
 
 set swaps 0
 set kept_back 0
@@ -71,8 +49,7 @@ for {set round 0} {$round < $::env(TVE_ECO_ROUNDS)} {incr round} {
   }
   set changed 0
   dict for {name cell} $cells {
-    if {$name eq "" || [catch {sta::sta_to_db_inst $cell} inst]} continue
-    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    if {$name eq "" || [catch {sta::sta_to_db_inst $cell} inst] || $inst eq "NULL"} continue
     set master [[$inst getMaster] getName]
     if {[string match HB* $master]} continue
     set clock 0
@@ -81,10 +58,7 @@ for {set round 0} {$round < $::env(TVE_ECO_ROUNDS)} {incr round} {
         set clock 1
       }
     }
-    if {$clock} continue
-    set twin [tve_faster $master]
-    if {$twin eq "" || [$db findMaster $twin] eq "NULL"} continue
-    $inst swapMaster [$db findMaster $twin]
+    if {$clock || ![tve_eco_swap $inst]} continue
     if {[tve_hold_through $cell] < $hold_margin} {
       $inst swapMaster [$db findMaster $master]
       incr kept_back
@@ -98,15 +72,7 @@ for {set round 0} {$round < $::env(TVE_ECO_ROUNDS)} {incr round} {
   incr swaps $changed
 }
 
-puts [format "eco late: %d swaps to a faster flavour, %d kept back for hold; after, setup %.1f ps, hold %.1f ps" \
-  $swaps $kept_back [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts "eco late: $swaps swaps to a faster flavour, $kept_back kept back for hold; after, [tve_eco_slacks]"
 report_checks -path_delay max -group_path_count 3 -digits 1
 
-set file [open $::env(RESULTS_DIR)/5_eco_swaps.tcl w]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $original [$inst getName]] && [dict get $original [$inst getName]] ne $master} {
-    puts $file [list [$inst getName] $master]
-  }
-}
-close $file
+tve_eco_write_swaps $original

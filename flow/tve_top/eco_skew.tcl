@@ -20,14 +20,8 @@
 # that follows sees the later clock, and the chains are legalized and routed with the hold
 # buffers.
 
-proc tve_skew_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
+source $::env(TVE_ROOT)/flow/scripts/eco_util.tcl
 
 # the register's clock arrival at the slow corner less the registers' mean there, in seconds
 proc tve_skew_offset {pin_name corner means} {
@@ -80,7 +74,7 @@ proc tve_skew_round {round} {
       utl::report [format "eco skew: %s (%.1f ps) is on a chain already: left" $inst_name [expr {$slack * 1e12}]]
       continue
     }
-    set driver [tve_skew_driver $leaf]
+    set driver [tve_net_driver $leaf]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       utl::report "eco skew: $inst_name is not on a buffered leaf: left"
       continue
@@ -148,17 +142,7 @@ proc tve_skew_round {round} {
       incr y $py
     }
     set location [list [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]]
-    set net [$block findNet $key]
-    for {set k 0} {$k < $count} {incr k} {
-      set index [incr ::tve_skew_count]
-      set buffer [odb::dbInst_create $block $master "clkskew_$index"]
-      [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block "clknet_skew_$index"]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation {*}$location
-      $buffer setPlacementStatus PLACED
-    }
+    set net [tve_buffer_chain [$block findNet $key] [lrepeat $count $master] $location clkskew clknet_skew]
     foreach inst $registers {
       set iterm [$inst findITerm CLK]
       $iterm disconnect
@@ -197,5 +181,5 @@ proc tve_skew_ports {} {
     }
   }
 }
-set ::tve_skew_count 0
+set ::tve_chain_count(clkskew) 0
 array unset ::tve_skew_chain
