@@ -201,6 +201,28 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0
      - 27,234 synthesized
      - 425.5 x 227.7 um, 69.5% utilization
+   * - release 1.1 placement
+     - ``tve_slice``
+     - ``9548131``, ``make top-synth SLICE_VIEWS=placed`` at ``7f614de``
+     - detailed placement, 4 threads
+     - +23.2
+     - 0
+     - +17.4
+     - not routed
+     - not routed
+     - 39,485 synthesized
+     - 86.8 x 173.7 um, 56% at synthesis
+   * - release 1.1 placement
+     - ``tve_top``
+     - ``9548131``, ``make top-place SLICE_VIEWS=placed`` at ``710869f``
+     - detailed placement, 4 threads, slice views from placement
+     - +28.8
+     - 0
+     - +30.4
+     - not routed
+     - not routed
+     - 29,449 synthesized
+     - 432.4 x 231.1 um, 69% at synthesis
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.
@@ -210,11 +232,17 @@ Records of each decisive run are in ``runs/trial_netlist.rst`` (placement),
 (routing and sign-off; the last holds the clean rebuild's four passes of
 the top and the final clean rebuild, whose figures the README gives),
 ``runs/bench_checks.rst`` (bench assertions, mutants, the ``tve_rec_out``
-proof), ``runs/sparse_rate.rst`` (the sparse-node rate) and
+proof), ``runs/release11_rtl.rst`` (the RTL of release 1.1 and its
+checks), ``runs/sparse_rate.rst`` (the sparse-node rate) and
 ``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3).
 
 RTL freeze
 ----------
+
+Release 1.1's RTL is frozen at ``e53cc0f`` (``runs/release11_rtl.rst``).
+The two placements above ran on ``9548131``, whose RTL differs from it only
+in how the live plane-edge map's bits are written.
+What follows is the freeze of release 1.0.
 
 The RTL is frozen at ``ca1d04c``, on which every run of the first pass was
 made.

@@ -266,3 +266,109 @@ Not run on the prototype: coverage, mutants, gate-level simulation,
 synthesis and timing.
 The Murphi models were not rerun, because neither the beats nor the merge
 pipeline change.
+
+Release 1.1
+-----------
+
+Release 1.1 sends a plane beat only where a side has an entry
+(``runs/release11_rtl.rst``).
+The rate target of a window is each slice's points over max(points,
+8 x nodes), summed over the four lanes (specification, Rate targets).
+The counts of the surface window, from ``tools/make_cases.py``'s points
+reduced to nodes of edge 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - surface window (two frames)
+     - u_slice0
+     - u_slice1
+     - u_slice2
+     - u_slice3
+   * - points
+     - 1,024
+     - 1,024
+     - 1,024
+     - 1,024
+   * - occupied nodes
+     - 210
+     - 197
+     - 211
+     - 197
+   * - target, points a cycle
+     - 0.610
+     - 0.650
+     - 0.607
+     - 0.650
+
+The target is 2.516 over four lanes, and the isolated window's is 4.00.
+The bench gives 4.000 for the isolated nodes and 1.444 for the surface.
+``tools/rate_account.sh surface`` at ``e53cc0f`` (RTL ``e53cc0f``) accounts
+for the surface window as follows (lane cycles in which ``pt_ready`` is low,
+charged to the first unit that does not move):
+
+.. list-table::
+   :header-rows: 1
+
+   * - surface window
+     - u_slice0
+     - u_slice1
+     - u_slice2
+     - u_slice3
+   * - window cycles
+     - 2,787
+     - 2,199
+     - 2,512
+     - 2,833
+   * - points a cycle, slice
+     - 0.367
+     - 0.466
+     - 0.408
+     - 0.360
+   * - reuse window behind the oldest node
+     - 1,279
+     - 765
+     - 969
+     - 1,306
+   * - reuse window behind a plane obligation
+     - 53
+     - 40
+     - 8
+     - 57
+   * - update steps and event intake
+     - 257
+     - 232
+     - 327
+     - 267
+   * - skid refill behind a held node
+     - 122
+     - 97
+     - 142
+     - 115
+   * - bank taken by a send, return, place or retire
+     - 49
+     - 38
+     - 41
+     - 67
+   * - bank idle
+     - 993
+     - 520
+     - 721
+     - 1,097
+   * - plane beats sent, own exchanged side
+     - 100
+     - 91
+     - 89
+     - 96
+
+The lanes wait mostly in the reuse window behind the oldest node, a head
+whose exchanged edges wait for their returns, and those wait on the
+neighbour's progress: the obligation of the exchanged side waits on a
+return for 832 to 1,513 cycles of the window, while the banks stand idle
+for a third of it.
+The reuse window (64 local positions, set by the edge table's 128-entry
+index) couples each slice to its neighbour's progress, so the slower of
+two neighbours sets both their rates.
+The isolated window has no plane beats, and every lane takes a point a
+cycle.
+The surface stays a listed miss (``surface_rate``).

@@ -17,16 +17,37 @@ Configuration rides a ring of stations on a 100 MHz clock.
 slices in a row over the south spine, the three merge register files
 below the channels and the two reorder banks at the east end.
 
-Release 1.0 is the commit tagged `v1.0`.
-Its figures come from one `make signoff` at commit `ee74caf`, run in a
-fresh clone with `build/` linked to an empty folder outside the checkout
-(runs/clean_rebuild.rst, section Final clean rebuild; RTL `ca1d04c`).
+## Releases
+
+| release | commit | what changed | figures from |
+|---|---|---|---|
+| 1.0 | `d0cc605` | first release; both levels signed off | one `make signoff` at `ee74caf`, RTL `ca1d04c` (runs/clean_rebuild.rst, Final clean rebuild) |
+| 1.1, in progress | RTL frozen at `e53cc0f` | plane beats by occupancy: a new boundary exchange that sends a plane beat only where a side has an entry, pairs by running position and releases waiting beats; the ingress's frame-start count taken from the port registers | the RTL checks at `e53cc0f` (runs/release11_rtl.rst); no layout yet |
+
+Release 1.0's commit stays buildable: `make signoff` in a checkout of
+`d0cc605` rebuilds it.
+
+Release 1.1 is not signed off.
+Its RTL passes the locked bench bit for bit, the Murphi models of the new
+exchange, coverage, mutants and the project's function checks, and meets
+the isolated-node rate (4.000 points a cycle, target 4.00).
+The two-layer surface reaches 1.444 against its target of 2.516, the top's
+own logic synthesizes to 29,449 cells against the ceiling of 28,000, and
+the locked outline goals, derived from release 1.0's netlist, are smaller
+than the specification's 54% starting utilization gives for the 1.1
+netlist; each stands in `signoff/pending` with its cause.
+Neither level has been laid out for 1.1 beyond placement, so the layout
+rows of the table below are release 1.0's.
+
+### Release 1.0
+
+The figures of release 1.0 come from one `make signoff` at commit
+`ee74caf`, run in a fresh clone with `build/` linked to an empty folder
+outside the checkout.
 That one invocation built every stage of both levels from synthesis, ran
 `signoff` on both and ran the project's own checks.
-The flow's inputs have not changed since `bda521d`; later commits change
-records, documents and the pending list only.
 
-Both levels sign off.
+Both levels of release 1.0 sign off.
 `make signoff` printed:
 
     SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
@@ -54,55 +75,62 @@ the clock arrival report and the SLVT share.
 `make handoff` ran end to end on the same build; the bus plan's tables,
 the hand-off list and the layout pictures come from this build.
 
-Still open, as `signoff/pending` states: the rates of the two sparse
-workloads (two-layer surface 0.886 and isolated nodes 1.053 points a
-cycle over four lanes, against 1 a slice), whose cause is the plane
-sequencer's fixed 359 beats a frame and whose fix needs a new boundary
-exchange (runs/sparse_rate.rst).
-`signoff` does not judge these two rates (their rows in `signoff/pending`
-are the project's own), so `--release` passes while they stay unmet:
-release 1.0 signs off, and misses these two targets of the requirements.
+Release 1.0 missed the rates of the two sparse workloads (two-layer
+surface 0.886 and isolated nodes 1.053 points a cycle over four lanes),
+because its plane sequencer sent 359 beats a frame whatever the occupancy
+(runs/sparse_rate.rst); `signoff` does not judge these rates, so its
+`--release` passed while they stayed unmet.
+Its RTL was frozen at `ca1d04c`.
 
-RTL freeze: the RTL of `ca1d04c`.
-The closure runs called for no change to it.
-Two weaknesses of the frozen RTL are listed: the slice's `pt_ready`
+### RTL freeze 1.1
+
+The RTL of release 1.1 is frozen at `e53cc0f`.
+A later change to `rtl/` needs a reason from a report, a review or a
+failing test.
+Weaknesses carried over from release 1.0's RTL are listed: the slice's `pt_ready`
 depends on `rst_n` through logic, which set the flat setup miss of the
 closure runs, and a
 second COMMIT that arrives while some lanes have not started the frame
 marked by the first cancels that mark on those lanes (read from
-`tve_ingress`, not simulated; the interface forbids it).
+`tve_ingress`, not simulated; the interface forbids it), which the 1.1
+ingress keeps, because its outputs are proved equal to release 1.0's
+(`tools/ingress_equiv.sh`).
 Two ring-write outcomes around `rst_n` are listed in runs/bench_checks.rst:
 a write that the main domain has loaded when `rst_n` reaches the slice is
 lost while the ring side still waits for its acknowledge, and after `rst_n`
 one write copies all four of a station's ring registers into its shadow
 copy, bringing back values written before the reset.
+Five mutants survive the bench at the top: the four of release 1.0, each
+with its reason in runs/bench_checks.rst, and one in the west plane
+sequencer of `u_slice0`, which never runs because strip 0 has no west
+neighbour (runs/release11_rtl.rst).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, balanced strips, 16 points a node | 4 points a cycle (goal 3.99) | 4.000 | bench `+test=workload`, RTL `ca1d04c` |
-| main clock, slice routed, every mode and corner | 941 ps, no negative slack | setup +19.8 ps, hold +10.7 ps, every `slack` item passes | final clean rebuild, `signoff` |
-| main clock, top routed, every mode and corner | 941 ps, no negative slack | setup +11.0 ps (SS, func, `pt_valid[0]` into `u_ingress.target[3]`); hold +7.7 ps | final clean rebuild, `signoff` |
-| flat timing across both levels | no negative slack | func SS setup +6.6 ps; func FF hold +10.0 ps; shift hold +6.1 ps at FF, +18.0 ps at SS | final clean rebuild, `tools/flat_timing.sh` |
-| clock arrival at SS, routed top | slices' registers with the top's | top registers 553.3 ps mean (512.0 to 604.6), memories 550.8 ps, slices' registers 561.2 to 578.1 ps | final clean rebuild, `make clock-arrival` |
-| static drop, slice | 0.5% | 0.48% | final clean rebuild, `signoff` |
-| static drop, top | 2.5% | 2.18% VDD (at `u_slice1`), 1.92% VSS (at `u_merge1`) | final clean rebuild, `signoff` |
-| DRC and LVS | clean | pass at both levels | final clean rebuild, `signoff` |
-| scan shift through every chain | every chain | 4 chains a level pass: the top's 8,452, 8,452, 8,456 stages on `clk` and 296 on `ring_clk`, the slice's 1,734, 1,734, 1,735 and 49 | final clean rebuild, `tools/scan_shift.sh` |
-| slice cells | 36,189 planned (the measured synthesis, specification, Size) | 36,181 | final clean rebuild synthesis |
-| top's own cells | 26,759 planned | 27,234 (synthesis keeps the five reset pipelines apart since the closure runs) | final clean rebuild synthesis |
-| SLVT share | at most 32% | slice 15.26%, top 11.99% | final clean rebuild synthesis, `tools/slvt_share.py` |
-| slice outline | at most 14,500 um2 (locked goal) | 85.1 x 170.2 um, 14,485 um2, 58.0% after routing | final clean rebuild |
-| top outline | at most 97,000 um2 (locked goal) | 425.5 x 227.7 um, 96,876 um2, 69.5% after routing | final clean rebuild |
-| power, top on the workload | reported | 267.5 mW, of which 249.4 mW in the macros (the four slices and five memories) | final clean rebuild, `signoff` |
-| power, slice on the workload | reported | 52.1 mW | final clean rebuild, `signoff` |
-| ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane, on RTL and on both final netlists | `tools/latency.sh`, RTL `ca1d04c`; `tools/latency_netlist.sh`, final clean rebuild |
-| merge round trip | at most 9 cycles | 8 at every boundary, on RTL and on both final netlists | as above |
-| rate on a two-layer surface, node edge 2 | 1 point a cycle a slice | 0.886 points a cycle over four lanes | bench `+test=surface`, RTL `ca1d04c` |
-| larger frame (N = 16, a surface) | exact, rate reported | exact, 0.711 points a cycle | bench `+test=large`, RTL `ca1d04c` |
-| isolated 8-point nodes, node edge 2 | 1 point a cycle a slice | 1.053 points a cycle over four lanes | bench `+test=surface`, RTL `ca1d04c` |
-| edge bank accesses a node | at most 8 (design review) | at most 8 in every bench run | `tools/bench_checks.sh`, RTL `ca1d04c` |
+| sustained rate, balanced strips, 16 points a node | 4 points a cycle (goal 3.99) | 4.000 | bench `+test=workload`, RTL `e53cc0f` |
+| main clock, slice routed, every mode and corner | 941 ps, no negative slack | setup +19.8 ps, hold +10.7 ps, every `slack` item passes | release 1.0, final clean rebuild, `signoff` |
+| main clock, top routed, every mode and corner | 941 ps, no negative slack | setup +11.0 ps (SS, func, `pt_valid[0]` into `u_ingress.target[3]`); hold +7.7 ps | release 1.0, final clean rebuild, `signoff` |
+| flat timing across both levels | no negative slack | func SS setup +6.6 ps; func FF hold +10.0 ps; shift hold +6.1 ps at FF, +18.0 ps at SS | release 1.0, final clean rebuild, `tools/flat_timing.sh` |
+| clock arrival at SS, routed top | slices' registers with the top's | top registers 553.3 ps mean (512.0 to 604.6), memories 550.8 ps, slices' registers 561.2 to 578.1 ps | release 1.0, final clean rebuild, `make clock-arrival` |
+| static drop, slice | 0.5% | 0.48% | release 1.0, final clean rebuild, `signoff` |
+| static drop, top | 2.5% | 2.18% VDD (at `u_slice1`), 1.92% VSS (at `u_merge1`) | release 1.0, final clean rebuild, `signoff` |
+| DRC and LVS | clean | pass at both levels | release 1.0, final clean rebuild, `signoff` |
+| scan shift through every chain | every chain | 4 chains a level pass: the top's 8,452, 8,452, 8,456 stages on `clk` and 296 on `ring_clk`, the slice's 1,734, 1,734, 1,735 and 49 | release 1.0, final clean rebuild, `tools/scan_shift.sh` |
+| slice cells | at most 48,000 (the locked `cells`) | 39,485 in release 1.1 (36,181 in release 1.0) | `make top-synth SLICE_VIEWS=placed`, RTL `9548131` |
+| top's own cells | at most 28,000 (the locked `cells`) | 29,449 in release 1.1, listed as `top_cells` (27,234 in release 1.0) | as above |
+| SLVT share | at most 32% | slice 15.26%, top 11.99% | release 1.0, final clean rebuild synthesis, `tools/slvt_share.py` |
+| slice outline | 1:2 at 54% starting utilization (locked goal 14,500 um2) | release 1.1 floorplan 86.8 x 173.7 um, 15,080 um2, listed as `tve_slice:goals`; release 1.0 85.1 x 170.2 um, 14,485 um2 | `make slice-place`, RTL `9548131`; final clean rebuild |
+| top outline | spans the slice row (locked goal 97,000 um2) | release 1.1 floorplan 432.4 x 231.1 um, 99,940 um2, listed as `tve_top:goals`; release 1.0 425.5 x 227.7 um, 96,876 um2 | `make top-place SLICE_VIEWS=placed`, RTL `9548131`; final clean rebuild |
+| power, top on the workload | reported | 267.5 mW, of which 249.4 mW in the macros (the four slices and five memories) | release 1.0, final clean rebuild, `signoff` |
+| power, slice on the workload | reported | 52.1 mW | release 1.0, final clean rebuild, `signoff` |
+| ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane on the 1.1 RTL; on both of release 1.0's final netlists | `tools/latency.sh`, RTL `e53cc0f`; `tools/latency_netlist.sh`, final clean rebuild |
+| merge round trip | at most 9 cycles | 8 for every completing beat of every bench run on the 1.1 RTL; released completions at most 28 cycles after their releasing beat (bound 373) | `tools/bench_checks.sh`, RTL `e53cc0f` |
+| rate on a two-layer surface, node edge 2 | 2.516 over four lanes (specification, Rate targets) | 1.444, listed as `surface_rate` (0.886 in release 1.0) | bench `+test=surface`, RTL `e53cc0f` |
+| larger frame (N = 16, a surface) | exact, rate reported | exact, 1.097 points a cycle | bench `+test=large`, RTL `e53cc0f` |
+| isolated 8-point nodes, node edge 2 | 4.00 over four lanes | 4.000 (1.053 in release 1.0) | bench `+test=surface`, RTL `e53cc0f` |
+| edge bank accesses a node | at most 8 (design review) | at most 8 in every bench run | `tools/bench_checks.sh`, RTL `e53cc0f` |
 | bench mutants at the top | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, RTL `ca1d04c` |
 | coverage, lines and branches | 90% | top 99.8% and 99.8%, slice 99.8% and 99.8% | `signoff --only coverage`, RTL `ca1d04c` |
 
@@ -110,12 +138,12 @@ The largest frame at full rate is 4 nodes across for every node edge from 2
 to 32 (specification, Largest frame at full rate).
 Larger frames are processed exactly as the reference model does, at the
 lower rates above.
-The sparse workloads miss their rate because the plane sequencer sends 359
-beats a frame whatever the occupancy, at about 5.6 cycles a beat; the up
-slot alone caps isolated nodes at 2.85 points a cycle over four lanes, so a
-fix needs fewer plane beats and so a new boundary exchange
-(runs/sparse_rate.rst).
-Both rows stand in `signoff/pending`.
+With release 1.1 the isolated nodes meet their rate.
+The surface misses its target: about half the nodes of each slice lie in a
+boundary column of an exchanged side and take more than 8 bank cycles with
+their send reads and returns, and the lanes wait mostly on the reuse window
+behind a head node whose plane returns wait on the neighbour's progress
+(runs/sparse_rate.rst, runs/release11_rtl.rst).
 
 ## Layout of the repository
 
