@@ -131,8 +131,8 @@ neighbour (runs/release11_rtl.rst).
 | larger frame (N = 16, a surface) | exact, rate reported | exact, 1.097 points a cycle | bench `+test=large`, RTL `e53cc0f` |
 | isolated 8-point nodes, node edge 2 | 4.00 over four lanes | 4.000 (1.053 in release 1.0) | bench `+test=surface`, RTL `e53cc0f` |
 | edge bank accesses a node | at most 8 (design review) | at most 8 in every bench run | `tools/bench_checks.sh`, RTL `e53cc0f` |
-| bench mutants at the top | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, RTL `ca1d04c` |
-| coverage, lines and branches | 90% | top 99.8% and 99.8%, slice 99.8% and 99.8% | `signoff --only coverage`, RTL `ca1d04c` |
+| bench mutants at the top | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 (one proved equivalent) | `signoff --only mutants`, RTL `e53cc0f` |
+| coverage, lines and branches | 90% | top 99.84% and 99.85%, slice 99.81% and 99.80% | `signoff --only coverage`, RTL `e53cc0f` |
 
 The largest frame at full rate is 4 nodes across for every node edge from 2
 to 32 (specification, Largest frame at full rate).
