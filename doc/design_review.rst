@@ -158,8 +158,8 @@ Second review
 Release 1.1 review
 ------------------
 
-The rows below are covered as planned.
-Their results are added by the run records once the runs are made.
+Every cover below ran on the frozen RTL of release 1.1 and passed
+(``runs/release11_rtl.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +180,8 @@ Their results are added by the run records once the runs are made.
        a beat waiting for its send read, its slot or its limit counts as
        unsent.
      - covered by ``exchange.m`` with a send read in flight and a held beat,
-       a bench case made from its counterexample, and every bench run
-       checked bit for bit against the model
+       ``+test=exchange`` made from the models' counterexamples, and every
+       bench run checked bit for bit against the model
    * - Returns in position order break the round trip. The east side waits
        at 38 and 40 and has reported 60. The west side's beat at 42
        releases both and completes 42 at once, but returns third, after
@@ -192,9 +192,10 @@ Their results are added by the run records once the runs are made.
        to the sides that sent, and may arrive out of order, within 373
        cycles. The slice clears a bit per return in its live plane-edge map
        and takes the oldest set bit as its obligation.
-     - covered by ``tools/latency.sh`` (round trip of completing beats at
-       most 9 on every bench run, and the delay of released completions
-       reported) and by ``merge_pipeline.m``
+     - covered by ``tools/bench_checks.sh`` (round trip of completing beats
+       at most 9 on every bench run, and the delay of released completions
+       reported and held to 373 cycles), ``tools/latency.sh`` and
+       ``merge_pipeline.m``
    * - A one-bit credit cannot keep entries apart, because the table learns
        a beat's position only when it arrives and the bus has no ready. The
        west side has reported 10, the east side's beat 20 waits, and its
@@ -207,8 +208,8 @@ Their results are added by the run records once the runs are made.
        above the lagging side's progress plus one. A side sends data beats
        only below L. L replaces the credit on the down bus.
      - covered by ``exchange.m`` with one side far ahead and a burst of
-       releases, ``+test=stalls`` (one lane held while its neighbor runs)
-       and ``+test=hold``
+       releases, ``+test=stalls`` and ``+test=limit`` (one lane held while
+       its neighbor runs) and ``+test=hold``
    * - Positions restarted every frame while the index and the window ran
        on. At N = 4 the east side's beat (f+1, 25) overwrites its waiting
        (f, 25), and (f+2, 3) carries frame f's parity and completes twice.
