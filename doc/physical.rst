@@ -170,11 +170,11 @@ Pins
      - edge
    * - west up bus
      - ``bw_up_valid``, ``bw_up_data``
-     - 76
+     - 72
      - south
    * - west down bus
-     - ``bw_dn_valid``, ``bw_dn_data``, ``bw_dn_credit``
-     - 26
+     - ``bw_dn_valid``, ``bw_dn_data``, ``bw_dn_limit``
+     - 22
      - south
    * - lane
      - ``pt_valid``, ``pt_data``, ``pt_ready``
@@ -193,12 +193,12 @@ Pins
      - 66
      - south
    * - east down bus
-     - ``be_dn_valid``, ``be_dn_data``, ``be_dn_credit``
-     - 26
+     - ``be_dn_valid``, ``be_dn_data``, ``be_dn_limit``
+     - 22
      - south
    * - east up bus
      - ``be_up_valid``, ``be_up_data``
-     - 76
+     - 72
      - south
    * - ring in
      - ``ring_in_valid``, ``ring_in_data``, ``ring_in_ready``
@@ -209,9 +209,11 @@ Pins
      - 18
      - east
 
-The slice has 385 signal pins, 349 of them on the south edge.
-M5 runs vertically at a 0.048 um pitch, so the south edge has 1,773 M5
-tracks, about five for each pin.
+The slice has 369 signal pins, 333 of them on the south edge (release 1.0
+had 385 and 349, before the plane buses narrowed).
+M5 runs vertically at a 0.048 um pitch, so the south edge of release 1.0's
+die had 1,773 M5 tracks, about five for each pin, and release 1.1's wider
+die has more.
 Each group takes a span of the edge in proportion to its pin count, and its
 pins stand on tracks at a fixed pitch within it, so every pin's place
 follows from the die and the port list and does not move between runs.
