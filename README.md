@@ -183,8 +183,9 @@ the slice flow through
 placement with the floorplan and scan-chain check, and `signoff --early` on
 the placed slice and on the top's synthesized netlist (against the placed
 slice's views).
-It took 14.3 minutes in a fresh clone with an empty HOME, at commit
-`ee74caf` with `NUM_CORES=4`, while the slice's flow shared the machine.
+It took 15.3 minutes in a fresh clone with an empty HOME, at commit
+`f5579b7` with `NUM_CORES=4`, while a flow run at 8 threads shared the
+machine.
 
 | command | what it does |
 |---|---|
