@@ -199,8 +199,9 @@ machine.
 | `make reset-x` | the four-state reset simulation |
 | `make latency` | ingress and merge latencies in simulation |
 | `make latency-netlist` | the same latencies on both final netlists |
-| `make bench-checks` | every bench run with the bank-access and merge-beat assertions bound in |
+| `make bench-checks` | every bench run, and the cases beyond signoff's twelve, with the bank-access, merge-beat and round-trip checks bound in |
 | `make rec-out-formal` | the proof and covers of `tve_rec_out`'s frame-end inference |
+| `make ingress-equiv` | the proof that the ingress's outputs equal release 1.0's |
 | `make meeting-count` | where requests meet on one resource, counted in every bench run |
 | `make rate-account` | where each slice waits on the sparse workloads |
 | `make clock-arrival` | clock arrival at the top's registers, memories and the slices' registers |
@@ -212,7 +213,7 @@ Own checks beside `signoff`: `tools/scan_shift.sh LEVEL` (scan shift
 through every chain), `tools/flat_timing.sh` (both levels flat with their
 parasitics, func and shift at SS and FF), `tools/reset_x_check.sh`,
 `tools/latency.sh`, `tools/latency_netlist.sh`, `tools/bench_checks.sh`,
-`tools/rec_out_formal.sh`, `tools/meeting_count.py`, `tools/slvt_share.py`
+`tools/rec_out_formal.sh`, `tools/ingress_equiv.sh`, `tools/meeting_count.py`, `tools/slvt_share.py`
 and `tools/floorplan_check.py`; `tools/bus_plan.py` writes the bus plan's
 tables from the flat timing run and the routed databases.
 `make signoff` took 3 hours 20 minutes from an empty build folder on 15
