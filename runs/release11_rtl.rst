@@ -240,3 +240,56 @@ Open and listed
   ring-write outcomes around ``rst_n`` (``runs/bench_checks.rst``).
 - No layout of release 1.1 has been made yet beyond the placements in
   ``runs/runs.rst``.
+
+First layout pass
+-----------------
+
+A first ``make signoff`` of release 1.1 started from an empty build folder
+at ``f5579b7`` (8 flow threads).
+The slice placed, routed with no violation after the detailed router's
+iterations, and then stopped in its hold ECO on the routed database:
+
+.. code-block:: text
+
+   eco hold: before, setup 23.9 ps, hold -3.4 ps
+   [INFO RSZ-0032] Inserted 54 hold buffers.
+   [ERROR DRT-1231] Pin u_node_acc.ev_count\[2\]$_SDFFE_PN0P_/SE does not have access point
+   Error: eco_hold.tcl, 71 DRT-1231
+
+The incremental detailed route found no access point on the scan-enable
+pin of one scan flop (``net4096``, a scan-enable buffer net), which had
+been routed in the main route.
+No new buffer lies within 3 um of that flop, and its scan-enable net
+carries none (a replay of the ECO up to its legalization on the same
+database), so the new buffers do not touch that pin; the incremental route
+recomputes pin access with the main route's wires in place, which is the
+likely difference, and was not tested.
+A site of padding on each side of the new buffers was tried on the same
+database and gave the same error, so it was not kept.
+A larger hold margin in the repair before detailed routing, so that the
+routed slice needs no hold ECO, is the workaround to try next.
+The flow scripts had meanwhile changed (``eco_util.tcl``, ``268ee13``),
+which the Makefile counts as an input of the slice's placement, so the
+slice was placed and routed again with ``make signoff-slice`` at ``35660e1``
+(8 threads).
+That second pass repeated the first exactly: the same router counts
+(13,408, then 1,781 violations, then none), the same ECO (setup -10.0 ps
+before, 36 swaps, +23.9 ps after, hold -3.4 ps), 54 hold buffers and the
+same DRT-1231 on the same pin, so the flow repeats at a fixed thread
+count and the stop is not chance.
+Neither the slice's ``signoff`` nor any top stage after placement has run
+on release 1.1.
+
+An early start of the top on the placed slice's views, in a build folder
+of its own (6 threads), placed the top with a setup slack of +68.8 ps and
+a hold slack of +20.9 ps at SS (placement parasitics, ideal clocks), and
+then stopped in its clock tree: the clock balance did not converge (263
+groups from 1,233 to 4,393 ps and 8,322 buffers after four rounds, where
+release 1.0 ended at 584 to 610 ps with 1,391), and the hold repair that
+followed stopped at its buffer limit (RSZ-0060).
+A placed slice has no clock tree, and its view gives the slice's clock pin
+a shortest tree path of 0 ps and a longest of 213 ps, where release 1.0's
+routed view gives 177 and 253 ps; that is the likely cause, and it was not
+tested further.
+The top's clock tree needs the routed slice's views, as ``make top-route``
+uses them by default.

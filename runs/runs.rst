@@ -223,6 +223,19 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - not routed
      - 29,449 synthesized
      - 432.4 x 231.1 um, 69% at synthesis
+   * - release 1.1 first layout pass
+     - ``tve_slice``
+     - ``e53cc0f``, ``make signoff`` at ``f5579b7``, then ``make
+       signoff-slice`` at ``35660e1`` (both 8 threads, same result)
+     - detailed route, ECO; stopped in the hold ECO (DRT-1231)
+     - +23.9 after the threshold swaps (global route parasitics of the
+       ECO)
+     - 0
+     - -3.4
+     - 0
+     - 0 after detailed routing
+     - 39,485 synthesized
+     - 86.8 x 173.7 um
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.

@@ -36,8 +36,11 @@ own logic synthesizes to 29,449 cells against the ceiling of 28,000, and
 the locked outline goals, derived from release 1.0's netlist, are smaller
 than the specification's 54% starting utilization gives for the 1.1
 netlist; each stands in `signoff/pending` with its cause.
-Neither level has been laid out for 1.1 beyond placement, so the layout
-rows of the table below are release 1.0's.
+The slice of release 1.1 places and routes with no violation but stops in
+its hold ECO on the routed database (DRT-1231 in the incremental detailed
+route, runs/release11_rtl.rst, First layout pass), and the top has not
+been laid out beyond placement, so the layout rows of the table below are
+release 1.0's.
 
 ### Release 1.0
 
