@@ -38,7 +38,10 @@ FLOW_SCRIPTS := $(filter-out %/image.tcl %/report.tcl %/views.tcl,$(wildcard flo
 TOP_SCRIPTS := flow/scripts/clock_arrival.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_memories.tcl \
 	flow/scripts/ring_tree.tcl flow/scripts/leaf_split.tcl \
 	flow/scripts/cts_memories_back.tcl
-SLICE_SCRIPTS := $(filter-out $(TOP_SCRIPTS),$(FLOW_SCRIPTS))
+# the stages on the routed database, which no earlier stage of the slice reads
+SLICE_ECO_FILES := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_hold.tcl \
+	flow/scripts/eco_util.tcl flow/eco_hold_retry.sh
+SLICE_SCRIPTS := $(filter-out $(TOP_SCRIPTS) $(SLICE_ECO_FILES),$(FLOW_SCRIPTS))
 
 SLICE_RTL = $(shell $(PYTHON) flow/rtl_files.py $(RTL) tve_slice)
 SLICE_SYNTH_INPUTS = $(SLICE_RTL) flow/tve_slice/config.mk flow/constraints/tve_slice.func.sdc $(SYNTH_SCRIPTS)
@@ -48,13 +51,13 @@ SLICE_PLACE_INPUTS = $(BUILD)/tve_slice/synth.stamp $(wildcard flow/tve_slice/*)
 # placed one (CI, and an early start of the top)
 SLICE_VIEWS ?= final
 slice_view_stage = $(if $(filter placed,$(SLICE_VIEWS)),place,route)
-SLICE_VIEW_INPUTS = $(BUILD)/tve_slice/$(slice_view_stage).stamp flow/constraints/tve_slice.func.sdc flow/scripts/views.tcl
+SLICE_VIEW_INPUTS = $(BUILD)/tve_slice/$(if $(filter placed,$(SLICE_VIEWS)),place,finish).stamp flow/constraints/tve_slice.func.sdc flow/scripts/views.tcl
 
 TOP_RTL = $(shell $(PYTHON) flow/rtl_files.py $(RTL) tve_top tve_slice)
 TOP_SYNTH_INPUTS = $(BUILD)/tve_slice/views.stamp $(TOP_RTL) flow/tve_top/config.mk flow/constraints/tve_top.func.sdc $(SYNTH_SCRIPTS)
 # the top's stages on the routed database, which no earlier stage reads: a change to one of
 # them redoes only the route's finish
-TOP_ECO_FILES := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_hold.tcl \
+TOP_ECO_FILES := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_hold.tcl flow/eco_hold_retry.sh \
 	flow/tve_top/eco_route.tcl flow/tve_top/eco_skew.tcl flow/tve_top/eco_late.tcl
 TOP_PLACE_INPUTS = $(BUILD)/tve_top/synth.stamp \
 	$(filter-out $(TOP_ECO_FILES),$(wildcard flow/tve_top/*) $(FLOW_SCRIPTS)) flow/constraints/tve_top.func.sdc
@@ -113,19 +116,22 @@ slice-image:
 SLICE_ROUTE_INPUTS = $(BUILD)/tve_slice/place.stamp $(SLICE_SCRIPTS) $(wildcard flow/tve_slice/*) \
 	flow/constraints/tve_slice.func.sdc
 
-# clock tree, global route, detailed route, final report, GDS
-slice-route: slice-place
+SLICE_FINISH_INPUTS = $(BUILD)/tve_slice/route.stamp $(SLICE_ECO_FILES) flow/tve_slice/config.mk \
+	flow/constraints/tve_slice.func.sdc
+
+# clock tree, global route, detailed route
+slice-routed: slice-place
 	@$(STAMP) $(BUILD)/tve_slice/route.stamp --inputs $(SLICE_ROUTE_INPUTS) -- \
-		$(MAKE) --no-print-directory route-stages-tve_slice
+		$(call orfs,tve_slice) do-cts do-grt do-route
+
+# timing ECOs on the routed database, final report, GDS
+slice-route: slice-routed
+	@$(STAMP) $(BUILD)/tve_slice/finish.stamp --inputs $(SLICE_FINISH_INPUTS) -- \
+		$(MAKE) --no-print-directory route-finish-tve_slice
 	@$(call final,tve_slice)
 
 clean-slice:
 	rm -rf $(BUILD)/tve_slice
-
-# clock tree and routing, the timing ECO on the routed database, final report and GDS
-route-stages-%:
-	$(call orfs,$*) do-cts do-grt do-route
-	$(MAKE) --no-print-directory route-finish-$*
 
 # the top's hold ECO ends its incremental global route with the overflow that it finds
 ECO_HOLD_ARGS_tve_top = FASTROUTE_TCL=$(CURDIR)/flow/tve_top/eco_route.tcl
@@ -135,7 +141,9 @@ route-finish-%:
 	cp $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.odb
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold \
+	flow/eco_hold_retry.sh $(BUILD)/$*/logs/asap7/$*/base/5_6_eco_hold.log \
+		$(call results,$*)/5_6_eco_hold_pins.txt -- \
+		$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold \
 		$(ECO_HOLD_ARGS_$*)
 	cp $(call results,$*)/5_route_hold.odb $(call results,$*)/5_route.odb
 	$(ECO_LATE_$*)

@@ -62,6 +62,22 @@ foreach inst $added {
     }
   }
 }
+# pins that an earlier attempt's detailed route found without an access point
+# (DRT-1231): their nets are routed again too (flow/eco_hold_retry.sh)
+set retry_file $::env(RESULTS_DIR)/5_6_eco_hold_pins.txt
+if {[file exists $retry_file]} {
+  set file [open $retry_file]
+  foreach pin [split [string trim [read $file]] "\n"] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco hold: pin $pin of $retry_file is not in the design"
+    }
+    set net [$iterm getNet]
+    puts "eco hold: net [$net getName] of $pin routed again"
+    dict set touched [$net getName] $net
+  }
+  close $file
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -1,0 +1,34 @@
+#!/bin/sh
+# Runs the hold ECO (flow/scripts/eco_hold.tcl) and, where its incremental detailed route
+# stops on a pin without an access point (DRT-1231) on a net that the ECO did not touch,
+# runs it again with that pin's net routed again as well, up to three attempts. Any other
+# failure ends it.
+# usage: eco_hold_retry.sh LOG PINS -- COMMAND...
+set -uf
+log=$1
+pins=$2
+shift 3
+rm -f "$pins"
+attempt=1
+while :; do
+  "$@" && exit 0
+  found=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | sort -u)
+  if [ -z "$found" ]; then
+    echo "eco_hold_retry: attempt $attempt failed without DRT-1231, see $log" >&2
+    exit 1
+  fi
+  if [ "$attempt" -ge 3 ]; then
+    echo "eco_hold_retry: DRT-1231 still after $attempt attempts, see $log" >&2
+    exit 1
+  fi
+  for pin in $found; do
+    if grep -qxF "$pin" "$pins" 2>/dev/null; then
+      echo "eco_hold_retry: $pin has no access point again, see $log" >&2
+      exit 1
+    fi
+  done
+  echo "$found" >>"$pins"
+  cp "$log" "$log.attempt$attempt"
+  echo "eco_hold_retry: attempt $attempt stopped on DRT-1231 at $(echo $found); its nets are routed again"
+  attempt=$((attempt + 1))
+done
