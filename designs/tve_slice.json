@@ -76,7 +76,7 @@
       "+test=stalls +seed=1",
       "+test=hold",
       "+test=faces",
-      "+test=surface",
+      "+test=reuse",
       "+test=edges",
       "+test=ring",
       "+test=resets +start=minimum +verilator+rand+reset+2",

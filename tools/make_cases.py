@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Write the cases of tve_tb into tests/cases, with the expected beats from the reference model."""
+import itertools
 import math
 import random
 import sys
@@ -517,6 +518,72 @@ def exchange_case():
     case.point_frame(nodes_points(rng, far, config, 1, 3))
     near = [(x, y, z) for x in (0, 1) for y in range(4) for z in range(4) if (y + z) % 3]
     case.point_frame(nodes_points(rng, near + far, config, 1, 3))
+    return case
+
+
+def strip_order(config, strip):
+    """Nodes of a strip in key order, so that the index of a node is its local position."""
+    width = config.frame_size // 4
+    nodes = [(x, y, z) for x in range(strip * width, (strip + 1) * width)
+             for y in range(config.frame_size) for z in range(config.frame_size)]
+    return sorted(nodes, key=lambda position: key(*position))
+
+
+def stacked_node(rng, position, config, count):
+    """A node of count points, all but its first and last at one offset."""
+    size = config.edge_size
+    first, middle, last = [tuple(rng.randrange(size) for _ in range(3)) for _ in range(3)]
+    offsets = [first] + [middle] * (count - 2) + [last]
+    return [tuple(position[axis] * size + offset[axis] for axis in range(3)) for offset in offsets]
+
+
+def packed_frame(case, points):
+    """A frame whose identical lane beats in a row go out as one repeat record."""
+    config = case.active
+    lanes = [model.strip_beats(points, config, strip) for strip in range(4)]
+    for lane, beats in enumerate(lanes):
+        for beat, run in itertools.groupby(beats):
+            count = len(list(run))
+            if count > 1:
+                case.records.append((TAG_LANE_REPEAT + lane, count))
+            case.records.append((TAG_LANE_BEAT + lane, beat))
+        case.lane_beats[lane] += len(beats)
+    case.frames.append((config, lanes))
+
+
+def reuse_case():
+    # measured 2.723 points a cycle, less a 3% margin
+    case = Case("reuse", min_rate=2641)
+    rng = random.Random(34)
+
+    # lane 0 held while slice 1 runs ahead. Slice 1 has only east-column nodes below its first
+    # west-plane node (2, 4, 0) at local position 32, so the reuse window lets it take the heavy
+    # nodes up to position 96 before lane 0 starts
+    config = model.Config(frame_log2=3, edge_log2=2, threshold=1, vertex_bits=2)
+    case.configure(config)
+    order = strip_order(config, 1)
+    early = [position for position in order[:32] if position[0] == 3]
+    late = [position for position in order[97:] if rng.random() < 0.3]
+    points = nodes_points(rng, early + [order[32]], config, 1, 2)
+    for position in order[65:97]:
+        points += stacked_node(rng, position, config, 40)
+    points += nodes_points(rng, late, config, 1, 2)
+    others = [position for strip in (0, 2, 3) for position in strip_nodes(rng, config, strip, 0.2)]
+    points += nodes_points(rng, others, config, 1, 3)
+    case.gate(0, 1500)
+    packed_frame(case, points)
+
+    # N = 32, every 72 local positions a node of 38 points and two of one point, so that each
+    # slice is empty when a group starts and the node it retired last lies over 64 positions behind
+    config = model.Config(frame_log2=5, edge_log2=3, threshold=1, vertex_bits=2)
+    case.configure(config)
+    points = []
+    for strip in range(4):
+        order = strip_order(config, strip)
+        for start in range(0, len(order) - 2, 72):
+            points += stacked_node(rng, order[start], config, 38)
+            points += nodes_points(rng, order[start + 1:start + 3], config, 1, 1)
+    packed_frame(case, points)
     return case
 
 
@@ -1121,7 +1188,7 @@ def main():
     CASE_DIR.mkdir(parents=True, exist_ok=True)
     makers = [workload_case, large_case, stalls_case, faces_case, surface_case, edges_case,
               ring_case, resets_case, errors_case, scan_case, pressure_case, hold_case, limit_case,
-              exchange_case]
+              exchange_case, reuse_case]
     # named cases only, so that the files of the other cases stay as they are
     wanted = sys.argv[1:]
     cases = [maker() for maker in makers if not wanted or maker.__name__[:-len("_case")] in wanted]
