@@ -82,8 +82,8 @@ reason = "pipelines 0 to 3 carry the ring reset to slices 0 to 3; a slice takes 
 
 [[crossing]]
 scheme = "other"
-from = ["u_slice*.rec_data", "u_slice*.be_up_data", "u_slice*.bw_up_data"]
-reason = "records and plane beats leave a slice from clk registers (its Liberty gives these pins clk arcs alone) and land on clk registers of the top; the block reads as clk and ring_clk because it has both clock pins"
+from = ["u_slice*.rec_data"]
+reason = "record bits 61:51 are reserved and sent as zero, so a slice drives them from tie cells and its Liberty gives them no clock arc; the top's reorder registers capture constants on clk"
 
 
 # registers that synthesis merged or renamed, so that the proof finds no partner for them
