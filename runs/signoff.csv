@@ -1,22 +1,20 @@
 name,figure,value
-tve_slice,bench_cycles,4219
-tve_slice,bench_isolated_points_per_cycle,1.053
-tve_slice,bench_large_points_per_cycle,0.711
+tve_slice,bench_cycles,4215
+tve_slice,bench_large_points_per_cycle,1.097
 tve_slice,bench_points_per_cycle,4
-tve_slice,bench_surface_points_per_cycle,0.886
-tve_slice,cell_area_um2,5035.68
-tve_slice,core_area_um2,13929.6
-tve_slice,die_area_um2,14485.4
+tve_slice,cell_area_um2,5516.87
+tve_slice,core_area_um2,14660
+tve_slice,die_area_um2,15230
 tve_slice,excepted_endpoints,42
 tve_slice,exceptions,12
-tve_slice,hold_slack_ns,0.002142
+tve_slice,hold_slack_ns,0.010347
 tve_slice,max_delays_ns,4.382
 tve_slice,period_ns,0.941
-tve_slice,power_mw,52.0164
-tve_slice,setup_slack_ns,0.015453
-tve_slice,synth_cells,36181
-tve_slice,timed_endpoints,22219
-tve_slice,wire_length_um,200306
+tve_slice,power_mw,52.9426
+tve_slice,setup_slack_ns,0.024499
+tve_slice,synth_cells,39840
+tve_slice,timed_endpoints,23403
+tve_slice,wire_length_um,219134
 tve_top,bench_cycles,4219
 tve_top,bench_isolated_points_per_cycle,1.053
 tve_top,bench_large_points_per_cycle,0.711
