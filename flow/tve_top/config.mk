@@ -108,15 +108,6 @@ export TVE_ECO_SETUP_MARGIN = 10
 export TVE_ECO_ROUNDS = 5
 # hold buffers where a hold slack at FF is under this margin, in ps
 export TVE_ECO_HOLD_MARGIN = 10
-# useful skew in the hold ECO (flow/tve_top/eco_skew.tcl) for registers behind input ports
-# with less setup slack than the margin, in ps: chains of the buffer at about the step each
-# at SS (two read 41 ps on the third pass's ingress leaf), no further past the registers'
-# mean arrival than the late bound (sign-off allows port registers 47.05 ps), and rounds
-export TVE_SKEW_MARGIN = 10
-export TVE_SKEW_BUFFER = BUFx4_ASAP7_75t_SL
-export TVE_SKEW_STEP = 18
-export TVE_SKEW_LATE = 40
-export TVE_SKEW_ROUNDS = 3
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TVE_ROOT)/flow/scripts/final_rc.tcl

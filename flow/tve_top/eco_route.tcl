@@ -1,6 +1,5 @@
 # Global routing settings of the top's hold ECO (flow/scripts/eco_hold.tcl), given to that
-# stage alone as FASTROUTE_TCL by the Makefile; and the useful skew of flow/tve_top/eco_skew.tcl,
-# made once the incremental route has started, ahead of the hold repair.
+# stage alone as FASTROUTE_TCL by the Makefile.
 #
 # The ECO routes the nets of its new hold buffers incrementally on the routed database.
 # On the clean rebuild of commit dac5e61 that route of 199 nets stopped on GRT-0116 with
@@ -9,7 +8,6 @@
 # already fill those edges. The incremental route is let to end with that overflow, and
 # the detailed router, which follows it, routes the nets as the grid really is.
 source $::env(PLATFORM_DIR)/fastroute.tcl
-source $::env(TVE_ROOT)/flow/tve_top/eco_skew.tcl
 if {[info commands tve_global_route] eq ""} {
   rename global_route tve_global_route
   proc global_route {args} {
@@ -17,8 +15,5 @@ if {[info commands tve_global_route] eq ""} {
       lappend args -allow_congestion
     }
     tve_global_route {*}$args
-    if {"-start_incremental" in $args} {
-      tve_skew_ports
-    }
   }
 }
