@@ -84,11 +84,23 @@ one beat a lane in flight, offered only when the slice's input register and
 skid are empty.
 Beat i of every lane is due at cycle 12 i plus a random wait of up to 6
 cycles, so that either neighbor can complete a merge entry.
-The same bench also runs on the RTL (``tools/latency_netlist.sh --rtl``) and
-gives the same counts there.
 
-A round trip is counted for the beat that completes its merge entry; the
-side that sends first also waits for its partner, which no bound covers.
+Returns can come back out of order, and a beat that waits in the merge table
+returns only when the walker releases it, so the netlist bench sets no bound
+on the round trip.
+It writes every cycle in which an up bus, a down bus or a limit is valid at
+the slice ports of the three boundaries to a trace (cycle, bus, data), and
+``tools/latency_netlist.sh`` runs the same bench on the RTL first and passes
+only when the two traces are identical line for line.
+The bound of 9 on completing beats is checked on the RTL by
+``tools/bench_checks.sh`` and holds on the netlists because their trace is
+the same.
+From the trace the script reports, for each boundary and side, the number of
+returns and the least and largest number of cycles from a data beat to the
+return of its position, measured at the slice ports.
+That is one cycle less than the round trip above, which ends in the slice
+input register, so a completing beat shows 7 and a released one more.
+``tools/latency_netlist.sh --rtl`` runs the RTL half alone.
 
 Feedthroughs
 ------------

@@ -13,7 +13,9 @@ module tve_latency_netlist_tb;
   localparam int BEAT_CYCLES = 12;
 
   int ingress_bound = 4;
-  int round_trip_bound = 9;
+  string trace_path = "";
+  int trace_file = 0;
+  int trace_lines = 0;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -62,10 +64,6 @@ module tve_latency_netlist_tb;
   logic [3:0]        slice_valid_raw;
   logic [3:0]        slice_skid_raw;
   logic [3:0][17:0]  slice_key_raw;
-  logic [3:0]        east_in_valid_raw;
-  logic [3:0][13:0]  east_in_key_raw;
-  logic [3:0]        west_in_valid_raw;
-  logic [3:0][13:0]  west_in_key_raw;
 
   `include "latency_probes.svh"
 
@@ -74,28 +72,25 @@ module tve_latency_netlist_tb;
   logic [3:0]        slice_valid_flip = '0;
   logic [3:0]        slice_skid_flip = '0;
   logic [3:0][17:0]  slice_key_flip = '0;
-  logic [3:0]        east_in_valid_flip = '0;
-  logic [3:0][13:0]  east_in_key_flip = '0;
-  logic [3:0]        west_in_valid_flip = '0;
-  logic [3:0][13:0]  west_in_key_flip = '0;
 
   wire [3:0]         port_valid = port_valid_raw ^ port_valid_flip;
   wire [3:0][17:0]   port_key = port_key_raw ^ port_key_flip;
   wire [3:0]         slice_valid = slice_valid_raw ^ slice_valid_flip;
   wire [3:0]         slice_skid = slice_skid_raw ^ slice_skid_flip;
   wire [3:0][17:0]   slice_key = slice_key_raw ^ slice_key_flip;
-  wire [3:0]         east_in_valid = east_in_valid_raw ^ east_in_valid_flip;
-  wire [3:0][13:0]   east_in_key = east_in_key_raw ^ east_in_key_flip;
-  wire [3:0]         west_in_valid = west_in_valid_raw ^ west_in_valid_flip;
-  wire [3:0][13:0]   west_in_key = west_in_key_raw ^ west_in_key_flip;
 
-  // up beats at the slice pins, driven by the slices' output registers
+  // plane beats at the slice ports, by boundary
+  // the ports carry the same names in the RTL and in both netlists, so no probe is needed
   wire [2:0]         west_up_valid = {dut.u_slice2.be_up_valid, dut.u_slice1.be_up_valid, dut.u_slice0.be_up_valid};
-  wire [2:0][13:0]   west_up_key = {dut.u_slice2.be_up_data[13:0], dut.u_slice1.be_up_data[13:0],
-                                    dut.u_slice0.be_up_data[13:0]};
+  wire [2:0][70:0]   west_up_data = {dut.u_slice2.be_up_data, dut.u_slice1.be_up_data, dut.u_slice0.be_up_data};
+  wire [2:0]         west_dn_valid = {dut.u_slice2.be_dn_valid, dut.u_slice1.be_dn_valid, dut.u_slice0.be_dn_valid};
+  wire [2:0]         west_dn_limit = {dut.u_slice2.be_dn_limit, dut.u_slice1.be_dn_limit, dut.u_slice0.be_dn_limit};
+  wire [2:0][19:0]   west_dn_data = {dut.u_slice2.be_dn_data, dut.u_slice1.be_dn_data, dut.u_slice0.be_dn_data};
   wire [2:0]         east_up_valid = {dut.u_slice3.bw_up_valid, dut.u_slice2.bw_up_valid, dut.u_slice1.bw_up_valid};
-  wire [2:0][13:0]   east_up_key = {dut.u_slice3.bw_up_data[13:0], dut.u_slice2.bw_up_data[13:0],
-                                    dut.u_slice1.bw_up_data[13:0]};
+  wire [2:0][70:0]   east_up_data = {dut.u_slice3.bw_up_data, dut.u_slice2.bw_up_data, dut.u_slice1.bw_up_data};
+  wire [2:0]         east_dn_valid = {dut.u_slice3.bw_dn_valid, dut.u_slice2.bw_dn_valid, dut.u_slice1.bw_dn_valid};
+  wire [2:0]         east_dn_limit = {dut.u_slice3.bw_dn_limit, dut.u_slice2.bw_dn_limit, dut.u_slice1.bw_dn_limit};
+  wire [2:0][19:0]   east_dn_data = {dut.u_slice3.bw_dn_data, dut.u_slice2.bw_dn_data, dut.u_slice1.bw_dn_data};
 
   // clocks
   initial begin
@@ -128,7 +123,9 @@ module tve_latency_netlist_tb;
   // every register probed resets to zero, so what each reads late in reset is its sense
   initial begin
     void'($value$plusargs("ingress_bound=%d", ingress_bound));
-    void'($value$plusargs("round_trip_bound=%d", round_trip_bound));
+    if (!$value$plusargs("trace=%s", trace_path)) $fatal(1, "no +trace=<file>");
+    trace_file = $fopen(trace_path, "w");
+    if (trace_file == 0) $fatal(1, "cannot write %s", trace_path);
     #140.0;
     @(negedge clk);
     port_valid_flip = port_valid_raw;
@@ -136,10 +133,6 @@ module tve_latency_netlist_tb;
     slice_valid_flip = slice_valid_raw;
     slice_skid_flip = slice_skid_raw;
     slice_key_flip = slice_key_raw;
-    east_in_valid_flip = east_in_valid_raw;
-    east_in_key_flip = east_in_key_raw;
-    west_in_valid_flip = west_in_valid_raw;
-    west_in_key_flip = west_in_key_raw;
     #10.0;
     ring_rst_n = 1'b1;
     #(PERIOD_NS * 3.3);
@@ -248,75 +241,23 @@ module tve_latency_netlist_tb;
     end
   end
 
-  // merge round trip
-  // both sides send one beat list, so beat i of each side and down beat i belong to one
-  // merge entry, and the later of the two up beats completes it
-  longint      west_up_cycle [3][PLANE_DEPTH];
-  logic [13:0] west_up_record [3][PLANE_DEPTH];
-  longint      east_up_cycle [3][PLANE_DEPTH];
-  logic [13:0] east_up_record [3][PLANE_DEPTH];
-  int          west_up_count [3] = '{0, 0, 0};
-  int          east_up_count [3] = '{0, 0, 0};
-  int          west_dn_count [3] = '{0, 0, 0};
-  int          east_dn_count [3] = '{0, 0, 0};
-  int          round_trip_max [3] = '{0, 0, 0};
-  int          west_samples [3] = '{0, 0, 0};
-  int          east_samples [3] = '{0, 0, 0};
-
-  task automatic take_down(input int b, input bit east, input logic [13:0] key);
-    int index;
-    int latency;
-    bit completes;
-    string side;
-    side = east ? "east" : "west";
-    index = east ? east_dn_count[b] : west_dn_count[b];
-    if (index >= PLANE_DEPTH || index >= west_up_count[b] || index >= east_up_count[b]) begin
-      note_failure($sformatf("boundary %0d: %s slice got down beat %0d before both up beats", b, side, index));
-      return;
-    end
-    if (key != west_up_record[b][index] || key != east_up_record[b][index])
-      note_failure($sformatf("boundary %0d: %s down beat %0d is %h, up beats %h and %h", b, side, index, key,
-                             west_up_record[b][index], east_up_record[b][index]));
-    if (east) begin
-      completes = east_up_cycle[b][index] > west_up_cycle[b][index];
-      latency = int'(cycle - east_up_cycle[b][index]);
-      east_dn_count[b]++;
-    end else begin
-      completes = west_up_cycle[b][index] > east_up_cycle[b][index];
-      latency = int'(cycle - west_up_cycle[b][index]);
-      west_dn_count[b]++;
-    end
-    if (completes) begin
-      if (east) east_samples[b]++;
-      else west_samples[b]++;
-      if (latency > round_trip_max[b]) round_trip_max[b] = latency;
-    end
+  // plane beat trace
+  // buses are written in a fixed order within a cycle, so the RTL and netlist traces compare as text
+  task automatic trace(input string bus, input string data);
+    $fdisplay(trace_file, "%0d %s %s", cycle, bus, data);
+    trace_lines++;
   endtask
 
   always @(negedge clk) begin
     if (started && !finished) begin
       for (int b = 0; b < 3; b++) begin
-        if (west_up_valid[b]) begin
-          if (west_up_count[b] >= PLANE_DEPTH) begin
-            note_failure($sformatf("boundary %0d: more than %0d west up beats", b, PLANE_DEPTH));
-          end else begin
-            west_up_cycle[b][west_up_count[b]] = cycle;
-            west_up_record[b][west_up_count[b]] = west_up_key[b];
-            west_up_count[b]++;
-          end
-        end
-        if (east_up_valid[b]) begin
-          if (east_up_count[b] >= PLANE_DEPTH) begin
-            note_failure($sformatf("boundary %0d: more than %0d east up beats", b, PLANE_DEPTH));
-          end else begin
-            east_up_cycle[b][east_up_count[b]] = cycle;
-            east_up_record[b][east_up_count[b]] = east_up_key[b];
-            east_up_count[b]++;
-          end
-        end
-        // the west slice of boundary b takes its down beats on its east side
-        if (east_in_valid[b]) take_down(b, 1'b0, east_in_key[b]);
-        if (west_in_valid[b+1]) take_down(b, 1'b1, west_in_key[b+1]);
+        if (west_up_valid[b]) trace($sformatf("u_slice%0d.be_up", b), $sformatf("%h", west_up_data[b]));
+        if (east_up_valid[b]) trace($sformatf("u_slice%0d.bw_up", b + 1), $sformatf("%h", east_up_data[b]));
+        if (west_dn_valid[b]) trace($sformatf("u_slice%0d.be_dn", b), $sformatf("%h", west_dn_data[b]));
+        if (west_dn_limit[b]) trace($sformatf("u_slice%0d.be_dn_limit", b), $sformatf("%h", west_dn_data[b]));
+        if (east_dn_valid[b]) trace($sformatf("u_slice%0d.bw_dn", b + 1), $sformatf("%h", east_dn_data[b]));
+        if (east_dn_limit[b])
+          trace($sformatf("u_slice%0d.bw_dn_limit", b + 1), $sformatf("%h", east_dn_data[b]));
       end
     end
   end
@@ -345,25 +286,12 @@ module tve_latency_netlist_tb;
         note_failure($sformatf("lane %0d: ingress latency %0d above %0d", k, ingress_max[k], ingress_bound));
     end
 
-    for (int b = 0; b < 3; b++) begin
-      $display("boundary %0d: %0d entries, completed %0d from the west and %0d from the east", b, west_dn_count[b],
-               west_samples[b], east_samples[b]);
-      if (west_up_count[b] != east_up_count[b] || west_dn_count[b] != west_up_count[b]
-          || east_dn_count[b] != west_up_count[b])
-        note_failure($sformatf("boundary %0d: up beats %0d west and %0d east, down beats %0d west and %0d east",
-                               b, west_up_count[b], east_up_count[b], west_dn_count[b], east_dn_count[b]));
-      if (west_samples[b] == 0 || east_samples[b] == 0)
-        note_failure($sformatf("boundary %0d: no round trip completed from the %s", b,
-                               west_samples[b] == 0 ? "west" : "east"));
-      else if (round_trip_max[b] > round_trip_bound)
-        note_failure($sformatf("boundary %0d: round trip %0d above %0d", b, round_trip_max[b], round_trip_bound));
-    end
+    $fclose(trace_file);
+    $display("trace: %0d lines in %s", trace_lines, trace_path);
+    if (trace_lines == 0) note_failure("no plane beat traced");
 
     for (int k = 0; k < 4; k++)
       if (ingress_samples[k] > 0) $display("FIGURE ingress_latency_lane%0d %0d", k, ingress_max[k]);
-    for (int b = 0; b < 3; b++)
-      if (west_samples[b] > 0 && east_samples[b] > 0)
-        $display("FIGURE merge_round_trip_boundary%0d %0d", b, round_trip_max[b]);
 
     if (reasons == "") $display("LATENCY PASS");
     else $display("LATENCY FAIL %s", reasons);

@@ -31,10 +31,6 @@ def probes():
         for offset, field in ((0, "out_x"), (6, "out_y"), (12, "out_z")):
             items += [(f"slice_key_raw[{index}][{offset + bit}]", level, f"u_lane_in.{field}[{bit}]")
                       for bit in range(6)]
-        for side in ("east", "west"):
-            items.append((f"{side}_in_valid_raw[{index}]", level, f"u_edge_table.u_{side}.input_valid"))
-            items += [(f"{side}_in_key_raw[{index}][{bit}]", level, f"u_edge_table.u_{side}.input_data[{bit}]")
-                      for bit in range(14)]
     return items
 
 
