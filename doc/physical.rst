@@ -491,10 +491,15 @@ chain at its root brings its registers to within 40 ps of the ``clk``
 registers' mean (``flow/scripts/ring_tree.tcl``), since both trees run on
 one ``scan_clk`` in shift mode and share the port budgets' reference.
 The top's flow steps after placement read ``flow/tve_top/flow.sdc``: the
-functional SDC with the ring inputs' minimum input delay at -35 ps, because
-a flow session holds the slow and fast corners together and so takes
-another reference register for the port budgets than sign-off, which
-loads one corner a session.
+functional SDC with the ring inputs' minimum input delay at -35 ps and the
+lane inputs' at -20 ps, because a flow session holds the slow and fast
+corners together and so takes another reference register for the port
+budgets than sign-off, which loads one corner a session.
+The same SDC derates the slice views' setup checks by 15%.
+A view's setup arc holds the slice's own data and clock delays without the
+5% derates that flat timing applies to them, so at ``rst_n``, where the
+slice's reset tree is long, the views read about 54 ps better than flat
+timing.
 
 The tree is balanced on placement parasitics, so the routed database gets
 three timing stages of its own before the final report.
@@ -503,16 +508,9 @@ threshold flavour (``flow/scripts/eco.tcl``); the flavours share footprint
 and pins, so nothing is routed again.
 The hold ECO (``flow/scripts/eco_hold.tcl``) then adds hold buffers and
 routes their nets incrementally.
-At the top it first gives useful skew to registers behind input ports
-(``flow/tve_top/eco_skew.tcl``): sign-off counts an input's budget from
-the late arrival of a register at the mean and times the capturing
-register with its early arrival, with 5% derates and no common-path credit
-across that reference, so a register at the mean still sees its clock
-about 70 ps before the reference at SS.
-Each such register with less than 10 ps of setup slack moves onto a chain
-of SLVT BUFx4 below its leaf, as long as the paths that it launches keep
-the margin and its arrival stays within 40 ps after the mean (sign-off's
-port register skew allows 47.05 ps).
+When the incremental detailed route stops on a pin without an access point
+(DRT-1231) on a net that the ECO did not touch, the ECO runs again with that
+net routed again as well (``flow/eco_hold_retry.sh``).
 Last, at the top, the threshold swaps run again on the hold buffers' real
 wires, and a swap is kept only where every hold path through the cell
 keeps 10 ps at the fast corner (``flow/tve_top/eco_late.tcl``).

@@ -238,8 +238,8 @@ Open and listed
 - The weaknesses of release 1.0's RTL stay: ``pt_ready`` depends on
   ``rst_n`` through logic, a second COMMIT can cancel a mark, and the two
   ring-write outcomes around ``rst_n`` (``runs/bench_checks.rst``).
-- No layout of release 1.1 has been made yet beyond the placements in
-  ``runs/runs.rst``.
+- Release 1.1 has not been built from a clean checkout; the layout runs
+  so far are the two passes below, in one build folder.
 
 First layout pass
 -----------------
@@ -293,3 +293,250 @@ routed view gives 177 and 253 ps; that is the likely cause, and it was not
 tested further.
 The top's clock tree needs the routed slice's views, as ``make top-route``
 uses them by default.
+
+Second layout pass
+------------------
+
+This pass ran in the first layout pass's build folder at 8 flow threads,
+restarting each level at the stage that had changed.
+
+Slice hold ECO
+~~~~~~~~~~~~~~
+
+The incremental detailed route of the hold ECO stops on a pin that the
+ECO did not touch, as the kit notes for OpenROAD describe (DRT-1231 on an
+untouched net; routing that net again as well clears it).
+``flow/eco_hold_retry.sh`` now runs the hold ECO and, when its log ends on
+DRT-1231, runs it again with each named pin's net among the nets whose
+wires are destroyed and routed again (at most three attempts, and never the
+same pin twice).
+On the slice the first attempt stopped as before; the second routed the
+54 hold buffers and ``net4096`` with no violation:
+
+.. code-block:: text
+
+   eco_hold_retry: attempt 1 stopped on DRT-1231 at u_node_acc.ev_count\[2\]$_SDFFE_PN0P_/SE; its nets are routed again
+   eco hold: net net4096 of u_node_acc.ev_count\[2\]$_SDFFE_PN0P_/SE routed again
+       Completing 100% with 0 violations.
+
+The ECO stages of the slice got a stamp of their own (``finish.stamp``),
+so a change to them no longer places the slice again.
+The slice's placement and route were recorded as built
+(``TVE_STAMP_MARK=1``), since only the Makefile's grouping of inputs had
+changed.
+
+Slice sign-off
+~~~~~~~~~~~~~~
+
+``signoff run signoff/tve_slice.toml`` on that slice (flow ``3b923f9``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, worst over modes and corners
+     - +24.5 ps (func, SS)
+   * - hold
+     - +10.3 ps (FF)
+   * - static drop
+     - 0.34% (2.4 mV)
+   * - DRC, LVS, equivalence, crossings, gate simulation
+     - pass
+   * - clock skew, port register skew, clock slew
+     - 64.0 ps, 43.5 ps, 23.0 ps
+   * - cells placed, utilization
+     - 40,067, 58.3%
+   * - power on the workload
+     - 52.9 mW
+
+The first run failed mutants at 25 of 30 (83.3%, at least 85%) with five
+survivors, and record, whose figures were release 1.0's.
+The survivors were read one by one against the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - finding
+   * - 0, the retire unit's ``work_valid`` stuck at 1 in the oldest-node
+       selection
+     - a stale oldest position delays the first update of a group by about
+       4 cycles; only the rate shows it
+   * - 7, bit 4 of one maximum in the largest-offset tree stuck at 0
+     - no output changes: that maximum joins edge 8, whose final offset is
+       always 0, and edge 9, never above edge 11 in the same group; a SAT
+       proof of the group's output over every position, frame size and
+       exchange flag passed, and failed on a deliberately wrong variant
+   * - 14, the west exchange flag stuck at 0 in the head's exchanged edges
+     - no output changes: a head on the west plane retires only after its
+       needed returns, by which time those entries are placed; a bound
+       checker on a copy of the RTL saw no difference in ``head_ready`` over
+       all fourteen cases and ``reuse``, and saw one with an error planted
+       in the retire key
+   * - 15, bit 5 of the west obligation key stuck at 0
+     - the west obligation reads 32 positions low, so nodes wait longer;
+       only the rate shows it
+   * - 23, ``owed_end`` cleared at the start of a frame that is not
+       exchanged
+     - no output changes: such a sequence starts and stays done until the
+       next start reloads ``owed_end``, and nothing reads the obligation of
+       a done sequence
+   * - 100 (control), slot 9 dropped from the placing-write test
+     - no output changes: x-edge 3 of every node always places, so the test
+       is true without slot 9
+
+A new case, ``reuse`` (``tools/make_cases.py``), holds lane 0 for 1,500
+cycles at N = 8 while slice 1 takes heavy nodes behind its east column, then
+runs sparse groups at N = 32 so that each slice is empty when a group
+starts.
+Its lowest rate is its measured 2.723 points a cycle less 3%, a
+regression bar and not a target of the specification.
+It fails on mutant 0 (2.564 points a cycle) and on mutant 15 (2.378), and
+passes unmutated in 0.4 to 0.8 s.
+It takes the place of ``+test=surface`` in the slice's twelve bench runs
+(``designs/tve_slice.json``); the top's twelve runs are unchanged and give
+the surface figures.
+Every caught slice mutant of the first run was run against each of the
+twelve runs: only ``+test=hold`` catches one that no other run catches,
+and the slice's coverage stayed at 99.81% of lines and 99.80% of branches
+with ``surface``, ``errors``, ``pressure`` or ``scan`` replaced.
+With ``reuse`` in its list the slice catches 27 of 30 (90%) and 19 of 20 in
+control (95%), and ``tools/bench_checks.sh`` passes on it (round trip 8,
+released completions at most 17 cycles after their releasing beat).
+The second sign-off run, with ``--record``, gave ``SIGNOFF OPEN
+tve_slice``: 27 passed, open: goals (the listed outline goal).
+
+Top on the routed slice
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the routed slice's views the top's clock balance converged as in
+release 1.0 (256 groups from 579.6 to 605.1 ps, 1,267 buffers), which
+confirms that the early run's divergence came from the placed slice's view.
+The top then placed, routed and finished (``make top-route``, 8 threads).
+Its useful-skew stage moved no register (``eco skew: round 1, 0 registers
+moved, 0 new chains``): with the 1.1 ingress the lane inputs drive only
+port registers, and no input path was under the stage's 10 ps margin.
+``flow/tve_top/eco_skew.tcl`` and its settings are therefore removed; the
+second top pass below ran without them.
+
+``signoff run signoff/tve_top.toml`` on that first top gave setup +13.5 ps
+and hold +4.2 ps over every mode and corner, and failed three checks:
+
+- crossings: the ``other`` entry named the slices' up-beat outputs, which
+  carry no constant bit in release 1.1 and so show no crossing; the entry
+  now names ``rec_data`` alone, whose reserved bits come from tie cells
+  (``signoff --only crossings`` then passed, 8 of 8);
+- levels: the slice's report then said FAIL (mutants, above);
+- record: the recorded figures were release 1.0's.
+
+Flat timing (``tools/flat_timing.sh``) on that top failed in two places:
+
+.. code-block:: text
+
+   func slow setup_wns_ps -18.5     u_clock_reset.g_pipeline[1].main_stage[3] -> u_slice1/rst_n -> retire registers
+   shift fast hold_wns_ps -4.0      pt_data[81] -> u_ingress.g_lane[1].g_stage[0].skid_data[17]
+
+The setup miss is the slice view's optimism at ``rst_n``: the view's setup
+arc (377 ps) carries the slice's reset tree and clock tree without the 5%
+derates, and flat timing puts 420 ps there, so the top read +35.2 ps on the
+views where flat timing read -18.5 ps.
+With the views' setup checks derated by 15% in the same session the top
+reads -21.3 ps on that path, close to flat timing.
+The hold miss is a lane input's port register at FF, which the flow had
+held to its 10 ps margin against the func reference, while flat timing
+measures it against scan_clk's mean in shift mode (+0.1 ps in func).
+Both fixes went into ``flow/tve_top/flow.sdc``, the SDC of the top's own
+steps after placement: the 15% derate on the slices' setup checks, and a
+minimum input delay of -20 ps on ``pt_valid`` and ``pt_data``, whose setup
+budget of 423 ps leaves room for hold buffers.
+The top was restarted at its clock tree (synthesis and placement recorded
+as built, since neither reads these settings).
+
+Second top pass
+~~~~~~~~~~~~~~~
+
+The clock tree repair met the derated ``u_slice1/rst_n`` check (+10.9 ps
+after repair), the tree added 3,288 hold buffers and global route 626.
+The routed ECO swapped 227 cells (setup -45.7 to +11.8 ps in the flow),
+and the hold ECO's incremental route also stopped once on DRT-1231 (the
+scan input of ``u_clock_reset.g_pipeline[1].ring_stage[0]``); the retry
+routed its 34 buffers with no violation.
+Flat timing then passed in both modes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func, SS
+     - +7.9
+     - +26.4
+   * - func, FF
+     - +203.7
+     - +9.6
+   * - shift, SS
+     - +4,260.6
+     - +26.4
+   * - shift, FF
+     - +4,595.9
+     - +9.6
+
+Scan shift passed on every chain of both levels.
+The plane-beat trace at the slices' ports on the final netlists equals the
+RTL's, line for line (75,612 lines), and the ingress latency is 1 to 4
+cycles by lane on both (``tools/latency_netlist.sh``, reworked for the 1.1
+buses below).
+The clock arrival at SS on the routed top: top registers 492.7 to 604.0 ps
+(mean 533.9), memory clock pins 508.2 to 559.7 ps (mean 542.2), and the
+slices' registers, at the clk pin plus the view's 253.4 ps, 558.7 to
+587.7 ps.
+The SLVT share of synthesis is 16.50% in the slice and 11.36% in the top.
+
+``signoff run signoff/tve_top.toml`` on the second top gave setup +10.0 ps
+and hold +9.6 ps over every mode and corner, drop 2.22%, 271.3 mW on the
+workload, DRC and LVS clean, mutants 28 of 30 and 17 of 20, and
+``SIGNOFF FAIL tve_top``: levels and goals open (the slice's listed goal
+and the top's), record failed (its figures are still release 1.0's; the
+top was not recorded, because it does not sign off) and one check failed:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 13 items passed, 292 s
+           fail slew/func/TT: 84.727 ps (at most 60), u_merge2.add_word[33]$_SDFF_PN0_/CLK; 11 of 4888 pins over
+
+The leaf ``clknet_leaf_156_root_clk`` (BUFx24) clocks 20 registers of lane
+3's ingress and ``u_merge2`` and also the ``wclk`` and ``rclk`` pins of
+``u_merge2``'s register file, 25 fF each, 67 fF in all.
+The memory clock placement (``flow/scripts/cts_memories_back.tcl``) hangs a
+memory on the nearest register leaf unless that leaf lies over 15 um away,
+and counts neither the memory's pin load nor the leaf's registers.
+The first top hung the same memory on the same leaf and passed the check;
+which registers that leaf held there was not read before the database was
+replaced.
+The fix to make is a leaf buffer of its own for each memory clock pin, as
+the far reorder bank already gets; it changes the clock tree stage, so the
+top runs again from there.
+
+``tools/latency_netlist.sh`` was written for release 1.0's exchange and
+stopped on the 1.1 netlist (``u_edge_table.u_east.input_data[9]`` is not
+in the netlist).
+It now records every valid up, down and limit beat at the slices' ports,
+on the RTL and on the final netlists, and fails unless the two traces are
+equal line for line; it reports the cycles from an up beat to the return
+of its position at the ports (7 for a completing beat, which is the
+specification's 8 at the slice's input register; up to 14 for released and
+waiting beats).
+The 9-cycle bound on completing beats is checked on the RTL by
+``tools/bench_checks.sh`` and carried to the netlists by the equal traces.
+With one return moved by a cycle in a copy of the trace the comparison
+failed (``LATENCY FAIL plane beat traces differ``), as it did on an
+unparsed line, an empty or cut-short trace, a missing netlist and a
+time-out.
+``tools/bus_plan.py`` still reads the old figures of this tool and was not
+run in this pass.
+
+Not run in this pass: the bus plan tables, the drop maps, ``make
+handoff``, and ``signoff --record`` on the top.
+No clean rebuild of release 1.1 has run.

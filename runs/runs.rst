@@ -236,6 +236,41 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0 after detailed routing
      - 39,485 synthesized
      - 86.8 x 173.7 um
+   * - release 1.1 second layout pass
+     - ``tve_slice``
+     - ``e53cc0f``, flow ``3b923f9``, restarted at the ECO stages (8 threads)
+     - routed, hold ECO retried after DRT-1231, ``signoff``
+     - +24.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 39,840 synthesized (``signoff``), 40,067 placed
+     - 87.3 x 174.5 um, 58.3% utilization
+   * - release 1.1 second layout pass, first top
+     - ``tve_top``
+     - ``e53cc0f``, flow ``3b923f9`` with ``eco_skew.tcl``, routed slice views
+       (8 threads)
+     - routed, ``signoff``; flat timing failed (func SS setup -18.5 ps,
+       shift FF hold -4.0 ps)
+     - +13.5
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 29,449 synthesized
+     - 100,720 um2
+   * - release 1.1 second layout pass, second top
+     - ``tve_top``
+     - ``e53cc0f``, flow ``d31bba2``, restarted at the clock tree (8 threads)
+     - routed, ``signoff`` (clock pin slew failed at TT); flat timing passed
+     - +10.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 29,449 synthesized
+     - 100,720 um2
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.
