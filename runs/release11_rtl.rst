@@ -515,9 +515,16 @@ and counts neither the memory's pin load nor the leaf's registers.
 The first top hung the same memory on the same leaf and passed the check;
 which registers that leaf held there was not read before the database was
 replaced.
-The fix to make is a leaf buffer of its own for each memory clock pin, as
-the far reorder bank already gets; it changes the clock tree stage, so the
-top runs again from there.
+The fix is a leaf buffer of its own for each memory clock pin, as the far
+reorder bank already got: ``flow/scripts/cts_memories_back.tcl`` now puts a
+copy of the nearest leaf buffer beside every memory clock pin.
+It was judged at the clock tree stage alone, on a copy of this pass's
+placed top (4 threads): the balance ended at 263 groups from 579.6 to
+605.1 ps with 1,301 buffers (256 groups and 1,267 before), the tree stage's
+hold repair added 3,137 buffers, ``clknet_leaf_156_root_clk`` now carries
+15 fF, and with placement parasitics the largest register clock pin slew at
+TT is 25.3 ps (``u_merge2``'s register file pins 17.1 and 16.0 ps).
+The routed top with this change has not been built.
 
 ``tools/latency_netlist.sh`` was written for release 1.0's exchange and
 stopped on the 1.1 netlist (``u_edge_table.u_east.input_data[9]`` is not

@@ -1,4 +1,4 @@
-# memories back on the register tree, each on the nearest leaf of the net it came from
+# memories back on the register tree, each on a copy of the nearest leaf buffer of the net it came from
 source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
 
 proc tve_leaf_nets {net} {
@@ -52,21 +52,19 @@ foreach entry $::tve_memory_clocks {
   }
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   set leaf_driver [[tve_net_driver $best] getInst]
-  if {$best_distance > 15 * $unit} {
-    # far from every leaf: a copy of the nearest leaf buffer, on the same input, beside the pin
-    set copy [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_memory_[$inst getId]_$pin_name"]
-    [$copy findITerm A] connect [[$leaf_driver findITerm A] getNet]
-    set net [odb::dbNet_create $block "clknet_memory_[$inst getId]_$pin_name"]
-    $net setSigType CLOCK
-    [$copy findITerm Y] connect $net
-    $pin connect $net
-    $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $copy setPlacementStatus PLACED
-    utl::report "cts: $name/$pin_name on a copy of [$leaf_driver getName], whose leaf was [format %.1f [expr {$best_distance / double($unit)}]] um away"
-  } else {
-    $pin connect $best
-    utl::report "cts: $name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / double($unit)}]] um from its leaf buffer"
-  }
+  # A memory clock pin (25 fF on the register files) that shared a BUFx24 leaf with 20
+  # registers gave 84.7 ps of clock pin slew at TT against 60 (second layout pass of
+  # release 1.1), so each memory pin gets a copy of the nearest leaf buffer, on the same
+  # input, beside the pin.
+  set copy [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_memory_[$inst getId]_$pin_name"]
+  [$copy findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  set net [odb::dbNet_create $block "clknet_memory_[$inst getId]_$pin_name"]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  $pin connect $net
+  $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $copy setPlacementStatus PLACED
+  utl::report "cts: $name/$pin_name on a copy of [$leaf_driver getName], whose leaf was [format %.1f [expr {$best_distance / double($unit)}]] um away"
 }
 
 # The block clock pins hang on trunks from the net they came from: one buffer beside that

@@ -51,9 +51,9 @@ against 60 ps at 11 registers on the leaf that also clocks `u_merge2`'s
 register file.
 Its other checks pass, but for record, whose figures are still release
 1.0's (setup +10.0 ps, hold +9.6 ps, drop 2.22%, DRC and LVS clean).
-The register file's two clock pins (25 fF each) share a BUFx24 leaf with 20
-registers there; the fix, a leaf buffer of its own for each memory clock
-pin, is not yet made.
+The register file's two clock pins (25 fF each) shared a BUFx24 leaf with
+20 registers there; each memory clock pin now gets a leaf buffer of its
+own, which was judged at the clock tree stage and has not yet been routed.
 Neither level has been built from a clean checkout for release 1.1, so the
 release figures in the table below are still release 1.0's, with the 1.1
 figures named by their run.
