@@ -468,9 +468,9 @@ Clocks and resets
 ``clk`` (941 ps) enters at the south edge near the centre.
 It drives one tree at the top and one inside each slice.
 At the top the tree builder makes a register tree alone.
-The memories' clock pins hang on the register leaf nearest each pin, or on
-a copy of that leaf's buffer beside the pin when the leaf is over 15 um
-away.
+Each memory clock pin hangs on a copy of the nearest register leaf's buffer,
+placed beside the pin, because a register file's clock pin loads 25 fF and
+one on a shared leaf broke the 60 ps clock pin slew at TT.
 Each slice's ``clk`` pin has a trunk of its own: a BUFx24 beside the clock
 mux, one halfway and one below the pin.
 Before balancing, every leaf wider than 40 um is split into groups of at
