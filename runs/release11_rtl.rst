@@ -484,6 +484,14 @@ Flat timing then passed in both modes at both corners:
      - +9.6
 
 Scan shift passed on every chain of both levels.
+
+.. image:: images/release11_top_routed.png
+
+.. image:: images/release11_slice_routed.png
+
+The routed top of the second pass and the routed slice, reduced from the
+final reports' routing images with the conversion of ``make images``
+(``convert -resize 720x -colors 64``, 240 pixels wide for the slice).
 The plane-beat trace at the slices' ports on the final netlists equals the
 RTL's, line for line (75,612 lines), and the ingress latency is 1 to 4
 cycles by lane on both (``tools/latency_netlist.sh``, reworked for the 1.1
