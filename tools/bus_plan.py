@@ -223,19 +223,46 @@ def slack_text(result):
     return "constant" if result is None else f"{result['slack']:.1f}"
 
 
-def read_latency(path, label):
+def read_figures(path, pattern, count, last, label):
+    """the FIGURE lines of a log that match pattern; unless last is None, the log must end on that verdict"""
     if not Path(path).is_file():
         fail(f"{path} missing")
     lines = Path(path).read_text().splitlines()
     figures = {}
     for line in lines:
-        match = re.fullmatch(r"FIGURE (ingress_latency_lane[0-3]|merge_round_trip_boundary[0-2]) (\d+)", line)
+        match = re.fullmatch(rf"FIGURE ({pattern}) (\d+)", line)
         if match:
             figures[match.group(1)] = int(match.group(2))
-    if len(figures) != 7:
-        fail(f"{path}: {len(figures)} of 7 {label} figures")
-    if not lines or lines[-1] != "LATENCY PASS":
-        fail(f"{path}: the {label} bench did not pass")
+    if len(figures) != count:
+        fail(f"{path}: {len(figures)} of {count} {label} figures")
+    if last is not None and (not lines or lines[-1] != last):
+        fail(f"{path}: the {label} log does not end on {last}")
+    return figures
+
+
+def read_latency_rtl(path):
+    """tools/latency.sh: ingress by lane and the round trip of completing beats by boundary"""
+    figures = read_figures(path, r"ingress_latency_lane[0-3]|round_trip_max_boundary[0-2]", 7,
+                           "ROUND TRIP PASS", "RTL latency")
+    if "LATENCY PASS" not in Path(path).read_text().splitlines():
+        fail(f"{path}: the RTL ingress bench did not pass")
+    return figures
+
+
+def read_latency_netlist(folder):
+    """tools/latency_netlist.sh: ingress on the final netlists, and the plane beat trace against the RTL's"""
+    figures = read_figures(Path(folder) / "netlist" / "log.txt", r"ingress_latency_lane[0-3]", 4,
+                           "LATENCY PASS", "netlist ingress")
+    trace = Path(folder) / "trace.log"
+    if not trace.is_file():
+        fail(f"{trace} missing")
+    lines = trace.read_text().splitlines()
+    matches = [line for line in lines if re.fullmatch(r"trace: \S+/netlist/trace\.txt matches \S+/rtl/trace\.txt, \d+ lines", line)]
+    if len(matches) != 1:
+        fail(f"{trace}: no line says that the netlist trace matches the RTL's")
+    figures["trace_lines"] = int(matches[0].split()[-2])
+    figures.update(read_figures(trace, r"up_to_return_max_boundary[0-2]_(?:west|east)", 6,
+                                None, "netlist return"))
     return figures
 
 
@@ -247,7 +274,7 @@ def main():
     parser.add_argument("--top-odb", default="build/tve_top/final.odb")
     parser.add_argument("--slice-odb", default="build/tve_slice/final.odb")
     parser.add_argument("--latency-rtl", default="build/latency/log.txt")
-    parser.add_argument("--latency-netlist", default="build/latency_netlist/log.txt")
+    parser.add_argument("--latency-netlist", default="build/latency_netlist")
     parser.add_argument("--doc", default="doc/bus_plan.rst")
     parser.add_argument("--note", help="a sentence on how the run's inputs differ from the committed ones")
     args = parser.parse_args()
@@ -273,8 +300,8 @@ def main():
         corner = "slow" if check == "max" else "fast"
         return sessions[(mode, corner)][0][(name, check)]
 
-    rtl = read_latency(args.latency_rtl, "RTL")
-    netlist = read_latency(args.latency_netlist, "netlist")
+    rtl = read_latency_rtl(args.latency_rtl)
+    netlist = read_latency_netlist(args.latency_netlist)
     routes = Routes(args.top_odb, args.slice_odb)
 
     text = [BEGIN, "",
@@ -352,17 +379,25 @@ def main():
     text.append("")
 
     # latency
+    rtl_run = f"``tools/latency.sh``, RTL ``{args.rtl}``"
+    netlist_run = f"``tools/latency_netlist.sh``, {args.run}"
     rows = []
-    for label, figures, run in (("RTL", rtl, f"``tools/latency.sh``, RTL ``{args.rtl}``"),
-                                ("final netlist", netlist, f"``tools/latency_netlist.sh``, {args.run}")):
+    for label, figures, run in (("RTL", rtl, rtl_run), ("final netlists", netlist, netlist_run)):
         rows.append([f"ingress latency, {label}"] + [str(figures[f"ingress_latency_lane{lane}"]) for lane in range(4)]
                     + ["4", run])
-    for label, figures, run in (("RTL", rtl, f"``tools/latency.sh``, RTL ``{args.rtl}``"),
-                                ("final netlist", netlist, f"``tools/latency_netlist.sh``, {args.run}")):
-        rows.append([f"merge round trip, {label}"]
-                    + [str(figures[f"merge_round_trip_boundary{boundary}"]) for boundary in range(3)]
-                    + ["", "9", run])
-    text += ["Latency", "~~~~~~~", "", "Latencies are in ``clk`` cycles, by lane or by boundary.", ""]
+    rows.append(["round trip of a completing beat, RTL"]
+                + [str(rtl[f"round_trip_max_boundary{boundary}"]) for boundary in range(3)] + ["", "9", rtl_run])
+    for side in ("west", "east"):
+        rows.append([f"up beat to return, {side} side, final netlists"]
+                    + [str(netlist[f"up_to_return_max_boundary{boundary}_{side}"]) for boundary in range(3)]
+                    + ["", "none", netlist_run])
+    text += ["Latency", "~~~~~~~", "",
+             "Latencies are in ``clk`` cycles, by lane or by boundary, and each is the largest measured.",
+             "The round trip of a completing beat is bound on the RTL; on the final netlists the plane",
+             f"beat trace at the slice ports equals the RTL's ({netlist['trace_lines']:,} lines), which",
+             "carries the bound to them. A return may also follow a released completion, which waits",
+             "longer and has no bound, so the netlists' largest wait from an up beat to its return",
+             "is given without one.", ""]
     text += table(["figure", "0", "1", "2", "3", "bound", "run"], rows)
     text += ["", END]
 
