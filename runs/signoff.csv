@@ -15,21 +15,21 @@ tve_slice,setup_slack_ns,0.024499
 tve_slice,synth_cells,39840
 tve_slice,timed_endpoints,23403
 tve_slice,wire_length_um,219134
-tve_top,bench_cycles,4219
-tve_top,bench_isolated_points_per_cycle,1.053
-tve_top,bench_large_points_per_cycle,0.711
+tve_top,bench_cycles,4215
+tve_top,bench_isolated_points_per_cycle,4
+tve_top,bench_large_points_per_cycle,1.097
 tve_top,bench_points_per_cycle,4
-tve_top,bench_surface_points_per_cycle,0.886
-tve_top,cell_area_um2,4408.32
-tve_top,core_area_um2,95446.5
-tve_top,die_area_um2,96875.6
+tve_top,bench_surface_points_per_cycle,1.444
+tve_top,cell_area_um2,4631.5
+tve_top,core_area_um2,99260.6
+tve_top,die_area_um2,100718
 tve_top,excepted_endpoints,54
 tve_top,exceptions,16
-tve_top,hold_slack_ns,0.007728
+tve_top,hold_slack_ns,0.010004
 tve_top,max_delays_ns,12.353
 tve_top,period_ns,0.941
-tve_top,power_mw,267.458
-tve_top,setup_slack_ns,0.011048
-tve_top,synth_cells,27234
-tve_top,timed_endpoints,20722
-tve_top,wire_length_um,296564
+tve_top,power_mw,271.49
+tve_top,setup_slack_ns,0.018588
+tve_top,synth_cells,29449
+tve_top,timed_endpoints,21616
+tve_top,wire_length_um,299668
