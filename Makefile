@@ -23,13 +23,15 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-# a level's final database, netlist, GDS and scan chains, where signoff and the top read them
+# a level's final database, netlist, GDS and scan chains, where signoff and the top read them;
+# a file is copied only when it changed, since every target on the routed level comes through
+# here and a checker may be reading the copy
 define final
-cp $(call results,$(1))/6_final.odb $(BUILD)/$(1)/final.odb
-cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final.v
-cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
-cp $(call results,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
-cp $(call results,$(1))/scan_chains.txt $(BUILD)/$(1)/scan_chains.txt
+for file in 6_final.odb:final.odb 6_final.v:final.v 6_final.gds:final.gds 6_final.spef:final.spef \
+	scan_chains.txt:scan_chains.txt; do \
+	from=$(call results,$(1))/$${file%%:*}; to=$(BUILD)/$(1)/$${file##*:}; \
+	cmp -s $$from $$to || cp $$from $$to || exit 1; \
+done
 endef
 
 SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/rtl_files.py
