@@ -158,9 +158,13 @@ Hand-off files
 
 ``make handoff`` collects the views of both levels under
 ``build/handoff/`` and writes ``SHA256SUMS`` there.
-The list below is that of ``make handoff`` on the final clean rebuild
-(runs/clean_rebuild.rst): one ``make signoff`` at commit ``ee74caf`` from
-an empty build folder, in which both levels signed off.
+The list below is that of ``make handoff`` on release 1.1's clean rebuild
+(runs/release11_rtl.rst, Clean rebuild): one ``make signoff`` at commit
+``bf8bfda`` from an empty build folder, in which every check of both
+levels passed but the listed outline goals (``SIGNOFF OPEN`` at both
+levels once the top's 1.1 figures were recorded; see the README).
+Release 1.0's hand-off came from its final clean rebuild at ``ee74caf``
+(runs/clean_rebuild.rst).
 One set of extraction rules serves every corner in this kit, so each level
 has one SPEF for all three corners.
 
@@ -171,33 +175,33 @@ has one SPEF for all three corners.
      - bytes
      - content
    * - ``tve_top/tve_top.gds``
-     - 106,835,304
+     - 114,116,680
      - layout of the top with the four slices merged, in which the fake
        SRAMs are empty cells
    * - ``tve_top/tve_top.lef``
-     - 6,099,876
+     - 6,552,092
      - abstract of the routed top
    * - ``tve_top/tve_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 282,547, 282,202, 281,985
+     - 282,570, 282,205, 281,985
      - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
        each written in a session of its own
    * - ``tve_top/tve_top.v``, ``tve_top/tve_top.spef``
-     - 3,742,752, 52,355,028
+     - 3,942,278, 53,843,288
      - netlist and parasitics of the top
    * - ``tve_top/tve_top.func.sdc``, ``tve_top.shift.sdc``
      - 4,479, 2,335
      - constraints by mode
    * - ``tve_slice/tve_slice.gds``, ``tve_slice.v``, ``tve_slice.spef``
-     - 50,857,238, 4,186,013, 58,054,451
+     - 56,541,676, 4,617,168, 65,292,347
      - layout, netlist and parasitics of the slice
    * - ``tve_slice/tve_slice.lef``
-     - 61,735
+     - 59,295
      - the slice's abstract, pins at the fixed points of the bus plan
    * - ``tve_slice/tve_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 317,826, 317,261, 316,892
+     - 312,738, 312,205, 311,856
      - the slice's timing views, as the top's sign-off used them
    * - ``tve_slice/tve_slice.func.sdc``, ``tve_slice.shift.sdc``
-     - 6,224, 3,803
+     - 5,919, 3,803
      - the slice's constraints by mode
    * - ``SHA256SUMS``
      - 1,640
@@ -410,14 +414,20 @@ What the chip provides
 Not checked
 -----------
 
-Both levels sign off (``SIGNOFF PASS``, also with ``--release``, on the
-final clean rebuild: ``make signoff`` at commit ``ee74caf`` from an empty
-build folder).
-``signoff/pending`` lists what stays open, the rates of the two sparse
-workloads, with their figures, and ``runs/`` holds the runs behind them.
+Release 1.0's levels sign off (``SIGNOFF PASS``, also with ``--release``,
+on its final clean rebuild: ``make signoff`` at commit ``ee74caf`` from an
+empty build folder).
+Release 1.1's do not: on its clean rebuild (``make signoff`` at
+``bf8bfda``) every check passes but the outline goals, which
+``signoff/pending`` lists as misstating the requirement for 1.1, and the
+top's ``record``, which failed there because the top's 1.1 figures were
+recorded only afterwards (README).
+``signoff/pending`` also lists the surface rate and the top's cell count,
+with their figures, and ``runs/`` holds the runs behind them.
 Both levels of the hand-off come from one build folder, the slice built
 there from empty and the top built against that slice's views and GDS, and
-``make handoff`` ran end to end on it (runs/clean_rebuild.rst).
+``make handoff`` ran end to end on it (runs/release11_rtl.rst, Clean
+rebuild).
 The views were not read back into a chip-level run: no integrator's flow
 was run on them.
 

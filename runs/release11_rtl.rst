@@ -553,5 +553,166 @@ time-out.
 run in this pass.
 
 Not run in this pass: the bus plan tables, the drop maps, ``make
-handoff``, and ``signoff --record`` on the top.
-No clean rebuild of release 1.1 has run.
+handoff``, and ``signoff --record`` on the top; all were run on the clean
+rebuild below.
+
+Clean rebuild
+-------------
+
+``make signoff NUM_CORES=8`` ran once in a fresh clone of ``bf8bfda``
+(RTL ``e53cc0f``), with ``build/`` linked to an empty folder under
+``/var/cache``, from 18:07 to 20:52 UTC on 2026-12-25: 2 hours 45 minutes,
+16.9 GB at most.
+The one invocation built both levels from synthesis, ran ``signoff`` on
+both and ran the project's own checks.
+The slice's netlist and timing views came out byte for byte those of the
+second layout pass's slice (flow ``3b923f9``), and the top's placement
+byte for byte that of the copy on which the memory clock fix was judged.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` printed, and exited with status 2:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tve_slice (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL tve_top (not signed off): 26 passed; failed: record; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's one failed check is ``record``: ``runs/signoff.csv`` at
+``bf8bfda`` still held release 1.0's figures of the top, since the top had
+not signed off before (previous section), and 8 of its 20 figures lie more
+than 2% from them: the three sparse rates, cell, core and die area, the
+top's synthesized cells and its timed endpoints.
+Every other check of the top passed, the clock pin slew among them (45.8 ps
+at TT against 60 ps, at an ingress register of lane 2): the memory clock
+fix holds on the routed top.
+The open items are the listed ones: the outline goals of both levels
+(``tve_slice:goals``, ``tve_top:goals``) and, at the top, ``levels``,
+which is open because the slice's verdict is.
+
+``signoff run signoff/tve_top.toml --record`` on the same build then
+wrote the top's 1.1 figures to ``runs/signoff.csv`` (``76225dc``).
+Its own verdict is void: it ran beside the end of ``make signoff``, whose
+later targets copied the top's final files again, and its ``drc`` read
+``final.gds`` half written (``Unexpected end-of-file``).
+The Makefile now copies a final file only when it changed (``7abbc88``).
+``signoff run signoff/tve_top.toml`` on the same build, from a checkout
+of ``76225dc`` and after ``make signoff`` had ended, printed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tve_top (not signed off): 27 passed; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+with ``record`` passing, 20 of 20 items, and every figure of the report
+equal to that of ``make signoff``'s run but the RTL simulation's time.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tve_slice``
+     - ``tve_top``
+   * - setup WNS over every mode and corner
+     - +24.5 ps (func SS)
+     - +18.6 ps (func SS, ``pt_valid[1]`` into lane 1's port register)
+   * - hold WNS over every mode and corner
+     - +10.3 ps (FF)
+     - +10.0 ps (FF)
+   * - port register skew, ``clk``, SS
+     - 43.5 ps (limit 47.05)
+     - 37.9 ps (limit 47.05)
+   * - clock pin slew, TT
+     - 23.0 ps
+     - 45.8 ps
+   * - worst slew, capacitance
+     - 314 ps (FF), 14.6 fF
+     - 290.7 ps (SS), 14.6 fF
+   * - static drop, VDD and VSS
+     - 0.34%, 0.34% (limit 0.5%)
+     - 2.22%, 2.01% (limit 2.5%)
+   * - power on the workload, TT
+     - 52.9 mW
+     - 271.5 mW (the slices counted at their own run)
+   * - die
+     - 87.264 x 174.528 um, 15,230 um2
+     - 434.16 x 231.984 um, 100,718 um2
+   * - placed cells, utilization
+     - 40,067, 58.3%
+     - 33,349, 70.0% (macros and slices included)
+   * - wire
+     - 219,134 um, 0 router violations
+     - 299,668 um, 0 router violations
+   * - DRC, LVS
+     - clean, pass
+     - clean, pass
+   * - coverage, lines and branches
+     - 99.81%, 99.80%
+     - 99.84%, 99.85%
+   * - mutants, all and in control
+     - 27 of 30, 19 of 20
+     - 28 of 30, 17 of 20
+
+Own checks
+~~~~~~~~~~
+
+Each passed in the same ``make signoff``:
+
+- ``tools/scan_shift.sh``: the slice's chains of 1,833, 1,833, 1,833 and 49
+  stages, and the top's of 8,923, 8,923, 8,923 (1,591 top stages and four
+  slices' 1,833) and 296 on ``ring_clk``.
+- ``tools/flat_timing.sh``, both netlists with both levels' parasitics:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - mode, corner
+       - setup WNS (ps)
+       - hold WNS (ps)
+     * - func, SS
+       - +23.3
+       - +22.8
+     * - func, FF
+       - +186.8
+       - +10.0
+     * - shift, SS
+       - +4,257.9
+       - +22.8
+     * - shift, FF
+       - +4,589.2
+       - +9.7
+
+- ``tools/latency_netlist.sh``: the plane-beat trace at the slices' ports
+  on the final netlists equals the RTL's (75,612 lines); ingress 1, 2, 3
+  and 4 cycles by lane on both; from an up beat to its return at the ports,
+  7 to 14 cycles.
+- ``flow/scripts/clock_arrival.tcl`` at SS: top registers 499.2 to
+  597.5 ps (mean 540.7), memory clock pins 513.4 to 560.9 ps (mean 541.0),
+  the slices' registers (clk pin plus the view's 253.4 ps) 554.6 to
+  583.6 ps.
+- ``tools/reset_x_check.sh`` (four-state reset), ``tools/latency.sh``
+  (ingress 1 to 4, the round trip of every completing beat 8 cycles at
+  most on every boundary, against 9) and ``tools/slvt_share.py`` (16.50%
+  in the slice, 11.36% in the top).
+
+On the same build
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` ran end to end from the same checkout after ``make
+signoff`` had ended, once the stamps of the final stages had been marked
+again (a ``make -n`` from another checkout, whose command lines name other
+paths, had rewritten them; nothing was built by it): 19 files, listed with
+their sizes in doc/integration.rst.
+``make drop-maps`` drew the four drop maps of doc/physical.rst, ``make
+images`` the layout pictures of the README and doc, and
+``tools/bus_plan.py`` the tables of doc/bus_plan.rst: 69 segments, none
+with negative slack.
+
+Not run on this build: ``signoff run --release`` (it fails on any open
+item, and the goals are open), ``make model`` and the CI test command
+(run apart, README).
+No clean rebuild has run at a commit whose ``runs/signoff.csv`` holds the
+top's 1.1 figures.

@@ -271,17 +271,41 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0
      - 29,449 synthesized
      - 100,720 um2
+   * - release 1.1 clean rebuild
+     - ``tve_slice``
+     - ``e53cc0f``, ``make signoff`` at ``bf8bfda`` from an empty build folder (8 threads)
+     - routed, ``signoff``: open only on the listed outline goal
+     - +24.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 40,067 placed
+     - 15,230 um2
+   * - release 1.1 clean rebuild
+     - ``tve_top``
+     - ``e53cc0f``, ``make signoff`` at ``bf8bfda`` from an empty build folder (8 threads)
+     - routed, ``signoff``: record failed (1.0's figures), then open only on the listed goal and levels after ``--record``; flat timing passed
+     - +18.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 33,349 placed
+     - 100,718 um2
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.
 
 Records of each decisive run are in ``runs/trial_netlist.rst`` (placement),
 ``runs/first_pass.rst``, ``runs/closure.rst`` and ``runs/clean_rebuild.rst``
-(routing and sign-off; the last holds the clean rebuild's four passes of
-the top and the final clean rebuild, whose figures the README gives),
+(routing and sign-off; the last holds release 1.0's clean rebuild, four
+passes of the top, and its final clean rebuild, whose figures the README
+gives for release 1.0),
 ``runs/bench_checks.rst`` (bench assertions, mutants, the ``tve_rec_out``
-proof), ``runs/release11_rtl.rst`` (the RTL of release 1.1 and its
-checks), ``runs/sparse_rate.rst`` (the sparse-node rate) and
+proof), ``runs/release11_rtl.rst`` (the RTL of release 1.1, its checks, its
+layout passes and its clean rebuild, whose figures the README gives for
+release 1.1), ``runs/sparse_rate.rst`` (the sparse-node rate) and
 ``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3).
 
 RTL freeze
