@@ -217,7 +217,7 @@ placement with the floorplan and scan-chain check, and `signoff --early` on
 the placed slice and on the top's synthesized netlist (against the placed
 slice's views).
 It took 11.3 minutes in a fresh clone with an empty HOME, at commit
-`84c9a3f` with `NUM_CORES=4`.
+`7abbc88` with `NUM_CORES=4`.
 
 | command | what it does |
 |---|---|
