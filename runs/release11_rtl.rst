@@ -711,8 +711,18 @@ images`` the layout pictures of the README and doc, and
 ``tools/bus_plan.py`` the tables of doc/bus_plan.rst: 69 segments, none
 with negative slack.
 
-Not run on this build: ``signoff run --release`` (it fails on any open
-item, and the goals are open), ``make model`` and the CI test command
-(run apart, README).
+``signoff run --release`` on the same build at ``54c2bd2`` (whose
+configurations and record equal ``76225dc``'s) printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tve_slice (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL tve_top (not signed off): 27 passed; failed: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The release bars fail only the open items, since an open item fails
+there: the outline goals and, at the top, ``levels``.
+
+Not run on this build: ``make model`` and the CI test command (run apart,
+README).
 No clean rebuild has run at a commit whose ``runs/signoff.csv`` holds the
 top's 1.1 figures.

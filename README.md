@@ -56,6 +56,8 @@ held release 1.0's figures of the top.
 
 so every check of both levels passes but the listed outline goals (and the
 top's `levels`, open because the slice's verdict is).
+`signoff run --release` on the same build fails at both levels on those
+open items alone (slice: goals; top: levels, goals).
 No `make signoff` has yet run from a clean checkout at a commit that holds
 the top's 1.1 record.
 The slice: setup +24.5 ps, hold +10.3 ps, drop 0.34%.
