@@ -20,6 +20,12 @@ def digest(inputs, command):
     return hasher.hexdigest()
 
 
+def dry_run():
+    """make -n (--dry-run, --just-print, --recon) puts n among the single-letter flags of MAKEFLAGS"""
+    words = os.environ.get("MAKEFLAGS", "").split()
+    return bool(words) and not words[0].startswith("-") and "n" in words[0]
+
+
 def main():
     arguments = sys.argv[1:]
     if len(arguments) < 3 or arguments[1] != "--inputs" or "--" not in arguments:
@@ -34,6 +40,11 @@ def main():
     wanted = digest(sorted(set(inputs)), command)
     if stamp.is_file() and stamp.read_text().strip() == wanted:
         print(f"{stamp}: inputs unchanged")
+        return
+
+    # under make -n the stage's sub-make only prints, so the stamp is left as it is
+    if dry_run():
+        print(f"{stamp}: inputs changed, would run: {' '.join(command)}")
         return
 
     # TVE_STAMP_MARK=1 records the inputs as built without running the stage,
