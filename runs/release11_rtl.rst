@@ -704,8 +704,9 @@ On the same build
 ``make handoff`` ran end to end from the same checkout after ``make
 signoff`` had ended, once the stamps of the final stages had been marked
 again (a ``make -n`` from another checkout, whose command lines name other
-paths, had rewritten them; nothing was built by it): 19 files, listed with
-their sizes in doc/integration.rst.
+paths, had rewritten them; nothing was built by it, and ``flow/stamp.py``
+now leaves a stamp alone under ``make -n``, ``3768dbf``): 19 files, listed
+with their sizes in doc/integration.rst.
 ``make drop-maps`` drew the four drop maps of doc/physical.rst, ``make
 images`` the layout pictures of the README and doc, and
 ``tools/bus_plan.py`` the tables of doc/bus_plan.rst: 69 segments, none
