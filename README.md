@@ -218,8 +218,8 @@ the slice flow through
 placement with the floorplan and scan-chain check, and `signoff --early` on
 the placed slice and on the top's synthesized netlist (against the placed
 slice's views).
-It took 11.3 minutes in a fresh clone with an empty HOME, at commit
-`7abbc88` with `NUM_CORES=4`.
+It took 10.8 minutes in a fresh clone with an empty HOME, at commit
+`3768dbf` with `NUM_CORES=4`.
 
 | command | what it does |
 |---|---|
