@@ -158,11 +158,14 @@ Hand-off files
 
 ``make handoff`` collects the views of both levels under
 ``build/handoff/`` and writes ``SHA256SUMS`` there.
-The list below is that of ``make handoff`` on release 1.1's clean rebuild
-(runs/release11_rtl.rst, Clean rebuild): one ``make signoff`` at commit
-``bf8bfda`` from an empty build folder, in which every check of both
-levels passed but the listed outline goals (``SIGNOFF OPEN`` at both
-levels once the top's 1.1 figures were recorded; see the README).
+The list below is that of ``make handoff`` on release 1.1's release build
+(runs/release11_rtl.rst, Release build): one ``make signoff`` at commit
+``9e82a43`` from an empty build folder, which printed ``SIGNOFF OPEN`` at
+both levels, every check passing but the listed outline goals (see the
+README).
+Its files are byte for byte those of the clean rebuild at ``bf8bfda``
+but the dates in the GDS and SPEF headers (the GDS records compared with
+their date records left out).
 Release 1.0's hand-off came from its final clean rebuild at ``ee74caf``
 (runs/clean_rebuild.rst).
 One set of extraction rules serves every corner in this kit, so each level
@@ -186,7 +189,7 @@ has one SPEF for all three corners.
      - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
        each written in a session of its own
    * - ``tve_top/tve_top.v``, ``tve_top/tve_top.spef``
-     - 3,942,278, 53,843,288
+     - 3,942,278, 53,843,290
      - netlist and parasitics of the top
    * - ``tve_top/tve_top.func.sdc``, ``tve_top.shift.sdc``
      - 4,479, 2,335
@@ -417,11 +420,11 @@ Not checked
 Release 1.0's levels sign off (``SIGNOFF PASS``, also with ``--release``,
 on its final clean rebuild: ``make signoff`` at commit ``ee74caf`` from an
 empty build folder).
-Release 1.1's do not: on its clean rebuild (``make signoff`` at
-``bf8bfda``) every check passes but the outline goals, which
-``signoff/pending`` lists as misstating the requirement for 1.1, and the
-top's ``record``, which failed there because the top's 1.1 figures were
-recorded only afterwards (README).
+Release 1.1's do not: on its release build (``make signoff`` at
+``9e82a43`` from an empty build folder) every check passes but the
+outline goals, which ``signoff/pending`` lists as misstating the
+requirement for 1.1, and the top's ``levels``, open because the slice's
+verdict is (``SIGNOFF OPEN`` at both levels; README).
 ``signoff/pending`` also lists the surface rate and the top's cell count,
 with their figures, and ``runs/`` holds the runs behind them.
 Both levels of the hand-off come from one build folder, the slice built

@@ -422,8 +422,10 @@ The ``ir`` check gives the drop at both levels, at the power of the
 ``power`` check.
 
 The drop maps below are drawn by ``make drop-maps`` (``tools/drop_map.py``)
-from the ``ir`` check's node voltages of release 1.1's clean rebuild, one
-``make signoff`` at ``bf8bfda`` (runs/release11_rtl.rst, Clean rebuild).
+from the ``ir`` check's node voltages of release 1.1's release build, one
+``make signoff`` at ``9e82a43`` from an empty build folder
+(runs/release11_rtl.rst, Release build); they are pixel for pixel those
+drawn on the clean rebuild at ``bf8bfda``.
 Dark blue is no drop and yellow the level's limit; a pixel over the limit
 would be red, and none is; black holds no cell pin.
 The top's worst is 15.5 mV on VDD (2.22%, over ``u_slice2``) and 14.1 mV
@@ -431,16 +433,16 @@ on VSS (2.01%, at ``u_merge2``'s register file); the slice's is 2.35 mV on
 VDD and 2.37 mV on VSS (0.34%), at a pending bank.
 
 .. image:: images/tve_top_drop_VDD.png
-   :alt: static VDD drop of tve_top, release 1.1 clean rebuild
+   :alt: static VDD drop of tve_top, release 1.1 release build
 
 .. image:: images/tve_top_drop_VSS.png
-   :alt: static VSS drop of tve_top, release 1.1 clean rebuild
+   :alt: static VSS drop of tve_top, release 1.1 release build
 
 .. image:: images/tve_slice_drop_VDD.png
-   :alt: static VDD drop of tve_slice, release 1.1 clean rebuild
+   :alt: static VDD drop of tve_slice, release 1.1 release build
 
 .. image:: images/tve_slice_drop_VSS.png
-   :alt: static VSS drop of tve_slice, release 1.1 clean rebuild
+   :alt: static VSS drop of tve_slice, release 1.1 release build
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -554,7 +556,8 @@ In the first pass the builder put the memories and the slices on one macro
 tree, whose mean the memories held at the registers', and its branch
 buffers were pushed off the slices into one channel, so the slices'
 registers saw the clock 241 ps after the top's own (``runs/first_pass.rst``).
-In release 1.1's clean rebuild (``make signoff`` at commit ``bf8bfda``)
+In release 1.1's release build (``make signoff`` at commit ``9e82a43``,
+the same report as the clean rebuild's at ``bf8bfda``)
 the slices' registers see it 554.6 to 583.6 ps after the clock port, the
 top's registers 540.7 ps on average, 499.2 to 597.5 ps, and the memory
 clock pins 513.4 to 560.9 ps (``make clock-arrival``,

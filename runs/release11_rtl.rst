@@ -727,3 +727,83 @@ Not run on this build: ``make model`` and the CI test command (run apart,
 README).
 No clean rebuild has run at a commit whose ``runs/signoff.csv`` holds the
 top's 1.1 figures.
+
+Release build
+-------------
+
+``make signoff NUM_CORES=8`` ran once more in a fresh clone of
+``9e82a43``, whose ``runs/signoff.csv`` holds the top's 1.1 figures
+(``76225dc``), with ``build/`` linked to an empty folder under
+``/var/cache``, from 22:30 on 2026-12-25 to 01:14 UTC on 2026-12-26: 2
+hours 43 minutes, 16.8 GB at most.
+Nothing else ran in that build folder until it had ended.
+No input of a stage changed between ``bf8bfda`` and ``9e82a43``:
+the commits between them change the record, documents, pictures,
+``tools/bus_plan.py``, the Makefile's copy of final files and
+``flow/stamp.py`` (``git diff --stat bf8bfda 9e82a43``).
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` printed, and exited with status 0 (``signoff`` exits 0
+on ``SIGNOFF OPEN``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN tve_slice (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN tve_top (not signed off): 27 passed; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every check of both levels passed, ``record`` among them (20 of 20 at
+the top), but the listed outline goals (``tve_slice:goals``,
+``tve_top:goals``) and the top's ``levels``, which is open because the
+slice's verdict is.
+Release 1.1 is therefore not signed off.
+
+Every figure of both ``signoff`` reports equals the clean rebuild's at
+``bf8bfda`` (above) but the RTL simulation's time (slice 3.7 s against
+3.0 s, top 4.8 s against 3.3 s); the table of figures above stands for
+this run too.
+The slice's timing views and abstract came out byte for byte those of the
+clean rebuild.
+
+Own checks
+~~~~~~~~~~
+
+Each passed in the same ``make signoff``, with the figures of the clean
+rebuild: scan shift through every chain (top 8,923, 8,923, 8,923 and 296
+stages, slice 1,833, 1,833, 1,833 and 49), flat timing (func SS setup
++23.3 ps, func FF hold +10.0 ps, shift FF hold +9.7 ps, shift SS hold
++22.8 ps), the netlists' plane-beat trace equal to the RTL's (75,612
+lines), ingress 1 to 4 cycles on RTL and both netlists, the round trip of
+every completing beat at most 8 cycles against 9, the four-state reset
+check and the SLVT share (16.50%, 11.36%).
+``build/tve_top/clock_arrival.rpt`` is byte for byte the clean rebuild's.
+
+On the same build
+~~~~~~~~~~~~~~~~~
+
+After ``make signoff`` had ended, from the same checkout, one after the
+other:
+
+- ``make handoff``: 19 files (doc/integration.rst).
+  They equal the clean rebuild's but the dates in the GDS and SPEF
+  headers: the netlists, LEFs, Liberty views and SDCs byte for byte, the
+  GDS files record for record with their date records left out, and the
+  SPEF files but their ``*DATE`` line.
+- ``make drop-maps`` and ``make images``: the pictures of doc/physical.rst
+  and the README, pixel for pixel those of the clean rebuild (ImageMagick
+  ``compare -metric AE`` gives 0 for each); the files differ only in their
+  PNG date chunks.
+- ``tools/bus_plan.py`` (from a checkout of ``9e82a43``): doc/bus_plan.rst
+  with 69 segments, none with negative slack; only the run's name changed.
+- ``signoff run --release`` on both levels, each with its own ``--out``:
+
+  .. code-block:: text
+
+     SIGNOFF FAIL tve_slice (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+     SIGNOFF FAIL tve_top (not signed off): 27 passed; failed: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+  The release bars fail only the open items.
+
+Not run on this build: ``make model`` and the CI test command (run apart,
+README).

@@ -293,6 +293,28 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0
      - 33,349 placed
      - 100,718 um2
+   * - release 1.1 release build
+     - ``tve_slice``
+     - ``e53cc0f``, ``make signoff`` at ``9e82a43`` from an empty build folder (8 threads)
+     - routed, ``signoff``: open only on the listed outline goal; every figure as in the clean rebuild
+     - +24.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 40,067 placed
+     - 15,230 um2
+   * - release 1.1 release build
+     - ``tve_top``
+     - ``e53cc0f``, ``make signoff`` at ``9e82a43`` from an empty build folder (8 threads)
+     - routed, ``signoff``: open only on the listed goal and ``levels``, ``record`` passed; flat timing passed; every figure as in the clean rebuild
+     - +18.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 33,349 placed
+     - 100,718 um2
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.
