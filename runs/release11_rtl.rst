@@ -807,3 +807,31 @@ other:
 
 Not run on this build: ``make model`` and the CI test command (run apart,
 README).
+
+Weaknesses of the flow scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``duplicates`` tool, run on ``2baaecd``, still pairs two places in
+``flow/`` by the shape of their lines, not by the lines themselves:
+
+- ``flow/scripts/eco.tcl`` lines 58 to 67 and
+  ``flow/tve_top/eco_late.tcl`` lines 69 to 78: the end of a round of
+  flavour swaps (stop when nothing changed, count, report the slack and the
+  three worst paths, write the swap list).
+  The loops before them differ: ``eco.tcl`` swaps the drivers of each
+  pin that misses, as it meets them, while ``eco_late.tcl`` swaps each
+  cell on a path once and puts it back when the path's hold slack falls
+  under the margin.
+- ``flow/scripts/cts_memories_back.tcl`` lines 92 to 98 and
+  ``flow/scripts/ring_tree.tcl`` lines 117 to 123: creating one placed
+  clock buffer and its output net.
+
+Both are left as they are, since moving the lines into a procedure would
+redo stages that this build's figures come from: the Makefile counts
+``eco.tcl`` as an input of both levels' stages on the routed database
+(the slice's finish, its views and with them the whole top), and the two
+tree scripts as inputs of the top's placement.
+The release 1.0 repetitions (``eco_late.tcl`` repeating the loading and
+flavour map of ``eco.tcl``, ``eco_skew.tcl`` repeating
+``clock_balance.tcl``) are gone: the first went into
+``flow/scripts/eco_util.tcl`` and ``eco_skew.tcl`` was removed (above).
