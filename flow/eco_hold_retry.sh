@@ -1,8 +1,5 @@
 #!/bin/sh
-# Runs the hold ECO (flow/scripts/eco_hold.tcl) and, where its incremental detailed route
-# stops on a pin without an access point (DRT-1231) on a net that the ECO did not touch,
-# runs it again with that pin's net routed again as well, up to three attempts. Any other
-# failure ends it.
+# The hold ECO (flow/scripts/eco_hold.tcl), run again where its route stops on DRT-1231.
 # usage: eco_hold_retry.sh LOG PINS -- COMMAND...
 set -uf
 log=$1
@@ -12,6 +9,9 @@ rm -f "$pins"
 attempt=1
 while :; do
   "$@" && exit 0
+  # The incremental detailed route can stop on a pin without an access point on a net that
+  # the ECO did not touch; that net is routed again in the next attempt. Any other failure
+  # ends the stage.
   found=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | sort -u)
   if [ -z "$found" ]; then
     echo "eco_hold_retry: attempt $attempt failed without DRT-1231, see $log" >&2

@@ -1,9 +1,5 @@
-# After the tree is built, the registers' clock arrival spreads over about 120 ps (the east
-# end late) and the slices' registers, at their clk pin plus the view's insertion delay,
-# land inside that spread. Each early leaf buffer, and each early slice clk pin, gets a
-# chain of buffers ahead of it, so that every group arrives within a step of the latest.
-# Several rounds, timed again after each, since a chain's delay depends on its load and the
-# chains load the nets above them.
+# Clock balance after the tree is built: delay chains ahead of the early leaves and slice
+# clk pins (doc/physical.rst, Clocks and resets).
 source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
 source $::env(TVE_ROOT)/flow/scripts/leaf_split.tcl
 source $::env(TVE_ROOT)/flow/scripts/eco_util.tcl
@@ -36,7 +32,8 @@ proc tve_slice_insertion {lib_file} {
 }
 
 # groups: {driver_or_pin arrival}, a leaf buffer with every register and memory below it
-# (through clock gates), or a slice clk pin with the slice's insertion delay
+# (through clock gates), or a slice clk pin with the slice's insertion delay, since the
+# slices' registers see the clock that much after their pin
 proc tve_balance_groups {insertion} {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
@@ -148,6 +145,10 @@ set_propagated_clock [all_clocks]
 # the step is a little over one buffer's delay here, so that a chain falls short rather
 # than overshoots and pulls every other group after it
 set step [expr {$::env(TVE_BALANCE_STEP) * 1e-12}]
+# After the tree is built the registers' arrival spreads over about 120 ps, the east end
+# late. Each early group gets a chain, so that every group arrives within a step of the
+# latest; the arrivals are timed again after each round, since a chain's delay depends on
+# its load and the chains load the nets above them.
 for {set round 1} {$round <= $::env(TVE_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   set groups [tve_balance_groups $insertion]

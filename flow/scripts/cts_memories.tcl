@@ -1,9 +1,5 @@
-# The tree builder puts memories and hardened blocks on one macro tree, built as an H-tree
-# whose branch buffers the slices push into the channels, so the slices were clocked
-# through 300 um of unbuffered wire (484 ps slew at their pins) and the register tree was
-# delayed 150 ps to meet them. Both leave the clock nets before the tree is built:
-# cts_memories_back.tcl hangs the memories on the nearest register leaf and feeds each
-# slice through a trunk of its own, and clock_balance.tcl evens out the arrivals.
+# Memory and slice clock pins leave their clock nets before the tree is built
+# (cts_memories_back.tcl hangs them back on).
 set ::tve_memory_clocks {}
 set ::tve_slice_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -25,6 +21,10 @@ foreach inst [[ord::get_db_block] getInsts] {
       utl::error FLW 930 "cts: [$inst getName]/$pin has no clock net"
     }
     lappend $list [list [$inst getName] $pin [$net getName]]
+    # Left on the net, the pin goes on the builder's macro tree, an H-tree whose branch
+    # buffers the slices push into the channels: the slices were clocked through 300 um of
+    # unbuffered wire (484 ps of slew at their pins) and the register tree was delayed
+    # 150 ps to meet them.
     $iterm disconnect
   }
 }

@@ -1,11 +1,7 @@
-# Timing ECO on the routed database (5_route.odb), ahead of the final report.
-# Setup is read from the extracted wires. Cells on the worst paths move to a
-# faster threshold voltage (R to L to SL): the flavours share footprint and
-# pins, so no wire changes and the database needs no new routing.
-# Extraction drops the router's patch wires from the session's database, so
-# the swaps go to 5_eco_swaps.tcl and eco_apply.tcl makes them on a fresh copy.
+# Threshold swaps on the routed database (5_route.odb), ahead of the hold ECO.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TVE_ROOT)/flow/scripts/eco_util.tcl
+# setup is read from the extracted wires of the routed database
 tve_eco_load $::env(RESULTS_DIR)/5_eco.spef
 
 set margin [expr {$::env(TVE_ECO_SETUP_MARGIN) * 1e-12}]
@@ -22,6 +18,8 @@ for {set round 0} {$round < $::env(TVE_ECO_ROUNDS)} {incr round} {
     if {[$end slack] >= $margin} {
       break
     }
+    # each cell of the path moves to a faster flavour (R to L to SL); the flavours share
+    # footprint and pins, so no wire changes and nothing is routed again
     foreach pin [[$end path] pins] {
       incr changed [tve_eco_swap [$block findInst [get_full_name [$pin instance]]]]
     }
@@ -64,4 +62,6 @@ for {set round 0} {$round < 3} {incr round} {
 puts "eco: $swaps swaps to a faster flavour; after, [tve_eco_slacks]"
 report_checks -path_delay max -group_path_count 3 -digits 1
 
+# Extraction drops the router's patch wires from this session's database, so the swaps go
+# to 5_eco_swaps.tcl, and eco_apply.tcl makes them on a fresh copy.
 tve_eco_write_swaps $original

@@ -1,5 +1,4 @@
-# Hold buffers on the routed database, after the threshold swaps. Only the new buffers
-# move, and only the nets that they split are routed again.
+# Hold buffers on the routed database, after the threshold swaps (eco.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_eco.odb 5_route.sdc
 
@@ -33,7 +32,8 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning
 
-# only the new buffers are legalized
+# Only the new buffers are legalized: every cell that was placed before is locked, so
+# that no routed wire has to move.
 set added {}
 foreach inst [$block getInsts] {
   if {[dict exists $existing [$inst getName]]} {
@@ -78,6 +78,7 @@ if {[file exists $retry_file]} {
   }
   close $file
 }
+# only the nets that the new buffers split, and those above, are routed again
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -1,14 +1,12 @@
 # Clock leaves split by place: helpers of ring_tree.tcl and clock_balance.tcl.
-# The tree builder's cluster limits (CTS_CLUSTER_SIZE, CTS_CLUSTER_DIAMETER) do not bind
-# every leaf: on the clean rebuild of commit 2a07778 eight clk leaves spanned more than
-# 40 um, one of them 98 um over 20 reorder FIFO registers, whose wire (167 um, half on M2)
-# gave 81.5 ps of clock pin slew at TT against 60.
 
 proc tve_is_register {master} {
   return [expr {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]}]
 }
 
-# sinks split in two along the longer side until each group is small and short
+# Sinks split in two along the longer side until each group is small and short. The tree
+# builder's cluster limits do not bind every leaf: one clk leaf spanned 98 um over 20
+# reorder FIFO registers, and its wire gave 81.5 ps of clock pin slew at TT against 60.
 proc tve_split {sinks limit span} {
   set xs {}
   set ys {}

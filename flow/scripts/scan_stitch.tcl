@@ -1,22 +1,9 @@
-# Scan, second step (POST_GLOBAL_PLACE_SKIP_IO_TCL): the scan flops are stitched
-# into chains by location.
-#
-# TVE_SCAN_DOMAINS pairs a clock port (glob) that reaches the register's clock
-# pin with the chains that it feeds, so that no chain crosses from
-# one clock tree to another and no lockup latch is needed. A domain with k chains
-# is cut into k upright strips of equal count; each strip is walked upward in
-# bins of TVE_SCAN_BIN um, west to east and back in turn.
-#
-# Chain i ends on port scan_out[i]. Where scan_in[i] drives nothing (the slice),
-# it starts at scan_in[i] and the tie-fed buffer of scan_out[i] moves onto the
-# last flop. Where it drives a lower level's chain (the top), this level's
-# stages follow that chain: they start at the net that reached scan_out[i]
-# (u_slice3/scan_out[i]), so the slices keep their synthesized scan inputs.
-# SDFHx* has only QN, so every stage inverts.
-# The chains are written to $RESULTS_DIR/scan_chains.txt, stage by stage.
-
+# Scan, second step (POST_GLOBAL_PLACE_SKIP_IO_TCL): the scan flops are stitched into
+# chains by location (doc/physical.rst, Scan insertion).
 source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
 
+# a strip's flops walked upward in bins of bin um, west to east and back in turn, so that
+# each link is short
 proc tve_scan_order {insts bin} {
   set points {}
   foreach inst $insts {
@@ -46,7 +33,9 @@ proc tve_scan_stitch {} {
   set bin $::env(TVE_SCAN_BIN)
   set domains $::env(TVE_SCAN_DOMAINS)
 
-  # scan flops by clock root
+  # Scan flops by clock root: TVE_SCAN_DOMAINS pairs a clock port (glob) with the chains
+  # that it feeds, so that no chain crosses from one clock tree to another and no lockup
+  # latch is needed.
   set members [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -66,11 +55,13 @@ proc tve_scan_stitch {} {
     dict lappend members $chains $inst
   }
 
+  # the chains stage by stage, for the scan shift check; SDFHx* has only QN, so every
+  # stage inverts
   set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
   puts $record "# scan chains of $::env(DESIGN_NAME), written by flow/scripts/scan_stitch.tcl; every stage inverts (QN)"
   foreach {pattern chains} $domains {
     set insts [expr {[dict exists $members $chains] ? [dict get $members $chains] : {}}]
-    # upright strips of equal count, west to east
+    # a domain with k chains is cut into k upright strips of equal count, west to east
     set by_x {}
     foreach inst $insts {
       lappend by_x [list [lindex [tve_inst_xy $inst] 0] $inst]
@@ -112,7 +103,9 @@ proc tve_scan_link {block chain order record} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set out [$port getNet]
   if {$lower} {
-    # after the lower level's chain: start from what drives scan_out
+    # At the top, scan_in[i] drives a slice's chain: this level's stages follow that chain
+    # from what drives scan_out[i] (u_slice3/scan_out[i]), so the slices keep their
+    # synthesized scan inputs.
     set driver [tve_net_driver $out]
     if {$driver eq "NULL"} {
       utl::error FLW 922 "scan: scan_out\[$chain\] has no driver to follow"
@@ -120,6 +113,7 @@ proc tve_scan_link {block chain order record} {
     set start [[$driver getInst] getName]/[[$driver getMTerm] getName]
     set net $out
   } else {
+    # at the slice, scan_in[i] drives nothing and the chain starts there
     set start "scan_in\[$chain\]"
     set net $head
   }
@@ -139,6 +133,7 @@ proc tve_scan_link {block chain order record} {
     $out rename "lower_scan_out_$chain"
     $port connect $net
   } else {
+    # the tie-fed buffer of scan_out[i] moves onto the last flop
     set driver [tve_net_driver $out]
     if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       set input [[$driver getInst] findITerm A]

@@ -1,13 +1,4 @@
 # Scan, first step (POST_FLOORPLAN_TCL): every plain flop becomes its scan twin.
-#
-# DFFHQNx1 and SDFHx1 share CLK, D and QN: the scan flop takes the plain one's
-# name, place and nets; SE goes to scan_en and SI is left for scan_stitch.tcl. Clock gates
-# get scan_en on their test enable, so gated registers shift. Left out:
-#   - flops with an asynchronous reset or set (no scan twin in the library);
-#   - the first stage of each synchroniser (instance names *_sync.meta*), which
-#     must feed its second stage and nothing else.
-# The list of swapped flops is written to $RESULTS_DIR/scan_swapped.txt.
-
 source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
 
 proc tve_scan_swap {} {
@@ -17,9 +8,11 @@ proc tve_scan_swap {} {
 
   set swapped 0
   set kept {}
+  # the list of swapped flops, for the scan checks
   set out [open $::env(RESULTS_DIR)/scan_swapped.txt w]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    # clock gates get scan_en on their test enable, so that gated registers shift
     if {[regexp {^ICGx[0-9]+_ASAP7_75t_([RLS]L?)$} $master]} {
       set se [$inst findITerm SE]
       set old [$se getNet]
@@ -28,10 +21,12 @@ proc tve_scan_swap {} {
       tve_drop_lone_tie $old
       continue
     }
+    # flops with an asynchronous reset or set are left out: the library has no scan twin
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
       continue
     }
     set name [$inst getName]
+    # a synchronizer's first stage must feed its second stage and nothing else
     if {[string match {*_sync.meta*} $name]} {
       lappend kept $name
       continue
@@ -40,7 +35,8 @@ proc tve_scan_swap {} {
     if {$twin eq "NULL"} {
       utl::error FLW 901 "scan: no scan twin for $master ($name)"
     }
-    # swapMaster wants equal pin counts: a new instance takes the name and nets
+    # DFFHQNx* and SDFHx* share CLK, D and QN, but swapMaster wants equal pin counts: a
+    # new instance takes the name, place and nets; SI is left for scan_stitch.tcl
     set nets {}
     foreach pin {CLK D QN} {
       lappend nets $pin [[$inst findITerm $pin] getNet]

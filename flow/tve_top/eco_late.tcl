@@ -1,17 +1,10 @@
 # Threshold swaps after the top's hold ECO, on its routed database (5_route.odb, a copy of
 # 5_route_hold.odb), ahead of the final report.
-#
-# The hold ECO's buffers are placed and timed before their wires exist. On the fourth pass's
-# trial, a delay cell that it put on pt_data[74] was legalized away from the port and drove
-# 12 fF of new wire at 216 ps of slew: pt_data[74] into an ingress main_data register then
-# missed setup by 2.1 ps at SS. This stage reads the extracted wires again and moves the
-# logic cells of each path under TVE_ECO_SETUP_MARGIN to a faster flavour, as
-# flow/scripts/eco.tcl does before the hold ECO, but keeps a swap only where every hold
-# path through the cell keeps TVE_ECO_HOLD_MARGIN at the fast corner, and leaves delay
-# cells (HB*) and clock buffers alone. The swaps go to 5_eco_swaps.tcl, which
-# flow/scripts/eco_apply.tcl then makes on a fresh copy.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TVE_ROOT)/flow/scripts/eco_util.tcl
+# The hold ECO's buffers were placed and timed before their wires existed (a delay cell on
+# pt_data[74], legalized away from the port, drove 12 fF of new wire at 216 ps of slew and
+# its path missed setup by 2.1 ps at SS), so setup is read from the extracted wires again.
 tve_eco_load $::env(RESULTS_DIR)/5_eco_late.spef
 
 set margin [expr {$::env(TVE_ECO_SETUP_MARGIN) * 1e-12}]
@@ -51,6 +44,8 @@ for {set round 0} {$round < $::env(TVE_ECO_ROUNDS)} {incr round} {
   dict for {name cell} $cells {
     if {$name eq "" || [catch {sta::sta_to_db_inst $cell} inst] || $inst eq "NULL"} continue
     set master [[$inst getMaster] getName]
+    # delay cells and clock buffers are left alone: a faster one would undo the hold ECO or
+    # move a clock arrival
     if {[string match HB* $master]} continue
     set clock 0
     foreach iterm [$inst getITerms] {
@@ -59,6 +54,7 @@ for {set round 0} {$round < $::env(TVE_ECO_ROUNDS)} {incr round} {
       }
     }
     if {$clock || ![tve_eco_swap $inst]} continue
+    # a swap is kept only where every hold path through the cell keeps the hold margin
     if {[tve_hold_through $cell] < $hold_margin} {
       $inst swapMaster [$db findMaster $master]
       incr kept_back
@@ -75,4 +71,5 @@ for {set round 0} {$round < $::env(TVE_ECO_ROUNDS)} {incr round} {
 puts "eco late: $swaps swaps to a faster flavour, $kept_back kept back for hold; after, [tve_eco_slacks]"
 report_checks -path_delay max -group_path_count 3 -digits 1
 
+# as in eco.tcl, the swaps go to 5_eco_swaps.tcl for eco_apply.tcl to make on a fresh copy
 tve_eco_write_swaps $original

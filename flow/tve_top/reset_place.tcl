@@ -1,7 +1,4 @@
-# The last stage of each slice's reset pipeline, and the gates between it and the slice's
-# rst_n pin, go beside that pin ahead of legalization. Left to the placer, the stage sat
-# by the synchronizer and its wire to u_slice3 (192 ps) came on top of the slice's own
-# reset fanout, which its rst_n budget does not cover.
+# Reset placement at the top, ahead of legalization.
 source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
 
 set block [ord::get_db_block]
@@ -38,6 +35,9 @@ for {set slice 0} {$slice < 4} {incr slice} {
   if {$path eq ""} {
     utl::error FLW 960 "reset placement: no pipeline register behind u_slice$slice/rst_n"
   }
+  # The stage and its gates go beside the slice's rst_n pin. Left to the placer, the stage
+  # sat by the synchronizer, and its wire to u_slice3 (192 ps) came on top of the slice's
+  # own reset fanout, which the slice's rst_n budget does not cover.
   lassign [$pin getAvgXY] found x y
   set y [expr {int($y) - 3 * $unit}]
   foreach inst $path {
@@ -46,13 +46,10 @@ for {set slice 0} {$slice < 4} {incr slice} {
   puts "reset placement: [llength $path] cells beside u_slice$slice/rst_n: [join [lmap inst $path {$inst getName}]]"
 }
 
-# The moved cells' inputs (the stage before, scan_mode) now cross the die: the placement
-# repair ran before this step, and without this one the clean rebuild of commit 2a07778 had
-# 862 ps of slew at SS on the moved gates' inputs against 320. scan_mode is held at 0 in the
-# functional SDC, so the repair sees no slew on it or on the gates that it holds: on the
-# rebuild of commit f43f805 the scan_mode port still drove 15 gates over 395 um, and a
-# NAND2x1 fed by it 5 gates over 323 um (758 ps). Sign-off judges slew with scan_mode free
-# too, so the repair runs with it free.
+# The moved cells' inputs (the stage before, scan_mode) now cross the die after the
+# placement repair has run (862 ps of slew at SS without this repair, against 320).
+# scan_mode is held at 0 in the functional SDC, which hides its slew from the repair, and
+# sign-off judges slew with it free, so the repair runs with it free.
 unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 repair_design_helper
