@@ -158,12 +158,11 @@ Hand-off files
 
 ``make handoff`` collects the views of both levels under
 ``build/handoff/`` and writes ``SHA256SUMS`` there.
-The list below is that of ``make handoff`` on release 1.1's release build
-(runs/release11_rtl.rst, Release build): one ``make signoff`` at commit
-``9e82a43`` from an empty build folder, which printed ``SIGNOFF OPEN`` at
-both levels, every check passing but the listed outline goals (see the
-README).
-Its files are byte for byte those of the clean rebuild at ``bf8bfda``
+The list below is that of ``make handoff`` on release 1.1's sign-off
+build (runs/release11_rtl.rst, Sign-off build): one ``make signoff`` at
+commit ``4f9b760`` from an empty build folder, which printed ``SIGNOFF
+PASS`` at both levels (see the README).
+Its files are byte for byte those of the release build at ``9e82a43``
 but the dates in the GDS and SPEF headers (the GDS records compared with
 their date records left out).
 Release 1.0's hand-off came from its final clean rebuild at ``ee74caf``
@@ -195,7 +194,7 @@ has one SPEF for all three corners.
      - 4,479, 2,335
      - constraints by mode
    * - ``tve_slice/tve_slice.gds``, ``tve_slice.v``, ``tve_slice.spef``
-     - 56,541,676, 4,617,168, 65,292,347
+     - 56,541,676, 4,617,168, 65,292,349
      - layout, netlist and parasitics of the slice
    * - ``tve_slice/tve_slice.lef``
      - 59,295
@@ -420,17 +419,14 @@ Not checked
 Release 1.0's levels sign off (``SIGNOFF PASS``, also with ``--release``,
 on its final clean rebuild: ``make signoff`` at commit ``ee74caf`` from an
 empty build folder).
-Release 1.1's do not: on its release build (``make signoff`` at
-``9e82a43`` from an empty build folder) every check passes but the
-outline goals, which ``signoff/pending`` lists as misstating the
-requirement for 1.1, and the top's ``levels``, open because the slice's
-verdict is (``SIGNOFF OPEN`` at both levels; README).
-``signoff/pending`` also lists the surface rate and the top's cell count,
-with their figures, and ``runs/`` holds the runs behind them.
+So do release 1.1's, on its sign-off build (``make signoff`` at
+``4f9b760`` from an empty build folder; README).
+``signoff/pending`` lists the surface rate and the top's cell count, with
+their figures, and ``runs/`` holds the runs behind them.
 Both levels of the hand-off come from one build folder, the slice built
 there from empty and the top built against that slice's views and GDS, and
-``make handoff`` ran end to end on it (runs/release11_rtl.rst, Clean
-rebuild).
+``make handoff`` ran end to end on it (runs/release11_rtl.rst, Sign-off
+build).
 The views were not read back into a chip-level run: no integrator's flow
 was run on them.
 

@@ -25,17 +25,17 @@ Cell count
 
    * - level
      - requirement's estimate
-     - synthesized (place-3)
+     - synthesized (release 1.1)
      - ``cells`` in the limits
      - bar of the ``size`` check
    * - ``tve_slice``
      - 24,000
-     - 36,181 standard cells and 8 SRAMs
+     - 39,840 standard cells and 8 SRAMs
      - 48,000
      - 72,000
    * - ``tve_top``
      - 14,000
-     - 26,759 standard cells, 4 slices and 5 SRAMs
+     - 29,449 standard cells, 4 slices and 5 SRAMs
      - 28,000
      - 42,000
 
@@ -49,7 +49,11 @@ That spread was not measured on this design.
 The ``size`` check of ``signoff`` reads the value as the planned count and
 allows 1.5 times it, counted without buffers, ties and macros, so the bar
 that it applies is three times the estimate.
-The slice's synthesis has 30,967 such cells (``runs/vertex_units.rst``).
+In release 1.1's sign-off build the slice's synthesis has 34,320 such cells
+and the top's 25,603 (``size`` check).
+The top's 29,449 standard cells stand over its ``cells`` value of 28,000,
+which ``signoff/pending`` lists (``top_cells``).
+Release 1.0's place-3 synthesis gave 36,181 and 26,759 standard cells.
 
 Slice
 -----
@@ -70,10 +74,10 @@ margin of 1.08 um inside the die, and the die is 1:2 with its edges on the
      - count
      - size
      - area (um2)
-   * - standard cells, place-3 synthesis
-     - 36,181
+   * - standard cells, synthesis of the frozen 1.1 RTL
+     - 39,840
      -
-     - 4,485.9
+     - 4,913.4
    * - edge-table bank ``fakeram7_256x34``
      - 6
      - 8.93 x 42.0 um
@@ -85,32 +89,32 @@ margin of 1.08 um inside the die, and the die is 1:2 with its edges on the
    * - cells and macros
      -
      -
-     - 7,458.5
+     - 7,886.0
    * - core at 54% utilization
      -
      -
-     - 13,812
+     - 14,604
    * - die, 1:2, on the grid
      -
-     - 85.104 x 170.208 um
-     - 14,485
+     - 87.264 x 174.528 um
+     - 15,230
 
 A die of width w and height 2w has a core of (w - 2.16) x (2w - 2.16) um,
-which holds 13,812 um2 at w = 84.72 um.
-Rounded up to the grid, the die is 85.104 x 170.208 um.
-Its core of 82.94 x 168.05 um holds the cells and macros at 53.5%, and the
-standard cells fill 41% of the core beside the macros, which leaves room for
+which holds 14,604 um2 at w = 87.07 um.
+Rounded up to the grid, the die is 87.264 x 174.528 um.
+Its core of 85.10 x 172.37 um holds the cells and macros at 53.8%, and the
+standard cells fill 42% of the core beside the macros, which leaves room for
 taps, scan flops, the clock tree and the port buffers.
-After routing the slice stands at 58.0% (route-2).
+After routing the slice stands at 58.3% (the ``placement`` check of
+``signoff`` on release 1.1's sign-off build).
 
-The outline goal of the slice is 14,500 um2, so the die leaves 15 um2.
-The next step of the grid gives 85.536 x 171.072 um (14,633 um2), over the
+The outline goal of the slice is 15,250 um2, so the die leaves 20 um2.
+The next step of the grid gives 87.696 x 175.392 um (15,381 um2), over the
 goal.
 The flow takes that step once the synthesized standard-cell area passes
-4,554 um2, 68 um2 (1.5%) above place-3, which a slice with three vertex
-units would do.
-The ``placement`` check of ``signoff`` gives the cell area and utilization
-of the built slice.
+4,949 um2, 35 um2 (0.7%) above the frozen netlist.
+Release 1.0's netlist (36,181 cells, 4,485.9 um2) gave 85.104 x 170.208 um
+(14,485 um2) by the same rule.
 
 Placement
 ~~~~~~~~~
@@ -120,7 +124,7 @@ east edges.
 Their pins lie on M4 along the left edge of the LEF, so the west column is
 mirrored (MY) and the east column is placed as drawn (R0), and both face the
 logic between them.
-Each column spans 128.4 um of the 170.2 um height, three banks at a pitch
+Each column spans 128.4 um of the 174.5 um height, three banks at a pitch
 of 43.2 um.
 The two pending-store banks sit side by side at the north end of the logic
 column with their pins facing each other, the high half mirrored (MY) at
@@ -135,28 +139,31 @@ the pins.
      - lower left (um)
      - orientation
    * - port band
-     - (1.08, 1.08), 82.94 x 20.52
+     - (1.08, 1.08), 85.10 x 20.52
      -
    * - west edge banks
      - (1.08, 21.6), (1.08, 64.8), (1.08, 108.0)
      - MY
    * - east edge banks
-     - (75.094, 21.6), (75.094, 64.8), (75.094, 108.0)
+     - (77.254, 21.6), (77.254, 64.8), (77.254, 108.0)
      - R0
    * - pending bank, high half
-     - (17.921, 146.88)
+     - (18.461, 151.2)
      - MY
    * - pending bank, low half
-     - (50.463, 146.88)
+     - (52.083, 151.2)
      - R0
    * - logic column
-     - (10.01, 21.6), 65.08 x 147.4
+     - (10.01, 21.6), 67.24 x 151.8
      -
 
 The banks of a column stand 1.2 um apart, because ``rd_out[0]`` lies 48 nm
 above a bank's lower edge and abutted banks break M4 spacing at that pin.
-Each pending bank stands 7.9 um from its edge column, and the two leave
-15.8 um between them for their pins.
+Each pending bank stands 8.45 um from its edge column, and the two leave
+16.9 um between them for their pins.
+The table gives release 1.1's slice (87.264 x 174.528 um); release 1.0's
+narrower slice had its east column at 75.094 um and its pending banks at
+146.88 um.
 
 Pins
 ~~~~
@@ -253,51 +260,53 @@ a 20 um channel between them and ``u_slice3``.
      - y (um)
      - holds
    * - ``u_slice`` s, s = 0 to 3
-     - 8.64 + 95.472 s to 93.744 + 95.472 s
-     - 49.68 to 219.888
+     - 8.64 + 97.632 s to 95.904 + 97.632 s
+     - 49.68 to 224.208
      - slice
    * - channel between slices s and s + 1
-     - 93.744 + 95.472 s to 104.112 + 95.472 s
-     - 49.68 to 219.888
+     - 95.904 + 97.632 s to 106.272 + 97.632 s
+     - 49.68 to 224.208
      - ring feedthrough, supply
    * - spine
-     - 8.64 to 400.464
+     - 8.64 to 409.104
      - 8.64 to 49.68
      - west port registers, stations, merge tables, clock and reset unit
    * - merge table k, k = 0 to 2
-     - 95.04 + 95.472 k to 103.4 + 95.472 k
+     - 97.2 + 97.632 k to 105.56 + 97.632 k
      - 8.64 to 42.24
      - ``fakeregfile_128x64``, R0
    * - reorder channel
-     - 380.16 to 400.464
-     - 49.68 to 219.888
+     - 388.8 to 409.104
+     - 49.68 to 224.208
      - reorder logic
    * - reorder banks
-     - 400.464 to 417.184
-     - 49.92 to 133.92 and 133.92 to 217.92
+     - 409.104 to 425.824
+     - 51.84 to 135.84 and 138.24 to 222.24
      - two ``fakeram_256x128``, R0
    * - south-east corner
-     - 400.464 to 424.44
-     - 8.64 to 49.92
+     - 409.104 to 433.08
+     - 8.64 to 51.84
      - egress, east ring station
 
 ``flow/floorplan.py`` derives the die from the slice's outline.
 It adds the 1.08 um core margin and an edge band of 7.56 um (``TVE_EDGE``)
 on each side.
 The slice pitch is the slice width and the 10 um channel, rounded up to the
-grid, 95.472 um, so the channels come out at 10.37 um (at most 12).
-The width is 2 x (1.08 + 7.56) + 3 x 95.472 + 85.104 + 20 + 16.72 =
-425.52 um, for the margins, three pitches, the last slice, the reorder
+grid, 97.632 um, so the channels come out at 10.37 um (at most 12).
+The width is 2 x (1.08 + 7.56) + 3 x 97.632 + 87.264 + 20 + 16.72 =
+434.16 um, for the margins, three pitches, the last slice, the reorder
 channel and a bank.
-The height is 2 x (1.08 + 7.56) + 40 + 170.208 = 227.49 um, 227.664 um on
+The height is 2 x (1.08 + 7.56) + 40 + 174.528 = 231.81 um, 231.984 um on
 the grid.
-The die of 96,876 um2 leaves 124 um2 below the outline goal of 97,000 um2.
-A slice one grid step larger (85.536 x 171.072 um) would make the top
-427.248 x 228.528 um (97,638 um2), so the top's goal also holds the slice
+The die of 100,718 um2 leaves 82 um2 below the outline goal of 100,800 um2.
+A slice one grid step larger (87.696 x 175.392 um) would make the top
+435.888 x 232.848 um (101,495 um2), so the top's goal also holds the slice
 to its outline.
+Release 1.0's slice of 85.104 x 170.208 um gave a top of 425.52 x 227.664 um
+(96,876 um2) by the same rule.
 
-The bank column is 168 um high and stands beside ``u_slice3`` within the
-slice row's 170.2 um.
+The bank column is 170.4 um high and stands beside ``u_slice3`` within the
+slice row's 174.5 um.
 The egress and its output skid register take the corner below the banks,
 next to the record pins.
 
@@ -422,10 +431,9 @@ The ``ir`` check gives the drop at both levels, at the power of the
 ``power`` check.
 
 The drop maps below are drawn by ``make drop-maps`` (``tools/drop_map.py``)
-from the ``ir`` check's node voltages of release 1.1's release build, one
-``make signoff`` at ``9e82a43`` from an empty build folder
-(runs/release11_rtl.rst, Release build); they are pixel for pixel those
-drawn on the clean rebuild at ``bf8bfda``.
+from the ``ir`` check's node voltages of release 1.1's sign-off build, one
+``make signoff`` at ``4f9b760`` from an empty build folder
+(runs/release11_rtl.rst, Sign-off build).
 Dark blue is no drop and yellow the level's limit; a pixel over the limit
 would be red, and none is; black holds no cell pin.
 The top's worst is 15.5 mV on VDD (2.22%, over ``u_slice2``) and 14.1 mV
@@ -556,8 +564,8 @@ In the first pass the builder put the memories and the slices on one macro
 tree, whose mean the memories held at the registers', and its branch
 buffers were pushed off the slices into one channel, so the slices'
 registers saw the clock 241 ps after the top's own (``runs/first_pass.rst``).
-In release 1.1's release build (``make signoff`` at commit ``9e82a43``,
-the same report as the clean rebuild's at ``bf8bfda``)
+In release 1.1's sign-off build (``make signoff`` at commit ``4f9b760``,
+the same report as the release build's at ``9e82a43``)
 the slices' registers see it 554.6 to 583.6 ps after the clock port, the
 top's registers 540.7 ps on average, 499.2 to 597.5 ps, and the memory
 clock pins 513.4 to 560.9 ps (``make clock-arrival``,

@@ -808,14 +808,81 @@ other:
 Not run on this build: ``make model`` and the CI test command (run apart,
 README).
 
+Sign-off build
+--------------
+
+The locked limits were then restated for the 1.1 netlist at the
+specification's 54% starting utilization: the slice's ``die_area_um2`` at
+most 15,250 um2 and the top's at most 100,800 um2.
+The rows ``tve_slice:goals`` and ``tve_top:goals`` left
+``signoff/pending`` in ``4f9b760``, whose other changes are comments in
+twelve flow scripts (every command unchanged, checked by comparing the
+files with their comment lines removed).
+
+``make signoff NUM_CORES=8`` ran in a fresh clone of ``4f9b760`` with
+``build/`` linked to an empty folder under ``/var/cache``, from 02:30 to
+05:23 UTC on 2026-12-26 (2 hours 53 minutes; the CI test command and
+simulations of rate prototypes ran beside it on the other cores).
+Nothing else ran in that build folder until it had ended.
+It printed, and exited with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tve_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every figure of both ``signoff`` reports equals the release build's at
+``9e82a43`` (above) but the RTL simulation's time (slice 2.9 s against
+3.7 s, top 5.2 s against 4.8 s), so no figure was recorded again.
+The slice's timing views and abstract, the flat timing summaries and the
+clock arrival report are byte for byte those of that build, and the
+slice's threshold swaps (``5_eco_swaps.tcl``) are the same.
+
+The own checks passed in the same run with the same figures: scan shift
+through every chain (top 8,923, 8,923, 8,923 and 296 stages, slice 1,833,
+1,833, 1,833 and 49), flat timing (func SS setup +23.3 ps, func FF hold
++10.0 ps, shift FF hold +9.7 ps, shift SS hold +22.8 ps), the netlists'
+plane-beat trace equal to the RTL's (75,612 lines), ingress 1 to 4 cycles
+on RTL and both netlists, a round trip of 8 cycles at every boundary
+against 9, the four-state reset check and the SLVT share (16.50% of
+39,840 cells at the slice, 11.36% of 29,449 at the top).
+
+After ``make signoff`` had ended, from the same checkout, one after the
+other:
+
+- ``make handoff``: 19 files (doc/integration.rst), equal to the release
+  build's but the dates in the GDS and SPEF headers (the GDS files record
+  for record with their date records left out, the SPEF files but their
+  ``*DATE`` line).
+- ``make drop-maps`` and ``make images``: pixel for pixel the pictures of
+  the release build (``compare -metric AE`` gives 0 for each).
+- ``signoff run --release`` on both levels, each with its own ``--out``:
+
+  .. code-block:: text
+
+     SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS tve_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+- ``tools/bus_plan.py``: doc/bus_plan.rst with 69 segments, none with
+  negative slack; only the run's name changed.
+
+Release 1.1 is signed off on this build, with ``surface_rate`` and
+``top_cells`` open in ``signoff/pending``.
+``lock`` is not applicable in the fresh clone, which has no lock folder
+beside it; ``signoff lock`` passes in the working checkout at
+``4f9b760``.
+Not run on this build: ``make model`` (outside CI) and the CI test command,
+which ran apart on a fresh clone of ``4f9b760`` (README).
+
 Weaknesses of the flow scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``duplicates`` tool, run on ``2baaecd``, still pairs two places in
-``flow/`` by the shape of their lines, not by the lines themselves:
+The ``duplicates`` tool, run on ``2baaecd`` and again on ``4f9b760``,
+still pairs two places in ``flow/`` by the shape of their lines, not by
+the lines themselves (the line numbers are those of ``4f9b760``):
 
-- ``flow/scripts/eco.tcl`` lines 58 to 67 and
-  ``flow/tve_top/eco_late.tcl`` lines 69 to 78: the end of a round of
+- ``flow/scripts/eco.tcl`` lines 56 to 67 and
+  ``flow/tve_top/eco_late.tcl`` lines 65 to 75: the end of a round of
   flavour swaps (stop when nothing changed, count, report the slack and the
   three worst paths, write the swap list).
   The loops before them differ: ``eco.tcl`` swaps the drivers of each

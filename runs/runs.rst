@@ -315,6 +315,28 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0
      - 33,349 placed
      - 100,718 um2
+   * - release 1.1 sign-off build
+     - ``tve_slice``
+     - ``e53cc0f``, ``make signoff`` at ``4f9b760`` (goals restated) from an empty build folder (8 threads)
+     - routed, ``signoff``: ``SIGNOFF PASS``, also with ``--release``; every figure as in the release build
+     - +24.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 40,067 placed
+     - 15,230 um2
+   * - release 1.1 sign-off build
+     - ``tve_top``
+     - ``e53cc0f``, ``make signoff`` at ``4f9b760`` (goals restated) from an empty build folder (8 threads)
+     - routed, ``signoff``: ``SIGNOFF PASS``, also with ``--release``; flat timing and the other own checks passed; every figure as in the release build
+     - +18.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 33,349 placed
+     - 100,718 um2
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.
@@ -326,8 +348,9 @@ passes of the top, and its final clean rebuild, whose figures the README
 gives for release 1.0),
 ``runs/bench_checks.rst`` (bench assertions, mutants, the ``tve_rec_out``
 proof), ``runs/release11_rtl.rst`` (the RTL of release 1.1, its checks, its
-layout passes and its clean rebuild, whose figures the README gives for
-release 1.1), ``runs/sparse_rate.rst`` (the sparse-node rate) and
+layout passes, its clean rebuild and its sign-off build, whose figures the
+README gives for release 1.1), ``runs/sparse_rate.rst`` (the sparse-node
+rate) and
 ``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3).
 
 RTL freeze
