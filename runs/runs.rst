@@ -350,7 +350,7 @@ gives for release 1.0),
 proof), ``runs/release11_rtl.rst`` (the RTL of release 1.1, its checks, its
 layout passes, its clean rebuild and its sign-off build, whose figures the
 README gives for release 1.1), ``runs/sparse_rate.rst`` (the sparse-node
-rate) and
+rate and the three attempts on the surface target) and
 ``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3).
 
 RTL freeze

@@ -172,6 +172,15 @@ The surface misses its target: the lanes wait mostly on the edge table's
 reuse window of 64 local positions, behind a head node whose plane returns
 wait on the neighbour's progress (runs/sparse_rate.rst,
 runs/release11_rtl.rst).
+A third attempt on this target, made in simulation on copies of the RTL of
+`e53cc0f`, found no change that goes ahead (runs/sparse_rate.rst, Third
+attempt): changes that keep the edge table's index reach at most 1.562, a
+window of 224 positions reaches 1.744 but needs banks of 1,024 rows against
+the requirement's 256, and an index in node order reaches 1.745 with the
+required memories but takes the slice to 62,456 cells against its ceiling
+of 48,000.
+The RTL therefore stays frozen at `e53cc0f`, and `surface_rate` stays
+listed with its best figure, 1.444.
 
 ## Layout of the repository
 
