@@ -220,8 +220,8 @@ the slice flow through
 placement with the floorplan and scan-chain check, and `signoff --early` on
 the placed slice and on the top's synthesized netlist (against the placed
 slice's views).
-It took 11.0 minutes in a fresh clone with an empty HOME, at commit
-`2baaecd` with `NUM_CORES=4`.
+It took 11.6 minutes in a fresh clone with an empty HOME, at commit
+`85b7b6f` with `NUM_CORES=4`.
 
 | command | what it does |
 |---|---|
