@@ -231,3 +231,112 @@ Every cover below ran on the frozen RTL of release 1.1 and passed
      - covered by ``tools/reset_x_check.sh`` (four-state, no control output
        unknown after reset), ``+test=resets`` with ``rst_n`` in
        mid-exchange, and the clear after reset in ``exchange.m``
+
+Release 1.2 review
+------------------
+
+The release 1.2 plan (configuration kept through ``rst_n``, made as a
+metal-only ECO on spare cells) was read once against the release 1.1 RTL
+and the locked bench, which gave rows 14 to 17.
+The amendment to the specification, the interface and the integration
+notes was then read once by a reader who had no part in it, with the
+requirements and the specification, which gave rows 18 to 22.
+The amendment was fixed before the RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - cover
+   * - 14: The first commit after ``rst_n`` can overtake the reload. With
+       no write in flight, the host commits at once. The reload needs
+       about 25 ns to cross to the ring and back, the marked beat reaches
+       the lane input within 4 cycles and copies the shadow copy, still at
+       reset values, into the active copy.
+     - blocks the amended function
+     - A marked beat that reaches a slice before its reload has loaded
+       is not taken by the lane input until it has. The port still takes the first beat after
+       the release at the first edge allowed, and a marked beat never
+       waits on a ring held in reset.
+     - ``+test=reload`` fifth and sixth segments in the release 1.2 copy,
+       and the locked bench's release check there
+   * - 15: The new crossing cannot be listed at the top, where the slice
+       is a macro whose inside ``signoff`` does not judge, and an entry
+       that matches nothing fails.
+     - blocks the top's crossings check
+     - The crossing is listed in the slice's ECO configuration only. The
+       top's entries stay as in release 1.1.
+     - ``signoff`` crossings on both ECO configurations
+   * - 16: Spare flops with tied clocks fail the project's scan check,
+       which flags a scan flop on no chain and a plain flop that is not a
+       synchronizer's first stage.
+     - blocks the own checks on the base and the ECO
+     - Spare flops are clocked from a leaf of their own domain and stitched
+       into that domain's chains with the data input tied. The ring
+       domain's spares sit around its station.
+     - ``tools/floorplan_check.py`` and ``tools/scan_shift.sh`` on the 1.2
+       base and on the ECO'd levels
+   * - 17: Removing the tie cells that the patch no longer needs breaks
+       ``[frozen]`` ``base_layers``, which counts a removed cell.
+     - blocks ``[frozen]``
+     - Every tie cell stays, and only the wires from the ties to the
+       spares' inputs are cut.
+     - ``[frozen]`` ``base_layers`` in both ECO configurations
+   * - 18: A ``COMMIT`` in the west station's handshake when ``rst_n``
+       arrives. If the station had loaded it, the reset discards it and no
+       commit follows, although the amendment said the frame after it uses
+       the ring registers' values. If it had not, it is loaded after the
+       release, and software that commits again at once splits a frame
+       between two configurations.
+     - blocks the function for one frame
+     - The interface row is split by whether the west station had loaded
+       the commit. The integration notes tell software that wrote
+       ``COMMIT`` shortly before the reset not to commit again until every
+       lane has started the marked frame.
+     - ``+test=reload`` sixth segment, ``rst_n`` in each cycle of the
+       commit handshake
+   * - 19: The ring side answered the reload while ``rst_n`` was still
+       asserted, and the main domain cannot acknowledge under reset, so
+       each slice station held its ring ready low for most of a long
+       ``rst_n``. Writes and reads behind it stopped, and the rows saying
+       "as in release 1.1" were wrong.
+     - wrong behaviour against the amendment
+     - A second flop, ``reload_request``, presents ``reload_wanted`` to the
+       ring side only once the station's synchronizers have settled after
+       the release, so the ring takes no new request while ``rst_n`` is
+       asserted. The model then showed that a request sampled before the
+       reset can still be answered at the first three ``ring_clk`` edges of
+       ``rst_n``, which no synchronous change can prevent, and the
+       specification states that bound.
+     - ``model/murphi/reload.m`` (answers only at the first three
+       ``ring_clk`` edges of ``rst_n``), ``+test=resets`` and
+       ``+test=reload`` in the release 1.2 copy
+   * - 20: The named runs could not observe the reload. Each step of the
+       resets sweeps checks only a ring register read-back, and the write
+       that follows every sweep loads all four registers in either
+       release, so a copy with the answer tied off passed. The reload's
+       own transfer between the clocks was never swept by a reset.
+     - the test plan misses the change
+     - ``+test=reload`` commits without writing after each reset, and
+       sweeps ``rst_n``, ``ring_rst_n`` and both together over every
+       cycle of the reload, counted by ``tools/meeting_count.py``.
+     - ``+test=reload`` in the release 1.2 copy
+   * - 21: The amendment said that ``pt_ready`` falls while a marked beat
+       waits. The port's ready is registered and falls only once the
+       lane's entries in front of the slice are full, so it may never fall
+       for a short wait.
+     - wrong document
+     - The specification says that the lane input's ready to the ingress
+       falls, and that the port register takes the first beat at the first
+       edge allowed whatever the slice does.
+     - the locked bench's release check in the release 1.2 copy
+   * - 22: The reload's time was given from the wrong event and in two
+       documents.
+     - wrong document
+     - The bound (25 to 48 ns after the slice sees the release) is given
+       once, in the specification, with its derivation.
+     - not covered by a test; the bound follows from the synchronizer
+       depths

@@ -65,11 +65,26 @@ While ``ring_rst_n`` is asserted, ``ring_in_ready`` is low.
 The first lane beat after the release is taken in the first cycle in which
 ``pt_ready`` is high.
 
-After ``rst_n`` the reset values of the configuration registers are active,
-even though the ring registers still hold what was written before.
+In release 1.1, after ``rst_n`` the reset values of the configuration
+registers are active, even though the ring registers still hold what was
+written before.
 A write that was in flight is loaded again, but nothing else is.
 Software therefore writes every register again and commits after an
 ``rst_n``.
+
+From release 1.2 each slice station reloads its shadow copy from its ring
+registers after ``rst_n`` (specification, Reload after ``rst_n``).
+The reset values stay active until the next commit, and that commit
+switches to the values written before the reset.
+Software commits after ``rst_n`` and need not write again.
+It may commit at once, unless it wrote ``COMMIT`` shortly before the reset:
+the west station may then load that commit after the release, and a second
+commit must wait until every lane has started the marked frame (interface,
+Requests that meet).
+Reading the east station back after the release shows that the ring has
+passed every earlier packet.
+``ring_rst_n`` still clears the ring registers, so after it software writes
+every register again, as in release 1.1.
 
 Supply
 ------

@@ -813,3 +813,69 @@ carry no count until that run is recorded.
      - Each bit of the count is synchronized on its own, so the response
        can mix old and new bits. Read ``FRAMES`` once the output is idle.
      - Not covered; RTL simulation cannot show it.
+
+Requests that meet in release 1.2
+---------------------------------
+
+Release 1.2 reloads each slice station's shadow copy after ``rst_n``
+(specification, Reload after ``rst_n``).
+The rows below replace the rows of the same case above, and every other
+row holds as written.
+The bench runs named here are those of the release 1.2 copy, which
+``make`` builds from the patch in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - bench run
+   * - ``rst_n`` alone with no write in flight
+     - The station reloads the shadow copy from its ring registers after
+       the release, so the first commit after it switches to the values
+       written before the reset.
+     - ``+test=reload``, first segment and the ``rst_n`` sweep
+   * - ``rst_n`` alone during a ring handshake
+     - The ring keeps its registers. A write that the main domain had not
+       loaded when the reset reached the station is loaded after the
+       release, and that load is the reload. A write that it had loaded is
+       loaded again by the reload. The shadow copy ends with the ring
+       registers.
+     - ``+test=reload``, second segment and the ``rst_n`` sweep
+   * - A write after ``rst_n`` alone
+     - The write loads all four ring registers of its station. The shadow
+       copy already holds the other three, so no older value returns.
+     - ``+test=reload``, third segment
+   * - A ring write taken in the ``ring_clk`` cycle in which the reload is
+       answered
+     - Write and answer merge into one toggle, and the one load copies all
+       four ring registers, the new value included.
+     - ``+test=reload``, write sweep
+   * - ``rst_n`` asserted again before the reload has loaded
+     - ``reload_wanted`` stays set, and one reload follows the last
+       release. A second answer, where the ring side gives one, loads the
+       same values.
+     - ``+test=reload``, fourth segment
+   * - ``COMMIT`` sent at once after ``rst_n``
+     - The marked beat waits in front of each slice's lane input until that
+       slice's reload has loaded, then switches to the ring registers'
+       values.
+     - ``+test=reload``, fifth segment
+   * - ``COMMIT`` in the west station's handshake when ``rst_n`` arrives
+     - If the west station had not loaded the commit, it loads it after
+       the release and the marked beat waits as above, so the frame after
+       it uses the ring registers' values. If it had, the reset discards
+       the commit as in release 1.1, and the reset values stay active
+       until the next commit.
+     - ``+test=reload``, sixth segment
+   * - ``ring_rst_n`` asserted during the reload
+     - The ring registers take their reset values and marked beats do not
+       wait while the ring is held in reset. After the ring's release the
+       reload loads the reset values.
+     - ``+test=reload``, seventh segment and the ``ring_rst_n`` sweep
+   * - Both resets together, ``ring_rst_n`` released while ``rst_n`` is
+       asserted
+     - As in release 1.1. A reload follows the release of ``rst_n`` and
+       loads the reset values, which the shadow copy already holds.
+     - ``+test=reload``, sweep of both resets; ``+test=resets``, last
+       segment

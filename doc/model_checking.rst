@@ -10,6 +10,9 @@ and the merge table.
 Both are written from the specification (Plane beats, Merge table,
 Deadlock, Resets and clocks) and run at the smallest size at which beats
 collide in an entry, one side skips positions and two frames are in flight.
+A third model, ``model/murphi/reload.m``, checks the release 1.2 reload of
+the configuration after ``rst_n`` (Configuration reload after ``rst_n``,
+below).
 ``model/murphi/run_models.sh`` translates each model with rumur, compiles
 the verifier with ``cc -O2 -mcx16`` and runs it with two threads and a limit
 of 300 s.
@@ -550,3 +553,351 @@ made with ``sed``, and the script was seen to fail on an undecided proof.
 
 On RTL ``ca1d04c`` the proof passes in about 40 s and all six covers are
 reached, the last at step 47.
+
+Configuration reload after ``rst_n``
+------------------------------------
+
+``model/murphi/reload.m`` checks the release 1.2 reload of a slice station
+(specification, Reload after ``rst_n``) in the form revised after the
+release 1.2 review, ahead of its RTL.
+It follows one slice station's write handshake and reload in both clock
+domains, one edge at a time, together with the marked beat in front of the
+slice's lane input.
+
+Each rule firing is a ``clk`` edge, a ``ring_clk`` edge or both edges at
+once, in any order, with at least three ``clk`` edges in every ``ring_clk``
+cycle.
+Every synchronizer is two flops.
+In a step with both edges, the first flop of each synchronizer whose input
+changes in that step takes the old or the new value, each on its own, and
+the load's copy of the ring registers is sampled in the same way.
+Both resets are synchronous to their own clock and can be asserted or
+released at any of its edges.
+A run starts with both resets asserted and the acknowledge at 0 or 1.
+After their release it can apply two more ``rst_n`` pulses and one more
+``ring_rst_n`` pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - model register
+     - RTL
+   * - ``clk``
+     - ``request_meta``, ``request_main``
+     - ``u_request_sync``
+   * - ``clk``
+     - ``running_meta``, ``ring_running``
+     - ``u_ring_reset_sync``
+   * - ``clk``
+     - ``settled``
+     - ``settled``, as a count from 0 to 2
+   * - ``clk``
+     - ``acknowledge``
+     - ``acknowledge``, not reset by ``rst_n``
+   * - ``clk``
+     - ``reload_wanted``
+     - new flop, set while ``rst_n`` is asserted and cleared by a load
+   * - ``clk``
+     - ``reload_request``
+     - new flop, cleared while ``rst_n`` is asserted, otherwise
+       ``settled[1] & reload_wanted & ~load``
+   * - ``clk``
+     - ``shadow``
+     - shadow copy (``g_shadow``)
+   * - ``clk``
+     - ``waiting``
+     - marked beat offered to the lane input while its ``pt_ready`` is low
+   * - ``ring_clk``
+     - ``settled``
+     - ``ring_settled``, as a count from 0 to 2
+   * - ``ring_clk``
+     - ``request``
+     - ``request``, toggled on ``write_take | reload_answer``
+   * - ``ring_clk``
+     - ``acknowledge_meta``, ``acknowledge_ring``
+     - ``u_acknowledge_sync``
+   * - ``ring_clk``
+     - ``reload_meta``, ``reload_ring``
+     - ``u_reload_sync`` on ``reload_request``, cleared by ``ring_rst_n``
+   * - ``ring_clk``
+     - ``registers``
+     - the four ring registers
+   * - ``ring_clk``
+     - ``offered``
+     - write packet waiting at the station's input
+
+The ring registers are one register that holds the number of the last write
+taken, with 0 standing for the reset values.
+The shadow copy holds the number that it loaded last.
+A write packet waits at the station's input until ``in_ready`` is high and
+is lost at ``ring_rst_n``.
+The skid entry of the hop register is taken as empty.
+
+The west station and the ingress are not modelled.
+A marked beat is offered to the lane input at any ``clk`` edge at which
+``rst_n`` is released and no other marked beat waits.
+The lane input's skid register is taken as empty, so its ``pt_ready`` for
+a marked beat is ``rst_n & reloaded``.
+The beat is taken and switches at the first edge at which ``reloaded`` is
+high, and until then it waits in front of the lane input.
+``rst_n`` discards a waiting beat with the frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - design
+     - model
+   * - ring registers of the station
+     - 4, 10 bits
+     - 1 number, 0 to 3
+   * - writes to the station
+     - any
+     - 3 a run
+   * - marked beats
+     - any
+     - 2 a run, one at a time
+   * - ``rst_n`` pulses after power-up
+     - any, 8 ``clk`` cycles or longer
+     - 2, 1 ``clk`` cycle or longer
+   * - ``ring_rst_n`` pulses after power-up
+     - any, 8 ``ring_clk`` cycles or longer
+     - 1, 1 ``ring_clk`` cycle or longer
+   * - ``clk`` edges in a ``ring_clk`` cycle
+     - 10 or 11
+     - 3 or more
+   * - acknowledge at power-up
+     - unknown
+     - 0 or 1
+
+Three writes let one write load before an ``rst_n`` and two more arrive
+back to back around the reload.
+Two marked beats let one be discarded by a reset while it waits and another
+follow.
+Resets shorter than the design's minimum and a lower clock ratio only add
+behaviour to the model.
+
+The model needs three ``clk`` edges in a ``ring_clk`` cycle.
+With two (``RATIO : 2``) it fails in 15 steps.
+It fails in the same way with the reload and the checks that release 1.1
+does not meet removed, which places the failure in the release 1.1
+handshake.
+A ``ring_rst_n`` of one ``ring_clk`` cycle ends before the main domain has
+followed the cleared request.
+The main domain's ring reset synchronizer, restarted by ``rst_n``, rises
+one cycle after ``settled``, and in that cycle the acknowledge follows the
+request toggle from before the ring reset.
+The ring side has already sampled the old acknowledge, takes the next
+write, and the main domain loads for the stale toggle in the same edge.
+The design's clock ratio and the eight-cycle minimum of ``ring_rst_n``
+exclude this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - failure reported
+   * - lost write
+     - a write is taken while the station's previous write has not loaded
+   * - order
+     - a load takes an older write than the shadow copy holds, or the
+       shadow copy holds a later write than the ring registers
+   * - second answer
+     - a load that follows a second answer changes the shadow copy
+   * - reload
+     - the shadow copy holds other than the reset values while
+       ``reload_wanted`` is set
+   * - answer in reset
+     - the ring side answers a reload at a ``ring_clk`` edge at which
+       ``rst_n`` is asserted in the station
+   * - settled
+     - the shadow copy differs from the ring registers while no write,
+       reload or marked beat is in flight and both domains are out of reset
+   * - marked beat
+     - a marked beat switches to a shadow copy that differs from the ring
+       registers while no write is pending (while ``ring_rst_n`` is
+       asserted the reset values are accepted as well)
+   * - crossing
+     - a load samples the ring registers at the edge at which a write
+       changes them
+   * - deadlock
+     - a state from which the settled state cannot be reached
+   * - coverage
+     - a cover in the table below is never hit
+
+The shadow copy can keep a value that it loaded before the last
+``ring_rst_n``, which is the release 1.1 outcome of ``ring_rst_n`` alone.
+The order, settled and marked-beat checks accept that value until
+``rst_n`` or a later load replaces it.
+After both resets, and after ``ring_rst_n`` released while ``rst_n`` is
+asserted, ``rst_n`` has cleared the shadow copy, and the checks then
+require the ring registers' values.
+Because the settled state has no marked beat waiting, the deadlock check
+also shows that every waiting marked beat switches.
+That a reload never commits holds by construction, because the slice
+station has no commit output and marked beats come only from the abstract
+west station.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cover
+     - case
+   * - write taken after the release before the reload request is set
+     - write while the ring side still behaves as in release 1.1
+   * - write taken as the reload request is set
+     - write one ``ring_clk`` edge before the request leaves
+       ``u_reload_sync``
+   * - write taken as the reload request reaches the first flop
+     - write at the edge at which the request leaves ``u_reload_sync``
+   * - write and reload answer merge into one toggle
+     - write in the cycle of the answer
+   * - write merges with the second answer
+     - write in the cycle in which the acknowledge returns before the
+       cleared ``reload_request``
+   * - first write after an acknowledged reload answer
+     - write after the answer
+   * - second write waits for the acknowledge of the first
+     - back-to-back writes
+   * - write taken while ``rst_n`` is asserted
+     - write that waits for the main domain's release
+   * - second answer after the reload has loaded
+     - the second answer
+   * - load for a second answer
+     - the load that the second answer causes
+   * - write pending at the release loads as the reload
+     - reload without an answer
+   * - ``rst_n`` asserted again at the first edge after its release
+     - ``rst_n`` again after a gap of one ``clk`` cycle
+   * - ``rst_n`` asserted before the reload request is set
+     - ``rst_n`` again while the synchronizers settle
+   * - ``rst_n`` asserted while the reload request crosses to the ring side
+     - ``rst_n`` again before the answer
+   * - ``rst_n`` asserted while the reload answer is in flight
+     - ``rst_n`` again before the reload has loaded
+   * - ``rst_n`` asserted after the reload has loaded, before the ring side
+       has its acknowledge
+     - ``rst_n`` again before the reload's handshake ends
+   * - ``ring_rst_n`` asserted during the reload and released while
+       ``rst_n`` is asserted
+     - ring reset during the reload
+   * - load takes a ring register that a ring reset is clearing
+     - load that keeps a value from before the ring reset
+   * - marked beat reaches the slice before its reload has loaded
+     - marked beat that waits
+   * - marked beat arrives while the reload answer is in flight
+     - commit during the reload
+   * - marked beat offered at the first edge after the release
+     - first beat after the release
+   * - waiting marked beat switches to the reloaded values
+     - marked beat that waited switches to a written value
+   * - marked beat passes while the ring is held in reset
+     - marked beat that does not wait on a ring held in reset
+
+The model leaves out the following.
+
+- Unmarked beats, the lane input's skid and output registers,
+  ``out_ready`` and the order checks.
+  An unmarked beat never waits for ``reloaded``.
+- The ingress stages in front of the lane input, of which the model keeps
+  only the marked beat that waits.
+- The hop register and its skid entry, reads, responses and the other
+  stations.
+  Writes reach the station directly.
+- The west station, its commit handshake and the second commit.
+- The bits of the four ring registers.
+  A load during a ring reset can mix old and reset values, which one number
+  does not show, and which the checks accept as a value kept from before
+  the ring reset.
+- The reset pipelines, the minimum reset lengths and the status
+  synchronizers.
+  The ingress and the station see the same ``rst_n``.
+- A ring held in reset for ever.
+  Every reset ends in the model, and a marked beat that waits on a ring
+  held in reset is found only by the cover of that case.
+- Clock ratios below three ``clk`` edges in a ``ring_clk`` cycle.
+
+Results and fault found
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/murphi/run_models.sh`` with rumur 2025.02.02 on two threads passes
+all three models.
+
+.. code-block:: text
+
+   MURPHI PASS: exchange: 1790506 states, 8178735 rules fired in 75s.
+   MURPHI PASS: merge_pipeline: 504882 states, 1107529 rules fired in 15s.
+   MURPHI PASS: reload: 285919 states, 1882718 rules fired in 97s.
+
+The reload model proves its liveness property and hits all 23 covers.
+The search takes about 20 s and the liveness proof the rest.
+
+A first form of the model checked that the ring side never answers while
+``rst_n`` is asserted, and it failed in 10 steps.
+In the trace both resets are released at one edge.
+At the third ``clk`` edge ``reload_request`` is set, and a ``ring_clk``
+edge at the same time takes it into the first flop of ``u_reload_sync``.
+The next ``ring_clk`` edge moves it to the second flop.
+``rst_n`` is asserted again eight ``clk`` cycles after the release, and
+one ``clk`` cycle later the ring side, with no write pending, answers.
+``rst_n`` clears ``reload_request`` at that edge, but it cannot recall a
+request that the ring side has already sampled, and the station's request
+stays pending until the load after the release.
+
+No synchronous change to the station can prevent this.
+The ring side learns of ``rst_n`` only through the request's synchronizer,
+so any answer can meet an ``rst_n`` asserted one ``clk`` cycle earlier.
+The specification therefore states the bound (Reload after ``rst_n``), and
+the model checks it: a counter of the ``ring_clk`` edges at which ``rst_n``
+is asserted (0 to 3, cleared while ``rst_n`` is released) allows an answer
+only at the first three.
+With the bound at two edges the model fails at the third (11 steps, 18,963
+states), so three is the least bound that holds.
+
+The checks were tried against changed copies of the model, translated,
+compiled and run as above.
+All copies except the last start from the model without its check on answers
+during ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - outcome
+   * - release 1.1: no answer, no ``reload_wanted``, ``reloaded`` always
+       high
+     - marked beat switches to a shadow copy that differs from the ring
+       registers (14 steps)
+   * - release 1.1 without the marked-beat check
+     - shadow copy differs from the ring registers with nothing pending
+       (16 steps)
+   * - ``reloaded`` always high
+     - marked beat switches to a shadow copy that differs from the ring
+       registers (14 steps)
+   * - a write and an answer in one cycle toggle the request twice
+     - write taken over a write that has not loaded (13 steps)
+   * - answer without ``~pending``
+     - load samples the ring registers while a write changes them
+       (19 steps)
+   * - ``reloaded`` without the ring-reset term (``follow``)
+     - cover "marked beat passes while the ring is held in reset" not hit
+   * - acknowledge cleared by ``rst_n``
+     - load samples the ring registers while a write changes them
+       (19 steps)
+   * - ``RATIO : 2``
+     - load samples the ring registers while a write changes them
+       (15 steps), and also with the reload, the marked-beat check and the
+       settled check removed
+   * - ``u_reload_sync`` fed from ``reload_wanted``, the change before
+       review row 19
+     - ring side answers while ``rst_n`` is asserted (10 steps), and with
+       the three-edge form of the check it answers at the fourth
+       ``ring_clk`` edge of ``rst_n`` (10 steps)
+
+In the first trace a write loads, ``rst_n`` clears the shadow copy, and a
+marked beat taken at the first edge after the release switches to the
+reset values while the ring registers hold the write.
+In the last, ``ring_rst_n`` is released while ``rst_n`` is still asserted
+from power-up, and the ring side answers ``reload_wanted`` as soon as its
+synchronizer passes it.

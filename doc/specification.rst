@@ -979,6 +979,77 @@ Each slice switches at the marked beat, so every slice and every merge table
 uses one configuration for a whole frame.
 The merge tables take ``EDGE_LOG2`` and ``VERTEX_BITS`` from the beats.
 
+Reload after ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps the configuration through ``rst_n``.
+After ``rst_n`` alone, the shadow copy of each slice station equals the
+station's ring registers before any commit.
+A write in flight or already loaded when the reset arrives is kept, and no
+later write brings back an older value.
+The active copy keeps the reset values until the first commit after the
+release, as before, so software commits after ``rst_n`` and need not write
+again.
+Release 1.1 lacks this, and its outcomes are given in the interface
+(Requests that meet).
+
+The ring registers change only at a ring-side write, so the main domain
+reads them only through the station's handshake.
+The slice station sets a flop (``reload_wanted``) while ``rst_n`` is
+asserted and clears it at its next load.
+Once the station's synchronizers have settled after the release, a second
+flop (``reload_request``) presents ``reload_wanted`` to the ring side,
+through a two-flop synchronizer that ``ring_rst_n`` clears.
+The ring side therefore takes no new request while ``rst_n`` is asserted.
+A request that it sampled before the reset reached the station can still
+be answered, at one of the first three ``ring_clk`` edges after that, since
+the ring side learns of ``rst_n`` only through the request.
+The station then holds its ring ready low until the load after the
+release, as release 1.1 does for a write taken just before or during
+``rst_n``.
+It answers the request like a write once no write of its own is pending.
+It toggles the request and changes no register, and a write taken in the
+same ``ring_clk`` cycle merges with the answer into one toggle.
+The main domain then loads all four ring registers into the shadow copy,
+as after a write, and that load clears both flops.
+A write still pending at the release is loaded at the second ``clk`` edge
+after it, and that load is the reload.
+While the answer is pending the station holds its ring ready low, as after
+a write.
+The cleared request can reach the ring side one ``ring_clk`` cycle after
+the acknowledge, because the two synchronizers resolve on their own.
+The ring side then answers once more, and the second load copies the same
+values.
+A reload never commits: the top's west station takes no part in it, and
+the top's netlist does not change.
+
+The reload loads between 25 and 48 ns after the slice sees ``rst_n``
+released: three ``clk`` cycles to settle and register the request, two or
+three ``ring_clk`` edges to synchronize it, one to answer, and up to four
+``clk`` cycles to synchronize and load the answer.
+
+A commit can reach a slice before its reload has loaded, for example one
+that software sends at once after the release.
+The slice station therefore gives the lane input a flag, ``reloaded``,
+which is high when ``reload_wanted`` is clear or the ring is held in reset
+(the state in which the main domain follows the request).
+While ``reloaded`` is low, the lane input's ready to the ingress is low
+whenever the beat offered to it is marked, so a marked beat waits in the
+lane's last ingress stage in front of the slice until the flag rises.
+Unmarked beats are not held.
+The ready depends on the switch bit of the offered beat, which the ingress
+drives from a register.
+The port's ``pt_ready`` falls only once the lane's entries in front of the
+slice are full.
+The port register takes the first beat after the release at the first
+edge allowed, whatever the slice does.
+A marked beat never waits on a ring held in reset.
+
+``ring_rst_n`` alone, both resets together and ``ring_rst_n`` released
+while ``rst_n`` is asserted behave as in release 1.1.
+In the last two cases a reload follows the release of ``rst_n`` and loads
+the ring registers' reset values, which the shadow copy already holds.
+
 Resets and clocks
 -----------------
 
@@ -1004,7 +1075,9 @@ All functional flops reset synchronously.
        files are written empty after the release), the reorder, the cycle
        counters and every main-domain shadow and active copy (defaults);
        ring registers keep their values and a write in flight is loaded
-       again after the reset
+       again after the reset; from release 1.2 each slice station then
+       reloads its shadow copy from its ring registers (Reload after
+       ``rst_n``)
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - clears the ring registers and stations; main-domain copies keep
@@ -1133,3 +1206,54 @@ The same runs on the netlists, from three random starts and from all ones,
 belong to the ``gatesim`` check of ``signoff`` and have not been run for
 these sweeps.
 A reset shorter than the minimum length is not tested.
+
+Reload
+~~~~~~
+
+The release 1.2 copy adds the run ``+test=reload``.
+Each segment writes all four registers of every slice with values other
+than the reset values, commits, checks a frame, applies its resets and
+then commits without writing, so the frame after that commit shows the
+shadow copy that the reload left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - case
+     - what is checked
+   * - first
+     - ``rst_n`` alone with no write in flight, ``COMMIT`` after the
+       reload has loaded
+     - the frame after the commit uses the values written before the reset
+   * - second
+     - ``rst_n`` alone asserted after the main domain has loaded a write to
+       ``u_slice1``
+     - the written value is kept
+   * - third
+     - one register written after the reload
+     - the other three keep the values written before the reset
+   * - fourth
+     - ``rst_n`` asserted again before the reload has loaded, at gaps of 1
+       to 40 ``clk`` cycles
+     - one reload follows the last release
+   * - fifth
+     - ``COMMIT`` sent at once after ``rst_n``
+     - the marked beat waits for the reload and switches to the written
+       values; the first beat after the release is taken at the first edge
+   * - sixth
+     - ``rst_n`` in each ``clk`` cycle of the west station's commit
+       handshake
+     - a commit loaded after the release switches to the written values;
+       one loaded before the reset is lost with it, and the commit that
+       follows switches to the written values
+   * - seventh
+     - ``ring_rst_n`` during the reload
+     - reset values in both domains after the next commit
+   * - sweeps
+     - ``rst_n``, ``ring_rst_n`` and both together asserted in each
+       ``clk`` cycle from the setting of ``reload_request`` to the return
+       of the second acknowledge, and ring writes taken in each
+       ``ring_clk`` cycle around the answer
+     - after each, a commit without writes and a checking frame; the cycles
+       reached are counted by ``tools/meeting_count.py`` in the copy

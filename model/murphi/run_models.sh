@@ -8,7 +8,7 @@ done
 mkdir -p bin
 
 failed=0
-for model in exchange merge_pipeline; do
+for model in exchange merge_pipeline reload; do
   rumur --threads 2 --deadlock-detection stuck --colour off --output "$model.c" "$model.m"
   cc -std=c11 -O2 -mcx16 -o "bin/$model" "$model.c" -lpthread
 
