@@ -203,7 +203,7 @@ clean-top:
 
 # test targets (test, model, ci-*) follow
 
-.PHONY: test model model-test ci ci-function ci-flow ci-early reset-x latency slvt bench-checks \
+.PHONY: test model model-test ci ci-functions ci-function ci-flow ci-early reset-x latency slvt bench-checks \
 	rec-out-formal ingress-equiv meeting-count rate-account
 
 # README test command, as CI runs it
@@ -233,9 +233,14 @@ ci-early: slice-place
 	signoff run signoff/tve_slice.toml --early $(BUILD)/tve_slice/placed.odb --out $(BUILD)/signoff/ci_early_tve_slice
 	signoff run signoff/tve_top.toml --early $(BUILD)/tve_top/synth.v --out $(BUILD)/signoff/ci_early_tve_top
 
-# function checks and the slice flow side by side, 6 and 8 threads
+# function checks of release 1.1 and of the release 1.2 copy, one after the other, beside the
+# slice flow, 6 and 8 threads
+ci-functions:
+	$(MAKE) ci-function
+	$(MAKE) eco-function
+
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j2 ci-functions ci-flow
 	$(MAKE) ci-early
 
 reset-x:
@@ -281,7 +286,7 @@ slvt: slice-synth
 	python3 tools/slvt_share.py $(BUILD)/tve_slice/synth.v $(BUILD)/tve_top/synth.v
 
 # sign-off of both levels from a clean build, then the project's own checks
-.PHONY: signoff signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival handoff
+.PHONY: signoff signoff-release11 signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival handoff
 
 signoff-slice: slice-route
 	signoff run signoff/tve_slice.toml -j 7
@@ -308,9 +313,9 @@ clock-arrival: top-route
 		TVE_REPORT=$(abspath $(BUILD))/tve_top/clock_arrival.rpt
 	cat $(BUILD)/tve_top/clock_arrival.rpt
 
-# every check runs, and the target fails if any failed; the slice's sign-off runs beside the
-# top's flow
-signoff:
+# Release 1.1's sign-off: every check runs, and the target fails if any failed; the slice's
+# sign-off runs beside the top's flow.
+signoff-release11:
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 signoff-slice top-route || { echo "signoff: signoff-slice or top-route failed"; status=1; }; \
 	for target in signoff-top scan-shift flat-timing latency-netlist clock-arrival reset-x latency slvt; do \
@@ -318,27 +323,48 @@ signoff:
 	done; \
 	exit $$status
 
-# views for chip integration: GDS, LEF, Liberty by corner, netlists, SPEF and SDC of both levels
+# Release 1.2's sign-off builds release 1.1, the 1.2 base and the ECO (flow/spares.mk,
+# flow/eco.mk), signs off both ECO configurations and runs the own checks on the patched
+# levels; the slice's sign-off runs beside the top's flow.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 signoff-eco-slice eco-top || { echo "signoff: signoff-eco-slice or eco-top failed"; status=1; }; \
+	for target in signoff-eco-top eco-floorplan-check eco-scan-shift eco-flat-timing eco-latency-netlist \
+		eco-clock-arrival eco-function slvt; do \
+		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# views for chip integration: GDS, LEF, Liberty by corner, netlists, SPEF and SDC of both levels,
+# from release 1.2's patched databases
 HANDOFF = $(BUILD)/handoff
 
-handoff: top-route slice-views
+handoff: eco-top eco-slice-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/tve_top $(HANDOFF)/tve_slice
 	# one set of extraction rules serves every corner, so each level has one SPEF
 	for level in tve_top tve_slice; do \
-		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
-		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
-		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
+		cp $(ECO)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+		cp $(ECO)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+		cp $(ECO)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
 	done
 	cp flow/constraints/tve_top.func.sdc flow/constraints/tve_top.shift.sdc $(HANDOFF)/tve_top/
-	cp $(BUILD)/tve_slice/views/tve_slice.lef $(BUILD)/tve_slice/views/tve_slice_*.lib $(HANDOFF)/tve_slice/
-	cp flow/constraints/tve_slice.func.sdc flow/constraints/tve_slice.shift.sdc $(HANDOFF)/tve_slice/
-	$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff \
-		TVE_ODB=$(abspath $(BUILD))/tve_top/final.odb TVE_LEF=$(abspath $(HANDOFF))/tve_top/tve_top.lef
+	cp $(ECO)/tve_slice/views/tve_slice.lef $(ECO)/tve_slice/views/tve_slice_*.lib $(HANDOFF)/tve_slice/
+	cp flow/constraints/tve_slice.func.sdc flow/constraints/tve_slice.shift.sdc flow/constraints/tve_slice_eco.shift.sdc \
+		$(HANDOFF)/tve_slice/
+	$(call eco_orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff \
+		TVE_ODB=$(abspath $(ECO))/tve_top/final.odb TVE_LEF=$(abspath $(HANDOFF))/tve_top/tve_top.lef
 	for corner in slow typical fast; do \
-		$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-			TVE_VIEW_CORNER=$$corner TVE_ABSTRACT=0 TVE_ODB=$(abspath $(BUILD))/tve_top/final.odb \
+		$(call eco_orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+			TVE_VIEW_CORNER=$$corner TVE_ABSTRACT=0 TVE_ODB=$(abspath $(ECO))/tve_top/final.odb \
 			TVE_SDC_FILE=$(CURDIR)/flow/constraints/tve_top.func.sdc \
-			TVE_SPEF=$(abspath $(BUILD))/tve_top/final.spef TVE_VIEWS=$(abspath $(HANDOFF))/tve_top || exit 1; \
+			TVE_SPEF=$(abspath $(ECO))/tve_top/final.spef TVE_VIEWS=$(abspath $(HANDOFF))/tve_top || exit 1; \
 	done
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+# release 1.2
+include flow/eco.mk
+
+include flow/spares.mk
+
+include flow/eco_function.mk

@@ -40,7 +40,8 @@ def dump(odb_path, output):
         master = inst.getMaster()
         entry = {"name": inst.getName(), "master": master.getName(), "box": box(inst.getBBox()),
                  "orient": inst.getOrient(), "status": inst.getPlacementStatus(),
-                 "block": master.isBlock(), "area": master.getWidth() * master.getHeight() / unit / unit}
+                 "block": master.isBlock(), "fill": master.getType() == "CORE_SPACER",
+                 "area": master.getWidth() * master.getHeight() / unit / unit}
         if master.isBlock():
             entry["signal_pins"] = [box(iterm.getBBox()) for iterm in inst.getITerms()
                                     if iterm.getSigType() not in ("POWER", "GROUND")]
@@ -221,7 +222,8 @@ def check(layout, values):
     low = number(values, "TVE_UTILIZATION_MIN", problems)
     high = number(values, "TVE_UTILIZATION_MAX", problems)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = sum(inst["area"] for inst in layout["instances"])
+    # fill cells of a routed database are not counted
+    used = sum(inst["area"] for inst in layout["instances"] if not inst["fill"])
     utilization = 100 * used / core_area
     if low is not None and high is not None and not low <= utilization <= high:
         problems.append(f"utilization {utilization:.1f}%, planned {low:g} to {high:g}%")

@@ -9,7 +9,7 @@ case "$level" in
   *) echo "usage: tools/scan_shift.sh tve_slice|tve_top"; echo "SCAN SHIFT FAIL"; exit 1 ;;
 esac
 
-out=build/scan_shift/$level
+out=${SCAN_OUT:-build/scan_shift/$level}
 generated=$out/generated
 mkdir -p "$generated"
 rm -f "$out/summary.txt" "$out/log.txt"

@@ -1,0 +1,193 @@
+source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
+source $::env(TVE_ROOT)/flow/spares/spares_util.tcl
+read_db $::env(TVE_ODB)
+
+set block [ord::get_db_block]
+set domains $::env(TVE_SCAN_DOMAINS)
+set problems {}
+
+# the pin or port whose scan data reaches a net, back through buffers and delay cells
+proc check_scan_driver {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [tve_net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc check_tie {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [tve_net_driver $net]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# spares
+set leaves [spare_clock_leaves $block $domains]
+set enables [lmap entry [spare_enable_nets $block] {[lindex $entry 0] getName}]
+set file [open $::env(TVE_SPARES)]
+set counts [dict create logic 0 flop 0 tie 0]
+set flop_domains [dict create]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  lassign $line name master cluster x y domain clock enable chain
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend problems "$name is not in the database"
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $master || ![$inst isPlaced]} {
+    lappend problems "$name is not a placed $master"
+  }
+  if {[string match TIE* $master]} {
+    dict incr counts tie
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+    if {$loads > $::env(TVE_SPARE_TIE_FANOUT)} {
+      lappend problems "$name drives $loads inputs, over $::env(TVE_SPARE_TIE_FANOUT)"
+    }
+  } elseif {$domain eq ""} {
+    dict incr counts logic
+    if {![$inst isDoNotTouch]} {
+      lappend problems "$name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![check_tie $iterm]} {
+        lappend problems "$name/[[$iterm getMTerm] getName] is not tied"
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend problems "$name/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+      }
+    }
+  } else {
+    dict incr counts flop
+    dict set flop_domains $name $domain
+    if {[$inst isDoNotTouch]} {
+      lappend problems "flop $name is dont_touch"
+    }
+    if {![check_tie [$inst findITerm D]]} {
+      lappend problems "$name/D is not tied"
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [lsearch -exact $enables [$net getName]] < 0} {
+      lappend problems "$name/SE is not on the scan enable tree"
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set leaf_nets [expr {[dict exists $leaves $domain] ? [lmap leaf [dict get $leaves $domain] {lindex $leaf 0}] : {}}]
+    if {$net eq "NULL" || [lsearch -exact $leaf_nets $net] < 0} {
+      lappend problems "$name/CLK is not on an ungated $domain leaf"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+      lappend problems "net [$net getName] of $name/[[$iterm getMTerm] getName] has no wire"
+    }
+  }
+}
+close $file
+
+# chains
+spare_read_chains $::env(TVE_CHAINS)
+set listed [dict create]
+set lengths [dict create]
+foreach {pattern chains} $domains {
+  foreach chain $chains {
+    set names $spare_chain_names($chain)
+    lassign $spare_chain_head($chain) start end
+    dict set lengths $chain [list $pattern [llength $names]]
+    set previous $start
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend problems "chain $chain stage $name is not in the database"
+        break
+      }
+      dict incr listed $name
+      set source [check_scan_driver [[$inst findITerm SI] getNet]]
+      if {$source ne $previous && $source ne "$previous/QN"} {
+        lappend problems "chain $chain: $name takes its scan data from '$source', not from $previous"
+      }
+      set ports [tve_clock_root [$inst findITerm CLK]]
+      if {[lsearch -glob $ports $pattern] < 0} {
+        lappend problems "chain $chain: $name is clocked from {$ports}, not $pattern"
+      }
+      if {[dict exists $flop_domains $name] && [dict get $flop_domains $name] ne $pattern} {
+        lappend problems "chain $chain: spare $name belongs to [dict get $flop_domains $name]"
+      }
+      set previous $name
+    }
+    set source [check_scan_driver [[$block findBTerm $end] getNet]]
+    if {$source ne "$previous/QN"} {
+      lappend problems "chain $chain: $end takes '$source', not the last stage $previous"
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $listed [$inst getName]]} {
+    lappend problems "scan flop [$inst getName] is in no chain"
+  }
+}
+dict for {name count} $listed {
+  if {$count > 1} {
+    lappend problems "$name stands in $count chains"
+  }
+}
+foreach {pattern chains} $domains {
+  set stages [lmap chain $chains {lindex [dict get $lengths $chain] 1}]
+  if {[tcl::mathfunc::max {*}$stages] - [tcl::mathfunc::min {*}$stages] > 1} {
+    lappend problems "$pattern chains differ by more than one stage: $stages"
+  }
+}
+
+# At the top, scan_in[i] runs through the four slices in turn into the top's stages.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tve_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+set slices [lsort $slices]
+foreach {pattern chains} $domains {
+  foreach chain $chains {
+    set previous "scan_in\[$chain\]"
+    foreach slice $slices {
+      set source [check_scan_driver [[$block findITerm "$slice/scan_in\[$chain\]"] getNet]]
+      if {$source ne $previous} {
+        lappend problems "chain $chain: $slice/scan_in\[$chain\] takes '$source', not $previous"
+      }
+      set previous "$slice/scan_out\[$chain\]"
+    }
+  }
+}
+
+foreach problem $problems {
+  puts "spares check: $problem"
+}
+puts "spares check: $::env(DESIGN_NAME), [dict get $counts logic] logic spares, [dict get $counts flop] flops,\
+  [dict get $counts tie] tie cells; chains [lmap chain [lsort -integer [dict keys $lengths]] {lindex [dict get $lengths $chain] 1}]"
+if {[llength $problems] > 0} {
+  puts "spares check: FAIL, [llength $problems] problems"
+  exit 1
+}
+puts "spares check: PASS"
