@@ -849,3 +849,113 @@ One mux level (about 60 ps at SS), a 16-bit prefix add of about six levels
 Against the 641 ps above that leaves about 220 ps of margin, or 230 ps
 counted after the derate.
 The ``slack`` check at the top gives the figure.
+
+Spare cells
+-----------
+
+Release 1.2 changes the slice as a metal-only ECO, so each level carries
+spare cells in its base layers from the 1.2 base on.
+``flow/spares/spares.tcl`` puts them into release 1.1's routed databases
+(``make base-slice``, ``make base-top``, ``flow/spares.mk``).
+It removes the fill, places every spare on the nearest free row space to
+its cluster's point without moving a cell of release 1.1, routes only the
+nets that it changed, and fills again.
+The set was chosen before the patch was designed, from the kinds that the
+synthesized netlists use most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - cells in each
+     - where
+   * - grid
+     - 4 ``INVx1``, 3 ``NAND2x1``, 2 ``NOR2x1``, one each of ``AOI21x1``,
+       ``OAI21x1``, ``XNOR2x2``, ``AND2x2``, ``OR2x2`` (slice) or a second
+       ``AND2x2`` (top), ``AO21x1``, ``OA21x2``, ``OA211x2`` and
+       ``BUFx2``, 2 ``SDFHx1`` on ``clk``, 4 ``TIELOx1``
+     - slice: 3 by 6 points, 28.4 by 28.7 um apart over the core; top: 14
+       points, 29 um apart, in one row along the spine at y = 29 um
+   * - slice station
+     - 2 ``INVx1``, 2 ``NAND2x1``, 2 ``NOR2x1``, one each of ``AOI21x1``,
+       ``OAI21x1``, ``XNOR2x2``, ``AND2x2``, ``AO21x1`` and ``BUFx2``,
+       3 ``SDFHx1`` on ``ring_clk``, 3 on ``clk``, 3 ``TIELOx1``
+     - at the median of the station's ``ring_clk`` flops, between the
+       station and the lane input
+   * - top stations
+     - 2 ``INVx1``, 2 ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+       ``XNOR2x2``, ``BUFx2``, 3 ``SDFHx1`` on ``ring_clk``, 2
+       ``TIELOx1``
+     - beside the west and the east station
+
+The slice gets 378 spares and 75 tie cells (18 grid clusters of 24 cells
+and the station's 21), and the top 304 spares and 60 tie cells (14
+clusters of 24 and two of 14).
+The spares are 0.94% of the slice's 40,067 cells and 0.91% of the top's
+33,349.
+Logic spares have every input on a tie cell of their cluster (at most ten
+inputs a tie) and their outputs open, and are set ``dont_touch``.
+Spare flops are ``SDFHx1``, the kind that the scan stage leaves, with the
+data input tied.
+Each takes the clock leaf of the flop that follows it in its chain where
+that leaf is an ungated leaf of its own domain, and otherwise the nearest
+such leaf, and its scan enable from the nearest net of the scan enable
+tree.
+It is stitched into its domain's chains at the link that costs least, so
+that full scan holds on the base and after a patch.
+In the slice the ``clk`` chains are kept within one stage of each other.
+The top's chains run on through the four slices and are left as the
+links fall (1,607, 1,599 and 1,595 of the top's own stages, and 106 on
+``ring_clk``): balanced, two of the top's spares took links 60 um away on
+another leaf, whose clock pin slew reached 61.1 ps at TT against 60 ps in
+``signoff``.
+The ring domain has flops only around its stations, so its spare flops sit
+there.
+``spares.txt`` beside each base lists every spare with its cluster, place,
+clock leaf, enable net and chain.
+
+Reload patch
+------------
+
+``flow/patch/slice_patch.tcl`` (``make eco-slice``, ``flow/eco.mk``) makes
+release 1.2's change (specification, Reload after ``rst_n``) on the 1.2
+base slice.
+No tool computes a functional patch, so the script names the nets of the
+base that the change reads or rewires, checks each by its driver, and
+builds the new logic from the nearest unused spares of a kind that serves.
+It moves spare inputs from their ties to the new nets, and leaves every
+tie cell in place.
+The RTL of the change (``eco/rtl.patch``) gates the lane input's ready, so
+the marked beat waits in front of the slice.
+The same logic in the netlist gates the lane's valid at its input buffer
+and the ready at its output buffer, which keeps the rest of the lane input
+as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+   * - ``reload_wanted`` and ``reload_request``
+     - 2 ``SDFHx1`` of the cluster at (15, 15) on ``clk``, an ``OAI21x1``,
+       two ``NOR2x1`` and a ``NAND2x1``
+   * - ``u_reload_sync`` into ``ring_clk``
+     - 2 ``SDFHx1`` of the station's cluster on ``ring_clk``, an
+       ``INVx1``, a ``NOR2x1`` and an ``AOI21x1`` as a NOR
+   * - the answer merged into the request toggle
+     - an ``INVx1`` and an ``OA21x2`` in front of the toggle's ``XNOR2``
+   * - ``reloaded`` and the gate on the lane's valid and ready
+     - an ``INVx1``, an ``AOI21x1`` as a NOR, a ``NOR2x1``, a ``NAND2x1``,
+       an ``AO21x1`` as an AND and an ``AND2x2``
+
+The patch uses 19 spares (4 flops) and changes 36 nets.
+The four flops keep their places in their chains.
+The reset input of ``reload_wanted`` and ``reload_request`` comes from the
+third buffer of the ``rst_n`` tree: from the first, ``reload_wanted``
+missed hold by 4.6 ps at FF.
+``spare_x15_y15_sdfhx1_1`` holds ``reload_request`` and
+``spare_ring_station_sdfhx1_2`` the synchronizer's first stage, which the
+slice's ECO configuration lists as a crossing and its shift constraints
+(``flow/constraints/tve_slice_eco.shift.sdc``) exempt from hold.
+The top's netlist, placement and wiring stay as in the 1.2 base, because
+the slice's pins did not move; the top takes the patched slice's views.

@@ -18,7 +18,7 @@ SPARE_TIE := TIELOx1_ASAP7_75t_R
 # its place). The clusters stand on a grid of about 30 um over the region. A ring station's
 # cluster holds ring_clk flops, and the slice's also clk flops and gates for the changes that
 # u_ring_station and u_lane_in are expected to need.
-SPARES_tve_slice = TVE_SPARE_REGION='1.08 1.08 86.184 173.34' TVE_SPARE_PITCH=30 \
+SPARES_tve_slice = TVE_SPARE_REGION='1.08 1.08 86.184 173.34' TVE_SPARE_PITCH=30 TVE_SPARE_BALANCE=1 \
 	TVE_SPARE_GATES='INVx1_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 \
 	OAI21x1_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 \
 	OA21x2_ASAP7_75t_R 1 OA211x2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1' \
@@ -29,7 +29,7 @@ SPARES_tve_slice = TVE_SPARE_REGION='1.08 1.08 86.184 173.34' TVE_SPARE_PITCH=30
 	TVE_SPARE_STATION_FLOPS='ring_clk 3 clk 3'
 
 # along the spine, one row of clusters between the west edge and the reorder banks
-SPARES_tve_top = TVE_SPARE_REGION='1.08 8.64 409.104 49.68' TVE_SPARE_PITCH=30 \
+SPARES_tve_top = TVE_SPARE_REGION='1.08 8.64 409.104 49.68' TVE_SPARE_PITCH=30 TVE_SPARE_BALANCE=0 \
 	TVE_SPARE_GATES='INVx1_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 \
 	OAI21x1_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 \
 	OA211x2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1' \

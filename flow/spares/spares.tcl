@@ -202,14 +202,21 @@ foreach {pattern chains} $domains {
     continue
   }
 
-  # Chains of a domain stay within one stage of each other: each flop goes to the chain of
-  # its cheapest link that still has room.
+  # Chains of a domain stay within one stage of each other where TVE_SPARE_BALANCE is 1: each
+  # flop goes to the chain of its cheapest link that still has room.
   set total [llength $members]
   foreach chain $chains {
     incr total [llength $spare_chain_names($chain)]
   }
   set floor [expr {$total / [llength $chains]}]
   set extra [expr {$total % [llength $chains]}]
+  # The top's chains continue through the slices, so they need not be balanced: there each flop
+  # takes its cheapest link. Balanced, two of its spares took links 60 um away on another leaf,
+  # whose clock pin slew reached 61.1 ps at TT against 60.
+  if {!$::env(TVE_SPARE_BALANCE)} {
+    set floor 1000000000
+    set extra 0
+  }
   set high 0
   set planned [dict create]
   foreach chain $chains {
