@@ -2,19 +2,19 @@ name,figure,value
 tve_slice,bench_cycles,4215
 tve_slice,bench_large_points_per_cycle,1.097
 tve_slice,bench_points_per_cycle,4
-tve_slice,cell_area_um2,5516.87
+tve_slice,cell_area_um2,5564.62
 tve_slice,core_area_um2,14660
 tve_slice,die_area_um2,15230
-tve_slice,excepted_endpoints,42
-tve_slice,exceptions,12
-tve_slice,hold_slack_ns,0.010347
+tve_slice,excepted_endpoints,46
+tve_slice,exceptions,14
+tve_slice,hold_slack_ns,0.010247
 tve_slice,max_delays_ns,4.382
 tve_slice,period_ns,0.941
-tve_slice,power_mw,52.9426
-tve_slice,setup_slack_ns,0.024499
-tve_slice,synth_cells,39840
-tve_slice,timed_endpoints,23403
-tve_slice,wire_length_um,219134
+tve_slice,power_mw,53.0095
+tve_slice,setup_slack_ns,0.022237
+tve_slice,synth_cells,38996
+tve_slice,timed_endpoints,23495
+tve_slice,wire_length_um,220040
 tve_top,bench_cycles,4215
 tve_top,bench_isolated_points_per_cycle,4
 tve_top,bench_large_points_per_cycle,1.097
