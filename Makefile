@@ -262,20 +262,22 @@ meeting-count:
 rate-account:
 	tools/rate_account.sh surface
 
-# README pictures, reduced from the final reports' routing images
+# README pictures, reduced from release 1.2's final routing images and the bases' spare maps
 .PHONY: images drop-maps
-images:
+images: base-images
 	mkdir -p doc/images
-	convert $(BUILD)/tve_top/reports/asap7/tve_top/base/final_routing.webp.png -resize 720x -colors 64 doc/images/tve_top_routed.png
-	convert $(BUILD)/tve_slice/reports/asap7/tve_slice/base/final_routing.webp.png -resize 240x -colors 64 doc/images/tve_slice_routed.png
+	convert $(BUILD)/eco/tve_top/reports/asap7/tve_top/eco/final_routing.webp.png -resize 720x -colors 64 doc/images/tve_top_routed.png
+	convert $(BUILD)/eco/tve_slice/reports/asap7/tve_slice/eco/final_routing.webp.png -resize 240x -colors 64 doc/images/tve_slice_routed.png
+	convert $(BUILD)/base/tve_top/spares.png -resize 900x -colors 64 doc/images/tve_top_spares.png
+	convert $(BUILD)/base/tve_slice/spares.png -resize 400x -colors 64 doc/images/tve_slice_spares.png
 
-# drop maps from the last signoff run of each level, red where a pin is over the limit
+# drop maps from the ECO sign-off runs of each level, red where a pin is over the limit
 drop-maps:
 	mkdir -p doc/images
 	for rail in VDD VSS; do \
-		python3 tools/drop_map.py $(BUILD)/signoff/tve_slice/ir/$$rail.voltage.csv --limit 0.5 --bin 0.5 \
+		python3 tools/drop_map.py $(BUILD)/signoff/eco_tve_slice/ir/$$rail.voltage.csv --limit 0.5 --bin 0.5 \
 			--out doc/images/tve_slice_drop_$$rail.png && \
-		python3 tools/drop_map.py $(BUILD)/signoff/tve_top/ir/$$rail.voltage.csv --limit 2.5 \
+		python3 tools/drop_map.py $(BUILD)/signoff/eco_tve_top/ir/$$rail.voltage.csv --limit 2.5 \
 			--out doc/images/tve_top_drop_$$rail.png || exit 1; \
 	done
 
@@ -329,8 +331,8 @@ signoff-release11:
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 signoff-eco-slice eco-top || { echo "signoff: signoff-eco-slice or eco-top failed"; status=1; }; \
-	for target in signoff-eco-top eco-floorplan-check eco-scan-shift eco-flat-timing eco-latency-netlist \
-		eco-clock-arrival eco-function slvt; do \
+	for target in signoff-eco-top eco-top-unchanged eco-floorplan-check eco-scan-shift eco-flat-timing \
+		eco-latency-netlist eco-clock-arrival eco-function slvt; do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

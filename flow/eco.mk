@@ -6,11 +6,17 @@ ECO_SRC_INPUTS = $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort)
 
 .PHONY: eco-src eco-synth eco-top-synth
 
-# the patched copy of the sources
+# The patched copy of the sources, with its cases written by its own tools/make_cases.py from
+# its own model, and its design files with their paths from the root for the ECO
+# configurations. The cases are made here, because a new copy holds none.
 eco-src:
-	@$(STAMP) $(ECO)/src.stamp --inputs $(ECO_SRC_INPUTS) -- \
+	@$(STAMP) $(ECO)/src.stamp --inputs $(ECO_SRC_INPUTS) flow/patch/design_json.py -- \
 		sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r $(ECO_COPIED) $(ECO_SRC)/ && \
-		for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done'
+		for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done && \
+		cd $(ECO_SRC) && $(PYTHON) tools/make_cases.py'
+	@for level in tve_slice tve_top; do \
+		$(PYTHON) flow/patch/design_json.py $(ECO_SRC)/designs/$$level.json $(ECO)/designs/$$level.json || exit 1; \
+	done
 
 # the patched slice synthesized as release 1.1's was, for the ECO's cones and for equiv
 eco-synth: eco-src
@@ -46,7 +52,7 @@ done
 cmp -s $(BASE)/$(1)/scan_chains.txt $(ECO)/$(1)/scan_chains.txt || cp $(BASE)/$(1)/scan_chains.txt $(ECO)/$(1)/scan_chains.txt
 endef
 
-.PHONY: eco-slice eco-slice-views eco-top
+.PHONY: eco-slice eco-slice-views eco-top eco-top-unchanged
 
 eco-slice: base-slice eco-synth
 	@$(STAMP) $(ECO)/tve_slice/patch.stamp --inputs $(BASE)/tve_slice/spares.stamp $(ECO)/synth.stamp \
@@ -83,6 +89,12 @@ eco-top: base-top eco-slice-views
 		flow/spares/slacks.tcl -- \
 		$(MAKE) --no-print-directory eco-finish-tve_top
 	@$(call eco_final,tve_top)
+
+# signoff's [frozen] cannot compare the top with itself (signoff/pending), so the top's database
+# and netlist are compared with the base's here
+eco-top-unchanged: eco-top
+	cmp $(BASE)/tve_top/final.odb $(ECO)/tve_top/final.odb
+	cmp $(BASE)/tve_top/final.v $(ECO)/tve_top/final.v
 
 eco-finish-tve_top:
 	mkdir -p $(call eco_results,tve_top)

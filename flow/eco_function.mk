@@ -3,14 +3,8 @@ ECO_CHECKS := eco-model-test eco-rtl-top eco-rtl-slice eco-reset-x eco-latency \
 
 .PHONY: eco-cases eco-function $(ECO_CHECKS)
 
-# the copy's cases, written by its own tools/make_cases.py from its own model, and the copy's
-# design files with their paths from the root, for the ECO configurations
+# the copy's cases come with the copy (flow/eco.mk)
 eco-cases: eco-src
-	@$(STAMP) $(ECO)/cases.stamp --inputs $(ECO)/src.stamp flow/patch/design_json.py -- \
-		sh -c 'cd $(ECO_SRC) && $(PYTHON) tools/make_cases.py'
-	@for level in tve_slice tve_top; do \
-		$(PYTHON) flow/patch/design_json.py $(ECO_SRC)/designs/$$level.json $(ECO)/designs/$$level.json || exit 1; \
-	done
 
 # every check runs, and the target fails if any failed
 eco-function: eco-cases
