@@ -173,13 +173,14 @@ Hand-off files
 
 ``make handoff`` collects the views of both levels under
 ``build/handoff/`` and writes ``SHA256SUMS`` there.
-The list below is that of ``make handoff`` on release 1.1's sign-off
-build (runs/release11_rtl.rst, Sign-off build): one ``make signoff`` at
-commit ``4f9b760`` from an empty build folder, which printed ``SIGNOFF
-PASS`` at both levels (see the README).
-Its files are byte for byte those of the release build at ``9e82a43``
-but the dates in the GDS and SPEF headers (the GDS records compared with
-their date records left out).
+From release 1.2 on, ``make handoff`` takes the patched databases
+(``build/eco/``), and the slice's shift constraints come with the patch's
+own file, ``tve_slice_eco.shift.sdc``, which a tool reading the slice in
+shift mode takes after ``tve_slice.shift.sdc``.
+The list below is that of ``make handoff`` on release 1.2's development
+build (runs/release12.rst), which is not a release build.
+Release 1.1's hand-off came from its sign-off build at ``4f9b760``
+(runs/release11_rtl.rst, Sign-off build).
 Release 1.0's hand-off came from its final clean rebuild at ``ee74caf``
 (runs/clean_rebuild.rst).
 One set of extraction rules serves every corner in this kit, so each level
@@ -192,36 +193,37 @@ has one SPEF for all three corners.
      - bytes
      - content
    * - ``tve_top/tve_top.gds``
-     - 114,116,680
+     - 114,719,930
      - layout of the top with the four slices merged, in which the fake
        SRAMs are empty cells
    * - ``tve_top/tve_top.lef``
      - 6,552,092
      - abstract of the routed top
    * - ``tve_top/tve_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 282,570, 282,205, 281,985
+     - 282,572, 282,206, 281,985
      - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
        each written in a session of its own
    * - ``tve_top/tve_top.v``, ``tve_top/tve_top.spef``
-     - 3,942,278, 53,843,290
+     - 3,984,523, 54,074,985
      - netlist and parasitics of the top
    * - ``tve_top/tve_top.func.sdc``, ``tve_top.shift.sdc``
      - 4,479, 2,335
      - constraints by mode
    * - ``tve_slice/tve_slice.gds``, ``tve_slice.v``, ``tve_slice.spef``
-     - 56,541,676, 4,617,168, 65,292,349
+     - 56,900,230, 4,669,748, 65,715,556
      - layout, netlist and parasitics of the slice
    * - ``tve_slice/tve_slice.lef``
      - 59,295
      - the slice's abstract, pins at the fixed points of the bus plan
    * - ``tve_slice/tve_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 312,738, 312,205, 311,856
+     - 313,794, 313,249, 312,893
      - the slice's timing views, as the top's sign-off used them
-   * - ``tve_slice/tve_slice.func.sdc``, ``tve_slice.shift.sdc``
-     - 5,919, 3,803
-     - the slice's constraints by mode
+   * - ``tve_slice/tve_slice.func.sdc``, ``tve_slice.shift.sdc``,
+       ``tve_slice_eco.shift.sdc``
+     - 5,919, 3,803, 678
+     - the slice's constraints by mode, and the patch's shift exceptions
    * - ``SHA256SUMS``
-     - 1,640
+     - 1,740
      - digest of every file above
 
 In this run's top netlist ``u_slice3/scan_out`` drives nets of its own
@@ -436,12 +438,14 @@ on its final clean rebuild: ``make signoff`` at commit ``ee74caf`` from an
 empty build folder).
 So do release 1.1's, on its sign-off build (``make signoff`` at
 ``4f9b760`` from an empty build folder; README).
+Release 1.2 is not signed off: its release build has not been run.
 ``signoff/pending`` lists the surface rate and the top's cell count, with
-their figures, and ``runs/`` holds the runs behind them.
-Both levels of the hand-off come from one build folder, the slice built
-there from empty and the top built against that slice's views and GDS, and
-``make handoff`` ran end to end on it (runs/release11_rtl.rst, Sign-off
-build).
+their figures, and the top's ``[frozen]`` check, which ``signoff`` cannot
+judge on an unchanged database; ``runs/`` holds the runs behind them.
+The hand-off above comes from release 1.2's development build, in which
+the slice was patched on the base's spares and the top of the base took
+the patched slice's views and GDS, and ``make handoff`` ran end to end on
+it (runs/release12.rst).
 The views were not read back into a chip-level run: no integrator's flow
 was run on them.
 

@@ -914,6 +914,18 @@ there.
 ``spares.txt`` beside each base lists every spare with its cluster, place,
 clock leaf, enable net and chain.
 
+.. image:: images/tve_slice_spares.png
+
+The 1.2 base of the slice with its spares marked (logic green, flops
+yellow, tie cells blue), from release 1.2's development build
+(runs/release12.rst); the station's cluster is the one near the bottom
+edge, left of the middle.
+
+.. image:: images/tve_top_spares.png
+
+The 1.2 base of the top, with its 14 spine clusters along y = 29 um and the
+two station clusters at the west and east ends.
+
 Reload patch
 ------------
 

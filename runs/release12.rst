@@ -1,0 +1,286 @@
+Release 1.2
+===========
+
+Release 1.2 keeps the configuration through ``rst_n`` (specification,
+Reload after ``rst_n``) and makes the change as a metal-only ECO of the
+slice on spare cells.
+Release 1.1's RTL, tests and flow scripts stay as they are.
+The spares go into release 1.1's routed databases (the 1.2 base), the RTL
+and test changes are patches in ``eco/`` that ``make`` applies to a copy,
+and the patch is wired onto the base's spares
+(physical plan, Spare cells and Reload patch).
+The runs below were made in one development build of commit ``c32bd79``
+and its working changes, which started from the release 1.1 sign-off build
+of ``4f9b760``.
+The release build of release 1.2, one ``make signoff`` from an empty build
+folder, has not been run.
+
+Amendment, review and model
+---------------------------
+
+The amendment was written into the specification, the interface and the
+integration notes, and read once by a reader who had no part in it
+(``doc/design_review.rst``, Release 1.2 review, rows 18 to 22).
+Its five faults were fixed before the RTL patch was written.
+Row 19 added the flop ``reload_request``, so that the ring side takes no
+request while ``rst_n`` is asserted.
+``model/murphi/reload.m`` then showed that a request sampled before the
+reset can still be answered at one of the first three ``ring_clk`` edges of
+``rst_n``, which no synchronous change can prevent, and the specification
+now states that bound (``doc/model_checking.rst``).
+
+.. code-block:: text
+
+   MURPHI PASS: exchange: 1790506 states, 8178735 rules fired in 75s.
+   MURPHI PASS: merge_pipeline: 504882 states, 1107529 rules fired in 15s.
+   MURPHI PASS: reload: 285919 states, 1882718 rules fired in 97s.
+
+The RTL patch changed once after review, before any layout: the marked
+beat first waited in the lane input's skid register, which touches every
+register behind the lane input's ``advance``.
+A netlist holds that signal in many forms, so the patch now gates the lane
+input's ready instead and the beat waits in front of the slice.
+The same function is then two gates at the lane's input and output buffers.
+
+Function in the copy
+--------------------
+
+``make eco-function`` builds the copy (``make eco-src``, ``make
+eco-cases``) and runs the checks there.
+``signoff`` allows twelve bench runs, so in the copy ``+test=reload`` takes
+the place of ``+test=edges``, which ``tools/bench_checks.sh`` still runs
+there.
+No existing case's expected records changed: all fifteen case files
+regenerate byte for byte from the 1.2 model, and every one passes on the
+1.2 RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - model tests
+     - 34 passed
+   * - top bench, twelve runs
+     - all pass, 7 s of simulation
+   * - top coverage
+     - lines 99.85%, branches 99.85%
+   * - top mutants
+     - 28 of 30, control 17 of 20 (one equivalent)
+   * - slice bench and coverage
+     - all pass, lines 99.81%, branches 99.80%
+   * - ``tools/reset_x_check.sh``, ``tools/latency.sh``
+     - pass
+   * - ``tools/bench_checks.sh``
+     - pass, 16 runs
+   * - ``tools/meeting_count.py``
+     - pass; ``rst_n``, ``ring_rst_n`` and both together in each of the
+       42 cycles of the reload, the commit handshake in cycles 2 to 20,
+       ring writes at -2, -1, 0, +3 and +4 ring cycles from the answer
+
+The reload case fails on release 1.1's RTL: after ``rst_n`` the commit
+switches to the reset values, the frame's beats are dropped as other
+strips' beats and the run ends on the watchdog at expected record 12.
+Its segments that hold a loaded write and that write one register after
+the reset fail there on output mismatches, which are release 1.1's two
+listed outcomes the other way round.
+Copies of the 1.2 RTL without the marked beat's wait, without ``follow``
+or without the answer fail the reload run, and the locked bench passes
+them.
+Two points are not reached: a second answer never occurs in zero-delay
+simulation, because both synchronizers resolve alike, and writes one and
+two ring cycles after the answer cannot occur, because the station's ready
+is low then.
+
+1.2 base
+--------
+
+``make base-slice`` and ``make base-top`` put the spare cells into release
+1.1's routed databases (physical plan, Spare cells).
+No cell of release 1.1 moved or changed size, and the detailed router
+left no violation at either level.
+Each level's detailed route stopped once on the pin that release 1.1's hold
+ECO also met (DRT-1231 at ``u_node_acc.ev_count[2]``'s scan enable), and
+``flow/eco_hold_retry.sh`` routed that net again in a second attempt.
+
+The first top base failed ``signoff``'s clock slew at TT: 61.1 ps against
+60 ps at ``spare_x278_y29_sdfhx1_1/CLK``.
+To keep the top's chains balanced, three spares had been stitched ahead of
+reorder flops 40 to 65 um east of them and clocked from those flops' leaf.
+The top's chains continue through the slices, so their lengths need not be
+equal there, and each top spare now takes its cheapest link.
+An earlier build had a hold miss of 12.7 ps at FF for the same reason,
+before each spare took the clock leaf of the flop it feeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice 1.1
+     - slice base
+     - top 1.1
+     - top base
+   * - spares and tie cells
+     -
+     - 378 and 75
+     -
+     - 304 and 60
+   * - placed cells
+     - 40,067
+     - 40,520
+     - 33,349
+     - 33,713
+   * - nets routed again, new nets
+     -
+     - 81, 117
+     -
+     - 56, 94
+   * - setup, worst (ps)
+     - +24.5
+     - +23.5
+     - +18.6
+     - +18.6
+   * - hold, worst (ps)
+     - +10.3
+     - +10.4
+     - +10.0
+     - +9.3
+   * - static drop
+     - 0.34%
+     - 0.34%
+     - 2.22% and 2.01%
+     - 2.22% and 2.01%
+   * - clk chains, ring chain (own stages)
+     - 1,833 each, 49
+     - 1,846 each, 52
+     - 1,591 each, 100
+     - 1,607, 1,599, 1,595, 106
+
+``signoff`` on the base, with release 1.1's RTL, printed at both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS tve_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tve_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``tools/floorplan_check.py`` passes on the base slice (58.7% utilization,
+fill left out; release 1.1's final database reads 58.3%), and
+``tools/scan_shift.sh`` passes at both levels.
+Flat timing, the netlist latencies and the clock arrival report were not
+run on the base.
+
+Patch
+-----
+
+``make eco-slice`` runs ``flow/patch/slice_patch.tcl`` on the base slice.
+The first attempts showed three faults, each fixed before the next:
+
+- ``reload_wanted`` missed hold by 4.6 ps at FF, with ``rst_n`` taken from
+  the first buffer of its tree straight into its ``OAI21``.
+  The patch now takes ``rst_n`` from the third buffer (the one that feeds
+  the lane input's registers).
+- ``signoff``'s ``equiv`` found 120 of the lane input's registers
+  different from the resynthesized patched RTL.
+  The patch had gated ``pt_valid`` behind its hold buffer, but the input
+  buffer in front of that buffer feeds two gates of the lane input too.
+  The gate now sits right behind the input buffer, ahead of every load.
+- In shift mode the new path from ``pt_data[37]`` to ``pt_ready`` had no
+  time left between the half-period port budgets (-110.9 ps at FF).
+  ``flow/constraints/tve_slice_eco.shift.sdc`` excepts it, with its reason:
+  the ingress registers that it reaches take SI while shifting, and the
+  flat reading times it from register to register.
+
+Each detailed route of the patch stopped once on DRT-1231 at the same pin
+as the base and went through on the second attempt.
+The final patch uses 19 spares, 4 of them flops, changes 36 nets and
+leaves no routing violation.
+
+.. code-block:: text
+
+   patch: 19 spares used
+   patch: 36 nets changed, 21 of them had wires
+   patch: 0 routing violations after the detailed route
+
+ECO sign-off
+------------
+
+``signoff`` on ``signoff/tve_slice_eco.toml`` printed, with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tve_slice: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``[frozen]`` found no change of the base layers, pins or outline against
+the 1.2 base (cells added 0, removed 0, moved 0, resized 0; 86 nets routed
+again, against the goal of at most 150, which is about four times the 36
+nets that the patch changes, for the neighbours that the router moves).
+``equiv`` and ``rtl`` pass against the resynthesized patched RTL
+(38,996 cells), and ``crossings`` passes with the new synchronizer listed
+(``spare_x15_y15_sdfhx1_1`` into ``spare_ring_station_sdfhx1_2``).
+Slack is +22.2 ps setup at SS and +10.2 ps hold at FF, the drop 0.34%,
+bench mutants 27 of 30 and 19 of 20 in control, coverage 99.61% of lines
+and 99.41% of branches.
+Two earlier runs failed on the reload run's case files.
+The bench reads ``tests/cases/NAME.hex`` from the root, where only release
+1.1's cases stand, so the copy's design file now names a case that only
+the copy has by its path from there (``flow/patch/design_json.py``).
+The second time the copy had been made again without its cases, and the
+copy now writes them when it is made.
+
+The top of the 1.2 base takes the patched slice's views and GDS
+(``make eco-top``); its database and netlist stay byte for byte the base's.
+``signoff`` on ``signoff/tve_top_eco.toml`` passed every check but three:
+``[frozen]`` stops with "frozen.start is the final layout itself" when
+the final database equals the start, and the goals ``cells_added`` and
+``nets_rerouted`` then have no figure.
+These are listed as ``tool:`` rows in ``signoff/pending``, and ``make
+eco-top-unchanged`` compares the top's database and netlist with the
+base's in their place (it fails on release 1.1's top, whose database
+differs).
+``levels`` passed on the slice's ECO run, ``equiv`` and ``rtl`` against
+the top resynthesized from the patched sources (29,779 cells, against
+29,449 for release 1.1's netlist, which the top keeps), ``crossings``,
+``record`` and every layout and timing check passed: setup +18.6 ps at SS,
+hold +9.3 ps at FF, drop 2.22% VDD and 2.01% VSS.
+
+Own checks on the patched levels
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``tools/floorplan_check.py``, patched slice
+     - matches the plan, 58.7% utilization
+   * - ``tools/scan_shift.sh``
+     - pass; the slice's chains 1,846, 1,846, 1,846 and 52 stages, the
+       top's 8,991, 8,983, 8,979 and 314
+   * - ``tools/flat_timing.sh``
+     - pass; func SS setup +23.2 ps, func FF hold +9.3 ps, shift FF hold
+       +9.3 ps, shift SS hold +22.8 ps (release 1.1: +23.3, +10.0, +9.7,
+       +22.8)
+   * - ``tools/latency_netlist.sh``
+     - pass; ingress 1, 2, 3 and 4 cycles by lane, plane beats equal to
+       release 1.1's RTL cycle for cycle (75,612 lines)
+   * - ``flow/scripts/clock_arrival.tcl``
+     - top registers 540.3 ps mean (498.4 to 598.1), memories 540.5 ps,
+       slices' registers 555.0 to 584.0 ps (release 1.1: 540.7, 541.0,
+       554.6 to 583.6)
+   * - ``tools/bus_plan.py``
+     - 69 segments, none with negative slack (doc/bus_plan.rst)
+   * - ``make handoff``
+     - ran end to end on the patched databases (doc/integration.rst)
+
+Not run
+-------
+
+The release build of release 1.2 (one ``make signoff`` from an empty build
+folder, which builds release 1.1, the 1.2 base and the ECO) and
+``signoff run --release`` on its ECO configurations have not been run.
+Every figure above comes from a development build whose stages were run
+one by one, some of them more than once, with stamps marked by hand where
+a change touched only a later stage's inputs.
+The drop maps were not redrawn.
+No gate-level simulation with delays and no chip-level integration run
+were made.
