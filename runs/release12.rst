@@ -229,7 +229,9 @@ copy now writes them when it is made.
 
 The top of the 1.2 base takes the patched slice's views and GDS
 (``make eco-top``); its database and netlist stay byte for byte the base's.
-``signoff`` on ``signoff/tve_top_eco.toml`` passed every check but three:
+``signoff`` on ``signoff/tve_top_eco.toml`` printed
+``SIGNOFF OPEN tve_top (not signed off): 29 passed; open: frozen, goals``.
+Every check passed but three:
 ``[frozen]`` stops with "frozen.start is the final layout itself" when
 the final database equals the start, and the goals ``cells_added`` and
 ``nets_rerouted`` then have no figure.
@@ -281,6 +283,5 @@ folder, which builds release 1.1, the 1.2 base and the ECO) and
 Every figure above comes from a development build whose stages were run
 one by one, some of them more than once, with stamps marked by hand where
 a change touched only a later stage's inputs.
-The drop maps were not redrawn.
 No gate-level simulation with delays and no chip-level integration run
 were made.

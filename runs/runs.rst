@@ -337,6 +337,61 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0
      - 33,349 placed
      - 100,718 um2
+   * - release 1.2 base
+     - ``tve_slice``
+     - ``e53cc0f``; spares added to release 1.1's sign-off build (development build, ``f6321b9``)
+     - routed, ``signoff`` with the base configuration: ``SIGNOFF PASS``
+     - +23.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 40,520 placed
+     - 15,230 um2
+   * - release 1.2 base, first
+     - ``tve_top``
+     - ``e53cc0f``; spares added with the chains balanced
+     - routed, ``signoff``: ``clocks`` failed, 61.1 ps of clock slew at TT on one spare flop (limit 60); run stopped
+     - +18.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 33,713 placed
+     - 100,718 um2
+   * - release 1.2 base
+     - ``tve_top``
+     - ``e53cc0f``; spares on their cheapest chain links (``f6321b9``)
+     - routed, ``signoff`` with the base configuration: ``SIGNOFF PASS``
+     - +18.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 33,713 placed
+     - 100,718 um2
+   * - release 1.2 ECO
+     - ``tve_slice``
+     - ``e53cc0f`` with ``eco/rtl.patch``, metal-only on the base's spares (``f6321b9``)
+     - routed, ``signoff`` with the ECO configuration: ``SIGNOFF PASS``; ``[frozen]`` base layers, pins and outline unchanged, 0 cells added, 86 nets routed again
+     - +22.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 40,520 placed
+     - 15,230 um2
+   * - release 1.2 ECO
+     - ``tve_top``
+     - the base top with the patched slice's views (``f6321b9``)
+     - routed, ``signoff`` with the ECO configuration: ``SIGNOFF OPEN``, open only ``[frozen]`` and its two goals (``tool:`` rows); the database equals the base's
+     - +18.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 33,713 placed
+     - 100,718 um2
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.
@@ -351,7 +406,9 @@ proof), ``runs/release11_rtl.rst`` (the RTL of release 1.1, its checks, its
 layout passes, its clean rebuild and its sign-off build, whose figures the
 README gives for release 1.1), ``runs/sparse_rate.rst`` (the sparse-node
 rate and the three attempts on the surface target) and
-``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3).
+``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3) and
+``runs/release12.rst`` (release 1.2's amendment, copy, base, patch and ECO
+sign-off in the development build).
 
 RTL freeze
 ----------

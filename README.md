@@ -13,10 +13,11 @@ Configuration rides a ring of stations on a 100 MHz clock.
 
 ![tve_top after routing](doc/images/tve_top_routed.png)
 
-`tve_top` after routing (release 1.1 sign-off build, `make signoff` at
-commit `4f9b760`): four
-slices in a row over the south spine, the three merge register files
-below the channels and the two reorder banks at the east end.
+`tve_top` after routing (release 1.2 development build, runs/release12.rst:
+release 1.1's layout with spare cells along the spine and the patched
+slices): four slices in a row over the south spine, the three merge
+register files below the channels and the two reorder banks at the east
+end.
 
 ## Releases
 
@@ -24,6 +25,26 @@ below the channels and the two reorder banks at the east end.
 |---|---|---|---|
 | 1.0 | `d0cc605` | first release; both levels signed off | one `make signoff` at `ee74caf`, RTL `ca1d04c` (runs/clean_rebuild.rst, Final clean rebuild) |
 | 1.1 | `4f9b760` (RTL frozen at `e53cc0f`) | plane beats by occupancy: a new boundary exchange that sends a plane beat only where a side has an entry, pairs by running position and releases waiting beats; the ingress's frame-start count taken from the port registers; each memory clock pin on a leaf buffer of its own | one `make signoff` at `4f9b760` from an empty build folder (runs/release11_rtl.rst, Sign-off build); the RTL checks at `e53cc0f` (runs/release11_rtl.rst) |
+| 1.2, not yet released | none yet; development at `f6321b9` and later (release build not run) | the configuration kept through `rst_n`: each slice station reloads its shadow copy after `rst_n` and a marked beat waits in front of the slice until it has; made as a metal-only ECO of the slice on spare cells added to release 1.1's layout (the 1.2 base) | a development build from release 1.1's sign-off build (runs/release12.rst); the function checks in the patched copy |
+
+Release 1.2 is not signed off yet: its release build, one `make signoff`
+from an empty build folder that builds release 1.1, the 1.2 base and the
+ECO, has not been run.
+In a development build started from release 1.1's sign-off build
+(runs/release12.rst), the 1.2 base signed off at both levels with release
+1.1's RTL, and the ECO configurations printed (the slice's with
+`--record`):
+
+    SIGNOFF PASS tve_slice: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN tve_top (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
+
+The top's open items are a fault of the command: its `[frozen]` check
+stops with "frozen.start is the final layout itself" when the final
+database equals the start, and release 1.2 leaves the top's database as in
+the 1.2 base, byte for byte; the goals `cells_added` and `nets_rerouted`
+then have no figure.
+Three `tool:` rows in `signoff/pending` say so, and `make
+eco-top-unchanged` compares the two databases and netlists in their place.
 
 Release 1.0's commit stays buildable: `make signoff` in a checkout of
 `d0cc605` rebuilds it.
@@ -61,11 +82,70 @@ and +22.8 ps at SS), scan shift through every chain, the four-state reset
 check, the latencies on RTL and on both final netlists, the clock arrival
 report and the SLVT share.
 `make handoff`, the drop maps, the layout pictures and the bus plan's
-tables come from the same build.
+tables came from the same build; those in the repository now show release
+1.2's development build.
 Every figure equals that of the release build at `9e82a43`, made before
 the locked outline goals were restated for the 1.1 netlist, which printed
 `SIGNOFF OPEN` at both levels with only those goals open.
 Between the two builds the flow scripts changed only in their comments.
+
+### Release 1.2 development build
+
+Release 1.2 keeps the configuration through `rst_n`: each slice station
+reloads its shadow copy from its ring registers after `rst_n`, and a
+marked beat waits in front of the slice until it has (specification,
+Reload after `rst_n`).
+The amendment was reviewed once and fixed (doc/design_review.rst, Release
+1.2 review), and `model/murphi/reload.m` checks the station's handshake
+with the reload (doc/model_checking.rst).
+Release 1.1's RTL, tests and flow scripts are unchanged.
+The RTL and test changes are patches in `eco/` that `make eco-src` applies
+to a copy in `build/eco/src`, where `make eco-function` runs the twelve
+bench runs (the new `+test=reload` in the place of `+test=edges`, which
+`tools/bench_checks.sh` still runs), coverage, mutants and the own
+function checks.
+The layout change is a metal-only ECO: `flow/spares/spares.tcl` adds
+spare cells to release 1.1's routed databases (the 1.2 base), and
+`flow/patch/slice_patch.tcl` wires the patch onto 19 of the slice's spares
+(doc/physical.rst, Spare cells and Reload patch).
+
+| figure | slice | top |
+|---|---|---|
+| spares and tie cells in the base | 378 and 75 (0.94% of 40,067 cells) | 304 and 60 (0.91% of 33,349) |
+| base, `signoff` with release 1.1's RTL | PASS, setup +23.5 ps, hold +10.4 ps | PASS, setup +18.6 ps, hold +9.3 ps |
+| ECO, `signoff` | PASS, setup +22.2 ps, hold +10.2 ps | OPEN: every check passes but `[frozen]` and the two goals that take its figures (`tool:` rows); setup +18.6 ps, hold +9.3 ps |
+| ECO, `[frozen]` against the base | base layers, pins and outline unchanged; cells added 0, nets routed again 86 (goal at most 150) | the database equals the base's (`make eco-top-unchanged`; `signoff`'s check cannot compare a layout with itself) |
+| ECO, equivalence with the resynthesized patched RTL | pass | pass |
+| flat timing, ECO | func SS setup +23.2 ps, func FF hold +9.3 ps, shift FF hold +9.3 ps, shift SS hold +22.8 ps | |
+| scan shift through every chain, ECO | pass: 1,846, 1,846, 1,846 and 52 stages | pass: 8,991, 8,983, 8,979 and 314 stages |
+| ingress latency and merge round trip, ECO netlists | 1, 2, 3, 4 by lane; plane beats equal the RTL's cycle for cycle (75,612 lines) | |
+| clock arrival at SS, ECO top | | top registers 540.3 ps mean (498.4 to 598.1), memories 540.5 ps, slices' registers 555.0 to 584.0 ps |
+
+`make handoff`, the bus plan's tables, the drop maps and the pictures come
+from the development build.
+Not run for release 1.2: the release build and `signoff run --release`.
+
+Weaknesses of release 1.2 found so far:
+- A write and a reload answer in one `ring_clk` cycle that cancelled
+  each other's toggle would not be caught by the bench, since the next
+  answer loads the same values; `model/murphi/reload.m` catches it.
+- The second answer that a late synchronizer can cause never occurs in
+  zero-delay simulation, so only the model covers it; writes one and two
+  `ring_clk` cycles after an answer cannot occur, since the station's
+  ready is low then.
+- The top's own chain stages are no longer equal (1,607, 1,599 and 1,595),
+  because balancing them clocked two spares from a distant leaf.
+- Every detailed route of the patch and of the slice's base stops once on
+  DRT-1231 at `u_node_acc.ev_count[2]`'s scan enable and needs a second
+  attempt (about 12 minutes).
+- `tools/latency_netlist.sh` compares the patched netlists with release
+  1.1's RTL, which the latency bench cannot tell apart from the patched
+  RTL; the copy's `tools/latency.sh` gives the same counts.
+- `duplicates` finds four shape pairs in the new flow files: the route and
+  retry tail of `flow/patch/slice_patch.tcl` and `flow/spares/spares.tcl`,
+  a proc of `flow/spares/spares_util.tcl` and `flow/scripts/scan_util.tcl`,
+  and two target shapes in `flow/eco.mk` and `flow/spares.mk`. A shared
+  file would make release 1.1's and the base's stamps run again.
 
 ### Release 1.0
 
@@ -123,11 +203,15 @@ marked by the first cancels that mark on those lanes (read from
 `tve_ingress`, not simulated; the interface forbids it), which the 1.1
 ingress keeps, because its outputs are proved equal to release 1.0's
 (`tools/ingress_equiv.sh`).
-Two ring-write outcomes around `rst_n` are listed in runs/bench_checks.rst:
-a write that the main domain has loaded when `rst_n` reaches the slice is
-lost while the ring side still waits for its acknowledge, and after `rst_n`
-one write copies all four of a station's ring registers into its shadow
-copy, bringing back values written before the reset.
+Two ring-write outcomes around `rst_n` of release 1.1 are listed in
+runs/bench_checks.rst: a write that the main domain has loaded when `rst_n`
+reaches the slice is lost while the ring side still waits for its
+acknowledge, and after `rst_n` one write copies all four of a station's
+ring registers into its shadow copy, bringing back values written before
+the reset.
+Release 1.2 removes both: its `+test=reload` run in the patched copy
+checks each the other way round and fails on release 1.1's RTL
+(runs/release12.rst, Function in the copy).
 Five mutants survive the bench at the top: the four of release 1.0, each
 with its reason in runs/bench_checks.rst, and one in the west plane
 sequencer of `u_slice0`, which never runs because strip 0 has no west
@@ -138,14 +222,16 @@ neighbour (runs/release11_rtl.rst).
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, balanced strips, 16 points a node | 4 points a cycle (goal 3.99) | 4.000 | bench `+test=workload`, RTL `e53cc0f` |
-| main clock, slice routed, every mode and corner | 941 ps, no negative slack | release 1.1: setup +24.5 ps, hold +10.3 ps; release 1.0: setup +19.8 ps, hold +10.7 ps; every `slack` item passes | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `signoff` |
-| main clock, top routed, every mode and corner | 941 ps, no negative slack | release 1.1: setup +18.6 ps (SS, func, `pt_valid[1]` into lane 1's port register), hold +10.0 ps; release 1.0: setup +11.0 ps, hold +7.7 ps; every `slack` item passes | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `signoff` |
-| flat timing across both levels | no negative slack | release 1.1: func SS setup +23.3 ps; func FF hold +10.0 ps; shift hold +9.7 ps at FF, +22.8 ps at SS (release 1.0: +6.6, +10.0, +6.1, +18.0) | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `tools/flat_timing.sh` |
-| clock arrival at SS, routed top | slices' registers with the top's | release 1.1: top registers 540.7 ps mean (499.2 to 597.5), memories 541.0 ps (513.4 to 560.9), slices' registers 554.6 to 583.6 ps; release 1.0: 553.3 ps mean (512.0 to 604.6), 550.8 ps, 561.2 to 578.1 ps | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `flow/scripts/clock_arrival.tcl` |
+| main clock, slice routed, every mode and corner | 941 ps, no negative slack | release 1.2 development build: setup +22.2 ps, hold +10.2 ps; release 1.1: setup +24.5 ps, hold +10.3 ps; release 1.0: setup +19.8 ps, hold +10.7 ps; every `slack` item passes | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `signoff` |
+| main clock, top routed, every mode and corner | 941 ps, no negative slack | release 1.2 development build: setup +18.6 ps, hold +9.3 ps; release 1.1: setup +18.6 ps (SS, func, `pt_valid[1]` into lane 1's port register), hold +10.0 ps; release 1.0: setup +11.0 ps, hold +7.7 ps; every `slack` item passes | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `signoff` |
+| flat timing across both levels | no negative slack | release 1.2 development build: func SS setup +23.2 ps, func FF hold +9.3 ps, shift hold +9.3 ps at FF and +22.8 ps at SS; release 1.1: func SS setup +23.3 ps; func FF hold +10.0 ps; shift hold +9.7 ps at FF, +22.8 ps at SS (release 1.0: +6.6, +10.0, +6.1, +18.0) | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `tools/flat_timing.sh` |
+| clock arrival at SS, routed top | slices' registers with the top's | release 1.2 development build: top registers 540.3 ps mean (498.4 to 598.1), memories 540.5 ps, slices' registers 555.0 to 584.0 ps; release 1.1: top registers 540.7 ps mean (499.2 to 597.5), memories 541.0 ps (513.4 to 560.9), slices' registers 554.6 to 583.6 ps; release 1.0: 553.3 ps mean (512.0 to 604.6), 550.8 ps, 561.2 to 578.1 ps | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `flow/scripts/clock_arrival.tcl` |
 | static drop, slice | 0.5% | release 1.1: 0.34% VDD and VSS; release 1.0: 0.48% | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `signoff` |
 | static drop, top | 2.5% | release 1.1: 2.22% VDD (at `u_slice2`), 2.01% VSS (at `u_merge2`'s register file); release 1.0: 2.18%, 1.92% | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `signoff` |
 | DRC and LVS | clean | pass at both levels in both releases | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `signoff` |
-| scan shift through every chain | every chain | 4 chains a level pass; release 1.1: the top's 8,923, 8,923, 8,923 stages on `clk` and 296 on `ring_clk`, the slice's 1,833, 1,833, 1,833 and 49; release 1.0: 8,452, 8,452, 8,456, 296 and 1,734, 1,734, 1,735, 49 | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `tools/scan_shift.sh` |
+| metal-only ECO, release 1.2 | base layers, pins and outline as in the 1.2 base | development build: slice `[frozen]` finds no change, 0 cells added, 86 nets routed again (goal at most 150); the top's database equals the base's (`make eco-top-unchanged`) | `signoff` with the ECO configurations; runs/release12.rst |
+| spare cells, release 1.2 base | about 1% of each level's cells | slice 378 (0.94%), top 304 (0.91%), plus 75 and 60 tie cells | runs/release12.rst |
+| scan shift through every chain | every chain | 4 chains a level pass; release 1.2 development build: the top's 8,991, 8,983, 8,979 and 314 stages, the slice's 1,846, 1,846, 1,846 and 52; release 1.1: the top's 8,923, 8,923, 8,923 stages on `clk` and 296 on `ring_clk`, the slice's 1,833, 1,833, 1,833 and 49; release 1.0: 8,452, 8,452, 8,456, 296 and 1,734, 1,734, 1,735, 49 | release 1.1 sign-off build (`make signoff` at `4f9b760`) and release 1.0 final clean rebuild, `tools/scan_shift.sh` |
 | slice cells | at most 48,000 (the locked `cells`) | 39,840 in release 1.1 (36,181 in release 1.0) | synthesis of the release 1.1 sign-off build (`make signoff` at `4f9b760`); release 1.0 at RTL `ca1d04c` |
 | top's own cells | at most 28,000 (the locked `cells`) | 29,449 in release 1.1, listed as `top_cells` (27,234 in release 1.0) | as above |
 | SLVT share | at most 32% | release 1.1: slice 16.50%, top 11.36%; release 1.0: 15.26%, 11.99% | synthesis of the release 1.1 sign-off build (`make signoff` at `4f9b760`) and of release 1.0's final clean rebuild, `tools/slvt_share.py` |
@@ -212,7 +298,8 @@ The test command, which CI runs, is
     make test
 
 It runs the model's unit tests, `signoff` on the function checks of both
-levels (lock, design, bench, coverage, and mutants at the top), the
+levels (lock, design, bench, coverage, and mutants at the top) for release
+1.1 and again in release 1.2's patched copy, the
 four-state reset simulation, the latency script, the bench runs with the
 bound bank-access and merge-beat assertions, the proof of the record
 output's frame-end inference, the meeting counts of the interface rules,
@@ -220,16 +307,23 @@ the slice flow through
 placement with the floorplan and scan-chain check, and `signoff --early` on
 the placed slice and on the top's synthesized netlist (against the placed
 slice's views).
-It took 11.6 minutes in a fresh clone with an empty HOME, at commit
-`85b7b6f` with `NUM_CORES=4`.
+It took 24.1 minutes in a fresh clone with an empty HOME, at commit
+`08f16cc` with `NUM_CORES=4`, while `signoff` runs of the development build
+shared the machine, which is over the aim of 20 minutes.
+It took 11.6 minutes at `85b7b6f`, before the release 1.2 copy's checks
+were added; their time alone was not measured.
 
 | command | what it does |
 |---|---|
 | `make slice-place`, `make top-place` | synthesis, floorplan, scan and placement of a level |
 | `make slice-route`, `make top-route` | clock tree, routing, the timing ECOs, final report and GDS of a level (`make top-routed` stops the top after detailed routing) |
 | `make slice-views` | LEF and Liberty of the routed slice for the top, one session a corner |
-| `make signoff` | every level to GDS, `signoff` on both, scan shift, flat timing and the other own checks |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | release 1.2: release 1.1's levels, the 1.2 base and the ECO to GDS, `signoff` on both ECO configurations, scan shift, flat timing and the other own checks on the patched levels |
+| `make signoff-release11` | release 1.1's sign-off, as `make signoff` was at `4f9b760` |
+| `make base-slice`, `make base-top` | the 1.2 base: spare cells in release 1.1's routed levels; `make signoff-base-slice`, `make signoff-base-top` sign it off |
+| `make eco-src`, `make eco-function` | the patched copy of the sources in `build/eco/src`, and its bench, coverage, mutants and own function checks |
+| `make eco-slice`, `make eco-top` | the metal-only patch of the slice on its spares, and the top with the patched slice's views |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both patched levels in `build/handoff` |
 | `make bumps` | the top's supply bump sources, `signoff/tve_top.bumps.toml` |
 | `make model` | the Murphi models (outside CI) |
 | `make reset-x` | the four-state reset simulation |
