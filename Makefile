@@ -327,12 +327,14 @@ signoff-release11:
 
 # Release 1.2's sign-off builds release 1.1, the 1.2 base and the ECO (flow/spares.mk,
 # flow/eco.mk), signs off both ECO configurations and runs the own checks on the patched
-# levels; the slice's sign-off runs beside the top's flow.
+# levels; the slice's sign-off runs beside the top's flow, and the copy's function checks
+# (6 threads) beside the top's sign-off (8).
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j2 signoff-eco-slice eco-top || { echo "signoff: signoff-eco-slice or eco-top failed"; status=1; }; \
-	for target in signoff-eco-top eco-top-unchanged eco-floorplan-check eco-scan-shift eco-flat-timing \
-		eco-latency-netlist eco-clock-arrival eco-function slvt; do \
+	$(MAKE) --no-print-directory -k -j2 signoff-eco-slice eco-top || { echo "signoff: signoff-eco-slice or eco-top failed"; status=1; }; \
+	$(MAKE) --no-print-directory -k -j2 signoff-eco-top eco-function || { echo "signoff: signoff-eco-top or eco-function failed"; status=1; }; \
+	for target in eco-top-unchanged eco-floorplan-check eco-scan-shift eco-flat-timing \
+		eco-latency-netlist eco-clock-arrival slvt; do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
