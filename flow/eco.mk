@@ -52,7 +52,7 @@ done
 cmp -s $(BASE)/$(1)/scan_chains.txt $(ECO)/$(1)/scan_chains.txt || cp $(BASE)/$(1)/scan_chains.txt $(ECO)/$(1)/scan_chains.txt
 endef
 
-.PHONY: eco-slice eco-slice-views eco-top eco-top-unchanged
+.PHONY: eco-slice eco-slice-views eco-top eco-top-unchanged eco-top-start
 
 eco-slice: base-slice eco-synth
 	@$(STAMP) $(ECO)/tve_slice/patch.stamp --inputs $(BASE)/tve_slice/spares.stamp $(ECO)/synth.stamp \
@@ -90,11 +90,16 @@ eco-top: base-top eco-slice-views
 		$(MAKE) --no-print-directory eco-finish-tve_top
 	@$(call eco_final,tve_top)
 
-# signoff's [frozen] cannot compare the top with itself (signoff/pending), so the top's database
-# and netlist are compared with the base's here
+# the top's database and netlist are the base's, byte for byte
 eco-top-unchanged: eco-top
 	cmp $(BASE)/tve_top/final.odb $(ECO)/tve_top/final.odb
 	cmp $(BASE)/tve_top/final.v $(ECO)/tve_top/final.v
+
+# [frozen]'s start at the top: the base as DEF (flow/patch/write_def.tcl)
+eco-top-start: base-top
+	@$(STAMP) $(ECO)/tve_top/start.stamp --inputs $(BASE)/tve_top/spares.stamp flow/patch/write_def.tcl -- \
+		$(call eco_orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/patch/write_def.tcl RUN_LOG_NAME_STEM=base_def \
+		TVE_ODB=$(abspath $(BASE))/tve_top/final.odb TVE_DEF=$(abspath $(ECO))/tve_top/base.def
 
 eco-finish-tve_top:
 	mkdir -p $(call eco_results,tve_top)
@@ -110,7 +115,7 @@ eco-finish-tve_top:
 signoff-eco-slice: eco-slice eco-synth eco-cases
 	signoff run signoff/tve_slice_eco.toml -j 7 --out $(BUILD)/signoff/eco_tve_slice
 
-signoff-eco-top: eco-top eco-top-synth eco-cases
+signoff-eco-top: eco-top eco-top-synth eco-cases eco-top-start
 	signoff run signoff/tve_top_eco.toml -j 8 --out $(BUILD)/signoff/eco_tve_top
 
 # the 1.2 base with the 1.1 RTL, run once before the patch
