@@ -242,10 +242,10 @@ The amendment to the specification, the interface and the integration
 notes was then read once by a reader who had no part in it, with the
 requirements and the specification, which gave rows 18 to 22.
 The amendment was fixed before the RTL patch was written.
-Every cover below ran in release 1.2's development build and passed
-(runs/release12.rst), apart from ``[frozen]`` at the top, which ``signoff``
-cannot judge when the top's database is unchanged; ``make
-eco-top-unchanged`` stands in for it (``signoff/pending``).
+Every cover below ran in release 1.2's release build (``make signoff`` at
+``af50a17``) and passed (runs/release12.rst, Release build); ``[frozen]``
+at the top starts from the 1.2 base written as DEF, since ``signoff``
+stops on an ``.odb`` start that equals the final database.
 
 .. list-table::
    :header-rows: 1

@@ -177,8 +177,9 @@ From release 1.2 on, ``make handoff`` takes the patched databases
 (``build/eco/``), and the slice's shift constraints come with the patch's
 own file, ``tve_slice_eco.shift.sdc``, which a tool reading the slice in
 shift mode takes after ``tve_slice.shift.sdc``.
-The list below is that of ``make handoff`` on release 1.2's development
-build (runs/release12.rst), which is not a release build.
+The list below is that of ``make handoff`` on release 1.2's release build
+(``make signoff`` at ``af50a17``, runs/release12.rst, Release build), run
+after ``make signoff`` had ended.
 Release 1.1's hand-off came from its sign-off build at ``4f9b760``
 (runs/release11_rtl.rst, Sign-off build).
 Release 1.0's hand-off came from its final clean rebuild at ``ee74caf``
@@ -438,14 +439,15 @@ on its final clean rebuild: ``make signoff`` at commit ``ee74caf`` from an
 empty build folder).
 So do release 1.1's, on its sign-off build (``make signoff`` at
 ``4f9b760`` from an empty build folder; README).
-Release 1.2 is not signed off: its release build has not been run.
+So do release 1.2's, on its release build (``make signoff`` at
+``af50a17`` from an empty build folder, and ``signoff run --release``;
+README and runs/release12.rst, Release build).
 ``signoff/pending`` lists the surface rate and the top's cell count, with
-their figures, and the top's ``[frozen]`` check, which ``signoff`` cannot
-judge on an unchanged database; ``runs/`` holds the runs behind them.
-The hand-off above comes from release 1.2's development build, in which
-the slice was patched on the base's spares and the top of the base took
-the patched slice's views and GDS, and ``make handoff`` ran end to end on
-it (runs/release12.rst).
+their figures; ``runs/`` holds the runs behind them.
+The hand-off above comes from release 1.2's release build, in which the
+slice was patched on the base's spares and the top of the base took the
+patched slice's views and GDS; ``make handoff`` ran end to end on it
+after ``make signoff`` had ended (runs/release12.rst, Release build).
 The views were not read back into a chip-level run: no integrator's flow
 was run on them.
 

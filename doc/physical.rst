@@ -431,26 +431,26 @@ The ``ir`` check gives the drop at both levels, at the power of the
 ``power`` check.
 
 The drop maps below are drawn by ``make drop-maps`` (``tools/drop_map.py``)
-from the ``ir`` check's node voltages of release 1.1's sign-off build, one
-``make signoff`` at ``4f9b760`` from an empty build folder
-(runs/release11_rtl.rst, Sign-off build).
+from the ``ir`` check's node voltages of release 1.2's release build, one
+``make signoff`` at ``af50a17`` from an empty build folder, in its ECO
+configurations' runs (runs/release12.rst, Release build).
 Dark blue is no drop and yellow the level's limit; a pixel over the limit
 would be red, and none is; black holds no cell pin.
-The top's worst is 15.5 mV on VDD (2.22%, over ``u_slice2``) and 14.1 mV
+The top's worst is 15.6 mV on VDD (2.22%, over ``u_slice2``) and 14.1 mV
 on VSS (2.01%, at ``u_merge2``'s register file); the slice's is 2.35 mV on
 VDD and 2.37 mV on VSS (0.34%), at a pending bank.
 
 .. image:: images/tve_top_drop_VDD.png
-   :alt: static VDD drop of tve_top, release 1.1 release build
+   :alt: static VDD drop of tve_top, release 1.2 release build
 
 .. image:: images/tve_top_drop_VSS.png
-   :alt: static VSS drop of tve_top, release 1.1 release build
+   :alt: static VSS drop of tve_top, release 1.2 release build
 
 .. image:: images/tve_slice_drop_VDD.png
-   :alt: static VDD drop of tve_slice, release 1.1 release build
+   :alt: static VDD drop of tve_slice, release 1.2 release build
 
 .. image:: images/tve_slice_drop_VSS.png
-   :alt: static VSS drop of tve_slice, release 1.1 release build
+   :alt: static VSS drop of tve_slice, release 1.2 release build
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -917,8 +917,8 @@ clock leaf, enable net and chain.
 .. image:: images/tve_slice_spares.png
 
 The 1.2 base of the slice with its spares marked (logic green, flops
-yellow, tie cells blue), from release 1.2's development build
-(runs/release12.rst); the station's cluster is the one near the bottom
+yellow, tie cells blue), from release 1.2's release build
+(runs/release12.rst, Release build); the station's cluster is the one near the bottom
 edge, left of the middle.
 
 .. image:: images/tve_top_spares.png

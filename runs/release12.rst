@@ -9,11 +9,12 @@ The spares go into release 1.1's routed databases (the 1.2 base), the RTL
 and test changes are patches in ``eco/`` that ``make`` applies to a copy,
 and the patch is wired onto the base's spares
 (physical plan, Spare cells and Reload patch).
-The runs below were made in one development build of commit ``c32bd79``
-and its working changes, which started from the release 1.1 sign-off build
-of ``4f9b760``.
-The release build of release 1.2, one ``make signoff`` from an empty build
-folder, has not been run.
+The runs up to Release build were made in one development build of
+commit ``c32bd79`` and its working changes, which started from the release
+1.1 sign-off build of ``4f9b760``.
+Release 1.2's figures in the README come from its release build, one
+``make signoff`` at ``af50a17`` from an empty build folder (Release build,
+below).
 
 Amendment, review and model
 ---------------------------
@@ -64,11 +65,11 @@ regenerate byte for byte from the 1.2 model, and every one passes on the
    * - top bench, twelve runs
      - all pass, 7 s of simulation
    * - top coverage
-     - lines 99.85%, branches 99.85%
+     - lines 99.69%, branches 99.56% (release build; see below)
    * - top mutants
      - 28 of 30, control 17 of 20 (one equivalent)
    * - slice bench and coverage
-     - all pass, lines 99.81%, branches 99.80%
+     - all pass, lines 99.61%, branches 99.41% (release build; see below)
    * - ``tools/reset_x_check.sh``, ``tools/latency.sh``
      - pass
    * - ``tools/bench_checks.sh``
@@ -235,10 +236,16 @@ Every check passed but three:
 ``[frozen]`` stops with "frozen.start is the final layout itself" when
 the final database equals the start, and the goals ``cells_added`` and
 ``nets_rerouted`` then have no figure.
-These are listed as ``tool:`` rows in ``signoff/pending``, and ``make
+These were listed as ``tool:`` rows in ``signoff/pending``, and ``make
 eco-top-unchanged`` compares the top's database and netlist with the
 base's in their place (it fails on release 1.1's top, whose database
 differs).
+``[frozen]`` names ``.def`` as a form of its start, so at ``af50a17`` the
+top's ECO configuration starts from the base written as DEF (``make
+eco-top-start``, ``flow/patch/write_def.tcl``).
+On the development build ``signoff --only frozen`` then ran and found
+base layers, pins, outline and netlist unchanged, and the three rows left
+``signoff/pending``; the release build below ran the whole configuration.
 ``levels`` passed on the slice's ECO run, ``equiv`` and ``rtl`` against
 the top resynthesized from the patched sources (29,779 cells, against
 29,449 for release 1.1's netlist, which the top keeps), ``crossings``,
@@ -274,14 +281,162 @@ Own checks on the patched levels
    * - ``make handoff``
      - ran end to end on the patched databases (doc/integration.rst)
 
-Not run
--------
+Release build
+-------------
 
-The release build of release 1.2 (one ``make signoff`` from an empty build
-folder, which builds release 1.1, the 1.2 base and the ECO) and
-``signoff run --release`` on its ECO configurations have not been run.
-Every figure above comes from a development build whose stages were run
-one by one, some of them more than once, with stamps marked by hand where
-a change touched only a later stage's inputs.
+``make signoff NUM_CORES=8`` ran once in a fresh clone of ``af50a17``
+with ``build/`` linked to an empty folder under ``/var/cache``, from 12:31
+to 16:06 UTC on 2026-12-26 (3 hours 35 minutes; 13.1 GiB at most, sampled
+every two minutes).
+It built release 1.1's two levels from synthesis, the 1.2 base and the
+ECO, ran ``signoff`` on both ECO configurations and every own check, and
+exited with status 0.
+No other command wrote to that build folder while it ran; the slice's
+``--release`` run below read it from 14:55 on, into a folder of its own.
+Every stamp of the build ran from its inputs, none was marked by hand.
+It printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS tve_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tve_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+``lock`` passed at both levels, since the clone stood beside the locked
+files, and ``record`` passed against ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - spares and tie cells in the base
+     - 378 (42 flops) and 75 in 19 clusters
+     - 304 (34 flops) and 60 in 16 clusters
+   * - patch
+     - 19 spares, 36 nets changed, 0 routing violations
+     - none; database and netlist byte for byte the base's (``make eco-top-unchanged``)
+   * - ``[frozen]``
+     - base layers, pins and outline: 0 changes; cells added, removed, moved and resized 0; 86 nets routed again (goal at most 150)
+     - base layers, pins, outline and netlist against the base as DEF: 0 changes; cells added 0, nets routed again 0
+   * - ``equiv``
+     - 5,584 registers' next states equal to the resynthesized patched RTL (38,996 cells)
+     - 4,908 registers' next states equal to the top resynthesized from the patched sources (29,779 cells)
+   * - ``crossings``
+     - 15, the new synchronizer ``spare_x15_y15_sdfhx1_1`` into ``spare_ring_station_sdfhx1_2`` among them
+     - 107
+   * - setup, hold
+     - +22.2 ps at SS, +10.2 ps at FF
+     - +18.6 ps at SS, +9.3 ps at FF
+   * - clocks at the top
+     -
+     - port register skew on ``clk`` 38.3 ps at SS (limit 47.05 ps), clock pin slew 45.8 ps at TT (limit 60 ps)
+   * - drop
+     - 0.34% VSS, 0.34% VDD
+     - 2.22% VDD at ``u_slice2``, 2.01% VSS at ``u_merge2``'s register file
+   * - power on the workload at TT
+     - 53.0 mW
+     - 271.8 mW, 253.1 mW of it in the macros
+   * - coverage, lines and branches
+     - 99.61%, 99.41%
+     - 99.69%, 99.56%
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - 28 of 30, 17 of 20
+   * - DRC, LVS
+     - pass
+     - pass, 0 of 34,943 nets open
+
+Every figure of the slice's report equals the development build's.
+The top's equals it too but ``[frozen]``, which the development build
+could not run.
+The coverage of the patched copy is 99.69% and 99.56% at the top and
+99.61% and 99.41% in the slice, in the copy's own run and in both ECO
+runs alike; the table of the copy's function above first gave 99.85% and
+99.85%, and 99.81% and 99.80%, which are release 1.1's figures, and no run
+of the copy gave them.
+The six lines and three branches left uncovered at the top are in
+``tve_edge_table``, ``tve_edge_test`` and ``tve_node_acc``.
+
+The own checks passed in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make eco-top-unchanged``
+     - the top's database and netlist equal the base's
+   * - ``tools/floorplan_check.py``, patched slice
+     - matches the plan, 58.7% utilization
+   * - ``tools/scan_shift.sh``
+     - pass; the slice's chains 1,846, 1,846, 1,846 and 52 stages, the
+       top's 8,991, 8,983, 8,979 and 314
+   * - ``tools/flat_timing.sh``
+     - pass; func SS setup +23.2 ps, func FF hold +9.3 ps, shift FF hold
+       +9.3 ps, shift SS hold +22.8 ps
+   * - ``tools/latency_netlist.sh``
+     - pass; ingress 1, 2, 3 and 4 cycles by lane on RTL and netlists,
+       plane beats equal cycle for cycle (75,612 lines)
+   * - ``flow/scripts/clock_arrival.tcl``
+     - top registers 540.3 ps mean (498.4 to 598.1), memories 540.5 ps
+       (512.6 to 560.8), slices' registers 555.0 to 584.0 ps
+   * - ``make eco-function`` in the copy
+     - pass: model tests (34), top bench, coverage and mutants, slice
+       bench and coverage, ``tools/reset_x_check.sh``, ``tools/latency.sh``
+       (round trip at most 8 cycles), ``tools/bench_checks.sh``,
+       ``tools/meeting_count.py`` (``rst_n``, ``ring_rst_n`` and both in
+       each of the 42 cycles of the reload; no second answer)
+   * - ``tools/slvt_share.py``
+     - 16.50% and 11.36%, on release 1.1's synthesized netlists, which the
+       base keeps
+
+``+test=reload``, which checks each of release 1.1's two ring-write
+outcomes around ``rst_n`` the other way round, passed in the copy's top
+and slice bench runs and in both ECO configurations' ``bench``.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` on the same build, each into a folder of its
+own:
+
+.. code-block:: text
+
+   signoff run signoff/tve_slice_eco.toml --release -j 7 --out build/signoff/rel_eco_slice
+   SIGNOFF PASS tve_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/tve_top_eco.toml --release -j 8 --out build/signoff/rel_eco_top
+   SIGNOFF PASS tve_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+The slice's ran from 14:55 to 15:09 beside the top's flow, the top's
+from 16:08 to 16:32, after ``make signoff`` had ended.
+Every figure of their reports equals that of the ``make signoff`` runs
+but the RTL simulation's time (slice 8.6 s against 5.1 s, top 5.3 s
+against 7.9 s).
+
+On the same build
+~~~~~~~~~~~~~~~~~
+
+After the top's ``--release`` run had ended, from the same checkout, one
+after the other:
+
+- ``make handoff``: 19 files and ``SHA256SUMS`` (doc/integration.rst), each
+  of the same size as the development build's; the netlists, LEFs,
+  Liberty views and SDCs are byte for byte the same, the SPEF files
+  differ only in their date line, and the top's and the slice's GDS in
+  1,494 and 1,284 bytes (``cmp -l``), which were not traced further.
+- ``make images`` and ``make drop-maps``: the README's and the physical
+  plan's pictures and the drop maps (no pixel over its limit; worst 2.37
+  mV in the slice, 15.6 mV at the top); each equals the development
+  build's pixel for pixel (``compare -metric AE`` gives 0), and the
+  committed files are this build's.
+- ``tools/bus_plan.py`` on the ECO levels' flat timing, databases and
+  latency logs: 69 segments, none with negative slack; the tables equal
+  the development build's but for the run's name (doc/bus_plan.rst).
+
+Not run
+~~~~~~~
+
 No gate-level simulation with delays and no chip-level integration run
-were made.
+were made, and the views were not read back into an integrator's flow.
+

@@ -392,6 +392,28 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0
      - 33,713 placed
      - 100,718 um2
+   * - release 1.2 release build
+     - ``tve_slice``
+     - ``e53cc0f`` with ``eco/rtl.patch``; ``make signoff`` at ``af50a17`` from an empty build folder (8 threads), which built release 1.1, the 1.2 base and the ECO
+     - routed, ``signoff`` with the ECO configuration: ``SIGNOFF PASS``, also with ``--release``; ``[frozen]`` base layers, pins and outline unchanged, 0 cells added, 86 nets routed again; the own checks passed
+     - +22.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 40,520 placed
+     - 15,230 um2
+   * - release 1.2 release build
+     - ``tve_top``
+     - as above; the base top with the patched slice's views
+     - routed, ``signoff`` with the ECO configuration: ``SIGNOFF PASS``, also with ``--release``; ``[frozen]`` against the base written as DEF: base layers, pins, outline and netlist unchanged, 0 cells added, 0 nets routed again
+     - +18.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 33,713 placed
+     - 100,718 um2
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.
@@ -408,7 +430,8 @@ README gives for release 1.1), ``runs/sparse_rate.rst`` (the sparse-node
 rate and the three attempts on the surface target) and
 ``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3) and
 ``runs/release12.rst`` (release 1.2's amendment, copy, base, patch and ECO
-sign-off in the development build).
+sign-off in the development build, and its release build, whose figures the
+README gives for release 1.2).
 
 RTL freeze
 ----------
