@@ -174,6 +174,10 @@ reader to expect, and the ring case was written around them:
   into its shadow copy, so one write brings back every value written before
   the reset.
 
+Release 1.2 removes both: its ``+test=reload`` run checks each the other
+way round, fails on release 1.1's RTL and passed in release 1.2's release
+build (runs/release12.rst, Release build).
+
 Not run
 -------
 

@@ -257,9 +257,10 @@ inference, the meeting counts of the interface rules, the slice flow
 through placement with the floorplan and scan-chain check, and `signoff
 --early` on the placed slice and on the top's synthesized netlist (against
 the placed slice's views).
-CI took 22.7 minutes (1,360 s) at `18b6ff0` and 24.1 minutes at `08f16cc`
-in a fresh clone with an empty HOME and `NUM_CORES=4`, with `signoff`
-runs sharing the machine: over the aim of 20 minutes.
+CI took 23.4 minutes (1,402 s) at `af50a17` in a fresh clone with an
+empty HOME and `NUM_CORES=4`, with `make handoff` sharing the machine for
+its first minutes, and 22.7 minutes at `18b6ff0`: over the aim of 20
+minutes, which release 1.2's checks in the patched copy take it past.
 
 | command | what it does |
 |---|---|
