@@ -233,14 +233,9 @@ ci-early: slice-place
 	signoff run signoff/tve_slice.toml --early $(BUILD)/tve_slice/placed.odb --out $(BUILD)/signoff/ci_early_tve_slice
 	signoff run signoff/tve_top.toml --early $(BUILD)/tve_top/synth.v --out $(BUILD)/signoff/ci_early_tve_top
 
-# function checks of release 1.1 and of the release 1.2 copy, one after the other, beside the
-# slice flow, 6 and 8 threads
-ci-functions:
-	$(MAKE) ci-function
-	$(MAKE) eco-function
-
+# the function checks beside the slice flow, 6 and 8 threads
 ci:
-	$(MAKE) -j2 ci-functions ci-flow
+	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) ci-early
 
 reset-x:
@@ -262,22 +257,20 @@ meeting-count:
 rate-account:
 	tools/rate_account.sh surface
 
-# README pictures, reduced from release 1.2's final routing images and the bases' spare maps
+# README pictures, reduced from the final routing images
 .PHONY: images drop-maps
-images: base-images
+images:
 	mkdir -p doc/images
-	convert $(BUILD)/eco/tve_top/reports/asap7/tve_top/eco/final_routing.webp.png -resize 720x -colors 64 doc/images/tve_top_routed.png
-	convert $(BUILD)/eco/tve_slice/reports/asap7/tve_slice/eco/final_routing.webp.png -resize 240x -colors 64 doc/images/tve_slice_routed.png
-	convert $(BUILD)/base/tve_top/spares.png -resize 900x -colors 64 doc/images/tve_top_spares.png
-	convert $(BUILD)/base/tve_slice/spares.png -resize 400x -colors 64 doc/images/tve_slice_spares.png
+	convert $(BUILD)/tve_top/reports/asap7/tve_top/base/final_routing.webp.png -resize 720x -colors 64 doc/images/tve_top_routed.png
+	convert $(BUILD)/tve_slice/reports/asap7/tve_slice/base/final_routing.webp.png -resize 240x -colors 64 doc/images/tve_slice_routed.png
 
-# drop maps from the ECO sign-off runs of each level, red where a pin is over the limit
+# drop maps from the sign-off runs of each level, red where a pin is over the limit
 drop-maps:
 	mkdir -p doc/images
 	for rail in VDD VSS; do \
-		python3 tools/drop_map.py $(BUILD)/signoff/eco_tve_slice/ir/$$rail.voltage.csv --limit 0.5 --bin 0.5 \
+		python3 tools/drop_map.py $(BUILD)/signoff/tve_slice/ir/$$rail.voltage.csv --limit 0.5 --bin 0.5 \
 			--out doc/images/tve_slice_drop_$$rail.png && \
-		python3 tools/drop_map.py $(BUILD)/signoff/eco_tve_top/ir/$$rail.voltage.csv --limit 2.5 \
+		python3 tools/drop_map.py $(BUILD)/signoff/tve_top/ir/$$rail.voltage.csv --limit 2.5 \
 			--out doc/images/tve_top_drop_$$rail.png || exit 1; \
 	done
 
@@ -288,13 +281,17 @@ slvt: slice-synth
 	python3 tools/slvt_share.py $(BUILD)/tve_slice/synth.v $(BUILD)/tve_top/synth.v
 
 # sign-off of both levels from a clean build, then the project's own checks
-.PHONY: signoff signoff-release11 signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival handoff
+.PHONY: signoff signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival floorplan-check handoff
 
 signoff-slice: slice-route
-	signoff run signoff/tve_slice.toml -j 7
+	signoff run signoff/tve_slice.toml -j 7 --out $(BUILD)/signoff/tve_slice
 
 signoff-top: top-route
-	signoff run signoff/tve_top.toml -j 8
+	signoff run signoff/tve_top.toml -j 8 --out $(BUILD)/signoff/tve_top
+
+# the slice's macros, pins and scan chains on its final database
+floorplan-check: slice-route
+	python3 tools/floorplan_check.py --odb $(BUILD)/tve_slice/final.odb
 
 scan-shift: top-route
 	tools/scan_shift.sh tve_slice
@@ -315,60 +312,38 @@ clock-arrival: top-route
 		TVE_REPORT=$(abspath $(BUILD))/tve_top/clock_arrival.rpt
 	cat $(BUILD)/tve_top/clock_arrival.rpt
 
-# Release 1.1's sign-off: every check runs, and the target fails if any failed; the slice's
-# sign-off runs beside the top's flow.
-signoff-release11:
-	@status=0; \
-	$(MAKE) --no-print-directory -j2 signoff-slice top-route || { echo "signoff: signoff-slice or top-route failed"; status=1; }; \
-	for target in signoff-top scan-shift flat-timing latency-netlist clock-arrival reset-x latency slvt; do \
-		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
-	done; \
-	exit $$status
-
-# Release 1.2's sign-off builds release 1.1, the 1.2 base and the ECO (flow/spares.mk,
-# flow/eco.mk), signs off both ECO configurations and runs the own checks on the patched
-# levels; the slice's sign-off runs beside the top's flow, and the copy's function checks
-# (6 threads) beside the top's sign-off (8).
+# Sign-off of both levels from the tree: every check runs, and the target fails if any failed;
+# the slice's sign-off runs beside the top's flow (7 and 8 threads).
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-eco-slice eco-top || { echo "signoff: signoff-eco-slice or eco-top failed"; status=1; }; \
-	$(MAKE) --no-print-directory -k -j2 signoff-eco-top eco-function || { echo "signoff: signoff-eco-top or eco-function failed"; status=1; }; \
-	for target in eco-top-unchanged eco-floorplan-check eco-scan-shift eco-flat-timing \
-		eco-latency-netlist eco-clock-arrival slvt; do \
+	$(MAKE) --no-print-directory -k -j2 signoff-slice top-route || { echo "signoff: signoff-slice or top-route failed"; status=1; }; \
+	for target in signoff-top floorplan-check scan-shift flat-timing latency-netlist clock-arrival reset-x latency slvt; do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# views for chip integration: GDS, LEF, Liberty by corner, netlists, SPEF and SDC of both levels,
-# from release 1.2's patched databases
+# views for chip integration: GDS, LEF, Liberty by corner, netlists, SPEF and SDC of both levels
 HANDOFF = $(BUILD)/handoff
 
-handoff: eco-top eco-slice-views
+handoff: top-route slice-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/tve_top $(HANDOFF)/tve_slice
 	# one set of extraction rules serves every corner, so each level has one SPEF
 	for level in tve_top tve_slice; do \
-		cp $(ECO)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
-		cp $(ECO)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
-		cp $(ECO)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
+		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
 	done
 	cp flow/constraints/tve_top.func.sdc flow/constraints/tve_top.shift.sdc $(HANDOFF)/tve_top/
-	cp $(ECO)/tve_slice/views/tve_slice.lef $(ECO)/tve_slice/views/tve_slice_*.lib $(HANDOFF)/tve_slice/
-	cp flow/constraints/tve_slice.func.sdc flow/constraints/tve_slice.shift.sdc flow/constraints/tve_slice_eco.shift.sdc \
+	cp $(BUILD)/tve_slice/views/tve_slice.lef $(BUILD)/tve_slice/views/tve_slice_*.lib $(HANDOFF)/tve_slice/
+	cp flow/constraints/tve_slice.func.sdc flow/constraints/tve_slice.shift.sdc flow/constraints/tve_slice_ready.shift.sdc \
 		$(HANDOFF)/tve_slice/
-	$(call eco_orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff \
-		TVE_ODB=$(abspath $(ECO))/tve_top/final.odb TVE_LEF=$(abspath $(HANDOFF))/tve_top/tve_top.lef
+	$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff \
+		TVE_ODB=$(abspath $(BUILD))/tve_top/final.odb TVE_LEF=$(abspath $(HANDOFF))/tve_top/tve_top.lef
 	for corner in slow typical fast; do \
-		$(call eco_orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-			TVE_VIEW_CORNER=$$corner TVE_ABSTRACT=0 TVE_ODB=$(abspath $(ECO))/tve_top/final.odb \
+		$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+			TVE_VIEW_CORNER=$$corner TVE_ABSTRACT=0 TVE_ODB=$(abspath $(BUILD))/tve_top/final.odb \
 			TVE_SDC_FILE=$(CURDIR)/flow/constraints/tve_top.func.sdc \
-			TVE_SPEF=$(abspath $(ECO))/tve_top/final.spef TVE_VIEWS=$(abspath $(HANDOFF))/tve_top || exit 1; \
+			TVE_SPEF=$(abspath $(BUILD))/tve_top/final.spef TVE_VIEWS=$(abspath $(HANDOFF))/tve_top || exit 1; \
 	done
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
-
-# release 1.2
-include flow/eco.mk
-
-include flow/spares.mk
-
-include flow/eco_function.mk

@@ -77,7 +77,7 @@
       "+test=hold",
       "+test=faces",
       "+test=reuse",
-      "+test=edges",
+      "+test=reload",
       "+test=ring",
       "+test=resets +start=minimum +verilator+rand+reset+2",
       "+test=errors",

@@ -81,7 +81,7 @@
       "+test=hold",
       "+test=faces",
       "+test=surface",
-      "+test=edges",
+      "+test=reload",
       "+test=ring",
       "+test=resets +start=minimum +verilator+rand+reset+2",
       "+test=errors",

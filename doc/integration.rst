@@ -173,10 +173,13 @@ Hand-off files
 
 ``make handoff`` collects the views of both levels under
 ``build/handoff/`` and writes ``SHA256SUMS`` there.
-From release 1.2 on, ``make handoff`` takes the patched databases
-(``build/eco/``), and the slice's shift constraints come with the patch's
-own file, ``tve_slice_eco.shift.sdc``, which a tool reading the slice in
-shift mode takes after ``tve_slice.shift.sdc``.
+At release 1.2 (``af50a17``), ``make handoff`` took the patched databases
+and the slice's shift constraints came with the patch's own file,
+``tve_slice_eco.shift.sdc``, which a tool reading the slice in shift mode
+takes after ``tve_slice.shift.sdc``.
+Since the patches are folded into the tree, ``make handoff`` takes the
+levels built from the tree, and the lane ready's shift exception is in
+``tve_slice_ready.shift.sdc``, taken in the same way.
 The list below is that of ``make handoff`` on release 1.2's release build
 (``make signoff`` at ``af50a17``, runs/release12.rst, Release build), run
 after ``make signoff`` had ended.

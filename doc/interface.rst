@@ -821,8 +821,9 @@ Release 1.2 reloads each slice station's shadow copy after ``rst_n``
 (specification, Reload after ``rst_n``).
 The rows below replace the rows of the same case above, and every other
 row holds as written.
-The bench runs named here are those of the release 1.2 copy, which
-``make`` builds from the patch in ``eco/``.
+The bench runs named here were those of the release 1.2 copy, built at
+``af50a17`` from the patches in ``eco/``; since the fold they run on the
+tree.
 
 .. list-table::
    :header-rows: 1

@@ -1256,4 +1256,4 @@ shadow copy that the reload left.
        of the second acknowledge, and ring writes taken in each
        ``ring_clk`` cycle around the answer
      - after each, a commit without writes and a checking frame; the cycles
-       reached are counted by ``tools/meeting_count.py`` in the copy
+       reached are counted by ``tools/meeting_count.py``

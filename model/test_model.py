@@ -310,3 +310,58 @@ def test_keys():
     assert [tve.morton_key(*position) for position in positions] == [1, 2, 4, 8]
     assert tve.morton_key(63, 63, 63) == (1 << 18) - 1
     assert [tve.plane_key(y, z) for y, z in ((1, 0), (0, 1), (2, 0), (0, 2))] == [1, 2, 4, 8]
+
+
+# configuration through resets
+
+def written_stations(**values):
+    stations = tve.Stations()
+    for strip in range(tve.STRIPS):
+        for register, value in values.items():
+            stations.write(strip, register, value)
+    return stations
+
+
+def test_rst_n_reloads_ring_registers():
+    stations = written_stations(edge_log2=2, threshold=3)
+    stations.reset()
+    assert stations.shadow[0] == tve.Config()
+    assert stations.committed() == tve.Config(edge_log2=2, threshold=3)
+
+
+def test_write_after_rst_n_keeps_other_registers():
+    stations = written_stations(edge_log2=2, threshold=3)
+    stations.reset()
+    for strip in range(tve.STRIPS):
+        stations.write(strip, "vertex_bits", 1)
+    assert stations.committed() == tve.Config(edge_log2=2, threshold=3, vertex_bits=1)
+
+
+def test_ring_reset_before_reload_gives_reset_values():
+    stations = written_stations(threshold=3)
+    stations.reset()
+    stations.reset(main=False, ring=True)
+    assert stations.committed() == tve.Config()
+
+
+def test_ring_reset_after_reload_keeps_shadow():
+    stations = written_stations(threshold=3)
+    stations.reset()
+    stations.settle()
+    stations.reset(main=False, ring=True)
+    assert stations.ring[2] == tve.Config()
+    assert stations.committed() == tve.Config(threshold=3)
+
+
+def test_both_resets_give_reset_values():
+    stations = written_stations(frame_log2=3, vertex_bits=3)
+    stations.reset(main=True, ring=True)
+    assert stations.committed() == tve.Config()
+
+
+def test_commit_needs_equal_slices():
+    stations = tve.Stations()
+    stations.write(1, "threshold", 0)
+    with pytest.raises(ValueError):
+        stations.committed()
+

@@ -1,6 +1,6 @@
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 COORD_BITS = 6
 STRIPS = 4
@@ -58,6 +58,50 @@ class Config:
             value = getattr(self, name)
             if not low <= value <= high:
                 raise ValueError(f"{name} {value} outside {low} to {high}")
+
+
+SLICE_REGISTERS = ("frame_log2", "edge_log2", "threshold", "vertex_bits")
+
+
+class Stations:
+    """Ring registers and shadow copies of the four slice stations in release 1.2.
+
+    After rst_n each station reloads its shadow copy from its ring registers at its next load,
+    the reload's answer or a write. Where a ring reset meets the reload, the caller applies
+    settle() first if the answer's load came before the ring reset."""
+
+    def __init__(self):
+        self.ring = [Config() for _ in range(STRIPS)]
+        self.shadow = [Config() for _ in range(STRIPS)]
+        self.reloading = [False] * STRIPS
+
+    def load(self, strip):
+        # every load copies all four ring registers of the station
+        self.shadow[strip] = replace(self.ring[strip])
+        self.reloading[strip] = False
+
+    def write(self, strip, register, value):
+        setattr(self.ring[strip], register, value)
+        self.load(strip)
+
+    def reset(self, main=True, ring=False):
+        if ring:
+            self.ring = [Config() for _ in range(STRIPS)]
+        if main:
+            self.shadow = [Config() for _ in range(STRIPS)]
+            self.reloading = [True] * STRIPS
+
+    def settle(self):
+        for strip in range(STRIPS):
+            if self.reloading[strip]:
+                self.load(strip)
+
+    def committed(self):
+        """The configuration that a commit switches every slice to, once the reloads have loaded."""
+        self.settle()
+        if any(copy != self.shadow[0] for copy in self.shadow[1:]):
+            raise ValueError(f"slices disagree at a commit: {self.shadow}")
+        return replace(self.shadow[0])
 
 
 @dataclass

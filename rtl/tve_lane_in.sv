@@ -12,6 +12,7 @@ module tve_lane_in
   input  logic [2:0]            shadow_edge_log2,
   input  logic [1:0]            shadow_threshold,
   input  logic [1:0]            shadow_vertex_bits,
+  input  logic                  reloaded,
 
   output logic                  out_valid,
   input  logic                  out_ready,
@@ -84,7 +85,8 @@ module tve_lane_in
   logic                 close_after;
 
   // skid register
-  assign pt_ready = rst_n & ~skid_valid;
+  // a marked beat is not taken until the shadow copy has been reloaded after rst_n
+  assign pt_ready = rst_n & ~skid_valid & (reloaded | ~pt_data[LANE_SWITCH]);
   assign take = pt_valid & pt_ready;
   assign beat_present = skid_valid | take;
   assign advance = beat_present & (~out_valid | out_ready);

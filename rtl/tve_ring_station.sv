@@ -16,6 +16,7 @@ module tve_ring_station #(
   output logic [1:0]  threshold,
   output logic [1:0]  vertex_bits,
   output logic        commit,
+  output logic        reloaded,
   input  logic [7:0]  status
 );
 
@@ -38,6 +39,7 @@ module tve_ring_station #(
   logic        write_take;
   logic        pending;
   logic        load;
+  logic        reload_answer;
   logic [7:0]  status_ring;
   logic [7:0]  read_value;
   logic        emit;
@@ -173,10 +175,11 @@ module tve_ring_station #(
     logic [1:0] settled;
     logic       follow;
 
+    // a write taken in the cycle of a reload answer shares its toggle
     always_ff @(posedge ring_clk) begin
       if (!ring_rst_n)
         request <= 1'b0;
-      else if (write_take)
+      else if (write_take | reload_answer)
         request <= ~request;
     end
 
@@ -221,9 +224,48 @@ module tve_ring_station #(
       if (follow | load)
         acknowledge <= request_main;
     end
+
+    // reload after rst_n
+    if (KIND == SLICE) begin : g_reload
+      logic reload_wanted;
+      logic reload_request;
+      logic reload_ring;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          reload_wanted <= 1'b1;
+        else if (load)
+          reload_wanted <= 1'b0;
+      end
+
+      // the ring side sees the request only once the synchronizers have settled
+      // after the release, so it behaves as before while rst_n is asserted
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          reload_request <= 1'b0;
+        else
+          reload_request <= settled[1] & reload_wanted & ~load;
+      end
+
+      tve_sync u_reload_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (reload_request),
+        .q     (reload_ring)
+      );
+
+      // answered like a write, with no register changed
+      assign reload_answer = reload_ring & ~pending;
+      assign reloaded = ~reload_wanted | follow;
+    end else begin : g_no_reload
+      assign reload_answer = 1'b0;
+      assign reloaded = 1'b1;
+    end
   end else begin : g_no_handshake
     assign pending = 1'b0;
     assign load = 1'b0;
+    assign reload_answer = 1'b0;
+    assign reloaded = 1'b1;
   end
 
   // shadow copies

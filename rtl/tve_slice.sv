@@ -45,6 +45,7 @@ module tve_slice
   logic [2:0]                    shadow_edge_log2;
   logic [1:0]                    shadow_threshold;
   logic [1:0]                    shadow_vertex_bits;
+  logic                          config_reloaded;
   logic                          order_error;
 
   // lane to edge test
@@ -160,6 +161,7 @@ module tve_slice
     .threshold   (shadow_threshold),
     .vertex_bits (shadow_vertex_bits),
     .commit      (),
+    .reloaded    (config_reloaded),
     .status      ({7'd0, order_error})
   );
 
@@ -173,6 +175,7 @@ module tve_slice
     .shadow_edge_log2   (shadow_edge_log2),
     .shadow_threshold   (shadow_threshold),
     .shadow_vertex_bits (shadow_vertex_bits),
+    .reloaded           (config_reloaded),
     .out_valid          (beat_valid),
     .out_ready          (beat_ready),
     .out_x              (beat_x),

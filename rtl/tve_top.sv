@@ -347,6 +347,7 @@ module tve_top
     .threshold   (),
     .vertex_bits (),
     .commit      (commit),
+    .reloaded    (),
     .status      (8'd0)
   );
 
@@ -366,6 +367,7 @@ module tve_top
     .threshold   (),
     .vertex_bits (),
     .commit      (),
+    .reloaded    (),
     .status      (frames)
   );
   /* verilator lint_on PINCONNECTEMPTY */

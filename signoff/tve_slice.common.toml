@@ -68,8 +68,8 @@ reason = "flow/scripts/scan_swap.tcl and scan_stitch.tcl swap the flops and stit
 # clock-domain crossings of the ring station
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_in.order_error", "u_ring_station.g_handshake.acknowledge", "u_ring_station.g_handshake.request"]
-reason = "status bits into ring_clk and the write handshake's request and acknowledge toggles, each through two flops of tve_sync"
+from = ["u_lane_in.order_error", "u_ring_station.g_handshake.acknowledge", "u_ring_station.g_handshake.request", "u_ring_station.g_handshake.g_reload.reload_request"]
+reason = "status bits into ring_clk, the write handshake's request and acknowledge toggles and the reload request after rst_n, each through two flops of tve_sync"
 
 [[crossing]]
 scheme = "reset"

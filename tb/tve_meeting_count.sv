@@ -413,6 +413,146 @@ module tve_top_meeting (
 
 endmodule
 
+// the reload of one slice station after rst_n, in clk cycles from the edge that first sees
+// reload_request set, and the ring writes around its answer in ring_clk cycles
+module tve_reload_meeting (
+  input logic clk,
+  input logic ring_clk,
+  input logic pin_rst_n,
+  input logic pin_ring_rst_n,
+  input logic rst_n,
+  input logic ring_rst_n,
+  input logic reload_wanted,
+  input logic reload_request,
+  input logic reload_ring,
+  input logic reload_answer,
+  input logic follow,
+  input logic request,
+  input logic pending,
+  input logic write_take,
+  input logic marked_offered,
+  input logic lane_ready
+);
+
+  localparam int SPAN = 64;
+  localparam int BEFORE = 3;
+  localparam int AFTER = 6;
+
+  int since = 0;
+  int shortest = SPAN;
+  bit open = 1'b0;
+  bit answered = 1'b0;
+  bit written = 1'b0;
+  bit stale = 1'b0;
+  longint now = 0;
+  longint cut = -SPAN;
+  bit request_before = 1'b0;
+  bit reload_request_before = 1'b0;
+  bit rst_n_before = 1'b1;
+  bit pin_ring_rst_n_before = 1'b1;
+  bit rst_n_asserted [SPAN];
+  bit ring_asserted [SPAN];
+  bit both_asserted [SPAN];
+  bit held_before = 1'b0;
+  longint held = 0;
+  longint freed_by_ring_reset = 0;
+
+  // rst_n is taken where the station sees it, ring_rst_n at the pin, because the station
+  // sees it only at ring_clk edges
+  always @(posedge clk) begin
+    now++;
+    if (open) since++;
+    // a request cut by rst_n can still be answered after the next release
+    if (rst_n_before && !rst_n && reload_request_before) cut = now;
+    if (reload_request && !reload_request_before) begin
+      open = 1'b1;
+      answered = 1'b0;
+      written = 1'b0;
+      stale = now - cut < SPAN;
+      since = 0;
+    end
+    if (open && since < SPAN) begin
+      if (rst_n_before && !rst_n && pin_ring_rst_n) rst_n_asserted[since] = 1'b1;
+      if (rst_n_before && !rst_n && !pin_ring_rst_n) both_asserted[since] = 1'b1;
+      if (pin_ring_rst_n_before && !pin_ring_rst_n && pin_rst_n) ring_asserted[since] = 1'b1;
+    end
+    if (!rst_n || (!pin_ring_rst_n && pin_rst_n)) begin
+      open = 1'b0;
+    end else if (open) begin
+      // the length is taken from reloads that no write or earlier request met
+      if (write_take) written = 1'b1;
+      if (request != request_before) answered = 1'b1;
+      if (answered && !pending && !reload_ring) begin
+        if (!written && !stale && since < shortest) shortest = since;
+        open = 1'b0;
+      end
+    end
+
+    // marked beats held in front of the lane input, and those let through by a ring reset
+    if (rst_n && marked_offered && !lane_ready && reload_wanted && !follow) held++;
+    if (rst_n && held_before && marked_offered && lane_ready && follow) freed_by_ring_reset++;
+    held_before = rst_n && marked_offered && !lane_ready && reload_wanted;
+
+    request_before = request;
+    reload_request_before = reload_request;
+    rst_n_before = rst_n;
+    pin_ring_rst_n_before = pin_ring_rst_n;
+  end
+
+  longint ring_cycle = 0;
+  longint answer_cycle = -SPAN;
+  longint write_cycle = -SPAN;
+  bit reload_ring_before = 1'b0;
+  bit write_at [BEFORE + AFTER + 1];
+  longint second_answers = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      answer_cycle = -SPAN;
+    end else begin
+      // the first edge that sees reload_ring high is the one that answers, unless a write
+      // is pending then
+      if (reload_ring && !reload_ring_before) begin
+        answer_cycle = ring_cycle;
+        if (ring_cycle - write_cycle <= BEFORE)
+          write_at[int'(write_cycle - ring_cycle) + BEFORE] = 1'b1;
+      end
+      if (write_take) begin
+        write_cycle = ring_cycle;
+        if (ring_cycle - answer_cycle <= AFTER)
+          write_at[int'(ring_cycle - answer_cycle) + BEFORE] = 1'b1;
+      end
+      if (reload_answer && !reload_wanted) second_answers++;
+    end
+    reload_ring_before = reload_ring && ring_rst_n;
+  end
+
+  function automatic string cycles(input bit hits [SPAN]);
+    string text = "";
+    for (int i = 0; i < SPAN; i++) begin
+      if (hits[i]) text = {text, $sformatf(" %0d", i)};
+    end
+    return text;
+  endfunction
+
+  final begin
+    string text = "";
+    for (int i = -BEFORE; i <= AFTER; i++) begin
+      if (write_at[i + BEFORE]) text = {text, $sformatf(" %0d", i)};
+    end
+    $display("MEETING reload_cycles %0d", shortest);
+    $display("MEETING reload_rst_n_asserted_at%s", cycles(rst_n_asserted));
+    $display("MEETING reload_ring_rst_n_asserted_at%s", cycles(ring_asserted));
+    $display("MEETING reload_both_asserted_at%s", cycles(both_asserted));
+    $display("MEETING reload_write_at%s", text);
+    $display("MEETING reload_marked_held %0d", held);
+    $display("MEETING reload_marked_freed_by_ring_reset %0d", freed_by_ring_reset);
+    $display("MEETING reload_second_answers %0d", second_answers);
+  end
+
+endmodule
+
 bind tve_merge tve_merge_meeting u_meeting (
   .clk           (clk),
   .rst_n         (rst_n),
@@ -523,4 +663,24 @@ bind tve_top tve_top_meeting u_meeting (
                    | u_slice2.u_ring_station.pending
                    | u_slice3.u_ring_station.out_valid | u_slice3.u_ring_station.skid_valid
                    | u_slice3.u_ring_station.pending)
+);
+
+bind tve_top tve_reload_meeting u_reload_meeting (
+  .clk            (root_clk),
+  .ring_clk       (root_ring_clk),
+  .pin_rst_n      (rst_n),
+  .pin_ring_rst_n (ring_rst_n),
+  .rst_n          (u_slice1.u_ring_station.rst_n),
+  .ring_rst_n     (u_slice1.u_ring_station.ring_rst_n),
+  .reload_wanted  (u_slice1.u_ring_station.g_handshake.g_reload.reload_wanted),
+  .reload_request (u_slice1.u_ring_station.g_handshake.g_reload.reload_request),
+  .reload_ring    (u_slice1.u_ring_station.g_handshake.g_reload.reload_ring),
+  .reload_answer  (u_slice1.u_ring_station.reload_answer),
+  .follow         (u_slice1.u_ring_station.g_handshake.follow),
+  .request        (u_slice1.u_ring_station.g_handshake.request),
+  .pending        (u_slice1.u_ring_station.pending),
+  .write_take     (u_slice1.u_ring_station.write_take),
+  .marked_offered (u_slice1.u_lane_in.pt_valid
+                   & u_slice1.u_lane_in.pt_data[tve_pkg::LANE_SWITCH]),
+  .lane_ready     (u_slice1.u_lane_in.pt_ready)
 );

@@ -49,13 +49,26 @@ EXPECTED = [
     ("commit_over_partial", None, False),
     ("commit_with_writes_in_ring", "test=resets", True),
     ("slice_writes_taken_in_rst", "test=resets", True),
+    ("reload_marked_held", "test=reload", True),
+    ("reload_marked_freed_by_ring_reset", "test=reload", True),
 ]
 
-# handshake cycles, from the first given, that the reset sweeps of the resets run must each hit;
-# a reset can reach the commit handshake no earlier than its third cycle, because the bench
-# starts it after the commit is taken
-SWEPT = [("slice_rst_n_asserted_at", "slice", 0), ("slice_rst_n_released_at", "slice", 0),
-         ("slice_both_asserted_at", "slice", 0), ("commit_rst_n_asserted_at", "commit", 2)]
+# handshake cycles, from the first given, that the reset sweeps of a run must each hit, and the
+# count that gives the handshake's length; a reset can reach the commit handshake no earlier
+# than its third cycle, because the bench starts it after the commit is taken
+SWEPT = [("test=resets", "slice_rst_n_asserted_at", "slice_handshake_cycles", 0),
+         ("test=resets", "slice_rst_n_released_at", "slice_handshake_cycles", 0),
+         ("test=resets", "slice_both_asserted_at", "slice_handshake_cycles", 0),
+         ("test=resets", "commit_rst_n_asserted_at", "commit_handshake_cycles", 2),
+         ("test=reload", "reload_rst_n_asserted_at", "reload_cycles", 0),
+         ("test=reload", "reload_ring_rst_n_asserted_at", "reload_cycles", 0),
+         ("test=reload", "reload_both_asserted_at", "reload_cycles", 0),
+         ("test=reload", "commit_rst_n_asserted_at", "commit_handshake_cycles", 2)]
+
+# ring writes to u_slice1 in ring_clk cycles from the reload's answer: those that the reload run
+# must take, and those that the station's pending handshake leaves to no run
+WRITES_REACHED = [-2, -1, 0, 3, 4]
+WRITES_BLOCKED = [1, 2]
 
 
 def fail(reason):
@@ -150,21 +163,49 @@ def judge(counts):
         else:
             print(f"PASS  {key}: {value} in {matches[0]}")
 
-    resets = [name for name in counts if name.startswith("test=resets")]
-    if len(resets) != 1:
-        fail("no single resets run")
-    found, cycles = counts[resets[0]]
-    for key, station, first in SWEPT:
-        length = found[f"{station}_handshake_cycles"]
+    def single(run):
+        matches = [name for name in counts if name.startswith(run)]
+        if len(matches) != 1:
+            fail(f"no single run named {run}")
+        return matches[0]
+
+    for run, key, length_key, first in SWEPT:
+        name = single(run)
+        found, cycles = counts[name]
+        length = found[length_key]
         missing = sorted(set(range(first, length)) - cycles[key])
         if length == 0 or length >= 64 or missing:
-            print(f"FAIL  {key}: handshake of {length} cycles, not hit at {missing}")
+            print(f"FAIL  {key}: {length}-cycle span in {name}, not hit at {missing}")
             failed = True
         else:
-            print(f"PASS  {key}: cycles {first} to {length - 1} of the {length}-cycle handshake")
+            print(f"PASS  {key}: cycles {first} to {length - 1} of the {length}-cycle span "
+                  f"in {name}")
+
+    reload = single("test=reload")
+    taken = counts[reload][1]["reload_write_at"]
+    missing = sorted(set(WRITES_REACHED) - taken)
+    if missing:
+        print(f"FAIL  reload_write_at: no write at {missing} in {reload}")
+        failed = True
+    else:
+        print(f"PASS  reload_write_at: writes at {WRITES_REACHED} in {reload}")
+    blocked = [name for name, (_, cycles) in counts.items()
+               if cycles["reload_write_at"] & set(WRITES_BLOCKED)]
+    if blocked:
+        print(f"FAIL  reload_write_at: a write at {WRITES_BLOCKED} in {', '.join(blocked)}")
+        failed = True
+    else:
+        print(f"PASS  reload_write_at: none at {WRITES_BLOCKED} in any run")
+
+    resets = single("test=resets")
     for key in ("commit_rst_n_released_at", "slice_ring_rst_n_asserted_at"):
-        print(f"      {key}: cycles {sorted(cycles[key])}")
-    print(f"      ring_out_valid_in_ring_rst: {found['ring_out_valid_in_ring_rst']}")
+        print(f"      {key}: cycles {sorted(counts[resets][1][key])}")
+    print(f"      commit_rst_n_released_at in {reload}: cycles "
+          f"{sorted(counts[reload][1]['commit_rst_n_released_at'])}")
+    print(f"      reload_write_at in {reload}: cycles {sorted(taken)}")
+    second = sum(found["reload_second_answers"] for found, _ in counts.values())
+    print(f"      reload_second_answers: {second}")
+    print(f"      ring_out_valid_in_ring_rst: {counts[resets][0]['ring_out_valid_in_ring_rst']}")
     return failed
 
 

@@ -22,6 +22,7 @@ set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_cells {u_ring_station.g_handshake.request*}] -to [get_cells {u_ring_station.g_handshake.u_request_sync.meta*}]
 set_false_path -hold -from [get_cells {u_ring_station.g_handshake.acknowledge*}] -to [get_cells {u_ring_station.g_handshake.u_acknowledge_sync.meta*}]
 set_false_path -hold -from [get_cells {u_lane_in.order_error*}] -to [get_cells {u_ring_station.g_status*.u_status_sync.meta*}]
+set_false_path -hold -from [get_cells {u_ring_station.g_handshake.g_reload.reload_request*}] -to [get_cells {u_ring_station.g_handshake.g_reload.u_reload_sync.meta*}]
 # The configuration registers are scan flops. With scan_en at 1 they take SI, so the ring's
 # copies at their D inputs are not captured while shifting.
 set_false_path -hold -from [get_cells {u_ring_station.ring_*}] -to [get_cells {u_ring_station.edge_log2* u_ring_station.frame_log2* u_ring_station.threshold* u_ring_station.vertex_bits*}]

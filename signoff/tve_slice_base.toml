@@ -1,16 +1,0 @@
-include = ["signoff/tve_slice.limits.toml", "signoff/tve_slice.common.toml"]
-name = "tve_slice"
-design = "designs/tve_slice.json"
-
-[files]
-synth = "build/tve_slice/synth.v"
-odb = "build/base/tve_slice/final.odb"
-gds = "build/base/tve_slice/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/tve_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/tve_slice.shift.sdc"]
