@@ -178,8 +178,10 @@ and the slice's shift constraints came with the patch's own file,
 ``tve_slice_eco.shift.sdc``, which a tool reading the slice in shift mode
 takes after ``tve_slice.shift.sdc``.
 Since the patches are folded into the tree, ``make handoff`` takes the
-levels built from the tree, and the lane ready's shift exception is in
-``tve_slice_ready.shift.sdc``, taken in the same way.
+levels built from the tree.
+From release 1.3 the slice's ``pt_ready`` is a flop output, so the slice's
+views have no arc from an input port to ``pt_ready`` and its shift
+constraints have no exception between ports.
 The list below is that of ``make handoff`` on release 1.2's release build
 (``make signoff`` at ``af50a17``, runs/release12.rst, Release build), run
 after ``make signoff`` had ended.

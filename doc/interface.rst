@@ -858,13 +858,14 @@ tree.
        same values.
      - ``+test=reload``, fourth segment
    * - ``COMMIT`` sent at once after ``rst_n``
-     - The marked beat waits in front of each slice's lane input until that
-       slice's reload has loaded, then switches to the ring registers'
-       values.
+     - Each slice's lane input takes the marked beat and holds it until
+       that slice's reload has loaded, then switches to the ring registers'
+       values. The beats behind it wait in the lane, and the port's
+       ``pt_ready`` falls only once the lane's entries are full.
      - ``+test=reload``, fifth segment
    * - ``COMMIT`` in the west station's handshake when ``rst_n`` arrives
      - If the west station had not loaded the commit, it loads it after
-       the release and the marked beat waits as above, so the frame after
+       the release and the marked beat is held as above, so the frame after
        it uses the ring registers' values. If it had, the reset discards
        the commit as in release 1.1, and the reset values stay active
        until the next commit.

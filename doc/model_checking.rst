@@ -635,13 +635,15 @@ is lost at ``ring_rst_n``.
 The skid entry of the hop register is taken as empty.
 
 The west station and the ingress are not modelled.
-A marked beat is offered to the lane input at any ``clk`` edge at which
-``rst_n`` is released and no other marked beat waits.
-The lane input's skid register is taken as empty, so its ``pt_ready`` for
-a marked beat is ``rst_n & reloaded``.
-The beat is taken and switches at the first edge at which ``reloaded`` is
-high, and until then it waits in front of the lane input.
-``rst_n`` discards a waiting beat with the frame.
+A marked beat is taken by the lane input at any ``clk`` edge after the
+first one that sees ``rst_n`` released, since the lane's ready is a
+register that ``rst_n`` clears, and when no other marked beat is held.
+The lane input's other entries are taken as empty.
+The beat switches at the first edge at which ``reloaded`` is high, and
+until then it is held at the lane input's head.
+``rst_n`` clears a held beat with the frame.
+Release 1.2's model let the beat wait in front of the lane input, with the
+lane's ready low, and offered it from the first edge after the release.
 
 .. list-table::
    :header-rows: 1
@@ -733,8 +735,8 @@ The order, settled and marked-beat checks accept that value until
 After both resets, and after ``ring_rst_n`` released while ``rst_n`` is
 asserted, ``rst_n`` has cleared the shadow copy, and the checks then
 require the ring registers' values.
-Because the settled state has no marked beat waiting, the deadlock check
-also shows that every waiting marked beat switches.
+Because the settled state has no marked beat held, the deadlock check
+also shows that every held marked beat switches.
 That a reload never commits holds by construction, because the slice
 station has no commit output and marked beats come only from the abstract
 west station.
@@ -785,23 +787,28 @@ west station.
    * - load takes a ring register that a ring reset is clearing
      - load that keeps a value from before the ring reset
    * - marked beat reaches the slice before its reload has loaded
-     - marked beat that waits
+     - marked beat that is held
    * - marked beat arrives while the reload answer is in flight
      - commit during the reload
-   * - marked beat offered at the first edge after the release
+   * - marked beat taken at the first edge that the registered ready allows
      - first beat after the release
-   * - waiting marked beat switches to the reloaded values
-     - marked beat that waited switches to a written value
+   * - held marked beat switches to the reloaded values
+     - marked beat that was held switches to a written value
+   * - held marked beat released by a ring held in reset
+     - a ring reset during the hold
    * - marked beat passes while the ring is held in reset
-     - marked beat that does not wait on a ring held in reset
+     - marked beat that is not held on a ring held in reset
+   * - ``rst_n`` asserted while a marked beat is held
+     - ``rst_n`` during the hold
+   * - ``ring_rst_n`` asserted while a marked beat is held
+     - ``ring_rst_n`` during the hold
 
 The model leaves out the following.
 
-- Unmarked beats, the lane input's skid and output registers,
+- Unmarked beats, the lane input's second entry and output register,
   ``out_ready`` and the order checks.
-  An unmarked beat never waits for ``reloaded``.
-- The ingress stages in front of the lane input, of which the model keeps
-  only the marked beat that waits.
+  An unmarked beat is never held for ``reloaded``.
+- The ingress stages in front of the lane input.
 - The hop register and its skid entry, reads, responses and the other
   stations.
   Writes reach the station directly.
@@ -814,8 +821,8 @@ The model leaves out the following.
   synchronizers.
   The ingress and the station see the same ``rst_n``.
 - A ring held in reset for ever.
-  Every reset ends in the model, and a marked beat that waits on a ring
-  held in reset is found only by the cover of that case.
+  Every reset ends in the model, and a marked beat held on a ring held in
+  reset is found only by the cover of that case.
 - Clock ratios below three ``clk`` edges in a ``ring_clk`` cycle.
 
 Results and fault found

@@ -238,7 +238,7 @@ Slice pipeline
      - job
      - stages
    * - ``tve_lane_in``
-     - skid register, beat decode, order check
+     - two-entry input with a registered ready, beat decode, order check
      - 1
    * - ``tve_edge_test``
      - cross distances, near flags and along-edge positions of the twelve
@@ -1033,17 +1033,56 @@ that software sends at once after the release.
 The slice station therefore gives the lane input a flag, ``reloaded``,
 which is high when ``reload_wanted`` is clear or the ring is held in reset
 (the state in which the main domain follows the request).
-While ``reloaded`` is low, the lane input's ready to the ingress is low
-whenever the beat offered to it is marked, so a marked beat waits in the
-lane's last ingress stage in front of the slice until the flag rises.
+The lane input takes a marked beat whatever the flag, and holds it at its
+head while ``reloaded`` is low, so the beat does not reach the decode and
+the beats behind it wait.
 Unmarked beats are not held.
-The ready depends on the switch bit of the offered beat, which the ingress
-drives from a register.
-The port's ``pt_ready`` falls only once the lane's entries in front of the
-slice are full.
-The port register takes the first beat after the release at the first
-edge allowed, whatever the slice does.
-A marked beat never waits on a ring held in reset.
+A marked beat is never held on a ring held in reset.
+
+Lane input
+~~~~~~~~~~
+
+The slice's ``pt_ready`` is a flop output, so no input port of the slice,
+``rst_n`` included, reaches it through logic.
+The lane input takes a beat in every cycle in which its ready is high and
+holds up to two beats: one waiting to advance and one taken in the cycle in
+which the ready falls.
+The ready is set for the next cycle when fewer than two beats will be held
+after the edge.
+A beat that meets an empty lane input goes straight to the decode, so the
+ingress latency is that of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event at a ``clk`` edge
+     - lane input
+   * - ``rst_n`` seen asserted
+     - both entries cleared, ready low from the next cycle
+   * - first edge that sees ``rst_n`` released
+     - ready high from the next cycle
+   * - beat taken, lane empty, decode free and the beat not held
+     - the beat advances, nothing is stored
+   * - beat taken and the head cannot advance
+     - stored behind the head; the ready falls when both entries are full
+   * - head advances
+     - the second entry, or a beat taken at that edge, becomes the head
+   * - marked head with ``reloaded`` low
+     - held, and the beats behind it wait
+
+The ready falls one edge later than the logic on ``rst_n`` of release 1.2
+did, and rises one edge later after the release.
+The ingress's last station in front of the slice takes ``rst_n`` from a
+reset pipeline of the same depth, so both enter and leave reset in the same
+cycle.
+A beat that the slice takes at the edge at which it enters reset is cleared
+there, and the station clears its own copy at the same edge.
+The port register takes the first beat after the release at the first edge
+allowed, whatever the slice does, and the port's ``pt_ready`` falls only
+once the lane's entries in front of the slice are full.
+Release 1.2 held the marked beat in the lane's last ingress stage by
+gating the slice's ready with the switch bit of the offered beat, which
+left a path from ``pt_data`` to ``pt_ready`` through the slice.
 
 ``ring_rst_n`` alone, both resets together and ``ring_rst_n`` released
 while ``rst_n`` is asserted behave as in release 1.1.
@@ -1239,8 +1278,9 @@ shadow copy that the reload left.
      - one reload follows the last release
    * - fifth
      - ``COMMIT`` sent at once after ``rst_n``
-     - the marked beat waits for the reload and switches to the written
-       values; the first beat after the release is taken at the first edge
+     - the marked beat is held in each slice's lane input until the reload
+       has loaded, and switches to the written values; the first beat after
+       the release is taken at the first edge
    * - sixth
      - ``rst_n`` in each ``clk`` cycle of the west station's commit
        handshake

@@ -23,7 +23,7 @@ type
     reload_wanted : boolean;
     reload_request : boolean;
     shadow : id_t;
-    waiting : boolean;
+    held : boolean;
   end;
 
   ring_t : record
@@ -123,7 +123,7 @@ end;
 function quiet() : boolean;
 begin
   return main.rst_n & ring.ring_rst_n & main.settled = 2 & ring.settled = 2
-    & main.running_meta & main.ring_running & !main.waiting
+    & main.running_meta & main.ring_running & !main.held
     & !main.reload_wanted & !main.reload_request & !ring.reload_meta & !ring.reload_ring & !ring.offered
     & main.request_meta = ring.request & main.request_main = ring.request
     & main.acknowledge = ring.request
@@ -143,7 +143,7 @@ ruleset acknowledge : boolean do
     main.reload_wanted := true;
     main.reload_request := false;
     main.shadow := 0;
-    main.waiting := false;
+    main.held := false;
 
     ring.ring_rst_n := false;
     ring.settled := 0;
@@ -168,9 +168,11 @@ ruleset acknowledge : boolean do
   end;
 end;
 
+-- the lane input's ready is a register that rst_n clears, so the first beat after the
+-- release is taken at the second edge
 function clk_events(beat : boolean; reset : boolean) : boolean;
 begin
-  return (!beat | (main.rst_n & !main.waiting & commits_left > 0))
+  return (!beat | (main.rst_n & main.settled > 0 & !main.held & commits_left > 0))
     & (!reset | !main.rst_n | resets_left > 0);
 end;
 
@@ -223,7 +225,7 @@ begin
   end;
 
   loaded := clk_edge & load();
-  switched := clk_edge & main.rst_n & (main.waiting | beat) & reloaded();
+  switched := clk_edge & main.rst_n & (main.held | beat) & reloaded();
   took := ring_edge & write_take(arrives);
   answered := ring_edge & reload_answer();
   ring_cleared := ring_edge & !ring.ring_rst_n;
@@ -265,6 +267,7 @@ begin
     cover "second answer after the reload has loaded" !main.reload_wanted & main.rst_n;
   end;
   if reset & main.rst_n then
+    cover "rst_n asserted while a marked beat is held" main.held;
     cover "rst_n asserted again at the first edge after its release" main.settled = 0;
     cover "rst_n asserted before the reload request is set"
       main.settled = 2 & main.reload_wanted & !main.reload_request;
@@ -276,6 +279,9 @@ begin
     cover "rst_n asserted after the reload has loaded, before the ring side has its acknowledge"
       !main.reload_wanted & last_toggle = by_reload & ring.acknowledge_ring != main.acknowledge;
   end;
+  if ring_reset & ring.ring_rst_n then
+    cover "ring_rst_n asserted while a marked beat is held" main.held & main.rst_n;
+  end;
   if ring_reset & !ring.ring_rst_n then
     cover "ring_rst_n asserted during the reload and released while rst_n is asserted"
       reset_in_reload & !main.rst_n;
@@ -284,10 +290,11 @@ begin
     cover "marked beat reaches the slice before its reload has loaded" !reloaded();
     cover "marked beat arrives while the reload answer is in flight"
       main.reload_wanted & ring.request != main.acknowledge;
-    cover "marked beat offered at the first edge after the release" main.settled = 0;
+    cover "marked beat taken at the first edge that the registered ready allows" main.settled = 1;
   end;
   if switched then
-    cover "waiting marked beat switches to the reloaded values" main.waiting & main.shadow > 0;
+    cover "held marked beat switches to the reloaded values" main.held & main.shadow > 0;
+    cover "held marked beat released by a ring held in reset" main.held & main.reload_wanted & follow();
     cover "marked beat passes while the ring is held in reset" main.reload_wanted & follow();
   end;
   if loaded then
@@ -313,7 +320,7 @@ begin
       m.reload_wanted := true;
       m.reload_request := false;
       m.shadow := 0;
-      m.waiting := false;
+      m.held := false;
     else
       m.request_meta := request_in;
       m.request_main := main.request_meta;
@@ -328,11 +335,11 @@ begin
         m.reload_wanted := false;
       end;
 
-      -- lane input, marked beat waits in front of it
+      -- lane input, a marked beat is taken and held at its head
       if switched then
-        m.waiting := false;
+        m.held := false;
       elsif beat then
-        m.waiting := true;
+        m.held := true;
       end;
     end;
 
