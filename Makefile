@@ -203,7 +203,7 @@ clean-top:
 
 # test targets (test, model, ci-*) follow
 
-.PHONY: test model model-test ci ci-functions ci-function ci-flow ci-early reset-x latency slvt bench-checks \
+.PHONY: test model model-test lane-in-broken ci ci-function ci-flow ci-early reset-x latency slvt bench-checks \
 	rec-out-formal ingress-equiv meeting-count rate-account
 
 # README test command, as CI runs it
@@ -216,6 +216,8 @@ model:
 	model/murphi/run_models.sh
 
 ci-function: model-test
+	tools/lane_in_test.sh
+	$(MAKE) lane-in-broken
 	signoff run signoff/tve_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_tve_top
 	signoff run signoff/tve_slice.toml --only lock,design,bench,coverage -j 6 --out $(BUILD)/signoff/ci_tve_slice
 	tools/reset_x_check.sh
@@ -227,6 +229,7 @@ ci-function: model-test
 
 ci-flow: slice-place
 	python3 tools/floorplan_check.py
+	$(MAKE) ready-paths
 
 ci-early: slice-place
 	$(MAKE) top-synth SLICE_VIEWS=placed
@@ -240,6 +243,19 @@ ci:
 
 reset-x:
 	tools/reset_x_check.sh
+
+# every broken copy of tests/cases/lane_in_broken.sh must fail one of the lane input's tests
+lane-in-broken:
+	rm -rf $(BUILD)/lane_in_broken
+	tests/cases/lane_in_broken.sh rtl/tve_lane_in.sv $(BUILD)/lane_in_broken
+	for copy in $(BUILD)/lane_in_broken/*.sv; do \
+		if tools/lane_in_test.sh $$copy > $$copy.log 2>&1; then \
+			echo "LANE IN BROKEN FAIL: $$copy passes every test"; exit 1; \
+		fi; \
+		echo "caught $$(basename $$copy .sv): $$(grep -c ': FAIL' $$copy.log) tests fail"; \
+	done; \
+	[ -n "$$(ls $(BUILD)/lane_in_broken/*.sv)" ] || { echo "LANE IN BROKEN FAIL: no copies"; exit 1; }
+	@echo "LANE IN BROKEN PASS"
 
 bench-checks:
 	tools/bench_checks.sh
@@ -281,13 +297,18 @@ slvt: slice-synth
 	python3 tools/slvt_share.py $(BUILD)/tve_slice/synth.v $(BUILD)/tve_top/synth.v
 
 # sign-off of both levels from a clean build, then the project's own checks
-.PHONY: signoff signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival floorplan-check handoff
+.PHONY: ready-paths signoff signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival floorplan-check handoff
 
 signoff-slice: slice-route
 	signoff run signoff/tve_slice.toml -j 7 --out $(BUILD)/signoff/tve_slice
 
 signoff-top: top-route
 	signoff run signoff/tve_top.toml -j 8 --out $(BUILD)/signoff/tve_top
+
+# input ports that reach the slice's pt_ready through logic, on the placed slice: none
+ready-paths: slice-place
+	$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/tools/ready_paths.tcl RUN_LOG_NAME_STEM=ready_paths \
+		TVE_ODB=$(abspath $(BUILD))/tve_slice/placed.odb TVE_SDC_FILE=$(CURDIR)/flow/constraints/tve_slice.func.sdc
 
 # the slice's macros, pins and scan chains on its final database
 floorplan-check: slice-route
@@ -336,8 +357,7 @@ handoff: top-route slice-views
 	done
 	cp flow/constraints/tve_top.func.sdc flow/constraints/tve_top.shift.sdc $(HANDOFF)/tve_top/
 	cp $(BUILD)/tve_slice/views/tve_slice.lef $(BUILD)/tve_slice/views/tve_slice_*.lib $(HANDOFF)/tve_slice/
-	cp flow/constraints/tve_slice.func.sdc flow/constraints/tve_slice.shift.sdc flow/constraints/tve_slice_ready.shift.sdc \
-		$(HANDOFF)/tve_slice/
+	cp flow/constraints/tve_slice.func.sdc flow/constraints/tve_slice.shift.sdc $(HANDOFF)/tve_slice/
 	$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff \
 		TVE_ODB=$(abspath $(BUILD))/tve_top/final.odb TVE_LEF=$(abspath $(HANDOFF))/tve_top/tve_top.lef
 	for corner in slow typical fast; do \

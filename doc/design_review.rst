@@ -344,3 +344,121 @@ stops on an ``.odb`` start that equals the final database.
        once, in the specification, with its derivation.
      - not covered by a test; the bound follows from the synchronizer
        depths
+
+Release 1.3 review
+------------------
+
+The release 1.3 plan (release 1.2's change taken into the RTL, the slice's
+lane ready from a register, area recovered at the top and spares created
+in placement) was read once against release 1.2's RTL and patches, the
+flow's hooks and the notes of ``signoff`` on closing, which gave rows 23 to
+27.
+The amendment to the specification, the interface and the integration
+notes for the registered lane ready was then read once by a reader who had
+no part in it, with the requirements and the specification, which gave the
+rows after 27.
+Where a cover below has not run yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - failing case
+     - severity
+     - fix
+     - cover
+   * - 23: An area cut in a merge table is checked only by the bench.
+       Narrowing ``in_position``, ``oldest`` or ``limit``, or changing the
+       release walker's group map, alters the pairing, limit and release
+       rules, and the bench's one 64-across frame (``+test=large``) does
+       not reach them, so a double or lost completion can pass every run.
+     - can ship a wrong merge
+     - Counters and pointers stay sized for 64 nodes across, not for the
+       4 across of full rate. A change to the state of a merge table or a
+       plane sequencer is made first in the exchange and merge-pipeline
+       models, which must pass before the RTL changes.
+     - ``model/murphi/exchange.m`` and ``merge_pipeline.m`` with each such
+       change, then the bench and ``tools/bench_checks.sh``
+   * - 24: Release 1.2's patches describe the marked beat's wait as the
+       lane's ready held low. With a registered ready the beat is taken and
+       held inside the lane input, so the meeting counters of
+       ``+test=reload`` read 0 and fail, and the specification, the
+       interface and ``reload.m`` describe a wait that no longer happens.
+     - no check covers the new hold
+     - The specification, the interface and ``reload.m`` hold the marked
+       beat in the lane input. The counters count the held entry with the
+       reload not loaded, and its release by the reload or by a ring held
+       in reset.
+     - ``model/murphi/reload.m``, the meeting counts of ``+test=reload``,
+       and the lane input's directed tests (``tools/lane_in_test.sh``)
+   * - 25: Spares added after global placement miss the scan stitch, which
+       runs in the global-placement hook, so the spare flops would lie on
+       no chain and the top's chains would stay unbalanced. Logic spares
+       inserted before the stitch without being fixed drift off the grid
+       in the final placement and repair.
+     - blocks the scan check
+     - The spares are created in the global-placement hook ahead of the
+       stitch. Logic spares are fixed on the grid with ``dont_touch``, and
+       spare flops are placed on the grid and left free, because a
+       ``dont_touch`` flop stops the clock tree builder.
+     - ``tools/floorplan_check.py`` counting every spare flop on a chain,
+       ``tools/scan_shift.sh`` at both levels, the top's chain lengths
+       within one stage
+   * - 26: DRT-1231 is raised by the hold ECO's incremental detailed route
+       on nets that the ECO did not touch, and routing those nets again
+       cures it. Without the bounded retry a new placement stops ``make
+       signoff`` hours in, at a pin that cannot be known in advance.
+     - can stop the release build
+     - The bounded retry (``flow/eco_hold_retry.sh``) stays as the
+       workaround for the router's behaviour.
+     - the release build's run record lists each attempt
+   * - 27: The flow derives each die from its synthesized netlist. The
+       slice had 35 um2 of cell area in hand before its die steps to
+       15,381 um2 against the locked 15,250 um2, which takes the top to
+       101,495 um2 against 100,800 um2.
+     - can fail the locked outline goals
+     - The outlines follow the flow's rule. A die that steps over its
+       locked goal at the first floorplan of RTL freeze 1.3 is listed in
+       ``signoff/pending`` as misstated for this release, with the
+       floorplan's figure.
+     - both die areas at the first floorplan, in the physical plan
+   * - 28: A flop ready cannot fall in the first cycle of the slice's
+       reset. The ingress's last station still offers its beat in that
+       cycle, so a beat crosses the slice's port while the logic behind it
+       is in reset, which the requirements forbid, although both sides
+       clear it at the next edge.
+     - wrong behaviour at the slice's port
+     - The top gates the valid into each slice with that slice's ``rst_n``
+       from the reset pipeline, a flop output, so no path reaches the
+       slice's ready.
+     - the bound check ``tve_lane_reset_check`` in
+       ``tools/bench_checks.sh`` on every run. The bench's lanes have
+       drained when a slice's reset begins, so no run reaches the case,
+       with the gate or without it (runs/release13.rst, Lane ready)
+   * - 29: A ``ring_rst_n`` during the reload after a ``COMMIT`` sent at
+       once after ``rst_n`` releases the held marked beat in every slice
+       whose reload has not loaded, with the reset values, while a slice
+       whose reload has loaded keeps the written values, so the marked
+       frame can mix configurations.
+     - wrong behaviour against the documents
+     - The specification and the interface give the outcome slice by
+       slice, and the integration notes forbid ``ring_rst_n`` alone in
+       that window unless ``rst_n`` follows it.
+     - not covered by a test: in zero-delay simulation the four stations
+       resolve their requests in the same cycle
+   * - 30: The documents named ``+test=reload`` for a hold during a ring
+       reset, but described every segment as committing after its resets,
+       so no marked beat would be held while the ring is in reset.
+     - wrong document
+     - The seventh segment is described as it runs: a ``COMMIT`` at once
+       after ``rst_n`` and ``ring_rst_n`` 11 ns later, while every slice
+       holds its marked beat.
+     - ``tools/meeting_count.py``: ``reload_marked_freed_by_ring_reset``
+       in ``+test=reload``
+   * - 31: The deadlock section said that every wait is for a position,
+       and a marked beat held for its reload is not.
+     - wrong document
+     - A bullet gives the hold's bound: the slice's own reload, at most
+       48 ns after the release, or a ring held in reset.
+     - ``model/murphi/reload.m`` (deadlock check: every held marked beat
+       switches)

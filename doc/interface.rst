@@ -152,7 +152,9 @@ Slice ports
    * - ``pt_valid``, ``pt_data``, ``pt_ready``
      - in, in, out
      - 1, 64, 1
-     - the slice's lane
+     - the slice's lane; ``pt_ready`` is a flop output that falls one
+       ``clk`` edge after ``rst_n`` and rises one edge after its release,
+       and the top gates ``pt_valid`` with the slice's ``rst_n``
    * - ``bw_up_valid``, ``bw_up_data``
      - out
      - 1, 71
@@ -871,9 +873,13 @@ tree.
        until the next commit.
      - ``+test=reload``, sixth segment
    * - ``ring_rst_n`` asserted during the reload
-     - The ring registers take their reset values and marked beats do not
-       wait while the ring is held in reset. After the ring's release the
-       reload loads the reset values.
+     - The ring registers take their reset values and marked beats are not
+       held while the ring is held in reset. In a slice whose reload had
+       not loaded, the held marked beat is released and its frame runs
+       with the reset values, and after the ring's release the reload
+       loads the reset values. A slice whose reload had loaded keeps the
+       written values, so the marked frame can mix the two (Integration
+       notes, Resets).
      - ``+test=reload``, seventh segment and the ``ring_rst_n`` sweep
    * - Both resets together, ``ring_rst_n`` released while ``rst_n`` is
        asserted

@@ -921,6 +921,9 @@ help from the waiter:
   always allowed.
 - A FIFO's head record waits only for smaller keys, which are produced
   within the bounds above.
+- A marked beat held in a lane input waits only for its own slice's
+  reload, which loads at most 48 ns after the release and needs only
+  ``ring_clk``, or until the ring is held in reset.
 
 No side waits on its limit indefinitely.
 A side is held when its next data beat lies at or above L = H + 119.
@@ -1047,8 +1050,11 @@ The slice's ``pt_ready`` is a flop output, so no input port of the slice,
 The lane input takes a beat in every cycle in which its ready is high and
 holds up to two beats: one waiting to advance and one taken in the cycle in
 which the ready falls.
-The ready is set for the next cycle when fewer than two beats will be held
-after the edge.
+The ready is set for the next cycle when no beat will be held after the
+edge, or one beat that was held before it.
+A beat taken at an edge that leaves one beat held therefore lowers the
+ready for one cycle, so that under steady traffic the lane input empties
+after a stall and later beats do not carry an extra cycle.
 A beat that meets an empty lane input goes straight to the decode, so the
 ingress latency is that of release 1.2.
 
@@ -1064,7 +1070,11 @@ ingress latency is that of release 1.2.
    * - beat taken, lane empty, decode free and the beat not held
      - the beat advances, nothing is stored
    * - beat taken and the head cannot advance
-     - stored behind the head; the ready falls when both entries are full
+     - stored behind the head; the ready falls for the next cycle
+   * - beat taken while the head advances from an entry
+     - the taken beat becomes the head; the ready falls for the next cycle
+   * - one beat held and none taken
+     - the ready is high, and a beat taken then fills the second entry
    * - head advances
      - the second entry, or a beat taken at that edge, becomes the head
    * - marked head with ``reloaded`` low
@@ -1075,14 +1085,31 @@ did, and rises one edge later after the release.
 The ingress's last station in front of the slice takes ``rst_n`` from a
 reset pipeline of the same depth, so both enter and leave reset in the same
 cycle.
-A beat that the slice takes at the edge at which it enters reset is cleared
-there, and the station clears its own copy at the same edge.
+In the first cycle of a slice's reset its ready can still be high, so the
+top gates the valid into each slice with that slice's ``rst_n`` from the
+reset pipeline, a flop output, and no beat crosses the slice's port while
+the slice is in reset.
+The station clears the beat that it was offering at the same edge as the
+slice clears its entries.
 The port register takes the first beat after the release at the first edge
 allowed, whatever the slice does, and the port's ``pt_ready`` falls only
 once the lane's entries in front of the slice are full.
 Release 1.2 held the marked beat in the lane's last ingress stage by
 gating the slice's ready with the switch bit of the offered beat, which
 left a path from ``pt_data`` to ``pt_ready`` through the slice.
+
+A ``ring_rst_n`` asserted during the reload releases a held marked beat in
+every slice whose reload has not loaded, and that slice's marked frame then
+runs with the reset values of its shadow copy.
+A slice whose reload loaded before the ring reset arrived keeps the written
+values for the same frame.
+The four stations resolve their requests on their own, so after a
+``COMMIT`` sent at once after ``rst_n`` such a ring reset can leave the
+marked frame with the written values in some slices and the reset values
+in others.
+Software must therefore not assert ``ring_rst_n`` alone between a
+``COMMIT`` sent after ``rst_n`` and the start of the marked frame on every
+lane, or must follow that ring reset with ``rst_n``.
 
 ``ring_rst_n`` alone, both resets together and ``ring_rst_n`` released
 while ``rst_n`` is asserted behave as in release 1.1.
@@ -1288,8 +1315,12 @@ shadow copy that the reload left.
        one loaded before the reset is lost with it, and the commit that
        follows switches to the written values
    * - seventh
-     - ``ring_rst_n`` during the reload
-     - reset values in both domains after the next commit
+     - ``COMMIT`` sent at once after ``rst_n``, and ``ring_rst_n`` asserted
+       11 ns later, while every slice holds its marked beat and before any
+       reload has loaded
+     - the held marked beat is released by the ring reset and its frame
+       runs with the reset values; reset values in both domains after the
+       next commit
    * - sweeps
      - ``rst_n``, ``ring_rst_n`` and both together asserted in each
        ``clk`` cycle from the setting of ``reload_request`` to the return

@@ -43,8 +43,9 @@ module tve_lane_in
   localparam logic [1:0] RESET_THRESHOLD = 2'd1;
   localparam logic [1:0] RESET_VERTEX_BITS = 2'd2;
 
-  logic                 skid_valid;
-  logic [BEAT_BITS-1:0] skid_data;
+  logic [1:0]           entry_valid;
+  logic [BEAT_BITS-1:0] entry_data [2];
+  logic [1:0]           entry_valid_next;
 
   logic [2:0]           active_frame_log2;
   logic [2:0]           active_edge_log2;
@@ -58,6 +59,7 @@ module tve_lane_in
 
   logic                 take;
   logic                 beat_present;
+  logic                 hold;
   logic                 advance;
   logic [BEAT_BITS-1:0] beat;
 
@@ -84,23 +86,46 @@ module tve_lane_in
   logic                 start;
   logic                 close_after;
 
-  // skid register
-  // a marked beat is not taken until the shadow copy has been reloaded after rst_n
-  assign pt_ready = rst_n & ~skid_valid & (reloaded | ~pt_data[LANE_SWITCH]);
+  // lane input entries
+  // The ready is a register, so the lane takes a beat in every cycle that it was high and
+  // holds up to two: the one that arrives as the ready falls, and one waiting to advance. A
+  // beat meets an empty lane at the decode directly. The ready also falls for a cycle when a
+  // beat taken at the edge leaves one held, so that under steady traffic the lane empties
+  // again after a stall and later beats do not carry an extra cycle. A marked beat waits at
+  // the head until the shadow copy has been reloaded after rst_n, and the beats behind it
+  // wait too.
   assign take = pt_valid & pt_ready;
-  assign beat_present = skid_valid | take;
-  assign advance = beat_present & (~out_valid | out_ready);
-  assign beat = skid_valid ? skid_data : pt_data[BEAT_BITS-1:0];
+  assign beat_present = entry_valid[0] | take;
+  assign beat = entry_valid[0] ? entry_data[0] : pt_data[BEAT_BITS-1:0];
+  assign hold = beat_switch & ~reloaded;
+  assign advance = beat_present & ~hold & (~out_valid | out_ready);
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (advance && entry_valid[0]) begin
+      entry_valid_next = {1'b0, entry_valid[1] | take};
+    end else if (take && !advance) begin
+      entry_valid_next = {entry_valid[0], 1'b1};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_valid <= 1'b0;
-      skid_data <= '0;
-    end else if (take && !advance) begin
-      skid_valid <= 1'b1;
-      skid_data <= pt_data[BEAT_BITS-1:0];
-    end else if (advance) begin
-      skid_valid <= 1'b0;
+      entry_valid <= '0;
+      entry_data[0] <= '0;
+      entry_data[1] <= '0;
+      pt_ready <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      pt_ready <= ~entry_valid_next[1] & ~(entry_valid_next[0] & take);
+      if (advance && entry_valid[0]) begin
+        entry_data[0] <= entry_valid[1] ? entry_data[1] : pt_data[BEAT_BITS-1:0];
+      end else if (take && !advance && !entry_valid[0]) begin
+        entry_data[0] <= pt_data[BEAT_BITS-1:0];
+      end
+      if (take && !advance && entry_valid[0]) begin
+        entry_data[1] <= pt_data[BEAT_BITS-1:0];
+      end
     end
   end
 

@@ -40,6 +40,7 @@ module tve_top
   logic [3:0]                      lane_valid;
   logic [3:0][LANE_BITS-1:0]       lane_data;
   logic [3:0]                      lane_ready;
+  logic [3:0]                      slice_valid;
 
   logic [3:1]                      bw_up_valid;
   logic [3:1][UP_BITS-1:0]         bw_up_data;
@@ -105,6 +106,10 @@ module tve_top
     .lane_ready (lane_ready)
   );
 
+  // A slice's registered ready falls one edge after its rst_n, so the valid into a slice is
+  // gated with that slice's reset to keep the lane from moving a beat into a slice in reset.
+  assign slice_valid = lane_valid & slice_rst_n;
+
   // slices, west to east
   // the up buses of the outer planes and the configuration outputs of the
   // top stations are left open
@@ -114,7 +119,7 @@ module tve_top
     .ring_clk       (root_ring_clk),
     .rst_n          (slice_rst_n[0]),
     .ring_rst_n     (slice_ring_rst_n[0]),
-    .pt_valid       (lane_valid[0]),
+    .pt_valid       (slice_valid[0]),
     .pt_data        (lane_data[0]),
     .pt_ready       (lane_ready[0]),
     .bw_up_valid    (),
@@ -146,7 +151,7 @@ module tve_top
     .ring_clk       (root_ring_clk),
     .rst_n          (slice_rst_n[1]),
     .ring_rst_n     (slice_ring_rst_n[1]),
-    .pt_valid       (lane_valid[1]),
+    .pt_valid       (slice_valid[1]),
     .pt_data        (lane_data[1]),
     .pt_ready       (lane_ready[1]),
     .bw_up_valid    (bw_up_valid[1]),
@@ -178,7 +183,7 @@ module tve_top
     .ring_clk       (root_ring_clk),
     .rst_n          (slice_rst_n[2]),
     .ring_rst_n     (slice_ring_rst_n[2]),
-    .pt_valid       (lane_valid[2]),
+    .pt_valid       (slice_valid[2]),
     .pt_data        (lane_data[2]),
     .pt_ready       (lane_ready[2]),
     .bw_up_valid    (bw_up_valid[2]),
@@ -210,7 +215,7 @@ module tve_top
     .ring_clk       (root_ring_clk),
     .rst_n          (slice_rst_n[3]),
     .ring_rst_n     (slice_ring_rst_n[3]),
-    .pt_valid       (lane_valid[3]),
+    .pt_valid       (slice_valid[3]),
     .pt_data        (lane_data[3]),
     .pt_ready       (lane_ready[3]),
     .bw_up_valid    (bw_up_valid[3]),

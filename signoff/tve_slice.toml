@@ -12,4 +12,4 @@ sdc = ["flow/constraints/tve_slice.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/tve_slice.shift.sdc", "flow/constraints/tve_slice_ready.shift.sdc"]
+sdc = ["flow/constraints/tve_slice.shift.sdc"]

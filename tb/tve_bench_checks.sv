@@ -402,6 +402,28 @@ module tve_round_trip_check #(
 
 endmodule
 
+// no lane beat crosses into a slice in reset, although its registered ready falls one edge late
+module tve_lane_reset_check (
+  input logic clk,
+  input logic rst_n,
+  input logic pt_valid,
+  input logic pt_ready
+);
+
+  longint ready_in_reset = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      assert (!(pt_valid && pt_ready))
+        else $error("%m: a lane beat crosses into the slice while it is in reset");
+      if (pt_ready) ready_in_reset++;
+    end
+  end
+
+  final $display("FIGURE lane_ready_in_reset %m %0d", ready_in_reset);
+
+endmodule
+
 bind tve_edge_table tve_bank_access_check u_bank_access_check (
   .clk            (clk),
   .rst_n          (rst_n),
@@ -462,4 +484,11 @@ bind tve_top tve_round_trip_check u_round_trip_check (
   .east_in_position ({u_slice3.u_edge_table.u_west.input_data[9:0],
                       u_slice2.u_edge_table.u_west.input_data[9:0],
                       u_slice1.u_edge_table.u_west.input_data[9:0]})
+);
+
+bind tve_slice tve_lane_reset_check u_lane_reset_check (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .pt_valid (pt_valid),
+  .pt_ready (pt_ready)
 );

@@ -170,13 +170,13 @@ module tve_latency_tb;
   assign slice_beat[1] = dut.u_slice1.u_lane_in.beat;
   assign slice_beat[2] = dut.u_slice2.u_lane_in.beat;
   assign slice_beat[3] = dut.u_slice3.u_lane_in.beat;
-  assign slice_hold[0] = dut.u_slice0.u_lane_in.skid_valid
+  assign slice_hold[0] = (|dut.u_slice0.u_lane_in.entry_valid)
                        | (dut.u_slice0.u_lane_in.beat_present & ~dut.u_slice0.u_lane_in.advance);
-  assign slice_hold[1] = dut.u_slice1.u_lane_in.skid_valid
+  assign slice_hold[1] = (|dut.u_slice1.u_lane_in.entry_valid)
                        | (dut.u_slice1.u_lane_in.beat_present & ~dut.u_slice1.u_lane_in.advance);
-  assign slice_hold[2] = dut.u_slice2.u_lane_in.skid_valid
+  assign slice_hold[2] = (|dut.u_slice2.u_lane_in.entry_valid)
                        | (dut.u_slice2.u_lane_in.beat_present & ~dut.u_slice2.u_lane_in.advance);
-  assign slice_hold[3] = dut.u_slice3.u_lane_in.skid_valid
+  assign slice_hold[3] = (|dut.u_slice3.u_lane_in.entry_valid)
                        | (dut.u_slice3.u_lane_in.beat_present & ~dut.u_slice3.u_lane_in.advance);
 
   // ingress latency

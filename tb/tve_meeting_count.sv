@@ -430,8 +430,8 @@ module tve_reload_meeting (
   input logic request,
   input logic pending,
   input logic write_take,
-  input logic marked_offered,
-  input logic lane_ready
+  input logic marked_held,
+  input logic marked_advance
 );
 
   localparam int SPAN = 64;
@@ -455,6 +455,7 @@ module tve_reload_meeting (
   bit both_asserted [SPAN];
   bit held_before = 1'b0;
   longint held = 0;
+  longint released = 0;
   longint freed_by_ring_reset = 0;
 
   // rst_n is taken where the station sees it, ring_rst_n at the pin, because the station
@@ -488,10 +489,11 @@ module tve_reload_meeting (
       end
     end
 
-    // marked beats held in front of the lane input, and those let through by a ring reset
-    if (rst_n && marked_offered && !lane_ready && reload_wanted && !follow) held++;
-    if (rst_n && held_before && marked_offered && lane_ready && follow) freed_by_ring_reset++;
-    held_before = rst_n && marked_offered && !lane_ready && reload_wanted;
+    // marked beats held in the lane input, released by the reload or by a ring reset
+    if (rst_n && marked_held && reload_wanted && !follow) held++;
+    if (rst_n && held_before && marked_advance && !follow) released++;
+    if (rst_n && held_before && marked_advance && follow) freed_by_ring_reset++;
+    held_before = rst_n && marked_held;
 
     request_before = request;
     reload_request_before = reload_request;
@@ -547,6 +549,7 @@ module tve_reload_meeting (
     $display("MEETING reload_both_asserted_at%s", cycles(both_asserted));
     $display("MEETING reload_write_at%s", text);
     $display("MEETING reload_marked_held %0d", held);
+    $display("MEETING reload_marked_released %0d", released);
     $display("MEETING reload_marked_freed_by_ring_reset %0d", freed_by_ring_reset);
     $display("MEETING reload_second_answers %0d", second_answers);
   end
@@ -680,7 +683,6 @@ bind tve_top tve_reload_meeting u_reload_meeting (
   .request        (u_slice1.u_ring_station.g_handshake.request),
   .pending        (u_slice1.u_ring_station.pending),
   .write_take     (u_slice1.u_ring_station.write_take),
-  .marked_offered (u_slice1.u_lane_in.pt_valid
-                   & u_slice1.u_lane_in.pt_data[tve_pkg::LANE_SWITCH]),
-  .lane_ready     (u_slice1.u_lane_in.pt_ready)
+  .marked_held    (u_slice1.u_lane_in.beat_present & u_slice1.u_lane_in.hold),
+  .marked_advance (u_slice1.u_lane_in.advance & u_slice1.u_lane_in.beat_switch)
 );

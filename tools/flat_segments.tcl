@@ -22,7 +22,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   segment "lane $lane, [lindex $stage_names $lane] to slice $lane" \
     {func shift} from_cells "$last.main_*" to_cells "u_slice$lane/u_lane_in.*"
   segment "lane $lane, ready, slice $lane to [lindex $stage_names $lane]" \
-    {func shift} from_cells "u_slice$lane/u_lane_in.skid_valid*" to_cells "$last.*"
+    {func shift} from_cells "u_slice$lane/u_lane_in.pt_ready*" to_cells "$last.*"
 }
 
 # boundaries: both up buses into the merge input register, the return to both slices

@@ -38,5 +38,5 @@ grep -qE '%Error|Assertion failed' "$out/log.txt" && fail "a bound check failed"
 figures=$(grep -cE '^FIGURE (ingress_latency_lane[0-3]|round_trip_max_boundary[0-2]) [0-9]+$' "$out/log.txt" || true)
 [ "$figures" -eq 7 ] || fail "$figures of 7 figures measured"
 grep -qx 'LATENCY PASS' "$out/log.txt" || fail "bench verdict is not LATENCY PASS"
-[ "$(tail -n 1 "$out/log.txt")" = "ROUND TRIP PASS" ] || fail "round-trip verdict is not ROUND TRIP PASS"
+[ "$(grep "^ROUND TRIP" "$out/log.txt" | tail -n 1)" = "ROUND TRIP PASS" ] || fail "round-trip verdict is not ROUND TRIP PASS"
 echo "LATENCY SCRIPT PASS"

@@ -27,7 +27,7 @@ def probes():
     for index in range(4):
         level = f"u_slice{index}"
         items.append((f"slice_valid_raw[{index}]", level, "u_lane_in.out_valid"))
-        items.append((f"slice_skid_raw[{index}]", level, "u_lane_in.skid_valid"))
+        items.append((f"slice_skid_raw[{index}]", level, "u_lane_in.entry_valid[0]"))
         for offset, field in ((0, "out_x"), (6, "out_y"), (12, "out_z")):
             items += [(f"slice_key_raw[{index}][{offset + bit}]", level, f"u_lane_in.{field}[{bit}]")
                       for bit in range(6)]

@@ -50,6 +50,7 @@ EXPECTED = [
     ("commit_with_writes_in_ring", "test=resets", True),
     ("slice_writes_taken_in_rst", "test=resets", True),
     ("reload_marked_held", "test=reload", True),
+    ("reload_marked_released", "test=reload", True),
     ("reload_marked_freed_by_ring_reset", "test=reload", True),
 ]
 

@@ -1,0 +1,220 @@
+Release 1.3
+===========
+
+Release 1.3 takes release 1.2's change into the RTL and lays both levels
+out again from it.
+The slice's lane ready comes from a register, the top's own logic is
+reduced in area, and the spare cells are created in placement.
+The runs below were made in the development build of ``main`` (commits
+named in each section), with ``build/`` linked to a folder under
+``/var/cache``.
+
+Fold
+----
+
+Release 1.2's patches (RTL, model, case generator, design files, bench
+files and tools) were applied to the tree at ``b1e3b4a``.
+``tools/make_cases.py`` then wrote the cases again: the 30 locked case
+files came out byte for byte, and the new reload case equals the locked
+one, so ``signoff lock`` passes (35 of 35 files).
+The copy, the ECO and base targets, and release 1.1's rebuild target were
+removed, since the tree no longer holds the sources that they rebuilt.
+
+``.ci/run`` at ``b1e3b4a``, in a fresh clone with an empty HOME and
+``NUM_CORES=4``, passed in 873 s (14.6 minutes), against 1,402 s at
+``af50a17``, where the function checks ran twice.
+
+Amendment and review
+--------------------
+
+The amendment (``b238ffb``) makes the slice's ``pt_ready`` a flop output
+and holds a marked beat at the lane input's head until the reload has
+loaded (specification, Reload after ``rst_n`` and Lane input).
+``model/murphi/reload.m`` holds the beat in the lane input and takes the
+first beat at the second edge after the release, since the ready is a
+register that ``rst_n`` clears.
+It passes with 266,560 states and hits all 26 covers, among them
+``rst_n`` and ``ring_rst_n`` asserted while a marked beat is held.
+
+The amendment was read once by a reader who had no part in it, with the
+requirements and the specification, and who worked the five cases of the
+plan.
+The four faults are rows 28 to 31 of the design review (Release 1.3
+review), and each was fixed in the documents or the RTL before the RTL
+change landed.
+The reader found no fault in the second beat held while the first
+advances.
+
+Lane ready
+----------
+
+``tools/ready_paths.tcl`` (``make ready-paths``, also in CI) asks
+OpenSTA, on the placed slice with the functional constraints, for a path
+from each input port to ``pt_ready``, and fails if one exists.
+On the placed slice of ``b1e3b4a`` (release 1.2's RTL, CI's build) it
+fails, as it must:
+
+.. code-block:: text
+
+   ready paths: 135 input ports read, 2 reach pt_ready
+   ready paths: pt_data[37]
+   ready paths: rst_n
+
+   Startpoint: pt_data[37] (input port clocked by clk)
+   Endpoint: pt_ready (output port clocked by clk)
+     235.0  235.0 v input external delay
+      24.8  260.9 v input172/Y (BUFx2_ASAP7_75t_L)
+      53.9  314.7 v _40489_/Y (OA211x2_ASAP7_75t_R)
+      14.5  329.2 ^ _40490_/Y (INVx1_ASAP7_75t_R)
+      48.3  377.5 ^ _40491_/Y (AND3x1_ASAP7_75t_R)
+      33.5  411.0 ^ output351/Y (BUFx2_ASAP7_75t_L)
+
+On the placed slice with the new lane input it passes:
+
+.. code-block:: text
+
+   ready paths: 135 input ports read, 0 reach pt_ready
+
+The shift mode's exception between ``pt_data[37]`` and ``pt_ready``
+(``flow/constraints/tve_slice_ready.shift.sdc``) is removed, and no
+exception replaces it.
+
+Review row 28 added a gate in the top on the valid into each slice.
+``tve_lane_reset_check``, bound into every slice by
+``tools/bench_checks.sh``, asserts that no beat crosses the slice's port
+while the slice's ``rst_n`` is low.
+A short probe that drives such a crossing makes it fail
+(``Assertion failed ... a lane beat crosses into the slice while it is in
+reset``).
+No bench run reaches the case, with the gate or without it: the port
+register stops taking beats when ``rst_n`` is synchronized, four cycles
+before the pipelines reach the slices, and the lanes have drained by then.
+``+test=resets`` and ``+test=reload`` pass without the gate with no
+assertion, and ``+test=resets`` also with the lane's ready held high in
+reset, so the gate is covered only by the check and by reasoning.
+
+The first form of the new lane input set its ready whenever fewer than two
+beats would be held.
+The latency bench (``tools/latency.sh``) then counted 990 of each lane's
+1,024 beats as stalled, against 3 to 9 on release 1.2's RTL: after the
+first stall one beat stayed in the lane input under steady traffic, so
+every later beat carried an extra cycle, and only 34 beats a lane were
+left to measure the ingress latency.
+The ready now also falls for one cycle when a beat taken at an edge leaves
+one beat held, as release 1.2's skid register did, and the lane input
+empties after a stall.
+The amendment's Lane input section was changed with it, after the review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 RTL (CI at ``b1e3b4a``)
+     - first form
+     - lane input as built
+   * - stalled beats, lanes 0 to 3
+     - 3, 5, 7, 9
+     - 990 each
+     - 5, 7, 9, 11
+   * - ingress latency, lanes 0 to 3
+     - 1, 2, 3, 4
+     - 1, 2, 3, 4 (34 samples a lane)
+     - 1, 2, 3, 4
+   * - balanced workload, points a cycle
+     - 4.000
+     - 4.000
+     - 4.000
+   * - two-layer surface, points a cycle
+     - 1.444
+     - 1.444
+     - 1.444
+
+Directed tests
+~~~~~~~~~~~~~~
+
+``tools/lane_in_test.sh`` runs ``tb/tve_lane_in_tb.sv`` on the lane input
+alone, with a model of the lane input written from the specification that
+is checked after every edge, and a monitor that fails if ``pt_ready``
+changes away from a clock edge while every input is toggled within the
+cycle.
+Each test must reach its own events (two beats held, the ready falling and
+rising, a marked beat held with beats behind it, its release and switch, a
+beat taken at the edge that enters reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - case
+     - result
+   * - ``fill``
+     - a beat offered in each cycle around a drop of ready
+     - pass, 428 cycles
+   * - ``reset``
+     - ``rst_n`` in each cycle of a held marked beat (offsets 0 to 6), and
+       under unmarked beats that pass straight to the output
+     - pass, 297 cycles
+   * - ``second``
+     - the second beat held while the first advances
+     - pass, 59 cycles
+   * - ``marked``
+     - a marked beat held for 1 to 12 cycles while the lane behind it
+       keeps offering
+     - pass, 158 cycles
+   * - ``ring_reset``
+     - ``reloaded`` rising while a marked beat is held, as a ring held in
+       reset raises it
+     - pass, 166 cycles
+
+``make lane-in-broken`` (in CI) writes seven broken copies of the lane
+input (``tests/cases/lane_in_broken.sh``) and fails unless each fails a
+test: the ready gated by ``rst_n`` or by the offered beat's switch bit, a
+marked beat passed with ``reloaded`` low, a beat lost when both entries
+fill, every beat held as if marked, an edge that ignores ``rst_n`` when it
+takes a beat, and a ready that rises one edge late after the release.
+The copy that ignores ``rst_n`` first survived every test, because the
+reset test took its beat into a lane that already held a marked beat; the
+``reset`` test then gained the sweep under unmarked traffic, which catches
+it.
+
+An eighth copy sets the output register's start bit while the register
+holds, which is the top bench's surviving control mutant in
+``tve_lane_in`` (below); the ``fill`` test catches it.
+
+Function checks
+~~~~~~~~~~~~~~~
+
+On the working tree of the RTL commit (lane input, top gate and checks),
+in the development build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``signoff --only lock,design,bench,coverage,mutants``, slice
+     - pass: lines 99.617%, branches 99.421%, mutants 27 of 30 and 19 of
+       20 (4 survivors, none in the lane input)
+   * - the same at the top
+     - pass: lines 99.691%, branches 99.563%, mutants 28 of 30 and 17 of
+       20
+   * - ``tools/bench_checks.sh`` (16 runs)
+     - pass, round trip 8 in every run
+   * - ``tools/latency.sh``
+     - pass, ingress 1, 2, 3, 4 cycles by lane
+   * - ``tools/reset_x_check.sh``
+     - pass
+   * - ``tools/meeting_count.py``
+     - pass; in ``+test=reload`` a marked beat is held in ``u_slice1``'s
+       lane input for 83 cycles with the reload not loaded, released by
+       the reload 6 times and by a ring held in reset once
+   * - ``model/murphi/run_models.sh``
+     - pass (exchange 1,790,506 states, merge pipeline 504,882, reload
+       266,560)
+
+The top's five surviving mutants are listed in the ``signoff`` report; one
+is in the lane input (``tve_lane_in.sv:219``, the start bit's hold path in
+``u_slice2``), and ``make lane-in-broken`` shows that the lane input's
+``fill`` test catches the same fault.
+The others are in the edge table, the centroid and the plane sequencer,
+as in release 1.2, and stay listed.
