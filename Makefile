@@ -82,6 +82,7 @@ help:
 	@echo "  slice-route, top-route   clock tree, routing, timing ECO, final report and GDS"
 	@echo "  signoff, handoff         sign-off of both levels and the views for integration"
 	@echo "  clean-slice, clean-top   remove a level's build"
+	@echo "  area-top      cells of the top by instance and kind  doc/area_top.rst.part"
 	@echo "a stage runs again when the content of its inputs changes (stamps in $(BUILD)/LEVEL/)"
 
 # tve_slice
@@ -200,6 +201,19 @@ top-route: top-routed
 
 clean-top:
 	rm -rf $(BUILD)/tve_top
+
+# cells of the top's own logic by instance and kind, against the RTL at AREA_BASE
+.PHONY: area-top area-synth
+AREA_BASE ?= b1e3b4a
+
+area-top: slice-views
+	$(PYTHON) tools/area_top.py --base $(AREA_BASE) --build $(BUILD)/area_top --threads $(NUM_CORES) \
+		> doc/area_top.rst.part
+
+# one synthesis of the top for tools/area_top.py, flat or keeping every module
+area-synth:
+	$(call orfs,tve_top) TVE_RTL=$(abspath $(AREA_RTL)) WORK_HOME=$(abspath $(AREA_WORK)) \
+		SYNTH_HIERARCHICAL=$(AREA_HIERARCHY) SYNTH_MINIMUM_KEEP_SIZE=0 do-yosys-canonicalize do-yosys
 
 # test targets (test, model, ci-*) follow
 
