@@ -19,6 +19,8 @@ module tve_egress
   output logic [7:0]          frames
 );
 
+  logic [REC_BITS-1:0] node_record;
+  logic [REC_BITS-1:0] segment_record;
   logic [OUT_BITS-1:0] frame_end_beat;
   logic [OUT_BITS-1:0] beat;
   logic                take;
@@ -28,8 +30,11 @@ module tve_egress
   logic                send;
 
   // output beat
+  // reserved bits leave as 0, and the segment's type and parity are those of its node
+  assign node_record = {in_node[63:62], 11'd0, in_node[50:0]};
+  assign segment_record = {REC_SEGMENT, 11'd0, in_node[50], 2'd0, in_segment[47:0]};
   assign frame_end_beat = {{REC_BITS{1'b0}}, REC_MARKER, 11'd0, in_parity, 31'd0, 1'b1, 18'd0};
-  assign beat = in_frame_end ? frame_end_beat : {in_segment, in_node};
+  assign beat = in_frame_end ? frame_end_beat : {segment_record, node_record};
 
   // output and skid registers
   assign in_ready = ~skid_valid;

@@ -30,6 +30,10 @@ module tve_reorder_fifo
 
   localparam int DEPTH_BITS = 7;
 
+  // reserved bits and the segment's type and parity are not stored, the egress rebuilds them
+  localparam logic [REC_BITS-1:0] NODE_KEPT = {2'b11, 11'd0, {51{1'b1}}};
+  localparam logic [REC_BITS-1:0] SEGMENT_KEPT = {16'd0, {48{1'b1}}};
+
   logic                  take;
   logic [1:0]            record_type;
   logic                  take_node;
@@ -106,7 +110,7 @@ module tve_reorder_fifo
   // bank region of this slice
   assign write_request = entry_valid & ~stored[DEPTH_BITS];
   assign write_address = write_pointer;
-  assign write_data = {entry_segment, entry_node};
+  assign write_data = {entry_segment & SEGMENT_KEPT, entry_node & NODE_KEPT};
 
   assign read_request = occupied & ({1'b0, head_count} + {2'b00, reading} < 3'd2);
   assign read_address = read_pointer;
