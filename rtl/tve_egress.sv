@@ -30,8 +30,9 @@ module tve_egress
   logic                send;
 
   // output beat
-  // reserved bits leave as 0, and the segment's type and parity are those of its node
-  assign node_record = {in_node[63:62], 11'd0, in_node[50:0]};
+  // reserved bits leave as 0, every beat but a frame end holds a node, and the segment's
+  // type and parity are those of its node
+  assign node_record = {REC_NODE, 11'd0, in_node[50:0]};
   assign segment_record = {REC_SEGMENT, 11'd0, in_node[50], 2'd0, in_segment[47:0]};
   assign frame_end_beat = {{REC_BITS{1'b0}}, REC_MARKER, 11'd0, in_parity, 31'd0, 1'b1, 18'd0};
   assign beat = in_frame_end ? frame_end_beat : {segment_record, node_record};

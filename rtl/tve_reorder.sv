@@ -110,8 +110,8 @@ module tve_reorder
   // ended the frame, or when j holds nothing and its marker covers the key.
   for (genvar slice = 0; slice < 4; slice++) begin : g_head
     assign head_key[slice] = morton_key(head_data[slice][5:0], head_data[slice][11:6], head_data[slice][17:12]);
-    assign head_node[slice] = head_valid[slice] & (head_data[slice][63:62] != REC_MARKER);
-    assign head_end[slice] = head_valid[slice] & (head_data[slice][63:62] == REC_MARKER);
+    assign head_node[slice] = head_valid[slice] & ~head_data[slice][63];
+    assign head_end[slice] = head_valid[slice] & head_data[slice][63];
   end
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_order

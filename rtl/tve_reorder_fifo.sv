@@ -31,7 +31,8 @@ module tve_reorder_fifo
   localparam int DEPTH_BITS = 7;
 
   // reserved bits and the segment's type and parity are not stored, the egress rebuilds them
-  localparam logic [REC_BITS-1:0] NODE_KEPT = {2'b11, 11'd0, {51{1'b1}}};
+  // an entry holds a node record (type 1) or a frame end (type 3), so of the type only bit 63 is kept
+  localparam logic [REC_BITS-1:0] NODE_KEPT = {2'b10, 11'd0, {51{1'b1}}};
   localparam logic [REC_BITS-1:0] SEGMENT_KEPT = {16'd0, {48{1'b1}}};
 
   logic                  take;
