@@ -414,6 +414,17 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0
      - 33,713 placed
      - 100,718 um2
+   * - release 1.3 top cells
+     - ``tve_top``
+     - ``d5977a6``, ``make top-place SLICE_VIEWS=placed`` (4 threads)
+     - detailed placement, slice views from placement
+     - +59.1
+     - 0
+     - +22.4
+     - not routed
+     - not routed
+     - 27,658 synthesized
+     - 432.4 x 231.1 um, 69% at synthesis
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.
@@ -428,10 +439,11 @@ proof), ``runs/release11_rtl.rst`` (the RTL of release 1.1, its checks, its
 layout passes, its clean rebuild and its sign-off build, whose figures the
 README gives for release 1.1), ``runs/sparse_rate.rst`` (the sparse-node
 rate and the three attempts on the surface target) and
-``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3) and
+``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3),
 ``runs/release12.rst`` (release 1.2's amendment, copy, base, patch and ECO
 sign-off in the development build, and its release build, whose figures the
-README gives for release 1.2).
+README gives for release 1.2) and ``runs/top_cells.rst`` (the top's cell
+count for release 1.3).
 
 RTL freeze
 ----------
