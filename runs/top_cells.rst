@@ -149,7 +149,18 @@ Both mutant runs leave the same five survivors, all in the slice's files
 (``tve_centroid``, ``tve_edge_final``, ``tve_plane_sequencer``,
 ``tve_lane_in``, ``tve_edge_table``), within the bars of 26 of 30 and 14
 of 20.
-No mutant was drawn in the lines these changes touch.
+No mutant was drawn in the lines these changes touch, nor with
+``--seed 2`` at ``d5977a6``, whose draw passes as well (26 of 30, 18 of 20).
+That draw leaves six survivors: five in the slice's files and
+``u_merge1.u_table.ren`` stuck at 1, an extra read of the merge table that
+no output uses, which the proof did not decide.
+Three mutants of the changed lines, made by hand, fail all twelve bench
+runs with an output beat mismatch: the node's frame parity dropped from
+the reorder's entry, the segment's parity inverted in the egress, and the
+node told from a frame end by bit 62.
+``signoff run signoff/tve_top.toml --only gatesim -j 4`` at ``d5977a6``
+passes all twelve runs on the synthesized netlist, from three random
+starts and from all ones.
 The merge tables and the plane sequencers are unchanged, so the Murphi
 models were not run again.
 
@@ -183,8 +194,11 @@ Not checked
 -----------
 
 The top was not routed with these sources, so the sign-off checks on its
-netlist and layout (``gatesim``, ``equiv``, ``rtl``, ``structure``,
-``crossings`` and the rest) have not run.
+final netlist and layout (``equiv``, ``rtl``, ``structure``, ``crossings``
+and the rest) have not run.
+``gatesim`` ends in an error for the same reason: its half on the final
+netlist finds no ``build/tve_top/final.odb``, so the check fails as a
+whole although every run on the synthesized netlist passes.
 The ``crossings`` entry for ``u_slice*.rec_data`` in
 ``signoff/tve_top.common.toml`` says that the reorder's registers capture
 the constant bits 61:51; no register of the top reads those bits now, and
