@@ -28,14 +28,22 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 # here and a checker may be reading the copy
 define final
 for file in 6_final.odb:final.odb 6_final.v:final.v 6_final.gds:final.gds 6_final.spef:final.spef \
-	scan_chains.txt:scan_chains.txt; do \
+	scan_chains.txt:scan_chains.txt spares.txt:spares.txt; do \
 	from=$(call results,$(1))/$${file%%:*}; to=$(BUILD)/$(1)/$${file##*:}; \
 	cmp -s $$from $$to || cp $$from $$to || exit 1; \
 done
 endef
 
+# the spares and the scan chains of a level, made at placement and kept from there on
+define placed_lists
+for file in scan_chains.txt spares.txt; do \
+	cmp -s $(call results,$(1))/$$file $(BUILD)/$(1)/$$file || cp $(call results,$(1))/$$file $(BUILD)/$(1)/$$file || exit 1; \
+done
+endef
+
 SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/rtl_files.py
-FLOW_SCRIPTS := $(filter-out %/image.tcl %/report.tcl %/views.tcl,$(wildcard flow/scripts/*.tcl)) flow/floorplan.py
+FLOW_SCRIPTS := $(filter-out %/image.tcl %/report.tcl %/views.tcl,$(wildcard flow/scripts/*.tcl)) flow/floorplan.py \
+	flow/spares/spares.tcl flow/spares/spares_post_place.tcl flow/spares/spares_util.tcl
 # scripts that only the top's settings call
 TOP_SCRIPTS := flow/scripts/clock_arrival.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_memories.tcl \
 	flow/scripts/ring_tree.tcl flow/scripts/leaf_split.tcl \
@@ -96,6 +104,7 @@ slice-place: slice-synth
 		$(call orfs,tve_slice) do-floorplan do-place
 	@cp $(call results,tve_slice)/3_place.odb $(BUILD)/tve_slice/placed.odb
 	@cp $(call results,tve_slice)/3_place.sdc $(BUILD)/tve_slice/placed.sdc
+	@$(call placed_lists,tve_slice)
 	@$(STAMP) $(BUILD)/tve_slice/report.stamp --inputs $(BUILD)/tve_slice/place.stamp flow/scripts/report.tcl -- \
 		$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=3_report \
 		TVE_ODB=$(abspath $(BUILD))/tve_slice/placed.odb TVE_REPORT=$(abspath $(BUILD))/tve_slice/placed.rpt
@@ -170,6 +179,7 @@ top-place: top-synth
 		$(call orfs,tve_top) do-1_synth do-floorplan do-place
 	@cp $(call results,tve_top)/3_place.odb $(BUILD)/tve_top/placed.odb
 	@cp $(call results,tve_top)/3_place.sdc $(BUILD)/tve_top/placed.sdc
+	@$(call placed_lists,tve_top)
 	@$(STAMP) $(BUILD)/tve_top/report.stamp --inputs $(BUILD)/tve_top/place.stamp flow/scripts/report.tcl -- \
 		$(call orfs,tve_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=3_report \
 		TVE_ODB=$(abspath $(BUILD))/tve_top/placed.odb TVE_REPORT=$(abspath $(BUILD))/tve_top/placed.rpt

@@ -2,6 +2,11 @@
 # chains by location (doc/physical.rst, Scan insertion).
 source $::env(TVE_ROOT)/flow/scripts/scan_util.tcl
 
+# spare cells first, so that the stitch takes their flops into the chains of their domains
+if {[env_var_exists_and_non_empty TVE_SPARE_GATES]} {
+  source $::env(TVE_ROOT)/flow/spares/spares.tcl
+}
+
 # a strip's flops walked upward in bins of bin um, west to east and back in turn, so that
 # each link is short
 proc tve_scan_order {insts bin} {

@@ -7,7 +7,8 @@ proc spare_pin_xy {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# free row space
+# Free row space. The hook runs on a global placement whose cells still overlap and will
+# move, so only fixed cells (macros, tap and end cells) and placement blockages take space.
 proc spare_free_space {block} {
   global spare_rows spare_gaps spare_centres spare_order spare_site
   array unset spare_rows
@@ -24,12 +25,17 @@ proc spare_free_space {block} {
   }
   set lowest [tcl::mathfunc::min {*}$bottoms]
 
-  set taken [dict create]
+  set boxes {}
   foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-      continue
+    if {[$inst isFixed]} {
+      lappend boxes [$inst getBBox]
     }
-    set box [$inst getBBox]
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  set taken [dict create]
+  foreach box $boxes {
     set first [expr {int(floor(double([$box yMin] - $lowest) / $height))}]
     set last [expr {int(ceil(double([$box yMax] - $lowest) / $height)) - 1}]
     for {set k $first} {$k <= $last} {incr k} {
@@ -111,13 +117,13 @@ proc spare_spot {width x y} {
 }
 
 # A cell placed on the free spot nearest a point in microns, with padding sites kept free on
-# either side (they take fill later); the spot leaves the free space.
-proc spare_place {block master name x y padding} {
+# either side; the spot leaves the free space.
+proc spare_place {inst x y padding status} {
   global spare_rows spare_gaps spare_site
-  set width [expr {[$master getWidth] + 2 * $padding * $spare_site}]
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $padding * $spare_site}]
   set spot [spare_spot $width [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
   if {$spot eq ""} {
-    utl::error FLW 950 "spares: no free row space for $name near ($x, $y)"
+    utl::error FLW 950 "spares: no free row space for [$inst getName] near ($x, $y)"
   }
   lassign $spot id start
   set gaps {}
@@ -137,11 +143,33 @@ proc spare_place {block master name x y padding} {
   set spare_gaps($id) $gaps
 
   lassign $spare_rows($id) bottom top orient
-  set inst [odb::dbInst_create $block $master $name]
   $inst setOrient $orient
   $inst setLocation [expr {$start + $padding * $spare_site}] $bottom
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus $status
   return $inst
+}
+
+# the median of a station's flops on a clock domain, in microns
+proc spare_station_point {block station domain} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "$station.*" $name] || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -glob [tve_clock_root [$inst findITerm CLK]] $domain] < 0} {
+      continue
+    }
+    lassign [tve_inst_xy $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    utl::error FLW 953 "spares: no $domain flop in $station"
+  }
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle]]
 }
 
 # The ports above a clock net, and whether a clock gate stands between them. Buffers,
@@ -177,76 +205,6 @@ proc spare_clock_source {net} {
     }
   }
   return [list [lsort -unique $ports] $gated]
-}
-
-# Ungated clock leaves by scan domain: nets driven by a clock buffer whose loads are all
-# flop clock pins, as {net {pin points}}.
-proc spare_clock_leaves {block domains} {
-  set leaves [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [tve_net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set points {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] && ![string match ICG* [$master getName]] \
-          && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend points [spare_pin_xy $iterm]
-        continue
-      }
-      # the tree builder's dummy loads (clkload*) drive nothing
-      set drives 0
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-          set drives 1
-        }
-      }
-      if {$drives} {
-        set points {}
-        break
-      }
-    }
-    if {[llength $points] == 0} {
-      continue
-    }
-    lassign [spare_clock_source $net] ports gated
-    if {$gated} {
-      continue
-    }
-    foreach {pattern chains} $domains {
-      if {[lsearch -glob $ports $pattern] >= 0} {
-        dict lappend leaves $pattern [list $net $points]
-        break
-      }
-    }
-  }
-  return $leaves
-}
-
-# the net of a list of {net points} with a point nearest (x, y)
-proc spare_nearest_net {candidates x y} {
-  set best NULL
-  set best_distance 1e30
-  foreach candidate $candidates {
-    lassign $candidate net points
-    foreach point $points {
-      set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $net
-      }
-    }
-  }
-  return $best
 }
 
 # the scan enable net and the outputs of its buffer tree, as {net {pin points}}
@@ -293,93 +251,3 @@ proc spare_read_chains {path} {
   close $file
 }
 
-proc spare_write_chains {path design} {
-  global spare_chain_head spare_chain_names
-  set file [open $path w]
-  puts $file "# scan chains of $design, written by flow/spares/spares.tcl from release 1.1's chains with the\
-    spare flops; every stage inverts (QN)"
-  foreach chain [lsort -integer [array names spare_chain_names]] {
-    set names $spare_chain_names($chain)
-    if {[llength $names] == 0} {
-      puts $file "chain $chain stages 0"
-      continue
-    }
-    lassign $spare_chain_head($chain) start end
-    puts $file "chain $chain stages [llength $names] start $start end $end"
-    foreach name $names {
-      puts $file "  $name"
-    }
-  }
-  close $file
-}
-
-# the flop or port whose scan data reaches a net, back through buffers and delay cells
-proc spare_scan_source {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [tve_net_driver $net]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return NULL
-}
-
-# The cost of cutting the link into a receiving flop for a spare at (x, y) whose nearest
-# clock leaf is given: its distance in microns, 40 more where the receiver is on another leaf
-# (the spare then takes that leaf, farther away), 10 more where the scan wire also carries
-# functional loads (it is routed again).
-proc spare_link_cost {receiver x y leaf} {
-  set si [$receiver findITerm SI]
-  lassign [spare_pin_xy $si] sx sy
-  set cost [expr {hypot($sx - $x, $sy - $y)}]
-  if {[[$receiver findITerm CLK] getNet] ne $leaf} {
-    set cost [expr {$cost + 40}]
-  }
-  if {[llength [[$si getNet] getITerms]] > 2} {
-    set cost [expr {$cost + 10}]
-  }
-  return $cost
-}
-
-# the cheapest link of a chain for a spare, as {cost index}; index is the receiver's
-proc spare_best_link {block chain x y leaf} {
-  global spare_chain_names
-  set best [list 1e30 -1]
-  set names $spare_chain_names($chain)
-  for {set index 1} {$index < [llength $names]} {incr index} {
-    set receiver [$block findInst [lindex $names $index]]
-    set cost [spare_link_cost $receiver $x $y $leaf]
-    if {$cost < [lindex $best 0]} {
-      set best [list $cost $index]
-    }
-  }
-  return $best
-}
-
-# The spare takes the place between the receiver at index and the stage ahead of it: its
-# SI takes the receiver's scan wire and its QN drives the receiver's SI on a new net.
-# Returns the scan wire, which is routed again.
-proc spare_cut {block chain index spare} {
-  global spare_chain_names
-  set names $spare_chain_names($chain)
-  set sender [lindex $names [expr {$index - 1}]]
-  set receiver [$block findInst [lindex $names $index]]
-  set si [$receiver findITerm SI]
-  set net [$si getNet]
-  set source [spare_scan_source $net]
-  if {$source eq "NULL" || [$source getName] ne $sender} {
-    utl::error FLW 951 "spares: chain $chain link into [$receiver getName] does not come from $sender"
-  }
-  $si disconnect
-  [$spare findITerm SI] connect $net
-  set link [odb::dbNet_create $block "[$spare getName]_scan"]
-  [$spare findITerm QN] connect $link
-  $si connect $link
-  set spare_chain_names($chain) [linsert $names $index [$spare getName]]
-  return $net
-}

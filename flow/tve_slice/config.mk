@@ -50,6 +50,28 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TVE_ROOT)/flow/scripts/scan_stitch.tcl
 export TVE_SCAN_DOMAINS = clk {0 1 2} ring_clk {3}
 export TVE_SCAN_BIN = 2.16
 
+# Spare cells, made in the stitch's hook ahead of the chains (flow/spares/spares.tcl): a
+# grid cluster holds the gate kinds most used in release 1.1's netlist and two clk flops;
+# the station's cluster holds ring_clk flops, and clk flops and gates for u_ring_station and
+# u_lane_in. The grid covers the core. A tie cell serves at most ten inputs, and the spares
+# of a cluster stand one site apart.
+export TVE_SPARE_PITCH = 30
+export TVE_SPARE_GATES = INVx1_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 2 \
+	AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 \
+	OR2x2_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 OA211x2_ASAP7_75t_R 1 \
+	BUFx2_ASAP7_75t_R 1
+export TVE_SPARE_FLOPS = clk 2
+export TVE_SPARE_STATIONS = u_ring_station
+export TVE_SPARE_STATION_GATES = INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 \
+	AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 \
+	AO21x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1
+export TVE_SPARE_STATION_FLOPS = ring_clk 3 clk 3
+export TVE_SPARE_FLOP = SDFHx1_ASAP7_75t_L
+export TVE_SPARE_TIE = TIELOx1_ASAP7_75t_R
+export TVE_SPARE_TIE_FANOUT = 10
+export TVE_SPARE_PADDING = 1
+export POST_GLOBAL_PLACE_TCL = $(TVE_ROOT)/flow/spares/spares_post_place.tcl
+
 # placement
 export PRE_IO_PLACEMENT_TCL = $(TVE_ROOT)/flow/tve_slice/pins.tcl
 export IO_PLACER_H = M4
