@@ -87,6 +87,9 @@ help:
 	@echo "  top-place     floorplan, macros, pins, grid and placement of tve_top"
 	@echo "  top-image     macro placement picture          $(BUILD)/tve_top/placed.png"
 	@echo "  bumps         supply bump sources of tve_top   signoff/tve_top.bumps.toml"
+	@echo "  spares-check-LEVEL   spare cells and scan chains of the placed level (SPARES_STAGE=final: routed)"
+	@echo "  spares-check-cases   the spares checks on the faults of tests/cases/spares_*.tcl, each must fail"
+	@echo "  scan-shift-placed    scan shift through both placed levels"
 	@echo "  slice-route, top-route   clock tree, routing, timing ECO, final report and GDS"
 	@echo "  signoff, handoff         sign-off of both levels and the views for integration"
 	@echo "  clean-slice, clean-top   remove a level's build"
@@ -237,6 +240,7 @@ ci-function: model-test
 
 ci-flow: slice-place
 	python3 tools/floorplan_check.py
+	$(MAKE) --no-print-directory spares-check-tve_slice
 
 ci-early: slice-place
 	$(MAKE) top-synth SLICE_VIEWS=placed
@@ -299,9 +303,48 @@ signoff-slice: slice-route
 signoff-top: top-route
 	signoff run signoff/tve_top.toml -j 8 --out $(BUILD)/signoff/tve_top
 
-# the slice's macros, pins and scan chains on its final database
+# the slice's macros, pins, scan chains and spares on its final database
 floorplan-check: slice-route
 	python3 tools/floorplan_check.py --odb $(BUILD)/tve_slice/final.odb
+
+# the spare cells and scan chains of a level's placed database, with SPARES_STAGE=final of
+# its final one, or of SPARES_ODB (flow/spares/spares_check.tcl)
+SPARES_STAGE ?= placed
+spares_odb = $(or $(SPARES_ODB),$(abspath $(BUILD))/$(1)/$(SPARES_STAGE).odb)
+.PHONY: spares-check spares-check-cases scan-shift-placed
+spares-check-%:
+	@mkdir -p $(BUILD)/$*
+	@$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/spares/spares_check.tcl RUN_LOG_NAME_STEM=spares_check \
+		TVE_ODB=$(call spares_odb,$*) TVE_SPARES=$(abspath $(BUILD))/$*/spares.txt \
+		TVE_CHAINS=$(abspath $(BUILD))/$*/scan_chains.txt > $(BUILD)/$*/spares_check.log 2>&1; \
+	status=$$?; grep '^spares check' $(BUILD)/$*/spares_check.log || tail -20 $(BUILD)/$*/spares_check.log; exit $$status
+
+spares-check: top-route slice-route
+	$(MAKE) --no-print-directory spares-check-tve_slice spares-check-tve_top SPARES_STAGE=final
+
+# a fault of tests/cases/spares_*.tcl on a copy of the placed slice, with the lines that the
+# checks must print
+spares-case-%:
+	@mkdir -p $(BUILD)/spares_cases
+	@$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/tests/cases/$*.tcl RUN_LOG_NAME_STEM=case_$* \
+		TVE_ODB=$(abspath $(BUILD))/tve_slice/placed.odb TVE_CASE_ODB=$(abspath $(BUILD))/spares_cases/$*.odb \
+		TVE_CASE_EXPECT=$(abspath $(BUILD))/spares_cases/$*.expect > $(BUILD)/spares_cases/$*.log 2>&1
+
+# both spares checks on each fault, which passes only where each check fails with its line
+spares-check-cases: slice-place
+	flow/spares/check_cases.sh $(BUILD) $(basename $(notdir $(wildcard tests/cases/spares_*.tcl)))
+
+# scan shift through both placed levels, on netlists written from their placed databases
+scan-shift-placed: top-place
+	for level in tve_slice tve_top; do \
+		rm -f $(BUILD)/$$level/results/asap7/$$level/base/3_place.odb.v; \
+		$(call orfs,$$level) 3_place.odb.v > /dev/null || exit 1; \
+	done
+	SCAN_OUT=$(BUILD)/scan_shift/placed/tve_slice SCAN_NETLIST=$(call results,tve_slice)/3_place.odb.v \
+		SCAN_CHAINS=$(BUILD)/tve_slice/scan_chains.txt tools/scan_shift.sh tve_slice
+	SCAN_OUT=$(BUILD)/scan_shift/placed/tve_top SCAN_NETLIST=$(call results,tve_top)/3_place.odb.v \
+		SCAN_CHAINS=$(BUILD)/tve_top/scan_chains.txt SCAN_SLICE_NETLIST=$(call results,tve_slice)/3_place.odb.v \
+		SCAN_SLICE_CHAINS=$(BUILD)/tve_slice/scan_chains.txt tools/scan_shift.sh tve_top
 
 scan-shift: top-route
 	tools/scan_shift.sh tve_slice
@@ -327,7 +370,7 @@ clock-arrival: top-route
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-slice top-route || { echo "signoff: signoff-slice or top-route failed"; status=1; }; \
-	for target in signoff-top floorplan-check scan-shift flat-timing latency-netlist clock-arrival reset-x latency slvt; do \
+	for target in signoff-top floorplan-check spares-check scan-shift flat-timing latency-netlist clock-arrival reset-x latency slvt; do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

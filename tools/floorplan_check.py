@@ -20,6 +20,8 @@ PLAN_MACROS = {"fakeram7_256x34": 6, "fakeram7_128x64": 2}
 TOLERANCE = 0.005
 PLAN_SCAN_CHAINS = 4
 PLAN_SCAN_DOMAINS = {0: "clk", 1: "clk", 2: "clk", 3: "ring_clk"}
+PLAN_SPARES = {"flop": 42, "logic": 336, "tie": 75}
+SPARE_PLACE_TOLERANCE = 0.002
 
 
 def dump(odb_path, output):
@@ -40,6 +42,7 @@ def dump(odb_path, output):
         master = inst.getMaster()
         entry = {"name": inst.getName(), "master": master.getName(), "box": box(inst.getBBox()),
                  "orient": inst.getOrient(), "status": inst.getPlacementStatus(),
+                 "dont_touch": inst.isDoNotTouch(),
                  "block": master.isBlock(), "fill": master.getType() == "CORE_SPACER",
                  "area": master.getWidth() * master.getHeight() / unit / unit}
         if master.isBlock():
@@ -158,13 +161,67 @@ def check_scan(scan, chains, domains):
     missing = len(flops) - len(reached)
     if missing:
         problems.append(f"{missing} scan flops are in no chain")
+    for name in sorted(flops):
+        if name.startswith("spare_") and name not in reached:
+            problems.append(f"spare flop {name} is on no chain")
     for name in scan["plain"]:
         if "_sync.meta" not in name:
             problems.append(f"flop {name} is not a scan flop")
     same_tree = [lengths[chain] for chain in lengths if domains.get(chain) == "clk"]
     if same_tree and max(same_tree) - min(same_tree) > 1:
         problems.append(f"scan chains on the clk tree differ in length: {same_tree}")
-    return problems, lengths
+    return problems, lengths, reached
+
+
+def read_spares(path):
+    """Each spare of a spares.txt as name: (master, x, y, domain)."""
+    spares = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        spares[fields[0]] = (fields[1], float(fields[3]), float(fields[4]), fields[5] if len(fields) > 5 else None)
+    return spares
+
+
+def check_spares(layout, spares, reached):
+    """Spare flops on a chain of their domain, gates and tie cells fixed on their grid places."""
+    problems = []
+    instances = {inst["name"]: inst for inst in layout["instances"]}
+    flops = layout["scan"]["flops"]
+    counts = {"flop": 0, "logic": 0, "tie": 0, "on_chain": 0}
+    for name, (master, x, y, domain) in sorted(spares.items()):
+        inst = instances.get(name)
+        if inst is None:
+            problems.append(f"spare {name} is not in the database")
+            continue
+        if domain:
+            counts["flop"] += 1
+            if name not in flops:
+                problems.append(f"spare flop {name} is a {inst['master']}, not a scan flop")
+            elif domain not in flops[name]["clock"]:
+                problems.append(f"spare flop {name} is clocked from {flops[name]['clock']}, not {domain}")
+            elif name in reached:
+                counts["on_chain"] += 1
+            if inst["dont_touch"]:
+                problems.append(f"spare flop {name} is dont_touch, which stops the clock tree builder")
+            continue
+        counts["tie" if master.startswith("TIE") else "logic"] += 1
+        left, bottom, right, upper = inst["box"]
+        off = max(abs((left + right) / 2 - x), abs((bottom + upper) / 2 - y))
+        if off > SPARE_PLACE_TOLERANCE:
+            problems.append(f"spare {name} is {off:.3f} um off its grid place ({x:.3f}, {y:.3f})")
+        if inst["status"] not in ("FIRM", "LOCKED"):
+            problems.append(f"spare {name} is {inst['status']}, not fixed")
+        if not inst["dont_touch"]:
+            problems.append(f"spare {name} is not dont_touch")
+    for kind, planned in PLAN_SPARES.items():
+        if counts[kind] != planned:
+            problems.append(f"{counts[kind]} spare {kind} cells listed, planned {planned}")
+    unlisted = [name for name in flops if name.startswith("spare_") and name not in spares]
+    if unlisted:
+        problems.append(f"{len(unlisted)} spare flops are not in the spares list, first {unlisted[0]}")
+    return problems, counts
 
 
 def settings(path):
@@ -195,7 +252,7 @@ def layer_index(name):
     return int(match.group(1)) if match else 0
 
 
-def check(layout, values):
+def check(layout, values, spares):
     problems = []
     die, core = layout["die"], layout["core"]
 
@@ -296,15 +353,20 @@ def check(layout, values):
     for name, script in (("POST_FLOORPLAN_TCL", "scan_swap.tcl"), ("POST_GLOBAL_PLACE_SKIP_IO_TCL", "scan_stitch.tcl")):
         if not values.get(name, "").endswith(script):
             problems.append(f"settings: {name} does not run {script}")
-    scan_problems, lengths = check_scan(layout["scan"], PLAN_SCAN_CHAINS, PLAN_SCAN_DOMAINS)
+    scan_problems, lengths, reached = check_scan(layout["scan"], PLAN_SCAN_CHAINS, PLAN_SCAN_DOMAINS)
     problems.extend(scan_problems)
-    return problems, utilization
+
+    # spares
+    spare_problems, counts = check_spares(layout, spares, reached)
+    problems.extend(spare_problems)
+    return problems, utilization, lengths, counts
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default="build/tve_slice/placed.odb")
     parser.add_argument("--settings", default="flow/tve_slice/config.mk")
+    parser.add_argument("--spares", default="build/tve_slice/spares.txt")
     parser.add_argument("--dump", help=argparse.SUPPRESS)
     args = parser.parse_args(os.environ.get("FLOORPLAN_CHECK_ARGS", "").split() or None)
 
@@ -312,7 +374,7 @@ def main():
         dump(args.odb, args.dump)
         return 0
 
-    for path in (args.odb, args.settings):
+    for path in (args.odb, args.settings, args.spares):
         if not pathlib.Path(path).is_file():
             print(f"floorplan_check: {path} is missing")
             return 1
@@ -332,9 +394,12 @@ def main():
             return 1
         layout = json.loads(output.read_text())
 
-    problems, utilization = check(layout, settings(args.settings))
+    problems, utilization, lengths, counts = check(layout, settings(args.settings), read_spares(args.spares))
     for problem in problems:
         print(problem)
+    print(f"floorplan_check: chains {[lengths[chain] for chain in sorted(lengths)]},"
+          f" {counts['on_chain']} of {counts['flop']} spare flops on a chain,"
+          f" {counts['logic']} gates and {counts['tie']} tie cells listed")
     if problems:
         print(f"floorplan_check: {len(problems)} violations in {args.odb}")
         return 1

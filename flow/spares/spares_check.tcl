@@ -36,52 +36,41 @@ proc check_tie {iterm} {
   return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
 }
 
+# Wires are judged only on a routed database; a placed one has none.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 # spares
-set leaves [spare_clock_leaves $block $domains]
 set enables [lmap entry [spare_enable_nets $block] {[lindex $entry 0] getName}]
 set file [open $::env(TVE_SPARES)]
-set counts [dict create logic 0 flop 0 tie 0]
+set counts [dict create logic 0 flop 0 tie 0 held 0]
 set flop_domains [dict create]
+set moved 0.0
 foreach line [split [read $file] "\n"] {
   if {$line eq "" || [string match "#*" $line]} {
     continue
   }
-  lassign $line name master cluster x y domain clock enable chain
+  lassign $line name master cluster x y domain
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     lappend problems "$name is not in the database"
     continue
   }
-  if {[[$inst getMaster] getName] ne $master || ![$inst isPlaced]} {
-    lappend problems "$name is not a placed $master"
-  }
-  if {[string match TIE* $master]} {
-    dict incr counts tie
-    set loads 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-      }
-    }
-    if {$loads > $::env(TVE_SPARE_TIE_FANOUT)} {
-      lappend problems "$name drives $loads inputs, over $::env(TVE_SPARE_TIE_FANOUT)"
-    }
-  } elseif {$domain eq ""} {
-    dict incr counts logic
-    if {![$inst isDoNotTouch]} {
-      lappend problems "$name is not dont_touch"
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && ![check_tie $iterm]} {
-        lappend problems "$name/[[$iterm getMTerm] getName] is not tied"
-      }
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend problems "$name/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
-      }
-    }
-  } else {
+  lassign [tve_inst_xy $inst] now_x now_y
+  set distance [expr {hypot($now_x - $x, $now_y - $y)}]
+
+  if {$domain ne ""} {
     dict incr counts flop
     dict set flop_domains $name $domain
+    set moved [expr {max($moved, $distance)}]
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![$inst isPlaced]} {
+      lappend problems "$name is not a placed scan flop"
+    }
     if {[$inst isDoNotTouch]} {
       lappend problems "flop $name is dont_touch"
     }
@@ -92,27 +81,74 @@ foreach line [split [read $file] "\n"] {
     if {$net eq "NULL" || [lsearch -exact $enables [$net getName]] < 0} {
       lappend problems "$name/SE is not on the scan enable tree"
     }
-    set net [[$inst findITerm CLK] getNet]
-    set leaf_nets [expr {[dict exists $leaves $domain] ? [lmap leaf [dict get $leaves $domain] {lindex $leaf 0}] : {}}]
-    if {$net eq "NULL" || [lsearch -exact $leaf_nets $net] < 0} {
-      lappend problems "$name/CLK is not on an ungated $domain leaf"
+    lassign [spare_clock_source [[$inst findITerm CLK] getNet]] ports gated
+    if {[lsearch -glob $ports $domain] < 0 || $gated} {
+      lappend problems "$name/CLK is not on the ungated $domain tree (from {$ports})"
+    }
+  } else {
+    # Gates and tie cells stay fixed on the place that the hook gave them on the grid.
+    dict incr counts [expr {[string match TIE* $master] ? "tie" : "logic"}]
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend problems "$name is a [[$inst getMaster] getName], not $master"
+    }
+    if {![$inst isFixed]} {
+      lappend problems "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {$distance > 0.002} {
+      lappend problems [format "%s is %.3f um off its grid place (%.3f, %.3f)" $name $distance $x $y]
+    }
+    if {[$inst isFixed] && $distance <= 0.002} {
+      dict incr counts held
+    }
+    if {![$inst isDoNotTouch]} {
+      lappend problems "$name is not dont_touch"
     }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
-      lappend problems "net [$net getName] of $name/[[$iterm getMTerm] getName] has no wire"
+  if {[string match TIE* $master]} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+    if {$loads > $::env(TVE_SPARE_TIE_FANOUT)} {
+      lappend problems "$name drives $loads inputs, over $::env(TVE_SPARE_TIE_FANOUT)"
+    }
+  } elseif {$domain eq ""} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![check_tie $iterm]} {
+        lappend problems "$name/[[$iterm getMTerm] getName] is not tied"
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend problems "$name/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+      }
+    }
+  }
+  if {$routed} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+        lappend problems "net [$net getName] of $name/[[$iterm getMTerm] getName] has no wire"
+      }
     }
   }
 }
 close $file
+if {[dict get $counts flop] == 0 || [dict get $counts logic] == 0} {
+  lappend problems "$::env(TVE_SPARES) lists no spare flops or no logic spares"
+}
 
 # chains
 spare_read_chains $::env(TVE_CHAINS)
 set listed [dict create]
 set lengths [dict create]
+set spares_on_chains [dict create]
 foreach {pattern chains} $domains {
   foreach chain $chains {
+    if {![info exists spare_chain_names($chain)]} {
+      lappend problems "chain $chain is not in $::env(TVE_CHAINS)"
+      continue
+    }
     set names $spare_chain_names($chain)
     lassign $spare_chain_head($chain) start end
     dict set lengths $chain [list $pattern [llength $names]]
@@ -132,8 +168,12 @@ foreach {pattern chains} $domains {
       if {[lsearch -glob $ports $pattern] < 0} {
         lappend problems "chain $chain: $name is clocked from {$ports}, not $pattern"
       }
-      if {[dict exists $flop_domains $name] && [dict get $flop_domains $name] ne $pattern} {
-        lappend problems "chain $chain: spare $name belongs to [dict get $flop_domains $name]"
+      if {[dict exists $flop_domains $name]} {
+        if {[dict get $flop_domains $name] ne $pattern} {
+          lappend problems "chain $chain: spare $name belongs to [dict get $flop_domains $name]"
+        } elseif {$source eq $previous || $source eq "$previous/QN"} {
+          dict set spares_on_chains $name $chain
+        }
       }
       set previous $name
     }
@@ -151,6 +191,11 @@ foreach inst [$block getInsts] {
 dict for {name count} $listed {
   if {$count > 1} {
     lappend problems "$name stands in $count chains"
+  }
+}
+dict for {name domain} $flop_domains {
+  if {![dict exists $spares_on_chains $name]} {
+    lappend problems "spare flop $name is not linked into a $domain chain"
   }
 }
 foreach {pattern chains} $domains {
@@ -184,8 +229,11 @@ foreach {pattern chains} $domains {
 foreach problem $problems {
   puts "spares check: $problem"
 }
-puts "spares check: $::env(DESIGN_NAME), [dict get $counts logic] logic spares, [dict get $counts flop] flops,\
-  [dict get $counts tie] tie cells; chains [lmap chain [lsort -integer [dict keys $lengths]] {lindex [dict get $lengths $chain] 1}]"
+puts "spares check: $::env(DESIGN_NAME), [dict get $counts logic] gates and [dict get $counts tie] tie cells,\
+  [dict get $counts held] fixed on their places; [dict size $spares_on_chains] of [dict get $counts flop] spare\
+  flops on a chain of their domain"
+puts [format "spares check: chains %s, spare flops up to %.1f um from their grid places" \
+  [lmap chain [lsort -integer [dict keys $lengths]] {lindex [dict get $lengths $chain] 1}] $moved]
 if {[llength $problems] > 0} {
   puts "spares check: FAIL, [llength $problems] problems"
   exit 1
