@@ -190,6 +190,12 @@ def check_spares(layout, spares, reached):
     instances = {inst["name"]: inst for inst in layout["instances"]}
     flops = layout["scan"]["flops"]
     counts = {"flop": 0, "logic": 0, "tie": 0, "on_chain": 0}
+    # the clock ports that most of each domain's other flops reach
+    usual = {}
+    for domain in set(PLAN_SCAN_DOMAINS.values()):
+        sets = [tuple(flop["clock"]) for name, flop in flops.items()
+                if not name.startswith("spare_") and domain in flop["clock"]]
+        usual[domain] = list(max(set(sets), key=sets.count)) if sets else None
     for name, (master, x, y, domain) in sorted(spares.items()):
         inst = instances.get(name)
         if inst is None:
@@ -199,8 +205,9 @@ def check_spares(layout, spares, reached):
             counts["flop"] += 1
             if name not in flops:
                 problems.append(f"spare flop {name} is a {inst['master']}, not a scan flop")
-            elif domain not in flops[name]["clock"]:
-                problems.append(f"spare flop {name} is clocked from {flops[name]['clock']}, not {domain}")
+            elif flops[name]["clock"] != usual.get(domain):
+                problems.append(f"spare flop {name} is clocked from {flops[name]['clock']},"
+                                f" the {domain} flops from {usual.get(domain)}")
             elif name in reached:
                 counts["on_chain"] += 1
             if inst["dont_touch"]:
@@ -350,7 +357,8 @@ def check(layout, values, spares):
         problems.append("no ring feedthrough pins found")
 
     # scan: chains 0 to 2 on the clk tree, chain 3 on the ring_clk tree
-    for name, script in (("POST_FLOORPLAN_TCL", "scan_swap.tcl"), ("POST_GLOBAL_PLACE_SKIP_IO_TCL", "scan_stitch.tcl")):
+    for name, script in (("POST_FLOORPLAN_TCL", "scan_swap.tcl"), ("POST_GLOBAL_PLACE_SKIP_IO_TCL", "scan_stitch.tcl"),
+                         ("POST_GLOBAL_PLACE_TCL", "spares_post_place.tcl")):
         if not values.get(name, "").endswith(script):
             problems.append(f"settings: {name} does not run {script}")
     scan_problems, lengths, reached = check_scan(layout["scan"], PLAN_SCAN_CHAINS, PLAN_SCAN_DOMAINS)

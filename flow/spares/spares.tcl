@@ -57,6 +57,7 @@ set tie_master [$db findMaster $::env(TVE_SPARE_TIE)]
 set fanout $::env(TVE_SPARE_TIE_FANOUT)
 set padding $::env(TVE_SPARE_PADDING)
 set scan_enable [tve_port_net $block scan_en]
+set clock_nets [dict create]
 set logic_spares {}
 set tied_off {}
 set added {}
@@ -102,11 +103,10 @@ foreach cluster $clusters {
       }
       dict set record [$inst getName] [list $name]
     } else {
-      set clock [$block findBTerm $domain]
-      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-        utl::error FLW 954 "spares: no clock port $domain for [$inst getName]"
+      if {![dict exists $clock_nets $domain]} {
+        dict set clock_nets $domain [spare_domain_clock $block $domain]
       }
-      [$inst findITerm CLK] connect [$clock getNet]
+      [$inst findITerm CLK] connect [dict get $clock_nets $domain]
       [$inst findITerm SE] connect $scan_enable
       lappend inputs [$inst findITerm D]
       dict set record [$inst getName] [list $name $domain]

@@ -45,6 +45,28 @@ foreach net [$block getNets] {
   }
 }
 
+# the clock ports that most ungated flops of each domain reach
+set port_counts [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [spare_clock_source [[$inst findITerm CLK] getNet]] ports gated
+  if {!$gated} {
+    dict incr port_counts $ports
+  }
+}
+set domain_ports [dict create]
+foreach {pattern chains} $domains {
+  set best ""
+  dict for {ports count} $port_counts {
+    if {[lsearch -glob $ports $pattern] >= 0 && ($best eq "" || $count > [dict get $port_counts $best])} {
+      set best $ports
+    }
+  }
+  dict set domain_ports $pattern $best
+}
+
 # spares
 set enables [lmap entry [spare_enable_nets $block] {[lindex $entry 0] getName}]
 set file [open $::env(TVE_SPARES)]
@@ -82,8 +104,10 @@ foreach line [split [read $file] "\n"] {
       lappend problems "$name/SE is not on the scan enable tree"
     }
     lassign [spare_clock_source [[$inst findITerm CLK] getNet]] ports gated
-    if {[lsearch -glob $ports $domain] < 0 || $gated} {
-      lappend problems "$name/CLK is not on the ungated $domain tree (from {$ports})"
+    set wanted [expr {[dict exists $domain_ports $domain] ? [dict get $domain_ports $domain] : ""}]
+    if {$gated || $ports ne $wanted} {
+      lappend problems "$name/CLK is not on the ungated $domain tree of the domain's flops\
+        (reaches {$ports}, they reach {$wanted})"
     }
   } else {
     # Gates and tie cells stay fixed on the place that the hook gave them on the grid.

@@ -172,6 +172,46 @@ proc spare_station_point {block station domain} {
   return [list [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle]]
 }
 
+# The clock net of a domain's registers before the tree: the net that reaches most of the
+# domain's ungated flops. It lies behind the scan clock mux at the top, which a flop on the
+# port's own net would bypass.
+proc spare_domain_clock {block domain} {
+  set counts [dict create]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $counts $name]} {
+      lassign [spare_clock_source $net] ports gated
+      if {$gated || [lsearch -glob $ports $domain] < 0} {
+        dict set counts $name -1
+        continue
+      }
+      dict set counts $name 0
+      dict set nets $name $net
+    }
+    if {[dict get $counts $name] >= 0} {
+      dict incr counts $name
+    }
+  }
+  set best ""
+  dict for {name count} $counts {
+    if {$count > 0 && ($best eq "" || $count > [dict get $counts $best])} {
+      set best $name
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 954 "spares: no ungated $domain flop to take the clock net from"
+  }
+  return [dict get $nets $best]
+}
+
 # The ports above a clock net, and whether a clock gate stands between them. Buffers,
 # inverters and the clock muxes are passed through all their inputs.
 proc spare_clock_source {net} {
