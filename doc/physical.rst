@@ -590,6 +590,8 @@ the scan flops by the clock port that reaches them, cuts the ``clk``
 flops into three upright strips of equal count and walks each strip
 upward in 2.16 um bins, west to east and back in turn.
 The ``ring_clk`` flops form chain 3.
+The spare flops are made at the start of the same hook (Spare cells), so
+they are sorted and stitched with the rest.
 ``SDFHx1`` has only an inverted output, so every stage inverts.
 
 At the top, chain i runs from port ``scan_in[i]`` through the top's own
@@ -853,15 +855,17 @@ The ``slack`` check at the top gives the figure.
 Spare cells
 -----------
 
-Release 1.2 changes the slice as a metal-only ECO, so each level carries
-spare cells in its base layers from the 1.2 base on.
-``flow/spares/spares.tcl`` puts them into release 1.1's routed databases
-(``make base-slice``, ``make base-top``, ``flow/spares.mk``).
-It removes the fill, places every spare on the nearest free row space to
-its cluster's point without moving a cell of release 1.1, routes only the
-nets that it changed, and fills again.
-The set was chosen before the patch was designed, from the kinds that the
-synthesized netlists use most.
+Each level carries spare cells in its base layers, so that a change can be
+made as a metal-only ECO on them, as release 1.2's was.
+From release 1.3 on they are made in the placement flow.
+``flow/spares/spares.tcl`` runs at the start of the scan stitch's hook
+(``POST_GLOBAL_PLACE_SKIP_IO_TCL``), after the first global placement and
+ahead of the stitch, so that the stitch takes every spare flop into a chain
+of its own clock domain and balances the chains with them.
+The set is the one that release 1.2 chose from the kinds that the
+synthesized netlists use most, and each level's ``config.mk`` holds it
+(``TVE_SPARE_*``), so a change to it builds the level again from
+synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -874,45 +878,104 @@ synthesized netlists use most.
        ``OAI21x1``, ``XNOR2x2``, ``AND2x2``, ``OR2x2`` (slice) or a second
        ``AND2x2`` (top), ``AO21x1``, ``OA21x2``, ``OA211x2`` and
        ``BUFx2``, 2 ``SDFHx1`` on ``clk``, 4 ``TIELOx1``
-     - slice: 3 by 6 points, 28.4 by 28.7 um apart over the core; top: 14
-       points, 29 um apart, in one row along the spine at y = 29 um
+     - slice: 3 by 6 points, 28.2 by 28.6 um apart over the core; top: 14
+       points, 29 um apart, in one row along the spine at y = 29.2 um,
+       from the west edge to the reorder banks
    * - slice station
      - 2 ``INVx1``, 2 ``NAND2x1``, 2 ``NOR2x1``, one each of ``AOI21x1``,
        ``OAI21x1``, ``XNOR2x2``, ``AND2x2``, ``AO21x1`` and ``BUFx2``,
        3 ``SDFHx1`` on ``ring_clk``, 3 on ``clk``, 3 ``TIELOx1``
-     - at the median of the station's ``ring_clk`` flops, between the
-       station and the lane input
+     - at the median of the station's ``ring_clk`` flops
    * - top stations
      - 2 ``INVx1``, 2 ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
        ``XNOR2x2``, ``BUFx2``, 3 ``SDFHx1`` on ``ring_clk``, 2
        ``TIELOx1``
-     - beside the west and the east station
+     - at the median of each station's ``ring_clk`` flops
 
 The slice gets 378 spares and 75 tie cells (18 grid clusters of 24 cells
 and the station's 21), and the top 304 spares and 60 tie cells (14
 clusters of 24 and two of 14).
-The spares are 0.94% of the slice's 40,067 cells and 0.91% of the top's
-33,349.
+They are 1.05% of the slice's 35,924 placed cells and 1.06% of the top's
+28,606, tap and end cells aside (runs/spares13.rst).
+With them the stitch gives the slice 1,846, 1,847, 1,847 and 53 stages
+and the top 1,600, 1,600, 1,601 and 106 of its own.
+Every cell of a cluster is placed on the free row space nearest the
+cluster's point, one site apart from the next spare.
+Only macros, tap and end cells and placement blockages count as taken,
+because the cells of the first global placement still overlap and will
+move.
 Logic spares have every input on a tie cell of their cluster (at most ten
-inputs a tie) and their outputs open, and are set ``dont_touch``.
+inputs a tie) and their outputs open.
+They and the tie cells are placed ``FIRM`` and set ``dont_touch``, so that
+placement, repair and the clock tree leave them on their places.
 Spare flops are ``SDFHx1``, the kind that the scan stage leaves, with the
-data input tied.
-Each takes the clock leaf of the flop that follows it in its chain where
-that leaf is an ungated leaf of its own domain, and otherwise the nearest
-such leaf, and its scan enable from the nearest net of the scan enable
-tree.
-It is stitched into its domain's chains at the link that costs least, so
-that full scan holds on the base and after a patch.
-In the slice the ``clk`` chains are kept within one stage of each other.
-The top's chains run on through the four slices and are left as the
-links fall (1,607, 1,599 and 1,595 of the top's own stages, and 106 on
-``ring_clk``): balanced, two of the top's spares took links 60 um away on
-another leaf, whose clock pin slew reached 61.1 ps at TT against 60 ps in
-``signoff``.
-The ring domain has flops only around its stations, so its spare flops sit
-there.
-``spares.txt`` beside each base lists every spare with its cluster, place,
-clock leaf, enable net and chain.
+data input tied and the scan enable on ``scan_en``.
+The clock pin goes on the net that most ungated flops of the domain
+(``clk`` or ``ring_clk``) share before the tree, which at the top is the
+net behind the scan clock mux (``root_clk``, ``root_ring_clk``).
+On the port's own net a spare flop would bypass the mux, so it would not
+shift on ``scan_clk``, and it would miss the ring tree's delay chain
+(485 ps at SS against 900 ps and more for the top's other registers, in a
+trial of the top's clock tree).
+Their scan input and output are left to the stitch.
+They are never set ``dont_touch``, because a ``dont_touch`` flop stops
+the clock tree builder, which reaches them from their own domain like any
+other register.
+
+``flow/spares/spares_post_place.tcl`` (``POST_GLOBAL_PLACE_TCL``) finishes
+the spares after the second global placement.
+The spare flops are held ``FIRM`` through that placement and set
+``PLACED`` after it, so that legalization and the clock tree treat them as
+free cells.
+Left free through it, they followed their chain neighbours, one pair 141
+um from its grid point.
+The first global placement runs without pins, and left the slice's
+station in the north-west corner, about 150 um from where it stands after
+the pins are placed.
+A station's cluster is therefore placed there only for the stitch, and
+the hook moves it to the median of the station's ``ring_clk`` flops as the
+second global placement left them.
+
+``spares.txt`` in the results lists every spare with its master, cluster,
+place and, for a flop, its domain.
+``make slice-place`` and ``make top-place`` copy it beside
+``placed.odb``, and the final step beside ``final.odb``.
+Two checks read it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - what fails
+   * - ``flow/spares/spares_check.tcl``
+     - ``make spares-check-LEVEL`` (placed database),
+       ``SPARES_STAGE=final`` for the final one; ``make spares-check``
+       for both final databases, which ``make signoff`` runs
+     - a spare flop that is not linked into a chain of its domain or
+       whose clock reaches other ports than the domain's flops, a gate
+       or tie cell that is not fixed or has left its place by more than
+       2 nm, a spare with an input not tied, a gate or tie cell not
+       ``dont_touch``, a
+       ``dont_touch`` spare flop, a tie cell with more than ten loads, a
+       scan flop in no chain, chains of one domain that differ by more
+       than one stage, and on a routed database a spare's net without wire
+   * - ``tools/floorplan_check.py``
+     - ``make ci-flow`` (placed slice), ``make floorplan-check`` (final
+       slice)
+     - besides the floorplan: a spare flop on no chain or whose clock
+       reaches other ports than its domain's flops, a gate or tie cell
+       off its place, not fixed or not ``dont_touch``, and counts other
+       than 42 spare flops, 336 gates and 75 tie cells
+
+``make spares-check-cases`` runs both checks on the faults of
+``tests/cases/spares_*.tcl``, each a copy of the placed slice with one
+spare flop taken off its chain or one ``NAND2x1`` spare moved two rows and
+left free.
+It passes only if both checks fail on each fault with the expected line.
+``make scan-shift-placed SLICE_VIEWS=placed`` runs ``tools/scan_shift.sh``
+on netlists written from both placed databases, as CI's flow has no routed
+ones.
 
 .. image:: images/tve_slice_spares.png
 

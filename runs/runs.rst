@@ -431,7 +431,9 @@ rate and the three attempts on the surface target) and
 ``runs/vertex_units.rst`` (synthesis at ``VERTEX_UNITS`` 1, 2 and 3) and
 ``runs/release12.rst`` (release 1.2's amendment, copy, base, patch and ECO
 sign-off in the development build, and its release build, whose figures the
-README gives for release 1.2).
+README gives for release 1.2) and ``runs/spares13.rst`` (release 1.3's
+spare cells in the placement flow, both levels placed with and without
+them).
 
 RTL freeze
 ----------
