@@ -67,7 +67,10 @@ into the bank's pin takes 76 ps:
    u_reorder.g_bank[0].u_bank.u_ram/wd_in[117] (fakeram_256x128)  863.00  875.08  -12.08 (VIOLATED)
    u_reorder.g_bank[1].u_bank.u_ram/wd_in[13] (fakeram_256x128)  863.00  872.53   -9.53 (VIOLATED)
 
-No spare lies on these paths.
+The path runs from the reorder FIFO west along the spine to x = 270 um,
+by ``u_merge2``'s table, and back to the bank's pins at x = 407 um.
+No spare lies on it, though two of its gates stand within 5 um of the
+cluster at (305.8, 29.2) um.
 The trial before the last (spare flops still on the ports' nets, every
 other spare as above) placed the top at +57.3 ps and +34.7 ps hold, so the
 spread of the timing-driven global placement is taken to be the cause, and
@@ -125,6 +128,10 @@ both placed levels' netlists (``make scan-shift-placed``):
    floorplan_check: build/tve_slice/placed.odb matches the plan, utilization 55.5%
    tve_slice: chain 0 stages 1846 bits 130 mismatches 0 unknown 0 ... SCAN SHIFT PASS
    tve_top: chain 0 stages 8984 bits 138 mismatches 0 unknown 0 ... chain 3 stages 318 bits 17470 mismatches 0 unknown 0, SCAN SHIFT PASS
+
+``signoff run signoff/tve_slice.toml --early build/tve_slice/placed.odb``,
+as CI runs it, gives ``SIGNOFF PARTIAL`` with its four checks passed
+(placement: 35,924 of 35,924 cells on a row with taps).
 
 ``make spares-check-cases`` shows each check failing on each fault of
 ``tests/cases/``:
