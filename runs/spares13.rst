@@ -202,9 +202,9 @@ The tree alone ran out of hold buffers in the repair after it (RSZ-0060) in
 both runs, so only its log lines are given.
 
 In the balanced tree with spares, the station spares' clocks arrive at 931
-to 951 ps, with the other ``ring_clk`` registers behind the ring tree's
-delay chain, and the grid spares' at 1,243 to 1,303 ps, among the ``clk``
-registers (927.7 to 1,412.9 ps).
+to 951 ps, behind the ring tree's delay chain and next to the top's
+earliest register (927.7 ps), and the grid spares' at 1,243 to 1,303 ps,
+within the top registers' 927.7 to 1,412.9 ps.
 No register of the top arrives before 900 ps, where the trial with spares
 on the ports' nets had the six station spares at 485 and 549 ps.
 
