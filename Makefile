@@ -325,7 +325,7 @@ slvt: slice-synth
 	python3 tools/slvt_share.py $(BUILD)/tve_slice/synth.v $(BUILD)/tve_top/synth.v
 
 # sign-off of both levels from a clean build, then the project's own checks
-.PHONY: ready-paths signoff signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival floorplan-check handoff
+.PHONY: cell-count ready-paths signoff signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival floorplan-check handoff
 
 signoff-slice: slice-route
 	signoff run signoff/tve_slice.toml -j 7 --out $(BUILD)/signoff/tve_slice
@@ -337,6 +337,14 @@ signoff-top: top-route
 ready-paths: slice-place
 	$(call orfs,tve_slice) run RUN_SCRIPT=$(CURDIR)/tools/ready_paths.tcl RUN_LOG_NAME_STEM=ready_paths \
 		TVE_ODB=$(abspath $(BUILD))/tve_slice/placed.odb TVE_SDC_FILE=$(CURDIR)/flow/constraints/tve_slice.func.sdc
+
+# standard cells of both routed levels, fill, tap cells and spares left out (tools/cell_count.tcl)
+cell-count: top-route
+	for level in tve_slice tve_top; do \
+		$(call orfs,$$level) run RUN_SCRIPT=$(CURDIR)/tools/cell_count.tcl RUN_LOG_NAME_STEM=cell_count \
+			TVE_ODB=$(abspath $(BUILD))/$$level/final.odb TVE_SPARES=$(abspath $(BUILD))/$$level/spares.txt \
+			| grep '^cell count' || exit 1; \
+	done
 
 # the slice's macros, pins, scan chains and spares on its final database
 floorplan-check: slice-route

@@ -35,7 +35,7 @@ Cell count
      - 72,000
    * - ``tve_top``
      - 14,000
-     - 29,449 standard cells, 4 slices and 5 SRAMs
+     - 29,449 standard cells, 4 slices and 5 SRAMs (27,658 at release 1.3)
      - 28,000
      - 42,000
 
@@ -51,9 +51,13 @@ allows 1.5 times it, counted without buffers, ties and macros, so the bar
 that it applies is three times the estimate.
 In release 1.1's sign-off build the slice's synthesis has 34,320 such cells
 and the top's 25,603 (``size`` check).
-The top's 29,449 standard cells stand over its ``cells`` value of 28,000,
-which ``signoff/pending`` lists (``top_cells``).
+The top's 29,449 standard cells of release 1.1 stood over its ``cells``
+value of 28,000.
+Release 1.3 brings them to 27,658 (Cells of the top, below, and
+runs/top_cells.rst).
 Release 1.0's place-3 synthesis gave 36,181 and 26,759 standard cells.
+
+.. include:: area_top.rst.part
 
 Slice
 -----

@@ -218,3 +218,38 @@ is in the lane input (``tve_lane_in.sv:219``, the start bit's hold path in
 ``fill`` test catches the same fault.
 The others are in the edge table, the centroid and the plane sequencer,
 as in release 1.2, and stay listed.
+
+Area at the top
+---------------
+
+The breakdown of the synthesized top and the two changes that bring its
+own logic from 29,779 to 27,658 standard cells are in runs/top_cells.rst,
+and the breakdown tables in the physical plan (Cells of the top).
+Both changes are in the reorder and the egress, which stored record bits
+that every slice sends as 0 or that repeat another field.
+No merge table or plane sequencer state changed, so the exchange and
+merge-pipeline models were not changed, and they pass as before.
+
+Spares
+------
+
+The spare set is made in the scan stitch's hook, ahead of the stitch
+(runs/spares13.rst, doc/physical.rst, Spare cells).
+On the placed levels every spare flop is on a chain of its own domain
+(slice 42 of 42, top 34 of 34), and the top's own chains are 1,600, 1,600,
+1,601 and 106 stages, within one stage of each other in the three clk
+chains.
+
+RTL freeze and CI
+-----------------
+
+RTL freeze 1.3 is at ``60cdad8``, the lane input of ``598946d`` with the
+top's area changes.
+``.ci/run`` at ``95e38d4`` (that RTL and the spares in the flow), in a fresh
+clone with an empty HOME and ``NUM_CORES=4``, passed in 1,280 s (21.3
+minutes) while the development build ran on the same machine.
+It ran the lane input's tests and broken copies, ``make ready-paths`` (0
+input ports reach ``pt_ready``), the spares check on the placed slice
+(42 of 42 spare flops on a chain, chains 1,860, 1,860, 1,860 and 53), the
+top's function checks with mutants (28 of 30, 17 of 20) and every own
+function check.

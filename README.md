@@ -59,10 +59,23 @@ The top's `[frozen]` starts from the 1.2 base written as DEF, because
 ("frozen.start is the final layout itself"), and the top's does
 (Weaknesses).
 
-Release 1.3 is in progress on main: release 1.2's patches are folded into
-the tree (RTL, model, case generator and cases, design files, bench files
-and tools), so `make test` and `make signoff` run on the released function
-directly. Nothing of release 1.3 is signed off yet.
+Release 1.3 is in progress on main, and nothing of it is signed off yet
+(runs/release13.rst).
+- Release 1.2's patches are folded into the tree (RTL, model, case
+  generator and cases, design files, bench files and tools) at `b1e3b4a`,
+  so `make test` and `make signoff` run on the released function directly.
+- The slice's `pt_ready` is a flop output (`598946d`): the lane input holds
+  a marked beat at its head until the reload has loaded, and `make
+  ready-paths` finds no input port that reaches `pt_ready` on the placed
+  slice, where release 1.2's placed slice has two (`pt_data[37]`,
+  `rst_n`). The shift mode's exception between those ports is gone.
+- The top's own logic synthesizes to 27,658 cells against the ceiling of
+  28,000 (runs/top_cells.rst), from 29,779.
+- The spare cells are created in the placement flow ahead of the scan
+  stitch, so every spare flop lies on a chain of its own domain
+  (runs/spares13.rst).
+- RTL freeze 1.3 is at `60cdad8`: a later change to `rtl/` needs a reason
+  from a report, a review or a failing test.
 
 ## Releases
 
