@@ -462,3 +462,19 @@ Where a cover below has not run yet, the row says so.
        48 ns after the release, or a ring held in reset.
      - ``model/murphi/reload.m`` (deadlock check: every held marked beat
        switches)
+
+The covers ran in the development build of ``95e38d4``
+(runs/release13.rst) and in CI at that commit.
+Row 23: no state of a merge table or plane sequencer changed, since both
+area changes are in the reorder and the egress, and the three models pass
+unchanged.
+Row 24: ``reload.m`` passes with 26 covers, ``+test=reload`` counts 83
+cycles of a held marked beat, 6 releases by the reload and 1 by a ring held
+in reset, and the lane input's five directed tests pass.
+Row 25: every spare flop is on a chain of its domain at both levels (42 of
+42 and 34 of 34), the top's own chains are 1,471, 1,472 and 1,472 stages,
+and every chain shifts.
+Row 26: the hold ECO's route needed one attempt at each level.
+Row 27: both dies are those of release 1.2, under their goals.
+Row 28: the bound check passes in every run of ``tools/bench_checks.sh``.
+Rows 29 to 31 are covered as their rows say.

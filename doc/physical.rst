@@ -120,6 +120,33 @@ The flow takes that step once the synthesized standard-cell area passes
 Release 1.0's netlist (36,181 cells, 4,485.9 um2) gave 85.104 x 170.208 um
 (14,485 um2) by the same rule.
 
+At RTL freeze 1.3 the first floorplan of each level gives the same dies as
+release 1.1 and 1.2, so no outline goal is restated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized standard cells
+     - die
+     - area (um2)
+     - locked goal (um2)
+   * - ``tve_slice``
+     - 39,558, 4,783.5 um2
+     - 87.264 x 174.528 um
+     - 15,230
+     - 15,250
+   * - ``tve_top``
+     - 27,682 with the routed slice's views
+     - 434.16 x 231.984 um
+     - 100,718
+     - 100,800
+
+The figures come from the development build of ``95e38d4``
+(runs/release13.rst).
+The slice's synthesis is 130 um2 below release 1.1's, so it has 165 um2
+in hand before its die steps to 15,381 um2.
+
 Placement
 ~~~~~~~~~
 

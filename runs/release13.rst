@@ -253,3 +253,180 @@ input ports reach ``pt_ready``), the spares check on the placed slice
 (42 of 42 spare flops on a chain, chains 1,860, 1,860, 1,860 and 53), the
 top's function checks with mutants (28 of 30, 17 of 20) and every own
 function check.
+
+Development build
+-----------------
+
+``make signoff NUM_CORES=8`` ran once in the development build of
+``95e38d4`` (RTL freeze 1.3 with the spares in the flow), from 19:29 UTC
+on 2026-12-26, after a rehearsal of the slice without spares was stopped
+at its detailed route.
+Synthesis, placement and routing of both levels ran from the start, since
+the spares change each level's configuration.
+
+Floorplans
+~~~~~~~~~~
+
+The first floorplans give the dies of release 1.2, under both locked goals
+(physical plan, Slice, Area): the slice 87.264 x 174.528 um (15,230 um2,
+goal 15,250 um2) from 39,558 synthesized cells, and the top 434.16 x
+231.984 um (100,718 um2, goal 100,800 um2).
+No goal is restated.
+
+Placement
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup WNS at SS, placement parasitics
+     - hold WNS
+   * - slice, with spares
+     - +18.6 ps
+     - +28.5 ps
+   * - top, with spares and the routed slice's views
+     - +41.2 ps
+     - +28.1 ps
+
+The top's placement with spares and the placed slice's views had missed by
+12.1 ps on two reorder-bank write paths (runs/spares13.rst); with the
+routed slice's views it meets with 41.2 ps.
+
+Hold ECO route
+~~~~~~~~~~~~~~
+
+The hold ECO's incremental detailed route needed one attempt at each
+level: ``flow/eco_hold_retry.sh`` found no DRT-1231 in either log, and
+wrote no pin list.
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF FAIL tve_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL tve_top (not signed off): 26 passed; failed: structure, crossings, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` failed at both levels because ``runs/signoff.csv`` held release
+1.2's figures: the slice's exceptions fall from 14 to 13 and its excepted
+endpoints from 46 to 45 (the shift exception on ``pt_ready`` is gone), and
+the top's synthesized cells (29,449 to 27,682), cell area (4,631.5 to
+4,404.6 um2), timed endpoints and wire length move by more than 2%.
+``signoff --record`` on the same build wrote the new figures
+(``runs/signoff.csv``); the slice's run printed ``SIGNOFF PASS tve_slice:
+28 passed``.
+
+``structure`` and ``crossings`` at the top failed on the configuration,
+which still described release 1.2's reorder:
+
+.. code-block:: text
+
+   fail constant_output: 25 constant outputs not listed under [[allow]] what = "constant_output": rec_data[112], rec_data[113], rec_data[115], rec_data[116], rec_data[117] and 20 more
+   fail other/u_slice*.rec_data: u_slice*.rec_data: matches no crossing that an earlier entry has not taken
+
+The egress now drives the reserved record bits and the segment record's
+bit 62 from tie cells, and no register of the top captures a slice's
+reserved bits.
+The configuration lists the 25 constant outputs with their reason and no
+longer names the crossing; ``signoff --only structure,crossings`` on the
+same build then passes both.
+
+``clocks`` failed on clock pin slew at TT, which release 1.2 met with
+45.8 ps:
+
+.. code-block:: text
+
+   fail slew/func/TT: 73.352 ps (at most 60), u_west_station.g_handshake.request$_SDFFE_PN0P_/CLK; 7 of 4536 pins over
+
+The seven pins are ``ring_clk`` registers of the west station and one of
+its spare flops.
+Six of them and the spare sit at the die's west edge (x 1.5 to 5.1 um,
+y 72 to 78 um) and are driven by a repair buffer (``wire5127``,
+``BUFx6f``) at x 36.2 um, y 48.3 um, which a chain of repair buffers feeds
+from a clock-tree buffer at x 93.4 um; the handshake's ``request`` register
+at x 42.8 um hangs on another repair buffer 68 um from it.
+The ring tree's builder placed these leaves far from their registers, and
+the repair after it bridged the distance with long wires.
+This is not fixed in this build: the fix belongs in the ring tree's
+construction, which the next build of the top must take.
+Every other clock item passes, among them the port register skew of
+``clk`` (32.4 ps at SS against 47.05 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 release build
+     - development build of ``95e38d4``
+   * - slice setup, hold (ps)
+     - +22.2, +10.2
+     - +14.5, +10.3
+   * - slice static drop
+     - 0.34%
+     - 0.34%
+   * - top setup, hold (ps)
+     - +18.6, +9.3
+     - +14.4, +9.7
+   * - top static drop
+     - 2.22% VDD
+     - 2.23%
+   * - top's own synthesized cells
+     - 29,779 (patched sources)
+     - 27,682
+   * - routed standard cells, spares, fill and tap cells left out
+       (``tools/cell_count.tcl``), slice
+     - 40,067, 5,516.9 um2
+     - 39,886, 5,504.5 um2
+   * - the same, top
+     - 33,349, 4,631.5 um2
+     - 31,979, 4,366.2 um2
+   * - power on the workload at TT
+     - 271.8 mW
+     - 271.4 mW
+   * - coverage, top (lines, branches)
+     - 99.69%, 99.56%
+     - 99.69%, 99.56%
+   * - mutants, top
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+The routed counts of release 1.2 come from its release build's ECO
+databases with the spares of its ``spares.txt`` left out, which also
+leaves out the 19 spares that the slice's patch had put to use.
+
+Own checks
+~~~~~~~~~~
+
+On the same build, by ``make signoff``:
+
+- ``tools/floorplan_check.py``: the slice matches the plan (utilization
+  58.6%), chains 1,860, 1,860, 1,860 and 53, 42 of 42 spare flops on a
+  chain.
+- ``make spares-check``: slice 336 gates and 75 tie cells fixed on their
+  places, 42 of 42 spare flops on a chain of their domain; top 270 gates
+  and 60 tie cells, 34 of 34 spare flops, own chains 1,471, 1,472, 1,472
+  and 106 stages.
+- ``tools/scan_shift.sh``: every chain of both levels shifts, the top's
+  through 8,911, 8,912, 8,912 and 318 stages.
+- ``tools/flat_timing.sh``: func SS setup +10.4 ps, func FF hold +9.7 ps,
+  shift hold +9.7 ps at FF and +15.8 ps at SS; ``FLAT TIMING PASS``.
+- ``tools/latency_netlist.sh``: ingress 1, 2, 3 and 4 cycles by lane and a
+  merge round trip of at most 8 on the RTL and on both final netlists;
+  ``LATENCY PASS``.
+- ``flow/scripts/clock_arrival.tcl`` at SS: top registers 545.4 ps mean
+  (493.4 to 612.9), memory clock pins 546.2 ps (525.1 to 558.5), the
+  slices' registers 539.6 to 567.4 ps, against 540.3, 540.5 and 555.0 to
+  584.0 ps in release 1.2's release build. The slices' registers stay
+  within the spread of the top's with the spares in the tree.
+- ``tools/reset_x_check.sh``, ``tools/latency.sh``: pass.
+- ``tools/slvt_share.py``: slice 14.03%, top 12.76% (at most 32%).
+
+``make signoff`` exited with status 2, because ``signoff-slice`` and
+``signoff-top`` failed as above.
+
+Not run on this build: ``signoff --release``, ``make handoff``, the bus
+plan tables, pictures and drop maps, and the top's ``signoff`` after the
+configuration fix (only ``--only structure,crossings``).
+The release build, one ``make signoff`` in a fresh clone, is still to be
+made, after the ring tree's fix.

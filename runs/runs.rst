@@ -425,6 +425,28 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - not routed
      - 27,658 synthesized
      - 432.4 x 231.1 um, 69% at synthesis
+   * - release 1.3 development build
+     - ``tve_slice``
+     - ``60cdad8`` (RTL freeze 1.3); ``make signoff`` at ``95e38d4`` in the development build (8 threads), spares made in placement
+     - routed, ``signoff``: ``SIGNOFF FAIL`` on ``record`` alone (release 1.2's figures); ``--record`` then ``SIGNOFF PASS``; the own checks passed
+     - +14.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 39,558 synthesized
+     - 15,230 um2
+   * - release 1.3 development build
+     - ``tve_top``
+     - as above
+     - routed, ``signoff``: ``SIGNOFF FAIL`` on ``record``, ``structure`` and ``crossings`` (configuration, fixed since) and ``clocks`` (clock pin slew 73.4 ps at seven ``ring_clk`` pins, open)
+     - +14.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 27,682 synthesized
+     - 100,718 um2
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.

@@ -57,13 +57,14 @@ from = ["u_clock_reset.g_pipeline[0].ring_stage[3]", "u_clock_reset.g_pipeline[1
 to = ["u_slice*.ring_rst_n"]
 reason = "pipelines 0 to 3 carry the ring reset to slices 0 to 3; a slice takes ring_rst_n on its ring_clk registers and into its clk domain only through its station's ring reset synchronizer, listed in the slice's own configuration"
 
-[[crossing]]
-scheme = "other"
-from = ["u_slice*.rec_data"]
-reason = "record bits 61:51 are reserved and sent as zero, so a slice drives them from tie cells and its Liberty gives them no clock arc; the top's reorder registers capture constants on clk"
-
 
 # registers that synthesis merged or renamed, so that the proof finds no partner for them
 [[retimed]]
 registers = ["u_west_station.ring_settled[0]", "u_merge*.divide_triple[0]", "u_merge*.divide_fivefold[0]", "u_merge*.divide_fivefold[1]", "u_merge*.divide_sevenfold[0]"]
 reason = "Yosys merges registers that always hold equal values: one bit of the west station's ring_settled into the other, the low bits of the merge units' vertex dividers (divide_triple, divide_fivefold, divide_sevenfold) into the equal bits of divide_count"
+
+# reserved record bits and the segment record's type, which the egress sends from tie cells
+[[allow]]
+what = "constant_output"
+names = ["rec_data[51]", "rec_data[52]", "rec_data[53]", "rec_data[54]", "rec_data[55]", "rec_data[56]", "rec_data[57]", "rec_data[58]", "rec_data[59]", "rec_data[60]", "rec_data[61]", "rec_data[112]", "rec_data[113]", "rec_data[115]", "rec_data[116]", "rec_data[117]", "rec_data[118]", "rec_data[119]", "rec_data[120]", "rec_data[121]", "rec_data[122]", "rec_data[123]", "rec_data[124]", "rec_data[125]", "rec_data[126]"]
+reason = "bits 61:51 of the node record (rec_data[61:51]) and bits 61:51 and 49:48 of the segment record (rec_data[125:115], rec_data[113:112]) are reserved and sent as zero, and bit 62 of the segment record (rec_data[126]) is 0 because its type is always 2 (interface, Records)"

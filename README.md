@@ -76,6 +76,17 @@ Release 1.3 is in progress on main, and nothing of it is signed off yet
   (runs/spares13.rst).
 - RTL freeze 1.3 is at `60cdad8`: a later change to `rtl/` needs a reason
   from a report, a review or a failing test.
+- One `make signoff NUM_CORES=8` in the development build of `95e38d4`
+  built both levels from synthesis and printed `SIGNOFF FAIL` at both
+  (runs/release13.rst, Development build). Every check of the slice passed
+  but `record`, which still held release 1.2's figures, and `signoff
+  --record` on that build then printed `SIGNOFF PASS tve_slice`. The top
+  failed `record` too, `structure` and `crossings` on a configuration that
+  still described release 1.2's reorder (fixed since, and both pass on the
+  same build), and `clocks` on the clock pin slew of seven `ring_clk` pins
+  (73.4 ps at TT against 60 ps), which stays open (Weaknesses).
+- `top_cells` leaves `signoff/pending`: the top's own logic synthesizes to
+  27,682 cells in that build (`signoff` `size`).
 
 ## Releases
 
@@ -134,43 +145,51 @@ patched copy in release 1.2's release build (the copy's bench and the
 `bench` check of both ECO configurations); it fails on release 1.1's RTL
 (runs/release12.rst, Function in the copy).
 
-Open in release 1.2:
-- `surface_rate` and `top_cells` stay in `signoff/pending`, with their
-  figures (Targets and results).
-- The slice's `pt_ready` depends on `rst_n` through logic, which set the
-  flat setup miss of release 1.0's closure runs; release 1.2 adds the
-  reload to that logic.
+Open on main, where release 1.3 is being built (its development build,
+runs/release13.rst, Development build):
+- The top's clock pin slew at TT is 73.4 ps at seven `ring_clk` pins of
+  the west station (limit 60 ps), so `signoff`'s `clocks` check fails at
+  the top: the ring tree's builder placed their leaves far from the
+  registers at the die's west edge, and the repair bridged the distance
+  with long wires. The fix belongs in the ring tree's construction and is
+  not made yet.
+- `surface_rate` stays in `signoff/pending` (Targets and results).
+- The top gates each slice's lane valid with the slice's `rst_n`, because
+  the slice's registered ready falls one edge after its reset; no bench
+  run reaches a beat offered in that cycle, with the gate or without it, so
+  only the bound check `tve_lane_reset_check` and reasoning cover it.
+- A `ring_rst_n` asserted during the reload after a `COMMIT` sent at once
+  after `rst_n` can leave the marked frame with the written values in some
+  slices and the reset values in others; the integration notes forbid it,
+  and no test covers it, because the four stations resolve alike in
+  zero-delay simulation.
 - A second COMMIT that arrives while some lanes have not started the frame
   marked by the first cancels that mark on those lanes (read from
   `tve_ingress`, not simulated; the interface forbids it).
-- Mutants survive the bench: in release 1.2's release build five at the
-  top (2 of 30, 3 of 20 in control) and four in the slice (3 of 30, 1 of
-  20), each named in its `signoff` report; release 1.1's five at the top
-  are explained in runs/bench_checks.rst and runs/release11_rtl.rst.
+- Mutants survive the bench: in the development build five at the top (2
+  of 30, 3 of 20 in control) and four in the slice (3 of 30, 1 of 20),
+  each named in its `signoff` report. The top's survivor in the lane input
+  (the output register's start bit set while it holds) is caught by the
+  lane input's own tests (`make lane-in-broken`), which `signoff` does not
+  run.
 - A write and a reload answer in one `ring_clk` cycle that cancelled each
   other's toggle would not be caught by the bench, since the next answer
   loads the same values; `model/murphi/reload.m` catches it.
 - The second answer that a late synchronizer can cause never occurs in
   zero-delay simulation, so only the model covers it.
-- The top's own scan chains are unequal (1,607, 1,599 and 1,595 own
-  stages), because balancing them clocked two spares from a distant leaf.
-- Every detailed route of the patch and of the slice's base stops once on
-  DRT-1231 at `u_node_acc.ev_count[2]`'s scan enable and needs a second
-  attempt (about 12 minutes).
-- `tools/latency_netlist.sh` compares the patched netlists with release
-  1.1's RTL, which the latency bench cannot tell apart from the patched
-  RTL; the copy's `tools/latency.sh` gives the same counts.
-- `signoff`'s `[frozen]` stops on a start database that equals the final
-  one ("frozen.start is the final layout itself"), and release 1.2 leaves
-  the top's database as in the 1.2 base, byte for byte; the top's ECO
-  configuration therefore names the base written as DEF (`make
-  eco-top-start`) as its start, and `make eco-top-unchanged` compares the
-  two databases and netlists as well.
-- `duplicates` found four shape pairs in release 1.2's flow files at
-  `af50a17` (the patch, spare and ECO make files and Tcl); the fold removes
-  `flow/patch/`, `flow/eco.mk` and `flow/spares.mk`.
+- `tools/retimed_check.py` cannot build its model of the top (`unknown
+  module fakeram7_256x34`), at `b1e3b4a` as on the tree.
 - No gate-level simulation with delays and no chip-level integration run
   were made.
+
+Release 1.2's weaknesses that release 1.3 removes on main: the slice's
+`pt_ready` is a flop output (`make ready-paths` in CI at `95e38d4` finds no
+input port reaching it), the top's own scan chains are within one stage
+(1,471, 1,472 and 1,472 in the development build), the top's own cells are
+under the ceiling (27,682 in the development build), and the hold ECO's
+route needed no retry at either level there.
+The copy of release 1.2 and its DEF start for `[frozen]` are gone with the
+fold.
 
 ## Targets and results
 
