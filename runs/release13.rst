@@ -430,3 +430,37 @@ plan tables, pictures and drop maps, and the top's ``signoff`` after the
 configuration fix (only ``--only structure,crossings``).
 The release build, one ``make signoff`` in a fresh clone, is still to be
 made, after the ring tree's fix.
+
+Ring tree fix, judged at the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/ring_tree.tcl`` now gives registers that stand farther than
+the leaf span (20 um) from their leaf buffer a copy of that buffer at their
+centre, on the same input.
+The top's clock tree stage was run again with it on a copy of the
+development build's placed top, and the west station's clock pins were
+read at SS with placement parasitics and propagated clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - development build
+     - with the fix
+   * - worst clock pin slew of the west and east stations' registers, SS,
+       estimated
+     - 77.6 ps (``g_handshake.request``), 59.0 ps at the edge group
+     - 20.3 ps
+   * - leaf buffers copied next to their registers
+     - 0
+     - 11
+   * - ``ring_clk`` registers' mean arrival after the root chain
+     - 548.4 ps
+     - 551.9 ps
+   * - setup and hold WNS after the clock tree's repair
+     - +8.1 ps, +15.0 ps
+     - +8.1 ps, +15.0 ps
+
+The fix has not been routed or signed off: the top's ``clocks`` check is
+still open until the next build of the top, which reruns from its clock
+tree because the script is one of its route stage's inputs.

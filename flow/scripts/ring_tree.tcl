@@ -58,6 +58,53 @@ foreach leaf [tve_ring_leaves $root] {
 }
 puts "ring tree: $copies leaf buffers"
 
+# Registers far from their leaf buffer get a copy of it at their centre, on the same input.
+# The builder and its wire repair left west station registers at the die's edge 90 um from
+# their leaf buffers, which gave them 73 ps of clock pin slew at TT against 60.
+set near 0
+foreach leaf [tve_ring_leaves $root] {
+  set driver [[tve_net_driver $leaf] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set parent [[$driver findITerm A] getNet]
+  set sinks {}
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal] && [tve_is_register [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 0} continue
+  lassign [$driver getLocation] driver_x driver_y
+  foreach group [tve_split $sinks $limit $span] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign [$sink getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {int($sum_x / [llength $group])}]
+    set centre_y [expr {int($sum_y / [llength $group])}]
+    if {abs($driver_x - $centre_x) <= $span && abs($driver_y - $centre_y) <= $span} continue
+    set index [incr near]
+    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_ring_near_$index"]
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block "clknet_ring_near_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $net
+    }
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+  }
+  if {[llength [$leaf getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+  }
+}
+puts "ring tree: $near leaf buffers copied next to their registers"
+
 # mean clock arrival at the registers of one clock, top registers only
 proc tve_mean_arrival {clock} {
   sta::worst_slack_cmd max

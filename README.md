@@ -84,7 +84,8 @@ Release 1.3 is in progress on main, and nothing of it is signed off yet
   failed `record` too, `structure` and `crossings` on a configuration that
   still described release 1.2's reorder (fixed since, and both pass on the
   same build), and `clocks` on the clock pin slew of seven `ring_clk` pins
-  (73.4 ps at TT against 60 ps), which stays open (Weaknesses).
+  (73.4 ps at TT against 60 ps), which stays open until the top is
+  built again with the ring tree's fix (Weaknesses).
 - `top_cells` leaves `signoff/pending`: the top's own logic synthesizes to
   27,682 cells in that build (`signoff` `size`).
 
@@ -151,8 +152,10 @@ runs/release13.rst, Development build):
   the west station (limit 60 ps), so `signoff`'s `clocks` check fails at
   the top: the ring tree's builder placed their leaves far from the
   registers at the die's west edge, and the repair bridged the distance
-  with long wires. The fix belongs in the ring tree's construction and is
-  not made yet.
+  with long wires. `flow/scripts/ring_tree.tcl` now copies a leaf buffer
+  next to registers that stand far from it, which brings those pins to
+  20.3 ps at the clock tree stage (SS, estimated); the top has not been
+  routed or signed off with it yet (runs/release13.rst).
 - `surface_rate` stays in `signoff/pending` (Targets and results).
 - The top gates each slice's lane valid with the slice's `rst_n`, because
   the slice's registered ready falls one edge after its reset; no bench
