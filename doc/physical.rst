@@ -570,6 +570,16 @@ threshold flavour (``flow/scripts/eco.tcl``); the flavours share footprint
 and pins, so nothing is routed again.
 The hold ECO (``flow/scripts/eco_hold.tcl``) then adds hold buffers and
 routes their nets incrementally.
+At the top, the same stage first gives each net that reads over 90% of the
+320 ps slew limit on the routed database's extraction, and whose farthest
+load stands 100 um or more from its driver, a repeater half way
+(``flow/tve_top/eco_route.tcl``); the stage legalizes the repeaters with
+the hold buffers and routes their nets again.
+A faster flavour of the driver, which ``eco.tcl`` tries first, does not
+shorten the wire: in the development build of ``05fd7db`` the net from
+``pt_valid[3]``'s port buffer ran 228 um on M6 to the ingress's lane 3 and
+read 331.6 ps at SS in ``signoff`` after that swap, while this flow's
+extraction read it under the limit.
 When the incremental detailed route stops on a pin without an access point
 (DRT-1231) on a net that the ECO did not touch, the ECO runs again with that
 net routed again as well (``flow/eco_hold_retry.sh``).

@@ -1,6 +1,9 @@
 # Global routing settings of the top's hold ECO (flow/scripts/eco_hold.tcl), given to that
 # stage alone as FASTROUTE_TCL by the Makefile, and the repeaters on long nets near the
-# slew limit, made at the start of that stage's incremental route.
+# slew limit, made at the end of that stage's incremental global route, after its hold
+# repair: made ahead of the repair, their nets had no parasitics (the edit drops a net's
+# extracted wires), so the repair read the lane 3 paths through them as fast and put a
+# 126 ps delay cell on pt_valid[3], and setup fell from +13.9 ps to -64.6 ps.
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
 # A net whose slew on the extracted wires of the routed database (5_eco.spef) exceeds this
@@ -52,6 +55,7 @@ proc tve_slew_repeaters {} {
     }
   }
   set count 0
+  set repeaters {}
   dict for {name net} $nets {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} {
       puts "eco slew: net $name is a clock, supply or port net, left as it is"
@@ -100,10 +104,33 @@ proc tve_slew_repeaters {} {
     [$repeater findITerm Y] connect $out
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
+    lappend ::tve_slew_nets $net $out
+    lappend repeaters $repeater
     puts [format "eco slew: net %s from %s, %d loads, farthest %.1f um: slew_repeater_%d at (%.1f, %.1f) um" \
       $name $driver_name [llength $loads] $far_um $count [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
   puts "eco slew: $count repeaters"
+  if {!$count} {
+    return
+  }
+  # only the repeaters are legalized: every other placed cell is locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $repeaters $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # the split nets are routed again by the incremental route that this stage ends
+  foreach net $::tve_slew_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 
 if {[info commands tve_global_route] eq ""} {
@@ -115,12 +142,9 @@ if {[info commands tve_global_route] eq ""} {
     # as the grid really is.
     if {"-end_incremental" in $args} {
       lappend args -allow_congestion
-    }
-    tve_global_route {*}$args
-    # the repeaters are new cells of the stage, so eco_hold.tcl legalizes them with the hold
-    # buffers and routes their nets again
-    if {"-start_incremental" in $args} {
+      set ::tve_slew_nets {}
       tve_slew_repeaters
     }
+    tve_global_route {*}$args
   }
 }
