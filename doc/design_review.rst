@@ -474,7 +474,11 @@ in reset, and the lane input's five directed tests pass.
 Row 25: every spare flop is on a chain of its domain at both levels (42 of
 42 and 34 of 34), the top's own chains are 1,471, 1,472 and 1,472 stages,
 and every chain shifts.
-Row 26: the hold ECO's route needed one attempt at each level.
+Row 26: the hold ECO's route needed one attempt at each level in the
+development build of ``95e38d4``; the top's rebuilds at ``05fd7db`` and
+later needed two, the first stopping on DRT-1231 at a scan enable pin of
+the ingress's lane 3 and the retry routing that pin's net again
+(runs/release13.rst). The release build's record is still to come.
 Row 27: both dies are those of release 1.2, under their goals.
 Row 28: the bound check passes in every run of ``tools/bench_checks.sh``.
 Rows 29 to 31 are covered as their rows say.

@@ -462,26 +462,29 @@ The ``ir`` check gives the drop at both levels, at the power of the
 ``power`` check.
 
 The drop maps below are drawn by ``make drop-maps`` (``tools/drop_map.py``)
-from the ``ir`` check's node voltages of release 1.2's release build, one
-``make signoff`` at ``af50a17`` from an empty build folder, in its ECO
-configurations' runs (runs/release12.rst, Release build).
+from the ``ir`` check's node voltages of release 1.3's development build:
+the slice's ``signoff`` at ``95e38d4`` and the top's at ``0a87f10``
+(runs/release13.rst, Slew repeaters in the hold ECO); release 1.3 has no
+release build yet.
 Dark blue is no drop and yellow the level's limit; a pixel over the limit
 would be red, and none is; black holds no cell pin.
-The top's worst is 15.6 mV on VDD (2.22%, over ``u_slice2``) and 14.1 mV
+The top's worst is 15.6 mV on VDD (2.23%, over ``u_slice2``) and 14.1 mV
 on VSS (2.01%, at ``u_merge2``'s register file); the slice's is 2.35 mV on
 VDD and 2.37 mV on VSS (0.34%), at a pending bank.
+Release 1.2's release build gave 2.22% and 2.01% at the top and 0.34% in
+the slice (runs/release12.rst, Release build).
 
 .. image:: images/tve_top_drop_VDD.png
-   :alt: static VDD drop of tve_top, release 1.2 release build
+   :alt: static VDD drop of tve_top, release 1.3 development build
 
 .. image:: images/tve_top_drop_VSS.png
-   :alt: static VSS drop of tve_top, release 1.2 release build
+   :alt: static VSS drop of tve_top, release 1.3 development build
 
 .. image:: images/tve_slice_drop_VDD.png
-   :alt: static VDD drop of tve_slice, release 1.2 release build
+   :alt: static VDD drop of tve_slice, release 1.3 development build
 
 .. image:: images/tve_slice_drop_VSS.png
-   :alt: static VSS drop of tve_slice, release 1.2 release build
+   :alt: static VSS drop of tve_slice, release 1.3 development build
 
 Power estimate
 ~~~~~~~~~~~~~~

@@ -462,5 +462,174 @@ read at SS with placement parasitics and propagated clocks:
      - +8.1 ps, +15.0 ps
 
 The fix has not been routed or signed off: the top's ``clocks`` check is
-still open until the next build of the top, which reruns from its clock
-tree because the script is one of its route stage's inputs.
+still open until the next build of the top.
+
+Top rebuilt with the ring tree's fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-route NUM_CORES=8`` ran in the development build at
+``05fd7db`` from 23:03 UTC on 2026-12-26 to 00:31 UTC.
+It redid the top from its placement, not from its clock tree as the
+section above expected: the Makefile counts every script of
+``flow/scripts/`` as an input of the top's placement.
+Before it, one start with ``NUM_CORES=6`` was stopped after two minutes:
+the thread count is part of each stage's digest, so it had begun the
+slice again from synthesis and deleted the slice's synthesis and placement
+stamps. The slice's routed database and views were untouched; the two
+stamps were written again with ``TVE_STAMP_MARK=1`` at ``NUM_CORES=8``, and
+the slice's synthesis and floorplan files in that build folder are those
+of the stopped start.
+The release build does not share this folder.
+
+The clock tree stage copied 11 leaf buffers next to their registers and
+balanced the ring tree in three rounds (``ring_clk`` registers at 551.9 ps
+against the ``clk`` registers' 591.3 ps after the root chain).
+The hold ECO's first incremental detailed route stopped on DRT-1231 at
+``u_ingress.g_lane[3].g_stage[3].main_data[4]$_SDFFE_PN0P_/SE``;
+``flow/eco_hold_retry.sh`` routed that pin's net again in a second
+attempt, which ended clean.
+
+``signoff run signoff/tve_top.toml --only clocks,timing`` on that build:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst _49142_/A 0.3316 ns (at most 0.32), _45151_/A1 0.3315 ns (at most 0.32)
+   PASS  clocks       13 of 13 items passed
+   figures: period_ns=0.941 setup_slack_ns=0.013777 hold_slack_ns=0.010079 ...
+
+The clock pin slew is met at every corner.
+The two pins over the slew limit, at every corner and in both modes, are
+the loads of one net: ``pt_valid[3]``'s port buffer ``wire2272``
+(``BUFx16f``) at the die's west edge drives 227.6 um of M6 to the
+ingress's lane 3 at x 229.5 um.
+In the build of ``95e38d4`` the same net had the same route and an RVT
+driver, and no pin of the top was over 299.1 ps.
+This time ``eco.tcl``'s slew round found the net over the limit on the
+flow's own extraction and moved the driver to SLVT, which the flow's
+extraction read under the limit and ``signoff``'s at 331.6 ps.
+A faster driver does not shorten the wire, so ``127e86a`` gives such nets a
+repeater (physical plan, Clocks and resets), below.
+
+
+Release builds started and stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release build of ``05fd7db`` (``make signoff NUM_CORES=8`` in a fresh
+clone, ``build/`` linked to an empty folder) ran from 23:03 UTC on
+2026-12-26, beside the top's rebuild above.
+Its slice was routed and signed off; its top reached the same counts as
+the development build at every step read (``eco.tcl``: 253 swaps, setup
++13.9 ps and hold -0.7 ps after; the same DRT-1231 pin in the first hold
+ECO route).
+It was stopped at 01:09 UTC, once the development build had shown the
+slew miss, which this build would have repeated.
+A second release build, of ``127e86a``, ran from 01:16 UTC and was stopped
+at 01:49 UTC in its slice's clock tree stage, when that commit's repeaters
+were found to break setup (below).
+Neither is a release record.
+
+Slew repeaters in the hold ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``127e86a`` made the repeaters at the start of the hold ECO's incremental
+route, ahead of its hold repair.
+``make top-route NUM_CORES=8`` in the development build redid only the
+top's finish (the script is one of its inputs alone).
+Four nets got a repeater: ``pt_valid[3]``'s net (2 loads, farthest
+228.1 um) and three other nets of 128.1 to 182.5 um; two nets over 90% of
+the limit with loads 16.4 and 32.3 um away were left as they were.
+The first hold ECO route stopped on the same DRT-1231 pin, and the retry
+ended clean.
+``signoff run --only clocks,timing`` on that build passed ``electrical``
+but failed ``slack``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002561 ns (at least 0), pt_valid[3] to u_ingress.g_lane[3].g_stage[0].skid_data[32]$_SDFFE_PN0P_/D; 2 of 9869 endpoints miss, by 0.004701 ns in all
+
+Editing a net drops its extracted wires from the session, so the hold
+repair that followed timed the split nets with their pins' load alone,
+read lane 3's paths as fast and put a 126 ps delay cell
+(``hold8958``, ``HB4xp67``) between ``pt_valid[3]``'s port and its port
+buffer.
+The late swaps brought setup from -64.6 ps back to -2.0 ps on the flow's
+extraction.
+``0a87f10`` makes the repeaters after the hold repair, at the end of the
+incremental global route, and legalizes them with every other cell locked,
+so the hold repair times only extracted nets.
+
+``make top-route NUM_CORES=8`` with ``0a87f10`` ran in the development
+build from 01:53 to 02:27 UTC on 2026-12-27, again from the top's routed
+database (5_3_fillcell.odb of the ``05fd7db`` rebuild).
+The hold repair added 17 hold buffers (24 at ``127e86a``), and then the
+same four nets got their repeaters:
+
+.. code-block:: text
+
+   eco hold: before, setup 13.9 ps, hold -0.7 ps
+   eco hold: 17 buffers
+   eco slew: net net2267 from wire2272/Y, 2 loads, farthest 228.1 um: slew_repeater_1 at (116.0, 41.3) um
+   eco slew: net net4304 from place4309/Y, 1 loads, farthest 128.1 um: slew_repeater_2 at (231.2, 49.9) um
+   eco slew: net net4306 from place4311/Y, 1 loads, farthest 146.1 um: slew_repeater_3 at (123.8, 50.6) um
+   eco slew: net net608 from input609/Y, 1 loads, farthest 182.5 um: slew_repeater_4 at (119.7, 25.5) um
+   eco slew: 4 repeaters
+   eco late: 0 swaps to a faster flavour, 0 kept back for hold; after, setup 14.1 ps, hold 10.1 ps
+
+The first hold ECO route stopped on DRT-1231 at the same pin as before,
+and the retry (attempt 2) ended clean.
+
+``make signoff-top NUM_CORES=8`` on that build (``signoff run
+signoff/tve_top.toml -j 8``, 02:31 to 02:58 UTC) printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS tve_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... synth_cells=27682 die_area_um2=1.0072e+05 core_area_um2=99261 cell_area_um2=4408.8 wire_length_um=2.6977e+05 power_mw=271.39 period_ns=0.941 setup_slack_ns=0.012728 hold_slack_ns=0.010064 timed_endpoints=19978 ...
+
+Among its items: clock pin slew 28.0 ps at TT (at most 60 ps), ``clk``
+port register skew 20.7 ps at SS (at most 47.05 ps), static drop 2.23% on
+VDD at ``u_slice2`` and 2.01% on VSS at ``u_merge2``'s register file,
+mutants 28 of 30 and 17 of 20 with the five survivors of the build of
+``95e38d4``, DRC and LVS pass, and ``record`` passes against the figures
+that ``--record`` wrote on the build of ``95e38d4``.
+
+Own checks on the same build, by their make targets, 02:31 to 02:45 UTC:
+
+- ``make scan-shift``: every chain of both levels shifts; the top's
+  through 8,911, 8,912, 8,912 and 318 stages (own 1,471, 1,472, 1,472 and
+  106), the slice's through 1,860, 1,860, 1,860 and 53.
+- ``make flat-timing`` (``tools/flat_timing.sh``): func SS setup
+  +3.1 ps, func FF hold +10.1 ps, shift hold +10.1 ps at FF and +24.7 ps
+  at SS; ``FLAT TIMING PASS``. The worst setup path runs from
+  ``pt_valid[1]`` to ``u_ingress.g_lane[1].g_stage[0].skid_data[4]``,
+  whose register's clock arrives at 481.1 ps against the port budget's
+  561.5 ps.
+- ``make clock-arrival`` at SS: top registers 551.4 ps mean (507.1 to
+  607.2), memory clock pins 555.2 ps (522.3 to 571.5), the slices'
+  registers 552.4 to 588.0 ps.
+- ``make spares-check``: PASS at both levels.
+- ``make latency-netlist``: ``LATENCY PASS`` on the RTL and on both final
+  netlists.
+- ``make cell-count``: slice 39,886 standard cells and 5,504.5 um2, top
+  32,002 and 4,370.3 um2 (spares, fill and tap cells left out; release
+  1.2: 40,067 and 5,516.9 um2, 33,349 and 4,631.5 um2).
+- ``make slvt``: slice 14.03%, top 12.76%; ``SLVT SHARE PASS``.
+
+After them, from the same build: ``make images`` and ``make drop-maps``
+(the committed pictures; no drop map pixel over its limit, worst 15.59 mV
+on VDD at the top and 2.37 mV in the slice), ``tools/bus_plan.py``
+(doc/bus_plan.rst: 69 segments, none with negative slack), and ``make
+handoff`` (``build/handoff``, 19 files, not committed).
+``tools/bus_plan.py`` had first stopped on the RTL latency log, which
+since ``598946d`` prints the lane input's reset figures after its verdict;
+it now takes the log's last line other than a figure as the verdict, and
+still fails on a copy of the log without ``ROUND TRIP PASS``.
+
+Not run on this build: ``signoff`` at the slice since ``95e38d4`` (its
+inputs have not changed), ``make reset-x`` and ``make latency`` (RTL only,
+unchanged since ``95e38d4``), and ``signoff --release``.
+The release build is still to be made: a fresh clone of the release
+commit, ``make signoff NUM_CORES=8`` from an empty build folder, then
+``signoff run --release`` at both levels.

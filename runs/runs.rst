@@ -447,6 +447,39 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0
      - 27,682 synthesized
      - 100,718 um2
+   * - release 1.3 top, ring tree fix
+     - ``tve_top``
+     - ``05fd7db``, ``make top-route`` in the development build (8 threads), from placement; hold ECO route retried once (DRT-1231)
+     - routed, ``signoff --only clocks,timing``: clocks pass (clock pin slew met); ``electrical`` fails on ``pt_valid[3]``'s 228 um port net (331.6 ps at SS)
+     - +13.8
+     - 0
+     - +10.1
+     - not read
+     - not read
+     - 27,682 synthesized
+     - 100,718 um2
+   * - release 1.3 top, repeaters ahead of hold repair
+     - ``tve_top``
+     - ``127e86a``, ``make top-route`` (finish only, 8 threads); four repeaters; hold ECO route retried once
+     - routed, ``signoff --only clocks,timing``: ``electrical`` passes, ``slack`` fails (a 126 ps delay cell on ``pt_valid[3]``)
+     - -2.6
+     - -4.7
+     - +10.1
+     - not read
+     - not read
+     - 27,682 synthesized
+     - 100,718 um2
+   * - release 1.3 top, repeaters after hold repair
+     - ``tve_top``
+     - ``0a87f10``, ``make top-route`` (finish only, 8 threads); four repeaters; hold ECO route retried once
+     - routed, ``make signoff-top``: ``SIGNOFF PASS tve_top`` (30 passed); the own checks pass
+     - +12.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 27,682 synthesized
+     - 100,718 um2
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.

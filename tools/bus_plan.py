@@ -224,7 +224,9 @@ def slack_text(result):
 
 
 def read_figures(path, pattern, count, last, label):
-    """the FIGURE lines of a log that match pattern; unless last is None, the log must end on that verdict"""
+    """the FIGURE lines of a log that match pattern; unless last is None, the log's last line
+    that is not a FIGURE line must be that verdict (the latency bench prints the lane input's
+    reset figures after its verdict)"""
     if not Path(path).is_file():
         fail(f"{path} missing")
     lines = Path(path).read_text().splitlines()
@@ -235,7 +237,8 @@ def read_figures(path, pattern, count, last, label):
             figures[match.group(1)] = int(match.group(2))
     if len(figures) != count:
         fail(f"{path}: {len(figures)} of {count} {label} figures")
-    if last is not None and (not lines or lines[-1] != last):
+    verdicts = [line for line in lines if not line.startswith("FIGURE ")]
+    if last is not None and (not verdicts or verdicts[-1] != last):
         fail(f"{path}: the {label} log does not end on {last}")
     return figures
 

@@ -13,10 +13,9 @@ Configuration rides a ring of stations on a 100 MHz clock.
 
 ![tve_top after routing](doc/images/tve_top_routed.png)
 
-`tve_top` after routing (release 1.2, release build at `af50a17`,
-runs/release12.rst): release 1.1's layout with spare cells along the spine
-and the patched slices; four slices in a
-row over the south spine, the three merge register files below the
+`tve_top` after routing (release 1.3 development build: the top of
+`0a87f10` over the slices of `95e38d4`, runs/release13.rst): four slices
+in a row over the south spine, the three merge register files below the
 channels and the two reorder banks at the east end.
 
 ## Status
@@ -82,12 +81,40 @@ Release 1.3 is in progress on main, and nothing of it is signed off yet
   but `record`, which still held release 1.2's figures, and `signoff
   --record` on that build then printed `SIGNOFF PASS tve_slice`. The top
   failed `record` too, `structure` and `crossings` on a configuration that
-  still described release 1.2's reorder (fixed since, and both pass on the
-  same build), and `clocks` on the clock pin slew of seven `ring_clk` pins
-  (73.4 ps at TT against 60 ps), which stays open until the top is
-  built again with the ring tree's fix (Weaknesses).
-- `top_cells` leaves `signoff/pending`: the top's own logic synthesizes to
-  27,682 cells in that build (`signoff` `size`).
+  still described release 1.2's reorder (fixed since), and `clocks` on the
+  clock pin slew of seven `ring_clk` pins (73.4 ps at TT against 60 ps).
+- The ring tree now copies a leaf buffer next to registers far from it
+  (`05fd7db`). The top rebuilt with it met the clock pin slew (28.0 ps at
+  TT), but failed `electrical`: `pt_valid[3]`'s port buffer drives 228 um
+  of M6 to the ingress's lane 3, read at 331.6 ps at SS against 320 ps.
+  The top's hold ECO now gives such nets a repeater after its hold repair
+  (`0a87f10`; `127e86a` made them ahead of the repair, which then broke
+  setup).
+- The top of `0a87f10`, rebuilt from its routed database in the same
+  development build beside the slice of `95e38d4` (whose inputs are
+  unchanged), printed `SIGNOFF PASS tve_top: 30 passed; not applicable:
+  frozen, antenna, rebuilt, faults` (setup +12.7 ps, hold +10.1 ps, drop
+  2.23%), and the own checks pass on it (runs/release13.rst, Slew
+  repeaters in the hold ECO).
+- The release build, one `make signoff` on a fresh clone of the release
+  commit with `signoff run --release` after it, has not been made: release
+  1.3 is not signed off. Two were started, at `05fd7db` and `127e86a`, and
+  stopped when the development build showed each commit's fault.
+- `top_cells` has left `signoff/pending`: the top's own logic synthesizes
+  to 27,682 cells (`signoff` `size`).
+
+| figure | release 1.2, release build | release 1.3, development build (slice `95e38d4`, top `0a87f10`) |
+|---|---|---|
+| slice setup, hold | +22.2 ps, +10.2 ps | +14.5 ps, +10.3 ps |
+| top setup, hold | +18.6 ps, +9.3 ps | +12.7 ps, +10.1 ps |
+| flat timing: func SS setup, func FF hold | +23.2 ps, +9.3 ps | +3.1 ps, +10.1 ps |
+| top's own synthesized cells (ceiling 28,000) | 29,449 (release 1.1's netlist) | 27,682 |
+| routed standard cells, spares, fill and tap cells left out: slice | 40,067, 5,516.9 um2 | 39,886, 5,504.5 um2 |
+| the same, top | 33,349, 4,631.5 um2 | 32,002, 4,370.3 um2 |
+| static drop, slice and top | 0.34%, 2.22% | 0.34%, 2.23% |
+| top clock pin slew at TT, `clk` port register skew at SS | 45.8 ps, 38.3 ps | 28.0 ps, 20.7 ps |
+| top's own scan chains | 1,607, 1,599, 1,595 | 1,471, 1,472, 1,472 |
+| power on the workload at TT | 271.8 mW | 271.4 mW |
 
 ## Releases
 
@@ -148,14 +175,21 @@ patched copy in release 1.2's release build (the copy's bench and the
 
 Open on main, where release 1.3 is being built (its development build,
 runs/release13.rst, Development build):
-- The top's clock pin slew at TT is 73.4 ps at seven `ring_clk` pins of
-  the west station (limit 60 ps), so `signoff`'s `clocks` check fails at
-  the top: the ring tree's builder placed their leaves far from the
-  registers at the die's west edge, and the repair bridged the distance
-  with long wires. `flow/scripts/ring_tree.tcl` now copies a leaf buffer
-  next to registers that stand far from it, which brings those pins to
-  20.3 ps at the clock tree stage (SS, estimated); the top has not been
-  routed or signed off with it yet (runs/release13.rst).
+- Release 1.3 has no release build yet, so nothing of it is signed off;
+  the development build's figures come from a slice of `95e38d4` and a top
+  whose placement, tree and route ran at `05fd7db` and whose finish ran at
+  `0a87f10` (runs/release13.rst).
+- The top's slew repeaters (`flow/tve_top/eco_route.tcl`) are made inside
+  the hold ECO, which returns early when no endpoint is under its hold
+  margin; a top that met hold before the ECO would get no repeaters, and
+  `signoff`'s `electrical` would be the first to show a long net.
+- The flow's extraction in the ECO stages read `pt_valid[3]`'s 228 um net
+  under the 320 ps limit where `signoff`'s read 331.6 ps at SS. The
+  repeaters' threshold of 90% of the limit covers a difference of up to
+  10%, measured on that one net only.
+- The flat timing's func SS setup slack is +3.1 ps in the development
+  build (release 1.2: +23.2 ps), on lane 1's input port path to the
+  ingress's skid register; the top's own `signoff` reads +12.7 ps.
 - `surface_rate` stays in `signoff/pending` (Targets and results).
 - The top gates each slice's lane valid with the slice's `rst_n`, because
   the slice's registered ready falls one edge after its reset; no bench
@@ -189,8 +223,10 @@ Release 1.2's weaknesses that release 1.3 removes on main: the slice's
 `pt_ready` is a flop output (`make ready-paths` in CI at `95e38d4` finds no
 input port reaching it), the top's own scan chains are within one stage
 (1,471, 1,472 and 1,472 in the development build), the top's own cells are
-under the ceiling (27,682 in the development build), and the hold ECO's
-route needed no retry at either level there.
+under the ceiling (27,682 in the development build).
+The hold ECO's route needed one attempt at each level in the build of
+`95e38d4`; the top's rebuilds from `05fd7db` on needed the bounded retry
+once each, on DRT-1231 at a scan enable pin of the ingress's lane 3.
 The copy of release 1.2 and its DEF start for `[frozen]` are gone with the
 fold.
 
@@ -255,6 +291,7 @@ run that decided something, and the records named there hold the rest.
 | release 1.1 sign-off build | `4f9b760` | `make signoff NUM_CORES=8`, then `--release` | 2 h 53 min | `SIGNOFF PASS` at both levels, also with `--release` | runs/release11_rtl.rst, Sign-off build |
 | release 1.2 development build | `c32bd79` to `f6321b9` with working changes | stage by stage from release 1.1's sign-off build | | base `SIGNOFF PASS` at both levels; ECO slice `SIGNOFF PASS`, ECO top `SIGNOFF OPEN` on `[frozen]` (start equal to the final database) | runs/release12.rst |
 | release 1.2 release build | `af50a17` | `make signoff NUM_CORES=8`, then `signoff run --release` on both ECO configurations | 3 h 35 min | `SIGNOFF PASS` at both levels; `--release`: `SIGNOFF PASS` at both levels | runs/release12.rst, Release build |
+| release 1.3 development build | `95e38d4`, top rebuilt at `05fd7db` and finished at `0a87f10` | `make signoff NUM_CORES=8`, then `make top-route` at `05fd7db`, `127e86a` and `0a87f10`, and `make signoff-top` | | slice `SIGNOFF PASS` after `--record`; top `SIGNOFF PASS` at `0a87f10` (30 passed) | runs/release13.rst |
 
 ## Layout of the repository
 
