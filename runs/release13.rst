@@ -253,6 +253,9 @@ input ports reach ``pt_ready``), the spares check on the placed slice
 (42 of 42 spare flops on a chain, chains 1,860, 1,860, 1,860 and 53), the
 top's function checks with mutants (28 of 30, 17 of 20) and every own
 function check.
+``.ci/run`` at ``fcd4fc8``, in a fresh clone with an empty HOME and
+nothing else running, passed in 1,436 s (23.9 minutes), over the aim of
+20 minutes; how the time divides among its steps was not measured.
 
 Development build
 -----------------
