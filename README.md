@@ -336,9 +336,8 @@ empty HOME and `NUM_CORES=4`, over the aim of 20 minutes, because the
 function checks ran twice (on release 1.1's tree and in release 1.2's
 patched copy); since the fold they run once.
 At `fcd4fc8` it took 23.9 minutes (1,436 s) in a fresh clone with an empty
-HOME, alone on the machine, still over the aim: the top's function checks
-with mutants and the slice's placement run side by side and take most of
-it (runs/release13.rst, RTL freeze and CI).
+HOME, alone on the machine, still over the aim; how the time divides
+among its steps was not measured (runs/release13.rst, RTL freeze and CI).
 
 | command | what it does |
 |---|---|
