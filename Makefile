@@ -321,8 +321,9 @@ drop-maps:
 latency:
 	tools/latency.sh
 
-slvt: slice-synth
-	python3 tools/slvt_share.py $(BUILD)/tve_slice/synth.v $(BUILD)/tve_top/synth.v
+# the delivered netlists, since the resizer and both ECOs can choose SLVT cells
+slvt: top-route slice-route
+	python3 tools/slvt_share.py $(BUILD)/tve_slice/final.v $(BUILD)/tve_top/final.v
 
 # sign-off of both levels from a clean build, then the project's own checks
 .PHONY: cell-count ready-paths signoff signoff-slice signoff-top scan-shift flat-timing latency-netlist clock-arrival floorplan-check handoff

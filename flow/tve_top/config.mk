@@ -48,7 +48,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TVE_ROOT)/flow/tve_top/pdn.tcl
 
-# scan: the top's flops lead each chain into u_slice0
+# scan: each chain runs through the four slices, then the top's own flops to scan_out
 export POST_FLOORPLAN_TCL = $(TVE_ROOT)/flow/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TVE_ROOT)/flow/scripts/scan_stitch.tcl
 export TVE_SCAN_DOMAINS = clk {0 1 2} ring_clk {3}

@@ -352,7 +352,7 @@ among its steps was not measured (runs/release13.rst, RTL freeze and CI).
 | `make bench-checks` | every bench run, and the cases beyond signoff's twelve, with the bank-access, merge-beat and round-trip checks bound in |
 | `make rec-out-formal`, `make ingress-equiv` | the proof of `tve_rec_out`'s frame-end inference; the proof that the ingress's outputs equal release 1.0's |
 | `make meeting-count`, `make rate-account` | where requests meet on one resource; where each slice waits on the sparse workloads |
-| `make clock-arrival`, `make slvt` | clock arrival at the top's registers, memories and the slices' registers; SLVT share of both synthesized netlists |
+| `make clock-arrival`, `make slvt` | clock arrival at the top's registers, memories and the slices' registers; SLVT share of both final netlists |
 | `make images` | the README pictures from the routed databases |
 | `make help` | every flow target |
 
