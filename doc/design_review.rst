@@ -141,9 +141,11 @@ Second review
      - misses requirement 3
      - The retire read returns the count and sum of an unplaced entry, so
        the first sharer to retire places the vertex from that read. An
-       interior node costs at most eight accesses a bank. A node on a shared
-       plane whose plane neighbors are empty still costs up to ten, which
-       the specification states.
+       interior node costs at most eight accesses a bank. A node on an
+       exchanged plane whose plane neighbors are empty still takes longer,
+       two bank cycles for each of its plane beats and a wait in the reuse
+       window for their return, which the specification states (Edge
+       table).
      - ``+test=surface`` (isolated 8-point nodes: 1.053 points a cycle over
        four lanes against 4, listed as a miss); ``tools/bench_checks.sh``
        (no node makes more than eight accesses in a bank, on every bench

@@ -412,8 +412,10 @@ A slice retires at most one node every eight cycles, set by the eight
 accesses that a node makes in each edge-table bank.
 A strip whose nodes average fewer than eight points therefore runs below one
 point a cycle.
-A node on a shared plane whose plane neighbors are empty costs up to ten
-accesses in a bank, and so up to ten cycles.
+A node on an exchanged plane whose plane neighbors are empty takes longer,
+because each of its two or three plane beats costs two bank cycles and the
+later nodes wait in the reuse window while those beats make their round trip
+through the merge table (specification, Edge table).
 
 What the chip provides
 ----------------------

@@ -389,7 +389,8 @@ vertex units.
 The plane beats add to this.
 Every data beat of an exchanged side costs one send read and one
 returned-vertex write, and each of them takes one cycle of the whole bank
-schedule, so a frame takes 8 cycles a node plus 2 cycles a data beat.
+schedule, so a frame takes at least 8 cycles a node plus 2 cycles a data
+beat.
 The plane edges of a node at cell (y, z) ride at most three places: beat 0
 of its own cell, beat 0 of cell (y, z+1) or beat 1 of its own cell, and
 beat 0 of cell (y+1, z) or beat 1 of its own cell.
@@ -419,6 +420,27 @@ beat 0 of cell (y+1, z) or beat 1 of its own cell.
 Every occupied node in a boundary column of an exchanged side therefore
 exceeds 8 cycles once the data beats that carry its edges are counted, and
 only interior nodes keep to 8.
+The bank cycles of the table are a lower bound on a node's time, which is
+longer while the banks wait.
+
+Isolated nodes on an exchanged plane show such a wait.
+At N = 16 and node edge 2, take 64 isolated 8-point nodes at even y and z
+in slice 0's east column (x = 3) and 64 in slice 3's west column (x = 12),
+with strips 1 and 2 empty and ``rec_ready`` high.
+Slices 0 and 3 each send 183 data beats a frame, three a node and two at
+the nodes with y mod 4 = z mod 4 = 0 (y, z > 0), which is 13.7 bank cycles
+a node.
+Lanes 0 and 3 take a node every 16.1 cycles in the middle of the frame
+and every 15.7 cycles over two frames.
+The reuse window holds them back.
+These nodes lie 16 local positions apart, so updates run at most four
+nodes ahead of the oldest node whose placing writes are not done.
+That node retires only once the beat at cell (y, z+1) has returned, and
+the walk sends that beat only after the slice has passed the cell, that
+is after the next node's first beat has reached the edge table.
+The round trip of that beat through the merge table therefore holds the
+update of the fifth node after it, and the banks stand idle while that
+update waits.
 
 Pending store
 ~~~~~~~~~~~~~
@@ -861,11 +883,11 @@ Larger frames are processed exactly as the model does, with the window's
 vertices, at a lower rate that the README reports.
 
 In a full frame of N = 4 every node lies in a boundary column.
-With 23 data beats a side and frame over 16 cells, the banks take
+With 23 data beats a side and frame over 16 cells, the banks take at least
 8 + 2 x 23/16 = 10.9 cycles a node in slices 0 and 3 and 13.75 in slices 1
 and 2, whose single column faces both boundaries.
-4 points a cycle therefore holds for nodes of 14 points or more, which
-includes the 16 points a node of the sustained workload.
+4 points a cycle therefore needs nodes of 14 points or more, and a node of
+the sustained workload has 16.
 
 Rate targets
 ~~~~~~~~~~~~
