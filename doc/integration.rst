@@ -378,11 +378,9 @@ slice-views`` writes from the routed slice.
   the top's own 553.3 ps on average (``runs/clean_rebuild.rst``).
   A chip that places the slice elsewhere must do the same.
 - Port budgets.
-  Every ``clk`` port of the slice leaves 60% of the period (565 ps) to the
-  top and keeps 40% inside, ring ports take 50% of ``ring_clk`` and scan
-  ports 50% of ``scan_clk``, each with a ``BUFx4_ASAP7_75t_R`` driver and a
-  3 fF load.
-  One budget serves all four positions.
+  The slice's ports have the budgets of the physical plan's table (Slice
+  ports), each with a ``BUFx4_ASAP7_75t_R`` driver and a 3 fF load.
+  One set of budgets serves all four positions.
   The top's ``slack`` check times the slice through its Liberty view, and
   ``tools/flat_timing.sh`` times both levels' netlists and parasitics
   together.

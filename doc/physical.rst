@@ -816,16 +816,63 @@ With a top register's clock to output (about 100 ps) in front of it for
 ``rec_ready``, the outside part needs about 325 ps, 35% of the period.
 Every other slice port needs less, the merge and lane ports about 150 ps.
 
-One budget serves all four positions, so the slice is hardened once.
-Every ``clk`` port of the slice gets 60% of the period (565 ps) outside,
-which covers the worst wire with 240 ps to spare.
-The slice keeps 376 ps less 28 ps of uncertainty for the path between the
-pin and its port register in the south band, which needs about 150 ps.
-Ring ports get 50% of ``ring_clk`` and scan ports 50% of ``scan_clk``.
+One set of budgets serves all four positions, so the slice is hardened
+once.
+The slice's functional constraints set them port by port, each as the share
+of the period left outside the slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - clock
+     - outside
+     - ps
+   * - ``pt_valid``, ``pt_data``, ``rst_n``
+     - ``clk``
+     - 25%
+     - 235
+   * - ``pt_ready``
+     - ``clk``
+     - 30%
+     - 282
+   * - ``bw_up_*``, ``be_up_*``
+     - ``clk``
+     - 20%
+     - 188
+   * - ``bw_dn_*``, ``be_dn_*``
+     - ``clk``
+     - 60%
+     - 565
+   * - ``rec_valid``, ``rec_data``, ``rec_ready``
+     - ``clk``
+     - 40%
+     - 376
+   * - ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - ``clk``
+     - 50%
+     - 470
+   * - ``ring_in_*``, ``ring_out_*``, ``scan_in[3]``, ``scan_out[3]``
+     - ``ring_clk``
+     - 50%
+     - 5,000
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 25%
+     - 2,500
+
+The record ports' 40% covers the worst wire.
+The down beats leave the merge table's route register (stage 7 of the round
+trip), which has a cycle for their wire alone, so they get 60%.
+The slice keeps 376 ps less 28 ps of uncertainty for the path from those
+pins to its input register in the south band, which needs about 150 ps.
+In shift mode every port gets 50% of the 10 ns period, and ``ring_rst_n``
+25%.
 The driver and load are those of the top ports, which holds because the top
 buffers every slice port next to its pin.
 The top's ``slack`` check times these paths through the slice's Liberty
-view, so a slice that keeps to its 40% leaves the top its 60%.
+view, so a slice that keeps to its budgets leaves the top the rest of each
+period.
 
 Latency
 ~~~~~~~
