@@ -638,9 +638,9 @@ The spare flops are made at the start of the same hook (Spare cells), so
 they are sorted and stitched with the rest.
 ``SDFHx1`` has only an inverted output, so every stage inverts.
 
-At the top, chain i runs from port ``scan_in[i]`` through the top's own
-stages into ``u_slice0``, through the four slices in turn, and out of port
-``scan_out[i]``.
+At the top, chain i runs from port ``scan_in[i]`` into ``u_slice0``,
+through the four slices in turn, then through the top's own stages after
+``u_slice3``, and out of port ``scan_out[i]``.
 
 .. list-table::
    :header-rows: 1
