@@ -50,12 +50,12 @@ pipeline stages.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - data path, merge tables, reorder, cycle counters, every main-domain
-       shadow and active copy, ``ORDER_ERROR``
+       shadow and active copy, ``ORDER_ERROR``, ``FRAMES``
      - ring registers
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - ring registers and stations
-     - main-domain copies
+     - main-domain copies, ``FRAMES`` and ``ORDER_ERROR``
 
 While ``rst_n`` is asserted or its release is being synchronized,
 ``pt_ready`` is low, and ``rec_valid`` falls with the asserted reset.
@@ -280,6 +280,11 @@ output loaded with 3 fF and a minimum external delay of 0.
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs.
 Every transfer is a valid/ready handshake, and no ready depends
 combinationally on its valid.
+The lanes depend on each other, because records leave in key order across
+the strips: a lane's ``pt_ready`` can stay low until the other lanes have
+delivered beats of the same frame.
+The host must offer each lane's beats without waiting for another lane to
+take its beats.
 
 Configuration
 -------------

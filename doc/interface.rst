@@ -130,6 +130,13 @@ Top ports
 Every transfer is a valid/ready handshake: a beat moves in a cycle in which
 valid and ready are both high, and a sender keeps valid and data until then.
 Ready never depends combinationally on valid.
+The lanes depend on each other.
+A lane's ``pt_ready`` can stay low until the other lanes have delivered
+beats of the same frame, because a record leaves only once every other slice
+shows a larger key, a marker at or above its key or the end of the frame,
+and a slice shows these only after beats of its own lane.
+The host must offer each lane's beats without waiting for another lane to
+take its beats.
 
 Slice ports
 -----------
@@ -301,6 +308,8 @@ frame.
 Such an empty frame-end beat carries in ``x`` any node x of its own strip,
 so that the slice knows its strip and owes its neighbors the plane beats of
 the frame.
+An empty frame-end beat's ``first``, ``last``, ``y``, ``z`` and offset
+fields are ignored.
 
 Up beat
 -------
@@ -482,6 +491,8 @@ Output beat
 record.
 After the last node of a frame one beat follows with ``rec_data[63:62]`` = 3,
 bit 18 = 1, bit 50 the frame parity and every other bit 0.
+The first frame after ``rst_n`` has parity 0, and the parity alternates with
+each frame.
 
 Ring packet
 -----------
@@ -504,6 +515,9 @@ A station takes a packet with hop 0: a write sets the register, a read is
 replaced by a response (hop 7, the address, the value).
 Any other packet leaves with its hop count less one; a response leaves
 unchanged.
+A response has the write bit 0 and the data bits above the register's field
+0.
+A read of an address that the register table does not list returns 0.
 Stations: top west (hop 0), ``u_slice0`` to ``u_slice3`` (hops 1 to 4), top
 east (hop 5).
 

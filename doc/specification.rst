@@ -281,6 +281,7 @@ A frame-end beat closes an open node as its last beat would, even when its
 own point is dropped.
 An accepted ``first`` beat while a node is open closes that node.
 A dropped beat has no other effect, and its ``last`` bit closes nothing.
+A dropped frame-end beat still ends its strip's frame.
 Lane k carries strip k, because the slices sit in strip order.
 The reference model applies the same rules.
 
@@ -585,6 +586,8 @@ A progress beat reports at most L - 1, so a data beat always lies below the
 side's L and a progress beat never reaches it.
 The frame-end progress beat carries R_f + P - 1, the last position of the
 frame.
+When the last place carries a data beat, that beat ends the frame and no
+progress beat follows.
 
 A frame's sequence is done when w = P, the frame-end progress beat has been
 sent and the obligation pointer is at P.
@@ -810,8 +813,8 @@ Reorder
 
 Each slice's records enter its FIFO as one 128-bit entry a node.
 A slice with no record to send sends a position marker, the highest key
-below which it has no further record in the frame, and a frame-end marker
-once its frame is done.
+at or below which it has no further record in the frame, and a frame-end
+marker once its frame is done.
 The reorder passes the smallest head key over the four slices when every
 other slice has a larger head, a marker at or above that key, or has ended
 the frame.
@@ -894,6 +897,8 @@ Rate targets
 
 A slice is to take a point a cycle and retire a node every
 max(8, 12/U) = 8 cycles.
+A window's rate is the points taken on the four lanes over the cycles from
+its first taken beat to its last, both counted.
 Over a rate window with p points in n nodes, a slice's target is
 p / max(p, 8n), and the target of a bench run is the sum over the four
 slices.
@@ -1161,7 +1166,8 @@ All functional flops reset synchronously.
      - 8 ``clk`` cycles
      - clears the data path, the merge table registers (their register
        files are written empty after the release), the reorder, the cycle
-       counters and every main-domain shadow and active copy (defaults);
+       counters, ``FRAMES`` and every main-domain shadow and active copy
+       (defaults);
        ring registers keep their values and a write in flight is loaded
        again after the reset; from release 1.2 each slice station then
        reloads its shadow copy from its ring registers (Reload after
@@ -1169,9 +1175,10 @@ All functional flops reset synchronously.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - clears the ring registers and stations; main-domain copies keep
-       their values, and a request toggle cannot be faked because the main
-       domain follows the request without loading while the ring domain is
-       in reset
+       their values, as do ``FRAMES`` and ``ORDER_ERROR``, which are
+       main-domain state, and a request toggle cannot be faked because the
+       main domain follows the request without loading while the ring
+       domain is in reset
 
 The merge tables' register files keep their contents through ``rst_n`` and
 start unknown at power-up, so a stale or unknown word must never be paired.
