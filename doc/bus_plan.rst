@@ -161,17 +161,17 @@ closed alone:
      - slice budget
      - top budget
    * - ingress station to slice lane register
-     - 25% of ``clk`` into the slice
-     - 75% from the station register
+     - 75% from the slice's port to the lane register
+     - 25% from the station register to the slice's port
    * - slice up register to merge input register
-     - 20% out of the slice
-     - 80% to the merge register
+     - 80% from the up register to the slice's port
+     - 20% from the slice's port to the merge register
    * - merge return register to slice down register
-     - 60% into the slice
-     - 40% from the return register
+     - 40% from the slice's port to the down register
+     - 60% from the return register to the slice's port
    * - slice record register to reorder input register
-     - 40% out of the slice
-     - 60% to the reorder register
+     - 60% from the record register to the slice's port
+     - 40% from the slice's port to the reorder register
    * - ring station to ring station
      - 50% of ``ring_clk``
      - 50% of ``ring_clk``
