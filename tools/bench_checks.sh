@@ -31,9 +31,9 @@ verilator --binary --timing --assert --timescale 1ns/1ps -j "$jobs" -Wno-fatal -
 runs=$(python3 -c 'import json; print("\n".join(json.load(open("designs/tve_top.json"))["bench"]["plusargs"]))') \
   || fail "no run list"
 mapfile -t runs <<< "$runs"
-# cases written for release 1.1, beyond the twelve runs of the top's signoff bench, and the
-# edges run, whose place in that bench the reload run takes
-runs+=("+test=limit" "+test=exchange" "+test=reuse" "+test=edges")
+# cases written for release 1.1, beyond the twelve runs of the top's signoff bench, the
+# edges run, whose place in that bench the reload run takes, and the order case of release 1.3
+runs+=("+test=limit" "+test=exchange" "+test=reuse" "+test=edges" "+test=order")
 period=$(python3 -c 'import json; print(json.load(open("designs/tve_top.json"))["clocks"][0]["period_ns"])') \
   || fail "no clock period"
 [ "${#runs[@]}" -gt 0 ] || fail "no runs"

@@ -1178,6 +1178,50 @@ def hold_case():
     return case
 
 
+def order_case():
+    case = Case("order")
+    config = DEFAULT
+    size = config.edge_size
+
+    def points(nodes):
+        return [tuple(axis * size for axis in position)
+                for position, count in nodes for _ in range(count)]
+
+    # strip 0 ends the first frame on a marker near the top of the frame and sends no marker in
+    # the empty second frame, and its three-point node opens the third frame behind the others
+    full = [position for position in all_nodes(config) if position[0] != 2]
+    case.point_frame(points([(position, 1) for position in full]))
+    case.point_frame([])
+    case.point_frame(points([((0, 0, 0), 3), ((1, 1, 2), 2), ((1, 0, 3), 1), ((1, 2, 3), 1),
+                             ((3, 0, 0), 1), ((3, 3, 1), 2), ((3, 0, 2), 1)]))
+
+    # lane 0 held inside its only node, the highest of strip 0, in two frames with an empty
+    # frame between, so the other strips' records can leave only on slice 0's marker, and its
+    # first marker of the later frame repeats its last one of the earlier
+    held = (0, 3, 3)
+    low = [(1, 0, 0), (2, 1, 0), (3, 0, 1), (1, 2, 1), (3, 3, 0)]
+    nodes = [(held, 6)] + [(position, 2) for position in low]
+
+    def held_frame():
+        lanes = [model.strip_beats(points(nodes), config, strip) for strip in range(4)]
+        earlier = len(model.run(case.frames).beats)
+        output = model.run(case.frames + [(config, lanes)]).beats
+        for strip in range(1, 4):
+            case.lane_records(strip, lanes[strip])
+        case.lane_records(0, lanes[0][:1])
+        case.wait_output(earlier + record_index(output[earlier:], held))
+        case.gate(0)
+        case.lane_records(0, lanes[0][1:])
+        for strip in range(4):
+            case.lane_beats[strip] += len(lanes[strip])
+        case.frames.append((config, lanes))
+
+    held_frame()
+    case.point_frame([])
+    held_frame()
+    return case
+
+
 def long_node(position, count):
     """One lane's frame of a single node whose points repeat one offset."""
     beats = [model.lane_beat(*position, 1, 2, 3, first=1)]
@@ -1391,7 +1435,7 @@ def main():
     CASE_DIR.mkdir(parents=True, exist_ok=True)
     makers = [workload_case, large_case, stalls_case, faces_case, surface_case, edges_case,
               ring_case, resets_case, errors_case, scan_case, pressure_case, hold_case, limit_case,
-              exchange_case, reuse_case, reload_case]
+              exchange_case, reuse_case, reload_case, order_case]
     # named cases only, so that the files of the other cases stay as they are
     wanted = sys.argv[1:]
     cases = [maker() for maker in makers if not wanted or maker.__name__[:-len("_case")] in wanted]
