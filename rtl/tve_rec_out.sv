@@ -135,6 +135,8 @@ module tve_rec_out
   end
 
   // last marker sent
+  // a frame end forgets it, as the reorder fifo drops its bound then and the frame after
+  // next, of the same parity, may open on the same marker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent_valid <= 1'b0;
@@ -146,6 +148,8 @@ module tve_rec_out
       sent_frame <= marker_frame;
       sent_bound <= marker_bound;
       sent_frame_end <= marker_frame_end;
+    end else if (load_end) begin
+      sent_valid <= 1'b0;
     end
   end
 
