@@ -96,6 +96,7 @@ module tve_reorder_fifo
   end
 
   // position marker
+  // a frame end drops the bound, because its parity would name the frame after next as well
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bound_valid <= 1'b0;
@@ -105,6 +106,8 @@ module tve_reorder_fifo
       bound_valid <= rec_data[19];
       bound_parity <= rec_data[50];
       bound <= rec_data[KEY_BITS-1:0];
+    end else if (take_frame_end) begin
+      bound_valid <= 1'b0;
     end
   end
 
