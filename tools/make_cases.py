@@ -1431,11 +1431,32 @@ def reload_case():
     return case
 
 
+def held_frame_end_case():
+    case = Case("held_frame_end")
+    config = model.Config(frame_log2=4, edge_log2=2, threshold=2, vertex_bits=2)
+    case.configure(config)
+
+    def points(nodes):
+        return [tuple(4 * position[axis] + offset[axis] for axis in range(3))
+                for position, offset, count in nodes for _ in range(count)]
+
+    # Slice 1 shows the end of B only while its output waits for the shared FIFO bank, and C
+    # gives it no node of strip 1 to infer that end from.
+    case.point_frame(points([((3, 15, 15), (1, 1, 1), 2), ((7, 12, 14), (2, 2, 2), 4),
+                             ((4, 13, 15), (1, 2, 3), 4), ((6, 13, 15), (3, 3, 3), 4),
+                             ((7, 12, 15), (0, 1, 2), 4)]))
+    low = sorted(((x, y, z) for x in range(4) for y in range(16) for z in range(16)),
+                 key=lambda position: key(*position))[:200]
+    packed_frame(case, points([(position, (3, 3, 3), 6) for position in low]))
+    case.point_frame([])
+    return case
+
+
 def main():
     CASE_DIR.mkdir(parents=True, exist_ok=True)
     makers = [workload_case, large_case, stalls_case, faces_case, surface_case, edges_case,
               ring_case, resets_case, errors_case, scan_case, pressure_case, hold_case, limit_case,
-              exchange_case, reuse_case, reload_case, order_case]
+              exchange_case, reuse_case, reload_case, order_case, held_frame_end_case]
     # named cases only, so that the files of the other cases stay as they are
     wanted = sys.argv[1:]
     cases = [maker() for maker in makers if not wanted or maker.__name__[:-len("_case")] in wanted]
