@@ -37,6 +37,8 @@ module tve_rec_out
   logic                  sent_frame_end;
 
   logic                  end_used;
+  logic                  end_shown;
+  logic                  end_seen;
   logic                  open_frame;
   logic                  node_in_frame;
   logic                  idle;
@@ -68,8 +70,9 @@ module tve_rec_out
   // the edge table shows a frame end only until its next frame starts, so a
   // frame end is also inferred from a node or marker of the next frame
   assign end_by_node = node_valid & ~node_in_frame;
-  assign end_by_marker = idle & ((marker_frame == open_frame) ? marker_frame_end
-                                                             : (marker_valid | marker_frame_end) & ~end_used);
+  assign end_shown = (marker_frame == open_frame) ? marker_frame_end
+                                                  : (marker_valid | marker_frame_end) & ~end_used;
+  assign end_by_marker = idle & (end_shown | end_seen);
   assign node_ready = output_free & ~segment_valid & node_in_frame;
   assign load_end = output_free & ~segment_valid & (end_by_node | end_by_marker);
   assign load_node = node_ready & node_valid;
@@ -132,6 +135,17 @@ module tve_rec_out
     end else if (~(marker_frame_end & (marker_frame != open_frame))) begin
       end_used <= 1'b0;
     end
+  end
+
+  // A frame end shown while the output is held or a node is on its way is kept, because the
+  // next frame's first event can hide it before it is sent. One flag is enough, since the edge
+  // table starts no later frame until closed_frames counts this end, and its marker follows
+  // that count at least two cycles late.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      end_seen <= 1'b0;
+    else
+      end_seen <= ~load_end & (end_seen | end_shown);
   end
 
   // last marker sent
