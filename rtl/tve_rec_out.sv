@@ -137,10 +137,10 @@ module tve_rec_out
     end
   end
 
-  // A frame end shown while the output is held or a node is on its way is kept, because the
-  // next frame's first event can hide it before it is sent. One flag is enough, since the edge
+  // a frame end shown while the output is held or a node is on its way is kept, because the
+  // next frame's first event can hide it before it is sent; one flag is enough, since the edge
   // table starts no later frame until closed_frames counts this end, and its marker follows
-  // that count at least two cycles late.
+  // that count at least two cycles late
   always_ff @(posedge clk) begin
     if (!rst_n)
       end_seen <= 1'b0;
