@@ -32,9 +32,9 @@ runs=$(python3 -c 'import json; print("\n".join(json.load(open("designs/tve_top.
   || fail "no run list"
 mapfile -t runs <<< "$runs"
 # cases written for release 1.1, beyond the twelve runs of the top's signoff bench, the
-# edges run, whose place in that bench the reload run takes, and the order and held_frame_end
-# cases of release 1.3
-runs+=("+test=limit" "+test=exchange" "+test=reuse" "+test=edges" "+test=order" "+test=held_frame_end")
+# edges run, whose place in that bench the reload run takes, and the cases of release 1.3
+runs+=("+test=limit" "+test=exchange" "+test=reuse" "+test=edges" "+test=order" "+test=held_frame_end"
+  "+test=release_order")
 period=$(python3 -c 'import json; print(json.load(open("designs/tve_top.json"))["clocks"][0]["period_ns"])') \
   || fail "no clock period"
 [ "${#runs[@]}" -gt 0 ] || fail "no runs"

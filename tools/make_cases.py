@@ -1440,8 +1440,8 @@ def held_frame_end_case():
         return [tuple(4 * position[axis] + offset[axis] for axis in range(3))
                 for position, offset, count in nodes for _ in range(count)]
 
-    # Slice 1 shows the end of B only while its output waits for the shared FIFO bank, and C
-    # gives it no node of strip 1 to infer that end from.
+    # slice 1 shows the end of B only while its output waits for the shared FIFO bank, and C
+    # gives it no node of strip 1 to infer that end from
     case.point_frame(points([((3, 15, 15), (1, 1, 1), 2), ((7, 12, 14), (2, 2, 2), 4),
                              ((4, 13, 15), (1, 2, 3), 4), ((6, 13, 15), (3, 3, 3), 4),
                              ((7, 12, 15), (0, 1, 2), 4)]))
@@ -1449,6 +1449,61 @@ def held_frame_end_case():
                  key=lambda position: key(*position))[:200]
     packed_frame(case, points([(position, (3, 3, 3), 6) for position in low]))
     case.point_frame([])
+
+
+def release_order_case():
+    case = Case("release_order")
+    rng = random.Random(53)
+    written = model.Config(frame_log2=3, edge_log2=2, threshold=3, vertex_bits=3)
+
+    def small(config=DEFAULT):
+        return nodes_points(rng, rng.sample(all_nodes(config), 3), config, 1, 1)
+
+    def both_resets(ring_first, phase):
+        # an odd number of commits since the last ring reset leaves the west station's
+        # acknowledge at 1, which the ring reset clears on the request side only
+        case.wait_output(len(model.run(case.frames).beats))
+        case.commit()
+        case.barrier()
+        case.wait_ps(phase)
+        if ring_first:
+            case.segment_reset(ring=True, ring_cycles=10, clk_cycles=425)
+        else:
+            case.segment_reset(ring=True, ring_cycles=40, clk_cycles=10)
+
+    # ring_rst_n held 10 ring_clk cycles and rst_n 425 clk cycles, so the ring is released
+    # 30 ring_clk cycles first, at several ring phases
+    for phase in (0, 2600, 5200, 7800):
+        both_resets(True, phase)
+        case.write_every(written)
+        case.barrier()
+        case.gate_all()
+        case.point_frame(small())
+
+    # one uncommitted write to u_slice0; frames of frame-end beats leave alike at any N, so a
+    # full frame follows them to show the N that u_slice0 uses
+    for phase in (0, 4700):
+        both_resets(True, phase)
+        case.write(slice_hop(0), SLICE_REGISTERS.index("frame_log2"), 3)
+        case.barrier()
+        case.gate_all()
+        case.point_frame([])
+        case.point_frame([])
+        case.point_frame(nodes_points(rng, all_nodes(DEFAULT), DEFAULT, 1, 1))
+
+    # rst_n released first
+    both_resets(False, 0)
+    case.write_every(written)
+    case.barrier()
+    case.gate_all()
+    case.point_frame(small())
+
+    # the host's own commit then switches every slice
+    case.commit()
+    case.barrier()
+    case.gate_all()
+    case.active = case.shadow_config()
+    case.point_frame(small(written))
     return case
 
 
@@ -1456,7 +1511,8 @@ def main():
     CASE_DIR.mkdir(parents=True, exist_ok=True)
     makers = [workload_case, large_case, stalls_case, faces_case, surface_case, edges_case,
               ring_case, resets_case, errors_case, scan_case, pressure_case, hold_case, limit_case,
-              exchange_case, reuse_case, reload_case, order_case, held_frame_end_case]
+              exchange_case, reuse_case, reload_case, order_case, held_frame_end_case,
+              release_order_case]
     # named cases only, so that the files of the other cases stay as they are
     wanted = sys.argv[1:]
     cases = [maker() for maker in makers if not wanted or maker.__name__[:-len("_case")] in wanted]
@@ -1464,8 +1520,8 @@ def main():
         case.write_files()
     total = sum(path.stat().st_size for path in CASE_DIR.glob("*.hex"))
     print(f"{total} bytes in {CASE_DIR.relative_to(root)}")
-    if total > 2 << 20:
-        raise ValueError("cases exceed 2 MB")
+    if total > 3 << 20:
+        raise ValueError("cases exceed 3 MB")
     return 0
 
 
