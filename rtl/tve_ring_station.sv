@@ -199,15 +199,17 @@ module tve_ring_station #(
       .q     (request_main)
     );
 
+    // rst_n must not clear this synchronizer, so that a ring reset is seen while
+    // rst_n is asserted and the acknowledge follows the cleared request then too
     tve_sync u_ring_reset_sync (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (1'b1),
       .d     (ring_rst_n),
       .q     (ring_running)
     );
 
-    // both synchronizers restart at rst_n and show stale zeros for two cycles,
-    // which must not read as a ring reset
+    // the request synchronizer restarts at rst_n and shows a stale zero for two
+    // cycles, which must not be loaded
     always_ff @(posedge clk) begin
       if (!rst_n)
         settled <= '0;
@@ -215,8 +217,8 @@ module tve_ring_station #(
         settled <= {settled[0], 1'b1};
     end
 
-    assign follow = settled[1] & ~ring_running;
-    assign load = rst_n & ring_running & (request_main ^ acknowledge);
+    assign follow = ~ring_running;
+    assign load = rst_n & settled[1] & ring_running & (request_main ^ acknowledge);
 
     // rst_n leaves the acknowledge alone, because clearing it would fake or lose
     // a toggle. The ring reset gives it a known value by making it follow the request.
