@@ -54,16 +54,18 @@ var
   -- clk edges since the last ring_clk edge
   gap : 0..RATIO;
   reset_edges : 0..3;
+  -- clk edges in ring reset since the request was cleared
+  cleared_edges : 0..3;
 
 -- clk domain
 function follow() : boolean;
 begin
-  return main.settled = 2 & !main.ring_running;
+  return !main.ring_running;
 end;
 
 function load() : boolean;
 begin
-  return main.rst_n & main.ring_running & main.request_main != main.acknowledge;
+  return main.rst_n & main.settled = 2 & main.ring_running & main.request_main != main.acknowledge;
 end;
 
 function reloaded() : boolean;
@@ -130,14 +132,14 @@ begin
     & ring.acknowledge_meta = ring.request & ring.acknowledge_ring = ring.request;
 end;
 
--- power-up, acknowledge unknown
-ruleset acknowledge : boolean do
+-- power-up, acknowledge and ring reset synchronizer unknown
+ruleset acknowledge : boolean; running : boolean do
   startstate "both resets asserted"
     main.rst_n := false;
     main.request_meta := false;
     main.request_main := false;
-    main.running_meta := false;
-    main.ring_running := false;
+    main.running_meta := running;
+    main.ring_running := running;
     main.settled := 0;
     main.acknowledge := acknowledge;
     main.reload_wanted := true;
@@ -165,6 +167,7 @@ ruleset acknowledge : boolean do
     commits_left := COMMITS;
     gap := RATIO;
     reset_edges := 0;
+    cleared_edges := 0;
   end;
 end;
 
@@ -240,6 +243,8 @@ begin
       "shadow copy goes back to an older write";
     assert main.reload_wanted | last_toggle != by_reload | registers_in = main.shadow | kept
       | (!ring.ring_rst_n & registers_in = 0) "second answer loads other values";
+    assert !ring.ring_rst_n | last_toggle != none | cleared_edges < 3
+      "load with no write or answer since the ring reset";
   end;
   if took then
     assert !unloaded "write taken over a write that has not loaded";
@@ -311,11 +316,12 @@ begin
     if follow() | load() then
       m.acknowledge := main.request_main;
     end;
+    -- rst_n leaves the ring reset synchronizer alone
+    m.running_meta := running_in;
+    m.ring_running := main.running_meta;
     if !main.rst_n then
       m.request_meta := false;
       m.request_main := false;
-      m.running_meta := false;
-      m.ring_running := false;
       m.settled := 0;
       m.reload_wanted := true;
       m.reload_request := false;
@@ -324,8 +330,6 @@ begin
     else
       m.request_meta := request_in;
       m.request_main := main.request_meta;
-      m.running_meta := running_in;
-      m.ring_running := main.running_meta;
       if main.settled < 2 then
         m.settled := main.settled + 1;
       end;
@@ -419,6 +423,12 @@ begin
     kept := m.shadow > 0;
   elsif m.shadow != main.shadow then
     kept := false;
+  end;
+
+  if ring_edge & ring_reset & ring.ring_rst_n then
+    cleared_edges := 0;
+  elsif clk_edge & !ring.ring_rst_n & !ring.request & cleared_edges < 3 then
+    cleared_edges := cleared_edges + 1;
   end;
 
   if ring_edge & !main.rst_n & reset_edges < 3 then
