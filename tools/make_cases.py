@@ -1449,6 +1449,7 @@ def held_frame_end_case():
                  key=lambda position: key(*position))[:200]
     packed_frame(case, points([(position, (3, 3, 3), 6) for position in low]))
     case.point_frame([])
+    return case
 
 
 def release_order_case():
