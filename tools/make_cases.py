@@ -1508,12 +1508,32 @@ def release_order_case():
     return case
 
 
+def walk_window_case():
+    case = Case("walk_window")
+    config = model.Config(frame_log2=4, edge_log2=2, threshold=2, vertex_bits=3)
+    case.configure(config)
+
+    # strip 1's west walk skips clear cells up to 64 past its oldest unreturned cell, whose map bit
+    # still stands while its return is on the way
+    nodes = {(0, 3, 9): (3, 0, 2), (1, 2, 9): (1, 0, 1), (0, 5, 12): (3, 0, 0),
+             (2, 6, 8): (2, 3, 1), (3, 6, 8): (1, 1, 2), (3, 14, 4): (2, 0, 2),
+             (3, 3, 15): (2, 3, 2), (4, 6, 9): (0, 1, 3), (4, 15, 12): (1, 3, 1)}
+    points = [tuple(node[axis] * config.edge_size + offset[axis] for axis in range(3))
+              for node, offset in nodes.items()]
+
+    # the same nodes mirrored in x give strip 2's east walk the same hazard
+    extent = config.frame_size * config.edge_size
+    mirrored = [(extent - 1 - x, y, z) for x, y, z in points]
+    case.point_frame(points + mirrored)
+    return case
+
+
 def main():
     CASE_DIR.mkdir(parents=True, exist_ok=True)
     makers = [workload_case, large_case, stalls_case, faces_case, surface_case, edges_case,
               ring_case, resets_case, errors_case, scan_case, pressure_case, hold_case, limit_case,
               exchange_case, reuse_case, reload_case, order_case, held_frame_end_case,
-              release_order_case]
+              release_order_case, walk_window_case]
     # named cases only, so that the files of the other cases stay as they are
     wanted = sys.argv[1:]
     cases = [maker() for maker in makers if not wanted or maker.__name__[:-len("_case")] in wanted]
