@@ -200,6 +200,8 @@ module tve_plane_sequencer
   logic                  walk_passed;
   logic                  walk_below;
   logic                  walk_within;
+  logic [7:0]            walk_ahead;
+  logic                  walk_near;
   logic [9:0]            walk_position;
   logic [9:0]            walk_margin;
   logic                  take_first;
@@ -279,7 +281,9 @@ module tve_plane_sequencer
   assign take_second = !take_first && walk_live[1];
   // places with no live edge are skipped up to 256 places past the limit, which keeps the walk
   // within range of a 10-bit compare with the limit
-  assign walk_move = sequence_valid && !walk_end && walk_passed
+  // the walk also stops 64 cells past the obligation pointer, because the cell there reads the
+  // map bit of the owed cell, which can still stand for a return on its way
+  assign walk_move = sequence_valid && !walk_end && walk_passed && walk_near
                      && ((take_first || take_second) ? walk_below && candidate_free : walk_within);
 
   assign send_request = candidate_valid && candidate_checked && candidate_window
@@ -363,6 +367,9 @@ module tve_plane_sequencer
   assign owed_live = live[live_index(owed_cell[7:0], offset)];
   // every cell below the walk has been passed
   assign owed_passed = walk_end || owed_cell < walk_cell;
+
+  assign walk_ahead = walk_cell[7:0] - owed_cell[7:0];
+  assign walk_near = walk_ahead[7:6] == 2'd0;
 
   tve_edge_local_key u_owed_key (
     .local_x    (plane_x[3:0]),
