@@ -61,6 +61,7 @@ module tve_rate_probe (
   input logic [1:0] seq_walk_end,
   input logic [1:0] seq_walk_passed,
   input logic [1:0] seq_walk_below,
+  input logic [1:0] seq_walk_near,
   input logic [1:0] seq_owed_end,
   input logic [1:0] seq_owed_passed,
   input logic [1:0] seq_owed_live,
@@ -96,10 +97,10 @@ module tve_rate_probe (
     BANK_RETURN_WEST, BANK_RETURN_EAST, BANK_UNCLASSIFIED,
     SEQ_WEST_IDLE, SEQ_WEST_WALK, SEQ_WEST_BEHIND, SEQ_WEST_LIMIT, SEQ_WEST_TAIL,
     SEQ_WEST_CHECK, SEQ_WEST_WINDOW, SEQ_WEST_FLIGHT, SEQ_WEST_SLOT, SEQ_WEST_CAP, SEQ_WEST_BANK,
-    SEQ_WEST_GRANT, SEQ_WEST_UNCLASSIFIED,
+    SEQ_WEST_GRANT, SEQ_WEST_AHEAD, SEQ_WEST_UNCLASSIFIED,
     SEQ_EAST_IDLE, SEQ_EAST_WALK, SEQ_EAST_BEHIND, SEQ_EAST_LIMIT, SEQ_EAST_TAIL,
     SEQ_EAST_CHECK, SEQ_EAST_WINDOW, SEQ_EAST_FLIGHT, SEQ_EAST_SLOT, SEQ_EAST_CAP, SEQ_EAST_BANK,
-    SEQ_EAST_GRANT, SEQ_EAST_UNCLASSIFIED,
+    SEQ_EAST_GRANT, SEQ_EAST_AHEAD, SEQ_EAST_UNCLASSIFIED,
     OWED_WEST_IDLE, OWED_WEST_MOVE, OWED_WEST_BEHIND, OWED_WEST_UNSENT, OWED_WEST_RETURN,
     OWED_EAST_IDLE, OWED_EAST_MOVE, OWED_EAST_BEHIND, OWED_EAST_UNSENT, OWED_EAST_RETURN,
     COUNT_WEST_SKIPPED_CELLS, COUNT_EAST_SKIPPED_CELLS, COUNT_WEST_PROGRESS_BEATS,
@@ -160,6 +161,7 @@ module tve_rate_probe (
       SEQ_WEST_CAP:             return "west cap";
       SEQ_WEST_BANK:            return "west bank";
       SEQ_WEST_GRANT:           return "west grant";
+      SEQ_WEST_AHEAD:           return "west ahead";
       SEQ_WEST_UNCLASSIFIED:    return "west unclassified";
       SEQ_EAST_IDLE:            return "east idle";
       SEQ_EAST_WALK:            return "east walk";
@@ -173,6 +175,7 @@ module tve_rate_probe (
       SEQ_EAST_CAP:             return "east cap";
       SEQ_EAST_BANK:            return "east bank";
       SEQ_EAST_GRANT:           return "east grant";
+      SEQ_EAST_AHEAD:           return "east ahead";
       SEQ_EAST_UNCLASSIFIED:    return "east unclassified";
       OWED_WEST_IDLE:           return "west_owed idle";
       OWED_WEST_MOVE:           return "west_owed move";
@@ -325,8 +328,9 @@ module tve_rate_probe (
     if (seq_walk_move[side]) return base + 1;
     if (seq_walk_end[side]) return base + 4;
     if (!seq_walk_passed[side]) return base + 2;
+    if (!seq_walk_near[side]) return base + 12;
     if (!seq_walk_below[side]) return base + 3;
-    return base + 12;
+    return base + 13;
   endfunction
 
   // the obligation pointer, held by a cell not yet passed, or by a live beat unsent or unreturned
@@ -473,6 +477,7 @@ bind tve_slice tve_rate_probe u_rate_probe (
   .seq_walk_end       ({u_edge_table.u_east.walk_end, u_edge_table.u_west.walk_end}),
   .seq_walk_passed    ({u_edge_table.u_east.walk_passed, u_edge_table.u_west.walk_passed}),
   .seq_walk_below     ({u_edge_table.u_east.walk_below, u_edge_table.u_west.walk_below}),
+  .seq_walk_near      ({u_edge_table.u_east.walk_near, u_edge_table.u_west.walk_near}),
   .seq_owed_end       ({u_edge_table.u_east.owed_end, u_edge_table.u_west.owed_end}),
   .seq_owed_passed    ({u_edge_table.u_east.owed_passed, u_edge_table.u_west.owed_passed}),
   .seq_owed_live      ({u_edge_table.u_east.owed_live != 2'b00,

@@ -14,7 +14,7 @@ LANE = ["accept", "idle", "refill", "refill_held_node", "refill_event_queue", "r
 BANK = ["idle", "init", "update", "retire", "place", "send_west", "send_east", "return_west",
         "return_east", "unclassified"]
 SEQUENCER = ["idle", "walk", "behind", "limit", "tail", "check", "window", "flight", "slot", "cap",
-             "bank", "grant", "unclassified"]
+             "bank", "grant", "ahead", "unclassified"]
 OWED = ["idle", "move", "behind", "unsent", "return"]
 COUNTS = ["west_skipped_cells", "east_skipped_cells", "west_progress_beats", "east_progress_beats",
           "west_returns", "east_returns", "west_returns_absent", "east_returns_absent", "points"]
