@@ -449,6 +449,8 @@ Records
 
 A slice sends a node as two consecutive records, the node record and then
 the segment record, and sends markers between nodes.
+A position marker is sent only when it differs from the last marker sent
+in the same frame, so the first marker of every frame is always sent.
 
 .. list-table::
    :header-rows: 1

@@ -536,6 +536,8 @@ A return clears the bit of its place.
 A set bit therefore marks a place that holds an entry of this side and has
 not been returned.
 The set cells span fewer than 64 cells.
+The walk examines only cells fewer than 64 past the obligation pointer's
+cell, so it never takes the bit of another cell for its own.
 Updates wait on the reuse window, which keeps them within 64 local
 positions of the side's obligation (32 cells at N = 8, 16 cells at N = 16,
 plus the 6 cells by which a node's edges can lie ahead of its own cell), and
@@ -554,6 +556,11 @@ is loaded from every limit on the down bus (Merge table).
   Clear places are skipped with no bank access, up to 256 positions past L,
   which keeps every position that the side compares with L within the range
   of a 10-bit signed difference.
+  The walk waits while it stands 64 cells past the obligation pointer,
+  because that cell has the map index of the obligation pointer's cell,
+  whose bit can still stand for a return on its way.
+  A plane of N = 4 or 8 has at most 64 cells, so the wait occurs only at
+  N = 16.
 - The candidate passes the reuse-window check, is read from the banks (send
   read) and waits in the send buffer for the side's up slot.
   The walk looks for the next candidate while a beat is in its send read or
@@ -561,7 +568,8 @@ is loaded from every limit on the down bus (Merge table).
   Send reads of one side are at least three cycles apart, and a beat leaves
   in the first slot of its side after its send read.
 - The obligation pointer advances over clear bits at places whose cell the
-  slice has passed, and never passes w.
+  slice has passed, and never passes w, which never stands more than 64
+  cells past it.
   Otherwise the next frame's updates could set bits at the map index of a
   cell of this frame that the walk has not yet examined.
   Every place below it has been sent and returned, or never had a beat.
@@ -821,6 +829,17 @@ the frame.
 When all four have ended the frame and their FIFOs hold no node of it, the
 frame-end beat is sent.
 
+A marker holds only for the frame in which it is sent.
+A FIFO drops its slice's bound when it takes the slice's frame-end marker,
+so a bound is never carried into a later frame of the same parity.
+A slice therefore sends the first marker of every frame, even one equal to
+the last marker it sent in an earlier frame.
+The edge table shows a frame end on its marker only until the next frame's
+first event.
+The record output keeps an end that it could not send at once, because its
+output was held or a node of the frame was on its way, and sends the
+frame-end marker once it is free, whether or not the next frame has started.
+
 A node record waits in a FIFO only for nodes of other strips with smaller
 keys.
 Those retire within 63 keys of their own progress and, at an exchanged
@@ -951,6 +970,13 @@ help from the waiter:
 - A marked beat held in a lane input waits only for its own slice's
   reload, which loads at most 48 ns after the release and needs only
   ``ring_clk``, or until the ring is held in reset.
+- A walk held 64 cells past its obligation pointer waits only for the
+  returns of that pointer's cell (below).
+- A frame-end marker that the record output keeps waits for no event of
+  the next frame.
+  The edge table starts no frame after the next one until the record
+  output has counted the frame end, so the record output keeps at most one
+  unsent frame end.
 
 No side waits on its limit indefinitely.
 A side is held when its next data beat lies at or above L = H + 119.
@@ -981,6 +1007,15 @@ N = 8 and 16).
 At N = 4 a frame spans 32 of the 128 positions between frame starts, so the
 held beat lies in a later frame, whose records leave after the frame of the
 lagging side.
+
+A walk held 64 cells past its obligation pointer does not hold the other
+side either.
+Each side's first unsent position lies at or above its own obligation
+pointer.
+The side whose obligation pointer lies lower therefore has its waiting
+beats at that pointer's cell released by the other side's progress, its
+obligation pointer advances, and one side always moves.
+The wait only delays beats and changes no result.
 
 The ``model/murphi/`` models check the exchange with position pairing,
 skipped positions, progress beats, the limit, released completions and the
@@ -1301,6 +1336,37 @@ The same runs on the netlists, from three random starts and from all ones,
 belong to the ``gatesim`` check of ``signoff`` and have not been run for
 these sweeps.
 A reset shorter than the minimum length is not tested.
+
+Record order and plane walk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs belong to ``make bench-checks`` (``tools/bench_checks.sh``),
+beyond the twelve runs of the top's sign-off bench.
+Every record and frame-end beat is compared with the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bench run
+     - what is checked
+   * - a bound of the frame before last, of the same parity, and a marker
+       repeated across frames
+     - ``+test=order``: three frames at N = 4, the second empty, then two
+       frames in which lane 0 is held inside its only node, with an empty
+       frame between
+     - strip 0's key-0 record of the third frame leads the records of
+       higher keys, and the held strip's repeated marker frees the other
+       strips
+   * - a frame end shown only while the record output waits
+     - ``+test=held_frame_end``: frames A, B and C at N = 16, in which
+       slice 1 shows the end of B only while its output waits for the
+       shared FIFO bank, and C brings no node of strip 1
+     - every frame's records and frame-end beat leave
+   * - a walk 64 cells past its obligation pointer
+     - ``+test=walk_window``: nine one-point nodes at N = 16 and node edge
+       4 facing boundary 0, and their mirror image facing boundary 2
+     - every exchanged edge keeps its vertex
 
 Reload
 ~~~~~~
