@@ -85,6 +85,9 @@ Reading the east station back after the release shows that the ring has
 passed every earlier packet.
 ``ring_rst_n`` still clears the ring registers, so after it software writes
 every register again, as in release 1.1.
+Both resets may be released in either order.
+No commit follows them, and the reset values stay active until software
+commits.
 Software must not assert ``ring_rst_n`` alone between a ``COMMIT`` sent
 after ``rst_n`` and the start of the marked frame on every lane, unless
 ``rst_n`` follows it: slices whose reload had loaded would run that frame

@@ -817,11 +817,12 @@ carry no count until that run is recorded.
      - Both domains take their reset values and the write is lost.
      - ``+test=resets``, in each of the 21 ``clk`` cycles
    * - ``ring_rst_n`` released while ``rst_n`` is asserted
-     - A station whose acknowledge differs from the cleared request holds
-       its ready low, and after ``rst_n`` is released loads its ring
-       registers, now at their reset values. The west station then gives
-       one commit, which switches to the reset values.
-     - ``+test=resets``, last segment
+     - Every station's acknowledge follows the cleared request while the
+       ring is in reset, so no station loads a stale toggle after ``rst_n``
+       is released and the west station gives no commit. The active copies
+       keep the reset values until the host commits. A packet taken after
+       the ring's release is loaded after the release of ``rst_n``.
+     - ``+test=release_order``; ``+test=resets``, last segment
    * - ``ring_rst_n`` asserted with a packet on ``ring_out``
      - ``ring_out_valid`` can stay high for two ``ring_clk`` edges after
        the assertion. The receiver must ignore ``ring_out`` while
@@ -897,9 +898,11 @@ tree.
        written values, so the marked frame can mix the two (Integration
        notes, Resets).
      - ``+test=reload``, seventh segment and the ``ring_rst_n`` sweep
-   * - Both resets together, ``ring_rst_n`` released while ``rst_n`` is
-       asserted
-     - As in release 1.1. A reload follows the release of ``rst_n`` and
-       loads the reset values, which the shadow copy already holds.
-     - ``+test=reload``, sweep of both resets; ``+test=resets``, last
-       segment
+   * - Both resets, released together or in either order
+     - No station loads a stale toggle, and the west station gives no
+       commit. A reload follows the release of both and loads the ring
+       registers, which hold their reset values unless the ring has taken
+       writes since its release. Every slice keeps the reset values active
+       until the host's own commit.
+     - ``+test=reload``, sweep of both resets; ``+test=release_order``;
+       ``+test=resets``, last segment

@@ -1173,10 +1173,10 @@ Software must therefore not assert ``ring_rst_n`` alone between a
 ``COMMIT`` sent after ``rst_n`` and the start of the marked frame on every
 lane, or must follow that ring reset with ``rst_n``.
 
-``ring_rst_n`` alone, both resets together and ``ring_rst_n`` released
-while ``rst_n`` is asserted behave as in release 1.1.
-In the last two cases a reload follows the release of ``rst_n`` and loads
-the ring registers' reset values, which the shadow copy already holds.
+``ring_rst_n`` alone behaves as in release 1.1.
+After both resets, in either order of release, the reload follows the
+release of both and loads the ring registers, which hold their reset values
+unless the ring has taken writes since its release (Resets and clocks).
 
 Resets and clocks
 -----------------
@@ -1189,7 +1189,9 @@ In shift mode ``scan_mode`` selects ``scan_clk`` at both root muxes.
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain, then pipelined to the slices through four
 stages.
-All functional flops reset synchronously.
+All functional flops reset synchronously, apart from the ring reset
+synchronizer and the acknowledge of each station's handshake, which have no
+reset (below).
 
 .. list-table::
    :header-rows: 1
@@ -1213,7 +1215,24 @@ All functional flops reset synchronously.
        their values, as do ``FRAMES`` and ``ORDER_ERROR``, which are
        main-domain state, and a request toggle cannot be faked because the
        main domain follows the request without loading while the ring
-       domain is in reset
+       domain is in reset, whether or not ``rst_n`` is asserted
+
+After both resets, in either order of release, no station loads until the
+ring takes a new write or a slice's reload is answered, and the west station
+gives no commit.
+Every slice keeps the reset values active until the host's first commit
+after the release.
+A write or ``COMMIT`` taken after the ring's release while ``rst_n`` is
+still asserted is loaded once ``rst_n`` is released, as a write in flight
+is after ``rst_n`` alone.
+
+The main domain of each station with a handshake (the west station and the
+slice stations) takes ``ring_rst_n`` through a synchronizer that ``rst_n``
+does not clear.
+This synchronizer and the acknowledge start unknown.
+The synchronizer shows the ring reset at the second ``clk`` edge after the
+station's ``ring_rst_n`` is asserted, and the acknowledge then follows the
+request, which the ring reset has cleared.
 
 The merge tables' register files keep their contents through ``rst_n`` and
 start unknown at power-up, so a stale or unknown word must never be paired.
@@ -1327,8 +1346,14 @@ registers of its station.
        reset after the commit is taken
    * - ``ring_rst_n`` released while ``rst_n`` is still asserted
      - ``+test=resets``, last segment (``rst_n`` for 300 cycles)
-     - the stations settle their handshakes after ``rst_n`` is released,
-       and the ring and the frames run with the reset values
+     - the ring and the frames run with the reset values
+   * - both resets with ``ring_rst_n`` released 30 ``ring_clk`` cycles
+       before ``rst_n``, and with ``rst_n`` released first
+     - ``+test=release_order``: six trials at varying ``ring_clk`` phase,
+       then one with ``rst_n`` released first
+     - no commit is given, and uncommitted writes to every slice, or to
+       ``FRAME_LOG2`` of ``u_slice0`` alone, leave the frames at the reset
+       values until the host commits
 
 The cycles reached by each sweep are counted by ``tools/meeting_count.py``
 (RTL ``ca1d04c``), which fails when a cycle of the handshake is missed.
