@@ -883,11 +883,17 @@ tree.
        ``pt_ready`` falls only once the lane's entries are full.
      - ``+test=reload``, fifth segment
    * - ``COMMIT`` in the west station's handshake when ``rst_n`` arrives
-     - If the west station had not loaded the commit, it loads it after
-       the release and the marked beat is held as above, so the frame after
-       it uses the ring registers' values. If it had, the reset discards
-       the commit as in release 1.1, and the reset values stay active
-       until the next commit.
+     - If the west station had not loaded the commit, it loads it at the
+       ninth ``clk`` edge after the release of the ``rst_n`` port, and the
+       commit marks the first frame of which no lane has taken a beat by
+       the tenth edge. A frame whose first beat is taken at the tenth edge
+       or earlier, such as one offered across the release, runs with the
+       reset values, and the next frame is marked unless it too has
+       started by then. A frame whose first beat is taken from the eleventh
+       edge on is marked itself. The marked beat is held as above and
+       switches to the ring registers' values. If the west station had
+       loaded the commit, the reset discards it as in release 1.1, and the
+       reset values stay active until the next commit.
      - ``+test=reload``, sixth segment
    * - ``ring_rst_n`` asserted during the reload
      - The ring registers take their reset values and marked beats are not
