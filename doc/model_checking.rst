@@ -573,7 +573,8 @@ changes in that step takes the old or the new value, each on its own, and
 the load's copy of the ring registers is sampled in the same way.
 Both resets are synchronous to their own clock and can be asserted or
 released at any of its edges.
-A run starts with both resets asserted and the acknowledge at 0 or 1.
+A run starts with both resets asserted, and with the acknowledge and the
+ring reset synchronizer each at 0 or 1.
 After their release it can apply two more ``rst_n`` pulses and one more
 ``ring_rst_n`` pulse.
 
@@ -588,7 +589,7 @@ After their release it can apply two more ``rst_n`` pulses and one more
      - ``u_request_sync``
    * - ``clk``
      - ``running_meta``, ``ring_running``
-     - ``u_ring_reset_sync``
+     - ``u_ring_reset_sync``, not cleared by ``rst_n``
    * - ``clk``
      - ``settled``
      - ``settled``, as a count from 0 to 2
@@ -672,6 +673,9 @@ lane's ready low, and offered it from the first edge after the release.
    * - acknowledge at power-up
      - unknown
      - 0 or 1
+   * - ring reset synchronizer at power-up
+     - unknown
+     - 0 or 1, both flops alike
 
 Three writes let one write load before an ``rst_n`` and two more arrive
 back to back around the reload.
@@ -681,15 +685,15 @@ Resets shorter than the design's minimum and a lower clock ratio only add
 behaviour to the model.
 
 The model needs three ``clk`` edges in a ``ring_clk`` cycle.
-With two (``RATIO : 2``) it fails in 15 steps.
+With two (``RATIO : 2``) it fails in 16 steps.
 It fails in the same way with the reload and the checks that release 1.1
 does not meet removed, which places the failure in the release 1.1
 handshake.
 A ``ring_rst_n`` of one ``ring_clk`` cycle ends before the main domain has
 followed the cleared request.
-The main domain's ring reset synchronizer, restarted by ``rst_n``, rises
-one cycle after ``settled``, and in that cycle the acknowledge follows the
-request toggle from before the ring reset.
+The main domain's ring reset synchronizer rises one cycle after
+``settled``, and in that cycle the acknowledge follows the request toggle
+from before the ring reset.
 The ring side has already sampled the old acknowledge, takes the next
 write, and the main domain loads for the stale toggle in the same edge.
 The design's clock ratio and the eight-cycle minimum of ``ring_rst_n``
@@ -723,6 +727,10 @@ exclude this.
    * - crossing
      - a load samples the ring registers at the edge at which a write
        changes them
+   * - stale load
+     - a load with no write or answer since the ring reset, after the main
+       domain has had three ``clk`` edges in ring reset with the request
+       cleared
    * - deadlock
      - a state from which the settled state cannot be reached
    * - coverage
@@ -894,7 +902,7 @@ during ``rst_n``.
        (19 steps)
    * - ``RATIO : 2``
      - load samples the ring registers while a write changes them
-       (15 steps), and also with the reload, the marked-beat check and the
+       (16 steps), and also with the reload, the marked-beat check and the
        settled check removed
    * - ``u_reload_sync`` fed from ``reload_wanted``, the change before
        review row 19
