@@ -843,10 +843,11 @@ all three models.
 
    MURPHI PASS: exchange: 1790506 states, 8178735 rules fired in 75s.
    MURPHI PASS: merge_pipeline: 504882 states, 1107529 rules fired in 15s.
-   MURPHI PASS: reload: 285919 states, 1882718 rules fired in 97s.
+   MURPHI PASS: reload: 534009 states, 3783062 rules fired in 199s.
 
-The reload model proves its liveness property and hits all 23 covers.
-The search takes about 20 s and the liveness proof the rest.
+The reload model proves its liveness property and hits all 26 covers.
+The search takes about 46 s and the liveness proof the rest, which leaves
+about 100 s of the script's 300 s limit.
 
 A first form of the model checked that the ring side never answers while
 ``rst_n`` is asserted, and it failed in 10 steps.
