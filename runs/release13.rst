@@ -636,3 +636,97 @@ unchanged since ``95e38d4``), and ``signoff --release``.
 The release build is still to be made: a fresh clone of the release
 commit, ``make signoff NUM_CORES=8`` from an empty build folder, then
 ``signoff run --release`` at both levels.
+
+Function faults mended after the development build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four faults of the RTL of the development build gave wrong or lost data,
+or a hang, from legal input.
+Each is mended at its cause (``a7aff05`` to ``fc96016``), and each has a
+bench case of its own in ``tests/cases/`` that ``make bench-checks`` runs.
+Every case was run on the RTL without its mend and failed, then passed
+with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault and cause
+     - mend
+     - case, without the mend
+   * - A record of strip 0 left after records of higher keys of other
+       strips. ``tve_reorder_fifo`` kept its last bound across frame ends,
+       and the frame parity names only two frames, so strip 0's bound of
+       frame 1 passed other heads in frame 3.
+     - The FIFO drops its bound when it takes a frame-end marker, and
+       ``tve_rec_out`` forgets its last marker sent when it sends a frame
+       end, so the first marker of a frame is sent even when it equals one
+       of the frame before last (``6423973``, ``77ffecd``).
+     - ``order``: ``output beat 50 (expected record 51)``, record (3,0,0)
+       ahead of (0,0,0). With the FIFO's mend alone the run hangs in frame
+       6 (``watchdog: cycle 20897``), which is why ``tve_rec_out`` changed
+       too.
+   * - At N = 16 a plane data beat was sent where the slice had no entry,
+       and a boundary vertex was lost. ``tve_plane_sequencer`` reads the
+       live plane-edge map at the walk's cell modulo 64, and nothing kept
+       the walk within 64 cells of the obligation pointer.
+     - The walk stops 64 cells past the obligation pointer (``838846a``).
+     - ``walk_window``: ``output beat 16 (expected record 17)``, edge 6 of
+       (4,15,12) absent. Nodes mirrored at boundary 2 catch the east
+       sequencer in the same case.
+   * - The output stopped for good after three frames at N = 16. The edge
+       table shows a frame end on its marker only until the next frame's
+       first event, and ``tve_rec_out`` missed an end shown while its
+       output was held.
+     - ``tve_rec_out`` keeps a frame end it has seen until it is sent
+       (``6d9f968``).
+     - ``held_frame_end``: ``watchdog: cycle 22490 ... expected record 7
+       of 210, 6 beats out``.
+   * - After both resets with ``ring_rst_n`` released first, the west
+       station committed on its own, and uncommitted writes became active,
+       differently in each slice. The acknowledge could not follow the
+       cleared request while ``rst_n`` was asserted.
+     - The ring reset's synchronizer into ``clk`` is no longer cleared by
+       ``rst_n``, the acknowledge follows the request whenever the ring is
+       in reset, and a load waits for the request synchronizer to settle
+       after ``rst_n`` (``8d49870``); ``model/murphi/reload.m`` follows
+       the change and checks that no load follows a ring reset without a
+       write or answer.
+     - ``release_order``: ``BENCH FAIL watchdog`` at two ring phases and
+       ``output beat mismatch`` at two others; the single write to
+       ``u_slice0`` gave frames at N = 8 there and N = 4 elsewhere.
+
+``make bench-checks`` at ``fc96016`` passes all 20 runs, the twelve of
+``signoff``'s bench, the four of release 1.1 and the four cases above,
+with at most 8 bank accesses a node and a round trip of 8 in every run.
+``make rate-account`` at ``fc96016`` gives the surface's rates as before
+the walk's stop (1.444 points a cycle on the surface, 4.000 on the
+isolated nodes, 4,229 cycles).
+``tools/rec_out_formal.sh``, ``tools/reset_x_check.sh``,
+``tools/latency.sh``, ``tools/meeting_count.py`` and the model's tests
+pass at ``fc96016``.
+The case generator's limit on the size of ``tests/cases/`` is raised from
+2 MB to 3 MB, because the four cases take the folder to 2,109,112 bytes.
+
+What these checks leave open:
+
+- The edge table can also hide a frame end without showing it at all,
+  when the frame's nodes are still stored as its frame-end event completes
+  and the next frame starts before they drain.
+  A monitor bound into the bench counted this 60 times in ``workload``,
+  150 in ``reload`` and 3 in ``exchange``; ``tve_rec_out`` then infers the
+  end from the next frame's marker or node, and no hang was found in 24
+  variants of ``held_frame_end`` with strip 1 nodes added to frame B.
+  ``tools/rec_out_formal.sh`` passes before and after the mend of
+  ``tve_rec_out``, because its drain phase lets the upstream end its
+  newest frame; a stronger form, which requires only that every ended
+  frame be closed, fails on that second path, so it was not added.
+- The two flops of the ring reset's synchronizer into ``clk`` have no
+  reset and are unknown for two ``clk`` edges after power-up, while
+  ``ring_rst_n`` is asserted.
+  ``tools/reset_x_check.sh`` passes; a four-state run with the ring
+  released first, made outside the tree, passed after the mend.
+- ``model/murphi/reload.m`` now takes about 199 s on two threads, against
+  the 300 s limit of ``model/murphi/run_models.sh``.
+- The reorder's comparison of a drained slice's bound parity with the
+  current frame can no longer fail, since a FIFO holds no bound across a
+  frame end; it stays in the RTL.

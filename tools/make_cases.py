@@ -984,8 +984,8 @@ def reset_sweeps(case, rng):
     case.point_frame(nodes_points(rng, all_nodes(ahead), ahead, 1, 4))
 
     # ring_rst_n released while rst_n is still held, after an odd number of writes to every
-    # station since the last ring reset: each station loads its cleared ring registers once
-    # rst_n is released, and the west station gives one commit
+    # station since the last ring reset: the acknowledges follow the cleared requests while the
+    # ring is in reset, so no station loads a stale toggle and the west station gives no commit
     case.wait_output(len(model.run(case.frames).beats))
     case.commit()
     case.barrier()
