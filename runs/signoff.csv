@@ -23,7 +23,7 @@ tve_top,bench_surface_points_per_cycle,1.444
 tve_top,cell_area_um2,4404.65
 tve_top,core_area_um2,99260.6
 tve_top,die_area_um2,100718
-tve_top,excepted_endpoints,54
+tve_top,excepted_endpoints,56
 tve_top,exceptions,16
 tve_top,hold_slack_ns,0.009657
 tve_top,max_delays_ns,12.353
