@@ -480,7 +480,10 @@ Row 26: the hold ECO's route needed one attempt at each level in the
 development build of ``95e38d4``; the top's rebuilds at ``05fd7db`` and
 later needed two, the first stopping on DRT-1231 at a scan enable pin of
 the ingress's lane 3 and the retry routing that pin's net again
-(runs/release13.rst). The release build's record is still to come.
+(runs/release13.rst). In the release build of ``fc96016`` the slice's
+needed one attempt and the top's two, the first stopping on DRT-1231 at
+the scan enable pin of ``u_merge0.quotient_position[8]`` (runs/release13.rst,
+Release build).
 Row 27: both dies are those of release 1.2, under their goals.
 Row 28: the bound check passes in every run of ``tools/bench_checks.sh``.
 Rows 29 to 31 are covered as their rows say.

@@ -462,10 +462,8 @@ The ``ir`` check gives the drop at both levels, at the power of the
 ``power`` check.
 
 The drop maps below are drawn by ``make drop-maps`` (``tools/drop_map.py``)
-from the ``ir`` check's node voltages of release 1.3's development build:
-the slice's ``signoff`` at ``95e38d4`` and the top's at ``0a87f10``
-(runs/release13.rst, Slew repeaters in the hold ECO); release 1.3 has no
-release build yet.
+from the ``ir`` check's node voltages of release 1.3's release build
+(``make signoff`` at ``fc96016``, runs/release13.rst, Release build).
 Dark blue is no drop and yellow the level's limit; a pixel over the limit
 would be red, and none is; black holds no cell pin.
 The top's worst is 15.6 mV on VDD (2.23%, over ``u_slice2``) and 14.1 mV
@@ -475,16 +473,16 @@ Release 1.2's release build gave 2.22% and 2.01% at the top and 0.34% in
 the slice (runs/release12.rst, Release build).
 
 .. image:: images/tve_top_drop_VDD.png
-   :alt: static VDD drop of tve_top, release 1.3 development build
+   :alt: static VDD drop of tve_top, release 1.3 release build
 
 .. image:: images/tve_top_drop_VSS.png
-   :alt: static VSS drop of tve_top, release 1.3 development build
+   :alt: static VSS drop of tve_top, release 1.3 release build
 
 .. image:: images/tve_slice_drop_VDD.png
-   :alt: static VDD drop of tve_slice, release 1.3 development build
+   :alt: static VDD drop of tve_slice, release 1.3 release build
 
 .. image:: images/tve_slice_drop_VSS.png
-   :alt: static VSS drop of tve_slice, release 1.3 development build
+   :alt: static VSS drop of tve_slice, release 1.3 release build
 
 Power estimate
 ~~~~~~~~~~~~~~

@@ -480,6 +480,28 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0
      - 27,682 synthesized
      - 100,718 um2
+   * - release 1.3 release build
+     - ``tve_slice``
+     - ``fc96016``, ``make signoff NUM_CORES=8`` in a fresh clone with an empty build folder; hold ECO route in one attempt
+     - routed, ``signoff``: ``SIGNOFF PASS``; ``--release`` at ``4ba0916``: ``SIGNOFF PASS`` (29 passed)
+     - +15.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 39,884 synthesized
+     - 15,230 um2
+   * - release 1.3 release build
+     - ``tve_top``
+     - as above; one slew repeater; hold ECO route retried once (DRT-1231)
+     - routed, ``signoff``: ``SIGNOFF FAIL`` on ``record`` alone (excepted endpoints 56 against 54); ``--record --only exceptions``, then ``--release`` at ``4ba0916``: ``SIGNOFF PASS`` (30 passed); own flat timing fails (-8.6 ps, ``scan_in[0]`` into ``u_slice0``)
+     - +13.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 27,531 synthesized
+     - 100,718 um2
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.

@@ -13,108 +13,72 @@ Configuration rides a ring of stations on a 100 MHz clock.
 
 ![tve_top after routing](doc/images/tve_top_routed.png)
 
-`tve_top` after routing (release 1.3 development build: the top of
-`0a87f10` over the slices of `95e38d4`, runs/release13.rst): four slices
+`tve_top` after routing (release 1.3 release build, `make signoff` at
+`fc96016`, runs/release13.rst): four slices
 in a row over the south spine, the three merge register files below the
 channels and the two reorder banks at the east end.
 
 ## Status
 
-Release 1.2 is signed off at commit `af50a17`.
-One `make signoff NUM_CORES=8` there, in a fresh clone with `build/`
-linked to an empty folder outside the checkout, built release 1.1's two
-levels from synthesis, added the spare cells (the 1.2 base), made the
-metal-only ECO, ran `signoff` on both ECO configurations and ran the
-project's own checks, in 3 hours 35 minutes (runs/release12.rst, Release
-build).
-It printed:
+Release 1.3 is signed off at commit `4ba0916`, whose RTL, flow and test
+cases equal those of `fc96016`.
+One `make signoff NUM_CORES=8` at `fc96016`, in a fresh clone with
+`build/` linked to an empty folder outside the checkout, built both levels
+from synthesis, ran `signoff` at both levels and ran the project's own
+checks, in 4 hours 4 minutes (runs/release13.rst, Release build).
+Its `signoff` of the top failed `record` alone, on the top's excepted
+endpoints (56, against 54 in the development build); `signoff --record
+--only exceptions` wrote the new figure (`4ba0916`), and `signoff run
+--release` on the same build, in a checkout of `4ba0916`, printed:
 
-    SIGNOFF PASS tve_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS tve_top: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS tve_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tve_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-`signoff run --release` on the same build printed:
+The project's own checks in the same `make signoff` pass but one: flat
+timing across both levels fails by 8.6 ps at SS on one path, from port
+`scan_in[0]` into `u_slice0` in func mode (Weaknesses).
+The floorplan and spares checks, scan shift through every chain, the
+latencies on both final netlists, the clock arrival report, the four-state
+reset check and the SLVT share of both final netlists (7.48% and 9.04%)
+pass, and `make ready-paths` finds no input port that reaches `pt_ready`.
 
-    SIGNOFF PASS tve_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS tve_top: 31 passed; not applicable: antenna, rebuilt, faults
+Release 1.3 changes, against release 1.2:
+- Release 1.2's patches are folded into the tree (RTL, model, cases, bench
+  and tools), so `make test` and `make signoff` run on the released
+  function directly, and both levels are laid out from it.
+- Four faults of the RTL are mended (Weaknesses): records of strip 0 left
+  after higher keys after an empty frame, a plane data beat with no entry
+  at N = 16, an output that stopped at N = 16 when a frame end was shown
+  while the record output was held, and a commit that the west station gave
+  on its own after both resets with `ring_rst_n` released first.
+- The slice's `pt_ready` is a flop output: the lane input holds a marked
+  beat at its head until the reload has loaded, and `make ready-paths`
+  finds no input port that reaches `pt_ready`.
+- The top's own logic synthesizes to 27,531 cells, under the ceiling of
+  28,000, so `top_cells` has left `signoff/pending`.
+- The spare cells are made in the placement flow ahead of the scan stitch,
+  so every spare flop lies on a chain of its own domain.
+- The ring tree copies a leaf buffer next to registers far from it, and the
+  top's hold ECO gives a long net over 90% of the slew limit a repeater
+  after its hold repair (one net in the release build).
+- `make slvt` counts the final netlists of both levels.
 
-`[frozen]` finds the base layers, pins and outline of both levels, and the
-top's netlist, unchanged against the 1.2 base: the slice's patch adds no
-cell and routes 86 nets again (goal at most 150), and the top takes the
-patched slice's views with its own database unchanged.
-`equiv` proves each level's final netlist equal to the resynthesized
-patched RTL.
-The own checks pass in the same run: flat timing across both levels, scan
-shift through every chain, the latencies on both final netlists, the clock
-arrival report, the floorplan check, the SLVT share, and the function
-checks of the patched copy (`make eco-function`).
-
-Two of the project's own rows stay open in `signoff/pending`, as in
-release 1.1: the two-layer surface reaches 1.444 points a cycle against
-its target of 2.516 (`surface_rate`), and the top's own logic synthesizes
-to 29,449 cells against the ceiling of 28,000 (`top_cells`; `signoff`'s
-size check, whose bar is 1.5 times the ceiling, passes).
-The top's `[frozen]` starts from the 1.2 base written as DEF, because
-`signoff` stops on an `.odb` start that equals the final database
-("frozen.start is the final layout itself"), and the top's does
-(Weaknesses).
-
-Release 1.3 is in progress on main, and nothing of it is signed off yet
-(runs/release13.rst).
-- Release 1.2's patches are folded into the tree (RTL, model, case
-  generator and cases, design files, bench files and tools) at `b1e3b4a`,
-  so `make test` and `make signoff` run on the released function directly.
-- The slice's `pt_ready` is a flop output (`598946d`): the lane input holds
-  a marked beat at its head until the reload has loaded, and `make
-  ready-paths` finds no input port that reaches `pt_ready` on the placed
-  slice, where release 1.2's placed slice has two (`pt_data[37]`,
-  `rst_n`). The shift mode's exception between those ports is gone.
-- The top's own logic synthesizes to 27,658 cells against the ceiling of
-  28,000 (runs/top_cells.rst), from 29,779.
-- The spare cells are created in the placement flow ahead of the scan
-  stitch, so every spare flop lies on a chain of its own domain
-  (runs/spares13.rst).
-- RTL freeze 1.3 is at `60cdad8`: a later change to `rtl/` needs a reason
-  from a report, a review or a failing test.
-- One `make signoff NUM_CORES=8` in the development build of `95e38d4`
-  built both levels from synthesis and printed `SIGNOFF FAIL` at both
-  (runs/release13.rst, Development build). Every check of the slice passed
-  but `record`, which still held release 1.2's figures, and `signoff
-  --record` on that build then printed `SIGNOFF PASS tve_slice`. The top
-  failed `record` too, `structure` and `crossings` on a configuration that
-  still described release 1.2's reorder (fixed since), and `clocks` on the
-  clock pin slew of seven `ring_clk` pins (73.4 ps at TT against 60 ps).
-- The ring tree now copies a leaf buffer next to registers far from it
-  (`05fd7db`). The top rebuilt with it met the clock pin slew (28.0 ps at
-  TT), but failed `electrical`: `pt_valid[3]`'s port buffer drives 228 um
-  of M6 to the ingress's lane 3, read at 331.6 ps at SS against 320 ps.
-  The top's hold ECO now gives such nets a repeater after its hold repair
-  (`0a87f10`; `127e86a` made them ahead of the repair, which then broke
-  setup).
-- The top of `0a87f10`, rebuilt from its routed database in the same
-  development build beside the slice of `95e38d4` (whose inputs are
-  unchanged), printed `SIGNOFF PASS tve_top: 30 passed; not applicable:
-  frozen, antenna, rebuilt, faults` (setup +12.7 ps, hold +10.1 ps, drop
-  2.23%), and the own checks pass on it (runs/release13.rst, Slew
-  repeaters in the hold ECO).
-- The release build, one `make signoff` on a fresh clone of the release
-  commit with `signoff run --release` after it, has not been made: release
-  1.3 is not signed off. Two were started, at `05fd7db` and `127e86a`, and
-  stopped when the development build showed each commit's fault.
-- `top_cells` has left `signoff/pending`: the top's own logic synthesizes
-  to 27,682 cells (`signoff` `size`).
-
-| figure | release 1.2, release build | release 1.3, development build (slice `95e38d4`, top `0a87f10`) |
+| figure | release 1.2, release build | release 1.3, release build |
 |---|---|---|
-| slice setup, hold | +22.2 ps, +10.2 ps | +14.5 ps, +10.3 ps |
-| top setup, hold | +18.6 ps, +9.3 ps | +12.7 ps, +10.1 ps |
-| flat timing: func SS setup, func FF hold | +23.2 ps, +9.3 ps | +3.1 ps, +10.1 ps |
-| top's own synthesized cells (ceiling 28,000) | 29,449 (release 1.1's netlist) | 27,682 |
-| routed standard cells, spares, fill and tap cells left out: slice | 40,067, 5,516.9 um2 | 39,886, 5,504.5 um2 |
-| the same, top | 33,349, 4,631.5 um2 | 32,002, 4,370.3 um2 |
+| slice setup, hold | +22.2 ps, +10.2 ps | +15.5 ps, +10.4 ps |
+| top setup, hold | +18.6 ps, +9.3 ps | +13.8 ps, +3.6 ps |
+| flat timing: func SS setup, func FF hold | +23.2 ps, +9.3 ps | -8.6 ps (`scan_in[0]` to a scan input in `u_slice0`; next +12.9 ps), +3.6 ps |
+| top's own synthesized cells (ceiling 28,000) | 29,449 (release 1.1's netlist) | 27,531 |
+| routed standard cells, spares, fill and tap cells left out: slice | 40,067, 5,516.9 um2 | 40,007, 5,517.4 um2 |
+| the same, top | 33,349, 4,631.5 um2 | 32,077, 4,370.4 um2 |
+| SLVT share of the final netlists, slice and top | not counted | 7.48%, 9.04% |
 | static drop, slice and top | 0.34%, 2.22% | 0.34%, 2.23% |
-| top clock pin slew at TT, `clk` port register skew at SS | 45.8 ps, 38.3 ps | 28.0 ps, 20.7 ps |
+| top clock pin slew at TT, `clk` port register skew at SS | 45.8 ps, 38.3 ps | 27.1 ps, 35.5 ps |
 | top's own scan chains | 1,607, 1,599, 1,595 | 1,471, 1,472, 1,472 |
-| power on the workload at TT | 271.8 mW | 271.4 mW |
+| power on the workload at TT, top and slice | 271.8 mW, 53.0 mW | 272.3 mW, 53.2 mW |
+
+`surface_rate` stays in `signoff/pending`: the two-layer surface reaches
+1.444 points a cycle against its target of 2.516 (Targets and results).
 
 ## Releases
 
@@ -123,6 +87,7 @@ Release 1.3 is in progress on main, and nothing of it is signed off yet
 | 1.0 | `d0cc605` | first release; both levels signed off | one `make signoff` at `ee74caf`, RTL `ca1d04c` (runs/clean_rebuild.rst, Final clean rebuild) |
 | 1.1 | `4f9b760` (RTL frozen at `e53cc0f`) | plane beats by occupancy: a new boundary exchange that sends a plane beat only where a side has an entry, pairs by running position and releases waiting beats; the ingress's frame-start count taken from the port registers; each memory clock pin on a leaf buffer of its own | one `make signoff` at `4f9b760` from an empty build folder (runs/release11_rtl.rst, Sign-off build); the RTL checks at `e53cc0f` (runs/release11_rtl.rst) |
 | 1.2 | `af50a17` | the configuration kept through `rst_n`: each slice station reloads its shadow copy after `rst_n` and a marked beat waits in front of the slice until it has; made as a metal-only ECO of the slice on spare cells added to release 1.1's layout (the 1.2 base) | one `make signoff` at `af50a17` from an empty build folder, and `signoff run --release` on that build (runs/release12.rst, Release build); the 1.2 base's sign-off with release 1.1's RTL in the development build (runs/release12.rst) |
+| 1.3 | `4ba0916` (RTL frozen at `60cdad8`, four faults mended at `fc96016`) | release 1.2's patches folded into the tree and both levels laid out from it; the slice's lane ready from a flop; the top's own logic under its ceiling; spare cells made in placement; the ring tree's copied leaf buffers and the top's slew repeaters; four function faults mended (record order after an empty frame, the plane walk at N = 16, a hidden frame end, both resets with the ring released first) | one `make signoff` at `fc96016` from an empty build folder, and `signoff run --release` on that build at `4ba0916` (runs/release13.rst, Release build) |
 
 Releases 1.0, 1.1 and 1.2 are rebuilt at their own commits (`d0cc605`,
 `4f9b760` and `af50a17`): `make signoff` in a checkout of one rebuilds it
@@ -163,22 +128,30 @@ change to `rtl/` needs a reason from a report, a review or a failing test.
 
 ## Weaknesses
 
-Release 1.2 removes the two ring-write outcomes around `rst_n` that
-release 1.1 had (runs/bench_checks.rst, Findings): a write that the slice
-had loaded when `rst_n` reached it was cleared while the ring side counted
-it as done, and after `rst_n` one write copied all four ring registers into
-the shadow copy, bringing back older values.
-The `+test=reload` run checks each the other way round, and passed in the
-patched copy in release 1.2's release build (the copy's bench and the
-`bench` check of both ECO configurations); it fails on release 1.1's RTL
-(runs/release12.rst, Function in the copy).
+Release 1.3 mends four faults of the RTL that gave wrong or lost data, or
+a hang, from legal input (runs/release13.rst, Function faults mended after
+the development build), each with a bench case that fails without its
+mend: a record of strip 0 that left after higher keys (`+test=order`), a
+plane data beat with no entry at N = 16 (`+test=walk_window`), an output
+that stopped for good at N = 16 (`+test=held_frame_end`), and a commit that
+the west station gave on its own after both resets with `ring_rst_n`
+released first (`+test=release_order`).
 
-Open on main, where release 1.3 is being built (its development build,
-runs/release13.rst, Development build):
-- Release 1.3 has no release build yet, so nothing of it is signed off;
-  the development build's figures come from a slice of `95e38d4` and a top
-  whose placement, tree and route ran at `05fd7db` and whose finish ran at
-  `0a87f10` (runs/release13.rst).
+Open in release 1.3:
+- The edge table can also end a frame without showing the end on its
+  marker, when the frame's nodes are still stored as its frame-end event
+  completes and the next frame starts before they drain (a probe counted
+  it 60 times in `workload`, 150 in `reload` and 3 in `exchange`).
+  `tve_rec_out` then takes the end from the next frame's marker or node;
+  no hang was found this way, but `tools/rec_out_formal.sh` does not cover
+  it, and a stronger form of that proof fails on it.
+- The ring reset's synchronizer into `clk` in each station with a
+  handshake has no reset and is unknown for two `clk` edges after
+  power-up, while `ring_rst_n` is asserted; the four-state reset check
+  passes, and a four-state run with the ring released first was made only
+  outside the tree.
+- `model/murphi/reload.m` takes about 199 s on two threads, against the
+  300 s limit of `model/murphi/run_models.sh` (`make model`, outside CI).
 - The top's slew repeaters (`flow/tve_top/eco_route.tcl`) are made inside
   the hold ECO, which returns early when no endpoint is under its hold
   margin; a top that met hold before the ECO would get no repeaters, and
@@ -187,9 +160,16 @@ runs/release13.rst, Development build):
   under the 320 ps limit where `signoff`'s read 331.6 ps at SS. The
   repeaters' threshold of 90% of the limit covers a difference of up to
   10%, measured on that one net only.
-- The flat timing's func SS setup slack is +3.1 ps in the development
-  build (release 1.2: +23.2 ps), on lane 1's input port path to the
-  ingress's skid register; the top's own `signoff` reads +12.7 ps.
+- The project's flat timing fails in the release build: func SS setup is
+  -8.6 ps on one path, from port `scan_in[0]` through the top's port
+  buffer (`input606`, BUFx2 driving 28 fF to the slice's pin, 188 ps slew)
+  and four hold buffers inside `u_slice0` to the scan input of a vertex
+  unit register whose clock arrives 93 ps before the mean. The next path
+  has +12.9 ps (lane 1's input), shift mode meets the same path with
+  4.2 ns to spare, and `signoff` at each level passes; the top's
+  `signoff` times the slice from its Liberty view, whose delay at this
+  pin's slew was not compared with the flat path. No ECO was made on the
+  release build (runs/release13.rst, Release build).
 - `surface_rate` stays in `signoff/pending` (Targets and results).
 - The top gates each slice's lane valid with the slice's `rst_n`, because
   the slice's registered ready falls one edge after its reset; no bench
@@ -203,9 +183,9 @@ runs/release13.rst, Development build):
 - A second COMMIT that arrives while some lanes have not started the frame
   marked by the first cancels that mark on those lanes (read from
   `tve_ingress`, not simulated; the interface forbids it).
-- Mutants survive the bench: in the development build five at the top (2
-  of 30, 3 of 20 in control) and four in the slice (3 of 30, 1 of 20),
-  each named in its `signoff` report. The top's survivor in the lane input
+- Mutants survive the bench: in the release build five at the top (2 of
+  30, 3 of 20 in control) and four in the slice (3 of 30, 1 of 20), each
+  named in its `signoff` report (runs/release13.rst, Release build). The top's survivor in the lane input
   (the output register's start bit set while it holds) is caught by the
   lane input's own tests (`make lane-in-broken`), which `signoff` does not
   run.
@@ -219,51 +199,56 @@ runs/release13.rst, Development build):
 - No gate-level simulation with delays and no chip-level integration run
   were made.
 
-Release 1.2's weaknesses that release 1.3 removes on main: the slice's
-`pt_ready` is a flop output (`make ready-paths` in CI at `95e38d4` finds no
-input port reaching it), the top's own scan chains are within one stage
-(1,471, 1,472 and 1,472 in the development build), the top's own cells are
-under the ceiling (27,682 in the development build).
-The hold ECO's route needed one attempt at each level in the build of
-`95e38d4`; the top's rebuilds from `05fd7db` on needed the bounded retry
-once each, on DRT-1231 at a scan enable pin of the ingress's lane 3.
+- The top's hold ECO route needs its bounded retry in every top built
+  since `05fd7db`: on DRT-1231 at a scan enable pin of the ingress's lane 3
+  in the development build, and at `u_merge0.quotient_position[8]`'s scan
+  enable pin in the release build.
+- The top's hold slack at FF is +3.6 ps in the release build, against
+  +10.1 ps in the development build and +9.3 ps in release 1.2.
+
+Release 1.2's weaknesses that release 1.3 removes: the slice's `pt_ready`
+is a flop output (`make ready-paths` finds no input port reaching it in CI
+and in the release build), the top's own scan chains are within one stage
+(1,471, 1,472, 1,472 in the release build), and the top's own cells are under the
+ceiling (27,531).
 The copy of release 1.2 and its DEF start for `[frozen]` are gone with the
 fold.
 
 ## Targets and results
 
-Release 1.2's figures come from its release build, one `make signoff` at
-`af50a17` (runs/release12.rst, Release build); release 1.1's from its
-sign-off build at `4f9b760`, release 1.0's from its final clean rebuild.
+Release 1.3's figures come from its release build, one `make signoff` at
+`fc96016` from an empty build folder (runs/release13.rst, Release build);
+release 1.2's from its release build at `af50a17` (runs/release12.rst,
+Release build).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| sustained rate, balanced strips, 16 points a node | 4 points a cycle (goal 3.99) | 4.000 | bench `+test=workload`; `signoff` `bench`, release 1.2 release build (`make signoff` at `af50a17`) |
-| main clock, slice routed, every mode and corner | 941 ps, no negative slack | release 1.2: setup +22.2 ps, hold +10.2 ps; release 1.1: +24.5, +10.3; release 1.0: +19.8, +10.7 | `signoff`, release 1.2 release build (`make signoff` at `af50a17`) |
-| main clock, top routed, every mode and corner | 941 ps, no negative slack | release 1.2: setup +18.6 ps (SS, func), hold +9.3 ps (FF); release 1.1: +18.6, +10.0; release 1.0: +11.0, +7.7 | `signoff`, release 1.2 release build (`make signoff` at `af50a17`) |
-| flat timing across both levels | no negative slack | release 1.2: func SS setup +23.2 ps, func FF hold +9.3 ps, shift hold +9.3 ps at FF and +22.8 ps at SS; release 1.1: +23.3, +10.0, +9.7, +22.8; release 1.0: +6.6, +10.0, +6.1, +18.0 | `tools/flat_timing.sh`, release 1.2 release build (`make signoff` at `af50a17`) |
-| port register skew and clock pin slew, top | 47.05 ps, 60 ps | release 1.2: 38.3 ps at SS, 45.8 ps at TT; release 1.1: 37.9 ps, 45.8 ps | `signoff` `clocks`, release 1.2 release build (`make signoff` at `af50a17`) |
-| clock arrival at SS, routed top | slices' registers with the top's | release 1.2: top registers 540.3 ps mean (498.4 to 598.1), memories 540.5 ps (512.6 to 560.8), slices' registers 555.0 to 584.0 ps; release 1.1: 540.7, 541.0, 554.6 to 583.6 ps | `flow/scripts/clock_arrival.tcl`, release 1.2 release build (`make signoff` at `af50a17`) |
-| static drop, slice | 0.5% | release 1.2: 0.34% VSS and VDD; release 1.1: 0.34%; release 1.0: 0.48% | `signoff`, release 1.2 release build (`make signoff` at `af50a17`) |
-| static drop, top | 2.5% | release 1.2: 2.22% VDD (at `u_slice2`), 2.01% VSS (at `u_merge2`'s register file); release 1.1: the same; release 1.0: 2.18%, 1.92% | `signoff`, release 1.2 release build (`make signoff` at `af50a17`) |
-| DRC and LVS | clean | pass at both levels in every release | `signoff`, release 1.2 release build (`make signoff` at `af50a17`) |
-| metal-only ECO | base layers, pins and outline as in the 1.2 base; cells added and nets routed again (the ECO configurations' goals) | slice: 0 changes, 0 cells added, 86 nets routed again (goal at most 150); top: 0 changes, netlist too, 0 cells added, 0 nets routed again | `signoff` `[frozen]` and `goals`, release 1.2 release build (`make signoff` at `af50a17`) |
-| spare cells in the 1.2 base | about 1% of each level's cells | slice 378 (0.94%), top 304 (0.91%), plus 75 and 60 tie cells | `flow/spares/spares.tcl`, release 1.2 release build (`make signoff` at `af50a17`) |
-| scan shift through every chain | every chain | release 1.2: the top's 8,991, 8,983, 8,979 and 314 stages, the slice's 1,846, 1,846, 1,846 and 52; release 1.1: 8,923 three times and 296, 1,833 three times and 49 | `tools/scan_shift.sh`, release 1.2 release build (`make signoff` at `af50a17`) |
-| slice cells | at most 48,000 (the locked `cells`) | 38,996 for the patched RTL (39,840 in release 1.1's synthesis, which the layout keeps; 36,181 in release 1.0) | `signoff` `size`, release 1.2 release build (`make signoff` at `af50a17`) |
-| top's own cells | at most 28,000 (the locked `cells`) | 29,449 in release 1.1's netlist, which the top keeps, listed as `top_cells` (29,779 resynthesized from the patched sources; 27,234 in release 1.0) | `signoff` `size` and `record`, release 1.2 release build (`make signoff` at `af50a17`) |
-| SLVT share | at most 32% | slice 16.50%, top 11.36% (release 1.1's synthesis, which the base keeps); release 1.0: 15.26%, 11.99% | `tools/slvt_share.py`, release 1.2 release build (`make signoff` at `af50a17`) |
-| slice outline | 1:2 at 54% starting utilization (locked goal 15,250 um2) | 87.264 x 174.528 um, 15,230 um2 (release 1.0: 85.1 x 170.2 um, 14,485 um2) | `signoff` `goals`, release 1.2 release build (`make signoff` at `af50a17`) |
-| top outline | spans the slice row (locked goal 100,800 um2) | 434.16 x 231.984 um, 100,718 um2 (release 1.0: 425.5 x 227.7 um, 96,876 um2) | `signoff` `goals`, release 1.2 release build (`make signoff` at `af50a17`) |
-| power on the workload at TT | reported | top 271.8 mW, 253.1 mW of it in the macros (release 1.1: 271.5 mW); slice 53.0 mW (52.9 mW) | `signoff` `power`, release 1.2 release build (`make signoff` at `af50a17`) |
-| ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane on the RTL and on both final netlists | `tools/latency_netlist.sh`, release 1.2 release build (`make signoff` at `af50a17`) |
-| merge round trip | at most 9 cycles | 8 for every completing beat of every bench run; the final netlists' plane beats equal the RTL's cycle for cycle (75,612 lines) | `tools/latency.sh` and `tools/bench_checks.sh` in the patched copy, `tools/latency_netlist.sh`, release 1.2 release build (`make signoff` at `af50a17`) |
-| rate on a two-layer surface, node edge 2 | 2.516 over four lanes (specification, Rate targets) | 1.444, listed as `surface_rate` (0.886 in release 1.0) | bench `+test=surface`; `signoff` `bench`, release 1.2 release build (`make signoff` at `af50a17`) |
-| larger frame (N = 16, a surface) | exact, rate reported | exact, 1.097 points a cycle | bench `+test=large`, release 1.2 release build (`make signoff` at `af50a17`) |
-| isolated 8-point nodes, node edge 2 | 4.00 over four lanes | 4.000 (1.053 in release 1.0) | bench `+test=surface`, release 1.2 release build (`make signoff` at `af50a17`) |
-| edge bank accesses a node | at most 8 (design review) | at most 8 in every bench run | `tools/bench_checks.sh` in the patched copy, release 1.2 release build (`make signoff` at `af50a17`) |
-| bench mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20 (one proved equivalent); slice 27 of 30, 19 of 20 | `signoff` `mutants`, release 1.2 release build (`make signoff` at `af50a17`) |
-| coverage, lines and branches | 90% | top 99.69% and 99.56%, slice 99.61% and 99.41% (release 1.1: 99.84% and 99.85%, 99.81% and 99.80%) | `signoff` `coverage`, release 1.2 release build (`make signoff` at `af50a17`) |
+| target | specification | release 1.3 | release 1.2 | run (release 1.3) |
+|---|---|---|---|---|
+| sustained rate, balanced strips, 16 points a node | 4 points a cycle (goal 3.99) | 4.000 | 4.000 | bench `+test=workload`, `signoff` `bench` |
+| main clock, slice routed, every mode and corner | 941 ps, no negative slack | setup +15.5 ps, hold +10.4 ps | +22.2 ps, +10.2 ps | `signoff` |
+| main clock, top routed, every mode and corner | 941 ps, no negative slack | setup +13.8 ps, hold +3.6 ps | +18.6 ps, +9.3 ps | `signoff` |
+| flat timing across both levels | no negative slack | func SS setup -8.6 ps on one path (`scan_in[0]` into `u_slice0`), a miss; func FF hold +3.6 ps, shift hold +3.6 ps at FF and +15.9 ps at SS | +23.2 ps, +9.3 ps, +9.3 ps at FF and +22.8 ps at SS | `tools/flat_timing.sh` |
+| port register skew and clock pin slew, top | 47.05 ps, 60 ps | 35.5 ps at SS, 27.1 ps at TT | 38.3 ps, 45.8 ps | `signoff` `clocks` |
+| clock arrival at SS, routed top | slices' registers with the top's | top registers 549.9 ps mean (511.2 to 590.3), memories 545.1 ps (514.5 to 557.4), slices' registers 536.9 to 587.4 ps | top registers 540.3 ps mean (498.4 to 598.1), memories 540.5 ps (512.6 to 560.8), slices' registers 555.0 to 584.0 ps | `flow/scripts/clock_arrival.tcl` |
+| static drop, slice | 0.5% | 0.34% VSS and VDD | 0.34% | `signoff` `ir` |
+| static drop, top | 2.5% | 2.23% VDD (at `u_slice2`), 2.02% VSS (at `u_merge2`'s register file) | 2.22% VDD, 2.01% VSS | `signoff` `ir` |
+| DRC and LVS | clean | pass at both levels | pass at both levels | `signoff` |
+| spare cells | about 1% of each level's cells | slice 336 and 75 tie cells, top 270 and 60; every spare flop on a chain of its domain | slice 378 (0.94%), top 304 (0.91%), added to release 1.1's layout | `make spares-check` |
+| scan shift through every chain | every chain | the top's 8,911, 8,912, 8,916 and 318 stages, the slice's 1,860, 1,860, 1,861 and 53 | the top's 8,991, 8,983, 8,979 and 314 stages, the slice's 1,846 three times and 52 | `tools/scan_shift.sh` |
+| slice cells | at most 48,000 (the locked `cells`) | 39,884 synthesized | 38,996 for the patched RTL (39,840 in release 1.1's synthesis, which its layout kept) | `signoff` `size` |
+| top's own cells | at most 28,000 (the locked `cells`) | 27,531 synthesized | 29,449 in release 1.1's netlist, which its layout kept | `signoff` `size` |
+| routed standard cells, spares, fill and tap cells left out | reported | slice 40,007 and 5,517.4 um2, top 32,077 and 4,370.4 um2 | slice 40,067 and 5,516.9 um2, top 33,349 and 4,631.5 um2 | `make cell-count` |
+| SLVT share of the final netlists | at most 32% | slice 7.48%, top 9.04% | not counted (synthesis: 16.50%, 11.36%) | `tools/slvt_share.py` (`make slvt`) |
+| slice outline | 1:2 at 54% starting utilization (locked goal 15,250 um2) | 87.264 x 174.528 um, 15,230 um2 | the same | `signoff` `goals` |
+| top outline | spans the slice row (locked goal 100,800 um2) | 434.16 x 231.984 um, 100,718 um2 | the same | `signoff` `goals` |
+| power on the workload at TT | reported | top 272.3 mW, slice 53.2 mW | 271.8 mW, 53.0 mW | `signoff` `power` |
+| ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane on the RTL and on both final netlists | 1, 2, 3, 4 by lane on the RTL and on both final netlists | `tools/latency_netlist.sh` |
+| merge round trip | at most 9 cycles | 8 for every completing beat of every bench run; the final netlists' plane beats equal the RTL's (75,612 lines) | 8; the final netlists' plane beats equal the RTL's (75,612 lines) | `tools/latency.sh`, `tools/bench_checks.sh`, `tools/latency_netlist.sh` |
+| rate on a two-layer surface, node edge 2 | 2.516 over four lanes (specification, Rate targets) | 1.444, listed as `surface_rate` | 1.444 | bench `+test=surface`, `signoff` `bench` |
+| larger frame (N = 16, a surface) | exact, rate reported | exact, 1.097 points a cycle | exact, 1.097 | bench `+test=large`, `signoff` `bench` |
+| isolated 8-point nodes, node edge 2 | 4.00 over four lanes | 4.000 | 4.000 | bench `+test=surface`, `signoff` `bench` |
+| edge bank accesses a node | at most 8 (design review) | at most 8 in every bench run | at most 8 | `tools/bench_checks.sh` at `fc96016` |
+| bench mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; slice 27 of 30, 19 of 20 | top 28 of 30, 17 of 20; slice 27 of 30, 19 of 20 | `signoff` `mutants` |
+| coverage, lines and branches | 90% | top 99.69% and 99.57%, slice 99.62% and 99.43% | top 99.69% and 99.56%, slice 99.61% and 99.41% | `signoff` `coverage` |
 
 The largest frame at full rate is 4 nodes across for every node edge from 2
 to 32 (specification, Largest frame at full rate); larger frames are
@@ -292,6 +277,7 @@ run that decided something, and the records named there hold the rest.
 | release 1.2 development build | `c32bd79` to `f6321b9` with working changes | stage by stage from release 1.1's sign-off build | | base `SIGNOFF PASS` at both levels; ECO slice `SIGNOFF PASS`, ECO top `SIGNOFF OPEN` on `[frozen]` (start equal to the final database) | runs/release12.rst |
 | release 1.2 release build | `af50a17` | `make signoff NUM_CORES=8`, then `signoff run --release` on both ECO configurations | 3 h 35 min | `SIGNOFF PASS` at both levels; `--release`: `SIGNOFF PASS` at both levels | runs/release12.rst, Release build |
 | release 1.3 development build | `95e38d4`, top rebuilt at `05fd7db` and finished at `0a87f10` | `make signoff NUM_CORES=8`, then `make top-route` at `05fd7db`, `127e86a` and `0a87f10`, and `make signoff-top` | | slice `SIGNOFF PASS` after `--record`; top `SIGNOFF PASS` at `0a87f10` (30 passed) | runs/release13.rst |
+| release 1.3 release build | `fc96016`; `--release` at `4ba0916` | `make signoff NUM_CORES=8` in a fresh clone, then `signoff run --record --only exceptions` at the top and `signoff run --release` at both levels | 4 h 4 min | `make signoff`: slice `SIGNOFF PASS`, top `SIGNOFF FAIL` on `record` alone (excepted endpoints 56 against 54), own flat timing `FAIL` (-8.6 ps); `--release` at `4ba0916`: `SIGNOFF PASS` at both levels | runs/release13.rst, Release build |
 
 ## Layout of the repository
 
