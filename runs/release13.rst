@@ -887,5 +887,5 @@ A faster or larger port buffer on that net, made as a scripted ECO on the
 routed top, is the likely mend; it was not tried on the release build.
 
 ``make drop-maps``, ``make images``, ``tools/bus_plan.py`` (69 segments,
-one with negative slack, the path above) and ``make handoff`` were made
-from this build after it ended.
+one with negative slack, the path above) and ``make handoff`` (18 views
+and their ``SHA256SUMS``) were made from this build after it ended.

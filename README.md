@@ -79,6 +79,7 @@ Release 1.3 changes, against release 1.2:
 
 `surface_rate` stays in `signoff/pending`: the two-layer surface reaches
 1.444 points a cycle against its target of 2.516 (Targets and results).
+`flat_timing` is listed there too, for the flat timing miss above.
 
 ## Releases
 
