@@ -883,8 +883,14 @@ capturing register's clock arrives 93 ps before the mean.
 The next path has +12.9 ps (``pt_valid[1]`` into the ingress's lane 1).
 The path carries data only while ``scan_en`` is high, in shift mode,
 which meets it with 4.2 ns to spare; it stays a miss of the own check.
-A faster or larger port buffer on that net, made as a scripted ECO on the
-routed top, is the likely mend; it was not tried on the release build.
+A trial after the build ran ``tools/flat_timing.sh`` on a copy of the
+top's final netlist in which ``input606`` is the SLVT cell of the same
+footprint (``BUFx2_ASAP7_75t_SL``), with the same parasitics: func setup at
+SS became +11.3 ps, with every other figure of the run unchanged, and
+``FLAT TIMING PASS``.
+The swap needs no placement or routing change, so it is the mend to make as
+a scripted ECO on the routed top; it was not made on the release build,
+whose database stays as the build left it.
 
 ``make drop-maps``, ``make images``, ``tools/bus_plan.py`` (69 segments,
 one with negative slack, the path above) and ``make handoff`` (18 views

@@ -169,7 +169,9 @@ Open in release 1.3:
   has +12.9 ps (lane 1's input), shift mode meets the same path with
   4.2 ns to spare, and `signoff` at each level passes; the top's
   `signoff` times the slice from its Liberty view, whose delay at this
-  pin's slew was not compared with the flat path. No ECO was made on the
+  pin's slew was not compared with the flat path. A trial on a copy of the
+  top's final netlist with `input606` swapped to the SLVT cell of the same
+  footprint gave +11.3 ps and `FLAT TIMING PASS`; no ECO was made on the
   release build (runs/release13.rst, Release build).
 - `surface_rate` stays in `signoff/pending` (Targets and results).
 - The top gates each slice's lane valid with the slice's `rst_n`, because
