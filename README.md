@@ -324,9 +324,9 @@ CI took 23.4 minutes (1,402 s) at `af50a17` in a fresh clone with an
 empty HOME and `NUM_CORES=4`, over the aim of 20 minutes, because the
 function checks ran twice (on release 1.1's tree and in release 1.2's
 patched copy); since the fold they run once.
-At `fcd4fc8` it took 23.9 minutes (1,436 s) in a fresh clone with an empty
-HOME, alone on the machine, still over the aim; how the time divides
-among its steps was not measured (runs/release13.rst, RTL freeze and CI).
+At `81b80a8`, with the four new bench cases, it took 22.1 minutes
+(1,323 s) in a fresh clone with an empty HOME, still over the aim; how the
+time divides among its steps was not measured.
 
 | command | what it does |
 |---|---|
