@@ -68,7 +68,7 @@ TOP_SYNTH_INPUTS = $(BUILD)/tve_slice/views.stamp $(TOP_RTL) flow/tve_top/config
 # the top's stages on the routed database, which no earlier stage reads: a change to one of
 # them redoes only the route's finish
 TOP_ECO_FILES := flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_hold.tcl flow/eco_hold_retry.sh \
-	flow/tve_top/eco_route.tcl flow/tve_top/eco_late.tcl
+	flow/tve_top/eco_route.tcl flow/tve_top/eco_late.tcl flow/tve_top/eco_flat.tcl
 TOP_PLACE_INPUTS = $(BUILD)/tve_top/synth.stamp \
 	$(filter-out $(TOP_ECO_FILES),$(wildcard flow/tve_top/*) $(FLOW_SCRIPTS)) flow/constraints/tve_top.func.sdc
 

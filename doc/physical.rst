@@ -587,6 +587,15 @@ net routed again as well (``flow/eco_hold_retry.sh``).
 Last, at the top, the threshold swaps run again on the hold buffers' real
 wires, and a swap is kept only where every hold path through the cell
 keeps 10 ps at the fast corner (``flow/tve_top/eco_late.tcl``).
+The same stage then times the top flat, with the slices' final netlists and
+extracted wires, in the func mode at the slow corner
+(``flow/tve_top/eco_flat.tcl``, run in ``sta``), and gives the top's cells
+on every path across a slice's edge that is under 10 ps their faster
+flavour, under the same hold rule, for up to five rounds.
+The slice's timing view holds each input pin's setup as one figure taken at
+a sharp edge, so the top's own timing reads paths into the slices' pins
+better than flat timing does: by 24 to 80 ps at release 1.3's release build,
+the more the slower the edge at the pin.
 
 In shift mode ``scan_mode`` selects ``scan_clk`` at both root muxes
 (``tve_clock_mux``).
