@@ -895,3 +895,62 @@ whose database stays as the build left it.
 ``make drop-maps``, ``make images``, ``tools/bus_plan.py`` (69 segments,
 one with negative slack, the path above) and ``make handoff`` (18 views
 and their ``SHA256SUMS``) were made from this build after it ended.
+
+Flat rounds in the top's late ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause.
+The slice's timing view (``flow/scripts/views.tcl``, one session a corner,
+written with no input driver) holds each input pin's setup and hold as one
+scalar, taken at a sharp edge, while the top drives the slices' pins at up
+to 269 ps of slew at SS.
+On the release build above, an ``sta`` session with the top's final netlist
+and wires and the slow view read the worst setup slack at each slice input
+pin, and a flat session (as ``tools/flat_timing.sh`` loads it, func mode,
+SS) read the worst slack through the top's cell that drives the pin.
+Of the 322 pins with a finite slack in both, the view read a median 25.6 ps
+better than flat timing (from 21.4 ps worse to 269.1 ps better); by the
+slew at the driver: under 50 ps, 172 pins, median 23.5 ps; 50 to 100 ps,
+88 pins, 29.4 ps; 100 to 150 ps, 33 pins, 53.0 ps; 150 ps and over, 29
+pins, 61.9 ps.
+``scan_in[0]`` into ``u_slice0`` read +60.2 ps in the view and -8.6 ps flat;
+the next pins read +20.0 ps flat (``u_slice0/pt_data[37]``, +81.8 in the
+view) and +30.1 ps (``u_slice0/scan_in[1]``).
+The constant part of the difference, about 23 ps at sharp edges, was not
+traced to its cause.
+
+Mend (``3ba635f``).
+``flow/tve_top/eco_late.tcl`` now ends with flat rounds: it writes the
+top's netlist from its session, runs ``flow/tve_top/eco_flat.tcl`` in
+``sta`` with the slices' final netlists and wires under their instances
+and the top's wires as the stage extracted them, func mode (``scan_en`` held
+low, as the own check reads it) at SS, and gives the top's cells on every
+path across a slice's edge under the 10 ps margin their faster flavour,
+with the hold rule of the stage's other swaps, for at most five rounds.
+A path wholly in the top is left to the view-timed swaps before it, and one
+wholly in a slice to the slice.
+The stage stops with an error when the flat session's output is
+incomplete or names a cell that the top does not have, and when it finds
+other than 15 slow cell libraries (it stopped so once, on a first draft
+that expected 21).
+``eco_flat.tcl`` is one of the top's ECO files, so a change to it redoes
+only the top's finish.
+
+Judged on a copy of the release build (``build/`` of the release build's
+clone copied to another folder under ``/var/cache``, the clone moved to
+``3ba635f``): ``make top-route NUM_CORES=8`` found every stage up to the
+routed top unchanged and redid the finish in 28 minutes, 16:30 to 16:58
+UTC on 2026-12-27.
+
+.. code-block:: text
+
+   eco late: before, setup 15.0 ps, hold 3.6 ps
+   eco late: 0 swaps to a faster flavour, 0 kept back for hold; after, setup 15.0 ps, hold 3.6 ps
+   eco late: flat round 0, worst setup -8.6 ps, 1 paths under the margin, 1 of them across a slice's edge
+   eco late: flat round 1, worst setup 11.3 ps, 0 paths under the margin, 0 of them across a slice's edge
+   eco late: flat rounds gave 1 swaps, 0 kept back for hold; top's own view after, setup 15.0 ps, hold 3.6 ps
+
+The one swap is ``input606`` to ``BUFx2_ASAP7_75t_SL``.
+``tools/flat_timing.sh`` on that finish: func setup +11.3 ps at SS and
++177.2 ps at FF, func hold +15.9 ps at SS and +3.6 ps at FF, shift hold
++15.9 ps at SS and +3.6 ps at FF; ``FLAT TIMING PASS``.
