@@ -483,7 +483,7 @@ the ingress's lane 3 and the retry routing that pin's net again
 (runs/release13.rst). In the release build of ``fc96016`` the slice's
 needed one attempt and the top's two, the first stopping on DRT-1231 at
 the scan enable pin of ``u_merge0.quotient_position[8]`` (runs/release13.rst,
-Release build).
+Release build), and the same in the second release build at ``3ba635f``.
 Row 27: both dies are those of release 1.2, under their goals.
 Row 28: the bound check passes in every run of ``tools/bench_checks.sh``.
 Rows 29 to 31 are covered as their rows say.

@@ -190,9 +190,12 @@ levels built from the tree.
 From release 1.3 the slice's ``pt_ready`` is a flop output, so the slice's
 views have no arc from an input port to ``pt_ready`` and its shift
 constraints have no exception between ports.
-The list below is that of ``make handoff`` on release 1.2's release build
-(``make signoff`` at ``af50a17``, runs/release12.rst, Release build), run
-after ``make signoff`` had ended.
+The list below is that of ``make handoff`` on release 1.3's second release
+build (``make signoff`` at ``3ba635f``, runs/release13.rst, Second release
+build), run after ``make signoff`` had ended.
+Release 1.2's hand-off came from its release build at ``af50a17``
+(runs/release12.rst, Release build), with the patch's own shift
+constraints of the slice, ``tve_slice_eco.shift.sdc``.
 Release 1.1's hand-off came from its sign-off build at ``4f9b760``
 (runs/release11_rtl.rst, Sign-off build).
 Release 1.0's hand-off came from its final clean rebuild at ``ee74caf``
@@ -207,37 +210,36 @@ has one SPEF for all three corners.
      - bytes
      - content
    * - ``tve_top/tve_top.gds``
-     - 114,719,930
+     - 112,284,754
      - layout of the top with the four slices merged, in which the fake
        SRAMs are empty cells
    * - ``tve_top/tve_top.lef``
-     - 6,552,092
+     - 6,552,071
      - abstract of the routed top
    * - ``tve_top/tve_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 282,572, 282,206, 281,985
+     - 257,584, 257,264, 257,084
      - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
        each written in a session of its own
    * - ``tve_top/tve_top.v``, ``tve_top/tve_top.spef``
-     - 3,984,523, 54,074,985
+     - 3,810,897, 51,256,054
      - netlist and parasitics of the top
    * - ``tve_top/tve_top.func.sdc``, ``tve_top.shift.sdc``
      - 4,479, 2,335
      - constraints by mode
    * - ``tve_slice/tve_slice.gds``, ``tve_slice.v``, ``tve_slice.spef``
-     - 56,900,230, 4,669,748, 65,715,556
+     - 56,655,198, 4,665,098, 65,541,619
      - layout, netlist and parasitics of the slice
    * - ``tve_slice/tve_slice.lef``
      - 59,295
      - the slice's abstract, pins at the fixed points of the bus plan
    * - ``tve_slice/tve_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 313,794, 313,249, 312,893
+     - 311,883, 311,337, 310,992
      - the slice's timing views, as the top's sign-off used them
-   * - ``tve_slice/tve_slice.func.sdc``, ``tve_slice.shift.sdc``,
-       ``tve_slice_eco.shift.sdc``
-     - 5,919, 3,803, 678
-     - the slice's constraints by mode, and the patch's shift exceptions
+   * - ``tve_slice/tve_slice.func.sdc``, ``tve_slice.shift.sdc``
+     - 5,919, 3,970
+     - the slice's constraints by mode
    * - ``SHA256SUMS``
-     - 1,740
+     - 1,640
      - digest of every file above
 
 In this run's top netlist ``u_slice3/scan_out`` drives nets of its own
@@ -460,12 +462,14 @@ So do release 1.1's, on its sign-off build (``make signoff`` at
 So do release 1.2's, on its release build (``make signoff`` at
 ``af50a17`` from an empty build folder, and ``signoff run --release``;
 README and runs/release12.rst, Release build).
-``signoff/pending`` lists the surface rate and the top's cell count, with
-their figures; ``runs/`` holds the runs behind them.
-The hand-off above comes from release 1.2's release build, in which the
-slice was patched on the base's spares and the top of the base took the
-patched slice's views and GDS; ``make handoff`` ran end to end on it
-after ``make signoff`` had ended (runs/release12.rst, Release build).
+So do release 1.3's, on its second release build (``make signoff`` at
+``3ba635f`` from an empty build folder, and ``signoff run --release``;
+README and runs/release13.rst, Second release build).
+``signoff/pending`` lists the surface rate, with its figures; ``runs/``
+holds the runs behind it.
+The hand-off above comes from release 1.3's second release build; ``make
+handoff`` ran end to end on it after ``make signoff`` had ended
+(runs/release13.rst, Second release build).
 The views were not read back into a chip-level run: no integrator's flow
 was run on them.
 

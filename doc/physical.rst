@@ -462,8 +462,9 @@ The ``ir`` check gives the drop at both levels, at the power of the
 ``power`` check.
 
 The drop maps below are drawn by ``make drop-maps`` (``tools/drop_map.py``)
-from the ``ir`` check's node voltages of release 1.3's release build
-(``make signoff`` at ``fc96016``, runs/release13.rst, Release build).
+from the ``ir`` check's node voltages of release 1.3's second release
+build (``make signoff`` at ``3ba635f``, runs/release13.rst, Second release
+build).
 Dark blue is no drop and yellow the level's limit; a pixel over the limit
 would be red, and none is; black holds no cell pin.
 The top's worst is 15.6 mV on VDD (2.23%, over ``u_slice2``) and 14.1 mV
@@ -473,16 +474,16 @@ Release 1.2's release build gave 2.22% and 2.01% at the top and 0.34% in
 the slice (runs/release12.rst, Release build).
 
 .. image:: images/tve_top_drop_VDD.png
-   :alt: static VDD drop of tve_top, release 1.3 release build
+   :alt: static VDD drop of tve_top, release 1.3 second release build
 
 .. image:: images/tve_top_drop_VSS.png
-   :alt: static VSS drop of tve_top, release 1.3 release build
+   :alt: static VSS drop of tve_top, release 1.3 second release build
 
 .. image:: images/tve_slice_drop_VDD.png
-   :alt: static VDD drop of tve_slice, release 1.3 release build
+   :alt: static VDD drop of tve_slice, release 1.3 second release build
 
 .. image:: images/tve_slice_drop_VSS.png
-   :alt: static VSS drop of tve_slice, release 1.3 release build
+   :alt: static VSS drop of tve_slice, release 1.3 second release build
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -594,8 +595,9 @@ on every path across a slice's edge that is under 10 ps their faster
 flavour, under the same hold rule, for up to five rounds.
 The slice's timing view holds each input pin's setup as one figure taken at
 a sharp edge, so the top's own timing reads paths into the slices' pins
-better than flat timing does: by 24 to 80 ps at release 1.3's release build,
-the more the slower the edge at the pin.
+better than flat timing does: by a median of 25.6 ps over 322 pins at
+release 1.3's first release build, and 61.9 ps where the slew is 150 ps or
+more (runs/release13.rst, Flat rounds in the top's late ECO).
 
 In shift mode ``scan_mode`` selects ``scan_clk`` at both root muxes
 (``tve_clock_mux``).

@@ -954,3 +954,87 @@ The one swap is ``input606`` to ``BUFx2_ASAP7_75t_SL``.
 ``tools/flat_timing.sh`` on that finish: func setup +11.3 ps at SS and
 +177.2 ps at FF, func hold +15.9 ps at SS and +3.6 ps at FF, shift hold
 +15.9 ps at SS and +3.6 ps at FF; ``FLAT TIMING PASS``.
+
+Second release build
+~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff NUM_CORES=8`` ran at ``3ba635f`` in a fresh clone with
+``build/`` linked to an empty folder under ``/var/cache``, from 16:29 UTC
+on 2026-12-27 to 19:04 UTC (2 hours 35 minutes), while the copy above was
+finished on the same machine for its first 35 minutes.
+It built both levels from synthesis, ran ``signoff`` at both levels and ran
+the project's own checks, and exited with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tve_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``lock`` was not applicable in that clone, which has no locked copy of the
+limits beside it; the ``--release`` runs below were made from a checkout
+that has one.
+
+``signoff run --release`` at both levels, in a checkout of ``1a361aa``
+(whose RTL, flow and test cases equal those of ``3ba635f``) with ``build/``
+linked to this build's folder, each with ``-j 7`` and an output folder of
+its own, 19:05 to 19:30 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS tve_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tve_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` passed in ``make signoff`` and with ``--release``: the top's
+excepted endpoints are 56, as recorded at ``4ba0916``.
+
+Every stage up to the top's late ECO gave the same log lines as the first
+release build: ``eco.tcl`` with 56 swaps in the slice and 312 at the top,
+the slice's hold ECO route in one attempt, the top's stopped on DRT-1231 at
+``u_merge0.quotient_position[8]$_SDFF_PN0_/SE`` and clean on the retry
+with 2 hold buffers, and one slew repeater on ``net4428``.
+The late ECO's flat rounds gave the lines of the copy above: flat setup
+-8.6 ps, one swap (``input606`` to ``BUFx2_ASAP7_75t_SL``), then +11.3 ps
+with no path under the margin.
+The ``signoff`` figures equal those of the first release build to the
+digits of its table: slice setup +15.5 ps, hold +10.4 ps, top setup
++13.8 ps, hold +3.6 ps at FF; drop 0.34% and 2.23%; clock pin slew 27.1 ps,
+``clk`` port skew 35.5 ps; power 53.2 mW and 272.3 mW; mutants 27 of 30 and
+19 of 20 (slice), 28 of 30 and 17 of 20 (top); the top's timed endpoints
+are 19,979 against 19,978.
+
+The project's own checks in the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``tools/floorplan_check.py``, ``make spares-check``
+     - pass at both levels
+   * - ``tools/scan_shift.sh``
+     - pass; the slice's chains 1,860, 1,860, 1,861 and 53 stages, the
+       top's 8,911, 8,912, 8,916 and 318, no mismatch and no unknown bit
+   * - ``tools/flat_timing.sh``
+     - ``FLAT TIMING PASS``: func setup +11.3 ps at SS and +177.2 ps at
+       FF, func hold +15.9 ps at SS and +3.6 ps at FF, shift setup
+       +4,201.9 ps at SS, shift hold +15.9 ps at SS and +3.6 ps at FF
+   * - ``tools/latency_netlist.sh``
+     - pass on the RTL and both final netlists
+   * - ``make clock-arrival``
+     - top registers 549.9 ps mean (511.2 to 590.3), memories 545.1 ps
+       (514.5 to 557.4), slices' registers 536.9 to 587.4 ps
+   * - ``tools/reset_x_check.sh``, ``tools/latency.sh``
+     - pass
+   * - ``make slvt`` (final netlists)
+     - slice 7.48%, top 9.05% (one more SLVT cell than the first build);
+       pass
+   * - ``make ready-paths`` (run after the build)
+     - 135 input ports read, 0 reach ``pt_ready``
+   * - ``make cell-count`` (run after the build)
+     - slice 40,007 standard cells and 5,517.4 um2, top 32,077 and
+       4,370.4 um2, spares, fill and tap cells left out
+
+``make drop-maps`` (worst 15.62 mV on VDD and 14.12 mV on VSS at the top,
+2.37 mV in the slice, no pixel over its limit), ``make images``,
+``tools/bus_plan.py`` (69 segments, none with negative slack) and ``make
+handoff`` were made from this build after it ended.

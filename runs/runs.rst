@@ -502,6 +502,39 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0
      - 27,531 synthesized
      - 100,718 um2
+   * - release 1.3 top, flat rounds on a copy of the release build
+     - ``tve_top``
+     - ``3ba635f``, ``make top-route`` (finish only, 8 threads) on a copy of the release build's folder; one flat swap (``input606``)
+     - routed, own ``tools/flat_timing.sh``: ``FLAT TIMING PASS`` (func SS setup +11.3 ps); ``signoff`` without the slice's run: ``levels`` and ``record`` (power without the slices) fail, as expected
+     - +13.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 27,531 synthesized
+     - 100,718 um2
+   * - release 1.3 second release build
+     - ``tve_slice``
+     - ``3ba635f``, ``make signoff NUM_CORES=8`` in a fresh clone with an empty build folder; hold ECO route in one attempt
+     - routed, ``signoff``: ``SIGNOFF PASS``; ``--release`` at ``1a361aa``: ``SIGNOFF PASS`` (29 passed)
+     - +15.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 39,884 synthesized
+     - 15,230 um2
+   * - release 1.3 second release build
+     - ``tve_top``
+     - as above; one slew repeater; hold ECO route retried once (DRT-1231); one flat swap in the late ECO
+     - routed, ``signoff``: ``SIGNOFF PASS`` (29 passed); ``--release`` at ``1a361aa``: ``SIGNOFF PASS`` (30 passed); the own checks pass (flat timing +11.3 ps)
+     - +13.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 27,531 synthesized
+     - 100,718 um2
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.

@@ -13,34 +13,41 @@ Configuration rides a ring of stations on a 100 MHz clock.
 
 ![tve_top after routing](doc/images/tve_top_routed.png)
 
-`tve_top` after routing (release 1.3 release build, `make signoff` at
-`fc96016`, runs/release13.rst): four slices
+`tve_top` after routing (release 1.3 second release build, `make signoff`
+at `3ba635f`, runs/release13.rst): four slices
 in a row over the south spine, the three merge register files below the
 channels and the two reorder banks at the east end.
 
 ## Status
 
-Release 1.3 is signed off at commit `4ba0916`, whose RTL, flow and test
-cases equal those of `fc96016`.
-One `make signoff NUM_CORES=8` at `fc96016`, in a fresh clone with
+Release 1.3 is signed off at commit `1a361aa`, whose RTL, flow and test
+cases equal those of `3ba635f`.
+One `make signoff NUM_CORES=8` at `3ba635f`, in a fresh clone with
 `build/` linked to an empty folder outside the checkout, built both levels
 from synthesis, ran `signoff` at both levels and ran the project's own
-checks, in 4 hours 4 minutes (runs/release13.rst, Release build).
-Its `signoff` of the top failed `record` alone, on the top's excepted
-endpoints (56, against 54 in the development build); `signoff --record
---only exceptions` wrote the new figure (`4ba0916`), and `signoff run
---release` on the same build, in a checkout of `4ba0916`, printed:
+checks, in 2 hours 35 minutes, and exited with status 0
+(runs/release13.rst, Second release build):
+
+    SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tve_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+`lock` needs the locked limits beside the checkout, which that clone did
+not have; `signoff run --release` on the same build, in a checkout of
+`1a361aa` that has them, printed:
 
     SIGNOFF PASS tve_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS tve_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The project's own checks in the same `make signoff` pass but one: flat
-timing across both levels fails by 8.6 ps at SS on one path, from port
-`scan_in[0]` into `u_slice0` in func mode (Weaknesses).
-The floorplan and spares checks, scan shift through every chain, the
-latencies on both final netlists, the clock arrival report, the four-state
-reset check and the SLVT share of both final netlists (7.48% and 9.04%)
-pass, and `make ready-paths` finds no input port that reaches `pt_ready`.
+The project's own checks in the same `make signoff` pass: the floorplan
+and spares checks, scan shift through every chain, flat timing across both
+levels (func SS setup +11.3 ps, FF hold +3.6 ps), the latencies on both
+final netlists, the clock arrival report, the four-state reset check and
+the SLVT share of both final netlists (7.48% and 9.05%); `make
+ready-paths` finds no input port that reaches `pt_ready`.
+The first release build, at `fc96016`, had missed flat timing by 8.6 ps on
+the path from port `scan_in[0]` into `u_slice0`; the top's late ECO now
+times the top flat and gave that path's port buffer its SLVT flavour
+(runs/release13.rst, Flat rounds in the top's late ECO).
 
 Release 1.3 changes, against release 1.2:
 - Release 1.2's patches are folded into the tree (RTL, model, cases, bench
@@ -62,16 +69,19 @@ Release 1.3 changes, against release 1.2:
   top's hold ECO gives a long net over 90% of the slew limit a repeater
   after its hold repair (one net in the release build).
 - `make slvt` counts the final netlists of both levels.
+- The top's late ECO times the top flat with the slices' final netlists and
+  wires, and gives the top's cells on paths across a slice's edge under its
+  10 ps margin their faster flavour (one cell in the release build).
 
-| figure | release 1.2, release build | release 1.3, release build |
+| figure | release 1.2, release build | release 1.3, second release build |
 |---|---|---|
 | slice setup, hold | +22.2 ps, +10.2 ps | +15.5 ps, +10.4 ps |
 | top setup, hold | +18.6 ps, +9.3 ps | +13.8 ps, +3.6 ps |
-| flat timing: func SS setup, func FF hold | +23.2 ps, +9.3 ps | -8.6 ps (`scan_in[0]` to a scan input in `u_slice0`; next +12.9 ps), +3.6 ps |
+| flat timing: func SS setup, func FF hold | +23.2 ps, +9.3 ps | +11.3 ps (`scan_in[0]` into `u_slice0`), +3.6 ps |
 | top's own synthesized cells (ceiling 28,000) | 29,449 (release 1.1's netlist) | 27,531 |
 | routed standard cells, spares, fill and tap cells left out: slice | 40,067, 5,516.9 um2 | 40,007, 5,517.4 um2 |
 | the same, top | 33,349, 4,631.5 um2 | 32,077, 4,370.4 um2 |
-| SLVT share of the final netlists, slice and top | not counted | 7.48%, 9.04% |
+| SLVT share of the final netlists, slice and top | not counted | 7.48%, 9.05% |
 | static drop, slice and top | 0.34%, 2.22% | 0.34%, 2.23% |
 | top clock pin slew at TT, `clk` port register skew at SS | 45.8 ps, 38.3 ps | 27.1 ps, 35.5 ps |
 | top's own scan chains | 1,607, 1,599, 1,595 | 1,471, 1,472, 1,472 |
@@ -79,7 +89,6 @@ Release 1.3 changes, against release 1.2:
 
 `surface_rate` stays in `signoff/pending`: the two-layer surface reaches
 1.444 points a cycle against its target of 2.516 (Targets and results).
-`flat_timing` is listed there too, for the flat timing miss above.
 
 ## Releases
 
@@ -88,7 +97,7 @@ Release 1.3 changes, against release 1.2:
 | 1.0 | `d0cc605` | first release; both levels signed off | one `make signoff` at `ee74caf`, RTL `ca1d04c` (runs/clean_rebuild.rst, Final clean rebuild) |
 | 1.1 | `4f9b760` (RTL frozen at `e53cc0f`) | plane beats by occupancy: a new boundary exchange that sends a plane beat only where a side has an entry, pairs by running position and releases waiting beats; the ingress's frame-start count taken from the port registers; each memory clock pin on a leaf buffer of its own | one `make signoff` at `4f9b760` from an empty build folder (runs/release11_rtl.rst, Sign-off build); the RTL checks at `e53cc0f` (runs/release11_rtl.rst) |
 | 1.2 | `af50a17` | the configuration kept through `rst_n`: each slice station reloads its shadow copy after `rst_n` and a marked beat waits in front of the slice until it has; made as a metal-only ECO of the slice on spare cells added to release 1.1's layout (the 1.2 base) | one `make signoff` at `af50a17` from an empty build folder, and `signoff run --release` on that build (runs/release12.rst, Release build); the 1.2 base's sign-off with release 1.1's RTL in the development build (runs/release12.rst) |
-| 1.3 | `4ba0916` (RTL frozen at `60cdad8`, four faults mended at `fc96016`) | release 1.2's patches folded into the tree and both levels laid out from it; the slice's lane ready from a flop; the top's own logic under its ceiling; spare cells made in placement; the ring tree's copied leaf buffers and the top's slew repeaters; four function faults mended (record order after an empty frame, the plane walk at N = 16, a hidden frame end, both resets with the ring released first) | one `make signoff` at `fc96016` from an empty build folder, and `signoff run --release` on that build at `4ba0916` (runs/release13.rst, Release build) |
+| 1.3 | `1a361aa` (RTL frozen at `60cdad8`, four faults mended at `fc96016`, flow last changed at `3ba635f`) | release 1.2's patches folded into the tree and both levels laid out from it; the slice's lane ready from a flop; the top's own logic under its ceiling; spare cells made in placement; the ring tree's copied leaf buffers and the top's slew repeaters; four function faults mended (record order after an empty frame, the plane walk at N = 16, a hidden frame end, both resets with the ring released first); flat rounds in the top's late ECO | one `make signoff` at `3ba635f` from an empty build folder, and `signoff run --release` on that build at `1a361aa` (runs/release13.rst, Second release build) |
 
 Releases 1.0, 1.1 and 1.2 are rebuilt at their own commits (`d0cc605`,
 `4f9b760` and `af50a17`): `make signoff` in a checkout of one rebuilds it
@@ -161,18 +170,15 @@ Open in release 1.3:
   under the 320 ps limit where `signoff`'s read 331.6 ps at SS. The
   repeaters' threshold of 90% of the limit covers a difference of up to
   10%, measured on that one net only.
-- The project's flat timing fails in the release build: func SS setup is
-  -8.6 ps on one path, from port `scan_in[0]` through the top's port
-  buffer (`input606`, BUFx2 driving 28 fF to the slice's pin, 188 ps slew)
-  and four hold buffers inside `u_slice0` to the scan input of a vertex
-  unit register whose clock arrives 93 ps before the mean. The next path
-  has +12.9 ps (lane 1's input), shift mode meets the same path with
-  4.2 ns to spare, and `signoff` at each level passes; the top's
-  `signoff` times the slice from its Liberty view, whose delay at this
-  pin's slew was not compared with the flat path. A trial on a copy of the
-  top's final netlist with `input606` swapped to the SLVT cell of the same
-  footprint gave +11.3 ps and `FLAT TIMING PASS`; no ECO was made on the
-  release build (runs/release13.rst, Release build).
+- The slice's timing views hold each input pin's setup as one figure taken
+  at a sharp edge, so the top's own timing, and `signoff`'s of the top,
+  read paths into the slices' pins better than flat timing does (a median
+  of 25.6 ps over 322 pins, 61.9 ps where the slew is 150 ps or more, in
+  the first release build); about 23 ps of it at sharp edges was not
+  traced. Only the top's late ECO times flat, on the routed top, with
+  threshold swaps alone; the top's placement, tree and repairs work to the
+  views. The flat check's margin in the release build is 11.3 ps, and the
+  next pin reads +20.0 ps (`u_slice0/pt_data[37]`).
 - `surface_rate` stays in `signoff/pending` (Targets and results).
 - The top gates each slice's lane valid with the slice's `rst_n`, because
   the slice's registered ready falls one edge after its reset; no bench
@@ -205,7 +211,7 @@ Open in release 1.3:
 - The top's hold ECO route needs its bounded retry in every top built
   since `05fd7db`: on DRT-1231 at a scan enable pin of the ingress's lane 3
   in the development build, and at `u_merge0.quotient_position[8]`'s scan
-  enable pin in the release build.
+  enable pin in both release builds.
 - The top's hold slack at FF is +3.6 ps in the release build, against
   +10.1 ps in the development build and +9.3 ps in release 1.2.
 
@@ -219,8 +225,10 @@ fold.
 
 ## Targets and results
 
-Release 1.3's figures come from its release build, one `make signoff` at
-`fc96016` from an empty build folder (runs/release13.rst, Release build);
+Release 1.3's figures come from its second release build, one `make
+signoff` at `3ba635f` from an empty build folder (runs/release13.rst,
+Second release build), whose `signoff` figures equal those of the first,
+at `fc96016`;
 release 1.2's from its release build at `af50a17` (runs/release12.rst,
 Release build).
 
@@ -229,7 +237,7 @@ Release build).
 | sustained rate, balanced strips, 16 points a node | 4 points a cycle (goal 3.99) | 4.000 | 4.000 | bench `+test=workload`, `signoff` `bench` |
 | main clock, slice routed, every mode and corner | 941 ps, no negative slack | setup +15.5 ps, hold +10.4 ps | +22.2 ps, +10.2 ps | `signoff` |
 | main clock, top routed, every mode and corner | 941 ps, no negative slack | setup +13.8 ps, hold +3.6 ps | +18.6 ps, +9.3 ps | `signoff` |
-| flat timing across both levels | no negative slack | func SS setup -8.6 ps on one path (`scan_in[0]` into `u_slice0`), a miss; func FF hold +3.6 ps, shift hold +3.6 ps at FF and +15.9 ps at SS | +23.2 ps, +9.3 ps, +9.3 ps at FF and +22.8 ps at SS | `tools/flat_timing.sh` |
+| flat timing across both levels | no negative slack | func SS setup +11.3 ps (`scan_in[0]` into `u_slice0`), func FF hold +3.6 ps, shift hold +3.6 ps at FF and +15.9 ps at SS | +23.2 ps, +9.3 ps, +9.3 ps at FF and +22.8 ps at SS | `tools/flat_timing.sh` |
 | port register skew and clock pin slew, top | 47.05 ps, 60 ps | 35.5 ps at SS, 27.1 ps at TT | 38.3 ps, 45.8 ps | `signoff` `clocks` |
 | clock arrival at SS, routed top | slices' registers with the top's | top registers 549.9 ps mean (511.2 to 590.3), memories 545.1 ps (514.5 to 557.4), slices' registers 536.9 to 587.4 ps | top registers 540.3 ps mean (498.4 to 598.1), memories 540.5 ps (512.6 to 560.8), slices' registers 555.0 to 584.0 ps | `flow/scripts/clock_arrival.tcl` |
 | static drop, slice | 0.5% | 0.34% VSS and VDD | 0.34% | `signoff` `ir` |
@@ -240,7 +248,7 @@ Release build).
 | slice cells | at most 48,000 (the locked `cells`) | 39,884 synthesized | 38,996 for the patched RTL (39,840 in release 1.1's synthesis, which its layout kept) | `signoff` `size` |
 | top's own cells | at most 28,000 (the locked `cells`) | 27,531 synthesized | 29,449 in release 1.1's netlist, which its layout kept | `signoff` `size` |
 | routed standard cells, spares, fill and tap cells left out | reported | slice 40,007 and 5,517.4 um2, top 32,077 and 4,370.4 um2 | slice 40,067 and 5,516.9 um2, top 33,349 and 4,631.5 um2 | `make cell-count` |
-| SLVT share of the final netlists | at most 32% | slice 7.48%, top 9.04% | not counted (synthesis: 16.50%, 11.36%) | `tools/slvt_share.py` (`make slvt`) |
+| SLVT share of the final netlists | at most 32% | slice 7.48%, top 9.05% | not counted (synthesis: 16.50%, 11.36%) | `tools/slvt_share.py` (`make slvt`) |
 | slice outline | 1:2 at 54% starting utilization (locked goal 15,250 um2) | 87.264 x 174.528 um, 15,230 um2 | the same | `signoff` `goals` |
 | top outline | spans the slice row (locked goal 100,800 um2) | 434.16 x 231.984 um, 100,718 um2 | the same | `signoff` `goals` |
 | power on the workload at TT | reported | top 272.3 mW, slice 53.2 mW | 271.8 mW, 53.0 mW | `signoff` `power` |
@@ -280,7 +288,8 @@ run that decided something, and the records named there hold the rest.
 | release 1.2 development build | `c32bd79` to `f6321b9` with working changes | stage by stage from release 1.1's sign-off build | | base `SIGNOFF PASS` at both levels; ECO slice `SIGNOFF PASS`, ECO top `SIGNOFF OPEN` on `[frozen]` (start equal to the final database) | runs/release12.rst |
 | release 1.2 release build | `af50a17` | `make signoff NUM_CORES=8`, then `signoff run --release` on both ECO configurations | 3 h 35 min | `SIGNOFF PASS` at both levels; `--release`: `SIGNOFF PASS` at both levels | runs/release12.rst, Release build |
 | release 1.3 development build | `95e38d4`, top rebuilt at `05fd7db` and finished at `0a87f10` | `make signoff NUM_CORES=8`, then `make top-route` at `05fd7db`, `127e86a` and `0a87f10`, and `make signoff-top` | | slice `SIGNOFF PASS` after `--record`; top `SIGNOFF PASS` at `0a87f10` (30 passed) | runs/release13.rst |
-| release 1.3 release build | `fc96016`; `--release` at `4ba0916` | `make signoff NUM_CORES=8` in a fresh clone, then `signoff run --record --only exceptions` at the top and `signoff run --release` at both levels | 4 h 4 min | `make signoff`: slice `SIGNOFF PASS`, top `SIGNOFF FAIL` on `record` alone (excepted endpoints 56 against 54), own flat timing `FAIL` (-8.6 ps); `--release` at `4ba0916`: `SIGNOFF PASS` at both levels | runs/release13.rst, Release build |
+| release 1.3 first release build | `fc96016`; `--release` at `4ba0916` | `make signoff NUM_CORES=8` in a fresh clone, then `signoff run --record --only exceptions` at the top and `signoff run --release` at both levels | 4 h 4 min | `make signoff`: slice `SIGNOFF PASS`, top `SIGNOFF FAIL` on `record` alone (excepted endpoints 56 against 54), own flat timing `FAIL` (-8.6 ps); `--release` at `4ba0916`: `SIGNOFF PASS` at both levels | runs/release13.rst, Release build |
+| release 1.3 second release build | `3ba635f`; `--release` at `1a361aa` | `make signoff NUM_CORES=8` in a fresh clone, then `signoff run --release` at both levels | 2 h 35 min | `make signoff`: `SIGNOFF PASS` at both levels, own checks pass (flat timing +11.3 ps); `--release` at `1a361aa`: `SIGNOFF PASS` at both levels | runs/release13.rst, Second release build |
 
 ## Layout of the repository
 
