@@ -212,6 +212,10 @@ Open in release 1.3:
   since `05fd7db`: on DRT-1231 at a scan enable pin of the ingress's lane 3
   in the development build, and at `u_merge0.quotient_position[8]`'s scan
   enable pin in both release builds.
+- The top's excepted endpoints are 56 in both release builds against 54
+  in the development build, from the same 16 exception lines; the two
+  added endpoints were not traced to their cells, since the development
+  build's database is gone.
 - The top's hold slack at FF is +3.6 ps in the release build, against
   +10.1 ps in the development build and +9.3 ps in release 1.2.
 
