@@ -338,8 +338,10 @@ empty HOME and `NUM_CORES=4`, over the aim of 20 minutes, because the
 function checks ran twice (on release 1.1's tree and in release 1.2's
 patched copy); since the fold they run once.
 At `81b80a8`, with the four new bench cases, it took 22.1 minutes
-(1,323 s) in a fresh clone with an empty HOME, still over the aim; how the
-time divides among its steps was not measured.
+(1,323 s) in a fresh clone with an empty HOME, over the aim; at `3c0e456`
+it took 18.6 minutes (1,114 s) the same way, with no other run on the
+machine. How the time divides among its steps was not measured, so the
+difference is not explained.
 
 | command | what it does |
 |---|---|
