@@ -42,6 +42,7 @@ module tve_edge_table
   output logic                                   marker_frame,
   output logic [KEY_BITS-1:0]                    marker_bound,
   output logic                                   marker_frame_end,
+  output logic                                   marker_current,
   input  logic [1:0]                             records_closed,
 
   output logic                                   be_up_valid,
@@ -936,11 +937,14 @@ module tve_edge_table
     marker_key = morton_key(marker_node[5:0], marker_node[11:6], marker_node[17:12]);
   end
 
-  // a marker two cycles old is still true, bounds only rise within a frame
+  // a marker two cycles old is still true, bounds only rise within a frame; marker_current
+  // says that the marker shows the current frame and no node of an earlier frame is pending,
+  // so every frame before the one shown has ended here
   logic                marker_next_valid;
   logic                marker_next_frame;
   logic [KEY_BITS:0]   marker_next_key;
   logic                marker_next_end;
+  logic                marker_next_current;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -948,26 +952,31 @@ module tve_edge_table
       marker_next_frame <= 1'b0;
       marker_next_key <= '0;
       marker_next_end <= 1'b0;
+      marker_next_current <= 1'b0;
       marker_valid <= 1'b0;
       marker_frame <= 1'b0;
       marker_bound <= '0;
       marker_frame_end <= 1'b0;
+      marker_current <= 1'b0;
     end else begin
       if (marker_pending) begin
         marker_next_valid <= marker_known;
         marker_next_frame <= marker_node[18];
         marker_next_key <= {1'b0, marker_key};
         marker_next_end <= 1'b0;
+        marker_next_current <= frame_started && marker_known && marker_node[18] == current_frame;
       end else begin
         marker_next_valid <= frame_started;
         marker_next_frame <= current_frame;
         marker_next_key <= progress_next;
         marker_next_end <= frame_started && frame_ended;
+        marker_next_current <= frame_started;
       end
       marker_valid <= marker_next_valid && marker_next_key != '0;
       marker_frame <= marker_next_frame;
       marker_bound <= marker_next_key[KEY_BITS-1:0] - KEY_BITS'(1);
       marker_frame_end <= marker_next_end;
+      marker_current <= marker_next_current;
     end
   end
 

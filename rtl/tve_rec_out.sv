@@ -21,6 +21,7 @@ module tve_rec_out
   input  logic                        marker_frame,
   input  logic [KEY_BITS-1:0]         marker_bound,
   input  logic                        marker_frame_end,
+  input  logic                        marker_current,
 
   output logic [1:0]                  closed_frames,
   output logic                        rec_valid,
@@ -67,11 +68,14 @@ module tve_rec_out
   assign node_in_frame = node_frame == open_frame;
   assign idle = ~node_valid & ~node_pending;
 
-  // the edge table shows a frame end only until its next frame starts, so a
-  // frame end is also inferred from a node or marker of the next frame
+  // the edge table shows a frame end only until its next frame starts, and not at all when
+  // the next frame starts while a node of the frame is pending, so a frame end is also
+  // inferred from a node of the next frame, or from a marker of the next frame that has a
+  // bound, a frame end, or shows the edge table's current frame with no earlier node pending
   assign end_by_node = node_valid & ~node_in_frame;
   assign end_shown = (marker_frame == open_frame) ? marker_frame_end
-                                                  : (marker_valid | marker_frame_end) & ~end_used;
+                                                  : (marker_valid | marker_frame_end | marker_current)
+                                                    & ~end_used;
   assign end_by_marker = idle & (end_shown | end_seen);
   assign node_ready = output_free & ~segment_valid & node_in_frame;
   assign load_end = output_free & ~segment_valid & (end_by_node | end_by_marker);

@@ -124,6 +124,7 @@ module tve_slice
   logic                          marker_frame;
   logic [KEY_BITS-1:0]           marker_bound;
   logic                          marker_frame_end;
+  logic                          marker_current;
   logic [1:0]                    records_closed;
 
   // residuals to the records
@@ -312,6 +313,7 @@ module tve_slice
     .marker_frame     (marker_frame),
     .marker_bound     (marker_bound),
     .marker_frame_end (marker_frame_end),
+    .marker_current   (marker_current),
     .records_closed   (records_closed),
     .be_up_valid      (be_up_valid),
     .be_up_data       (be_up_data),
@@ -376,6 +378,7 @@ module tve_slice
     .marker_frame      (marker_frame),
     .marker_bound      (marker_bound),
     .marker_frame_end  (marker_frame_end),
+    .marker_current    (marker_current),
     .closed_frames     (records_closed),
     .rec_valid         (rec_valid),
     .rec_data          (rec_data),

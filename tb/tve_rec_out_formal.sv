@@ -45,10 +45,12 @@ module tve_rec_out_formal
   logic                next_valid = 1'b0;
   logic                next_frame = 1'b0;
   logic                next_end = 1'b0;
+  logic                next_current = 1'b0;
   logic [KEY_BITS-1:0] next_bound = '0;
   logic                marker_valid = 1'b0;
   logic                marker_frame = 1'b0;
   logic                marker_end = 1'b0;
+  logic                marker_current = 1'b0;
   logic [KEY_BITS-1:0] marker_bound = '0;
 
   logic quiet = 1'b0;
@@ -81,7 +83,9 @@ module tve_rec_out_formal
     start = !init && !quiet && choose_start && may_start;
     push_frame = (start && started) ? frame + 3'd1 : frame;
     push = !init && !quiet && choose_push && stored != 2'(DEPTH) && (start || (started && !ended));
-    finish = !start && !push && started && !ended && older_done && (choose_end || quiet);
+    // once quiet, the upstream starts and ends no frame, as when the end of its current frame
+    // waits on other slices, and only drains its nodes
+    finish = !quiet && !start && !push && started && !ended && older_done && choose_end;
     take = offer && centroid == 2'd0;
   end
 
@@ -118,20 +122,24 @@ module tve_rec_out_formal
     end
 
     // the oldest stored node, else the frame's progress or its end; an unloaded head shows
-    // the frame bit of whatever record the head register held before
+    // the frame bit of whatever record the head register held before; the current flag is set
+    // when the marker shows the upstream's current frame with no node of an earlier one stored
     if (stored != 2'd0) begin
       next_valid <= choose_known && choose_valid;
       next_frame <= choose_known ? stored_frame[0][0] : choose_stale_frame;
       next_end <= 1'b0;
+      next_current <= started && choose_known && stored_frame[0][0] == frame[0];
     end else begin
       next_valid <= started && (choose_valid || ended);
       next_frame <= frame[0];
       next_end <= started && ended;
+      next_current <= started;
     end
     next_bound <= KEY_BITS'(choose_bound);
     marker_valid <= next_valid;
     marker_frame <= next_frame;
     marker_end <= next_end;
+    marker_current <= next_current;
     marker_bound <= next_bound;
 
     if (choose_quiet)
@@ -159,6 +167,7 @@ module tve_rec_out_formal
     .marker_frame      (marker_frame),
     .marker_bound      (marker_bound),
     .marker_frame_end  (marker_end),
+    .marker_current    (marker_current),
     .closed_frames     (closed_frames),
     .rec_valid         (rec_valid),
     .rec_data          (rec_data),
@@ -214,6 +223,7 @@ module tve_rec_out_formal
   logic       node_waits = 1'b0;
   logic       marker_moved_on = 1'b0;
   logic       marker_ended = 1'b0;
+  logic       marker_current_only = 1'b0;
 
   logic       checking = 1'b0;
 
@@ -223,6 +233,8 @@ module tve_rec_out_formal
     node_waits <= centroid == 2'd2 && centroid_frame[0] != closed_frames[0];
     marker_moved_on <= marker_frame != closed_frames[0] && !marker_end;
     marker_ended <= marker_frame == closed_frames[0] && marker_end;
+    marker_current_only <= marker_frame != closed_frames[0] && marker_current && !marker_valid
+                           && !marker_end;
   end
 
   always_comb begin
@@ -230,6 +242,7 @@ module tve_rec_out_formal
       cover (node_waits);
       cover (marker_moved_on);
       cover (marker_ended);
+      cover (marker_current_only);
     end
     cover (sent_frames == 3'd4);
     cover (frame + 3'd1 - sent_frames == 3'd3);
@@ -263,10 +276,16 @@ module tve_rec_out_formal
         end
       end
 
-      // with the upstream drained and rec_ready high, every frame it ended is closed
+      // with the upstream drained and rec_ready high, every frame it ended is closed, also
+      // when its next frame has started and does not end
       if (quiet_cycles == 6'(DRAIN_CYCLES)) begin
-        assert (sent_frames == (started ? frame + 3'd1 : 3'd0));
-        assert (!rec_valid);
+        assert (sent_frames == (started ? frame + 3'(ended) : 3'd0));
+        // an open frame's bound may still move in this harness, so only its position markers
+        // may leave
+        if (started && !ended)
+          assert (!rec_valid || (record_type == REC_MARKER && !frame_end_record));
+        else
+          assert (!rec_valid);
       end
     end
   end

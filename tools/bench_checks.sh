@@ -34,7 +34,7 @@ mapfile -t runs <<< "$runs"
 # cases written for release 1.1, beyond the twelve runs of the top's signoff bench, the
 # edges run, whose place in that bench the reload run takes, and the cases of release 1.3
 runs+=("+test=limit" "+test=exchange" "+test=reuse" "+test=edges" "+test=order" "+test=held_frame_end"
-  "+test=release_order" "+test=walk_window")
+  "+test=release_order" "+test=walk_window" "+test=unshown_frame_end")
 period=$(python3 -c 'import json; print(json.load(open("designs/tve_top.json"))["clocks"][0]["period_ns"])') \
   || fail "no clock period"
 [ "${#runs[@]}" -gt 0 ] || fail "no runs"

@@ -1452,6 +1452,37 @@ def held_frame_end_case():
     return case
 
 
+def unshown_frame_end_case():
+    case = Case("unshown_frame_end")
+    config = model.Config(frame_log2=4, edge_log2=2, threshold=2, vertex_bits=2)
+
+    def points(nodes):
+        return [tuple(4 * position[axis] + offset[axis] for axis in range(3))
+                for position, offset, count in nodes for _ in range(count)]
+
+    # strip 0's 200 nodes of lowest key above 127 fill slice 0's store and FIFO while slice 1's
+    # one node of B is still pending at B's end; C starts in slice 1 before that node leaves,
+    # so B's end is never shown on slice 1's marker, and C's own end waits on B
+    low = sorted(((x, y, z) for x in range(4) for y in range(16) for z in range(16)
+                  if key(x, y, z) > 127), key=lambda position: key(*position))[:200]
+    strip0 = [(position, (3, 3, 3), 6) for position in low]
+    variants = [
+        ([((5, 0, 0), (1, 1, 1), 1)], []),
+        ([((4, 1, 2), (1, 1, 1), 3)], []),
+        ([((7, 0, 2), (0, 1, 2), 2)], []),
+        ([((5, 0, 0), (1, 1, 1), 1)], [((0, 0, 0), (1, 1, 1), 1)]),
+        ([((5, 0, 0), (1, 1, 1), 1)], [((9, 3, 3), (1, 1, 1), 1)]),
+    ]
+    for index, (strip1, frame_c) in enumerate(variants):
+        if index:
+            case.wait_output(len(model.run(case.frames).beats))
+            case.segment_reset()
+        case.configure(config)
+        packed_frame(case, points(strip0 + strip1))
+        case.point_frame(points(frame_c))
+    return case
+
+
 def release_order_case():
     case = Case("release_order")
     rng = random.Random(53)
@@ -1533,6 +1564,7 @@ def main():
     makers = [workload_case, large_case, stalls_case, faces_case, surface_case, edges_case,
               ring_case, resets_case, errors_case, scan_case, pressure_case, hold_case, limit_case,
               exchange_case, reuse_case, reload_case, order_case, held_frame_end_case,
+              unshown_frame_end_case,
               release_order_case, walk_window_case]
     # named cases only, so that the files of the other cases stay as they are
     wanted = sys.argv[1:]
