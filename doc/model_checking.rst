@@ -466,8 +466,11 @@ Record output frame end
 
 ``tve_rec_out`` closes every frame with a frame-end marker.
 The edge table shows the end of a frame only until its next frame starts,
-so the record output also infers the end from a node or a position marker of
-the next frame.
+and not at all when the next frame starts while a node of the frame is
+pending, so the record output also infers the end from a node of the next
+frame, or from a marker of the next frame that has a bound, a frame end or
+``marker_current``, the edge table's flag for a marker that shows its current
+frame with no node of an earlier frame pending.
 ``tb/tve_rec_out_formal.sv`` proves that inference on the RTL of
 ``tve_rec_out`` with SymbiYosys.
 ``tools/rec_out_formal.sh`` (``make rec-out-formal``) runs the proof with
@@ -494,11 +497,15 @@ centroid, which follow these rules.
   With no node stored they name the current frame, with its frame end once
   the frame-end event is done and a free valid bit (a frame at key 0 has
   none).
+  ``marker_current`` is set with no node stored once a frame has started,
+  and with nodes stored when the head register is loaded and the oldest
+  stored node has the parity of the current frame.
 - ``rec_ready``, every choice above and the marker bound are free in each
   cycle.
-  In the drain below no frame starts and no node enters, the upstream ends
-  its frame as soon as it may, stored nodes are offered and the centroid
-  finishes in the next cycle, and ``rec_ready`` is high.
+  In the drain below no frame starts or ends and no node enters, as when
+  the end of the upstream's current frame waits on other slices; stored
+  nodes are offered, the centroid finishes in the next cycle, and
+  ``rec_ready`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -519,20 +526,27 @@ centroid, which follow these rules.
    * - handshake
      - ``rec_valid`` and ``rec_data`` hold until ``rec_ready``
    * - drain
-     - 40 cycles into the drain every frame is closed and ``rec_valid`` is
-       low
+     - 40 cycles into the drain every frame that the upstream has ended is
+       closed, also when its next frame has started and does not end, and
+       ``rec_valid`` is low or carries a position marker of the open frame
 
 The covers reach a frame closed by a waiting node of the next frame, one
 closed by a marker of the next frame, one closed by its own frame-end
-marker, four frames closed, the upstream two frames past the last frame-end
+marker, one closed by a next frame's marker with only ``marker_current``
+set, four frames closed, the upstream two frames past the last frame-end
 marker sent, and a drain after three frames.
 
 The proof leaves out the positions and bounds that the edge table computes
 (bounds take two values), ``rst_n`` after the first cycle, every node field
 but the frame bit, and more than three stored nodes.
+It takes the marker rules above as given: that the edge table's
+``marker_current`` follows them rests on reading its RTL (the retire engine's
+``out_valid`` and the pending store show every node not yet sent to the
+centroid) and on the bench runs, and is not proved.
 
 The checks were seen to fail on changed copies of ``rtl/tve_rec_out.sv``
-made with ``sed``, and the script was seen to fail on an undecided proof.
+made with ``perl``, at ``0c9678b``, and the script was seen to fail on an
+undecided proof at ``ca1d04c``.
 
 .. list-table::
    :header-rows: 1
@@ -545,14 +559,18 @@ made with ``sed``, and the script was seen to fail on an undecided proof.
    * - ``idle &`` dropped from ``end_by_marker``
      - closed count fails at step 8 (a node and a frame end loaded together)
    * - ``end_by_node`` tied to 0
-     - drain fails at step 49
+     - drain fails at step 47
    * - the next-frame marker term tied to 0
-     - drain fails at step 48
-   * - prove task on ``smtbmc`` to depth 5
+     - drain fails at step 51
+   * - ``marker_current`` dropped from the next-frame marker term, which is
+       the inference of ``tve_rec_out`` before ``0c9678b``
+     - drain fails at step 45 (a frame's end never shown, and its next
+       frame not ending)
+   * - prove task on ``smtbmc`` to depth 5 (at ``ca1d04c``)
      - induction fails, sby ends UNKNOWN with status 4 and the script fails
 
-On RTL ``ca1d04c`` the proof passes in about 40 s and all six covers are
-reached, the last at step 47.
+On RTL ``0c9678b`` the proof passes in 30 s and all seven covers are
+reached, the last at step 48.
 
 Configuration reload after ``rst_n``
 ------------------------------------

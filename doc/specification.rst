@@ -835,7 +835,13 @@ so a bound is never carried into a later frame of the same parity.
 A slice therefore sends the first marker of every frame, even one equal to
 the last marker it sent in an earlier frame.
 The edge table shows a frame end on its marker only until the next frame's
-first event.
+first event, and not at all when the next frame starts while a node of the
+frame is still pending.
+The marker therefore also carries ``marker_current``, set while it shows the
+edge table's current frame with no node of an earlier frame pending.
+The record output ends its open frame on the frame's own frame-end marker,
+on a node of the next frame, or on a marker of the next frame that has a
+bound, a frame end or ``marker_current`` set.
 The record output keeps an end that it could not send at once, because its
 output was held or a node of the frame was on its way, and sends the
 frame-end marker once it is free, whether or not the next frame has started.
@@ -972,6 +978,10 @@ help from the waiter:
   ``ring_clk``, or until the ring is held in reset.
 - A walk held 64 cells past its obligation pointer waits only for the
   returns of that pointer's cell (below).
+- A slice's frame end reaches its record output without waiting for an
+  event of the next frame: the edge table's marker shows the end, or, when
+  the next frame's first event has hidden it, shows the next frame with
+  ``marker_current`` set once the frame's last node has left.
 - A frame-end marker that the record output keeps waits for no event of
   the next frame.
   The edge table starts no frame after the next one until the record
@@ -1387,6 +1397,12 @@ Every record and frame-end beat is compared with the reference model.
      - ``+test=held_frame_end``: frames A, B and C at N = 16, in which
        slice 1 shows the end of B only while its output waits for the
        shared FIFO bank, and C brings no node of strip 1
+     - every frame's records and frame-end beat leave
+   * - a frame end never shown on the marker
+     - ``+test=unshown_frame_end``: five shapes at N = 16, each after
+       ``rst_n``: frame B with strip 0's 200 nodes of lowest key above 127
+       and one node of strip 1, in which slice 1's node is still pending as
+       B ends and C starts, then a frame C with no node of strip 1
      - every frame's records and frame-end beat leave
    * - a walk 64 cells past its obligation pointer
      - ``+test=walk_window``: nine one-point nodes at N = 16 and node edge
