@@ -1038,3 +1038,65 @@ The project's own checks in the same ``make signoff``:
 2.37 mV in the slice, no pixel over its limit), ``make images``,
 ``tools/bus_plan.py`` (69 segments, none with negative slack) and ``make
 handoff`` were made from this build after it ended.
+
+Frame end never shown on the marker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output stopped for good at N = 16 when a slice's edge table ended a
+frame without ever showing the end on its marker.
+In the shape found, slice 1 holds frame B's one node in its pending store
+as B's frame-end event completes; the edge table then accepts frame C's
+frame-end beat, which starts C, because the record output has closed the
+frame before B.
+While the node is stored the marker shows the node; once it leaves, the
+marker shows C with no bound and no frame end.
+``tve_rec_out`` had inferred the end of B only from B's own frame-end
+marker, a node of C, or a marker of C with a bound or a frame end, and none
+came: C's frame-end event in slice 1 waits for slice 1's west plane
+sequence of B, whose frame-end progress beat waits at the merge table's
+limit for slice 0, and slice 0 had stopped its lane with its FIFO full of
+B's records, which waited in the reorder for slice 1's end of B.
+
+Mend (``0c9678b``): the edge table's marker carries ``marker_current``,
+registered with the same two-cycle delay as the other marker fields, set
+while the marker shows the edge table's current frame with no node of an
+earlier frame pending (no node stored, or a loaded head or retire output
+of the current frame).
+A marker of the next frame with ``marker_current`` set ends the open frame
+in ``tve_rec_out``, as a bound or a frame end did.
+So the end of a frame reaches the reorder on the marker, either as its own
+frame end or, once the next frame's first event has hidden it and the
+frame's last node has left, as the next frame's marker; no further event
+of the next frame is needed.
+The same marker also ends the frame when the next frame's first node is
+pending at key 0, whose marker has no bound.
+
+Checks of the mend, at ``0c9678b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before the mend (``aef0426``'s RTL)
+     - with the mend
+   * - ``+test=unshown_frame_end``: five shapes at N = 16, each after
+       ``rst_n`` (strip 1's node at (5,0,0), (4,1,2) or (7,0,2) with an
+       empty frame C, and (5,0,0) with C holding (0,0,0) or (9,3,3))
+     - ``BENCH FAIL watchdog``: ``cycle 22245 ... expected record 2 of
+       1023, 1 beats out``
+     - ``BENCH PASS``, 1,017 output beats
+   * - ``tools/unshown_end_sweep.py``, 48 random trials of the shape
+       (seed 41)
+     - 41 of 48 pass; seven stop (``BENCH FAIL watchdog``)
+     - 48 of 48 pass
+   * - ``tools/rec_out_formal.sh`` with the stronger drain (the upstream
+       neither starts nor ends a frame in the drain)
+     - the drain assertion fails at step 45
+     - proof passes in 30 s, seven covers reached
+   * - ``make ci-function`` (``signoff`` lock, design, bench, coverage and
+       the top's mutants; reset, latency, the 21 bench-check runs, the
+       proof, the ingress equivalence, the meeting counts)
+     - not run
+     - every step passes; coverage of lines and branches 99.69% and
+       99.57% at the top, 99.62% and 99.43% in the slice; the top's
+       mutants 28 of 30 and 17 of 20, the same five survivors
