@@ -16,12 +16,19 @@ for case in "$@"; do
     continue
   fi
 
-  # each check must fail and print its expected line
+  # each check that the case names must fail and print its expected line; a case names at
+  # least one
+  checks=$(cut -d: -f1 "$out/$case.expect" | sort -u | tr '\n' ' ')
+  if [ -z "$(echo "$checks" | tr -d ' ')" ] || echo "$checks" | grep -qvE '^((spares_check|floorplan_check) )+$'; then
+    echo "$case: the case names no check or an unknown one ($checks)"
+    failed=1
+    continue
+  fi
   make --no-print-directory spares-check-tve_slice SPARES_ODB="$(realpath "$out/$case.odb")" > "$out/$case.spares_check.log" 2>&1
   spares_status=$?
   python3 tools/floorplan_check.py --odb "$out/$case.odb" --spares "$build/tve_slice/spares.txt" > "$out/$case.floorplan_check.log" 2>&1
   floorplan_status=$?
-  for check in spares_check floorplan_check; do
+  for check in $checks; do
     status=$([ $check = spares_check ] && echo $spares_status || echo $floorplan_status)
     pattern=$(grep "^$check: " "$out/$case.expect" | cut -d' ' -f2-)
     line=$(grep -E -m 1 "$pattern" "$out/$case.$check.log")

@@ -68,7 +68,6 @@ foreach {pattern chains} $domains {
 }
 
 # spares
-set enables [lmap entry [spare_enable_nets $block] {[lindex $entry 0] getName}]
 set file [open $::env(TVE_SPARES)]
 set counts [dict create logic 0 flop 0 tie 0 held 0]
 set flop_domains [dict create]
@@ -99,8 +98,9 @@ foreach line [split [read $file] "\n"] {
     if {![check_tie [$inst findITerm D]]} {
       lappend problems "$name/D is not tied"
     }
+    # the scan enable tree holds the hold ECO's delay cells as well as buffers
     set net [[$inst findITerm SE] getNet]
-    if {$net eq "NULL" || [lsearch -exact $enables [$net getName]] < 0} {
+    if {$net eq "NULL" || [check_scan_driver $net] ne "scan_en"} {
       lappend problems "$name/SE is not on the scan enable tree"
     }
     lassign [spare_clock_source [[$inst findITerm CLK] getNet]] ports gated
