@@ -484,6 +484,9 @@ the ingress's lane 3 and the retry routing that pin's net again
 needed one attempt and the top's two, the first stopping on DRT-1231 at
 the scan enable pin of ``u_merge0.quotient_position[8]`` (runs/release13.rst,
 Release build), and the same in the second release build at ``3ba635f``.
+In the third release build, at ``0c9678b``, the slice's needed two, the
+first stopping on DRT-1231 at the SI pin of
+``u_edge_table.u_pending.head_record[23]``, and the top's one.
 Row 27: both dies are those of release 1.2, under their goals.
 Row 28: the bound check passes in every run of ``tools/bench_checks.sh``.
 Rows 29 to 31 are covered as their rows say.

@@ -190,8 +190,8 @@ levels built from the tree.
 From release 1.3 the slice's ``pt_ready`` is a flop output, so the slice's
 views have no arc from an input port to ``pt_ready`` and its shift
 constraints have no exception between ports.
-The list below is that of ``make handoff`` on release 1.3's second release
-build (``make signoff`` at ``3ba635f``, runs/release13.rst, Second release
+The list below is that of ``make handoff`` on release 1.3's third release
+build (``make signoff`` at ``0c9678b``, runs/release13.rst, Third release
 build), run after ``make signoff`` had ended.
 Release 1.2's hand-off came from its release build at ``af50a17``
 (runs/release12.rst, Release build), with the patch's own shift
@@ -210,30 +210,30 @@ has one SPEF for all three corners.
      - bytes
      - content
    * - ``tve_top/tve_top.gds``
-     - 112,284,754
+     - 112,387,508
      - layout of the top with the four slices merged, in which the fake
        SRAMs are empty cells
    * - ``tve_top/tve_top.lef``
      - 6,552,071
      - abstract of the routed top
    * - ``tve_top/tve_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 257,584, 257,264, 257,084
+     - 257,604, 257,275, 257,098
      - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
        each written in a session of its own
    * - ``tve_top/tve_top.v``, ``tve_top/tve_top.spef``
-     - 3,810,897, 51,256,054
+     - 3,789,675, 51,397,563
      - netlist and parasitics of the top
    * - ``tve_top/tve_top.func.sdc``, ``tve_top.shift.sdc``
      - 4,479, 2,335
      - constraints by mode
    * - ``tve_slice/tve_slice.gds``, ``tve_slice.v``, ``tve_slice.spef``
-     - 56,655,198, 4,665,098, 65,541,619
+     - 56,741,904, 4,675,911, 65,630,521
      - layout, netlist and parasitics of the slice
    * - ``tve_slice/tve_slice.lef``
      - 59,295
      - the slice's abstract, pins at the fixed points of the bus plan
    * - ``tve_slice/tve_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - 311,883, 311,337, 310,992
+     - 311,804, 311,289, 310,873
      - the slice's timing views, as the top's sign-off used them
    * - ``tve_slice/tve_slice.func.sdc``, ``tve_slice.shift.sdc``
      - 5,919, 3,970
@@ -462,14 +462,14 @@ So do release 1.1's, on its sign-off build (``make signoff`` at
 So do release 1.2's, on its release build (``make signoff`` at
 ``af50a17`` from an empty build folder, and ``signoff run --release``;
 README and runs/release12.rst, Release build).
-So do release 1.3's, on its second release build (``make signoff`` at
-``3ba635f`` from an empty build folder, and ``signoff run --release``;
-README and runs/release13.rst, Second release build).
+So do release 1.3's, on its third release build (``make signoff`` at
+``0c9678b`` from an empty build folder, and ``signoff run --release`` at
+``5be9221``; README and runs/release13.rst, Third release build).
 ``signoff/pending`` lists the surface rate, with its figures; ``runs/``
 holds the runs behind it.
-The hand-off above comes from release 1.3's second release build; ``make
+The hand-off above comes from release 1.3's third release build; ``make
 handoff`` ran end to end on it after ``make signoff`` had ended
-(runs/release13.rst, Second release build).
+(runs/release13.rst, Third release build).
 The views were not read back into a chip-level run: no integrator's flow
 was run on them.
 

@@ -462,28 +462,27 @@ The ``ir`` check gives the drop at both levels, at the power of the
 ``power`` check.
 
 The drop maps below are drawn by ``make drop-maps`` (``tools/drop_map.py``)
-from the ``ir`` check's node voltages of release 1.3's second release
-build (``make signoff`` at ``3ba635f``, runs/release13.rst, Second release
+from the ``ir`` check's node voltages of release 1.3's third release
+build (``make signoff`` at ``0c9678b``, runs/release13.rst, Third release
 build).
 Dark blue is no drop and yellow the level's limit; a pixel over the limit
 would be red, and none is; black holds no cell pin.
-The top's worst is 15.6 mV on VDD (2.23%, over ``u_slice2``) and 14.1 mV
-on VSS (2.01%, at ``u_merge2``'s register file); the slice's is 2.35 mV on
-VDD and 2.37 mV on VSS (0.34%), at a pending bank.
+The top's worst is 15.6 mV on VDD (2.23%) and 14.1 mV on VSS (2.01%); the
+slice's is 2.47 mV on VDD (0.35%) and 2.37 mV on VSS (0.34%).
 Release 1.2's release build gave 2.22% and 2.01% at the top and 0.34% in
 the slice (runs/release12.rst, Release build).
 
 .. image:: images/tve_top_drop_VDD.png
-   :alt: static VDD drop of tve_top, release 1.3 second release build
+   :alt: static VDD drop of tve_top, release 1.3 third release build
 
 .. image:: images/tve_top_drop_VSS.png
-   :alt: static VSS drop of tve_top, release 1.3 second release build
+   :alt: static VSS drop of tve_top, release 1.3 third release build
 
 .. image:: images/tve_slice_drop_VDD.png
-   :alt: static VDD drop of tve_slice, release 1.3 second release build
+   :alt: static VDD drop of tve_slice, release 1.3 third release build
 
 .. image:: images/tve_slice_drop_VSS.png
-   :alt: static VSS drop of tve_slice, release 1.3 second release build
+   :alt: static VSS drop of tve_slice, release 1.3 third release build
 
 Power estimate
 ~~~~~~~~~~~~~~
