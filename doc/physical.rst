@@ -467,8 +467,10 @@ build (``make signoff`` at ``0c9678b``, runs/release13.rst, Third release
 build).
 Dark blue is no drop and yellow the level's limit; a pixel over the limit
 would be red, and none is; black holds no cell pin.
-The top's worst is 15.6 mV on VDD (2.23%) and 14.1 mV on VSS (2.01%); the
-slice's is 2.47 mV on VDD (0.35%) and 2.37 mV on VSS (0.34%).
+The top's worst is 15.6 mV on VDD (2.23%, over ``u_slice2``) and 14.1 mV
+on VSS (2.01%, at ``u_merge2``'s register file); the slice's is 2.47 mV on
+VDD (0.35%, at a clock buffer) and 2.37 mV on VSS (0.34%, at a pending
+bank).
 Release 1.2's release build gave 2.22% and 2.01% at the top and 0.34% in
 the slice (runs/release12.rst, Release build).
 

@@ -535,6 +535,28 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
      - 0
      - 27,531 synthesized
      - 100,718 um2
+   * - release 1.3 third release build
+     - ``tve_slice``
+     - ``0c9678b`` (the frame-end mend), ``make signoff NUM_CORES=8`` in a fresh clone with an empty build folder; hold ECO route retried once (DRT-1231)
+     - routed, ``signoff``: ``SIGNOFF PASS`` (28 passed); ``--release`` at ``5be9221``: ``SIGNOFF PASS`` (29 passed)
+     - +20.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 39,770 synthesized
+     - 15,230 um2
+   * - release 1.3 third release build
+     - ``tve_top``
+     - as above; hold ECO route in one attempt; two slew repeaters; 9 flat swaps in the late ECO
+     - routed, ``signoff``: ``SIGNOFF PASS`` (29 passed); ``--release`` at ``5be9221``: ``SIGNOFF PASS`` (30 passed); own checks pass but the spares check, whose trace stopped at a delay cell on ``scan_en`` and which passes after ``5be9221``; flat timing +11.3 ps
+     - +19.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 27,531 synthesized
+     - 100,718 um2
 
 Place-3 is a clean rebuild (``make clean-slice clean-top``, then
 ``make top-place``) on 8 threads.

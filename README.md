@@ -13,51 +13,58 @@ Configuration rides a ring of stations on a 100 MHz clock.
 
 ![tve_top after routing](doc/images/tve_top_routed.png)
 
-`tve_top` after routing (release 1.3 second release build, `make signoff`
-at `3ba635f`, runs/release13.rst): four slices
+`tve_top` after routing (release 1.3 third release build, `make signoff`
+at `0c9678b`, runs/release13.rst): four slices
 in a row over the south spine, the three merge register files below the
 channels and the two reorder banks at the east end.
 
 ## Status
 
-Release 1.3 is signed off at commit `1a361aa`, whose RTL, flow and test
-cases equal those of `3ba635f`.
-One `make signoff NUM_CORES=8` at `3ba635f`, in a fresh clone with
+Release 1.3 is signed off at commit `5be9221`, whose RTL, flow stages and
+bench cases equal those of `0c9678b`.
+One `make signoff NUM_CORES=8` at `0c9678b`, in a fresh clone with
 `build/` linked to an empty folder outside the checkout, built both levels
 from synthesis, ran `signoff` at both levels and ran the project's own
-checks, in 2 hours 35 minutes, and exited with status 0
-(runs/release13.rst, Second release build):
+checks, in 2 hours 41 minutes (runs/release13.rst, Third release build):
 
     SIGNOFF PASS tve_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS tve_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
+It exited with status 2, because the project's spares check failed at the
+top: it reported all 34 of the top's spare flops off the scan enable tree.
+The top's hold ECO had put a delay cell on the `scan_en` port net, and the
+check traced the tree through buffers only; scan shift passes through every
+chain. `5be9221` makes the check trace each spare's scan enable back
+through buffers and delay cells, as its scan-data trace does; on the same
+build `make spares-check` then passed at both levels, and the check fails
+on the new fault case `spares_enable_off`. `make signoff` was not run again
+as a whole.
+
 `lock` needs the locked limits beside the checkout, which that clone did
 not have; `signoff run --release` on the same build, in a checkout of
-`1a361aa` that has them, printed:
+`5be9221` that has them, printed:
 
     SIGNOFF PASS tve_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS tve_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The project's own checks in the same `make signoff` pass: the floorplan
-and spares checks, scan shift through every chain, flat timing across both
-levels (func SS setup +11.3 ps, FF hold +3.6 ps), the latencies on both
-final netlists, the clock arrival report, the four-state reset check and
-the SLVT share of both final netlists (7.48% and 9.05%); `make
-ready-paths` finds no input port that reaches `pt_ready`.
-The first release build, at `fc96016`, had missed flat timing by 8.6 ps on
-the path from port `scan_in[0]` into `u_slice0`; the top's late ECO now
-times the top flat and gave that path's port buffer its SLVT flavour
-(runs/release13.rst, Flat rounds in the top's late ECO).
+The project's other checks in the same `make signoff` pass: the floorplan
+check, scan shift through every chain, flat timing across both levels
+(func SS setup +11.3 ps, FF hold +8.9 ps), the latencies on both final
+netlists, the clock arrival report, the four-state reset check and the
+SLVT share of both final netlists (9.45% and 8.99%); `make ready-paths`
+finds no input port that reaches `pt_ready`.
 
 Release 1.3 changes, against release 1.2:
 - Release 1.2's patches are folded into the tree (RTL, model, cases, bench
   and tools), so `make test` and `make signoff` run on the released
   function directly, and both levels are laid out from it.
-- Four faults of the RTL are mended (Weaknesses): records of strip 0 left
+- Five faults of the RTL are mended (Weaknesses): records of strip 0 left
   after higher keys after an empty frame, a plane data beat with no entry
   at N = 16, an output that stopped at N = 16 when a frame end was shown
-  while the record output was held, and a commit that the west station gave
-  on its own after both resets with `ring_rst_n` released first.
+  while the record output was held, a commit that the west station gave
+  on its own after both resets with `ring_rst_n` released first, and an
+  output that stopped at N = 16 when the edge table never showed a frame
+  end on its marker.
 - The slice's `pt_ready` is a flop output: the lane input holds a marked
   beat at its head until the reload has loaded, and `make ready-paths`
   finds no input port that reaches `pt_ready`.
@@ -71,21 +78,21 @@ Release 1.3 changes, against release 1.2:
 - `make slvt` counts the final netlists of both levels.
 - The top's late ECO times the top flat with the slices' final netlists and
   wires, and gives the top's cells on paths across a slice's edge under its
-  10 ps margin their faster flavour (one cell in the release build).
+  10 ps margin their faster flavour (9 cells in the third release build).
 
-| figure | release 1.2, release build | release 1.3, second release build |
+| figure | release 1.2, release build | release 1.3, third release build |
 |---|---|---|
-| slice setup, hold | +22.2 ps, +10.2 ps | +15.5 ps, +10.4 ps |
-| top setup, hold | +18.6 ps, +9.3 ps | +13.8 ps, +3.6 ps |
-| flat timing: func SS setup, func FF hold | +23.2 ps, +9.3 ps | +11.3 ps (`scan_in[0]` into `u_slice0`), +3.6 ps |
+| slice setup, hold | +22.2 ps, +10.2 ps | +20.1 ps, +8.7 ps |
+| top setup, hold | +18.6 ps, +9.3 ps | +19.6 ps, +8.6 ps |
+| flat timing: func SS setup, func FF hold | +23.2 ps, +9.3 ps | +11.3 ps (lane 0's port register into `u_slice0`), +8.9 ps |
 | top's own synthesized cells (ceiling 28,000) | 29,449 (release 1.1's netlist) | 27,531 |
-| routed standard cells, spares, fill and tap cells left out: slice | 40,067, 5,516.9 um2 | 40,007, 5,517.4 um2 |
-| the same, top | 33,349, 4,631.5 um2 | 32,077, 4,370.4 um2 |
-| SLVT share of the final netlists, slice and top | not counted | 7.48%, 9.05% |
-| static drop, slice and top | 0.34%, 2.22% | 0.34%, 2.23% |
-| top clock pin slew at TT, `clk` port register skew at SS | 45.8 ps, 38.3 ps | 27.1 ps, 35.5 ps |
+| routed standard cells, spares, fill and tap cells left out: slice | 40,067, 5,516.9 um2 | 40,172, 5,528.6 um2 |
+| the same, top | 33,349, 4,631.5 um2 | 31,850, 4,350.1 um2 |
+| SLVT share of the final netlists, slice and top | not counted | 9.45%, 8.99% |
+| static drop, slice and top | 0.34%, 2.22% | 0.35%, 2.23% |
+| top clock pin slew at TT, `clk` port register skew at SS | 45.8 ps, 38.3 ps | 33.6 ps, 41.1 ps |
 | top's own scan chains | 1,607, 1,599, 1,595 | 1,471, 1,472, 1,472 |
-| power on the workload at TT, top and slice | 271.8 mW, 53.0 mW | 272.3 mW, 53.2 mW |
+| power on the workload at TT, top and slice | 271.8 mW, 53.0 mW | 271.7 mW, 53.1 mW |
 
 `surface_rate` stays in `signoff/pending`: the two-layer surface reaches
 1.444 points a cycle against its target of 2.516 (Targets and results).
@@ -97,7 +104,7 @@ Release 1.3 changes, against release 1.2:
 | 1.0 | `d0cc605` | first release; both levels signed off | one `make signoff` at `ee74caf`, RTL `ca1d04c` (runs/clean_rebuild.rst, Final clean rebuild) |
 | 1.1 | `4f9b760` (RTL frozen at `e53cc0f`) | plane beats by occupancy: a new boundary exchange that sends a plane beat only where a side has an entry, pairs by running position and releases waiting beats; the ingress's frame-start count taken from the port registers; each memory clock pin on a leaf buffer of its own | one `make signoff` at `4f9b760` from an empty build folder (runs/release11_rtl.rst, Sign-off build); the RTL checks at `e53cc0f` (runs/release11_rtl.rst) |
 | 1.2 | `af50a17` | the configuration kept through `rst_n`: each slice station reloads its shadow copy after `rst_n` and a marked beat waits in front of the slice until it has; made as a metal-only ECO of the slice on spare cells added to release 1.1's layout (the 1.2 base) | one `make signoff` at `af50a17` from an empty build folder, and `signoff run --release` on that build (runs/release12.rst, Release build); the 1.2 base's sign-off with release 1.1's RTL in the development build (runs/release12.rst) |
-| 1.3 | `1a361aa` (RTL frozen at `60cdad8`, four faults mended at `fc96016`, flow last changed at `3ba635f`) | release 1.2's patches folded into the tree and both levels laid out from it; the slice's lane ready from a flop; the top's own logic under its ceiling; spare cells made in placement; the ring tree's copied leaf buffers and the top's slew repeaters; four function faults mended (record order after an empty frame, the plane walk at N = 16, a hidden frame end, both resets with the ring released first); flat rounds in the top's late ECO | one `make signoff` at `3ba635f` from an empty build folder, and `signoff run --release` on that build at `1a361aa` (runs/release13.rst, Second release build) |
+| 1.3 | `5be9221` (RTL frozen at `60cdad8`, four faults mended at `fc96016` and a fifth at `0c9678b`, flow stages last changed at `3ba635f`) | release 1.2's patches folded into the tree and both levels laid out from it; the slice's lane ready from a flop; the top's own logic under its ceiling; spare cells made in placement; the ring tree's copied leaf buffers and the top's slew repeaters; five function faults mended (record order after an empty frame, the plane walk at N = 16, a frame end shown while the output was held, both resets with the ring released first, a frame end never shown on the marker); flat rounds in the top's late ECO | one `make signoff` at `0c9678b` from an empty build folder, and `signoff run --release` on that build at `5be9221` (runs/release13.rst, Third release build) |
 
 Releases 1.0, 1.1 and 1.2 are rebuilt at their own commits (`d0cc605`,
 `4f9b760` and `af50a17`): `make signoff` in a checkout of one rebuilds it
@@ -138,23 +145,25 @@ change to `rtl/` needs a reason from a report, a review or a failing test.
 
 ## Weaknesses
 
-Release 1.3 mends four faults of the RTL that gave wrong or lost data, or
+Release 1.3 mends five faults of the RTL that gave wrong or lost data, or
 a hang, from legal input (runs/release13.rst, Function faults mended after
-the development build), each with a bench case that fails without its
-mend: a record of strip 0 that left after higher keys (`+test=order`), a
-plane data beat with no entry at N = 16 (`+test=walk_window`), an output
-that stopped for good at N = 16 (`+test=held_frame_end`), and a commit that
-the west station gave on its own after both resets with `ring_rst_n`
-released first (`+test=release_order`).
+the development build, and Frame end never shown on the marker), each with
+a bench case that fails without its mend: a record of strip 0 that left
+after higher keys (`+test=order`), a plane data beat with no entry at
+N = 16 (`+test=walk_window`), an output that stopped for good at N = 16
+when a frame end was shown only while the record output was held
+(`+test=held_frame_end`), a commit that the west station gave on its own
+after both resets with `ring_rst_n` released first
+(`+test=release_order`), and an output that stopped for good at N = 16
+when the edge table never showed a frame end on its marker
+(`+test=unshown_frame_end`; `tools/unshown_end_sweep.py` stops in 7 of 48
+random trials without the mend and in none with it).
 
 Open in release 1.3:
-- The edge table can also end a frame without showing the end on its
-  marker, when the frame's nodes are still stored as its frame-end event
-  completes and the next frame starts before they drain (a probe counted
-  it 60 times in `workload`, 150 in `reload` and 3 in `exchange`).
-  `tve_rec_out` then takes the end from the next frame's marker or node;
-  no hang was found this way, but `tools/rec_out_formal.sh` does not cover
-  it, and a stronger form of that proof fails on it.
+- The proof of `tve_rec_out`'s frame-end inference takes the edge table's
+  marker rules as given; that the edge table sets `marker_current` only
+  when no node of an earlier frame is pending rests on reading its RTL and
+  on the bench runs, and is not proved.
 - The ring reset's synchronizer into `clk` in each station with a
   handshake has no reset and is unknown for two `clk` edges after
   power-up, while `ring_rst_n` is asserted; the four-state reset check
@@ -177,8 +186,9 @@ Open in release 1.3:
   the first release build); about 23 ps of it at sharp edges was not
   traced. Only the top's late ECO times flat, on the routed top, with
   threshold swaps alone; the top's placement, tree and repairs work to the
-  views. The flat check's margin in the release build is 11.3 ps, and the
-  next pin reads +20.0 ps (`u_slice0/pt_data[37]`).
+  views. The flat check's margin in the third release build is 11.3 ps,
+  after the late ECO's flat rounds lifted one path from -17.0 ps; the
+  comparison of the pins was not made again on that build.
 - `surface_rate` stays in `signoff/pending` (Targets and results).
 - The top gates each slice's lane valid with the slice's `rst_n`, because
   the slice's registered ready falls one edge after its reset; no bench
@@ -192,9 +202,10 @@ Open in release 1.3:
 - A second COMMIT that arrives while some lanes have not started the frame
   marked by the first cancels that mark on those lanes (read from
   `tve_ingress`, not simulated; the interface forbids it).
-- Mutants survive the bench: in the release build five at the top (2 of
-  30, 3 of 20 in control) and four in the slice (3 of 30, 1 of 20), each
-  named in its `signoff` report (runs/release13.rst, Release build). The top's survivor in the lane input
+- Mutants survive the bench: in the third release build five at the top
+  (2 of 30, 3 of 20 in control) and four in the slice (3 of 30, 1 of 20),
+  as in the release builds before, each named in its `signoff` report
+  (runs/release13.rst, Release build). The top's survivor in the lane input
   (the output register's start bit set while it holds) is caught by the
   lane input's own tests (`make lane-in-broken`), which `signoff` does not
   run.
@@ -208,16 +219,23 @@ Open in release 1.3:
 - No gate-level simulation with delays and no chip-level integration run
   were made.
 
-- The top's hold ECO route needs its bounded retry in every top built
-  since `05fd7db`: on DRT-1231 at a scan enable pin of the ingress's lane 3
-  in the development build, and at `u_merge0.quotient_position[8]`'s scan
-  enable pin in both release builds.
-- The top's excepted endpoints are 56 in both release builds against 54
-  in the development build, from the same 16 exception lines; the two
+- The hold ECO route stops on DRT-1231 in most builds and is routed on its
+  bounded retry: at the top in every top built from `05fd7db` to the second
+  release build (at a scan enable pin of the ingress's lane 3 in the
+  development build, at `u_merge0.quotient_position[8]`'s in the first two
+  release builds), and in the slice in the third release build (at the SI
+  pin of `u_edge_table.u_pending.head_record[23]`), whose top routed in
+  one attempt.
+- The top's excepted endpoints are 56 in all three release builds against
+  54 in the development build, from the same 16 exception lines; the two
   added endpoints were not traced to their cells, since the development
   build's database is gone.
-- The top's hold slack at FF is +3.6 ps in the release build, against
-  +10.1 ps in the development build and +9.3 ps in release 1.2.
+- The top's hold slack at FF is +8.6 ps in the third release build, +3.6 ps
+  in the first two, against +10.1 ps in the development build and +9.3 ps
+  in release 1.2.
+- The third release build's `make signoff` ended with status 2 on the
+  project's spares check (Status); the check's fix was run on that build
+  alone, and `make signoff` was not run again as a whole.
 
 Release 1.2's weaknesses that release 1.3 removes: the slice's `pt_ready`
 is a flop output (`make ready-paths` finds no input port reaching it in CI
@@ -229,39 +247,38 @@ fold.
 
 ## Targets and results
 
-Release 1.3's figures come from its second release build, one `make
-signoff` at `3ba635f` from an empty build folder (runs/release13.rst,
-Second release build), whose `signoff` figures equal those of the first,
-at `fc96016`;
+Release 1.3's figures come from its third release build, one `make
+signoff` at `0c9678b` from an empty build folder (runs/release13.rst,
+Third release build);
 release 1.2's from its release build at `af50a17` (runs/release12.rst,
 Release build).
 
 | target | specification | release 1.3 | release 1.2 | run (release 1.3) |
 |---|---|---|---|---|
 | sustained rate, balanced strips, 16 points a node | 4 points a cycle (goal 3.99) | 4.000 | 4.000 | bench `+test=workload`, `signoff` `bench` |
-| main clock, slice routed, every mode and corner | 941 ps, no negative slack | setup +15.5 ps, hold +10.4 ps | +22.2 ps, +10.2 ps | `signoff` |
-| main clock, top routed, every mode and corner | 941 ps, no negative slack | setup +13.8 ps, hold +3.6 ps | +18.6 ps, +9.3 ps | `signoff` |
-| flat timing across both levels | no negative slack | func SS setup +11.3 ps (`scan_in[0]` into `u_slice0`), func FF hold +3.6 ps, shift hold +3.6 ps at FF and +15.9 ps at SS | +23.2 ps, +9.3 ps, +9.3 ps at FF and +22.8 ps at SS | `tools/flat_timing.sh` |
-| port register skew and clock pin slew, top | 47.05 ps, 60 ps | 35.5 ps at SS, 27.1 ps at TT | 38.3 ps, 45.8 ps | `signoff` `clocks` |
-| clock arrival at SS, routed top | slices' registers with the top's | top registers 549.9 ps mean (511.2 to 590.3), memories 545.1 ps (514.5 to 557.4), slices' registers 536.9 to 587.4 ps | top registers 540.3 ps mean (498.4 to 598.1), memories 540.5 ps (512.6 to 560.8), slices' registers 555.0 to 584.0 ps | `flow/scripts/clock_arrival.tcl` |
-| static drop, slice | 0.5% | 0.34% VSS and VDD | 0.34% | `signoff` `ir` |
-| static drop, top | 2.5% | 2.23% VDD (at `u_slice2`), 2.02% VSS (at `u_merge2`'s register file) | 2.22% VDD, 2.01% VSS | `signoff` `ir` |
+| main clock, slice routed, every mode and corner | 941 ps, no negative slack | setup +20.1 ps, hold +8.7 ps | +22.2 ps, +10.2 ps | `signoff` |
+| main clock, top routed, every mode and corner | 941 ps, no negative slack | setup +19.6 ps, hold +8.6 ps | +18.6 ps, +9.3 ps | `signoff` |
+| flat timing across both levels | no negative slack | func SS setup +11.3 ps (lane 0's port register into `u_slice0`), func FF hold +8.9 ps, shift hold +8.9 ps at FF and +20.4 ps at SS | +23.2 ps, +9.3 ps, +9.3 ps at FF and +22.8 ps at SS | `tools/flat_timing.sh` |
+| port register skew and clock pin slew, top | 47.05 ps, 60 ps | 41.1 ps at SS, 33.6 ps at TT | 38.3 ps, 45.8 ps | `signoff` `clocks` |
+| clock arrival at SS, routed top | slices' registers with the top's | top registers 544.5 ps mean (500.7 to 607.9), memories 546.0 ps (501.1 to 564.0), slices' registers 547.2 to 591.9 ps | top registers 540.3 ps mean (498.4 to 598.1), memories 540.5 ps (512.6 to 560.8), slices' registers 555.0 to 584.0 ps | `flow/scripts/clock_arrival.tcl` |
+| static drop, slice | 0.5% | 0.35% VDD, 0.34% VSS | 0.34% | `signoff` `ir` |
+| static drop, top | 2.5% | 2.23% VDD (at `u_slice2`), 2.01% VSS (at `u_merge2`'s register file) | 2.22% VDD, 2.01% VSS | `signoff` `ir` |
 | DRC and LVS | clean | pass at both levels | pass at both levels | `signoff` |
-| spare cells | about 1% of each level's cells | slice 336 and 75 tie cells, top 270 and 60; every spare flop on a chain of its domain | slice 378 (0.94%), top 304 (0.91%), added to release 1.1's layout | `make spares-check` |
-| scan shift through every chain | every chain | the top's 8,911, 8,912, 8,916 and 318 stages, the slice's 1,860, 1,860, 1,861 and 53 | the top's 8,991, 8,983, 8,979 and 314 stages, the slice's 1,846 three times and 52 | `tools/scan_shift.sh` |
-| slice cells | at most 48,000 (the locked `cells`) | 39,884 synthesized | 38,996 for the patched RTL (39,840 in release 1.1's synthesis, which its layout kept) | `signoff` `size` |
+| spare cells | about 1% of each level's cells | slice 336 and 75 tie cells, top 270 and 60; every spare flop on a chain of its domain and on the scan enable tree (the check's trace as fixed at `5be9221`) | slice 378 (0.94%), top 304 (0.91%), added to release 1.1's layout | `make spares-check` |
+| scan shift through every chain | every chain | the top's 8,915, 8,916, 8,916 and 318 stages, the slice's 1,861 three times and 53 | the top's 8,991, 8,983, 8,979 and 314 stages, the slice's 1,846 three times and 52 | `tools/scan_shift.sh` |
+| slice cells | at most 48,000 (the locked `cells`) | 39,770 synthesized | 38,996 for the patched RTL (39,840 in release 1.1's synthesis, which its layout kept) | `signoff` `size` |
 | top's own cells | at most 28,000 (the locked `cells`) | 27,531 synthesized | 29,449 in release 1.1's netlist, which its layout kept | `signoff` `size` |
-| routed standard cells, spares, fill and tap cells left out | reported | slice 40,007 and 5,517.4 um2, top 32,077 and 4,370.4 um2 | slice 40,067 and 5,516.9 um2, top 33,349 and 4,631.5 um2 | `make cell-count` |
-| SLVT share of the final netlists | at most 32% | slice 7.48%, top 9.05% | not counted (synthesis: 16.50%, 11.36%) | `tools/slvt_share.py` (`make slvt`) |
+| routed standard cells, spares, fill and tap cells left out | reported | slice 40,172 and 5,528.6 um2, top 31,850 and 4,350.1 um2 | slice 40,067 and 5,516.9 um2, top 33,349 and 4,631.5 um2 | `make cell-count` |
+| SLVT share of the final netlists | at most 32% | slice 9.45%, top 8.99% | not counted (synthesis: 16.50%, 11.36%) | `tools/slvt_share.py` (`make slvt`) |
 | slice outline | 1:2 at 54% starting utilization (locked goal 15,250 um2) | 87.264 x 174.528 um, 15,230 um2 | the same | `signoff` `goals` |
 | top outline | spans the slice row (locked goal 100,800 um2) | 434.16 x 231.984 um, 100,718 um2 | the same | `signoff` `goals` |
-| power on the workload at TT | reported | top 272.3 mW, slice 53.2 mW | 271.8 mW, 53.0 mW | `signoff` `power` |
+| power on the workload at TT | reported | top 271.7 mW, slice 53.1 mW | 271.8 mW, 53.0 mW | `signoff` `power` |
 | ingress latency | at most 4 cycles | 1, 2, 3, 4 by lane on the RTL and on both final netlists | 1, 2, 3, 4 by lane on the RTL and on both final netlists | `tools/latency_netlist.sh` |
 | merge round trip | at most 9 cycles | 8 for every completing beat of every bench run; the final netlists' plane beats equal the RTL's (75,612 lines) | 8; the final netlists' plane beats equal the RTL's (75,612 lines) | `tools/latency.sh`, `tools/bench_checks.sh`, `tools/latency_netlist.sh` |
 | rate on a two-layer surface, node edge 2 | 2.516 over four lanes (specification, Rate targets) | 1.444, listed as `surface_rate` | 1.444 | bench `+test=surface`, `signoff` `bench` |
 | larger frame (N = 16, a surface) | exact, rate reported | exact, 1.097 points a cycle | exact, 1.097 | bench `+test=large`, `signoff` `bench` |
 | isolated 8-point nodes, node edge 2 | 4.00 over four lanes | 4.000 | 4.000 | bench `+test=surface`, `signoff` `bench` |
-| edge bank accesses a node | at most 8 (design review) | at most 8 in every bench run | at most 8 | `tools/bench_checks.sh` at `fc96016` |
+| edge bank accesses a node | at most 8 (design review) | at most 8 in every bench run | at most 8 | `tools/bench_checks.sh` at `0c9678b` |
 | bench mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; slice 27 of 30, 19 of 20 | top 28 of 30, 17 of 20; slice 27 of 30, 19 of 20 | `signoff` `mutants` |
 | coverage, lines and branches | 90% | top 99.69% and 99.57%, slice 99.62% and 99.43% | top 99.69% and 99.56%, slice 99.61% and 99.41% | `signoff` `coverage` |
 
@@ -294,6 +311,7 @@ run that decided something, and the records named there hold the rest.
 | release 1.3 development build | `95e38d4`, top rebuilt at `05fd7db` and finished at `0a87f10` | `make signoff NUM_CORES=8`, then `make top-route` at `05fd7db`, `127e86a` and `0a87f10`, and `make signoff-top` | | slice `SIGNOFF PASS` after `--record`; top `SIGNOFF PASS` at `0a87f10` (30 passed) | runs/release13.rst |
 | release 1.3 first release build | `fc96016`; `--release` at `4ba0916` | `make signoff NUM_CORES=8` in a fresh clone, then `signoff run --record --only exceptions` at the top and `signoff run --release` at both levels | 4 h 4 min | `make signoff`: slice `SIGNOFF PASS`, top `SIGNOFF FAIL` on `record` alone (excepted endpoints 56 against 54), own flat timing `FAIL` (-8.6 ps); `--release` at `4ba0916`: `SIGNOFF PASS` at both levels | runs/release13.rst, Release build |
 | release 1.3 second release build | `3ba635f`; `--release` at `1a361aa` | `make signoff NUM_CORES=8` in a fresh clone, then `signoff run --release` at both levels | 2 h 35 min | `make signoff`: `SIGNOFF PASS` at both levels, own checks pass (flat timing +11.3 ps); `--release` at `1a361aa`: `SIGNOFF PASS` at both levels | runs/release13.rst, Second release build |
+| release 1.3 third release build | `0c9678b`; `--release` at `5be9221` | `make signoff NUM_CORES=8` in a fresh clone, then `make spares-check` at `5be9221` and `signoff run --release` at both levels | 2 h 41 min | `make signoff`: `SIGNOFF PASS` at both levels, own checks pass but the spares check at the top (exit 2), which passes at `5be9221`; `--release` at `5be9221`: `SIGNOFF PASS` at both levels | runs/release13.rst, Third release build |
 
 ## Layout of the repository
 
@@ -364,6 +382,8 @@ Own checks beside `signoff`: `tools/scan_shift.sh LEVEL` (scan shift
 through every chain), `tools/flat_timing.sh` (both levels flat with their
 parasitics, func and shift at SS and FF), `tools/reset_x_check.sh`,
 `tools/latency.sh`, `tools/latency_netlist.sh`, `tools/bench_checks.sh`,
+`tools/unshown_end_sweep.py` (random trials of the unshown frame-end shape
+on a bench built as `tools/bench_checks.sh` builds it),
 `tools/rec_out_formal.sh`, `tools/ingress_equiv.sh`,
 `tools/meeting_count.py`, `tools/slvt_share.py` and
 `tools/floorplan_check.py`; `tools/bus_plan.py` writes the bus plan's
