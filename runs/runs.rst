@@ -549,7 +549,7 @@ gives, with extracted parasitics; DRC counts the detailed router's markers.
    * - release 1.3 third release build
      - ``tve_top``
      - as above; hold ECO route in one attempt; two slew repeaters; 9 flat swaps in the late ECO
-     - routed, ``signoff``: ``SIGNOFF PASS`` (29 passed); ``--release`` at ``5be9221``: ``SIGNOFF PASS`` (30 passed); own checks pass but the spares check, whose trace stopped at a delay cell on ``scan_en`` and which passes after ``5be9221``; flat timing +11.3 ps
+     - routed, ``signoff``: ``SIGNOFF PASS`` (29 passed); ``--release`` at ``5be9221``: ``SIGNOFF PASS`` (30 passed); own checks pass but the spares check, whose trace stopped at a delay cell on ``scan_en``; ``make signoff`` at ``5be9221`` on the same build, no stage redone: exit 0; flat timing +11.3 ps
      - +19.6
      - 0
      - +8.6

@@ -37,8 +37,10 @@ check traced the tree through buffers only; scan shift passes through every
 chain. `5be9221` makes the check trace each spare's scan enable back
 through buffers and delay cells, as its scan-data trace does; on the same
 build `make spares-check` then passed at both levels, and the check fails
-on the new fault case `spares_enable_off`. `make signoff` was not run again
-as a whole.
+on the new fault case `spares_enable_off`. `make signoff NUM_CORES=8` at
+`5be9221`, in the same clone and on the same build, redid no stage, ran
+`signoff` at both levels and every own check again in 44 minutes, printed
+the same two `SIGNOFF PASS` lines and exited with status 0.
 
 `lock` needs the locked limits beside the checkout, which that clone did
 not have; `signoff run --release` on the same build, in a checkout of
@@ -233,9 +235,10 @@ Open in release 1.3:
 - The top's hold slack at FF is +8.6 ps in the third release build, +3.6 ps
   in the first two, against +10.1 ps in the development build and +9.3 ps
   in release 1.2.
-- The third release build's `make signoff` ended with status 2 on the
-  project's spares check (Status); the check's fix was run on that build
-  alone, and `make signoff` was not run again as a whole.
+- The third release build's first `make signoff` ended with status 2 on
+  the project's spares check, whose trace of the scan enable tree stopped at
+  a delay cell (Status); it passed after the check's fix, in a second `make
+  signoff` on the same build.
 
 Release 1.2's weaknesses that release 1.3 removes: the slice's `pt_ready`
 is a flop output (`make ready-paths` finds no input port reaching it in CI
@@ -311,7 +314,7 @@ run that decided something, and the records named there hold the rest.
 | release 1.3 development build | `95e38d4`, top rebuilt at `05fd7db` and finished at `0a87f10` | `make signoff NUM_CORES=8`, then `make top-route` at `05fd7db`, `127e86a` and `0a87f10`, and `make signoff-top` | | slice `SIGNOFF PASS` after `--record`; top `SIGNOFF PASS` at `0a87f10` (30 passed) | runs/release13.rst |
 | release 1.3 first release build | `fc96016`; `--release` at `4ba0916` | `make signoff NUM_CORES=8` in a fresh clone, then `signoff run --record --only exceptions` at the top and `signoff run --release` at both levels | 4 h 4 min | `make signoff`: slice `SIGNOFF PASS`, top `SIGNOFF FAIL` on `record` alone (excepted endpoints 56 against 54), own flat timing `FAIL` (-8.6 ps); `--release` at `4ba0916`: `SIGNOFF PASS` at both levels | runs/release13.rst, Release build |
 | release 1.3 second release build | `3ba635f`; `--release` at `1a361aa` | `make signoff NUM_CORES=8` in a fresh clone, then `signoff run --release` at both levels | 2 h 35 min | `make signoff`: `SIGNOFF PASS` at both levels, own checks pass (flat timing +11.3 ps); `--release` at `1a361aa`: `SIGNOFF PASS` at both levels | runs/release13.rst, Second release build |
-| release 1.3 third release build | `0c9678b`; `--release` at `5be9221` | `make signoff NUM_CORES=8` in a fresh clone, then `make spares-check` at `5be9221` and `signoff run --release` at both levels | 2 h 41 min | `make signoff`: `SIGNOFF PASS` at both levels, own checks pass but the spares check at the top (exit 2), which passes at `5be9221`; `--release` at `5be9221`: `SIGNOFF PASS` at both levels | runs/release13.rst, Third release build |
+| release 1.3 third release build | `0c9678b`; `--release` at `5be9221` | `make signoff NUM_CORES=8` in a fresh clone, then `make spares-check`, `signoff run --release` at both levels and `make signoff` again at `5be9221` | 2 h 41 min, then 44 min | `make signoff`: `SIGNOFF PASS` at both levels, own checks pass but the spares check at the top (exit 2); `make signoff` at `5be9221` on the same build, no stage redone: exit 0; `--release` at `5be9221`: `SIGNOFF PASS` at both levels | runs/release13.rst, Third release build |
 
 ## Layout of the repository
 
@@ -358,8 +361,9 @@ patched copy); since the fold they run once.
 At `81b80a8`, with the four new bench cases, it took 22.1 minutes
 (1,323 s) in a fresh clone with an empty HOME, over the aim; at `3c0e456`
 it took 18.6 minutes (1,114 s) the same way, with no other run on the
-machine. How the time divides among its steps was not measured, so the
-difference is not explained.
+machine, and at `a27e908` the same way, with the unshown frame-end case added, 20.0
+minutes (1,202 s), 2 s over the aim. How the time divides among its steps
+was not measured, so the difference is not explained.
 
 | command | what it does |
 |---|---|
