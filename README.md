@@ -49,7 +49,7 @@ not have; `signoff run --release` on the same build, in a checkout of
     SIGNOFF PASS tve_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS tve_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The project's other checks in the same `make signoff` pass: the floorplan
+The project's other checks pass in both `make signoff` runs: the floorplan
 check, scan shift through every chain, flat timing across both levels
 (func SS setup +11.3 ps, FF hold +8.9 ps), the latencies on both final
 netlists, the clock arrival report, the four-state reset check and the
